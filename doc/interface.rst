@@ -366,7 +366,7 @@ Shell registers
    * - ``0x00000``
      - ``ID``
      - RO
-     - ``0x4157`` in 31:16, variant in 3:0 (``0xA`` or ``0xB``) as read from ``REGION_ID`` after the last sample-domain reset
+     - ``0x4157`` in 31:16, image version in 15:8 (major in 15:12, minor in 11:8, ``0x10`` for release 1.0), variant in 3:0 (``0xA`` or ``0xB``) as read from ``REGION_ID`` after the last sample-domain reset
    * - ``0x00001``
      - ``STATE``
      - RO
@@ -383,6 +383,10 @@ Shell registers
      - ``CMD``
      - WO
      - 1 arm, 2 abort, 3 calibrate, 4 sample-domain reset
+   * - ``0x00005``
+     - ``TRIG_MISSED``
+     - RO
+     - 15:0 trigger edges ignored while armed or playing since the last arm (during a start delay, a shot or the guard after it), saturating at 65,535
    * - ``0x00008``
      - ``SHOTS``
      - RW
@@ -569,7 +573,7 @@ Sequencer states
      - Abort
      - Memory and setting writes
    * - idle
-     - to armed once step 0 is in the shadow registers, ``OK``
+     - to armed once step 0 is in the shadow registers and the guard of the last shot has ended, ``OK``
      - to calibrating, ``OK``
      - ``OK``, no change
      - ``OK``
@@ -583,6 +587,8 @@ Sequencer states
      - ``BUSY``
      - shot stops, outputs at zero, to idle, ``OK``
      - ``BUSY``
+
+``STATE`` shows playing through the guard of ``TRIG_GUARD`` cycles after each shot that has another one to follow (specification, Trigger spacing), and abort in the guard mutes the tail and goes to idle.
    * - calibrating
      - ``BUSY``
      - ``BUSY``
@@ -805,7 +811,7 @@ The host port executes one request at a time, strictly in order, so two host req
      - A trigger edge counts only once ``STATE`` shows armed, which is after step 0 is in the shadow registers and the DELAYF has reached its setting. An earlier edge is ignored, and a trigger level that is already high then does not fire. An edge in the first armed cycle fires.
    * - a second trigger during the start delay or a shot
      - trigger input
-     - Ignored and not remembered. When ``SHOTS`` asks for more shots, the next one needs an edge after ``STATE`` shows armed again. Triggers are also ignored while idle, arming, calibrating and in fallback.
+     - Ignored, not remembered and counted in ``TRIG_MISSED``. When ``SHOTS`` asks for more shots, the next one needs an edge after ``STATE`` shows armed again, which is ``TRIG_GUARD`` (79) cycles after the last sample of the shot (see Trigger spacing in the specification). An edge inside that guard is ignored and counted the same way. Triggers are also ignored, and not counted, while idle, arming, calibrating and in fallback.
    * - abort against the end of a shot
      - sequencer state
      - The order is free, abort is answered ``OK`` and the unit ends idle. If the shot ends first, ``SHOTS_DONE`` counts it and abort takes the unit from armed or idle to idle. If abort comes first, the shot stops at once, the outputs go to zero code, and ``SHOTS_DONE`` does not count it.

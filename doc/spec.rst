@@ -344,6 +344,7 @@ Trigger and sync
 The trigger passes a DELAYF and an input DDR cell on ``clk_sample`` (``doc/interface.rst``, Trigger capture), then a two-stage synchronizer. The edge detector compares each pair with the falling-edge sample of the pair before. An edge that the rising-edge sample sees is early, and one that only the falling-edge sample sees is late. The capture instant is the clock edge, rising or falling, that first sees the trigger.
 
 - The first edge after ``STATE`` shows armed starts the shot. Edges before, and edges during the start delay or the shot, are ignored. A trigger level that is already high when the unit becomes armed does not fire.
+- An edge that is ignored while the unit is armed or playing is counted in ``TRIG_MISSED``, which the next arm clears.
 - ``START_DELAY`` counts half samples. Its low bit adds to the late-half flag, and the carry goes into the whole-sample count, so shot starts land on a 4 ns grid.
 - ``late_half`` goes with ``shot_start`` to every lane, which adds half a sample to the fractional delay and chooses the late NCO offset, and to the markers, whose output DDR cells then repeat the previous value in their first half.
 - The latency from the capture instant to the first sample at the DAC pins is ``512 ns + START_DELAY x 4 ns`` in both halves, both lock phases and both variants (see Latency).
@@ -351,6 +352,18 @@ The trigger passes a DELAYF and an input DDR cell on ``clk_sample`` (``doc/inter
 - The falling-edge mode (``TRIG_CTRL`` bit 1) inverts the input before the edge detector.
 
 ``TRIG_CTRL`` 14:8 sets the DELAYF taps. After every sample-domain reset the cell is reloaded to zero and then stepped one tap every four cycles to the setting, and only while the sequencer is idle, arming or in fallback, so the delay never moves during a shot. Arm completes only once the taps equal the setting.
+
+Trigger spacing
+~~~~~~~~~~~~~~~
+
+A new ``shot_start`` moves the fraction and the late half of every lane at once, and it would also move the samples of the previous shot that are still in the lane's delay line. The sequencer therefore stays in the playing state for ``TRIG_GUARD`` = ``LAT_REGION`` + 31 = 79 cycles after the last sample of a shot has left it, which is longer than the region latency plus the longest lane delay, and becomes armed for the next shot only then. After the last shot of an arm it goes to idle at once, and a new arm becomes armed no earlier than the end of the same 79 cycles. An abort during a shot also starts the guard.
+
+At the trigger input this gives a minimum spacing. Let ``L`` be the length of the previous shot in samples (the sum of its step durations, each at least 32) and ``W`` the whole cycles of its start delay (``START_DELAY`` / 2 rounded down, plus 1 when ``START_DELAY`` is odd and the edge was early). The edge is seen three cycles before ``shot_start`` leaves the sequencer when ``W`` is 0, so
+
+- an edge seen ``L + W + 82`` cycles or more after the edge that fired the previous shot fires the next shot, in the first armed cycle at the limit itself,
+- an edge seen one cycle earlier falls in the guard. It is ignored and counted in ``TRIG_MISSED``, and the shot it would have started is not played.
+
+Both edges are counted in the cycle whose input pair first sees them, so for two edges of the same half (both early or both late) the spacing of their capture instants is exactly that number of cycles. The guard adds 79 cycles (632 ns) to the time between shots and nothing to the latency of a shot.
 
 In master mode (``TRIG_CTRL`` bit 0) the unit drives a 16-cycle pulse on ``trig_out`` ``TRIG_HOLDOFF`` cycles after it becomes armed, and fires from that pulse taken back through ``trig_in`` like every other unit on the chain. Otherwise ``trig_out`` repeats the synchronized ``trig_in``. Within a unit the shot start is one registered signal, so every lane sees the same latency. Cable and chain differences between units are taken out with ``START_DELAY``.
 

@@ -5,6 +5,8 @@ module awg_bram #(
   parameter logic [20479:0]  INIT      = 20480'h0   // width 18 only, word i in bits [20 i +: 18]
 ) (
   input  logic                 clk,
+  input  logic                 enable_a = 1'b1,  // both register stages of a port
+  input  logic                 enable_b = 1'b1,
 
   input  logic                 write_a,
   input  logic [ADDR_BITS-1:0] addr_a,
@@ -112,8 +114,8 @@ module awg_bram #(
     .DIA12(di_a[12]), .DIA13(di_a[13]), .DIA14(di_a[14]), .DIA15(di_a[15]), .DIA16(di_a[16]), .DIA17(di_a[17]),
     .ADA0(address_a[0]), .ADA1(address_a[1]), .ADA2(address_a[2]), .ADA3(address_a[3]), .ADA4(address_a[4]), .ADA5(address_a[5]), .ADA6(address_a[6]),
     .ADA7(address_a[7]), .ADA8(address_a[8]), .ADA9(address_a[9]), .ADA10(address_a[10]), .ADA11(address_a[11]), .ADA12(address_a[12]), .ADA13(address_a[13]),
-    .CEA  (1'b1),
-    .OCEA (1'b1),
+    .CEA  (enable_a),
+    .OCEA (enable_a),
     .CLKA (clk),
     .WEA  (write_a),
     .RSTA (1'b0),
@@ -128,8 +130,8 @@ module awg_bram #(
     .DIB12(di_b[12]), .DIB13(di_b[13]), .DIB14(di_b[14]), .DIB15(di_b[15]), .DIB16(di_b[16]), .DIB17(di_b[17]),
     .ADB0(address_b[0]), .ADB1(address_b[1]), .ADB2(address_b[2]), .ADB3(address_b[3]), .ADB4(address_b[4]), .ADB5(address_b[5]), .ADB6(address_b[6]),
     .ADB7(address_b[7]), .ADB8(address_b[8]), .ADB9(address_b[9]), .ADB10(address_b[10]), .ADB11(address_b[11]), .ADB12(address_b[12]), .ADB13(address_b[13]),
-    .CEB  (1'b1),
-    .OCEB (1'b1),
+    .CEB  (enable_b),
+    .OCEB (enable_b),
     .CLKB (clk),
     .WEB  (1'b0),
     .RSTB (1'b0),

@@ -40,6 +40,7 @@ module awg_regs
   // SEQUENCER
   input  logic [31:0] state_word,
   input  logic [31:0] shots_done,
+  input  logic [15:0] trig_missed,
   input  logic        busy,           // arming, armed, playing or calibrating
   input  logic        in_fallback,
   input  logic [3:0]  loop_live,
@@ -118,6 +119,7 @@ module awg_regs
       A_TRIG_HOLDOFF[7:0]: return 4'd7;
       A_LOOP[7:0]:         return 4'd8;
       A_EXECUTED[7:0]:     return 4'd10;
+      A_TRIG_MISSED[7:0]:  return 4'd11;
       default:             return a[7:4] == 4'h1 ? 4'd9 : 4'd0;
     endcase
   endfunction
@@ -295,7 +297,7 @@ module awg_regs
   always_ff @(posedge clk_sample) begin
     cal_read <= cal_settings[addr[3:0]];
     case (read_select)
-      4'd1:    misc_read <= {16'h4157, 12'd0, variant};
+      4'd1:    misc_read <= {16'h4157, IMAGE_VERSION, 4'd0, variant};
       4'd2:    misc_read <= state_word;
       4'd3:    misc_read <= shots_done;
       4'd4:    misc_read <= shots;
@@ -304,6 +306,7 @@ module awg_regs
       4'd7:    misc_read <= trig_holdoff;
       4'd8:    misc_read <= {28'd0, loop_live};
       4'd10:   misc_read <= {16'd0, executed};
+      4'd11:   misc_read <= {16'd0, trig_missed};
       default: misc_read <= '0;
     endcase
   end

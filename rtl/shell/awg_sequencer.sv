@@ -33,6 +33,7 @@ module awg_sequencer
   output logic        busy,
   output logic        in_fallback,
   output logic        active,         // armed or playing
+  output logic        arm_taken,      // one cycle, as an arm is accepted
   output logic        abort_mute,
 
   // CALIBRATION ENGINE
@@ -61,6 +62,10 @@ module awg_sequencer
   // Covers the hop stages, the region and the longest lane delay.
   localparam int DRAIN_CYCLES  = HOP_STAGES + LAT_REGION + 24;
   localparam int MARKER_DELAY  = HOP_STAGES + LAT_REGION + LANE_NOMINAL - PIN_CELL_LAT;
+
+  // A new shot_start moves the fraction and late half of every lane at once,
+  // so it waits until the last shot's tail has left the longest lane delay.
+  localparam int GUARD_CYCLES  = LAT_REGION + 31;
   localparam int MARKER_STAGES = MARKER_DELAY - 1;
 
   typedef enum logic [2:0] {
@@ -68,6 +73,7 @@ module awg_sequencer
     SQ_ARMING,
     SQ_ARMED,
     SQ_PLAYING,
+    SQ_TAIL,
     SQ_CALIBRATING,
     SQ_FALLBACK
   } sequencer_state_t;
@@ -116,6 +122,7 @@ module awg_sequencer
   logic [7:0]  current_markers;
   logic        more_shots;
   logic [$clog2(DRAIN_CYCLES+1)-1:0] drain_timer;
+  logic [$clog2(GUARD_CYCLES)-1:0]   guard_timer;
   logic        late_last, stretched, cal_failed, cal_valid;
   logic        cal_launch;     // start in flight, the engine's busy may still be low
   logic        aborting;
@@ -142,6 +149,8 @@ module awg_sequencer
       current_last    <= 1'b0;
       current_markers <= '0;
       drain_timer     <= '0;
+      guard_timer     <= '0;
+      arm_taken       <= 1'b0;
       shots_done      <= '0;
       late_last       <= 1'b0;
       stretched       <= 1'b0;
@@ -165,7 +174,9 @@ module awg_sequencer
       cal_start  <= 1'b0;
       cal_abort  <= 1'b0;
       cal_launch <= cal_start;
+      arm_taken  <= 1'b0;
       if (drain_timer != '0) drain_timer <= drain_timer - 1'b1;
+      if (guard_timer != '0) guard_timer <= guard_timer - 1'b1;
       if (load_timer != '0) load_timer <= load_timer - 1'b1;
 
       // The clock controller moves fallback only while it holds this domain
@@ -177,6 +188,7 @@ module awg_sequencer
             state <= SQ_FALLBACK;
           end else if (cmd_arm) begin
             state      <= SQ_ARMING;
+            arm_taken  <= 1'b1;
             fetch_go   <= 1'b1;
             fetch_num  <= '0;
             fetched    <= 1'b0;
@@ -201,7 +213,7 @@ module awg_sequencer
               hop_index  <= step_word0[8:0];
               load_timer <= 5'(HOP_LOAD_LEAD - 1);
             end
-          end else if (load_timer == '0 && delay_settled) begin
+          end else if (load_timer == '0 && delay_settled && guard_timer == '0) begin
             state <= SQ_ARMED;
           end
 
@@ -230,6 +242,7 @@ module awg_sequencer
             state       <= SQ_IDLE;
             play        <= 1'b0;
             drain_timer <= $bits(drain_timer)'(DRAIN_CYCLES);
+            guard_timer <= $bits(guard_timer)'(GUARD_CYCLES - 1);
           end else if (last_sample) begin
             last_sample <= 1'b0;
             if (!current_last) begin
@@ -241,9 +254,10 @@ module awg_sequencer
               fetch_go        <= 1'b1;
               fetch_num       <= next_last ? 10'd0 : next_num + 1'b1;
             end else begin
-              play       <= 1'b0;
-              shots_done <= shots_done + 1'b1;
-              state      <= more_shots ? SQ_ARMED : SQ_IDLE;
+              play        <= 1'b0;
+              shots_done  <= shots_done + 1'b1;
+              guard_timer <= $bits(guard_timer)'(GUARD_CYCLES - 1);
+              state       <= more_shots ? SQ_TAIL : SQ_IDLE;
             end
           end else begin
             remaining   <= remaining - 1'b1;
@@ -255,6 +269,15 @@ module awg_sequencer
               hop_load  <= 1'b1;
               hop_index <= next_index;
             end
+          end
+
+        // Armed again after GUARD_CYCLES cycles with play low.
+        SQ_TAIL:
+          if (cmd_abort) begin
+            state       <= SQ_IDLE;
+            drain_timer <= $bits(drain_timer)'(DRAIN_CYCLES);
+          end else if (guard_timer == '0) begin
+            state <= SQ_ARMED;
           end
 
         // The engine's busy rises the cycle after its start, so the state
@@ -300,7 +323,8 @@ module awg_sequencer
   always_comb begin
     case (state)
       SQ_ARMED:       state_code = ST_ARMED;
-      SQ_PLAYING:     state_code = ST_PLAYING;
+      SQ_PLAYING,
+      SQ_TAIL:        state_code = ST_PLAYING;
       SQ_CALIBRATING: state_code = ST_CALIBRATING;
       SQ_FALLBACK:    state_code = ST_FALLBACK;
       default:        state_code = ST_IDLE;
@@ -309,9 +333,9 @@ module awg_sequencer
 
   assign state_word  = {20'd0, cal_failed, stretched, late_last, cal_valid, 5'd0, state_code};
   assign busy        = state == SQ_ARMING || state == SQ_ARMED || state == SQ_PLAYING ||
-                       state == SQ_CALIBRATING;
+                       state == SQ_TAIL || state == SQ_CALIBRATING;
   assign in_fallback = state == SQ_FALLBACK;
-  assign active      = state == SQ_ARMED || state == SQ_PLAYING;
+  assign active      = state == SQ_ARMED || state == SQ_PLAYING || state == SQ_TAIL;
   assign ready       = state == SQ_ARMED;
   assign may_move    = state == SQ_IDLE || state == SQ_ARMING || state == SQ_FALLBACK;
   assign abort_mute  = drain_timer != '0;

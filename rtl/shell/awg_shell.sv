@@ -134,7 +134,8 @@ module awg_shell #(
 
   // REGISTERS
   logic [31:0] state_word, shots_done;
-  logic        busy, in_fallback, active;
+  logic        busy, in_fallback, active, arm_taken;
+  logic [15:0] trig_missed;
   logic [3:0]  loop_setting;
   logic        cmd_arm, cmd_abort, cmd_calibrate;
   logic [9:0]  step_addr;
@@ -158,7 +159,7 @@ module awg_shell #(
     .bus_addr, .bus_wdata, .bus_write, .bus_read, .bus_rdata, .bus_rvalid,
     .engine_valid, .engine_ready, .engine_write, .engine_addr, .engine_wdata,
     .engine_rvalid, .engine_rdata,
-    .state_word, .shots_done, .busy, .in_fallback,
+    .state_word, .shots_done, .trig_missed, .busy, .in_fallback,
     .loop_live({loop_sel, loop_en}),
     .cmd_arm, .cmd_abort, .cmd_calibrate, .cmd_reset(sample_command),
     .step_addr, .step_read, .step_word0, .step_word1, .variant,
@@ -185,7 +186,7 @@ module awg_shell #(
     .fallback(fallback_sample), .shots, .loop_setting,
     .step_addr, .step_read, .step_word0, .step_word1,
     .delay_settled, .ready, .may_move, .fire, .fire_late,
-    .state_word, .shots_done, .busy, .in_fallback, .active, .abort_mute,
+    .state_word, .shots_done, .busy, .in_fallback, .active, .arm_taken, .abort_mute,
     .cal_start, .cal_abort, .cal_busy, .cal_done, .cal_ok, .cal_loop_sel,
     .hop_index(seq_hop_index), .hop_load(seq_hop_load), .hop_apply(seq_hop_apply),
     .play(seq_play), .shot_start(seq_shot_start), .late_half(seq_late_half),
@@ -196,6 +197,7 @@ module awg_shell #(
   awg_trigger u_trigger (
     .clk_sample, .rst_sample,
     .trig_capture, .start_delay, .trig_ctrl, .trig_holdoff, .ready, .may_move,
+    .active, .arm_taken, .missed(trig_missed),
     .fire, .fire_late, .delay_settled,
     .trig_out, .trig_del_loadn, .trig_del_move, .trig_del_dir
   );

@@ -16,12 +16,16 @@ package awg_shell_pkg;
   localparam int BRIDGE_CLEAR_CYCLES = 4;         // clk_ctrl cycles both sides stay cleared
   localparam int BRIDGE_DRAIN_CYCLES = 4;         // clk_ctrl cycles answers are still taken after a reset
 
+  // IMAGE
+  localparam logic [7:0] IMAGE_VERSION = 8'h10;   // major in 7:4, minor in 3:0
+
   // REGISTER MAP
   localparam logic [19:0] A_ID           = 20'h00000;
   localparam logic [19:0] A_STATE        = 20'h00001;
   localparam logic [19:0] A_SHOTS_DONE   = 20'h00002;
   localparam logic [19:0] A_EXECUTED     = 20'h00003;
   localparam logic [19:0] A_CMD          = 20'h00004;
+  localparam logic [19:0] A_TRIG_MISSED  = 20'h00005;
   localparam logic [19:0] A_SHOTS        = 20'h00008;
   localparam logic [19:0] A_START_DELAY  = 20'h00009;
   localparam logic [19:0] A_TRIG_CTRL    = 20'h0000A;

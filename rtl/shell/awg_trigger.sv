@@ -11,10 +11,13 @@ module awg_trigger
   input  logic [31:0] trig_holdoff,
   input  logic        ready,
   input  logic        may_move,
+  input  logic        active,         // armed or playing
+  input  logic        arm_taken,
 
   output logic        fire,
   output logic        fire_late,
   output logic        delay_settled,
+  output logic [15:0] missed,         // edges that fired nothing since the arm
   output logic        trig_out,
   output logic        trig_del_loadn,
   output logic        trig_del_move,
@@ -74,6 +77,19 @@ module awg_trigger
         end
       end
     end
+
+  // MISSED EDGES
+  // An edge while armed or playing that does not start the count, for
+  // instance one inside the guard after a shot, is counted and dropped.
+  logic taken;
+
+  assign taken = ready && !counting && !fired && edge_seen;
+
+  always_ff @(posedge clk_sample)
+    if (rst_sample || arm_taken)
+      missed <= '0;
+    else if (active && edge_seen && !taken && missed != '1)
+      missed <= missed + 1'b1;
 
   // TRIGGER OUT
   // A master sends one pulse per ready period and fires from its return

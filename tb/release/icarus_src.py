@@ -14,6 +14,9 @@ INSIDE = re.compile(r"\b([A-Za-z_][\w.\[\]:]*)\s+inside\s*\{([^{}]*)\}")
 ENUM_TYPE = re.compile(r"typedef\s+enum\b[^{]*\{[^}]*\}\s*(\w+)\s*;")
 CONDITIONAL = r"((?:^\s*|\)\s*))(%s)(\s*<=\s*)([^;]*\?[^;]*);"
 
+# The same holds for a task whose one argument is of an enum type.
+ENUM_TASK = r"task\s+automatic\s+(\w+)\s*\(\s*input\s+%s\s+\w+\s*\)\s*;"
+
 
 def rewrite(text):
     def expand(match):
@@ -27,6 +30,10 @@ def rewrite(text):
             pattern = re.compile(CONDITIONAL % variable, re.M)
             text, casts = pattern.subn(lambda m: "%s%s%s%s'(%s);" % (m.group(1), m.group(2), m.group(3),
                                                                      type_name, m.group(4)), text)
+            count += casts
+        for task in re.findall(ENUM_TASK % type_name, text):
+            pattern = re.compile(r"\b(%s)\(([^;()]*\?[^;()]*)\);" % task)
+            text, casts = pattern.subn(lambda m: "%s(%s'(%s));" % (m.group(1), type_name, m.group(2)), text)
             count += casts
     return text, count
 

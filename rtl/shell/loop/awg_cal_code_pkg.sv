@@ -70,13 +70,8 @@ package awg_cal_code_pkg;
   } src_t;
 
   // CONDITIONS
+  // The job conditions come first, in the order of their select bits.
   typedef enum logic [4:0] {
-    C_ALWAYS,
-    C_N,
-    C_C,
-    C_ZERO,         // acc == 0
-    C_BELOW30,      // acc < 2^30
-    C_E_NEG,
     C_PHASE_JOB,
     C_DELAY_JOB,
     C_TONE3,        // third tone of a delay lane
@@ -89,9 +84,23 @@ package awg_cal_code_pkg;
     C_LANE1_LATE,   // lane 1 in the late half
     C_HALF,
     C_DEFER,        // result check left to the late job
+    C_N,
+    C_C,
+    C_ZERO,         // acc == 0
+    C_BELOW30,      // acc < 2^30
+    C_E_NEG,
     C_INDEX0,
-    C_INDEX_NZ
+    C_ALWAYS
   } cond_t;
+
+  // The program ROM holds each condition one-hot in a word of its own: a set
+  // bit names the job condition or flag that must hold.
+  localparam int JOB_CONDITIONS  = 12;
+  localparam int FLAG_CONDITIONS = 6;
+
+  function automatic logic [17:0] condition_select(cond_t cond);
+    return cond == C_ALWAYS ? 18'd0 : 18'd1 << cond;
+  endfunction
 
   // REGISTER FILE
   // Blocks read by tone, lane or index start on a multiple of their size.
@@ -135,6 +144,22 @@ package awg_cal_code_pkg;
     logic [6:0]         count;
     logic signed [23:0] imm;
   } instr_t;
+
+  // The word as the ROM holds it. The condition has a word of its own, and
+  // its place marks a read of the register that the word before stores,
+  // which the hazard needs as the two move up. Valid neighbours in the
+  // pipeline are always neighbours in the ROM, since a taken jump flushes.
+  typedef struct packed {
+    op_t                op;
+    src_t               src;
+    logic [3:0]         spare;
+    logic               after_store;
+    logic               invert;
+    mode_t              mode;
+    logic [4:0]         location;
+    logic [6:0]         count;
+    logic signed [23:0] imm;
+  } rom_word_t;
 
   // ENCODING
   function automatic instr_t make(op_t op);
@@ -414,7 +439,7 @@ package awg_cal_code_pkg;
       A_REG_LOOP + 8'd13: return when(reg_op(OP_ST, R_DELAY0), C_INDEX0);
       A_REG_LOOP + 8'd14: return make(OP_INC);
       A_REG_LOOP + 8'd15: return make(OP_NOP);
-      A_REG_LOOP + 8'd16: return when(go(OP_JMP, A_REG_LOOP), C_INDEX_NZ);
+      A_REG_LOOP + 8'd16: return unless(go(OP_JMP, A_REG_LOOP), C_INDEX0);
       A_REG_LOOP + 8'd17: return make(OP_END);
 
       // LATE: the result check left by the delay step, then late_error(),
@@ -480,5 +505,38 @@ package awg_cal_code_pkg;
       default: return make(OP_END);
     endcase
   endfunction
+
+  // Field positions of an instruction, shared by both words. The ROM image is
+  // built by constant functions, and Icarus refuses a member select of a local
+  // struct there, so these two functions select fields by position.
+  localparam int AT_IMM      = 0;
+  localparam int AT_COUNT    = AT_IMM + 24;
+  localparam int AT_LOCATION = AT_COUNT + 7;
+  localparam int AT_MODE     = AT_LOCATION + 5;
+  localparam int AT_COND     = AT_MODE + $bits(mode_t) + 1;
+  localparam int AT_SRC      = AT_COND + $bits(cond_t);
+  localparam int AT_OP       = AT_SRC + $bits(src_t);
+
+  // An indexed address on either side counts as the same register.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic rom_word_t rom_entry(logic [7:0] address);
+    logic [$bits(instr_t)-1:0] here, ahead;
+    logic                      after_store;
+    here        = program_word(address);
+    ahead       = program_word(address - 8'd1);
+    after_store = address != 8'd0 && ahead[AT_OP +: $bits(op_t)] == OP_ST &&
+                  here[AT_SRC +: $bits(src_t)] == SRC_RF &&
+                  (here[AT_LOCATION +: 5] == ahead[AT_LOCATION +: 5] ||
+                   here[AT_MODE +: $bits(mode_t)] != AT_BASE || ahead[AT_MODE +: $bits(mode_t)] != AT_BASE);
+    here[AT_COND +: $bits(cond_t)] = $bits(cond_t)'(after_store);
+    return rom_word_t'(here);
+  endfunction
+
+  function automatic logic [17:0] rom_condition(logic [7:0] address);
+    logic [$bits(instr_t)-1:0] here;
+    here = program_word(address);
+    return condition_select(cond_t'(here[AT_COND +: $bits(cond_t)]));
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

@@ -259,10 +259,23 @@ module awg_cal_engine (
 
   // BUS REQUESTS
   // A request stays on the bus until it is taken. Every burst walks item
-  // from 0 to its last, one request per free slot, and ends once the last is taken.
-  logic        slot_free, burst_end, write_burst, issued_all;
+  // from 0 to its last, one request per free slot, and is over once the last
+  // is taken. The sequence moves on in the cycle after, and every state with
+  // a burst is left only then. Each state with a burst is entered together
+  // with a registered description of its requests, so the bus logic sees
+  // nothing of the state itself.
+  typedef struct packed {
+    logic       kept_layout;    // the kept registers, by item
+    logic       level, tune, delay, correct, mode;
+    logic       read;
+    logic       from_kept;      // the kept value is written back
+    logic       mode_on;
+    logic [3:0] last_item;
+  } burst_t;
+
+  burst_t      burst;
+  logic        slot_free, bursting, burst_over, issued_all, leave;
   logic [3:0]  item;
-  logic [3:0]  last_item;
   logic [3:0]  slot;
   logic [14:0] offset;
   logic [19:0] address;
@@ -270,74 +283,75 @@ module awg_cal_engine (
   logic [31:0] kept [16];
   logic [4:0]  kept_count;
 
-  assign slot_free   = !bm_valid || bm_ready;
-  assign burst_end   = slot_free && issued_all;
-  assign read_index  = item[2:0];
-  assign write_burst = state == EN_ZERO || state == EN_LEVEL || state == EN_MODE_ON || state == EN_TUNE ||
-                       state == EN_DELAY || state == EN_CORRECT || state == EN_RESTORE ||
-                       state == EN_MODE_OFF;
+  assign slot_free  = !bm_valid || bm_ready;
+  assign read_index = item[2:0];
+  assign leave      = stopping && !restoring;
+
+  function automatic burst_t burst_of(input engine_state_t s, input logic b);
+    burst_t d;
+    d             = '0;
+    d.kept_layout = s inside {EN_READ, EN_ZERO, EN_RESTORE};
+    d.level       = s == EN_LEVEL;
+    d.tune        = s == EN_TUNE;
+    d.delay       = s == EN_DELAY;
+    d.correct     = s == EN_CORRECT;
+    d.mode        = s inside {EN_MODE_ON, EN_MODE_OFF};
+    d.read        = s == EN_READ;
+    d.from_kept   = s == EN_RESTORE;
+    d.mode_on     = s == EN_MODE_ON;
+    if (d.kept_layout)
+      d.last_item = 4'd15;
+    else if (d.level || d.tune)
+      d.last_item = b ? 4'd3 : 4'd7;
+    else if (d.delay || d.correct)
+      d.last_item = 4'd7;
+    return d;
+  endfunction
 
   // Kept registers: A has DELAY and NCO_OFFSET of lanes 0 to 7, B has DELAY_I,
   // DELAY_Q, NCO_OFFSET and CAL_SKEW of pairs 0 to 3.
   always_comb begin
-    last_item = 4'd0;
-    slot    = {1'b0, item[2:0]};
-    offset  = OFF_CAL_FTW;
-    data    = shot_ftw;
-    address = ADDR_CAL_MODE;
-
-    case (state)
-      EN_READ, EN_ZERO, EN_RESTORE: begin
-        last_item = 4'd15;
-        data   = state == EN_RESTORE ? kept[item] : 32'd0;
-        if (variant_b) begin
-          slot = {2'b00, item[3:2]};
-          case (item[1:0])
-            2'd0:    offset = OFF_DELAY;
-            2'd1:    offset = OFF_DELAY_Q;
-            2'd2:    offset = OFF_NCO;
-            default: offset = OFF_CAL_SKEW;
-          endcase
-        end else begin
-          slot   = {1'b0, item[3:1]};
-          offset = item[0] ? OFF_NCO : OFF_DELAY;
-        end
+    slot   = {1'b0, item[2:0]};
+    offset = OFF_CAL_FTW;
+    if (burst.kept_layout) begin
+      if (variant_b) begin
+        slot = {2'b00, item[3:2]};
+        case (item[1:0])
+          2'd0:    offset = OFF_DELAY;
+          2'd1:    offset = OFF_DELAY_Q;
+          2'd2:    offset = OFF_NCO;
+          default: offset = OFF_CAL_SKEW;
+        endcase
+      end else begin
+        slot   = {1'b0, item[3:1]};
+        offset = item[0] ? OFF_NCO : OFF_DELAY;
       end
-      EN_LEVEL: begin
-        last_item = variant_b ? 4'd3 : 4'd7;
-        offset = OFF_CAL_AMP;
-        data   = {16'd0, level_q};
+    end else if (burst.level) begin
+      offset = OFF_CAL_AMP;
+    end else if (burst.delay) begin
+      if (variant_b) begin
+        slot   = {2'b00, item[2:1]};
+        offset = item[0] ? OFF_DELAY_Q : OFF_DELAY;
+      end else begin
+        offset = OFF_DELAY;
       end
-      EN_TUNE:
-        last_item = variant_b ? 4'd3 : 4'd7;
-      EN_DELAY: begin
-        last_item = 4'd7;
-        data   = {21'd0, delay_value};
-        if (variant_b) begin
-          slot   = {2'b00, item[2:1]};
-          offset = item[0] ? OFF_DELAY_Q : OFF_DELAY;
-        end else begin
-          offset = OFF_DELAY;
-        end
+    end else if (burst.correct) begin
+      if (variant_b) begin
+        slot   = {2'b00, item[1:0]};
+        offset = item[2] ? OFF_CAL_SKEW : OFF_NCO;
+      end else begin
+        offset = OFF_NCO;
       end
-      EN_CORRECT: begin
-        last_item = 4'd7;
-        data   = word_value;
-        if (variant_b) begin
-          slot   = {2'b00, item[1:0]};
-          offset = item[2] ? OFF_CAL_SKEW : OFF_NCO;
-        end else begin
-          offset = OFF_NCO;
-        end
-      end
-      EN_MODE_ON:  data = 32'd1;
-      EN_MODE_OFF: data = 32'd0;
-      default: ;
-    endcase
-
-    if (state != EN_MODE_ON && state != EN_MODE_OFF)
-      address = slot_address(slot, offset);
+    end
+    address = burst.mode ? ADDR_CAL_MODE : slot_address(slot, offset);
   end
+
+  assign data = (burst.from_kept ? kept[item] : 32'd0) |
+                (burst.level ? {16'd0, level_q} : 32'd0) |
+                (burst.tune ? shot_ftw : 32'd0) |
+                (burst.delay ? {21'd0, delay_value} : 32'd0) |
+                (burst.correct ? word_value : 32'd0) |
+                {31'd0, burst.mode_on};
 
   always_ff @(posedge clk)
     if (bm_rvalid)
@@ -347,16 +361,25 @@ module awg_cal_engine (
   // the two cycles after a job was handed to it.
   assign issue = (state == EN_CHECK && tones_rise) ||
                  ((state == EN_HANDOFF || state == EN_SYNC) && math_idle && !stopping) ||
-                 (state == EN_DELAY && burst_end && !(stopping && !restoring));
+                 (burst.delay && burst_over && !leave);
 
   always_ff @(posedge clk)
     math_idle <= !math_busy && !issue && !math_init && !math_measure && !math_registers && !math_late;
 
-
   // SEQUENCE
+  // An abort is acted on at the next safe point: the end of a burst or of a
+  // wait. The kept values are written back from there.
+  task automatic enter(input engine_state_t next);
+    state    <= next;
+    burst    <= burst_of(next, variant_b);
+    bursting <= burst_of(next, variant_b) != '0;
+  endtask
+
   always_ff @(posedge clk)
     if (rst) begin
       state      <= EN_IDLE;
+      burst      <= '0;
+      bursting   <= 1'b0;
       busy       <= 1'b0;
       done       <= 1'b0;
       ok         <= 1'b0;
@@ -378,6 +401,7 @@ module awg_cal_engine (
       late_half  <= 1'b0;
       item       <= '0;
       issued_all <= 1'b0;
+      burst_over <= 1'b0;
       kept_count <= '0;
     end else begin
       done           <= 1'b0;
@@ -396,166 +420,167 @@ module awg_cal_engine (
         kept_count <= kept_count + 1'b1;
 
       // Requests
-      if (slot_free && (state == EN_READ || write_burst)) begin
+      if (bursting && !burst_over && slot_free) begin
         bm_valid <= !issued_all;
         if (!issued_all) begin
-          bm_write   <= state != EN_READ;
+          bm_write   <= !burst.read;
           bm_addr    <= address;
           bm_wdata   <= data;
           item       <= item + 1'b1;
-          issued_all <= item == last_item;
+          issued_all <= item == burst.last_item;
         end else begin
-          item       <= '0;
-          issued_all <= 1'b0;
+          burst_over <= 1'b1;
         end
       end
 
-      // An abort waits for the request on the bus, then writes the kept values
-      // back. Reads are finished first, so every kept value is known.
-      if (stopping && !restoring && state != EN_RESTORE && slot_free && write_burst) begin
-        bm_valid   <= 1'b0;
+      // Every state with a burst is left with the burst over.
+      if (burst_over && (!burst.tune || leave || !math_holding)) begin
         item       <= '0;
         issued_all <= 1'b0;
-        restoring  <= 1'b1;
-        state      <= EN_RESTORE;
-      end else begin
-        case (state)
-          EN_IDLE:
-            if (start) begin
-              busy       <= 1'b1;
-              ok         <= 1'b0;
-              stopping   <= 1'b0;
-              restoring  <= 1'b0;
-              kept_count <= '0;
-              item       <= '0;
-              issued_all <= 1'b0;
-              state      <= EN_SETTINGS;
-            end
+        burst_over <= 1'b0;
+      end
 
-          EN_SETTINGS:
-            state <= EN_CHECK;
+      case (state)
+        EN_IDLE:
+          if (start) begin
+            busy       <= 1'b1;
+            ok         <= 1'b0;
+            stopping   <= 1'b0;
+            restoring  <= 1'b0;
+            kept_count <= '0;
+            item       <= '0;
+            issued_all <= 1'b0;
+            burst_over <= 1'b0;
+            enter(EN_SETTINGS);
+          end
 
-          EN_CHECK:
-            if (tones_rise) begin
-              math_init <= 1'b1;
-              state     <= EN_READ;
-            end else begin
-              busy  <= 1'b0;
-              done  <= 1'b1;
-              state <= EN_IDLE;
-            end
+        EN_SETTINGS:
+          enter(EN_CHECK);
 
-          EN_READ:
-            if (burst_end)
-              state <= EN_KEEP;
+        EN_CHECK:
+          if (tones_rise) begin
+            math_init <= 1'b1;
+            enter(EN_READ);
+          end else begin
+            busy  <= 1'b0;
+            done  <= 1'b1;
+            enter(EN_IDLE);
+          end
 
-          EN_KEEP:
-            if (kept_count == 5'd16)
-              state <= stopping ? EN_RESTORE : EN_ZERO;
+        EN_READ:
+          if (burst_over)
+            enter(EN_KEEP);
 
-          EN_ZERO:
-            if (burst_end)
-              state <= EN_LEVEL;
+        // Reads are finished first, so every kept value is known.
+        EN_KEEP:
+          if (kept_count[4])
+            enter(stopping ? EN_RESTORE : EN_ZERO);
 
-          EN_LEVEL:
-            if (burst_end)
-              state <= EN_MODE_ON;
+        EN_ZERO:
+          if (burst_over)
+            enter(leave ? EN_RESTORE : EN_LEVEL);
 
-          EN_MODE_ON:
-            if (burst_end)
-              state <= EN_TUNE;
+        EN_LEVEL:
+          if (burst_over)
+            enter(leave ? EN_RESTORE : EN_MODE_ON);
 
-          // The next shot restarts the receiver, so it waits until the
-          // arithmetic has copied the results of the last one.
-          EN_TUNE: begin
-            loop_sel  <= lane;
-            late_half <= half;
-            if (burst_end && !math_holding) begin
+        EN_MODE_ON:
+          if (burst_over)
+            enter(leave ? EN_RESTORE : EN_TUNE);
+
+        // The next shot restarts the receiver, so it waits until the
+        // arithmetic has copied the results of the last one.
+        EN_TUNE: begin
+          loop_sel  <= lane;
+          late_half <= half;
+          if (burst_over) begin
+            if (leave) begin
+              enter(EN_RESTORE);
+            end else if (!math_holding) begin
               shot_start <= 1'b1;
               rx_start   <= 1'b1;
               play       <= 1'b1;
-              state      <= EN_SHOT;
+              enter(EN_SHOT);
+            end
+          end
+        end
+
+        EN_SHOT:
+          enter(stopping ? EN_RESTORE : EN_RUN);
+
+        EN_RUN:
+          if (stopping) begin
+            enter(EN_RESTORE);
+          end else if (rx_done) begin
+            play  <= 1'b0;
+            enter(EN_HANDOFF);
+          end
+
+        // The receiver holds its results until the next rx_start, and the
+        // arithmetic takes them in its first cycle.
+        EN_HANDOFF:
+          if (stopping) begin
+            enter(EN_RESTORE);
+          end else if (math_idle) begin
+            math_measure <= 1'b1;
+            if (last_delay) begin
+              enter(EN_SYNC);
+            end else if (last_phase) begin
+              enter(EN_FINAL);
+            end else begin
+              enter(EN_TUNE);
             end
           end
 
-          EN_SHOT:
-            state <= stopping ? EN_RESTORE : EN_RUN;
-
-          EN_RUN:
-            if (stopping) begin
-              state <= EN_RESTORE;
-            end else if (rx_done) begin
-              play  <= 1'b0;
-              state <= EN_HANDOFF;
-            end
-
-          // The receiver holds its results until the next rx_start, and the
-          // arithmetic takes them in its first cycle.
-          EN_HANDOFF:
-            if (stopping) begin
-              state <= EN_RESTORE;
-            end else if (math_idle) begin
-              math_measure <= 1'b1;
-              if (last_delay) begin
-                state <= EN_SYNC;
-              end else if (last_phase) begin
-                state <= EN_FINAL;
-              end else begin
-                state <= EN_TUNE;
-              end
-            end
-
-          EN_SYNC:
-            if (stopping) begin
-              state <= EN_RESTORE;
-            end else if (math_idle) begin
-              math_registers <= 1'b1;
-              state          <= EN_REGISTERS;
-            end
-
-          EN_REGISTERS:
-            if (stopping) begin
-              state <= EN_RESTORE;
-            end else if (math_idle) begin
-              state <= EN_DELAY;
-            end
-
-          EN_DELAY:
-            if (burst_end) begin
-              math_late <= 1'b1;
-              state     <= EN_TUNE;
-            end
-
-          EN_FINAL:
-            if (stopping)
-              state <= EN_RESTORE;
-            else if (math_idle)
-              state <= math_valid ? EN_CORRECT : EN_RESTORE;
-
-          EN_CORRECT:
-            if (burst_end)
-              state <= EN_MODE_OFF;
-
-          EN_RESTORE: begin
-            restoring <= 1'b1;
-            if (burst_end)
-              state <= EN_MODE_OFF;
+        EN_SYNC:
+          if (stopping) begin
+            enter(EN_RESTORE);
+          end else if (math_idle) begin
+            math_registers <= 1'b1;
+            enter(EN_REGISTERS);
           end
 
-          EN_MODE_OFF:
-            if (burst_end) begin
+        EN_REGISTERS:
+          if (stopping || math_idle)
+            enter(stopping ? EN_RESTORE : EN_DELAY);
+
+        EN_DELAY:
+          if (burst_over) begin
+            math_late <= !leave;
+            enter(leave ? EN_RESTORE : EN_TUNE);
+          end
+
+        EN_FINAL:
+          if (stopping || math_idle)
+            enter(!stopping && math_valid ? EN_CORRECT : EN_RESTORE);
+
+        EN_CORRECT:
+          if (burst_over)
+            enter(leave ? EN_RESTORE : EN_MODE_OFF);
+
+        EN_RESTORE: begin
+          restoring <= 1'b1;
+          if (burst_over)
+            enter(EN_MODE_OFF);
+        end
+
+        EN_MODE_OFF:
+          if (burst_over) begin
+            if (leave) begin
+              enter(EN_RESTORE);
+            end else begin
               busy      <= 1'b0;
               done      <= 1'b1;
               ok        <= !restoring;
               loop_sel  <= '0;
               late_half <= 1'b0;
-              state     <= EN_IDLE;
+              enter(EN_IDLE);
             end
+          end
 
-          default:
-            state <= EN_IDLE;
-        endcase
-      end
+        default:
+          enter(EN_IDLE);
+      endcase
 
       // An abort in the cycle that would launch a shot cancels it.
       if (abort && busy) begin

@@ -13,7 +13,7 @@ module awg_cal_math
   input  logic [31:0]        tone_3,
   input  logic [31:0]        freq,
 
-  // JOBS, ONE-CYCLE PULSES TAKEN WHILE NOT BUSY
+  // JOBS, ONE-CYCLE PULSES GIVEN ONLY WHILE NOT BUSY
   input  logic               init,           // clears the checks and the delay sum
   input  logic               measure,        // one measurement, results on the receiver ports
   input  logic               delay_step,     // measure: a delay measurement
@@ -81,13 +81,13 @@ module awg_cal_math
   // Two fetch stages in the program ROM, instruction register with the bus
   // read, execute. Taken jumps cost four cycles.
   logic [7:0]         pc, return_pc;
-  instr_t             rom_word, ir;
+  rom_word_t          rom_word, ir;
   logic [OP_END:1]    ir_hot;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [OP_END:1]    x_hot;            // one-hot operation, some only used through the classes
   /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_off UNUSEDSIGNAL */
-  instr_t             x;                // src, mode and location are used in decode only
+  rom_word_t          x;                // src, mode and location are used in decode only
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]         fetch_pc, rom_pc, ir_pc, x_pc;
   logic               fetch_valid, rom_valid, ir_valid, x_valid, x_first;
@@ -114,15 +114,19 @@ module awg_cal_math
   logic signed [39:0]  response_re, response_im;
 
   // CONDITION
-  // Decided in decode from the job and the flags and carried into execute.
-  // The job's part is looked up as the word enters the instruction register.
-  // The program keeps every conditional instruction off the heels of the one
+  // Decided in decode and carried into execute. The ROM gives the condition
+  // one-hot. The job conditions are registered and looked up in pairs as the
+  // word enters the instruction register, the flags as it moves on. The
+  // program keeps every conditional instruction off the heels of the one
   // that sets its flag. A jump refetches, so even C_HALF after SETHALF is
   // seen right. Flags of acc are registered a cycle or two after acc.
-  logic       acc_zero, acc_below30;
-  logic       job_condition, ir_job_condition, condition, x_condition;
-  logic [7:0] flag_select, ir_flag_select, flag_values;
-  logic       x_run;
+  logic        acc_zero, acc_below30;
+  logic [17:0] rom_select;
+  logic [JOB_CONDITIONS - 1:0]  job_flags;
+  logic [JOB_CONDITIONS / 2 - 1:0] ir_job_fail;     // a pair's job condition fails
+  logic [FLAG_CONDITIONS - 1:0] ir_flag_select, flag_values;
+  logic        condition, x_condition;
+  logic        x_run;
 
   logic [3:0] acc_quarter_zero;
 
@@ -133,37 +137,15 @@ module awg_cal_math
     acc_below30 <= acc[63:30] == '0;
   end
 
-  always_comb begin
-    job_condition = 1'b1;
-    case (rom_word.cond)
-      C_PHASE_JOB:    job_condition = job_phase;
-      C_DELAY_JOB:    job_condition = job_delay;
-      C_TONE3:        job_condition = job_tone == 2'd2;
-      C_SAME0:        job_condition = same_tone[job_tone][0];
-      C_SAME1:        job_condition = same_tone[job_tone][1];
-      C_SAME2:        job_condition = same_tone[job_tone][2];
-      C_SAME3:        job_condition = same_tone[job_tone][3];
-      C_QLANE:        job_condition = variant_b && job_lane[0];
-      C_QLANE_PAIRED: job_condition = variant_b && job_lane[0] && job_lane != 3'd1;
-      C_LANE1_LATE:   job_condition = job_lane == 3'd1 && job_half;
-      C_HALF:         job_condition = job_half;
-      C_DEFER:        job_condition = job_defer;
-      default: ;
-    endcase
-    case (rom_word.cond)
-      C_N:        flag_select = 8'b0000_0010;
-      C_C:        flag_select = 8'b0000_0100;
-      C_ZERO:     flag_select = 8'b0000_1000;
-      C_BELOW30:  flag_select = 8'b0001_0000;
-      C_E_NEG:    flag_select = 8'b0010_0000;
-      C_INDEX0:   flag_select = 8'b0100_0000;
-      C_INDEX_NZ: flag_select = 8'b1000_0000;
-      default:    flag_select = 8'b0000_0001;
-    endcase
-  end
+  // In the order of cond_t.
+  always_ff @(posedge clk)
+    job_flags <= {job_defer, job_half, job_lane == 3'd1 && job_half,
+                  variant_b && job_lane[0] && job_lane != 3'd1, variant_b && job_lane[0],
+                  same_tone[job_tone][3], same_tone[job_tone][2], same_tone[job_tone][1], same_tone[job_tone][0],
+                  job_tone == 2'd2, job_delay, job_phase};
 
-  assign flag_values = {!index_zero, index_zero, exponent[7], acc_below30, acc_zero, c_flag, n_flag, 1'b1};
-  assign condition   = (ir_job_condition && (ir_flag_select & flag_values) != '0) ^ ir.invert;
+  assign flag_values = {index_zero, exponent[7], acc_below30, acc_zero, c_flag, n_flag};
+  assign condition   = (ir_job_fail == '0 && (ir_flag_select & ~flag_values) == '0) ^ ir.invert;
   assign x_run       = x_valid && x_condition;
 
   // BIT LENGTH
@@ -200,20 +182,23 @@ module awg_cal_math
   logic x_hold, x_step, x_branch, hazard, advance;
   logic repeat_op, unit_op, length_op, alu_op, unit_busy;
   logic repeat_more;                    // repeat_count is not zero
+  logic length_done;                    // fifth cycle of TOP or NORM, the bit length known
   logic x_second;                       // second cycle in execute
   logic hold;                           // the hold of the first three cycles
   logic mul_start, div_start, cordic_start, filter_start;
   logic [7:0] ir_class, x_class;        // repeated, unit start, ALU writing acc, wrap, right shift,
                                         // branch, holds its second cycle, shifts acc
-  logic       ir_holds;                 // holds its first cycle
+  logic       rom_holds, ir_holds;      // holds its first cycle
   logic signed [7:0] excess, excess_next;
   logic              excess_positive;
+  logic signed [7:0] exponent_topped;   // e after TOP, a cycle behind excess like its sign
 
   assign excess_next = acc_nonzero ? 8'(leading) + 8'sd1 - 8'(x.count) : -8'(x.count);
 
   always_ff @(posedge clk) begin
     excess          <= excess_next;
     excess_positive <= excess > 0;
+    exponent_topped <= x.imm[1] ? exponent - 8'(excess <<< 1) : exponent + excess;
   end
 
   // Instruction classes are decoded ahead, like the one-hot operation. The
@@ -245,19 +230,27 @@ module awg_cal_math
     else
       first_count = x.count;
 
-  assign x_step    = x_valid && repeat_op && !x_first && !x_second && repeat_more;
+  // repeat_more is only set from the second cycle of a repeated operation
+  // in execute, so it marks its steps.
+  assign x_step    = repeat_more;
   assign x_hold    = hold || repeat_more || unit_busy;
   assign x_branch  = x_run && x_class[5];
 
   // A register read in decode must follow the write of the instruction ahead.
-  // The match is found as both move up, with the valid bits they will have.
-  // An indexed address on either side counts as a match. A hazard clears
-  // x_valid, so it lasts one cycle.
-  logic store_match;
-
+  // The ROM marks such a read, and the hazard is registered as both move up,
+  // with the valid bits they will have. It clears x_valid, so it lasts one
+  // cycle. One left over from a taken branch only costs that cycle.
   assign advance = !x_hold && !hazard;
 
   // DECODE
+  // What the hold needs is decoded as the word enters the instruction
+  // register, the rest in decode.
+  always_comb begin
+    rom_holds = rom_word.op inside {OP_SHR, OP_SHL, OP_SHRC, OP_SHRNE, OP_MULSHR, OP_MULSHRE, OP_TOP, OP_NORM,
+                                    OP_MULGO, OP_DIVGO, OP_CORGO, OP_LATEGO, OP_LD, OP_LDQ, OP_ADD, OP_ADDR,
+                                    OP_SUB, OP_NEG, OP_NEGN, OP_ABSN, OP_DECN, OP_WRAP, OP_CMPLT, OP_CMPP};
+  end
+
   always_comb
     for (int k = 1; k <= OP_END; k++)
       ir_hot[k] = ir.op == op_t'(k);
@@ -271,7 +264,6 @@ module awg_cal_math
     ir_class[5] = ir.op inside {OP_JMP, OP_CALL, OP_RET, OP_END};
     ir_class[6] = ir_class[0] || ir_class[1];
     ir_class[7] = ir.op inside {OP_SHL, OP_SHR, OP_SHRNE, OP_SHRC};
-    ir_holds    = ir_class[6] || ir_class[2] || ir_class[3] || ir.op == OP_CMPLT || ir.op == OP_CMPP;
   end
 
   // The register address is formed as the word enters the instruction
@@ -286,21 +278,28 @@ module awg_cal_math
 
   // Sources that hold still through a job (immediate, receiver results as
   // taken, settings) are chosen as the instruction enters execute and merged
-  // in the first ALU cycle. The rest are picked in decode with a one-hot select.
+  // in the first ALU cycle. The rest are picked in decode. Both selects are
+  // one-hot from the word entering the instruction register.
   logic signed [63:0] steady, x_steady;
   logic [5:0]         ir_source, rom_source;    // register file, product, quotient, angle, responses
+  logic [6:0]         ir_steady, rom_steady;    // CR, CI, PA, PB, FREQ, SPAN, IMM
+
+  assign steady = (ir_steady[0] ? 64'(snap_cr) : 64'sd0) |
+                  (ir_steady[1] ? 64'(snap_ci) : 64'sd0) |
+                  (ir_steady[2] ? {11'd0, snap_pa} : 64'sd0) |
+                  (ir_steady[3] ? {11'd0, snap_pb} : 64'sd0) |
+                  (ir_steady[4] ? {32'd0, freq} : 64'sd0) |
+                  (ir_steady[5] ? {32'd0, span_3} : 64'sd0) |
+                  (ir_steady[6] ? 64'(ir.imm) : 64'sd0);
 
   always_comb begin
-    case (ir.src)
-      SRC_CR:   steady = 64'(snap_cr);
-      SRC_CI:   steady = 64'(snap_ci);
-      SRC_PA:   steady = {11'd0, snap_pa};
-      SRC_PB:   steady = {11'd0, snap_pb};
-      SRC_FREQ: steady = {32'd0, freq};
-      SRC_SPAN: steady = {32'd0, span_3};
-      SRC_IMM:  steady = 64'(ir.imm);
-      default:  steady = '0;
-    endcase
+    rom_steady[0] = rom_word.src == SRC_CR;
+    rom_steady[1] = rom_word.src == SRC_CI;
+    rom_steady[2] = rom_word.src == SRC_PA;
+    rom_steady[3] = rom_word.src == SRC_PB;
+    rom_steady[4] = rom_word.src == SRC_FREQ;
+    rom_steady[5] = rom_word.src == SRC_SPAN;
+    rom_steady[6] = rom_word.src == SRC_IMM;
     rom_source[0] = rom_word.src == SRC_RF;
     rom_source[1] = rom_word.src == SRC_P;
     rom_source[2] = rom_word.src == SRC_QUOTIENT;
@@ -317,14 +316,12 @@ module awg_cal_math
                (ir_source[5] ? 64'(response_im) : 64'sd0);
 
   // ALU
-  // One 64-bit add over two cycles: the first conditions both operands, picks
-  // the carry and adds the low 24 bits, the second adds the other 40. CMPP
-  // forms acc - p - 1, whose sign says p >= acc for the product's sum of squares.
+  // One 64-bit add over two cycles: the first conditions both operands and
+  // picks the carry, the second adds. CMPP forms acc - p - 1, whose sign says
+  // p >= acc for the product's sum of squares.
   logic               b_invert, b_clear;
-  logic               a_keep, a_invert, carry, carry_mid;
-  logic signed [63:0] operand_a, operand_b, sum;
-  logic [39:0]        high_a, high_b;
-  logic [23:0]        sum_low;
+  logic               a_keep, a_invert, carry, addend_carry;
+  logic signed [63:0] operand_a, operand_b, addend_a, addend_b, sum;
 
   assign b_invert = x_hot[OP_SUB] || x_hot[OP_CMPLT] || x_hot[OP_CMPP] || x_hot[OP_DECN];
   assign b_clear  = x_hot[OP_NEG] || x_hot[OP_NEGN] || x_hot[OP_ABSN] || x_hot[OP_DECN];
@@ -339,12 +336,12 @@ module awg_cal_math
   end
 
   always_ff @(posedge clk) begin
-    {carry_mid, sum_low} <= 25'(operand_a[23:0]) + 25'(operand_b[23:0]) + 25'(carry);
-    high_a               <= operand_a[63:24];
-    high_b               <= operand_b[63:24];
+    addend_a     <= operand_a;
+    addend_b     <= operand_b;
+    addend_carry <= carry;
   end
 
-  assign sum = {high_a + high_b + 40'(carry_mid), sum_low};
+  assign sum = addend_a + addend_b + 64'(addend_carry);
 
   // ACCUMULATOR
   // Only one multiplexer follows the adder. The shifts and the wrap are
@@ -386,7 +383,8 @@ module awg_cal_math
     .clk     (clk),
     .enable  (advance),
     .address (pc),
-    .word    (rom_word)
+    .word    (rom_word),
+    .select  (rom_select)
   );
 
   // A reset or an abort takes effect a cycle late, which no job can follow
@@ -398,7 +396,7 @@ module awg_cal_math
 
   // A branch or an empty pipeline never holds, so advance is high then and
   // the pipeline registers may take their don't-care values.
-  assign start_job = !running && (init || measure || registers || late);
+  assign start_job = init || measure || registers || late;
   assign move      = advance;
 
   // Control
@@ -447,7 +445,7 @@ module awg_cal_math
       job_half <= measure && half;
     else if (x_run && x_hot[OP_SETHALF])
       job_half <= 1'b1;
-    if (start_job && measure) begin
+    if (measure) begin
       snap_cr   <= cross_re;
       snap_ci   <= cross_im;
       snap_pa   <= power_a;
@@ -468,8 +466,12 @@ module awg_cal_math
       ir          <= rom_word;
       ir_address  <= rom_address;
       ir_source   <= rom_source;
-      ir_job_condition <= job_condition;
-      ir_flag_select   <= flag_select;
+      ir_steady   <= rom_steady;
+      ir_holds    <= rom_holds;
+      for (int k = 0; k < JOB_CONDITIONS / 2; k++)
+        ir_job_fail[k] <= (rom_select[2 * k] && !job_flags[2 * k]) ||
+                          (rom_select[2 * k + 1] && !job_flags[2 * k + 1]);
+      ir_flag_select   <= rom_select[JOB_CONDITIONS +: FLAG_CONDITIONS];
       ir_pc       <= rom_pc;
       x           <= ir;
       x_hot       <= ir_hot;
@@ -486,17 +488,13 @@ module awg_cal_math
       x_second <= x_first;
     end
 
-  always_comb
-    store_match = ir.op == OP_ST && rom_source[0] &&
-                  (rom_word.location == ir.location || rom_word.mode != AT_BASE || ir.mode != AT_BASE);
-
   always_ff @(posedge clk)
     if (stop || start_job) begin
       hold   <= 1'b0;
       hazard <= 1'b0;
     end else if (move) begin
       hold   <= ir_valid && ir_holds;
-      hazard <= running && !x_branch && store_match && rom_valid && ir_valid;
+      hazard <= rom_word.after_store && rom_valid && ir_valid;
     end else begin
       hold   <= x_valid && ((x_first && x_class[6]) || (x_second && unit_op));
       hazard <= 1'b0;
@@ -530,10 +528,10 @@ module awg_cal_math
     end
 
     // Shift counts, bit length less count
-    if (x_valid && length_op && !x_first && !x_second && !repeat_more) begin
+    if (length_done) begin
       shift_count <= x_hot[OP_TOP] && !excess_positive ? 8'sd0 : excess;
       if (x_hot[OP_TOP] && excess_positive)
-        exponent <= x.imm[1] ? exponent - 8'(excess <<< 1) : exponent + excess;
+        exponent <= exponent_topped;
     end
 
     if (x_valid && repeat_op && x_second)
@@ -547,6 +545,8 @@ module awg_cal_math
       repeat_more <= count_q != '0;
     else if (x_step)
       repeat_more <= repeat_count != 7'd1;
+
+    length_done <= !stop && !start_job && !move && x_step && repeat_count == 7'd1 && length_op;
   end
 
   assign busy    = running;

@@ -311,7 +311,7 @@ module tb_shell;
     wait (clk_fallback === 1'b0 && rst_sample === 1'b0);
     check(clk_fallback === 1'b0, "power-on returns to the reference by itself");
     sample_cycles(50);
-    read_expect(A_ID, 32'h4157_000A, "ID");
+    read_expect(A_ID, 32'h4157_100A, "ID");
     read_expect(A_STATE, 0, "STATE idle with every flag clear after power-on");
     check(mute === 1'b0, "mute low after power-on on the reference");
 
@@ -511,6 +511,7 @@ module tb_shell;
           write_expect(A_CMD, CMD_ABORT, HS_OK, "abort");
         end
         wait_state(ST_IDLE, 5, "idle");
+        sample_cycles(100);
       end
       check(first_hit >= 0 && monotonic, "earlier triggers are ignored, later ones fire");
       check(dut_first_ready_hits > 0, "a trigger edge in the first armed cycle fires the shot");
@@ -711,7 +712,7 @@ module tb_shell;
       region_memory[int'(A_REGION_ID)] = 32'hB;
       write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4");
       read_word(A_ID, word);
-      check(word == 32'h4157_000B, $sformatf("ID %h takes the variant from REGION_ID", word));
+      check(word == 32'h4157_100B, $sformatf("ID %h takes the variant from REGION_ID", word));
       dut.u_loop.u_engine.run_cycles = 100;
       write_expect(A_CMD, CMD_CALIBRATE, HS_OK, "calibrate");
       wait_state(ST_IDLE, 5, "idle");
@@ -719,7 +720,7 @@ module tb_shell;
       region_memory[int'(A_REGION_ID)] = 32'hA;
       write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4");
       read_word(A_ID, word);
-      check(word == 32'h4157_000A, $sformatf("ID %h back to variant A", word));
+      check(word == 32'h4157_100A, $sformatf("ID %h back to variant A", word));
     end
 
     // REFERENCE LOSS IN MID-SHOT
@@ -785,13 +786,17 @@ module tb_shell;
     write_expect(A_SHOTS, 0, HS_OK, "SHOTS 0");
     write_expect(A_CMD, CMD_ARM, HS_OK, "arm");
     wait_state(ST_ARMED, 20, "armed");
+    // Each shot of 40 samples is followed by an edge inside its guard.
     for (int shot = 0; shot < 3; shot++) begin
       trigger_at(2000 + 1000 * shot);
-      sample_cycles(60);
+      sample_cycles(40);
+      trigger_at(0);
+      sample_cycles(100);
     end
     read_word(A_STATE, word);
     check(word[2:0] == ST_ARMED, "SHOTS 0 stays armed after three shots");
     read_expect(A_SHOTS_DONE, 3, "SHOTS_DONE counts every shot");
+    read_expect(A_TRIG_MISSED, 3, "TRIG_MISSED counts an edge inside each guard");
     write_expect(A_CMD, CMD_ABORT, HS_OK, "abort ends SHOTS 0");
     wait_state(ST_IDLE, 5, "idle after abort");
     write_step(0, 20, 8'h80, 1'b1, 200000);
