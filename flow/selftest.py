@@ -13,13 +13,13 @@ PYTHON = sys.executable
 results = []
 
 
-def run(arguments, cwd=ROOT):
-    completed = subprocess.run([PYTHON, *map(str, arguments)], cwd=cwd, capture_output=True, text=True)
+def run(arguments, cwd=ROOT, env=None):
+    completed = subprocess.run([PYTHON, *map(str, arguments)], cwd=cwd, env=env, capture_output=True, text=True)
     return completed.returncode, completed.stdout + completed.stderr
 
 
-def expect(label, arguments, should_pass, message=None, cwd=ROOT):
-    code, output = run(arguments, cwd)
+def expect(label, arguments, should_pass, message=None, cwd=ROOT, env=None):
+    code, output = run(arguments, cwd, env)
     passed = (code == 0) == should_pass and (message is None or message in output)
     results.append(passed)
     print(f"{'ok  ' if passed else 'FAIL'} {label}")
@@ -200,6 +200,20 @@ with tempfile.TemporaryDirectory() as scratch:
            cwd=work)
     failing = [*stage[:-3], "false"]
     expect("stage reports a failing command", failing, False, "FAILED", cwd=work)
+
+    # A changed tool binary reruns the stage, with the same inputs and command.
+    tools = work / "tools"
+    tools.mkdir()
+    fake = tools / "ecppack"
+    fake.write_text("#!/bin/sh\ncp \"$1\" \"$2\"\n")
+    fake.chmod(0o755)
+    with_tool = [ROOT / "scripts/stage.py", "--stamps", work / "stamps", "pack", "--in", work / "input.txt",
+                 "--out", work / "packed.txt", "--", "ecppack", work / "input.txt", work / "packed.txt"]
+    tool_env = dict(os.environ, PATH=f"{tools}:{os.environ['PATH']}")
+    expect("stage runs a tool the first time", with_tool, True, "done", cwd=work, env=tool_env)
+    expect("stage skips an unchanged tool", with_tool, True, "up to date", cwd=work, env=tool_env)
+    fake.write_text("#!/bin/sh\n# rebuilt\ncp \"$1\" \"$2\"\n")
+    expect("stage reruns on a changed tool", with_tool, True, "done", cwd=work, env=tool_env)
 
 failed = results.count(False)
 print(f"selftest: {len(results) - failed} of {len(results)} passed")

@@ -4,6 +4,7 @@ import glob
 import hashlib
 import json
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -22,9 +23,30 @@ def expand(patterns):
     return sorted(set(files))
 
 
-def digest(name, inputs, command):
+# A new build of a tool can keep its version string, so the key takes the
+# content of the executable itself, found on PATH as the command names it.
+TOOLS = ("yosys", "nextpnr-ecp5", "ecppack", "verilator", "iverilog")
+
+
+def tool_versions(command):
+    versions = {}
+    for word in command:
+        if os.path.basename(word) not in TOOLS or word in versions:
+            continue
+        path = shutil.which(word)
+        if path is None:
+            sys.exit(f"stage: tool '{word}' not found on PATH")
+        hasher = hashlib.sha256()
+        with open(os.path.realpath(path), "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                hasher.update(block)
+        versions[word] = hasher.hexdigest()
+    return versions
+
+
+def digest(name, inputs, command, versions):
     hasher = hashlib.sha256()
-    hasher.update(json.dumps([name, command]).encode())
+    hasher.update(json.dumps([name, command, versions], sort_keys=True).encode())
     for path in inputs:
         hasher.update(path.encode() + b"\0")
         with open(path, "rb") as handle:
@@ -51,7 +73,8 @@ def main():
     inputs = expand(arguments.inputs)
     stamp_dir = Path(arguments.stamps)
     stamp = stamp_dir / f"{arguments.name}.json"
-    key = digest(arguments.name, inputs, command)
+    versions = tool_versions(command)
+    key = digest(arguments.name, inputs, command, versions)
     outputs_present = all(os.path.isfile(path) for path in arguments.outputs)
 
     if stamp.is_file() and outputs_present and not arguments.force:
@@ -82,7 +105,7 @@ def main():
         return 1
 
     stamp.write_text(json.dumps({"key": key, "seconds": seconds, "inputs": inputs, "outputs": arguments.outputs,
-                                 "command": command},
+                                 "command": command, "tools": versions},
                                 indent=1) + "\n")
     print(f"stage {arguments.name}: done in {seconds:.1f} s")
     return 0
