@@ -6,6 +6,16 @@ SHELL_X = (0, 55)
 SHELL_Y = (36, 94)
 SHELL_PREFIX = "u_shell."
 REGION_PREFIXES = ("g_region_a.u_region.", "g_region_b.u_region.")
+
+# Each lane or pair gets rectangles of its own that hold its multipliers and block RAMs (DSP rows at
+# Y 10, 34, 58, EBR rows at Y 22, 46, 70, 82), the same as in the out-of-context runs of the regions.
+UNIT_PLANS = {
+    "g_region_a.u_region.": ("g_lane[{}].u_lane.", [
+        [(0, 0, 27, 35)], [(28, 0, 55, 35)], [(56, 0, 73, 47)], [(74, 0, 91, 47)],
+        [(92, 0, 108, 47)], [(109, 0, 126, 47)], [(56, 48, 90, 94)], [(91, 48, 126, 94)]]),
+    "g_region_b.u_region.": ("g_pair[{}].u_pair.", [
+        [(0, 0, 44, 35)], [(45, 0, 89, 35), (56, 36, 89, 47)], [(90, 0, 126, 47)], [(56, 48, 126, 94)]]),
+}
 INSERTED_CARRY = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB([01])$")
 
 
@@ -52,6 +62,33 @@ for bel in ctx.getBels():
     if location.y >= SHELL_Y[0] and not in_shell(location):
         ctx.addBelToRegion("region", bel)
 
+def add_rectangles(name, rectangles):
+    x0, y0, x1, y1 = rectangles[0]
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    if len(rectangles) > 1:
+        for bel in ctx.getBels():
+            location = ctx.getBelLocation(bel)
+            if any(a <= location.x <= c and b <= location.y <= d for a, b, c, d in rectangles[1:]):
+                ctx.addBelToRegion(name, bel)
+
+
+for region_prefix, (unit_prefix, plan) in UNIT_PLANS.items():
+    for unit, rectangles in enumerate(plan):
+        for x0, y0, x1, y1 in rectangles:
+            if not (x1 < SHELL_X[0] or x0 > SHELL_X[1] or y1 < SHELL_Y[0] or y0 > SHELL_Y[1]):
+                raise RuntimeError(f"constrain_regions: unit {unit} of {region_prefix} overlaps the shell")
+
+
+def unit_of(stable):
+    for region_prefix, (unit_prefix, plan) in UNIT_PLANS.items():
+        if stable.startswith(region_prefix):
+            rest = stable[len(region_prefix):]
+            for unit in range(len(plan)):
+                if rest.startswith(unit_prefix.format(unit)):
+                    return region_prefix, unit
+    return None
+
+
 # CELLS
 # The maps and vectors of the Python API cannot feed a comprehension, so they are walked in loops.
 stable_names = {}
@@ -72,15 +109,33 @@ for name, cell in ctx.cells:
     if sinks and all(sink.startswith(SHELL_PREFIX) for sink in sinks):
         stable_names[name] = f"{SHELL_PREFIX}$glue${name}"
 counts = {"shell": 0, "region": 0}
+unit_counts = {}
 for name, stable in stable_names.items():
     if stable.startswith(SHELL_PREFIX):
         ctx.constrainCellToRegion(name, "shell")
         counts["shell"] += 1
     elif stable.startswith(REGION_PREFIXES):
-        ctx.constrainCellToRegion(name, "region")
+        owner = unit_of(stable)
+        if owner is None:
+            ctx.constrainCellToRegion(name, "region")
+        else:
+            region_prefix, unit = owner
+            if (region_prefix, unit) not in unit_counts:
+                add_rectangles(f"unit{unit}", UNIT_PLANS[region_prefix][1][unit])
+                unit_counts[(region_prefix, unit)] = 0
+            ctx.constrainCellToRegion(name, f"unit{unit}")
+            unit_counts[(region_prefix, unit)] += 1
         counts["region"] += 1
 
 print(f"constrain_regions: {counts['shell']} shell cells in X {SHELL_X[0]}-{SHELL_X[1]} "
       f"Y {SHELL_Y[0]}-{SHELL_Y[1]}, {counts['region']} region cells outside")
 if counts["shell"] == 0:
     raise RuntimeError("constrain_regions: no shell cells found")
+for region_prefix, (unit_prefix, plan) in UNIT_PLANS.items():
+    placed = [unit_counts.get((region_prefix, unit), 0) for unit in range(len(plan))]
+    if any(placed):
+        print(f"constrain_regions: {region_prefix} cells per unit {placed}")
+        if min(placed) == 0:
+            raise RuntimeError(f"constrain_regions: a unit of {region_prefix} has no cells")
+if counts["region"] and not unit_counts:
+    raise RuntimeError("constrain_regions: no lane or pair cells found")
