@@ -113,9 +113,20 @@ with tempfile.TemporaryDirectory() as scratch:
         "Info: \t            MULT18X18D:     0/   156     0%",
         "",
         "Info: Routing complete.",
+        "Info: Critical path report for clock 'clk' (posedge -> posedge):",
+        "Info:       type curr  total name",
+        "Info:   clk-to-q  0.46  0.46 Source a_TRELLIS_FF_Q.Q",
+        "Info:    routing  1.34  1.80 Net a (30,80) -> (30,83)",
+        "Info:      logic  0.21  2.01 Source b_LUT4_Z.F",
+        "Info:    routing  0.12  2.13 Net b (30,83) -> (30,83)",
+        "Info:      setup  0.00  2.13 Source c_TRELLIS_FF_Q.DI",
+        "Info: 0.67 ns logic, 1.46 ns routing",
+        "",
         "Info: Max frequency for clock 'clk': 150.00 MHz (PASS at 125.00 MHz)",
         ""])
+    without_path = "\n".join(line for line in good_log.splitlines() if "ns logic" not in line)
     for name, text in (("good", good_log), ("unrouted", good_log.replace("Routing complete", "Routing stopped")),
+                       ("nopath", without_path),
                        ("garbled", good_log.replace("(PASS at 125.00 MHz)", "(PASS at 125 MHz, 3 paths)")),
                        ("slow", good_log.replace("150.00 MHz (PASS", "110.00 MHz (FAIL"))):
         run_dir = Path(scratch) / name
@@ -130,6 +141,10 @@ with tempfile.TemporaryDirectory() as scratch:
            "no constraint of its own")
     expect("unrouted run is caught", [report, "--ooc", Path(scratch) / "unrouted"], False, "Routing complete")
     expect("unparsed timing line is caught", [report, "--ooc", Path(scratch) / "garbled"], False, "unparsed")
+    expect("good report names the worst path", [report, "--ooc", "--expect", "clk", Path(scratch) / "good"], True,
+           "a_TRELLIS_FF_Q.Q -> c_TRELLIS_FF_Q.DI, 1 logic cells")
+    expect("incomplete critical path is caught", [report, "--ooc", "--expect", "clk", Path(scratch) / "nopath"], False,
+           "no complete critical path")
     expect("missed clock target is caught", [report, "--ooc", Path(scratch) / "slow"], False, "110.00 MHz")
     expect("full report without a routed netlist is caught", [report, Path(scratch) / "good"], False, "routed.json")
 

@@ -70,6 +70,41 @@ def parse_log(path):
     return fmax, no_paths, hold_violations, utilisation
 
 
+def parse_paths(path):
+    """Start, end, LUT levels and the logic and routing delays of each clock's critical path after routing."""
+    lines = Path(path).read_text().splitlines()
+    routed = [index for index, line in enumerate(lines) if line.startswith("Info: Routing complete.")]
+    paths = {}
+    clock = None
+    for line in lines[routed[-1]:] if routed else []:
+        header = re.match(r"Info: Critical path report for clock '([^']+)' \((\w+) -> (\w+)\):", line)
+        if header:
+            clock = clock_name(header.group(1))
+            paths[clock] = {"start": None, "end": None, "levels": 0, "edges": f"{header.group(2)} -> {header.group(3)}"}
+            continue
+        if clock is None:
+            continue
+        if line.startswith("Info: Critical path report for"):
+            clock = None
+            continue
+        entry = paths[clock]
+        row = re.match(r"Info:\s+(clk-to-q|logic|setup|routing|source)\s+[-0-9.]+\s+[-0-9.]+\s+(?:Source|Net)\s+(\S+)", line)
+        if row:
+            kind, name = row.groups()
+            if kind in ("clk-to-q", "source") and entry["start"] is None:
+                entry["start"] = name
+            elif kind == "logic":
+                entry["levels"] += 1
+            elif kind == "setup":
+                entry["end"] = name
+            continue
+        total = re.fullmatch(r"Info: ([0-9.]+) ns logic, ([0-9.]+) ns routing", line.strip())
+        if total:
+            entry["logic_ns"], entry["routing_ns"] = float(total.group(1)), float(total.group(2))
+            clock = None
+    return paths
+
+
 # ROUTED NETLIST
 
 def parse_routed(path):
@@ -300,6 +335,17 @@ def main():
             else:
                 failures.append(f"clock {net} is constrained but missing from the timing report")
                 print(f"{net:<16}{target:>11g}{'-':>14}{'-':>10}  MISSING")
+
+        paths = parse_paths(run / "nextpnr.log")
+        print("\nworst path of each clock")
+        for net in targets:
+            if net not in fmax:
+                continue
+            entry = paths.get(net)
+            if not entry or not entry["start"] or not entry["end"] or "logic_ns" not in entry:
+                raise ReportError(f"clock {net}: no complete critical path report after routing")
+            print(f"  {net}: {entry['start']} -> {entry['end']}, {entry['levels']} logic cells, "
+                  f"{entry['logic_ns']:.2f} ns logic, {entry['routing_ns']:.2f} ns routing")
 
         if hold_violations:
             failures.append(f"nextpnr lists {hold_violations} hold violations")
