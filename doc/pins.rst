@@ -373,3 +373,88 @@ The shell is confined to a rectangle of nextpnr tiles, X (column) 0 to 55 and Y 
 The counts are of nextpnr BELs inside and outside the rectangle.
 
 ``flow/constrain_regions.py`` gives nextpnr the rectangle after packing, so every shell cell must land inside it and every region cell outside it. ``scripts/pnr_report.py`` fails a run in which any cell is on the wrong side.
+
+Lanes and pairs
+~~~~~~~~~~~~~~~
+
+Inside the region side every lane (variant A) and every pair (variant B) has rectangles of its own, the same in the full-size runs and in the out-of-context runs of ``flow/ooc_region.sh``, so the out-of-context figures carry over to the device. Each rectangle holds the multipliers and block RAMs of its unit close to its logic. DSP rows lie at Y 10, 34 and 58 and EBR rows at Y 22, 46, 70 and 82, so the lanes in the lower band share two DSP rows and the two upper lanes take the right-hand half of the shell's rows. The boundary registers and the region's common slot are held only to the region side.
+
+.. list-table:: Variant A, one lane each (a lane uses 11 EBR and 11 MULT18)
+   :header-rows: 1
+
+   * - Lane
+     - Tiles (X, Y)
+     - LUT4
+     - EBR
+     - MULT18
+   * - 0
+     - 0-27, 0-35
+     - 6,448
+     - 11
+     - 24
+   * - 1
+     - 28-55, 0-35
+     - 6,944
+     - 13
+     - 24
+   * - 2
+     - 56-73, 0-47
+     - 6,048
+     - 14
+     - 14
+   * - 3
+     - 74-91, 0-47
+     - 6,048
+     - 16
+     - 16
+   * - 4
+     - 92-108, 0-47
+     - 5,712
+     - 14
+     - 14
+   * - 5
+     - 109-126, 0-47
+     - 5,376
+     - 12
+     - 12
+   * - 6
+     - 56-90, 48-94
+     - 12,040
+     - 28
+     - 14
+   * - 7
+     - 91-126, 48-94
+     - 11,696
+     - 28
+     - 14
+
+.. list-table:: Variant B, one pair each (a pair uses 19 EBR and 27 MULT18)
+   :header-rows: 1
+
+   * - Pair
+     - Tiles (X, Y)
+     - LUT4
+     - EBR
+     - MULT18
+   * - 0
+     - 0-44, 0-35
+     - 10,664
+     - 19
+     - 38
+   * - 1
+     - 45-89, 0-35 and 56-89, 36-47
+     - 14,152
+     - 33
+     - 38
+   * - 2
+     - 90-126, 0-47
+     - 11,760
+     - 28
+     - 28
+   * - 3
+     - 56-126, 48-94
+     - 23,736
+     - 56
+     - 28
+
+The counts are of nextpnr BELs in each rectangle. Lane 0 has exactly the 11 block RAMs it needs and pairs 2 and 3 one multiplier more than theirs, so a unit that grows by a block RAM or two multipliers needs a new plan.
