@@ -8,7 +8,8 @@ include flow/flow.mk
 
 JOBS ?= 6
 
-.PHONY: ci lint model-test unit unit-lane unit-host unit-shell unit-loop unit-cal unit-pair sim spurs mc model faults fourstate coverage netlist-smoke
+.PHONY: ci lint model-test unit unit-lane unit-host unit-shell unit-loop unit-cal unit-pair sim spurs mc model faults fourstate coverage netlist-smoke \
+        crossings crossings-netlist crossings-selftest io-timing
 
 # CI
 ci:
@@ -72,6 +73,34 @@ coverage:
 
 netlist-smoke:
 	bash tb/release/netlist_smoke.sh
+
+# CLOCK CROSSINGS AND I/O TIMING
+# One routed run per call, for example make crossings RUN=build/pnr/A-1 or RUN=build/flow/ci_A.
+RUN ?= $(PNR_DIR)/$(VARIANT)-$(SEED)
+
+crossings:
+	$(PYTHON) scripts/crossings.py $(RUN) --out build/cdc/$(notdir $(RUN))
+
+# Structure only, on the packed netlist of variant A. The fault plant runs this one.
+crossings-netlist: assemble-A
+	$(NEXTPNR) $(DEVICE) --lpf $(LPF) --json $(FLOW_DIR)/top_A.json --pre-pack flow/split_constants.py \
+	  --pack-only --write $(FLOW_DIR)/packed_A.json --log $(FLOW_DIR)/packed_A.log --quiet
+	$(PYTHON) scripts/crossings.py --netlist $(FLOW_DIR)/packed_A.json --out build/cdc/packed_A
+
+CROSSING_CASE = $(PYTHON) scripts/crossings.py tests/cases/crossings/$(1) --clocks tests/cases/crossings/clocks.csv \
+  --pins tests/cases/crossings/pins.csv --out build/cdc/cases/$(1)
+
+crossings-selftest:
+	$(call CROSSING_CASE,gray_good)
+	for case in single_flop gray_skew sdf_unparsed; do \
+	  if $(call CROSSING_CASE,$$case); then echo "crossings-selftest: $$case passed"; exit 1; fi; \
+	done
+
+flow-selftest: crossings-selftest
+
+# Both variants of one seed, budgets of doc/io_budgets.rst
+io-timing:
+	$(PYTHON) scripts/io_timing.py $(PNR_DIR)/A-$(SEED) $(PNR_DIR)/B-$(SEED) --json build/release/io_timing.json
 
 # PLANTED FAULTS
 faults:

@@ -137,6 +137,7 @@ release-%: synth lock
 	  > $(PNR_DIR)/$*/summary.txt || status=1; \
 	cat $(PNR_DIR)/$*/summary.txt; \
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/$*/routed.json -o $(PNR_DIR)/$*/placement.png || status=1; \
+	$(PYTHON) scripts/crossings.py $(PNR_DIR)/$* --out $(PNR_DIR)/$*/crossings || status=1; \
 	exit $$status
 
 # CI PLACE, ROUTE AND PACK

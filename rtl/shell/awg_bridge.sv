@@ -148,8 +148,16 @@ module awg_bridge
   always_ff @(posedge clk_sample)
     blocked <= rst_sample || s_req || c_hold_s;
 
+  // The hold crosses from a register, because the decode of the state can
+  // glitch as the state moves. It follows the state one clk_ctrl cycle late,
+  // and both waits of the state machine are for the answer to it.
+  logic c_hold_q;
+
+  always_ff @(posedge clk_ctrl)
+    c_hold_q <= rst_ctrl || c_hold;
+
   awg_sync #(.WIDTH(1), .STAGES(2)) u_hold_to_sample (
-    .clk(clk_sample), .d(c_hold), .q(c_hold_s)
+    .clk(clk_sample), .d(c_hold_q), .q(c_hold_s)
   );
 
   awg_sync #(.WIDTH(2), .STAGES(2)) u_handshake_to_ctrl (

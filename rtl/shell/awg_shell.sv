@@ -294,8 +294,13 @@ module awg_shell #(
   logic                        active_ctrl;
   logic [LED_STRETCH_LOG2-1:0] link_stretch;
 
+  logic                        active_q;   // the state decode, registered before it crosses
+
+  always_ff @(posedge clk_sample)
+    active_q <= active;
+
   awg_sync #(.WIDTH(1), .STAGES(2)) u_active_sync (
-    .clk(clk_ctrl), .d(active), .q(active_ctrl)
+    .clk(clk_ctrl), .d(active_q), .q(active_ctrl)
   );
 
   always_ff @(posedge clk_ctrl)

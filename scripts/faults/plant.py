@@ -36,6 +36,9 @@ def plant(row, work):
                                 stderr=subprocess.STDOUT, timeout=1800)
     if result.returncode == 0:
         return row["id"], "missed", f"check {row['check']} passed with the fault planted (log {log})"
+    # A check that make does not know fails without running, which is no catch.
+    if "No rule to make target" in log.read_text():
+        return row["id"], "error", f"make has no target {row['check']} (log {log})"
     return row["id"], "caught", f"check {row['check']} failed as required (log {log})"
 
 

@@ -1,0 +1,442 @@
+Clock crossings
+===============
+
+Every crossing of the design passes one of four synchronizer kinds, and the DCSC select is handled on its own.
+
+- Two-flop synchronizer (``awg_sync``). The first flop takes the signal straight from the other domain with no logic in front, and the second flop takes only the first. The trigger is the one case where the first stage is an I/O register (the input DDR cell of ``trig_in``).
+- Gray pointer. A bus of two-flop synchronizers whose source bits come from one Gray-coded register. These are the pointer crossings ``u_wr_to_rd`` and ``u_rd_to_wr`` of every ``awg_async_fifo`` and the three frame counters of ``awg_host`` (``answered_gray``, ``dropped_gray``, ``other_gray``).
+- Held data. The memory of an ``awg_async_fifo`` is read in the destination domain only after the write pointer has crossed, so each word is held stable in the source domain while its qualifier passes the pointer synchronizer. The memory is distributed RAM in four FIFOs and block RAM in the request FIFO.
+- Reset synchronizer (``awg_reset_sync``). The request sets a chain of three flops at once and the release shifts a zero through it on the clock of the domain.
+
+The DCSC select lines are driven straight from ``clk_fallback``, a ``clk_ctrl`` register in ``awg_clocks``. The DCSC runs in multiplexer mode and can glitch, so the clock controller raises ``sample_hold`` 16 ``clk_ctrl`` cycles before it changes ``clk_fallback`` and drops it 16 cycles after. ``sample_hold`` sets the ``clk_sample`` reset synchronizer, so every ``clk_sample`` register is held in reset across the switch. The script checks that the select is driven from one register with no logic. It does not check the hold sequence.
+
+Method
+------
+
+``scripts/crossings.py`` reads nextpnr's routed netlist, the SDF, the log and ``report.json`` of one run, together with ``doc/clocks.csv`` and ``doc/pins.csv``. The steps are listed below.
+
+- Every register is found with its clock pin: ``TRELLIS_FF``, the I/O registers of ``IOLOGIC`` and ``SIOLOGIC``, both ports of ``DP16KD``, ``MULT18X18D`` and the write port of distributed RAM. In the 36-bit mode of a ``DP16KD`` both data buses belong to the write port A.
+- Each clock net is traced back through ``DCCA`` buffers to a source of ``doc/clocks.csv`` (PLL output, DCSC output or clock pin). A register whose clock reaches no such source, or a table clock that is not in the netlist, stops the script.
+- Every net gets the set of domains that launch onto it, through combinational cells only. Register outputs launch in their clock. Input pins are asynchronous except the ADC pins (``clk_sample``) and the RGMII receive pins (``clk_rx``). PLL lock outputs are asynchronous. Distributed RAM launches its stored data in its write clock.
+- A crossing is a register input that sees any domain other than its own clock. Each one is classified by the rules of the kinds above. Anything else is reported as ``unsynchronized`` and fails.
+
+The routed delays give the bounds below. All delays are the maximum of the SDF triples. :math:`T_D` and :math:`T_S` are the destination and source periods, :math:`t_{CQ}` a clock-to-output delay, :math:`t_r` a route delay and :math:`t_{su}` a setup time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Kind
+     - Bound
+     - Reported
+   * - two-flop
+     - :math:`T_D - (t_{CQ,1} + t_{r,12} + t_{su,2}) > 0`
+     - route delay into the first flop, resolution time between the stages
+   * - Gray pointer
+     - :math:`\max_i a_i - \min_i a_i < \min(T_S, T_D)` with :math:`a_i = t_{CQ,i} + t_{r,i}` into the first flop
+     - bit skew
+   * - held data
+     - :math:`d_{data} + t_{su} - d_q < T_D`
+     - data path, qualifier path, :math:`K`, exact slack
+   * - reset
+     - chain of at least two stages
+     - stages
+
+The Gray bound takes the shorter of the two periods because the pointer can step once per source cycle, and the skew must settle before the next step reaches the synchronizer.
+
+For held data, :math:`d_q` is the earliest arrival of a pointer bit at its first flop and :math:`d_{data}` the latest arrival of stored data at a capture register, both measured from the write clock edge that stores the word and steps the pointer. The first flop of the qualifier can sample the new pointer at the first destination edge after :math:`d_q`, and the capture register loads the word :math:`K` destination edges later, where :math:`K` is the number of register stages from the first flop of the qualifier to the capture register. The word is safe when
+
+.. math::
+
+   d_{data} + t_{su} - d_q < K \cdot T_D
+
+:math:`K` is at least 2 (the two synchronizer stages) and is 3 or 4 in this design, because the registered empty flag and the read register follow. We require the stricter :math:`d_{data} + t_{su} - d_q < T_D` and report the exact slack as well. Distributed RAM has no write-clock-to-output arc in the nextpnr timing model, so :math:`d_{data}` starts from an assumed 1.0 ns from the write clock edge to the RAM output. The block RAM crossing lies inside the RAM and has no routed delay to bound. It is checked for :math:`K \ge 2` from the pointer synchronizer to the read port.
+
+Crossings and clock reports
+---------------------------
+
+No false path or multicycle constraint is used, and none is needed. nextpnr 0.11 keys a timing domain by the clock net at the register and applies a period only to a path whose launch and capture are on the same net. A path between two different nets is listed in the cross-domain section of the log with its maximum delay and is never checked against a period. Two nets that trace back to one common driver are treated as related, but that only adds their clock-to-clock delay to the cross-domain figure. It never gives the path a period. From run A-1:
+
+.. code-block:: text
+
+   Info: Max delay posedge $glbnet$clk_ctrl                -> posedge $glbnet$clk_tx                 : 2.21 ns
+   Info: Max delay posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$clk_ctrl               : 1.59 ns
+   Info: Max delay posedge clk_sample                      -> posedge $glbnet$clk_ctrl               : 1.69 ns
+
+``report.json`` gives ``fmax`` only for the four same-net clocks. A crossing would therefore be timed as a same-clock path only if both of its ends sat on one net. The script checks that every clock of the table reaches its registers on exactly one net and that the two ends of every crossing are on different nets. Paths from pins into I/O registers and from the PLL lock outputs are not timed by nextpnr at all. The script lists them as notes.
+
+The clock nets that nextpnr sees are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Net at the registers
+   * - ``clk_ctrl``
+     - ``$glbnet$clk_ctrl``
+   * - ``clk_rx``
+     - ``$glbnet$rgmii_rxc$TRELLIS_IO_IN``
+   * - ``clk_sample``
+     - ``clk_sample``
+   * - ``clk_tx``
+     - ``$glbnet$clk_tx``
+   * - ``clk_txc``
+     - ``$glbnet$clk_txc``
+
+Results
+-------
+
+The figures are from runs A-1 and B-2 of commit fcfdcc3 (shell locked, seeds 1 and 2). Both variants have the same 37 crossings, because every crossing is in the shell. 35 are synchronized and 2 fail in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Count
+     - Worst figure, A-1
+     - Worst figure, B-2
+     - Bound
+   * - two-flop
+     - 11
+     - resolution 6.007 ns (``trig_in`` input cell)
+     - resolution 6.000 ns (``trig_in`` input cell)
+     - > 0
+   * - Gray pointer
+     - 13
+     - skew 0.702 ns (request FIFO ``u_wr_to_rd``)
+     - skew 0.524 ns (request FIFO ``u_wr_to_rd``)
+     - 8.000 ns
+   * - held data
+     - 5
+     - 2.296 ns (response FIFO)
+     - 2.323 ns (response FIFO)
+     - 8.000 ns
+   * - reset
+     - 5
+     - 3 stages
+     - 3 stages
+     - 2 stages
+   * - clock select
+     - 1
+     - ``u_clocks.fallback`` register
+     - ``u_clocks.fallback`` register
+     - no logic
+   * - unsynchronized
+     - 2
+     - fail
+     - fail
+     - none allowed
+
+The longest route into a first flop is 4.322 ns, from the crystal PLL lock output to ``u_clocks.u_sync`` in both runs. The first stages of the Gray pointers leave at least 6.236 ns (A-1) and 6.217 ns (B-2) for resolution.
+
+Two-flop synchronizers
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Signal
+     - From
+     - To
+     - Route in, A-1 (ns)
+     - Resolution, A-1 (ns)
+     - Resolution, B-2 (ns)
+   * - ``trig_in`` input DDR cell, ``u_trigger.u_sync``
+     - ``trig_in`` pin
+     - async
+     - ``clk_sample``
+     - 0.100
+     - 6.007
+     - 6.000
+   * - ``u_bridge.u_handshake_to_ctrl``
+     - ``s_req``
+     - ``clk_sample``
+     - ``clk_ctrl``
+     - 0.425
+     - 18.908
+     - 18.908
+   * - ``u_bridge.u_handshake_to_ctrl``
+     - ``s_ack``
+     - ``clk_sample``
+     - ``clk_ctrl``
+     - 0.425
+     - 19.172
+     - 19.172
+   * - ``u_clocks.u_sync``
+     - ``ref_10m`` pin
+     - async
+     - ``clk_ctrl``
+     - 1.253
+     - 18.680
+     - 18.680
+   * - ``u_clocks.u_sync``
+     - reference PLL lock
+     - async
+     - ``clk_ctrl``
+     - 4.228
+     - 18.711
+     - 19.099
+   * - ``u_clocks.u_sync``
+     - crystal PLL lock
+     - async
+     - ``clk_ctrl``
+     - 4.322
+     - 18.311
+     - 18.311
+   * - ``u_clocks.u_sync``
+     - ``rst_sample``
+     - ``clk_sample``
+     - ``clk_ctrl``
+     - 0.958
+     - 18.330
+     - 18.349
+   * - ``u_fallback_sync``
+     - ``fallback``
+     - ``clk_ctrl``
+     - ``clk_sample``
+     - 1.241
+     - 6.674
+     - 6.707
+   * - ``u_host.u_mdio.u_sync``
+     - ``mdio`` pin
+     - async
+     - ``clk_ctrl``
+     - 1.796
+     - 19.172
+     - 19.172
+   * - ``u_host.u_por_rx``
+     - ``por_ctrl``
+     - ``clk_ctrl``
+     - ``clk_rx``
+     - 2.192
+     - 6.125
+     - 6.106
+   * - ``u_host.u_por_tx``
+     - ``por_ctrl``
+     - ``clk_ctrl``
+     - ``clk_tx``
+     - 1.166
+     - 7.172
+     - 7.172
+
+Gray pointers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - From
+     - To
+     - Bits
+     - Skew, A-1 (ns)
+     - Skew, B-2 (ns)
+   * - ``u_bridge.u_commands.u_wr_to_rd``
+     - ``clk_ctrl``
+     - ``clk_sample``
+     - 5
+     - 0.443
+     - 0.443
+   * - ``u_bridge.u_commands.u_rd_to_wr``
+     - ``clk_sample``
+     - ``clk_ctrl``
+     - 5
+     - 0.238
+     - 0.238
+   * - ``u_bridge.u_responses.u_wr_to_rd``
+     - ``clk_sample``
+     - ``clk_ctrl``
+     - 5
+     - 0.195
+     - 0.195
+   * - ``u_bridge.u_responses.u_rd_to_wr``
+     - ``clk_ctrl``
+     - ``clk_sample``
+     - 5
+     - 0.409
+     - 0.409
+   * - ``u_host.u_request_fifo.u_wr_to_rd``
+     - ``clk_rx``
+     - ``clk_ctrl``
+     - 10
+     - 0.702
+     - 0.524
+   * - ``u_host.u_request_fifo.u_rd_to_wr``
+     - ``clk_ctrl``
+     - ``clk_rx``
+     - 10
+     - 0.453
+     - 0.288
+   * - ``u_host.u_arp_fifo.u_wr_to_rd``
+     - ``clk_rx``
+     - ``clk_tx``
+     - 3
+     - 0.177
+     - 0.177
+   * - ``u_host.u_arp_fifo.u_rd_to_wr``
+     - ``clk_tx``
+     - ``clk_rx``
+     - 3
+     - 0.025
+     - 0.025
+   * - ``u_host.u_response_fifo.u_wr_to_rd``
+     - ``clk_ctrl``
+     - ``clk_tx``
+     - 6
+     - 0.204
+     - 0.419
+   * - ``u_host.u_response_fifo.u_rd_to_wr``
+     - ``clk_tx``
+     - ``clk_ctrl``
+     - 6
+     - 0.072
+     - 0.072
+   * - ``u_host.u_counts_sync`` (``answered_gray``)
+     - ``clk_rx``
+     - ``clk_ctrl``
+     - 8
+     - 0.250
+     - 0.250
+   * - ``u_host.u_counts_sync`` (``dropped_gray``)
+     - ``clk_rx``
+     - ``clk_ctrl``
+     - 8
+     - 0.397
+     - 0.397
+   * - ``u_host.u_counts_sync`` (``other_gray``)
+     - ``clk_rx``
+     - ``clk_ctrl``
+     - 8
+     - 0.221
+     - 0.221
+
+Held data
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - From
+     - To
+     - :math:`K`
+     - :math:`d_{data} + t_{su} - d_q`, A-1 (ns)
+     - :math:`d_{data} + t_{su} - d_q`, B-2 (ns)
+   * - ``u_bridge.u_commands`` (distributed RAM)
+     - ``clk_ctrl``
+     - ``clk_sample``
+     - 3
+     - 0.036
+     - 0.036
+   * - ``u_bridge.u_responses`` (distributed RAM)
+     - ``clk_sample``
+     - ``clk_ctrl``
+     - 4
+     - 1.629
+     - 1.629
+   * - ``u_host.u_arp_fifo`` (distributed RAM)
+     - ``clk_rx``
+     - ``clk_tx``
+     - 3
+     - 1.740
+     - 1.708
+   * - ``u_host.u_response_fifo`` (distributed RAM)
+     - ``clk_ctrl``
+     - ``clk_tx``
+     - 3
+     - 2.296
+     - 2.323
+   * - ``u_host.u_request_fifo`` (block RAM)
+     - ``clk_rx``
+     - ``clk_ctrl``
+     - 3
+     - inside the RAM
+     - inside the RAM
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Request from
+     - Domain
+     - Stages
+   * - ``u_resets.u_lock``
+     - crystal PLL lock
+     - ``clk_ctrl``
+     - 3
+   * - ``u_resets.u_rx``
+     - ``por_ctrl``
+     - ``clk_rx``
+     - 3
+   * - ``u_resets.u_tx``
+     - ``por_ctrl``
+     - ``clk_tx``
+     - 3
+   * - ``u_resets.u_sample``
+     - ``por_ctrl``, ``sample_hold``, ``clk_fallback``, reference PLL lock
+     - ``clk_sample``
+     - 3
+   * - ``u_resets.u_sample_por``
+     - ``por_ctrl``
+     - ``clk_sample``
+     - 3
+
+``u_resets.u_ctrl`` takes ``por_ctrl`` in its own clock and is not a crossing.
+
+Failing crossings
+~~~~~~~~~~~~~~~~~
+
+Both failures are a combinational decode in front of the first flop, so a glitch of the decode while the source state changes can be captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Source
+     - Fix
+   * - ``u_active_sync`` (``clk_sample`` to ``clk_ctrl``)
+     - ``active`` in ``awg_sequencer``, a decode of ``state``
+     - register ``active`` in ``clk_sample`` before the synchronizer
+   * - ``u_bridge.u_hold_to_sample`` (``clk_ctrl`` to ``clk_sample``)
+     - ``c_hold`` in ``awg_bridge``, a decode of ``state``
+     - register ``c_hold`` in ``clk_ctrl`` before the synchronizer
+
+Running the check
+-----------------
+
+The script takes a run folder and writes ``crossings.txt`` and ``crossings.json`` to the folder given with ``--out``. It ends with the line ``crossings: N found, N synchronized, N failing`` and exits with 1 on a failing crossing or bound and with 2 on a missing file or clock, a register on an unknown clock or an unparsed SDF line.
+
+.. code-block:: text
+
+   python3 scripts/crossings.py build/pnr/A-1 --out build/cdc/A-1
+
+With ``--netlist`` it reads a packed netlist instead (``nextpnr-ecp5 --pack-only``) and checks the structure without delays. Fault F8 is caught this way, since it takes only synthesis and packing.
+
+The cases in ``tests/cases/crossings`` are small hand-written runs with their own clock and pin tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - ``gray_good``
+     - 1 crossing, 0 failing, exit 0
+   * - ``single_flop``
+     - Gray pointer with one stage, 2 unsynchronized, exit 1
+   * - ``gray_skew``
+     - bit skew 8.300 ns against 8.000 ns, exit 1
+   * - ``sdf_unparsed``
+     - unparsed SDF line, exit 2
+
+What is not checked
+-------------------
+
+- No MTBF is computed, because we have no metastability constants for the ECP5 flip-flop. The resolution time is reported instead.
+- nextpnr writes zero clock-network delays into the SDF, so clock skew between domains is not part of any bound.
+- The write-to-output time of distributed RAM is the assumed 1.0 ns given above.
+- The hold of the sample domain around a DCSC switch is not checked. The shell testbench runs the reference-loss sequence but does not assert that ``rst_sample`` is high at every change of ``clk_fallback``.
+- A Gray bus is recognized by its source register name (``*_gray``). That the register really holds a Gray code is covered by the FIFO and host testbenches.
