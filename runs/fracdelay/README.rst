@@ -50,3 +50,168 @@ The runs below wrote their tables outside the source tree and left the committed
 Holding the group delay of every fraction within 1/64 sample of nominal, so that any two lanes agree to 1/32 sample, needs a weight near 100. The filters then droop by up to 1.57 dB at 0.35 fs and by 0.49 dB already at 0.20 fs, against 0.44 dB and 0.16 dB now. Because the fraction of each lane is set by calibration, that droop would change a lane's amplitude at a high carrier by up to 18% from one calibration to the next, which a lab would see directly as a rotation-angle error. We therefore kept the committed table.
 
 The limit is the tap count under the gain cap, not the fit. Eight taps cannot hold flat gain and flat group delay together at 0.35 fs. Ten taps fit the multiplier budget of both variants (two more products per lane), but they move the filter centre, the nominal delay and ``LAT_REGION``, so the group-delay spread of 0.16 sample near 0.35 fs (under 0.026 sample up to 0.30 fs) stays a known issue.
+
+Ten taps
+========
+
+We lengthened the filters to ten taps with the centre on tap 4, so ``h[0]`` is the unit impulse at tap 4 and ``h[f]`` approximates a delay of ``4 + f/64`` samples. The constraints are those of the eight-tap table (DC gain exactly 1, no gain above 1 up to fs/2, 18-bit coefficients, 64 fractions), and the fit is the weighted one above with the phase weight unchanged at 10. The candidate tables were written outside the source tree::
+
+    python3 model/fracdelay.py --taps 10 --group-weight W --figures --out build/frac2/pkg_10_W.sv
+
+The spread is the largest difference between the group-delay errors of two fractions at the same carrier, which is what two lanes on different fractions show. Fraction 0 is an exact impulse, so the spread is at least the worst error of a single fraction and at most twice it. Envelope skew is the group-delay difference against lane 0 that the Monte Carlo reports but does not score (p95 of the worst lane, variant A, 20 boards, seed 1), so it also holds the 1/64-sample step of ``DELAY``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps, group weight
+     - Phase-delay error (sample)
+     - Group-delay error to 0.35 fs (sample)
+     - Group-delay spread to 0.35 fs (sample)
+     - Group-delay error to 0.30 fs (sample)
+     - Lowest gain to 0.30 fs (dB)
+     - Lowest gain to 0.35 fs (dB)
+     - Envelope skew p95 (sample)
+   * - 8, 0 (committed)
+     - 0.00282
+     - 0.0818
+     - 0.1636
+     - 0.0131
+     - -0.156
+     - -0.435
+     - 0.1632
+   * - 10, 0
+     - 0.00220
+     - 0.0398
+     - 0.0796
+     - 0.0077
+     - -0.051
+     - -0.118
+     -
+   * - 10, 3
+     - 0.00442
+     - 0.0147
+     - 0.0295
+     - 0.0062
+     - -0.051
+     - -0.170
+     -
+   * - 10, 10
+     - 0.00378
+     - 0.0122
+     - 0.0244
+     - 0.0053
+     - -0.068
+     - -0.281
+     - 0.0316
+   * - 10, 20
+     - 0.00313
+     - 0.0102
+     - 0.0205
+     - 0.0044
+     - -0.113
+     - -0.400
+     - 0.0277
+   * - 10, 30
+     - 0.00264
+     - 0.0088
+     - 0.0176
+     - 0.0038
+     - -0.149
+     - -0.484
+     - 0.0250
+   * - 10, 100
+     - 0.00154
+     - 0.0050
+     - 0.0099
+     - 0.0022
+     - -0.258
+     - -0.733
+     -
+
+Ten taps meet every bar for group weights from 3 to about 24. Below 3 the spread exceeds 1/32 sample, and above 24 the filters droop more than the committed table at 0.35 fs. We chose a weight of 20. At 10 the filters alone spread by 0.0244 sample, but with the ``DELAY`` step the envelope skew of lane 1 reaches 0.0316 sample, just over 1/32. At 20 every bar holds:
+
+- group-delay spread 0.0205 sample to 0.35 fs (every fraction within 0.0102 sample of nominal, inside the 1/64 of the first attempt)
+- phase-delay error 0.00313 sample against the 0.005 of ``model/tests/test_tables.py``
+- lowest gain -0.113 dB to 0.30 fs and -0.400 dB to 0.35 fs, against -0.156 dB and -0.435 dB now
+- peak gain 1.000034 to fs/2, as quantized
+
+The phase-delay error rises from 0.00282 sample, so the figure quoted for it in the specification and in the loopback note would change. A phase weight of 500 with a group weight of 15 keeps it at 0.00261, but leaves only 0.02 dB of the gain margin at 0.35 fs.
+
+Cost
+----
+
+The lane gets two more products and one more pair sum. The fifth pair sum enters the last stage of the adder tree, which becomes a three-input sum in both variants as it already was in variant B, where the offset moves into that fifth pair sum in the same cycle. No stage is added, so a variant A lane still needs 29 cycles, a pair 42, and ``LAT_REGION`` stays 48 in both variants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MULT18
+     - 8 taps
+     - 10 taps
+   * - variant A lane
+     - 11
+     - 13
+   * - variant B pair
+     - 27
+     - 31
+   * - region A (of 132 outside the shell)
+     - 88
+     - 104
+   * - region B (of 132 outside the shell)
+     - 108
+     - 124
+   * - shell
+     - 7
+     - 7
+
+Synthesis of ``awg_lane_output`` alone (``synth_ecp5 -nowidelut``, ``PAD`` 6) grows from 964 to 1,247 LUT4, 186 to 203 CCU2C and 1,164 to 1,405 flip-flops without the offset, and from 1,040 to 1,247 LUT4, 185 to 212 CCU2C and 1,180 to 1,406 flip-flops with it.
+
+Region B then holds 124 of its 132 multipliers (94%), with 8 to spare instead of 24. The lane and pair rectangles of the floorplan in ``doc/pins.rst``, used by the full-size and the out-of-context runs, hold too few sites: 12 for lane 5 of region A, which needs 13, and 28 for pairs 2 and 3 of region B, which need 31. Both floorplans must be recut before the change can be placed. In variant B the multipliers of pairs 2 and 3 must come from the rectangles of pairs 0 and 1, and pair 0 already has exactly its 19 block RAMs.
+
+Delay range and shell
+---------------------
+
+A ten-tap filter centred on tap 4 cannot delay by less than 4 samples without reading a sample later than ``t``. The first version of the change kept the lowest ``D64`` at 192 and read that sample past the delay line, and the lane unit testbench failed on lane 6 (``DELAY`` -300 and -320), whose output before ``t = 0`` already carried ``h[f][0] x[0]``::
+
+    basic_a: MISMATCH cycle 1192 group 1 lane 6: got -1 expected 0
+    hops_a: MISMATCH cycle 2624 group 1 lane 6: got 22 expected 0
+
+The lowest ``D64`` is therefore 256, the lowest ``DELAY`` that calibration writes is -256 instead of -320, and ``Dint = (D64 >> 6) - 4`` runs from 0 to 14. The nominal delay of 8 samples and the upper bound of 1,215 stay. The shell changes too. ``awg_cal_late.sv`` holds the coefficients in its own block RAM and now sums ten taps, with 16 entries per fraction in the same EBR, and the calibration program takes the new lower limit.
+
+Checks
+------
+
+The change was prepared on a copy of the tree and checked there. It is not applied, and the committed table is still the eight-tap one.
+
+- ``model/tests``: 110 passed, with a new check of the group-delay spread and the gain floor that fails on the ten-tap tables of weight 0 (spread) and 100 (gain)
+- lane unit testbench: 7,005 passed, 0 failed
+- pair unit testbench: 10 passed, 0 failed
+- calibration unit testbench: 20 passed, 0 failed, and fault F5 moved onto the widened tap counter still fails 13 cases
+- lint of the whole design (``verilator --lint-only -Wall``): clean, as without the change
+- out-of-context place and route at 167 MHz, seed 1: lane 210.97 MHz (215.19 MHz with eight taps), pair 184.20 MHz (183.69 MHz with eight taps), with 13 and 31 registered multipliers, and the worst paths lie outside the filter
+
+The Monte Carlo ran on 200 boards per variant (seed 1, ``--boards 200``). Every lane passes on every board in both variants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Skew p95 (sample)
+     - Skew max (sample)
+     - Phase p95 (degree)
+     - Phase max (degree)
+     - Envelope skew p95 (sample)
+   * - A
+     - 0.0120
+     - 0.0134
+     - 0.0053
+     - 0.0074
+     - 0.0251
+   * - B
+     - 0.0120
+     - 0.0133
+     - 0.0056
+     - 0.0110
+     - 0.0251
+
+Not run: the Monte Carlo on 1,000 boards, the top-level testbench and full-device place and route of either variant. The calibration unit testbench ran on the calibration sources as they stood before the rework of the calibration program now in the tree, because with the current sources its build stops on warnings with eight taps as with ten. The documents that give the tap count, the multiplier counts and the ``D64`` range are not updated.
