@@ -352,14 +352,29 @@ module awg_sequencer
   assign marker_before = marker_pipe[MARKER_STAGES];
   assign marker_late   = marker_now[8] || marker_before[8];
 
+  // An abort or a reset empties the pipe in effect: the outputs are held at
+  // zero until every older stage has drained. Clearing the pipe itself
+  // would put its 500 flip-flops on one reset net.
+  logic                                  marker_abort;
+  logic [$clog2(MARKER_STAGES + 2)-1:0] marker_kill;
+
+  assign marker_abort = (state == SQ_PLAYING || state == SQ_TAIL) && cmd_abort;
+
+  always_ff @(posedge clk_sample) begin
+    marker_pipe[0] <= play ? {late_last, current_markers} : 9'd0;
+    for (int i = 1; i <= MARKER_STAGES; i++) marker_pipe[i] <= marker_pipe[i-1];
+  end
+
   always_ff @(posedge clk_sample)
-    if (rst_sample || (state == SQ_PLAYING && cmd_abort)) begin
-      for (int i = 0; i <= MARKER_STAGES; i++) marker_pipe[i] <= '0;
+    if (rst_sample || marker_abort) begin
+      marker_kill <= $bits(marker_kill)'(MARKER_STAGES + 1);
+      marker_rise <= '0;
+      marker_fall <= '0;
+    end else if (marker_kill != '0) begin
+      marker_kill <= marker_kill - 1'b1;
       marker_rise <= '0;
       marker_fall <= '0;
     end else begin
-      marker_pipe[0] <= play ? {late_last, current_markers} : 9'd0;
-      for (int i = 1; i <= MARKER_STAGES; i++) marker_pipe[i] <= marker_pipe[i-1];
       marker_fall <= marker_now[7:0];
       marker_rise <= marker_late ? marker_before[7:0] : marker_now[7:0];
     end
