@@ -26,7 +26,7 @@ Each row is a fault that was shown on the plan with a concrete case before the d
      - In variant B a pair has one accumulator, so a Q lane at +0.5 degrees from its I lane cannot be corrected by the pair's NCO offset.
      - high
      - The common phase goes to the NCO offset and the I-to-Q difference to a calibration quadrature term that adds to the host's skew term.
-     - ``make mc`` variant B scored per lane, ``test_iq_phase_error_corrected``, ``make unit-cal`` (``CAL_SKEW`` of both halves in the ``b_*`` cases), ``cal_p0`` and ``cal_p1`` in variant B with a drawn I-to-Q error per pair (``cal.phase_early``, ``cal.phase_late``), ``tb/top/run.sh --boards 20 --variant B``. The variant B shot checks at the pins fail until region B is finished
+     - ``make mc`` variant B scored per lane, ``test_iq_phase_error_corrected``, ``make unit-cal`` (``CAL_SKEW`` of both halves in the ``b_*`` cases), ``cal_p0`` and ``cal_p1`` in variant B with a drawn I-to-Q error per pair (``cal.phase_early``, ``cal.phase_late``), ``tb/top/run.sh --boards 20 --variant B``
    * - R4
      - Rounding to 14 bits without dither leaves spurs near 76 dBc at -10 dBFS (tuning word 2^29) and 78.5 dBc at -3 dBFS.
      - high
@@ -101,4 +101,4 @@ Each row is a fault that was shown on the plan with a concrete case before the d
      - Calibration has no tone source except host table rows and envelope memory, so it must overwrite uploaded data, and the next shot plays wrong samples.
      - medium
      - A calibration mode in both regions plays ``CAL_FTW`` and ``CAL_AMP`` with a constant envelope in place of the table and envelope memory.
-     - ``test_calibration_mode_matches_single_step``, ``lane_cal_a`` in ``run_lane.py`` (a calibration-mode shot on lanes whose tables are loaded), ``pair_cal_b`` in ``make unit-pair``, and at the pins ``cal.play`` and ``cal.intact`` in ``cal_p0`` and ``cal_p1`` (the uploaded shot bit exact after a calibration and every memory read back). ``pair_cal_b`` fails with the rest of ``make unit-pair`` until region B is finished
+     - ``test_calibration_mode_matches_single_step``, ``lane_cal_a`` in ``run_lane.py`` (a calibration-mode shot on lanes whose tables are loaded), ``pair_cal_b`` in ``make unit-pair``, and at the pins ``cal.play`` and ``cal.intact`` in ``cal_p0`` and ``cal_p1`` (the uploaded shot bit exact after a calibration and every memory read back)

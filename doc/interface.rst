@@ -147,7 +147,7 @@ Reference PLL: CLKI_DIV 2, CLKFB_DIV 25, CLKOP_DIV 5 (VCO 625 MHz, PFD 5 MHz). C
 Host link
 ---------
 
-The unit answers ARP requests for its IPv4 address and UDP datagrams to its port. Every other frame is dropped and counted, in ``RX_ERRORS`` when it is damaged or malformed and in ``RX_OTHER`` when it is meant for another host or service (see Control registers). MAC address, IPv4 address and UDP port are parameters of ``awg_top``.
+The unit answers ARP requests for its IPv4 address and UDP datagrams to its port. Every other frame is dropped and counted, in ``RX_ERRORS`` when it is damaged or malformed and in ``RX_OTHER`` when it is meant for another host or service (see Control registers). A request answered ``FORMAT`` is also counted in ``RX_ERRORS``. MAC address, IPv4 address and UDP port are parameters of ``awg_top``.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,7 @@ Request
      - 0
      - read ``STATE``, ``SHOTS_DONE``, ``CLK_STATUS``, ``SESSION`` and ``EXECUTED`` as five data words
 
-A datagram whose length is not 16 + 4 x count for a write or burst write, or 16 for any other opcode, or whose count, opcode, flags or reserved field is out of range, is answered with status ``FORMAT``. It is not executed and the sequence does not advance.
+A datagram whose length is not 16 + 4 x count for a write or burst write, or 16 for any other opcode, or whose count, opcode, flags or reserved field is out of range, or whose words would run past address ``0xFFFFF``, is answered with status ``FORMAT``. It is not executed and the sequence does not advance.
 
 Response
 ~~~~~~~~
@@ -351,7 +351,7 @@ Every register and memory is reached through the bus address map. Addresses ``0x
    * - ``0xF0000`` to ``0xF00FF``
      - control registers in ``clk_ctrl``
 
-Region slots are 0 to 7 in variant A (one lane each), 0 to 3 in variant B (one pair each) and 13 for registers common to the region. Slots 14 and 15 are the control space.
+Region slots are 0 to 7 in variant A (one lane each), 0 to 3 in variant B (one pair each) and 13 for registers common to the region. Slots 14 and 15 are the control space. Every access to an address outside these spaces (``0x00100`` to ``0x007FF`` and ``0x01000`` to ``0x7FFFF``) is answered ``ADDR``.
 
 Shell registers
 ~~~~~~~~~~~~~~~
@@ -382,7 +382,7 @@ Shell registers
    * - ``0x00004``
      - ``CMD``
      - WO
-     - 1 arm, 2 abort, 3 calibrate, 4 sample-domain reset
+     - 1 arm, 2 abort, 3 calibrate, 4 sample-domain reset. Any other value is answered ``ADDR``.
    * - ``0x00005``
      - ``TRIG_MISSED``
      - RO
@@ -410,9 +410,9 @@ Shell registers
    * - ``0x00020``
      - ``LOOP``
      - RW
-     - 0 ``LOOP_EN``, 3:1 ``LOOP_SEL``, written by calibration, readable by the host
+     - 0 ``LOOP_EN``, 3:1 ``LOOP_SEL``. A read returns the switches as driven, which while calibrating is the engine's choice.
 
-Writes to program, region memories and corrections, ``SHOTS``, ``START_DELAY`` and ``TRIG_CTRL`` are refused ``BUSY`` while armed, playing or calibrating. ``CMD`` rules are in the state table below.
+Writes to the program, the region (memories, corrections and ``CAL_MODE``), the calibration settings, ``SHOTS``, ``START_DELAY``, ``TRIG_CTRL``, ``TRIG_HOLDOFF`` and ``LOOP`` are refused ``BUSY`` while arming, armed, playing or calibrating. ``CMD`` rules are in the state table below. After power-on ``SHOTS`` is 1 and the other settings are 0. A write to a read-only shell register or to an unlisted shell address is answered ``ADDR``. Reads of unlisted shell addresses up to ``0x000FF``, and of ``CMD``, return 0 with status ``OK``. Bits outside the fields of ``START_DELAY``, ``TRIG_CTRL`` and ``LOOP`` read 0, and the calibration settings read back all 32 bits as written.
 
 Program step
 ~~~~~~~~~~~~
@@ -438,7 +438,7 @@ Step ``k`` is at ``0x00800 + 2k``.
      - 31:0
      - duration in samples, a value under 32 plays as 32 and sets ``STATE`` bit 10
 
-A shot plays steps 0, 1, ... up to the first step with the last bit set, or up to step 1,023.
+Bits of word 0 outside these fields read 0. A shot plays steps 0, 1, ... up to the first step with the last bit set, or up to step 1,023.
 
 Control registers (``clk_ctrl``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,7 +457,7 @@ Control registers (``clk_ctrl``)
    * - ``0xF0001``
      - ``CLK_CMD``
      - WO
-     - write 1 to return to the reference. The clock controller answers, ``FALLBACK`` unless it is in fallback with lock held 1 ms and starts the return. Other values do nothing.
+     - write 1 to return to the reference. The clock controller answers, ``FALLBACK`` unless it is in fallback with lock held 1 ms and starts the return. Other values do nothing and are answered ``OK``.
    * - ``0xF0002``
      - ``SESSION``
      - RO
@@ -483,7 +483,7 @@ Control registers (``clk_ctrl``)
      - RO
      - intact frames for other hosts or services (another MAC or IPv4 address, UDP port or protocol, a broadcast other than an ARP request for the unit, another EtherType)
 
-``RX_FRAMES``, ``RX_ERRORS`` and ``RX_OTHER`` count modulo 2^32 and are cleared by a ``clk_ctrl`` reset.
+``RX_FRAMES``, ``RX_ERRORS`` and ``RX_OTHER`` count modulo 2^32 and are cleared by a ``clk_ctrl`` reset. Reads of ``CLK_CMD`` and ``MDIO_CMD`` return 0. A write to any other control register, and any access to ``0xF0008`` to ``0xFFFFF``, is answered ``ADDR``.
 
 Management frames follow IEEE 802.3 Clause 22 with the full 32-bit preamble, 64 MDC periods in all. MDC runs at 2.08 MHz (a period of 24 ``clk_ctrl`` cycles) during a frame and rests low between frames, where MDIO is released. MDIO changes one ``clk_ctrl`` cycle after the falling edge of MDC. A read bit is taken from the pin about 40 ns before the rising edge of MDC that ends it, so the PHY may drive it up to 300 ns after the rising edge before. A read without a PHY returns 0xFFFF through the pull-up, with bit 17 clear.
 
@@ -567,40 +567,45 @@ Sequencer states
 .. list-table::
    :header-rows: 1
 
-   * - State
+   * - State (``STATE`` 2:0)
      - Arm
      - Calibrate
      - Abort
      - Memory and setting writes
-   * - idle
-     - to armed once step 0 is in the shadow registers and the guard of the last shot has ended, ``OK``
+   * - idle (0)
+     - to arming, ``OK``
      - to calibrating, ``OK``
      - ``OK``, no change
      - ``OK``
-   * - armed
+   * - arming (reads 0)
      - ``BUSY``
      - ``BUSY``
      - to idle, ``OK``
      - ``BUSY``
-   * - playing
+   * - armed (1)
      - ``BUSY``
      - ``BUSY``
-     - shot stops, outputs at zero, to idle, ``OK``
+     - to idle, ``OK``
      - ``BUSY``
-
-``STATE`` shows playing through the guard of ``TRIG_GUARD`` cycles after each shot that has another one to follow (specification, Trigger spacing), and abort in the guard mutes the tail and goes to idle.
-   * - calibrating
+   * - playing (2)
+     - ``BUSY``
+     - ``BUSY``
+     - shot stops, outputs at zero code, to idle, ``OK``
+     - ``BUSY``
+   * - calibrating (3)
      - ``BUSY``
      - ``BUSY``
      - passed to the engine, to idle once it lets go, switches restored, corrections unchanged, ``OK``
      - ``BUSY``
-   * - fallback
+   * - fallback (4)
      - ``FALLBACK``
      - ``FALLBACK``
      - ``OK``, no change
      - ``OK``
 
-Reads are allowed in every state. Arm answers ``OK`` when it is accepted, and ``STATE`` shows armed only after step 0 is in the shadow registers. A trigger before that is ignored.
+Arming ends in armed once step 0 is in the shadow registers, the DELAYF has reached its setting and the guard of the last shot has ended. ``STATE`` reads idle while arming. ``STATE`` shows playing through the guard of ``TRIG_GUARD`` cycles after each shot that has another one to follow (specification, Trigger spacing), and abort in the guard mutes the tail and goes to idle. ``CMD`` 4 is carried out in every state and answered ``RESET`` (see Where requests meet).
+
+Reads are allowed in every state. Arm answers ``OK`` when it is accepted, and a trigger before ``STATE`` shows armed is ignored.
 
 Calibrate starts the calibration engine (``doc/loopback.rst``, Receiver and engine in RTL). The unit stays calibrating until the engine has let go of the switches and the region bus, which after an abort takes a few hundred cycles. While it calibrates, ``LOOP_EN`` is set and the engine chooses ``LOOP_SEL`` and ``lo_select``. On leaving the state the switches follow ``LOOP`` again. The calibration bits of ``STATE`` move as follows.
 
@@ -619,6 +624,10 @@ Every boundary signal is a register on each side, in ``clk_sample``.
      - Direction
      - Width
      - Use
+   * - ``rst_sample``
+     - shell to region
+     - 1
+     - synchronous reset of the region, registered in the shell
    * - ``bus_addr``, ``bus_wdata``, ``bus_write``, ``bus_read``
      - shell to region
      - 20, 32, 1, 1
@@ -626,7 +635,7 @@ Every boundary signal is a register on each side, in ``clk_sample``.
    * - ``bus_rdata``, ``bus_rvalid``
      - region to shell
      - 32, 1
-     - readback, a fixed number of cycles after ``bus_read``
+     - readback, 7 cycles after ``bus_read``
    * - ``hop_index``, ``hop_load``
      - shell to region
      - 9, 1
@@ -663,6 +672,30 @@ Every boundary signal is a register on each side, in ``clk_sample``.
      - region to top
      - 8 x 14
      - to the DAC output cells
+
+Both regions show the same latencies at their ports, counted from the cycle in which the input is at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - ``bus_read``
+     - ``bus_rvalid`` with ``bus_rdata``
+     - 7
+   * - ``shot_start``
+     - output ``t = 0`` on ``dac_lane``
+     - ``LAT_REGION`` - 1 (47), the output DDR cell adds the last cycle
+   * - ``hop_apply`` of sample ``n``
+     - ``theta[n]`` on ``lo_phase_a`` and ``lo_phase_b``
+     - 7
+   * - ``mute``
+     - zero code on ``dac_lane``
+     - 3
+   * - ``lo_select``
+     - ``lo_phase_b`` following it
+     - 3
 
 During a shot ``hop_load`` is raised exactly 16 cycles before its ``hop_apply``. The load of step 0 is raised on arm, at least 16 cycles before the first ``hop_apply``, and the region holds the shadow registers until that apply. Steps last at least 32 samples, so a load never falls between another load and its apply.
 
@@ -701,12 +734,12 @@ Envelope and amplitude::
 
 Delay. ``corr`` is the signed ``DELAY`` register::
 
-    D64  = clamp(512 + corr + 32 * late_half, 192, 1215)
-    Dint = (D64 >> 6) - 3          (0 to 15)
+    D64  = clamp(512 + corr + 32 * late_half, 256, 1215)
+    Dint = (D64 >> 6) - 4          (0 to 14)
     f    = D64 & 63
-    z[t] = sum over j = 0..7 of h[f][j] * x[t - Dint - j]
+    z[t] = sum over j = 0..9 of h[f][j] * x[t - Dint - j]
 
-The filter ``h[f]`` approximates a delay of ``3 + f/64`` samples, so the lane delay is ``D64/64`` samples and the nominal is 8. ``h[0]`` is a unit impulse at tap 3 (65536). Coefficients are 18-bit signed with 1.0 = 65536, generated by ``model/fracdelay.py`` into ``rtl/common/awg_fracdelay_pkg.sv``.
+The filter ``h[f]`` has ten taps and approximates a delay of ``4 + f/64`` samples, so the lane delay is ``D64/64`` samples and the nominal is 8. ``h[0]`` is a unit impulse at tap 4 (65536). The lower bound of 256 keeps ``Dint`` at 0 or more, because a smaller ``D64`` would need a sample later than ``t``. Coefficients are 18-bit signed with 1.0 = 65536, generated by ``model/fracdelay.py`` into ``rtl/common/awg_fracdelay_pkg.sv``.
 
 Output::
 
@@ -761,7 +794,7 @@ Delay and output, per lane, with ``x = xI``, ``corr = DELAY_I`` and the offset `
 
 The offset is added on every sample, in a shot or not, so carrier leakage of the external mixer stays cancelled between shots. Mute still forces zero code. With ``k`` positive the Q lane leads by ``atan(k / 32768)``, with a gain of ``sqrt(1 + (k/32768)^2)`` that ``GQ`` can take back. In calibration mode the envelope is ``eI = 32767``, ``eQ = 0``, so lane ``2p`` plays the cosine and lane ``2p+1`` the sine of the pair's phase.
 
-Every product is an 18 by 18 bit multiplication at most, and every intermediate that can exceed 18 bits is saturated, so no input can wrap. A pair uses 27 multipliers:
+Every product is an 18 by 18 bit multiplication at most, and every intermediate that can exceed 18 bits is saturated, so no input can wrap. A pair uses 31 multipliers:
 
 .. list-table::
    :header-rows: 1
@@ -776,13 +809,13 @@ Every product is an 18 by 18 bit multiplication at most, and every intermediate 
      - 4
    * - quadrature term and two gains
      - 3
-   * - fractional delay filters
-     - 16
+   * - fractional delay filters, ten taps per lane
+     - 20
 
 Where requests meet
 -------------------
 
-The host port executes one request at a time, strictly in order, so two host requests never meet inside the unit. The table gives every place where a host request meets a request from another source (the sequencer, the trigger, the calibration engine, a reset, the reference monitor) on one address or resource, and the outcome.
+The host port executes one request at a time, strictly in order, so two host requests never meet inside the unit. The table gives every place where a host request meets a request or event from another source (the sequencer, the trigger, the calibration engine, a reset, the reference monitor, the ARP responder) on one address or resource, and the outcome, or says that the order is free. The last row gives the one rule for a request whose words meet different outcomes.
 
 .. list-table::
    :header-rows: 1
@@ -791,9 +824,9 @@ The host port executes one request at a time, strictly in order, so two host req
    * - Requests
      - Meet at
      - Outcome
-   * - table or envelope write against a hop fetch
-     - table and envelope of a lane
-     - They never meet. Region memory writes are refused ``BUSY`` from the moment arm is accepted until the sequencer is idle again, and fetches happen only in that time. A write answered ``OK`` before the arm is in the memory before step 0 is fetched.
+   * - table, envelope or program write against a fetch
+     - table and envelope of a lane, program memory
+     - They never meet. Region memory and program writes are refused ``BUSY`` from the moment arm is accepted until the sequencer is idle again, and fetches happen only in that time. A write answered ``OK`` before the arm is in the memory before step 0 is fetched.
    * - host read against a hop fetch of the same table row
      - table read port of a lane
      - Both return the stored row, and the order is free. The bus access takes the port and the fetch follows one cycle later, which the ``hop_load`` slot allows for, so the hop still lands on its sample.
@@ -814,22 +847,31 @@ The host port executes one request at a time, strictly in order, so two host req
      - Ignored, not remembered and counted in ``TRIG_MISSED``. When ``SHOTS`` asks for more shots, the next one needs an edge after ``STATE`` shows armed again, which is ``TRIG_GUARD`` (79) cycles after the last sample of the shot (see Trigger spacing in the specification). An edge inside that guard is ignored and counted the same way. Triggers are also ignored, and not counted, while idle, arming, calibrating and in fallback.
    * - abort against the end of a shot
      - sequencer state
-     - The order is free, abort is answered ``OK`` and the unit ends idle. If the shot ends first, ``SHOTS_DONE`` counts it and abort takes the unit from armed or idle to idle. If abort comes first, the shot stops at once, the outputs go to zero code, and ``SHOTS_DONE`` does not count it.
+     - The order is free, abort is answered ``OK`` and the unit ends idle. If the shot ends first, ``SHOTS_DONE`` counts it and abort takes the unit from armed or idle to idle. If abort comes first, the shot stops at once, the outputs go to zero code and the markers to 0, and ``SHOTS_DONE`` does not count it.
+   * - abort against the trigger-out pulse of a master
+     - ``trig_out``
+     - An abort during the holdoff stops it, and no pulse is sent. A pulse that has begun runs its 16 cycles, so the other units of the chain can still fire from it, while the master ignores its return because it is idle.
    * - abort against the end of a calibration
      - sequencer state, corrections
-     - The order is free and the switches end on the ``LOOP`` setting. If the engine ends first with its corrections written, ``STATE`` bit 8 is set and abort finds the unit idle. If abort comes first, the engine restores the corrections it kept, the unit leaves calibrating when the engine lets go, and neither calibration bit is set.
+     - The order is free and the switches end on the ``LOOP`` setting. If the engine ends first with its corrections written, ``STATE`` bit 8 is set and abort finds the unit idle. If abort comes first, the engine restores the corrections it kept, the unit leaves calibrating when the engine lets go, bit 11 stays clear and bit 8 keeps its value.
    * - host region read against an engine request
      - region bus
      - The host access takes the bus in its execute cycle and the engine's request waits one cycle. Reads come back in the fixed region latency, and each answer goes to its own reader in request order, so a host read is answered within a few cycles at any point of a calibration. Host region writes are refused ``BUSY`` while calibrating and never meet the engine's writes. A host read of a register the engine writes returns either value.
+   * - host write of a correction against the engine's write of it
+     - ``DELAY``, ``DELAY_Q``, ``NCO_OFFSET``, ``CAL_SKEW``, ``CAL_FTW``, ``CAL_AMP``, ``CAL_MODE``
+     - They never meet, because the host's write is refused ``BUSY`` while calibrating and the engine writes only then. The engine starts from the values the host wrote last and writes them back after an abort or a failed check. After a calibration that wrote its corrections, a host write replaces the engine's value and ``STATE`` bit 8 stays set.
    * - memory or setting write against a sample-domain reset
      - bridge and register block
-     - A request that reaches the bridge while the sample domain is in reset, or before the bridge has reopened after it, is answered ``RESET`` and has no effect. A write takes effect and is answered in the cycle after its execute cycle, which is the cycle in which the region's boundary register takes a region write, so a reset before that edge stops the write and its answer together and the bridge answers ``RESET``. An answer sent before the reset reaches the host unchanged, because the bridge takes answers for ``BRIDGE_DRAIN_CYCLES`` (4) ``clk_ctrl`` cycles after it sees the reset before it answers the rest ``RESET``. A write answered ``OK`` keeps its effect, except that the reset clears ``DELAY``, ``NCO_OFFSET``, ``CAL_FTW``, ``CAL_AMP`` and ``CAL_MODE``.
+     - A request that reaches the bridge while the sample domain is in reset, or before the bridge has reopened after it, is answered ``RESET`` and has no effect. A write takes effect and is answered in the cycle after its execute cycle, which is the cycle in which the region's boundary register takes a region write, so a reset before that edge stops the write and its answer together and the bridge answers ``RESET``. An answer sent before the reset reaches the host unchanged, because the bridge takes answers for ``BRIDGE_DRAIN_CYCLES`` (4) ``clk_ctrl`` cycles after it sees the reset before it answers the rest ``RESET``. A write answered ``OK`` keeps its effect, except that the reset clears ``DELAY`` (``DELAY_I``), ``DELAY_Q``, ``NCO_OFFSET``, ``CAL_SKEW``, ``CAL_FTW``, ``CAL_AMP`` and ``CAL_MODE``.
    * - request against the ``REGION_ID`` read after a sample-domain reset
      - register block
      - The register block reads ``REGION_ID`` first and takes no request from the bridge until it has the answer, so ``ID`` and the engine's ``variant`` always show the region in place.
    * - ``CMD`` 4 against any later request
      - bridge
      - ``CMD`` 4 is answered ``RESET``, resets the sample domain and is not counted in ``EXECUTED``. Requests that follow meet the sample-domain reset as above.
+   * - ``CMD`` 4 against a calibration
+     - corrections, region bus
+     - ``CMD`` 4 is carried out while calibrating. The engine stops at once without writing back the values it kept, and the reset clears the corrections and ``CAL_MODE``. The unit ends idle with both calibration bits of ``STATE`` clear and the switches on the ``LOOP`` setting.
    * - bridge request against a ``clk_ctrl`` reset
      - bridge
      - The request in progress gets no answer. A command the sample side has taken is carried out and its answer is discarded, and one it has not taken is discarded. Until the bridge is empty and released, requests of the new session are answered ``RESET``. The host learns from ``EXECUTED`` whether its old request took effect.
@@ -839,15 +881,21 @@ The host port executes one request at a time, strictly in order, so two host req
    * - reference loss against arm
      - sequencer state
      - An arm accepted before the loss is undone by the sample-domain reset and the unit ends in fallback. An arm that meets the hold is answered ``RESET``, and one after it ``FALLBACK``.
+   * - reference loss against a calibration
+     - corrections, sequencer state
+     - As ``CMD`` 4 against a calibration, except that the unit ends in fallback.
    * - reference loss against a shot
      - outputs
      - The shot is aborted by the sample-domain reset, the outputs go to zero code, ``SHOTS_DONE`` is cleared and the unit ends in fallback with calibration stale. A loss of lock of the reference PLL resets at once. A loss of reference edges alone takes effect after the 400 ns timeout, and until then the shot plays on the PLL's own output.
    * - ``CLK_CMD`` against a new reference loss
      - clock controller
-     - The clock controller answers ``CLK_CMD`` in the cycle after it sees the command, from the condition that starts the return (fallback with lock held 1 ms), so ``OK`` always means that the return has begun. A loss during the hold before the switch lifts the hold and leaves the unit in fallback on the crystal. A loss after the switch turns the DCSC back at once, holds the sample domain for 16 more cycles and releases it in fallback. The host confirms a return by ``CLK_STATUS`` bit 2.
+     - The clock controller answers ``CLK_CMD`` in the cycle after it sees the command, from the condition that starts the return (fallback with lock held 1 ms), so ``OK`` always means that the return has begun. A loss during the hold before the switch lifts the hold and leaves the unit in fallback on the crystal. A loss after the switch turns the DCSC back at once, holds the sample domain for 16 more cycles and releases it in fallback. Requests that need the bridge during the hold of a return are answered ``RESET``. The host confirms a return by ``CLK_STATUS`` bit 2.
    * - ``MDIO_CMD`` write against a frame in progress
      - MDIO
-     - The write waits until the frame has ended and then starts its own, so no frame is cut and none is lost. ``MDIO_STATUS`` read during a frame shows bit 16 set and the data of the frame before.
+     - The write waits until the frame has ended and then starts its own, so no frame is cut and none is lost. It is answered ``OK`` in the cycle its frame starts, and every request behind it waits as well (30.7 us at most). ``MDIO_STATUS`` read during a frame shows bit 16 set and the data of the frame before.
+   * - ARP reply against a response
+     - RGMII transmitter
+     - Frames are sent whole, one after the other. When both are waiting, the ARP reply goes first.
    * - status read against the bridge hold
      - bridge
      - Answered ``RESET`` with five data words, and the sequence advances. ``CLK_STATUS`` and ``SESSION`` carry their values, and ``STATE``, ``SHOTS_DONE`` and ``EXECUTED`` read 0. A read of ``CLK_STATUS`` alone never waits for the bridge and is answered ``OK``.
@@ -856,4 +904,10 @@ The host port executes one request at a time, strictly in order, so two host req
      - ``TRIG_CTRL`` is refused ``BUSY`` while arming, armed, playing or calibrating. The cell is stepped only while idle, arming or in fallback, and arm completes only once it has reached the setting.
    * - ``LOOP`` write against calibration
      - loopback switches
-     - Refused ``BUSY`` while calibrating. On leaving the calibrating state the switches follow ``LOOP`` again.
+     - Refused ``BUSY`` while calibrating, as in every busy state. On leaving the calibrating state the switches follow the ``LOOP`` setting again.
+   * - read of ``TRIG_MISSED`` or ``SHOTS_DONE`` against arm and the trigger
+     - the two counters
+     - Arm clears both counters in the cycle after it is accepted, and the unit cannot be armed before that cycle, so a read after the arm shows only events of the new arm and a read before it the count of the old one. An edge or shot end in the execute cycle of a read shows in the next read.
+   * - word of a read or burst write that is refused
+     - command engine
+     - A read or burst write stops at the first word that is not answered ``OK``. The answer carries that word's status, a read returns the words before it, and a burst write leaves the words before it written and is not counted in ``EXECUTED``. A status request reads all five words whatever their status.

@@ -153,12 +153,55 @@ Every path within a clock meets a full cycle, and no multicycle or false path is
      - ``clk_fallback``
      - changed only while the sample domain is held in reset
 
-A report that bounds each crossing from the routed delays is planned (see ``doc/test_plan.rst``).
+``doc/crossings.rst`` lists every crossing found in a routed netlist with its bound from the routed delays (``scripts/crossings.py``, ``make crossings``).
 
 Reset generation
 ~~~~~~~~~~~~~~~~
 
-Power-on reset (``por_ctrl``) is held while the crystal PLL is unlocked and for 1,024 ``clk_ctrl`` cycles after it locks. Each domain has its own ``awg_reset_sync``, which asserts its reset at once and releases it on the third edge of its own clock. ``rst_ctrl``, ``rst_rx`` and ``rst_tx`` follow power-on only, apart from the testbench hooks in ``awg_resets``. ``rst_sample`` follows power-on, the clock controller's hold, ``CMD`` 4, and a loss of lock of the reference PLL while ``clk_sample`` runs from it. The last term resets the sample domain before the monitor in ``clk_ctrl`` has reacted. What each reset does on its own is given under Domain resets.
+Every domain has its own ``awg_reset_sync`` (``RESET_STAGES`` = 3), which asserts its reset at once and releases it on the third edge of its own clock after the last request ends. What each reset does on its own is given under Domain resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Requested by
+     - Released
+   * - ``por_ctrl``
+     - ``clk_ctrl``
+     - crystal PLL unlocked
+     - 1,024 ``clk_ctrl`` cycles after the lock, seen through its own synchronizer
+   * - ``rst_ctrl``
+     - ``clk_ctrl``
+     - ``por_ctrl``
+     - third ``clk_ctrl`` edge after ``por_ctrl`` ends
+   * - ``rst_tx``
+     - ``clk_tx``
+     - ``por_ctrl``
+     - third ``clk_tx`` edge after ``por_ctrl`` ends
+   * - ``rst_rx``
+     - ``clk_rx``
+     - ``por_ctrl``
+     - third ``rgmii_rxc`` edge after ``por_ctrl`` ends, so only once the PHY drives RXC
+   * - ``por_sample``
+     - ``clk_sample``
+     - ``por_ctrl``
+     - third ``clk_sample`` edge after ``por_ctrl`` ends
+   * - ``rst_sample``
+     - ``clk_sample``
+     - ``por_ctrl``, the clock controller's hold, ``CMD`` 4, loss of lock of the reference PLL while ``clk_sample`` runs from it
+     - third ``clk_sample`` edge after every request has ended
+
+``por_sample`` clears the shell settings and ``EXECUTED``, and ``rst_sample`` everything else of the sample domain. The reference PLL has its own reset, ``ref_pll_rst``, held by the clock controller while no reference edges are seen.
+
+The crystal PLL runs without a reset and drives ``clk_ctrl``, ``clk_tx`` and the fallback sample clock. At power-on the releases therefore come in this order.
+
+#. The crystal PLL locks, and ``por_ctrl`` ends 1,024 ``clk_ctrl`` cycles later (20.5 us).
+#. ``rst_ctrl``, ``rst_tx``, ``por_sample`` and ``rst_sample`` end within three cycles of their own clocks, in no fixed order. ``clk_sample`` runs from the crystal PLL, because power-on selects fallback.
+#. ``phy_rst_n`` rises 10.5 ms after ``rst_ctrl`` ends, and ``rst_rx`` ends on the third edge of RXC from the PHY.
+#. Once the reference PLL has held lock for 1 ms, the clock controller holds ``rst_sample`` for 16 ``clk_ctrl`` cycles, switches the DCSC to the reference, and releases it 16 cycles later (see Reference loss and fallback).
+
+No logic depends on the order of steps 2 and 3. The bridge stays held until both of its sides are out of reset, and ``awg_regs`` takes no request until it has read ``REGION_ID``.
 
 Shell and region boundary
 -------------------------
@@ -166,7 +209,7 @@ Shell and region boundary
 The boundary signals, their widths and their meaning are given in ``doc/interface.rst`` (Shell to region boundary). Every one is a register on each side in ``clk_sample``, so the region and the shell can be placed apart without a path crossing the rectangle edge unregistered. The hop signals take the same number of stages as each other, so their alignment at the sequencer is their alignment at every lane.
 
 - The sequencer drives ``hop_load``, ``hop_apply``, ``play``, ``shot_start`` and ``late_half`` from registers. Two shell stages follow (``HOP_STAGES`` = 2), then the region boundary register, then the lane input register.
-- In both regions ``bus_rvalid`` follows ``bus_read`` by exactly 7 cycles at the region ports (``READ_DELAY`` in ``awg_region_a.sv``). The shell must wait at least that long plus its own input register before it treats a read as unanswered.
+- In both regions ``bus_rvalid`` follows ``bus_read`` by exactly 7 cycles at the region ports (``READ_DELAY`` in ``awg_region_boundary.sv``). The shell must wait at least that long plus its own input register before it treats a read as unanswered.
 - The region ignores bus cycles whose address lies outside the region space.
 
 Hop path
@@ -184,7 +227,7 @@ Step 0 of a shot is loaded on arm, and again in the load slot of the last step w
 Hop timing
 ~~~~~~~~~~
 
-Stages are counted from the cycle in which ``hop_apply`` of step k (the first sample ``t_k`` of the step) is at the region ports, as the stage suffixes in ``awg_lane_real.sv`` are. The table is derived from that file.
+Stages are counted from the cycle in which ``hop_apply`` of step k (the first sample ``t_k`` of the step) is at the region ports, as the stage suffixes in ``awg_lane_real.sv`` are. The table is derived from that file and its components. A variant A lane pads its modulator output by ``PAD`` = ``LAT_REGION`` - 29 = 19 stages before the delay line, and the suffixes inside ``awg_lane_output.sv`` from the delay line on name the stage without that pad.
 
 .. list-table::
    :header-rows: 1
@@ -223,14 +266,14 @@ Stages are counted from the cycle in which ``hop_apply`` of step k (the first sa
      - sample 0 of the shot
    * - delay setting
      - 3 (``late_3`` and ``DELAY``)
-     - ``d64_4``, then ``dint_5`` and ``frac_5``
+     - ``d64_sum_4``, clamped in ``d64_6``, then ``dint_7`` and ``frac_7``
      - every sample of the shot
    * - dither reseed
-     - 18 (``start_d[18]``)
-     - ``lfsr_19``
+     - 24 + ``PAD`` (``start_d[RESEED_STAGE]``)
+     - ``lfsr_25``
      - output ``t = 0``
 
-The four fields of step k meet in ``product_x_13`` in cycle ``13 + t_k``. The sample then passes the integer delay and the fractional delay filter (``z_19``), saturation and dither (stage 20), rounding (stage 21), the lane output register (stage 22) and the output DDR cell, so output ``t`` is at the DAC pin in cycle ``23 + t``. With the nominal delay of 8 samples, sample ``t_k`` is at the pin 31 cycles after its ``hop_apply`` reaches the region ports, and 33 cycles after the sequencer raises it.
+The four fields of step k meet in ``product_x_17`` in cycle ``17 + t_k``. The sample then passes the pad, the integer delay and the fractional delay filter (``z_25``), saturation and dither (``v_26``), rounding (``code_27``), the lane output register and the output DDR cell, each stage moved by the pad, so output ``t`` is at the DAC pin in cycle ``LAT_REGION + t`` (``48 + t``). With the nominal delay of 8 samples, sample ``t_k`` is at the pin 56 cycles after its ``hop_apply`` reaches the region ports, and 58 cycles after the sequencer raises it.
 
 Load slot
 ~~~~~~~~~
@@ -240,12 +283,12 @@ Load slot
 Channel datapaths
 -----------------
 
-Each lane's carrier comes from a 32-bit phase accumulator advanced by a tuning word, as in the pulse generator of A Low-Field Magnetic Resonance Signal Transmission and Reception Processing Platform (Background, "Radio Frequency Pulse Generator"). The arithmetic of both variants, with every width, table size, saturation and rounding point, is given in ``doc/interface.rst`` (Sample arithmetic, variant A, Calibration mode, and Sample arithmetic, variant B), and the bit-exact models are ``model/awg_model/lane_a.py`` and ``pair_b.py``. The fractional delay coefficients are generated by ``model/fracdelay.py`` into ``rtl/common/awg_fracdelay_pkg.sv``, and their delay and gain errors are in ``build/model/fracdelay_figures.txt`` (worst phase-delay error 0.00282 sample up to 0.35 fs).
+Each lane's carrier comes from a 32-bit phase accumulator advanced by a tuning word, as in the pulse generator of A Low-Field Magnetic Resonance Signal Transmission and Reception Processing Platform (Background, "Radio Frequency Pulse Generator"). The arithmetic of both variants, with every width, table size, saturation and rounding point, is given in ``doc/interface.rst`` (Sample arithmetic, variant A, Calibration mode, and Sample arithmetic, variant B), and the bit-exact models are ``model/awg_model/lane_a.py`` and ``pair_b.py``. The fractional delay coefficients are generated by ``model/fracdelay.py`` into ``rtl/common/awg_fracdelay_pkg.sv``, and their delay and gain errors are in ``build/model/fracdelay_figures.txt`` (worst phase-delay error 0.00313 sample up to 0.35 fs, and a group-delay spread of 0.0205 sample between any two fractions up to 0.35 fs).
 
 Variant A lane
 ~~~~~~~~~~~~~~
 
-The counts below are derived from ``awg_lane_real.sv`` and agree with synthesis (88 DP16KD and 88 MULT18X18D for eight lanes, see Resources).
+The counts below are derived from ``awg_lane_real.sv`` and ``awg_lane_output.sv`` (88 DP16KD and 104 MULT18X18D for eight lanes, see Resources).
 
 .. list-table::
    :header-rows: 1
@@ -285,23 +328,23 @@ The counts below are derived from ``awg_lane_real.sv`` and agree with synthesis 
      - 18 x 18
      - 1
    * - fractional delay filter
-     - 8 x (18 x 18)
-     - 8
+     - 10 x (18 x 18)
+     - 10
    * - total
      -
-     - 11
+     - 13
 
 Variant B pair
 ~~~~~~~~~~~~~~
 
-The counts follow from the contract. A pair needs 27 multipliers (``doc/interface.rst`` gives them by stage) against the estimate of 22, and 19 EBR (table 2, complex envelope of 8,192 x 32 in 16, quarter sine 1) against the estimate of 22. The two delay lines take distributed RAM. The region pads its pipeline so that ``LAT_REGION`` is the same as in variant A.
+The counts follow from the contract. A pair needs 31 multipliers (``doc/interface.rst`` gives them by stage) against the estimate of 22, and 19 EBR (table 2, complex envelope of 8,192 x 32 in 16, quarter sine 1) against the estimate of 22. The two delay lines take distributed RAM. The region pads its pipeline so that ``LAT_REGION`` is the same as in variant A.
 
 Loopback, correlator and calibration
 ------------------------------------
 
 The DDC, its excluded carrier bands, the correlator, the CORDIC and divider arithmetic, the calibration sequence, the settings and their defaults, the board model and the Monte Carlo results are in ``doc/loopback.rst``. The local oscillator of the DDC is the transmit accumulator of the lane itself, exported on ``lo_phase_a`` and ``lo_phase_b``, so transmit carrier and receive LO stay coherent (A Low-Field Magnetic Resonance Signal Transmission and Reception Processing Platform, Background, "Radio Frequency Pulse Generator" and "Digital MRI Receiver"). The decimation is a CIC with a compensating FIR, as in the receiver of the same paper.
 
-Phase is calibrated at two filter settings. A late-half shot adds 32/64 sample to every lane's delay, which moves each lane to another fraction of the 8-tap filter with a slightly different phase delay. Each lane therefore keeps an early and a late NCO offset (``NCO_OFFSET`` 15:0 and 31:16), and in variant B a pair keeps two calibration quadrature terms (``CAL_SKEW`` 15:0 and 31:16). ``late_half`` chooses one of each for the whole shot. The calibration measures both halves and the Monte Carlo scores both.
+Phase is calibrated at two filter settings. A late-half shot adds 32/64 sample to every lane's delay, which moves each lane to another fraction of the ten-tap filter with a slightly different phase delay. Each lane therefore keeps an early and a late NCO offset (``NCO_OFFSET`` 15:0 and 31:16), and in variant B a pair keeps two calibration quadrature terms (``CAL_SKEW`` 15:0 and 31:16). ``late_half`` chooses one of each for the whole shot. The calibration measures both halves and the Monte Carlo scores both.
 
 The calibration settings sit at shell addresses ``0x00010`` to ``0x0001F``.
 
@@ -358,7 +401,7 @@ Trigger spacing
 
 A new ``shot_start`` moves the fraction and the late half of every lane at once, and it would also move the samples of the previous shot that are still in the lane's delay line. The sequencer therefore stays in the playing state for ``TRIG_GUARD`` = ``LAT_REGION`` + 31 = 79 cycles after the last sample of a shot has left it, which is longer than the region latency plus the longest lane delay, and becomes armed for the next shot only then. After the last shot of an arm it goes to idle at once, and a new arm becomes armed no earlier than the end of the same 79 cycles. An abort during a shot also starts the guard.
 
-At the trigger input this gives a minimum spacing. Let ``L`` be the length of the previous shot in samples (the sum of its step durations, each at least 32) and ``W`` the whole cycles of its start delay (``START_DELAY`` / 2 rounded down, plus 1 when ``START_DELAY`` is odd and the edge was early). The edge is seen three cycles before ``shot_start`` leaves the sequencer when ``W`` is 0, so
+At the trigger input this gives a minimum spacing. Let ``L`` be the length of the previous shot in samples (the sum of its step durations, each at least 32) and ``W`` the whole cycles of its start delay (``START_DELAY`` / 2 rounded down, plus 1 when ``START_DELAY`` is odd and the edge was late). The edge is seen three cycles before ``shot_start`` leaves the sequencer when ``W`` is 0, so
 
 - an edge seen ``L + W + 82`` cycles or more after the edge that fired the previous shot fires the next shot, in the first armed cycle at the limit itself,
 - an edge seen one cycle earlier falls in the guard. It is ignored and counted in ``TRIG_MISSED``, and the shot it would have started is not played.
@@ -380,7 +423,7 @@ A loss of lock of the reference PLL resets the sample domain at once, ahead of s
 
 In the fallback state the outputs stay muted, arm and calibrate are answered ``FALLBACK``, and memory and setting writes are accepted. Calibration is marked stale. The host link runs on the crystal throughout and is not touched. ``CLK_STATUS`` shows the reference edges, the lock, fallback and whether lock has held for 1 ms (50,000 cycles).
 
-The return to the reference is made only on a host write of 1 to ``CLK_CMD`` once lock has held for 1 ms, through the same hold, switch and release sequence. The controller answers the command itself, from the condition on which it acts. A loss during the return ends in fallback again (``doc/interface.rst``, Where requests meet). The one exception is the first return after power-on. Power-on starts on the crystal in fallback, and the controller returns by itself the first time lock has held for 1 ms, so a unit with its reference attached comes up on it.
+The return to the reference is made only on a host write of 1 to ``CLK_CMD`` once lock has held for 1 ms, through the same hold, switch and release sequence. The controller answers the command itself, from the condition on which it acts. A loss during the return ends in fallback again (``doc/interface.rst``, Where requests meet). The one exception is the first return after power-on. Power-on starts on the crystal in fallback, and the controller returns by itself whenever lock has held for 1 ms until one return has completed, so a unit with its reference attached comes up on it. A loss during that first return leaves the automatic return armed.
 
 The clock controller (``awg_clocks``) is cleared only by power-on. A ``clk_ctrl`` reset touches neither the clock select nor the fallback state nor a switch in progress. Otherwise a ``clk_ctrl`` reset in fallback would switch the DCSC to a dead reference without the hold, or leave fallback without the host command.
 
@@ -400,7 +443,7 @@ Derived sizes and margins
 Resources
 ~~~~~~~~~
 
-The unit estimates (LUTs, EBR and MULT18 each) are 3,400, 11 and 11 per variant A channel, 6,800, 22 and 22 per variant B pair, and 17,300, 34 and 16 for the shell, of which 7,000, 20 and 16 are the loopback correlator and calibration. The placed figures below are nextpnr's counts per side from the reference run of variant A and the locked runs of variant B recorded in ``runs/pnr_AB_fcfdcc3`` (``scripts/pnr_report.py``).
+The unit estimates (LUTs, EBR and MULT18 each) are 3,400, 11 and 11 per variant A channel, 6,800, 22 and 22 per variant B pair, and 17,300, 34 and 16 for the shell, of which 7,000, 20 and 16 are the loopback correlator and calibration. A variant A lane needs 13 MULT18 and 11 EBR, and a variant B pair 31 MULT18 and 19 EBR (see Channel datapaths). The placed LUT4, FF and EBR figures below are nextpnr's counts per side from the reference run of variant A and the locked runs of variant B recorded in ``runs/pnr_AB_fcfdcc3`` (``scripts/pnr_report.py``). Those runs still had the eight-tap delay filters, so the MULT18 column counts the multipliers of the current RTL instead.
 
 .. list-table::
    :header-rows: 1
@@ -408,26 +451,32 @@ The unit estimates (LUTs, EBR and MULT18 each) are 3,400, 11 and 11 per variant 
    * - Side
      - Available (LUT4, EBR, MULT18)
      - Estimate
-     - Placed
+     - Placed at fcfdcc3
+     - MULT18 in the RTL
    * - shell rectangle
      - 23,328, 72, 24
      - 17,300, 34, 16
-     - 11,750 LUT4, 10,114 FF, 12 EBR, 7 MULT18
+     - 11,750 LUT4, 10,114 FF, 12 EBR
+     - 7
    * - region A
      - 60,312, 136, 132
      - 27,200, 88, 88
-     - 20,545 LUT4, 21,280 FF, 88 EBR, 88 MULT18
+     - 20,545 LUT4, 21,280 FF, 88 EBR
+     - 104
    * - region B
      - 60,312, 136, 132
      - 27,200, 88, 88
-     - 19,955 LUT4, 17,871 FF, 76 EBR, 108 MULT18
+     - 19,955 LUT4, 17,871 FF, 76 EBR
+     - 124
+
+The ten-tap filters add two products and a pair sum to every lane. Synthesis of ``awg_lane_output`` alone grows from 964 to 1,247 LUT4 in a variant A lane and from 1,040 to 1,247 LUT4 in a variant B lane, which has the offset (``runs/fracdelay``). Eight lanes therefore add about 2,300 LUT4 to region A and 1,700 to region B. The placed figures of the ten-tap design, and of the shell with its retimed calibration engine, come from the release run.
 
 The margins follow.
 
-- Shell. 11,750 LUT4 of 23,328 (50%), 12 EBR of 72 and 7 MULT18 of 24. The loopback unit takes about 6,500 LUT4, 7 EBR and 7 MULT18 against its estimate of 7,000, 20 and 16, because the receiver shares one multiplier between the taps of each filter and the correlator's products, and the engine's arithmetic is sequential.
-- Region A. 20,545 LUT4 of 60,312 (34%), 88 EBR of 136 (65%) and 88 MULT18 of 132 (67%). A lane takes about 2,570 LUT4 against the estimate of 3,400, and 2,736 of the region's flip-flops pad the lanes to ``LAT_REGION``.
-- Region B. 19,955 LUT4 (33%), 108 MULT18 of 132 (82%) and 76 EBR of 136. A pair takes about 5,000 LUT4 against the estimate of 6,800. The multiplier count is the tightest margin of the design, 24 spare in the region and 17 in the shell rectangle.
-- Whole image. Variant A places 95 of 156 MULT18 and 100 of 208 EBR, variant B 115 MULT18 and 88 EBR.
+- Shell. 11,750 LUT4 of 23,328 (50%) and 12 EBR of 72 at fcfdcc3, and 7 MULT18 of 24. The loopback unit takes about 6,500 LUT4, 7 EBR and 7 MULT18 against its estimate of 7,000, 20 and 16, because the receiver shares one multiplier between the taps of each filter and the correlator's products, and the engine's arithmetic is sequential.
+- Region A. 104 MULT18 of 132 (79%) and 88 EBR of 136 (65%). At fcfdcc3 the region took 20,545 LUT4 of 60,312 (34%), about 2,570 LUT4 a lane against the estimate of 3,400, and 2,736 of its flip-flops padded the lanes to ``LAT_REGION``.
+- Region B. 124 MULT18 of 132 (94%) and 76 EBR of 136. At fcfdcc3 the region took 19,955 LUT4 (33%), about 5,000 LUT4 a pair against the estimate of 6,800. The multiplier count is the tightest margin of the design, 8 spare in the region and 17 in the shell rectangle.
+- Whole image. Variant A uses 111 of 156 MULT18 and variant B 131, each the region's count and the shell's 7. At fcfdcc3 variant A placed 100 of 208 EBR and variant B 88.
 
 Memory depths
 ~~~~~~~~~~~~~
@@ -452,7 +501,7 @@ Memory depths
      - the 10-bit step address
    * - integer delay
      - 16 x 18 per lane
-     - ``Dint`` of 0 to 15
+     - ``Dint`` of 0 to 14
    * - receive FIFO
      - 512 x 34
      - one request of 256 data words is 265 FIFO words with its addressing words and trailer
@@ -473,9 +522,9 @@ Rates
 ~~~~~
 
 - Host link. The largest request, a burst write of 256 words, is a UDP payload of 1,040 bytes and takes 1,106 byte times on the wire with preamble, headers, FCS and the inter-frame gap, which is 8.85 us at 1 Gb/s. Back to back that would carry 1,024 / 8.85 us = 116 MB/s of data. The host keeps one request outstanding, so the link is never the limit.
-- Bridge. One word takes about 11 to 12 ``clk_ctrl`` cycles from one push to the next. This is an estimate from the RTL. The command pointer needs two synchronizer edges, the registered empty flag and up to a cycle of phase (4 ``clk_sample`` cycles), the bridge's command register takes one more, and ``awg_regs`` takes, decodes, classifies, executes and answers in 5. Those 10 cycles are 80 ns, or 4 ``clk_ctrl`` cycles. The response pointer needs 4 ``clk_ctrl`` cycles the same way, and the pop, ``LOAD`` and ``ISSUE`` take 3. At 230 ns a word the bridge carries about 4.3 million words, 17 MB/s. A region read adds the 7-cycle round trip of the region bus. A full-length Verilator run must measure the figure.
+- Bridge. One word takes about 11 to 12 ``clk_ctrl`` cycles from one push to the next. This is an estimate from the RTL. The command pointer needs two synchronizer edges, the registered empty flag and up to a cycle of phase (4 ``clk_sample`` cycles), the bridge's command register takes one more, and ``awg_regs`` takes, decodes, classifies, executes and answers in 5. Those 10 cycles are 80 ns, or 4 ``clk_ctrl`` cycles. The response pointer needs 4 ``clk_ctrl`` cycles the same way, and the pop, ``LOAD`` and ``ISSUE`` take 3. At 230 ns a word the bridge carries about 4.3 million words, 17 MB/s. A region read adds the 7-cycle round trip of the region bus. The full-length Verilator run in ``runs/rates`` measured 199.8 ns for a written word (10 ``clk_ctrl`` cycles), 220 ns for a shell read and 280 ns for a region read, so the estimate is a bound.
 - Burst. A 256-word burst then takes 8.85 us on the wire, 256 x 0.23 us = 58.9 us in the bridge and 0.67 us for the response, about 68 us, or 15 MB/s, before the host's own turnaround.
-- Full upload. Variant A has 8 x (2,048 table words + 4,096 envelope words) + 2,048 program words = 51,200 words, 200 bursts and about 13.7 ms. Variant B has 4 x (2,048 + 8,192) + 2,048 = 43,008 words, 168 bursts and about 11.5 ms. Both are estimates built on the bridge figure.
+- Full upload. Variant A has 8 x (2,048 table words + 4,096 envelope words) + 2,048 program words = 51,200 words, 200 bursts and about 13.7 ms. Variant B has 4 x (2,048 + 8,192) + 2,048 = 43,008 words, 168 bursts and about 11.5 ms. Both are estimates built on the bridge figure. The run in ``runs/rates`` took 60.9 us for a 256-word burst (16.8 MB/s) and 12.19 ms and 10.24 ms for the full uploads.
 - Region bus. The region accepts one write per cycle, and the bridge delivers one about every 26 cycles.
 - Step fetch. The next step's fields are ready 3 cycles after the apply that starts the fetch, and are needed at the load slot, which at the 32-sample minimum is 16 cycles after that apply. The sequencer has the program read port first, so a host read of the program waits one cycle and never delays a fetch.
 - Table read and shadow load. See Load slot. At the 32-sample minimum the new row arrives at least 11 cycles after the last read of the old one and at least 12 cycles before its own first read.
@@ -506,14 +555,14 @@ Latency
      - 16 cycles
      - ``HOP_LOAD_LEAD``
    * - sequencer markers to marker pins
-     - 32 stages plus the output DDR cell
+     - 57 stages plus the output DDR cell, so a marker changes at its pin with the first sample of its step at the nominal delay
      - ``MARKER_DELAY`` in ``awg_sequencer.sv``
    * - mute after abort
      - 74 cycles
      - ``DRAIN_CYCLES`` in ``awg_sequencer.sv``
    * - zero code after a sample-domain reset
-     - 32 cycles after the reset ends
-     - ``quiet`` in ``awg_lane_real.sv``
+     - at least 32 cycles after the reset ends
+     - ``QUIET_CYCLES`` in ``awg_lane_real.sv``
 
 From the capture instant to the first sample of the shot at the DAC pins the latency is 8 + ``LAT_REGION`` + 8 = 64 cycles (512 ns) plus ``START_DELAY`` half samples. In the late half the shot starts in the same cycle as for the early half of that input pair but half a sample later at the pins, which is exactly the 4 ns by which the falling-edge capture follows the rising one. The figure is the same in both variants because both regions pad to ``LAT_REGION``. A variant B pair needs 42 cycles, because its complex product and IQ correction put three more multipliers in series, and the remaining 6 cycles leave room for pipelining either region without moving the shell. No FIFO or clock crossing lies between the trigger pin and the DAC pins, so the latency does not depend on reset timing. The pad-to-cell delays of the trigger and DAC pins and the DELAYF setting add a fixed amount per board.
 
@@ -533,7 +582,7 @@ Domain resets
    * - power-on
      - every domain reset, session 1 with ``E`` = 0, ``EXECUTED`` and the shell settings cleared (the calibration settings are cleared only at configuration), clock controller on the crystal in fallback with the automatic first return armed, PHY held in reset for 10.5 ms after ``rst_ctrl`` first ends
    * - ``clk_sample``
-     - shot aborted and sequencer idle (then fallback if the controller is in fallback), hop path and shadow registers cleared, accumulators cleared, ``mute`` asserted and every lane at zero code until 32 cycles after the reset ends, ``DELAY``, ``NCO_OFFSET``, ``CAL_FTW``, ``CAL_AMP`` and ``CAL_MODE`` cleared and calibration marked stale, ``STATE`` flags and ``SHOTS_DONE`` cleared, calibration engine stopped, DELAYF reloaded and stepped back to its setting, loopback switches back on the ``LOOP`` setting, ADC encode phase and ``adc_valid`` restarted, ``REGION_ID`` read again into ``ID`` before the first request is taken. Table, envelope and program memories, the shell settings and ``EXECUTED`` keep their values. The bridge holds and every request that needs it is answered ``RESET``.
+     - shot aborted and sequencer idle (then fallback if the controller is in fallback), hop path and shadow registers cleared, accumulators cleared, ``mute`` asserted and every lane at zero code until at least 32 cycles after the reset ends, ``DELAY``, ``NCO_OFFSET``, ``CAL_FTW``, ``CAL_AMP``, ``CAL_MODE`` and in variant B ``DELAY_Q`` and ``CAL_SKEW`` cleared and calibration marked stale, ``STATE`` flags and ``SHOTS_DONE`` cleared, calibration engine stopped, DELAYF reloaded and stepped back to its setting, loopback switches back on the ``LOOP`` setting, ADC encode phase and ``adc_valid`` restarted, ``REGION_ID`` read again into ``ID`` before the first request is taken. Table, envelope and program memories, the shell settings and ``EXECUTED`` keep their values. The bridge holds and every request that needs it is answered ``RESET``.
    * - ``clk_ctrl``
      - command engine idle, the request in progress lost without an answer, session incremented (skipping 0), ``E`` = 0 with no stored response, ``RX_FRAMES``, ``RX_ERRORS`` and ``RX_OTHER`` cleared, an MDIO frame in progress cut off (MDC low, MDIO released), bridge held until it is empty. A command the sample side has started is carried out and its answer is discarded. The sample domain, the clock controller, the clock select and the fallback state run on.
    * - ``clk_rx``
@@ -628,7 +677,7 @@ Settled rules
 - The same refusals hold while arming, armed and playing. ``TRIG_HOLDOFF``, ``LOOP`` and the calibration settings are settings, so they are refused with the rest.
 - ``START_DELAY`` has half-sample resolution. The half bit adds to the late-half flag and the carry goes into the whole-sample count.
 - Calibration uses the calibration mode of the regions, with its own tuning word (``CAL_FTW``), amplitude (``CAL_AMP``) and a constant full-scale envelope, so uploaded tables and envelopes survive calibration. The engine drives ``CAL_FTW``, ``CAL_AMP`` and ``CAL_MODE`` while it runs.
-- Every lane, lane 0 included, sits at the nominal delay of 8 samples, and corrections move it either way within ``D64`` of 192 to 1,215.
+- Every lane, lane 0 included, sits at the nominal delay of 8 samples, and corrections move it either way within ``D64`` of 256 to 1,215.
 - Arm completes only when step 0 is in the shadow registers and the DELAYF has reached its setting.
 
 Not built yet

@@ -153,7 +153,7 @@ Model runs
      - exists
    * - spurs bit-exact with the RTL
      - the spur grid replayed through the lane RTL in Verilator, codes identical to the model
-     - planned
+     - planned. The grid is judged on the model alone, and the lane RTL is tied to the model by ``run_lane.py`` and the shots at the pins, which use other carriers and levels
 
 Formal
 ------
@@ -177,6 +177,8 @@ Formal
 
 Unit
 ----
+
+Every unit testbench is built with Verilator warnings fatal, so a ``$fatal`` in the RTL, such as the latency check of ``awg_lane_real``, stops the build and fails its test. The few warnings waived by name are listed in each build script with their reason.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +228,7 @@ Unit
      - exists
    * - ``make unit-pair`` (``tb/unit/pair/run_pair.py``, ``tb_pair.sv``), ``region_a_reference`` and nine cases ``pair_basic_b`` to ``pair_saturate_b``
      - region A's offsets at its ports measured on the same harness (``shot_start`` to ``dac_lane`` equal to ``LAT_REGION - 1``, read answer at 7 cycles), then ``awg_region_b`` bit-exact against ``pair_b.py`` on every lane and cycle with those offsets, ``lo_phase_a`` and ``lo_phase_b`` against ``theta``, every read answer, the address map, ``GAIN``, ``OFFSET``, ``SKEW`` and ``CAL_SKEW``, ``DELAY_I`` and ``DELAY_Q`` clamps, every saturation point, mute, calibration mode and resets
-     - exists and fails while region B is being finished: ``region_a_reference`` (no single output offset of region A matches the model) and ``pair_reset_b``. The ``pair_*_b`` cases take their offsets from the reference case, so none of them passes while it fails
+     - exists
 
 Top-level
 ---------
@@ -289,10 +291,10 @@ Top-level
      - exists
    * - ``run.sh --variant B`` (part of ``make sim``)
      - every run of this table on variant B (``-DVARIANT_B``), judged against ``pair_b.py``
-     - exists and fails: the variant B shot checks fail until region B is finished
+     - exists and fails with ``units_spacing`` (``START_DELAY`` 3), as in variant A
    * - ``variants.latency_equal`` (``make sim``, ``check.py --compare``)
      - the latency files of both variants exist, come from the same shell and top-level sources and hold the same coherent shots, and every lane's first-sample time in every shot of both variants lies within 10 ps of every other
-     - exists
+     - exists and fails while ``units_spacing`` misses its third shot with ``START_DELAY`` 3, since the figure of that shot is then taken from no shot at all. The other 736 figures of both variants lie at 511.978 ns
    * - ``cal_p0``
      - board 0 of seed 7 in lock phase 0, forced to have lanes that lag and lead lane 0 by more than a sample and by a fraction. A shot through the loopback with ``LOOP_EN`` set, then a calibration with the default settings: ``cal.valid``, ``cal.time`` against the time of ``doc/loopback.rst``, ``cal.switches``, and the residual skew and phase of every lane in both halves at the DAC pins through the board (``cal.skew_early``, ``cal.skew_late``, ``cal.phase_early``, ``cal.phase_late``). Six ``clk_ctrl`` resets in mid-calibration, each released so that the engine takes a probe in the first cycle after it (``cal.ctrl_first_access``). Tone and play shots bit exact with the corrections read back, every memory intact (``cal.intact``). Then an abort and a reference loss in mid-calibration (``cal.abort``, ``cal.abort_kept``, ``cal.refloss``, ``cal.refloss_link``, ``cal.refloss_mute``). In variant B each Q lane is drawn with its own phase error against its I lane
      - exists
@@ -308,9 +310,18 @@ Top-level
    * - ``bash tb/top/run.sh --boards 20 --variant A`` and ``--variant B`` (runs ``board_000`` to ``board_019``, outside CI)
      - 20 boards of seed 1 as drawn, lock phase alternating, each with a drawn calibration frequency, calibrated and scored at the pins as in ``cal_p0`` up to the tone shots. ``boards_A.json`` or ``boards_B.json`` in the build folder holds the share of boards that pass every check, the share within the skew and phase bars with calibration valid, and each board's worst residuals per half and calibration time
      - exists
-   * - CRC and FORMAT answers in the first cycle after each reset
-     - a bad frame and a malformed request as the first frame after each domain reset
-     - planned
+   * - ``units_first_frames``
+     - a frame with a bad FCS and a malformed request each as the first frame the released logic meets after a reset of ``clk_rx``, ``clk_tx``, ``clk_ctrl`` and ``clk_sample``, each followed by a good request: no answer to a bad frame, ``FORMAT`` answers whole and never ``RESET``, ``RX_ERRORS`` up by exactly one for each bad frame taken and each ``FORMAT`` answer, and reading 1 after a ``clk_ctrl`` reset, frames kept exactly when ``clk_rx`` was released before their first byte
+     - exists
+   * - ``units_power_on``
+     - probes back to back from time zero and a 256-word burst cut by the end of power-on reset: nothing that began in reset is answered or counted, the first complete frame after it and every later one are answered, ``RX_ERRORS`` and ``RX_OTHER`` stay 0 and ``RX_FRAMES`` counts only the frames answered
+     - exists
+   * - ``units_return_arm``
+     - reference loss, restart and return by ``CLK_CMD``, then an arm as soon as ``STATE`` shows idle and an arm whose delay after ``CLK_CMD`` is halved to 20 ns across the hold: ``RESET`` without effect before the hold ends, ``OK`` after it with the shot bit exact, never ``FALLBACK``
+     - exists
+   * - ``units_spacing``
+     - ``SHOTS`` 3 with ``START_DELAY`` 0, 2 and 3: an edge exactly at the minimum spacing of the specification (Trigger spacing) fires with a change of half, an edge one cycle before the limit is ignored and counted in ``TRIG_MISSED``, and the edge at the limit after it fires, every shot bit exact at the DAC pins, ``TRIG_MISSED`` cleared by the next arm
+     - exists and fails with ``START_DELAY`` 3. After a late edge the third edge, placed at the limit the specification gives, is ignored and counted, so ``TRIG_MISSED`` reads 2 and the third shot is missing (``spacing.delay_3.shot_3``, ``missed``, ``state``). The RTL takes the edge one cycle later, which is the whole-cycle count a late edge with an odd start delay has by the latency rule, while the specification adds that cycle for an early edge. ``START_DELAY`` 0 and 2 pass
 
 Flow
 ----
@@ -342,7 +353,7 @@ Flow
      - exists
    * - crossing report
      - every clock crossing listed, its synchronizer found and its routed delay bounded
-     - planned
+     - planned. No script in the repository bounds the routed delay of each crossing yet
 
 Planted faults
 --------------
@@ -379,7 +390,7 @@ Release runs
      - exists
    * - full-length Verilator runs
      - the host, bridge and upload rates of the specification at full length
-     - planned
+     - planned. No full-length run is in the repository yet, so the rates of the specification remain estimates
    * - netlist smoke test
      - a short top-level case on the synthesized netlist (``make netlist-smoke``, ``tb/release/netlist_smoke.sh``)
      - exists
@@ -409,27 +420,27 @@ Each domain reset is tested alone, in mid-traffic, and with an access in the fir
    * - ``clk_sample``
      - ``tb_shell`` sample reset during a shot, ``CMD`` 4
      - ``tb_shell`` ``reset_in_traffic(1)``, region write against a sample reset and short reset with commands waiting, top-level ``reset`` (in a shot and after an upload), ``units_resets`` ``resets.traffic``, ``cal.sample_reset`` (in mid-calibration)
-     - ``tb_shell`` ``reset_in_traffic(1)``, top-level ``reset.sample_first_access``, ``resets.sample_first_access``, ``cal.sample_first_access``
+     - ``tb_shell`` ``reset_in_traffic(1)``, top-level ``reset.sample_first_access``, ``resets.sample_first_access``, ``cal.sample_first_access``, ``first.sample_fcs`` and ``first.sample_format``
    * - ``clk_ctrl``
      - ``tb_shell`` ``clk_ctrl`` reset during fallback
      - ``tb_shell`` ``reset_in_traffic(0)``, ``tb_awg_host`` ``rst_ctrl`` in the middle of a burst and with a queued request, top-level ``reset.ctrl_burst``
-     - ``tb_shell`` ``reset_in_traffic(0)``, top-level ``reset.ctrl_first_access``, ``resets.ctrl_first_access``, ``cal.ctrl_first_access`` (in mid-calibration)
+     - ``tb_shell`` ``reset_in_traffic(0)``, top-level ``reset.ctrl_first_access``, ``resets.ctrl_first_access``, ``cal.ctrl_first_access`` (in mid-calibration), ``first.ctrl_fcs`` and ``first.ctrl_format``
    * - ``clk_rx``
      - ``tb_awg_host`` ``rst_rx`` in mid-frame
      - ``tb_shell`` ``reset_in_traffic(2)``, top-level ``reset.rx_frame``
-     - ``tb_shell`` ``reset_in_traffic(2)``, top-level ``reset.rx_first_access``, ``resets.rx_first_access``
+     - ``tb_shell`` ``reset_in_traffic(2)``, top-level ``reset.rx_first_access``, ``resets.rx_first_access``, ``first.rx_fcs``, ``first.rx_format`` and ``first.rx_order``
    * - ``clk_tx``
      - ``tb_awg_host`` response waiting while ``rst_tx`` is held
      - ``tb_awg_host`` ``rst_tx`` in mid-response, top-level ``reset.tx_frame``
-     - ``tb_shell`` ``reset_in_traffic(3)``, top-level ``reset.tx_first_access``, ``resets.tx_first_access``
+     - ``tb_shell`` ``reset_in_traffic(3)``, top-level ``reset.tx_first_access``, ``resets.tx_first_access``, ``first.tx_fcs`` and ``first.tx_format``
    * - power-on
      - ``tb_shell`` power-on, every top-level run
-     - planned (power-on with traffic on the link)
-     - top-level ``session.power_on``
+     - ``units_power_on`` (traffic on the link from time zero, a burst cut by the end of power-on reset)
+     - top-level ``session.power_on``, ``power.after_reset``
    * - reference loss
      - ``tb_shell`` reference loss in mid-shot, ``CLK_CMD`` against a new reference loss
      - top-level ``refloss``, ``cal.refloss`` (in mid-calibration)
-     - planned (arm in the first cycle after the return)
+     - ``units_return_arm`` (``return.first_arm``, ``return.order``, ``return.arm_shot``)
 
 Design review coverage
 ----------------------
@@ -449,7 +460,7 @@ Design review coverage
      - exists
    * - R3
      - ``make mc`` variant B scored per lane, ``test_iq_phase_error_corrected``, ``make unit-cal`` (``CAL_SKEW`` of both halves in the ``b_*`` cases), ``cal_p0`` and ``cal_p1`` in variant B (``cal.phase_early``, ``cal.phase_late`` per lane) and ``run.sh --boards 20 --variant B``
-     - exists, variant B shot checks at the pins fail until region B is finished
+     - exists
    * - R4
      - ``make spurs``, ``test_full_grid_meets_bar``, ``test_without_dither_misses_bar``. Bit-exactness with the RTL comes from ``run_lane.py`` and ``play_p0``
      - exists
@@ -494,4 +505,4 @@ Design review coverage
      - exists
    * - S5
      - ``test_calibration_mode_matches_single_step``, ``lane_cal_a`` in ``run_lane.py``, ``pair_cal_b`` in ``make unit-pair``, ``cal.play`` and ``cal.intact`` in ``cal_p0`` and ``cal_p1`` (the uploaded shot bit exact and every memory read back after a calibration)
-     - exists, ``pair_cal_b`` cannot pass while ``region_a_reference`` fails
+     - exists

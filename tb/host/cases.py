@@ -14,6 +14,7 @@ COHERENT_NS = 2.0
 
 STATE_MASK = 0x7
 IDLE, ARMED, PLAYING, CALIBRATING, FALLBACK_STATE = range(5)
+IMAGE_VERSION = 0x10            # ID 15:8, release 1.0
 
 
 # VARIANT
@@ -26,7 +27,7 @@ def configure(variant):
     LONG = "tests/cases/top_long_%s.json" % variant.lower()
     HOLD = "tests/cases/top_hold_%s.json" % variant.lower()      # the lanes of LONG, playing for 1.2 ms
     TONES = "tests/cases/top_tones_%s.json" % variant.lower()
-    ID_WORD = 0x41570000 | int(variant, 16)
+    ID_WORD = 0x41570000 | IMAGE_VERSION << 8 | int(variant, 16)
     SLOTS = 8 if variant == "A" else 4
 
 
@@ -683,14 +684,14 @@ def case_refloss(h, hold_ms=1.0):
 
 
 # START OF EVERY RUN
-def bring_up(h):
+def bring_up(h, expect_word=0x00010000):
     """Power-on: learn the session, then wait for the unit to run from the reference.
 
     The unit starts in fallback and returns by itself once lock has held 1 ms.
     If it has not, the check fails and the host returns it, so the run goes on.
     """
     h.wait(30000)
-    h.connect("session.power_on", expect_data=[0x00010000])
+    h.connect("session.power_on", expect_data=[expect_word])
     start = h.now()
     state = None
     held_reads = 0

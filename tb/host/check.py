@@ -389,7 +389,7 @@ def check_shot(event, pins, res, run, shots):
     expected, markers = model_bridge.render(scenario, reported)
     trigger = event["trigger_fs"]
     stop = event.get("stop_fs")
-    end = pins.logging_end(trigger + 1)
+    end = event.get("end_fs") or pins.logging_end(trigger + 1)
     unit = event.get("unit", 1)
     times, values, skew = pins.window(trigger, end, unit)
     summary = {"late_half": reported, "latency_fs": None}

@@ -10,7 +10,7 @@ PHASE_TOLERANCE_RAD = 0.02
 SAME_INSTANT_FS = 10_000                # 10 ps, as between lock phases
 FIT_MARGIN = 5.0                        # samples left out at each end of a step
 
-KINDS = ("units_hops", "units_same_start", "units_grids")
+KINDS = ("units_hops", "units_same_start", "units_grids", "units_halves")
 
 
 # PHASE AT EVERY HOP OF EVERY LANE
@@ -126,6 +126,17 @@ def check_grids(event, res, run, shots):
             "sample grids of the two units %.3f ns apart" % (shift / NS))
 
 
+# HALF OF EVERY SHOT OF AN ARM
+def check_halves(event, res, run, shots):
+    found = [shots.get((run, name)) for name in event["shots"]]
+    if any(s is None for s in found):
+        res.add(run, event["check"], False, "a shot was not evaluated")
+        return
+    got = [s["late_half"] for s in found]
+    res.add(run, event["check"], got == event["halves"], "shots played in late_half %s, %s expected" %
+            (got, event["halves"]))
+
+
 def check(event, pins, res, run, shots):
     kind = event["kind"]
     if kind == "units_hops":
@@ -134,12 +145,18 @@ def check(event, pins, res, run, shots):
         check_same_start(event, res, run, shots)
     elif kind == "units_grids":
         check_grids(event, res, run, shots)
+    elif kind == "units_halves":
+        check_halves(event, res, run, shots)
 
 
 # PLANTED FAULTS FOR THE SELF-TEST
 def plant(event, events, pins):
     """Plant a fault that the check of this event must catch, in place. Returns the new pin lines."""
     kind = event["kind"]
+    if kind == "units_halves":
+        # the second shot expected in the half the first one took
+        event["halves"][1] = event["halves"][0]
+        return pins
     if kind == "units_hops":
         # one lane turned over for one step, a phase step of pi at both of its hops
         shot = next(e for e in events if e["kind"] == "shot" and e["check"] == event["shot"])

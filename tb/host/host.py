@@ -361,8 +361,9 @@ class OracleBackend:
                 continue
             written = set()
             for start, stop in self.log_spans:
+                # A logging period can begin in the tail of the shot before, so the grid is the last shot's
                 grid = sorted(at for at in samples if start <= at <= stop)
-                base = grid[0] % step if grid else 0
+                base = grid[-1] % step if grid else 0
                 at = start - start % step + base
                 while at <= stop:
                     if at >= start:
@@ -417,6 +418,10 @@ class Host:
 
     def wait(self, ns):
         return int(self.cmd("wait %g" % ns)[1])
+
+    def wait_until(self, at_fs):
+        """Wait to an instant given to the femtosecond, which %g would round."""
+        return int(self.cmd("wait %.6f" % max((at_fs - self.now()) / NS, 0.0))[1])
 
     def record(self, **event):
         event.setdefault("case", self.case)
@@ -615,12 +620,14 @@ class Host:
         return actual
 
     # shots
-    def expect_shot(self, scenario, trigger_fs, late_half, check, stop_fs=None, end_fs=None, dac_expected=True):
+    def expect_shot(self, scenario, trigger_fs, late_half, check, stop_fs=None, end_fs=None, dac_expected=True,
+                    oracle_half=None):
         event = self.record(kind="shot", check=check, scenario=str(scenario), trigger_fs=trigger_fs,
                             late_half=late_half, stop_fs=stop_fs, end_fs=end_fs, unit=self.unit)
         if isinstance(self.backend, OracleBackend) and dac_expected:
             import model_bridge
-            half = late_half if late_half is not None else self.backend.late[self.unit]
+            half = late_half if late_half is not None else oracle_half
+            half = half if half is not None else self.backend.late[self.unit]
             codes, markers = model_bridge.render(scenario, half)
             self.backend.play(trigger_fs, codes, markers, half, stop_fs, self.unit)
         return event

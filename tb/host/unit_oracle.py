@@ -8,6 +8,7 @@ TAP_FS = 25_000
 SLAVE_OUT_FS = 44 * NS              # cable, capture and five cycles to the slave's trig_out
 TX_AFTER_RELEASE_FS = 145 * NS
 RX_KEPT_LEAD_NS = 3.0
+RETURN_OPEN_FS = 1200 * NS          # CLK_CMD frame end to the first arm frame accepted
 
 
 class UnitOracle(OracleBackend):
@@ -21,6 +22,32 @@ class UnitOracle(OracleBackend):
         self.skew_fs = 0
         self.chain = False
         self.led = 7
+        self.returned_at = None
+        self.last_gap = "96"
+
+    @staticmethod
+    def _refused(reply_hex):
+        """A sample-domain reset refuses what crosses the bridge, which a malformed request never does."""
+        if bytes.fromhex(reply_hex)[8 + 42 + 7] == fr.FORMAT:
+            return reply_hex
+        return OracleBackend._refused(reply_hex)
+
+    def _returning(self, unit, request_hex):
+        """An arm that follows a CLK_CMD write too closely meets the hold of the return."""
+        try:
+            request = fr.parse(bytes.fromhex(request_hex))["payload"]
+        except (fr.FrameError, KeyError, ValueError):
+            return
+        if len(request) < 16:
+            return
+        opcode, address = request[6], int.from_bytes(request[8:12], "big")
+        if opcode == fr.WRITE and address == fr.REG_CLK_CMD:
+            self.returned_at = self.now + 96 * NS + len(request_hex) // 2 * 8 * NS
+            return
+        if opcode == fr.ARM and self.returned_at is not None and self.pending[unit] and \
+                self.now + int(float(self.last_gap) * NS) - self.returned_at < RETURN_OPEN_FS:
+            self.pending[unit] = [self._refused(reply) for reply in self.pending[unit]]
+        self.returned_at = None
 
     def _watch(self, unit, request_hex):
         """Keep the trigger settings a write answered OK leaves in the unit."""
@@ -53,6 +80,9 @@ class UnitOracle(OracleBackend):
         op = words[0]
         if op in ("send", "sendrst", "relsend", "sendtrig") and self.pending[unit]:
             self._watch(unit, words[-1])
+        if op == "send":
+            self.last_gap = words[1]
+            self._returning(unit, words[-1])
 
         if op == "trig":
             reply = super().command(line)

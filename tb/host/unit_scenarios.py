@@ -61,8 +61,25 @@ def hops(variant, seed=23):
     return {"variant": "B", "pairs": pairs, "program": program, "shots": [{"late_half": 0}]}
 
 
+# PLAY SCENARIO WITHOUT CORRECTIONS
+# A sample-domain reset clears DELAY and NCO_OFFSET, so a shot armed in the
+# first access after one plays the lanes of the play scenario without them.
+# The pair settings are set to their neutral values, which the reset table
+# does not name.
+def plain(variant):
+    source = json.loads((CASES / ("top_play_%s.json" % variant.lower())).read_text())
+    for channel in model_bridge.channels(source):
+        channel["nco"] = [0, 0]
+        if variant == "A":
+            channel["delay"] = 0
+        else:
+            channel.update(delay=[0, 0], gain=[16384, 16384], offset=[0, 0], skew=0, cal_skew=[0, 0])
+    return source
+
+
 def outputs():
-    return {"top_units_hops_a.json": hops("A"), "top_units_hops_b.json": hops("B")}
+    return {"top_units_hops_a.json": hops("A"), "top_units_hops_b.json": hops("B"),
+            "top_units_plain_a.json": plain("A"), "top_units_plain_b.json": plain("B")}
 
 
 def main():

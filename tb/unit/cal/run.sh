@@ -38,8 +38,10 @@ for file in "$loop"/awg_cal_*.sv "$loop"/awg_cordic.sv "$loop"/awg_divider.sv; d
 done
 sources+=(tb/unit/cal/tb_cal_engine.sv)
 
+# Warnings stop the build. The RTL and the testbench have no timescale, unlike the cell models,
+# so they get the default one explicitly.
 rm -rf "$out/obj"
-if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cal_engine \
+if ! verilator --binary --timing -j 3 --timescale 1ps/1ps -Wno-lint -Wno-style --top-module tb_cal_engine \
      -y "$loop" -y rtl/common -y tb/prims +libext+.sv+.v -Irtl/common \
      -Mdir "$out/obj" -o tb_cal_engine "${sources[@]}" > "$out/build.log" 2>&1; then
   grep -E "^%Error" "$out/build.log" | head -20

@@ -78,8 +78,11 @@ for depth in 4 9; do
 done
 
 # HOST PORT
+# Warnings stop the build. The testbench drives the port from initial blocks
+# with nonblocking assignments on purpose, so INITIALDLY is waived, and the RTL,
+# which has no timescale of its own, gets the default one explicitly.
 log=$out/host.log
-if verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTH -Wno-UNUSED -Wno-DECLFILENAME -Wno-MULTIDRIVEN \
+if verilator --binary --timing -j 3 --timescale 1ps/1ps -Wno-WIDTH -Wno-UNUSED -Wno-DECLFILENAME -Wno-MULTIDRIVEN -Wno-INITIALDLY \
      --top-module tb_awg_host -Mdir "$out/obj" "${sources[@]}" "$root/tb/unit/host/tb_awg_host.sv" \
      > "$out/build.log" 2>&1; then
   timeout 600 "$out/obj/Vtb_awg_host" +cases="$cases" > "$log" 2>&1 || true

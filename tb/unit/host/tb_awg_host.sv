@@ -39,7 +39,7 @@ module tb_awg_host;
     .clk_rx, .rst_rx, .gmii_rxd, .gmii_rx_dv, .gmii_rx_er,
     .clk_tx, .rst_tx, .gmii_txd, .gmii_tx_en, .gmii_tx_er,
     .clk_ctrl, .rst_ctrl, .por_ctrl,
-    .bm_valid, .bm_ready, .bm_write, .bm_addr, .bm_wdata,
+    .bm_valid, .bm_ready, .bm_write, .bm_addr, .bm_wdata, .bm_last(),
     .bs_valid, .bs_rdata, .bs_status,
     .clk_status, .ref_return, .ref_return_done, .ref_return_ok, .link_activity,
     .mdc, .mdio_o, .mdio_oe, .mdio_i(mdio_line), .phy_rst_n
@@ -381,8 +381,8 @@ module tb_awg_host;
 
   initial begin
     bytes_t raw;
-    bit     in_frame = 0, aborted = 0;
-    int     idle = 100;
+    static bit in_frame = 0, aborted = 0;
+    static int idle = 100;
     forever begin
       @(posedge clk_tx);
       if (gmii_tx_en) begin

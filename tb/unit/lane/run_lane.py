@@ -33,6 +33,7 @@ RTL = [
     "rtl/common/awg_bram.sv",
     "rtl/common/awg_sine_rom.sv",
     "rtl/region/awg_lane_input.sv",
+    "rtl/region/awg_lane_flush.sv",
     "rtl/region/awg_hop_table.sv",
     "rtl/region/awg_nco.sv",
     "rtl/region/awg_carrier.sv",
@@ -281,7 +282,7 @@ def build_binary(out, override, simulator):
         return ["vvp", "-n", str(image)]
 
     objdir = out / "obj"
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4", "-Wno-lint", "-Wno-style",
                "--top-module", "tb_region_a", "-Mdir", str(objdir), "-o", "tb_region_a",
                *[str(s) for s in sources], str(bench)]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)

@@ -22,7 +22,7 @@ packages=$(ls "$rtl"/common/*.sv $loop | grep '_pkg\.sv$')
 others=$(ls "$rtl"/common/*.sv $loop | grep -v '_pkg\.sv$')
 
 # BUILD
-if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+if ! verilator --binary --timing -j "$jobs" -Wno-lint -Wno-style -Wno-ZERODLY \
      --top-module tb_loop_rx -I"$rtl"/common -Mdir "$out/obj" -o tb_loop_rx \
      tb/prims/*.v $packages $others tb/unit/loop/tb_loop_rx.sv > "$out/build.log" 2>&1; then
   grep -E '%Error' "$out/build.log" | head -20

@@ -871,7 +871,7 @@ def build(unit, out, override, jobs):
     objdir = out / f"obj_{unit}"
     log = out / f"build_{unit}.log"
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(jobs),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Werror-USERFATAL", "-Werror-USERERROR",
+               "-Wno-lint", "-Wno-style",
                f"-DUNIT={unit}", "--top-module", "tb_pair", "-Mdir", str(objdir), "-o", f"tb_{unit}", *map(str, source_files(override)), str(BENCH)]
     try:
         with log.open("w") as handle:

@@ -19,7 +19,8 @@ verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET
   tb/unit/shell/lint.vlt $(echo "$files" | grep -v "tb_shell.sv$") \
   > "$out/lint.log" 2>&1 || { grep "^%" "$out/lint.log" | head -20; echo "lint failed"; exit 1; }
 
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_shell \
+# Warnings stop the build. The testbench's variable delays may be zero on purpose, so ZERODLY is waived.
+verilator --binary --timing -j 3 -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb_shell \
   -Mdir "$out/obj" $files -o tb_shell > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "build failed"; exit 1; }
 
