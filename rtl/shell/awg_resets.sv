@@ -18,7 +18,8 @@ module awg_resets
   output logic rst_ctrl,
   output logic rst_tx,
   output logic rst_rx,
-  output logic rst_sample
+  output logic rst_sample,
+  output logic rst_loop           // copy of rst_sample for the loopback unit
 );
 
   // TEST HOOKS
@@ -73,6 +74,15 @@ module awg_resets
     .clk(clk_sample),
     .request(por_ctrl || sample_hold || ref_lost || sample_command || ext_rst_sample),
     .rst(rst_sample)
+  );
+
+  // The loopback unit lies apart from the rest of the sample domain, so it takes its reset
+  // from a chain of its own with the same request. keep holds the two chains apart.
+  (* keep *)
+  awg_reset_sync #(.STAGES(RESET_STAGES)) u_sample_loop (
+    .clk(clk_sample),
+    .request(por_ctrl || sample_hold || ref_lost || sample_command || ext_rst_sample),
+    .rst(rst_loop)
   );
 
   awg_reset_sync #(.STAGES(RESET_STAGES)) u_sample_por (

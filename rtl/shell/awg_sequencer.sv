@@ -94,7 +94,11 @@ module awg_sequencer
   logic        next_short;
   logic [31:0] next_length;
 
-  assign step_read = fetch_go;
+  // MIN_STEP is a power of two, so the compare is a zero test of the bits above it.
+  logic short_word;
+
+  assign short_word = step_word1[31:$clog2(MIN_STEP)] == '0;
+  assign step_read  = fetch_go;
   assign step_addr = fetch_num;
 
   always_ff @(posedge clk_sample)
@@ -107,8 +111,8 @@ module awg_sequencer
         next_index   <= step_word0[8:0];
         next_markers <= step_word0[23:16];
         next_last    <= step_word0[31] || fetch_num == 10'(PROGRAM_STEPS - 1);
-        next_short   <= step_word1 < 32'(MIN_STEP);
-        next_length  <= step_word1 < 32'(MIN_STEP) ? 32'(MIN_STEP) : step_word1;
+        next_short   <= short_word;
+        next_length  <= short_word ? 32'(MIN_STEP) : step_word1;
       end
     end
 

@@ -72,14 +72,14 @@ module awg_shell #(
 
   // RESETS
   logic por_ctrl, por_sample;
-  logic rst_ctrl, rst_tx, rst_rx;
+  logic rst_ctrl, rst_tx, rst_rx, rst_loop;
   logic sample_hold, sample_command;
 
   awg_resets u_resets (
     .clk_ctrl, .clk_tx, .clk_rx, .clk_sample,
     .xtal_pll_lock, .ref_pll_lock, .clk_fallback,
     .sample_hold, .sample_command,
-    .por_ctrl, .por_sample, .rst_ctrl, .rst_tx, .rst_rx, .rst_sample
+    .por_ctrl, .por_sample, .rst_ctrl, .rst_tx, .rst_rx, .rst_sample, .rst_loop
   );
 
   // CLOCK CONTROLLER
@@ -230,7 +230,7 @@ module awg_shell #(
   end
 
   awg_loop u_loop (
-    .clk_sample, .rst_sample,
+    .clk_sample, .rst_sample (rst_loop),
     .adc_a (adc_a_q), .adc_b (adc_b_q), .adc_valid (adc_valid_q), .lo_a (lo_a_q), .lo_b (lo_b_q),
     .start (cal_start), .abort (cal_abort), .busy (cal_busy), .done (cal_done), .ok (cal_ok),
     .variant,
