@@ -29,8 +29,13 @@ module awg_async_fifo #(
   logic [PW-1:0]         wr_bin_plus1, wr_gray, wr_gray_plus1;
   logic [PW-1:0] rd_gray_at_wr;
   logic          wr_advance;
+  logic          full_if_held, full_after_push;
 
-  assign wr_advance = wr_en && !wr_full;
+  // Both outcomes are compared ahead of the enable, which then only picks
+  // one. The enable comes late from the writer's own logic.
+  assign wr_advance      = wr_en && !wr_full;
+  assign full_if_held    = wr_gray == {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
+  assign full_after_push = wr_gray_plus1 == {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
@@ -46,8 +51,7 @@ module awg_async_fifo #(
         wr_gray       <= wr_gray_plus1;
         wr_gray_plus1 <= to_gray(wr_bin_plus1 + PW'(1));
       end
-      wr_full <= (wr_advance ? wr_gray_plus1 : wr_gray)
-                 == {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
+      wr_full <= wr_advance ? full_after_push : full_if_held;
     end
   end
 
@@ -57,6 +61,10 @@ module awg_async_fifo #(
   logic [PW-1:0]         wr_gray_at_rd;
   logic                  stored_empty;   // nothing left in the memory
   logic                  rd_advance;     // an entry leaves the memory this cycle
+  logic                  empty_if_held, empty_after_pop;
+
+  assign empty_if_held   = rd_gray == wr_gray_at_rd;
+  assign empty_after_pop = rd_gray_plus1 == wr_gray_at_rd;
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
@@ -72,7 +80,7 @@ module awg_async_fifo #(
         rd_gray       <= rd_gray_plus1;
         rd_gray_plus1 <= to_gray(rd_bin_plus1 + PW'(1));
       end
-      stored_empty <= (rd_advance ? rd_gray_plus1 : rd_gray) == wr_gray_at_rd;
+      stored_empty <= rd_advance ? empty_after_pop : empty_if_held;
     end
   end
 

@@ -76,6 +76,9 @@ module awg_host_rx
 
   logic [10:0] pos;           // bytes after SFD, saturates
   logic [44:0] at;            // one-hot header position, empty past byte 44
+  logic        ip_word_at;    // at on the second byte of an IPv4 header word
+  logic        udp_word_at;   // the same for the pseudo header and UDP header
+  logic        src_mac_at, arp_sha_at, ip_peer_at, arp_peer_at;
   logic [31:0] crc;
   logic        rx_error, oversize;
 
@@ -102,9 +105,17 @@ module awg_host_rx
 
   assign take_now = is_ip && mac_us && ip_ok && ip_sum_ok && ip_len_ok && udp_len_ok;
 
-  logic byte_in, frame_end;
-  assign byte_in   = state == BODY && dv;
+  // byte_in enables most of the frame state, so it comes from a register, set from the
+  // next state and the input register's own input. It equals state == BODY && dv.
+  logic byte_in, frame_end, body_next;
+
+  assign body_next = (state == IDLE && dv && !dv_prev && live && !er && !preamble_byte && sfd_byte)
+                     || (state == PREAMBLE && dv && !er && sfd_byte)
+                     || (state == BODY && dv);
   assign frame_end = state == BODY && !dv;
+
+  always_ff @(posedge clk_rx)
+    byte_in <= !rst_rx && body_next && gmii_rx_dv;
 
   // payload byte lanes, first payload byte at pos 42
   logic [1:0]  lane;
@@ -171,6 +182,12 @@ module awg_host_rx
       if (state != BODY) begin
         pos          <= '0;
         at           <= 45'd1;
+        ip_word_at   <= 1'b0;
+        udp_word_at  <= 1'b0;
+        src_mac_at   <= 1'b0;
+        arp_sha_at   <= 1'b0;
+        ip_peer_at   <= 1'b0;
+        arp_peer_at  <= 1'b0;
         crc          <= '1;
         rx_error     <= 1'b0;
         oversize     <= 1'b0;
@@ -201,6 +218,17 @@ module awg_host_rx
         if (pos != 11'h7FF) pos <= pos + 11'd1;
         if (pos >= 11'(MAX_FRAME)) oversize <= 1'b1;
         at <= at << 1;
+
+        // Header position flags, each the OR of the at bits that it replaces, are formed a byte
+        // ahead so that the wide enables and the checksum selection start from a register.
+        ip_word_at  <= at[14] || at[16] || at[18] || at[20] || at[22] || at[24] || at[26] || at[28]
+                       || at[30] || at[32];
+        udp_word_at <= at[26] || at[28] || at[30] || at[32] || at[34] || at[36] || at[38] || at[40];
+        src_mac_at  <= |at[10:5];
+        arp_sha_at  <= |at[26:21];
+        ip_peer_at  <= |at[28:25];
+        arp_peer_at <= |at[30:27];
+
         if (!pos[0]) high_byte <= rxd;
 
         // Ethernet header
@@ -209,7 +237,7 @@ module awg_host_rx
             if (!mac_match[i]) mac_us <= 1'b0;
             if (!is_ff) mac_bcast <= 1'b0;
           end
-        if (|at[11:6]) src_mac <= {src_mac[39:0], rxd};
+        if (src_mac_at) src_mac <= {src_mac[39:0], rxd};
         if (|at[13:12]) ethertype <= {ethertype[7:0], rxd};
         if (at[14]) begin
           is_ip  <= ethertype == 16'h0800;
@@ -231,7 +259,7 @@ module awg_host_rx
         if (|at[35:34]) src_port <= {src_port[7:0], rxd};
         if (|at[39:38]) udp_len <= {udp_len[7:0], rxd};
         if (|at[41:40] && !is_00) udp_checked <= 1'b1;
-        if (is_ip && |at[29:26]) peer_ip <= {peer_ip[23:0], rxd};
+        if (is_ip && ip_peer_at) peer_ip <= {peer_ip[23:0], rxd};
 
         // ARP request
         if ((at[14] && !is_00) || (at[15] && !is_01) || (at[16] && !is_08) || (at[17] && !is_00)
@@ -239,28 +267,25 @@ module awg_host_rx
             || (at[38] && !ip_match[0]) || (at[39] && !ip_match[1])
             || (at[40] && !ip_match[2]) || (at[41] && !ip_match[3]))
           arp_ok <= 1'b0;
-        if (|at[27:22]) arp_sha <= {arp_sha[39:0], rxd};
-        if (is_arp && |at[31:28]) peer_ip <= {peer_ip[23:0], rxd};
+        if (arp_sha_at) arp_sha <= {arp_sha[39:0], rxd};
+        if (is_arp && arp_peer_at) peer_ip <= {peer_ip[23:0], rxd};
 
         // IPv4 header checksum over bytes 14 to 33, added a cycle later. After
         // the first fold of a 26-bit sum, only 0x0FFFF folds on to 0xFFFF.
-        ip_add_en   <= at[15] || at[17] || at[19] || at[21] || at[23] || at[25] || at[27] || at[29]
-                       || at[31] || at[33];
+        ip_add_en   <= ip_word_at;
         ip_add_word <= {high_byte, rxd};
         if (at[35]) ip_fold <= {1'b0, ip_sum[15:0]} + {7'b0, ip_sum[25:16]};
         if (at[36]) ip_sum_ok <= ip_fold == 17'h0FFFF;
 
         // UDP checksum: pseudo header addresses, the length once more, then
         // the datagram up to its length field
-        udp_add_en <= 1'b1;
-        if (at[27] || at[29] || at[31] || at[33] || at[35] || at[37] || at[39] || at[41])
+        udp_add_en <= udp_word_at || at[40] || (payload_byte && (pos[0] || payload_last));
+        if (udp_word_at)
           udp_add_word <= {high_byte, rxd};
         else if (at[40])
           udp_add_word <= udp_len;
-        else if (payload_byte && (pos[0] || payload_last))
-          udp_add_word <= {pos[0] ? high_byte : rxd, pos[0] ? rxd : 8'h00};
         else
-          udp_add_en <= 1'b0;
+          udp_add_word <= {pos[0] ? high_byte : rxd, pos[0] ? rxd : 8'h00};
 
         // ACCEPTANCE
         if (at[20]) begin

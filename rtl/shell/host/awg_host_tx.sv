@@ -61,8 +61,8 @@ module awg_host_tx
   logic        fetch;            // pop a payload word this cycle, set one cycle ahead
   logic        resume;           // a response start was popped in place of a payload word
   logic        fetched, pay_valid, meta_phase;
-  logic [33:0] meta_word;
-  logic [1:0]  pay_tag;
+  logic [31:0] meta_word;
+  logic        meta_first, pay_first;   // the header word and the fetched word start a response
 
   // Pops depend on registered state only.
   assign arp_pop = !rst_tx && state == IDLE && !arp_empty;
@@ -216,14 +216,15 @@ module awg_host_tx
               if (meta_index == 0 || gap_count == 4'd15) state <= IDLE;
             end else begin
               gap_count  <= '0;
-              meta_word  <= rsp_data;
+              meta_word  <= rsp_data[31:0];
+              meta_first <= tag == TAG_FIRST;
               meta_phase <= 1'b1;
             end
           end else begin
             meta_phase <= 1'b0;
             meta_index <= meta_index + 2'd1;
             case (meta_index)
-              2'd0: if (meta_word[33:32] != TAG_FIRST) meta_index <= 2'd0;
+              2'd0: if (!meta_first) meta_index <= 2'd0;
               2'd1: peer_ip <= meta_word[31:0];
               2'd2: peer_mac[47:16] <= meta_word[31:0];
               2'd3: begin
@@ -233,7 +234,7 @@ module awg_host_tx
               default: ;
             endcase
             // a new response start means the one in progress was cut short
-            if (meta_word[33:32] == TAG_FIRST) begin
+            if (meta_first) begin
               peer_port   <= meta_word[31:16];
               payload_len <= meta_word[15:0];
               meta_index  <= 2'd1;
@@ -337,10 +338,10 @@ module awg_host_tx
       fetched <= fetch;
       if (fetch) begin
         pay_word  <= rsp_data[31:0];
-        pay_tag   <= tag;
+        pay_first <= tag == TAG_FIRST;
         pay_valid <= !rsp_empty;
       end
-      if (fetched && (!pay_valid || pay_tag == TAG_FIRST)) begin
+      if (fetched && (!pay_valid || pay_first)) begin
         s1_valid  <= 1'b1;
         s1_error  <= 1'b1;
         fetch     <= 1'b0;

@@ -29,6 +29,7 @@ module awg_correlator (
   logic [7:0]  skip;
   logic [15:0] remaining;
   logic [2:0]  step;
+  logic        skip_zero, remaining_one;   // skip == 0 and remaining == 1, kept with the counters
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -36,10 +37,10 @@ module awg_correlator (
       running <= 1'b0;
       step    <= '0;
     end else begin
-      if (in_valid && active && skip == '0) begin
+      if (in_valid && active && skip_zero) begin
         running      <= 1'b1;
-        final_output <= remaining == 16'd1;
-        if (remaining == 16'd1)
+        final_output <= remaining_one;
+        if (remaining_one)
           active <= 1'b0;
       end else if (step == 3'd7) begin
         running <= 1'b0;
@@ -49,13 +50,18 @@ module awg_correlator (
     end
 
     if (arm) begin
-      skip      <= settle;
-      remaining <= count;
+      skip          <= settle;
+      remaining     <= count;
+      skip_zero     <= settle == '0;
+      remaining_one <= count == 16'd1;
     end else if (in_valid && active) begin
-      if (skip != '0)
-        skip <= skip - 8'd1;
-      else
-        remaining <= remaining - 16'd1;
+      if (!skip_zero) begin
+        skip      <= skip - 8'd1;
+        skip_zero <= skip == 8'd1;
+      end else begin
+        remaining     <= remaining - 16'd1;
+        remaining_one <= remaining == 16'd2;
+      end
     end
   end
 

@@ -106,6 +106,7 @@ module awg_ddc (
   logic signed [9:0]  correction_8;
   logic signed [18:0] corrected_9;
   logic signed [17:0] carrier_10;
+  logic               above_9, below_9;   // corrected_9 beyond +-131071
 
   always_ff @(posedge clk) begin
     sine_d[5]   <= sine_4;
@@ -123,13 +124,18 @@ module awg_ddc (
     else
       corrected_9 <= 19'(sine_d[9]) + 19'(correction_8);
 
-    if (corrected_9 > 19'sd131071)
+    if (above_9)
       carrier_10 <= 18'sd131071;
-    else if (corrected_9 < -19'sd131071)
+    else if (below_9)
       carrier_10 <= -18'sd131071;
     else
       carrier_10 <= 18'(corrected_9);
   end
+
+  // The limits are read from the top two bits and a zero test, which is shallower than two
+  // 19-bit comparisons behind the adder.
+  assign above_9 = corrected_9[18:17] == 2'b01;
+  assign below_9 = corrected_9[18] && (!corrected_9[17] || corrected_9[16:0] == '0);
 
   // MIXER
   // i = a C and q = -a S, so the second product takes the negated sample.

@@ -22,7 +22,8 @@ module awg_loop_rx (
   // sample in flight in the next cycle, together with the filter and correlator state.
   logic signed [13:0] adc_a_1, adc_b_1;
   logic [31:0]        lo_a_1, lo_b_1;
-  logic               sample_1, block_end_1, arm_1, flush_1;
+  logic               sample_1, block_end_1, arm_1;
+  logic               flush_ddc_a_1, flush_ddc_b_1, flush_fir_1, flush_correlator_1;
   logic [4:0]         sample_index;
 
   always_ff @(posedge clk) begin
@@ -35,18 +36,35 @@ module awg_loop_rx (
     if (rst) begin
       sample_1     <= 1'b0;
       arm_1        <= 1'b0;
-      flush_1      <= 1'b1;
       sample_index <= '0;
     end else begin
       sample_1 <= adc_valid && !start;
       arm_1    <= start;
-      flush_1  <= start;
       if (start)
         sample_index <= '0;
       else if (adc_valid)
         sample_index <= sample_index + 5'd1;
     end
   end
+
+  // FLUSH COPIES
+  // The flush reaches several hundred registers, so each unit takes it from a register of its
+  // own. keep stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk)
+    flush_ddc_a_1 <= rst || start;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    flush_ddc_b_1 <= rst || start;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    flush_fir_1 <= rst || start;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    flush_correlator_1 <= rst || start;
 
   // DOWNCONVERTERS
   // Both run in step on the same samples, so the output strobes of B are left unused.
@@ -58,7 +76,7 @@ module awg_loop_rx (
 
   awg_ddc u_ddc_a (
     .clk         (clk),
-    .flush       (flush_1),
+    .flush       (flush_ddc_a_1),
     .sample      (sample_1),
     .block_end   (block_end_1),
     .adc         (adc_a_1),
@@ -71,7 +89,7 @@ module awg_loop_rx (
 
   awg_ddc u_ddc_b (
     .clk         (clk),
-    .flush       (flush_1),
+    .flush       (flush_ddc_b_1),
     .sample      (sample_1),
     .block_end   (block_end_1),
     .adc         (adc_b_1),
@@ -88,7 +106,7 @@ module awg_loop_rx (
 
   awg_fir u_fir (
     .clk        (clk),
-    .flush      (flush_1),
+    .flush      (flush_fir_1),
     .in_i_valid (cic_i_valid),
     .in_q_valid (cic_q_valid),
     .in_a_i     (cic_a_i),
@@ -108,7 +126,7 @@ module awg_loop_rx (
     .rst      (rst),
     .start    (start),
     .arm      (arm_1),
-    .flush    (flush_1),
+    .flush    (flush_correlator_1),
     .settle   (settle),
     .count    (count),
     .in_valid (ddc_valid),
