@@ -172,6 +172,13 @@ module awg_regs
     else
       write_status = HS_ADDR;
 
+  // The same judgement as a single flag, so that the commands and write_ok
+  // do not wait for the status code to be formed and compared.
+  logic write_accepted;
+
+  assign write_accepted = arm_request || calibrate_request ? !in_fallback && !busy :
+                          abort_request || (!reset_request && needs_idle && !busy);
+
   // A write takes effect and is answered in the cycle after its execute
   // cycle, the cycle in which the region boundary register takes a region
   // write. A sample reset in that cycle stops all three together, so a write
@@ -351,6 +358,10 @@ module awg_regs
   always_ff @(posedge clk_sample)
     if (!rst_sample && host_claim != host_bus)
       $error("awg_regs: host_claim differs from host_bus");
+
+  always_ff @(posedge clk_sample)
+    if (!rst_sample && state == RG_EXEC && write && write_accepted != (write_status == HS_OK))
+      $error("awg_regs: write_accepted differs from the write status");
 `endif
   assign engine_take  = engine_valid && engine_ready;
 
@@ -432,10 +443,10 @@ module awg_regs
           rsp_status <= HS_OK;
           if (write) begin
             rsp_status    <= write_status;
-            write_ok      <= write_status == HS_OK;
-            cmd_arm       <= arm_request && write_status == HS_OK;
+            write_ok      <= write_accepted;
+            cmd_arm       <= arm_request && write_accepted;
             cmd_abort     <= abort_request;
-            cmd_calibrate <= calibrate_request && write_status == HS_OK;
+            cmd_calibrate <= calibrate_request && write_accepted;
             cmd_reset     <= reset_request;
             state         <= RG_ANSWER;
           end else if (in_shell) begin

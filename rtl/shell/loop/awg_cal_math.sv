@@ -151,19 +151,18 @@ module awg_cal_math
   // BIT LENGTH
   // Leading one of acc in free-running stages: the leading one of each byte,
   // then of the top byte, then the bit length less count and its sign, which
-  // TOP and NORM read in their fifth cycle.
-  // A byte leads when it is not zero and every byte above it is, so the
-  // second stage is an AND-OR of one-hot terms rather than a priority chain.
-  logic [7:0] byte_any, byte_above;
+  // TOP and NORM read in their fifth cycle. A byte leads when it is not zero
+  // and no byte above it is, which makes the second stage a one-hot select
+  // rather than a priority chain.
+  logic [7:0] byte_any;
   logic [2:0] byte_top [8];
   logic [5:0] leading;
   logic       acc_nonzero;
 
   always_ff @(posedge clk)
     for (int g = 0; g < 8; g++) begin
-      byte_any[g]   <= acc[8 * g +: 8] != '0;
-      byte_above[g] <= (acc & ({64{1'b1}} << (8 * g + 8))) != '0;
-      byte_top[g]   <= '0;
+      byte_any[g] <= acc[8 * g +: 8] != '0;
+      byte_top[g] <= '0;
       for (int b = 1; b < 8; b++)
         if (acc[8 * g + b]) byte_top[g] <= 3'(b);
     end
@@ -172,7 +171,7 @@ module awg_cal_math
     logic [5:0] found;
     found = '0;
     for (int g = 0; g < 8; g++)
-      found = found | ({6{byte_any[g] && !byte_above[g]}} & {3'(g), byte_top[g]});
+      found = found | ({6{byte_any[g] && (byte_any >> (g + 1)) == '0}} & {3'(g), byte_top[g]});
     leading     <= found;
     acc_nonzero <= byte_any != '0;
   end
