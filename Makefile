@@ -6,7 +6,7 @@ export PYTHONPATH := $(CURDIR)/model
 
 include flow/flow.mk
 
-JOBS ?= 6
+JOBS ?= 14
 
 .PHONY: ci lint model-test unit unit-lane unit-host unit-shell unit-loop unit-cal unit-pair sim spurs mc model faults fourstate coverage netlist-smoke \
         crossings crossings-netlist crossings-selftest io-timing rates

@@ -76,7 +76,7 @@ top-%:
 	  $(YOSYS) -q -l $(FLOW_DIR)/top_$*.log -p "$(TOP_READ); script $(FLOW_DIR)/top_$*_unset.ys; \
 	  synth_ecp5 -top awg_top -nowidelut -noiopad; \
   select -assert-none t:\$$_TBUF_; select -assert-count 1 t:TRELLIS_IO; \
-  write_json $(FLOW_DIR)/top_$*_bb.json"
+	  write_json $(FLOW_DIR)/top_$*_bb.json"
 
 assemble-%: synth-shell synth-region-% top-%
 	$(STAGE) assemble_$* --in flow/assemble.py $(FLOW_DIR)/top_$*_bb.json $(FLOW_DIR)/shell.json \
@@ -141,14 +141,19 @@ release-%: synth lock
 	exit $$status
 
 # CI PLACE, ROUTE AND PACK
-# Both variants are placed, routed and packed in every CI run, side by side after one synthesis.
-# A setup miss of a clock in KNOWN_TIMING_MISS is reported as such; every other fault fails.
-ci-pack: synth
+# Both variants are placed, routed and packed in every CI run, side by side after one synthesis
+# whose stages run in parallel. A setup miss of a clock in KNOWN_TIMING_MISS is reported as
+# such, every other fault fails.
+ci-pack:
+	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory -j3 synth
 	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory -j2 $(addprefix ci-pnr-,$(VARIANTS))
 
+# The run folder is emptied first, so the report never reads the log of an earlier run.
 ci-pnr-%:
+	rm -rf $(FLOW_DIR)/ci_$*
 	-$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory pnr VARIANT=$* SEED=1 LOCK= PNR_DEPS= PNR_RUN=$(FLOW_DIR)/ci_$*
 	$(PYTHON) scripts/pnr_report.py $(FLOW_DIR)/ci_$* --known-miss=$(KNOWN_TIMING_MISS)
+	$(PYTHON) scripts/crossings.py $(FLOW_DIR)/ci_$* --out $(FLOW_DIR)/ci_$*/crossings
 	$(ECPPACK) --compress $(FLOW_DIR)/ci_$*/awg.config $(FLOW_DIR)/ci_$*/awg.bit
 	test -s $(FLOW_DIR)/ci_$*/awg.bit
 

@@ -3,15 +3,18 @@
 set -u
 cd "$(dirname "$0")/.."
 
-targets=(ci-pack sim faults unit-pair unit-cal unit-loop unit-lane unit-host unit-shell fourstate model-test lint check-constraints flow-selftest)
-jobs=${JOBS:-6}
+targets=(ci-pack sim faults unit-pair unit-host unit-shell fourstate unit-cal unit-lane unit-loop model-test lint check-constraints flow-selftest)
+jobs=${JOBS:-${#targets[@]}}
 logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
+started=$(date +%s)
 
-# The longest target is listed first, so it starts at once.
+# Targets are listed longest first. Place and route sets the length of the whole run,
+# so every other target runs at a lower priority to leave its cores free.
 printf '%s\n' "${targets[@]}" | xargs -P "$jobs" -I{} sh -c \
-  'start=$(date +%s); make --no-print-directory {} > '"$logs"'/{}.log 2>&1; status=$?;
+  'start=$(date +%s); priority=10; [ {} = ci-pack ] && priority=0;
+   nice -n $priority make --no-print-directory {} > '"$logs"'/{}.log 2>&1; status=$?;
    echo "$status $(( $(date +%s) - start ))" > '"$logs"'/{}.status'
 
 passed=0
@@ -34,5 +37,5 @@ for target in "${targets[@]}"; do
   fi
 done
 
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed in $(( ($(date +%s) - started + 30) / 60 )) min"
 [ "$failed" = 0 ]

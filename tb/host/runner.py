@@ -1,10 +1,12 @@
 import argparse
+import functools
+import multiprocessing
 import pathlib
 import shutil
 import sys
 import time
 import traceback
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import ProcessPoolExecutor
 
 import board as boards
 import cases
@@ -79,8 +81,23 @@ def run_one(root, name, backend="sim", binary=None, wall_limit=900.0):
 
 def run_all(root, names, backend="sim", binary=None, jobs=2, wall_limit=900.0):
     pathlib.Path(root).mkdir(parents=True, exist_ok=True)
-    with ThreadPoolExecutor(max_workers=jobs if backend == "sim" else 1) as pool:
-        results = list(pool.map(lambda n: run_one(root, n, backend, binary, wall_limit), names))
+    work = functools.partial(run_one, root, backend=backend, binary=binary, wall_limit=wall_limit)
+    if backend != "sim" or jobs <= 1:
+        return [work(name) for name in names]
+
+    # Forked workers inherit the variant and the board runs set up in this process,
+    # which a fresh interpreter would not have.
+    context = multiprocessing.get_context("fork")
+    results = []
+    with ProcessPoolExecutor(max_workers=jobs, mp_context=context) as pool:
+        futures = [(name, pool.submit(work, name)) for name in names]
+        for name, future in futures:
+            try:
+                results.append(future.result())
+            except Exception as exc:
+                # A run without a transcript fails in the check, so this only names the cause.
+                print("run %s did not finish: %r" % (name, exc), flush=True)
+                results.append((name, float("nan")))
     return results
 
 

@@ -7,7 +7,11 @@ import time
 
 import cases
 import check
+import replay_forced
 import runner
+
+# Runs of LONG_RUNS that CI also takes: the two-unit start-delay case and the forced replays
+CI_LONG = ["units_pair"] + list(replay_forced.NAMES)
 
 
 def board_summary(root, names, res, figures, variant, seed, seconds):
@@ -44,32 +48,63 @@ def board_summary(root, names, res, figures, variant, seed, seconds):
             "per_board": boards}
 
 
+def selected(args):
+    if args.boards:
+        return list(cases.board_runs(args.boards, args.seed))
+    if args.runs:
+        return args.runs
+    names = list(cases.RUNS) + [name for name in CI_LONG if name in cases.LONG_RUNS]
+    if args.long:
+        names += [name for name in cases.LONG_RUNS if name not in names]
+    return names
+
+
+def longest_first(names):
+    """Calibration and two-unit runs take several times longer than the others, so they start first."""
+    def weight(name):
+        spec = cases.ALL_RUNS[name]
+        return ("board" in spec) * 2 + (spec.get("binary") == "twin") + bool(spec.get("slow"))
+    return sorted(names, key=weight, reverse=True)
+
+
+def selftest(build):
+    work = build / "selftest"
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    return check.selftest(work, list(cases.ALL_RUNS), cases.CHECKS, cases.CROSS_CHECKS)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the top-level testbench cases, check them and self-test the checker.")
     parser.add_argument("--binary", default="build/tb/obj/Vtb_top")
     parser.add_argument("--root", default="build/tb/runs")
     parser.add_argument("--variant", choices=("A", "B"), default="A")
-    parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--long", action="store_true", help="add the long soak run")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--long", action="store_true", help="add the soak, two-unit and session-wrap runs")
     parser.add_argument("--runs", nargs="*", help="only these runs")
     parser.add_argument("--boards", type=int, default=0, help="calibrate this many drawn boards instead")
     parser.add_argument("--seed", type=int, default=1, help="board draw of the long run")
     parser.add_argument("--other", help="latency figure file of the other variant")
     parser.add_argument("--no-selftest", action="store_true")
+    parser.add_argument("--selftest-only", action="store_true", help="only the checker self-test")
     parser.add_argument("--builds", action="store_true", help="name the extra simulator builds the runs need")
     args = parser.parse_args()
     cases.configure(args.variant)
     build = pathlib.Path(args.root).parent
 
-    if args.boards:
-        names = list(cases.board_runs(args.boards, args.seed))
-    else:
-        names = args.runs or list(cases.RUNS) + (list(cases.LONG_RUNS) if args.long else [])
+    if args.selftest_only:
+        passed, failed = selftest(build)
+        print("checker self-test: %d passed, %d failed" % (passed, failed))
+        print("%d passed, %d failed" % (passed, failed))
+        return 1 if failed else 0
+
+    names = selected(args)
     if args.builds:
         print(" ".join(sorted({cases.ALL_RUNS[name]["binary"] for name in names if "binary" in cases.ALL_RUNS[name]})))
         return 0
     started = time.monotonic()
-    for name, seconds in runner.run_all(args.root, names, "sim", args.binary, args.jobs):
+    for name, seconds in runner.run_all(args.root, longest_first(names), "sim", args.binary, args.jobs):
         print("ran %-8s in %6.1f s" % (name, seconds))
 
     res, shots = check.evaluate(args.root, names, cases.CHECKS, cases.CROSS_CHECKS)
@@ -100,11 +135,7 @@ def main():
         failed += not ok
 
     if not args.no_selftest:
-        work = build / "selftest"
-        if work.exists():
-            shutil.rmtree(work)
-        work.mkdir(parents=True)
-        self_passed, self_failed = check.selftest(work, list(cases.ALL_RUNS), cases.CHECKS, cases.CROSS_CHECKS)
+        self_passed, self_failed = selftest(build)
         print("checker self-test: %d passed, %d failed" % (self_passed, self_failed))
         passed += self_passed
         failed += self_failed

@@ -53,7 +53,7 @@ fi
 # BUILDS
 # The two-unit testbench is built beside the plain one when a selected run needs it.
 build() {
-  verilator --binary --timing -O1 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  verilator --binary --timing -O1 -CFLAGS -O1 -Wno-lint -Wno-style -Wno-ZERODLY \
     --top-module tb_top -Irtl/common "${DEFINES[@]}" "${@:3}" -Mdir "$OUT/$1" -j 3 \
     tb/prims/*.v "${RTL[@]}" tb/top/tb_top.sv > "$OUT/$2" 2>&1
 }
