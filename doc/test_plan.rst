@@ -172,7 +172,7 @@ Formal
      - each of the nineteen faults of ``doc/host_protocol.rst`` fails with its named property
      - exists
    * - ``tests/cases/replay_*.json`` at the top level
-     - the nine counterexample and collision cases replayed against the RTL, in both variants: four from the pins alone (``tb/host/replay.py``), and under ``run.sh --long`` four with the engine's accept or execute moment made by stopping ``clk_sample`` (``tb/host/replay_forced.py``) and ``replay_session_wraps``
+     - the nine counterexample and collision cases replayed against the RTL, in both variants: four from the pins alone (``tb/host/replay.py``), four with the engine's accept or execute moment made by stopping ``clk_sample`` (``tb/host/replay_forced.py``), and ``replay_session_wraps`` under ``run.sh --long``
      - exists
 
 Unit
@@ -235,7 +235,7 @@ Top-level
 
 ``tb/top/tb_top.sv`` with the Python host in ``tb/host``, described in ``tb/README.rst``. Every run uses drifting clocks (crystal +40 ppm, reference +43 ppm, PHY receive -60 ppm) and ends with ``drift.clocks`` and ``host.executed``.
 
-``make sim`` runs ``tb/top/both.sh``. It makes every run below that is not marked ``--long`` in variant A and in variant B side by side (``build/tb`` and ``build/tb_B``), then compares the latency of the two. The calibration runs put a loopback board between the DAC and ADC pins. The board is drawn by ``tb/host/board.py`` with the Monte Carlo's own draw and played by ``tb_board`` in ``tb_top.sv``.
+``make sim`` runs ``tb/top/both.sh``. It makes every run below that is not marked ``--long`` in variant A and in variant B side by side (``build/tb`` and ``build/tb_B``), then compares the latency of the two. Each variant spreads its runs over four simulator processes, longest first, and runs the checker self-test beside them, because the self-test needs no simulator. The calibration runs put a loopback board between the DAC and ADC pins. The board is drawn by ``tb/host/board.py`` with the Monte Carlo's own draw and played by ``tb_board`` in ``tb_top.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +272,7 @@ Top-level
      - the checker passes a clean oracle record and catches every planted record fault, including a board with a lane late or turned, a short kernel, a wrong ADC path, a calibration of the wrong length and a variant comparison with a lane 100 ps late or a missing file
      - exists
    * - ``make sim`` (``tb/top/both.sh``, which calls ``tb/top/run.sh`` once per variant)
-     - builds both variants, runs the default runs and the checker self-test of each, then ``variants.latency_equal``, and gives one closing line
+     - builds both variants with the two-unit build beside each, runs the default runs and the checker self-test of each, then ``variants.latency_equal``, and gives one closing line
      - exists
    * - two units on one reference and trigger line
      - two units fire on the same coherent trigger with equal first-sample time (``twin``, ``run.sh --long``)
@@ -280,7 +280,7 @@ Top-level
    * - ``units_trigger``
      - ``START_DELAY`` of 1 to 4095 half samples in both halves at ``512 ns + START_DELAY x 4 ns``, DELAYF taps moving the capture instant across a clock edge and restored after ``CMD`` 4, falling-edge mode, ``SHOTS`` 3 with each shot needing a fresh edge, master mode firing itself through ``trig_out`` with its 16-cycle pulse after ``TRIG_HOLDOFF`` cycles, every shot bit exact
      - exists
-   * - ``units_pair`` (two units, ``-DTWIN``, ``run.sh --long``)
+   * - ``units_pair`` (two units, ``-DTWIN``)
      - a master and a slave on the master's pulse through ``trig_out`` (``pair.master.same_start``), and two units whose triggers arrive three half samples apart in opposite lock phases, evened out by ``START_DELAY`` (``pair.delay_same_start``), each with first samples within 10 ps (design review S4)
      - exists
    * - ``units_hops``
