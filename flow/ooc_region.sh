@@ -18,6 +18,7 @@ SOURCES=(
   "$ROOT/rtl/common/awg_bram.sv"
   "$ROOT/rtl/common/awg_sine_rom.sv"
   "$ROOT/rtl/region/awg_lane_input.sv"
+  "$ROOT/rtl/region/awg_lane_flush.sv"
   "$ROOT/rtl/region/awg_hop_table.sv"
   "$ROOT/rtl/region/awg_nco.sv"
   "$ROOT/rtl/region/awg_carrier.sv"
@@ -36,7 +37,7 @@ done
 
 declare -A TOP=([lane]=awg_lane_real [pair]=awg_pair_iq [region_a]=awg_region_a [region_b]=awg_region_b)
 declare -A CLOCK=([lane]=clk [pair]=clk [region_a]=clk_sample [region_b]=clk_sample)
-declare -A MULTS=([lane]=11 [pair]=27 [region_a]=88 [region_b]=108)
+declare -A MULTS=([lane]=13 [pair]=31 [region_a]=104 [region_b]=124)
 declare -A EBRS=([lane]=11 [pair]=19 [region_a]=88 [region_b]=76)
 for run in $RUNS; do
   test -n "${TOP[$run]:-}" || { echo "unknown run $run" >&2; exit 1; }
@@ -66,6 +67,43 @@ for run in $RUNS; do
     write_json $OUT/$run.json"
 done
 
+# REGION PORTS
+# The shell and a region meet register to register, so every input bit of a region may feed only
+# flip-flop data pins and every output bit must come straight from a flip-flop.
+for run in $RUNS; do
+  [[ $run == region_* ]] || continue
+  python3 - "$OUT/$run.json" "${TOP[$run]}" "${CLOCK[$run]}" <<'EOF'
+import json
+import sys
+
+path, top, clock = sys.argv[1:4]
+module = json.load(open(path))["modules"][top]
+loads, drivers = {}, {}
+for name, cell in module["cells"].items():
+    for pin, bits in cell["connections"].items():
+        for bit in bits:
+            side = drivers if cell["port_directions"][pin] == "output" else loads
+            side.setdefault(bit, []).append((cell["type"], pin))
+
+errors = []
+for name, port in module["ports"].items():
+    if name == clock:
+        continue
+    for index, bit in enumerate(port["bits"]):
+        if port["direction"] == "input":
+            other = sorted({f"{t}.{p}" for t, p in loads.get(bit, []) if (t, p) != ("TRELLIS_FF", "DI")})
+            if other:
+                errors.append(f"{name}[{index}] feeds {', '.join(other)}")
+        elif drivers.get(bit, []) != [("TRELLIS_FF", "Q")]:
+            errors.append(f"{name}[{index}] is driven by {drivers.get(bit) or bit}")
+for line in errors[:20]:
+    print(f"{path}: {line}", file=sys.stderr)
+if errors:
+    sys.exit(f"{path}: {len(errors)} port bits with logic between the port and a flip-flop")
+print(f"{path}: every port bit of {top} meets a flip-flop directly")
+EOF
+done
+
 # PLACE AND ROUTE
 # At most three runs go at once, each stopped after TIMEOUT. A run that misses timing still writes
 # its netlist, and the script fails at the end.
@@ -82,10 +120,11 @@ RUN = os.environ["AWG_FLOORPLAN"]
 SHELL = (0, 36, 55, 94)
 PLANS = {
     "region_a": ("g_lane[{}].u_lane.", [
-        [(0, 0, 27, 35)], [(28, 0, 55, 35)], [(56, 0, 73, 47)], [(74, 0, 91, 47)],
-        [(92, 0, 108, 47)], [(109, 0, 126, 47)], [(56, 48, 90, 94)], [(91, 48, 126, 94)]]),
+        [(0, 0, 27, 35)], [(28, 0, 55, 35)], [(56, 0, 73, 47)], [(74, 0, 88, 47)],
+        [(89, 0, 105, 47)], [(106, 0, 126, 47)], [(56, 48, 90, 94)], [(91, 48, 126, 94)]]),
     "region_b": ("g_pair[{}].u_pair.", [
-        [(0, 0, 44, 35)], [(45, 0, 89, 35), (56, 36, 89, 47)], [(90, 0, 126, 47)], [(56, 48, 126, 94)]]),
+        [(0, 0, 44, 23), (0, 24, 34, 35)], [(45, 0, 78, 23), (35, 24, 78, 35), (56, 36, 78, 47)],
+        [(79, 0, 126, 23), (79, 24, 109, 47)], [(56, 48, 126, 94), (110, 24, 126, 47)]]),
 }
 INSERTED_CARRY = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB[01]$")
 

@@ -4,23 +4,23 @@ module awg_lane_real #(
   parameter int LATENCY = awg_pkg::LAT_REGION   // shot_start at the region ports to t = 0 at the pin
 ) (
   input  logic        clk,
-  input  logic        rst,
 
   // BUS, DECODED BY THE REGION
-  input  logic [5:0]  access,           // table, envelope, register; write in 0, 2, 4, read in 1, 3, 5
-  input  logic [11:0] bus_offset,
-  input  logic [31:0] bus_wdata,
-  output logic [31:0] bus_rdata,        // zero unless this lane was read
+  input  logic        rst_2,
+  input  logic [5:0]  access_2,         // table, envelope, register; write in 0, 2, 4, read in 1, 3, 5
+  input  logic [11:0] offset_2,
+  input  logic [31:0] wdata_2,
+  output logic [31:0] bus_rdata,        // zero unless this unit was read
 
   // HOP PATH
-  input  logic [8:0]  hop_index,
-  input  logic        hop_load,
-  input  logic        hop_apply,
-  input  logic        play,
-  input  logic        shot_start,
-  input  logic        late_half,
-  input  logic        mute,
-  input  logic        cal_mode,
+  input  logic [8:0]  index_2,
+  input  logic        load_2,
+  input  logic        apply_2,
+  input  logic        play_2,
+  input  logic        start_2,
+  input  logic        late_2,
+  input  logic        mute_2,
+  input  logic        cal_2,
 
   // OUTPUTS
   output logic [31:0] theta,
@@ -43,49 +43,20 @@ module awg_lane_real #(
     $fatal(1, "awg_lane_real needs a LATENCY of at least %0d", X_STAGE + 12);
   end
 
-  // INPUT STAGE
-  logic        rst_2, quiet_next;
-  logic        table_write_2, table_read_2, env_write_2, env_read_2, reg_write_2, reg_read_2;
-  logic [11:0] offset_2;
-  logic [31:0] wdata_2;
-  logic [8:0]  index_2;
-  logic        load_2, apply_2, play_2, start_2, late_2, mute_2, cal_2;
+  // BUS STROBES
+  logic table_write_2, table_read_2, env_write_2, env_read_2, reg_write_2, reg_read_2;
 
-  awg_lane_input #(
-    .OFFSET_BITS  (12),
+  assign {reg_read_2, reg_write_2, env_read_2, env_write_2, table_read_2, table_write_2} = access_2;
+
+  // FLUSH AFTER RESET
+  logic quiet_next;
+
+  awg_lane_flush #(
     .QUIET_CYCLES (QUIET_CYCLES)
-  ) u_input (
-    .clk           (clk),
-    .rst           (rst),
-    .access        (access),
-    .bus_offset    (bus_offset),
-    .bus_wdata     (bus_wdata),
-    .hop_index     (hop_index),
-    .hop_load      (hop_load),
-    .hop_apply     (hop_apply),
-    .play          (play),
-    .shot_start    (shot_start),
-    .late_half     (late_half),
-    .mute          (mute),
-    .cal_mode      (cal_mode),
-    .rst_2         (rst_2),
-    .table_write_2 (table_write_2),
-    .table_read_2  (table_read_2),
-    .env_write_2   (env_write_2),
-    .env_read_2    (env_read_2),
-    .reg_write_2   (reg_write_2),
-    .reg_read_2    (reg_read_2),
-    .offset_2      (offset_2),
-    .wdata_2       (wdata_2),
-    .index_2       (index_2),
-    .load_2        (load_2),
-    .apply_2       (apply_2),
-    .play_2        (play_2),
-    .start_2       (start_2),
-    .late_2        (late_2),
-    .mute_2        (mute_2),
-    .cal_2         (cal_2),
-    .quiet_next    (quiet_next)
+  ) u_flush (
+    .clk        (clk),
+    .rst_2      (rst_2),
+    .quiet_next (quiet_next)
   );
 
   // LANE REGISTERS
