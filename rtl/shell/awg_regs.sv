@@ -45,6 +45,7 @@ module awg_regs
   input  logic        in_fallback,
   input  logic [3:0]  loop_live,
   output logic        cmd_arm,
+  output logic        abort_next,     // cmd_abort in the next cycle
   output logic        cmd_abort,
   output logic        cmd_calibrate,
   output logic        cmd_reset,
@@ -171,6 +172,8 @@ module awg_regs
       write_status = busy ? HS_BUSY : HS_OK;
     else
       write_status = HS_ADDR;
+
+  assign abort_next = !rst_sample && state == RG_EXEC && write && abort_request;
 
   // The same judgement as a single flag, so that the commands and write_ok
   // do not wait for the status code to be formed and compared.

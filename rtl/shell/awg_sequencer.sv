@@ -9,6 +9,7 @@ module awg_sequencer
   // COMMANDS AND SETTINGS
   input  logic        cmd_arm,
   input  logic        cmd_abort,
+  input  logic        abort_next,     // cmd_abort one cycle ahead
   input  logic        cmd_calibrate,
   input  logic        fallback,       // synchronized into clk_sample
   input  logic [31:0] shots,
@@ -362,7 +363,20 @@ module awg_sequencer
   logic                                  marker_abort;
   logic [$clog2(MARKER_STAGES + 2)-1:0] marker_kill;
 
-  assign marker_abort = (state == SQ_PLAYING || state == SQ_TAIL) && cmd_abort;
+  // The markers take abort from a copy of cmd_abort of their own, placed
+  // beside them, because the register block lies far from the marker pins.
+  logic abort_copy;
+
+  always_ff @(posedge clk_sample)
+    abort_copy <= abort_next;
+
+  assign marker_abort = (state == SQ_PLAYING || state == SQ_TAIL) && abort_copy;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_sample)
+    if (!rst_sample && abort_copy != cmd_abort)
+      $error("awg_sequencer: abort_copy differs from cmd_abort");
+`endif
 
   always_ff @(posedge clk_sample) begin
     marker_pipe[0] <= play ? {late_last, current_markers} : 9'd0;

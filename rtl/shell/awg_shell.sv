@@ -137,7 +137,7 @@ module awg_shell #(
   logic        busy, in_fallback, active, arm_taken;
   logic [15:0] trig_missed;
   logic [3:0]  loop_setting;
-  logic        cmd_arm, cmd_abort, cmd_calibrate;
+  logic        cmd_arm, cmd_abort, abort_next, cmd_calibrate;
   logic [9:0]  step_addr;
   logic        step_read;
   logic [31:0] step_word0, step_word1;
@@ -161,7 +161,7 @@ module awg_shell #(
     .engine_rvalid, .engine_rdata,
     .state_word, .shots_done, .trig_missed, .busy, .in_fallback,
     .loop_live({loop_sel, loop_en}),
-    .cmd_arm, .cmd_abort, .cmd_calibrate, .cmd_reset(sample_command),
+    .cmd_arm, .cmd_abort, .abort_next, .cmd_calibrate, .cmd_reset(sample_command),
     .step_addr, .step_read, .step_word0, .step_word1, .variant,
     .shots, .start_delay, .trig_ctrl, .trig_holdoff, .loop_setting,
     .cal_tone_1, .cal_tone_2, .cal_tone_3, .cal_freq, .cal_level, .cal_count, .cal_settle
@@ -182,7 +182,7 @@ module awg_shell #(
 
   awg_sequencer u_sequencer (
     .clk_sample, .rst_sample,
-    .cmd_arm, .cmd_abort, .cmd_calibrate,
+    .cmd_arm, .cmd_abort, .abort_next, .cmd_calibrate,
     .fallback(fallback_sample), .shots, .loop_setting,
     .step_addr, .step_read, .step_word0, .step_word1,
     .delay_settled, .ready, .may_move, .fire, .fire_late,
