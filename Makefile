@@ -9,7 +9,7 @@ include flow/flow.mk
 JOBS ?= 14
 
 .PHONY: ci lint model-test unit unit-lane unit-host unit-shell unit-loop unit-cal unit-pair sim spurs mc model faults fourstate coverage netlist-smoke \
-        crossings crossings-netlist crossings-selftest io-timing rates
+        crossings crossings-netlist crossings-selftest io-timing rates release-run
 
 # CI
 ci:
@@ -101,6 +101,10 @@ flow-selftest: crossings-selftest
 # Both variants of one seed, budgets of doc/io_budgets.rst
 io-timing:
 	$(PYTHON) scripts/io_timing.py $(PNR_DIR)/A-$(SEED) $(PNR_DIR)/B-$(SEED) --json build/release/io_timing.json
+
+# WHOLE RELEASE RUN, FROM A CLEAN CHECKOUT WITH AN EMPTY build/
+release-run:
+	bash scripts/release_run.sh
 
 # FULL-LENGTH RATES, OUTSIDE CI
 rates:
