@@ -180,10 +180,10 @@ Smaller decisions
 - BUSY and RESET do not count in ``EXECUTED``. The host re-issues after RESET and moves on after BUSY.
 - Arm and calibrate are answered when accepted. A retransmitted calibrate while calibrating gets the stored OK, and only a new calibrate gets BUSY, which closes the case of a calibration that outlasts the host's timeout.
 
-Proposed rule text
-------------------
+Rules checked
+-------------
 
-The following replaces the body of "Replay and session rules" and adds to "Response", "Request" and "Shell registers" in the Interface note.
+The model checks the rules below. The unit's side of them is part of the Interface note (Host link, Response, Replay and session rules, and Shell registers), and the host's side is given only here.
 
 Response header.
    Fields 2 and 4 carry the session and sequence of the request that is answered, whatever the status code. A ``SEQ`` or ``SESSION`` answer has a count of 1 and one data word with the unit's session in bits 31:16 and its expected sequence in bits 15:0.

@@ -62,7 +62,7 @@ Banks 5 and 8 carry no user signals. The counts match the board plan exactly, so
 
 - Bank 1 keeps its six PCLK pins (E13 to C14), the URC PLL input pair (A24, A25) and the pair beside it (A23, B23) free. Bank 2 keeps its URC PLL input pair (C25, C26) and bank 4 the pair AA22, AA23.
 - Lane 7 is split because the right edge has 48 pins in bank 3. Its three low bits sit at the bottom of bank 3 (W26, W25, W24) next to the bank 4 corner.
-- The 35 pins of bank 6 are 33 single-ended port bits and two LVDS pairs (four pins).
+- The 35 pins of bank 6 are 31 single-ended port bits and two LVDS pairs (four pins).
 
 DAC pins
 --------
@@ -261,8 +261,12 @@ Clocks
      - ``rgmii_rxc``
      - pin H3
      - 125
+   * - ADC encode
+     - ``adc_enc``
+     - output DDR cells in ``clk_sample``, pins C8 and E8
+     - 62.5
 
-Every net in this table has a ``FREQUENCY`` line in the LPF. nextpnr also derives the PLL outputs and the DCSC output from the input constraints. It warns that our line on ``clk_sample`` overrides its derived value, and the two values are the same.
+Every net in this table except ``adc_enc``, which leaves the device as data of ``clk_sample``, has a ``FREQUENCY`` line in the LPF. nextpnr also derives the PLL outputs and the DCSC output from the input constraints. It warns that our line on ``clk_sample`` overrides its derived value, and the two values are the same.
 
 PLL settings
 ~~~~~~~~~~~~
@@ -377,9 +381,11 @@ The counts are of nextpnr BELs inside and outside the rectangle.
 Lanes and pairs
 ~~~~~~~~~~~~~~~
 
-Inside the region side every lane (variant A) and every pair (variant B) has rectangles of its own, the same in the full-size runs and in the out-of-context runs of ``flow/ooc_region.sh``, so the out-of-context figures carry over to the device. Each rectangle holds the multipliers and block RAMs of its unit close to its logic. DSP rows lie at Y 10, 34 and 58 and EBR rows at Y 22, 46, 70 and 82, so the lanes in the lower band share two DSP rows and the two upper lanes take the right-hand half of the shell's rows. The boundary registers and the region's common slot are held only to the region side.
+Inside the region side every lane (variant A) and every pair (variant B) has rectangles of its own, the same in the full-size runs (``UNIT_PLANS`` in ``flow/constrain_regions.py``) and in the out-of-context runs of ``flow/ooc_region.sh``, so the out-of-context figures carry over to the device. Each unit is given enough multipliers and block RAMs close to its logic. DSP rows lie at Y 10, 34 and 58 and EBR rows at Y 22, 46, 70 and 82. The region side is the band above the shell (Y 0 to 35), the strip to its right (X 56 to 126, Y 36 to 47) and the block to the right of the shell (X 56 to 126, Y 48 to 94). The boundary registers and the region's common slot are held only to the region side.
 
-.. list-table:: Variant A, one lane each (a lane uses 11 EBR and 11 MULT18)
+In variant A the two lanes over the shell take both DSP rows of the band, the four lanes to their right take narrower columns from Y 0 to 47, and the two upper lanes share the right-hand half of the shell's rows.
+
+.. list-table:: Variant A, one lane each (a lane uses 11 EBR and 13 MULT18)
    :header-rows: 1
 
    * - Lane
@@ -403,20 +409,20 @@ Inside the region side every lane (variant A) and every pair (variant B) has rec
      - 14
      - 14
    * - 3
-     - 74-91, 0-47
-     - 6,048
-     - 16
-     - 16
-   * - 4
-     - 92-108, 0-47
-     - 5,712
+     - 74-88, 0-47
+     - 5,040
+     - 12
      - 14
+   * - 4
+     - 89-105, 0-47
+     - 5,712
+     - 16
      - 14
    * - 5
-     - 109-126, 0-47
-     - 5,376
-     - 12
-     - 12
+     - 106-126, 0-47
+     - 6,384
+     - 14
+     - 14
    * - 6
      - 56-90, 48-94
      - 12,040
@@ -428,7 +434,9 @@ Inside the region side every lane (variant A) and every pair (variant B) has rec
      - 28
      - 14
 
-.. list-table:: Variant B, one pair each (a pair uses 19 EBR and 27 MULT18)
+A pair needs more multipliers than one DSP row of its columns holds, so the pairs of variant B are cut into stepped shapes of two or three rectangles. Each pair has two multiplier sites to spare, because the placer stalled on a plan that left a pair none. Pairs 0 to 2 share the band and the strip, and pair 3 takes the upper block with the right end of the strip and of DSP row 34.
+
+.. list-table:: Variant B, one pair each (a pair uses 19 EBR and 31 MULT18)
    :header-rows: 1
 
    * - Pair
@@ -437,24 +445,24 @@ Inside the region side every lane (variant A) and every pair (variant B) has rec
      - EBR
      - MULT18
    * - 0
-     - 0-44, 0-35
-     - 10,664
+     - 0-44, 0-23 and 0-34, 24-35
+     - 9,784
      - 19
-     - 38
-   * - 1
-     - 45-89, 0-35 and 56-89, 36-47
-     - 14,152
      - 33
-     - 38
+   * - 1
+     - 45-78, 0-23 and 35-78, 24-35 and 56-78, 36-47
+     - 11,336
+     - 23
+     - 33
    * - 2
-     - 90-126, 0-47
-     - 11,760
-     - 28
-     - 28
+     - 79-126, 0-23 and 79-109, 24-47
+     - 12,816
+     - 33
+     - 33
    * - 3
-     - 56-126, 48-94
-     - 23,736
-     - 56
-     - 28
+     - 56-126, 48-94 and 110-126, 24-47
+     - 26,376
+     - 61
+     - 33
 
-The counts are of nextpnr BELs in each rectangle. Lane 0 has exactly the 11 block RAMs it needs and pairs 2 and 3 one multiplier more than theirs, so a unit that grows by a block RAM or two multipliers needs a new plan.
+The counts are of nextpnr BELs in each rectangle. Lane 0 and pair 0 have exactly the 11 and 19 block RAMs they need, so neither can grow by a block RAM without a new plan. Lanes 2 to 7 have one multiplier to spare and every pair two, so a lane that grows by two multipliers or a pair that grows by three needs a new plan as well.

@@ -67,10 +67,17 @@ The shell is placed once, from the committed seed, in variant A. Its placement b
         u_trigger        awg_trigger               capture, start delay, trigger out, DELAYF
         u_loop           awg_loop                  loopback receiver and calibration engine
       g_region_a.u_region  awg_region_a
+        u_boundary           awg_region_boundary   boundary registers, bus decode, LO select
         g_lane[0..7].u_lane  awg_lane_real
-          u_sine_rom         awg_sine_rom
+          u_table            awg_hop_table         table and shadow registers
+          u_nco              awg_nco               accumulator and phase
+          u_carrier          awg_carrier           quarter sine and first-order correction
+          u_envelope         awg_envelope          envelope banks
+          u_scale            awg_scale             envelope times amplitude
+          u_output           awg_lane_output       delay line, fractional delay, dither, DAC code
       g_region_b.u_region  awg_region_b
-        g_pair[0..3].u_pair  awg_pair_iq
+        u_boundary           awg_region_boundary
+        g_pair[0..3].u_pair  awg_pair_iq           the same components, two scales and two outputs
 
 Clocks and resets
 -----------------
@@ -158,7 +165,7 @@ Every path within a clock meets a full cycle, and no multicycle or false path is
 Reset generation
 ~~~~~~~~~~~~~~~~
 
-Every domain has its own ``awg_reset_sync`` (``RESET_STAGES`` = 3), which asserts its reset at once and releases it on the third edge of its own clock after the last request ends. What each reset does on its own is given under Domain resets.
+Every reset below comes from an ``awg_reset_sync`` of its own (``RESET_STAGES`` = 3), which asserts the reset at once and releases it on the third edge of its clock after the last request ends. The domain resets also take a testbench hook each (``ext_rst_ctrl``, ``ext_rst_tx``, ``ext_rst_rx``, ``ext_rst_sample`` in ``awg_resets``), tied low in the design. What each reset does on its own is given under Domain resets.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +198,12 @@ Every domain has its own ``awg_reset_sync`` (``RESET_STAGES`` = 3), which assert
      - ``clk_sample``
      - ``por_ctrl``, the clock controller's hold, ``CMD`` 4, loss of lock of the reference PLL while ``clk_sample`` runs from it
      - third ``clk_sample`` edge after every request has ended
+   * - ``rst_loop``
+     - ``clk_sample``
+     - the requests of ``rst_sample``
+     - with ``rst_sample``, from a synchronizer of its own that serves only the loopback unit
 
-``por_sample`` clears the shell settings and ``EXECUTED``, and ``rst_sample`` everything else of the sample domain. The reference PLL has its own reset, ``ref_pll_rst``, held by the clock controller while no reference edges are seen.
+``por_sample`` clears the shell settings and ``EXECUTED``, and ``rst_sample`` and ``rst_loop`` everything else of the sample domain. The loopback unit lies apart from the rest of the domain, so its reset has its own chain, which is released in the same cycle as ``rst_sample``. The reference PLL has its own reset, ``ref_pll_rst``, held by the clock controller while no reference edges are seen.
 
 The crystal PLL runs without a reset and drives ``clk_ctrl``, ``clk_tx`` and the fallback sample clock. At power-on the releases therefore come in this order.
 
