@@ -181,7 +181,7 @@ The lowest ``D64`` is therefore 256, the lowest ``DELAY`` that calibration write
 Checks
 ------
 
-The change was prepared on a copy of the tree and checked there. It is not applied, and the committed table is still the eight-tap one.
+The change was prepared on a copy of the tree and checked there, then applied as it stands (commit 9f70f1b), so the committed table is the ten-tap one. The pair rectangles of the floorplan were recut for the extra multipliers in the same commit and again in 5c0545e.
 
 - ``model/tests``: 110 passed, with a new check of the group-delay spread and the gain floor that fails on the ten-tap tables of weight 0 (spread) and 100 (gain)
 - lane unit testbench: 7,005 passed, 0 failed
