@@ -109,9 +109,8 @@ done
 # its netlist, and the script fails at the end.
 # FLOORPLAN
 # With FLOORPLAN=1 a region run is kept off the shell rectangle of flow/constrain_regions.py, and every
-# lane or pair gets rectangles that hold its multipliers and block RAMs (DSP rows at Y 10, 34, 58, EBR
-# rows at Y 22, 46, 70, 82). The hook runs after packing, and a carry cell that the packer adds
-# goes with the chain cell next to it.
+# lane of variant A gets the rectangles of the full flow (see there why the pairs have none). The hook
+# runs after packing, and a carry cell that the packer adds goes with the chain cell next to it.
 cat > "$OUT/floorplan.py" <<'PYTHON'
 import os
 import re
@@ -122,9 +121,7 @@ PLANS = {
     "region_a": ("g_lane[{}].u_lane.", [
         [(0, 0, 27, 35)], [(28, 0, 55, 35)], [(56, 0, 73, 47)], [(74, 0, 88, 47)],
         [(89, 0, 105, 47)], [(106, 0, 126, 47)], [(56, 48, 90, 94)], [(91, 48, 126, 94)]]),
-    "region_b": ("g_pair[{}].u_pair.", [
-        [(0, 0, 44, 23), (0, 24, 34, 35)], [(45, 0, 78, 23), (35, 24, 78, 35), (56, 36, 78, 47)],
-        [(79, 0, 126, 23), (79, 24, 109, 47)], [(56, 48, 126, 94), (110, 24, 126, 47)]]),
+    "region_b": ("g_pair[{}].u_pair.", []),
 }
 INSERTED_CARRY = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB[01]$")
 
@@ -174,7 +171,7 @@ if RUN in PLANS:
             ctx.constrainCellToRegion(name, f"unit{unit}")
             counts[unit] += 1
     print(f"floorplan: {RUN} cells per unit {counts[:-1]}, {counts[-1]} on the region side")
-    if min(counts[:-1]) == 0:
+    if plan and min(counts[:-1]) == 0:
         raise RuntimeError("floorplan: a unit has no cells")
 PYTHON
 
