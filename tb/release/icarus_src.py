@@ -22,7 +22,10 @@ def rewrite(text):
     def expand(match):
         subject = match.group(1)
         items = [item.strip() for item in match.group(2).split(",")]
-        return "(" + " || ".join("%s == %s" % (subject, item) for item in items) + ")"
+        # Line breaks of a set that spans lines are kept after it, so that the
+        # line numbers of the copy still match the source.
+        return "(" + " || ".join("%s == %s" % (subject, item) for item in items) + ")" + \
+            "\n" * match.group(0).count("\n")
     text, count = INSIDE.subn(expand, text)
 
     for type_name in ENUM_TYPE.findall(text):

@@ -3,13 +3,15 @@
 module tb_fourstate;
 
   // RUN SETTINGS
-  real window_ns;        // checked span after the last reset release
+  real window_ns;        // checked span after the power-on reset
+  real reset_window_ns;  // checked span after each single-domain reset
   real limit_ns;         // every reset must have ended by then
   bit  plant_x;
 
   initial begin
-    if (!$value$plusargs("window_ns=%f", window_ns)) window_ns = 20000.0;
-    if (!$value$plusargs("limit_ns=%f", limit_ns))   limit_ns  = 60000.0;
+    if (!$value$plusargs("window_ns=%f", window_ns))             window_ns       = 20000.0;
+    if (!$value$plusargs("reset_window_ns=%f", reset_window_ns)) reset_window_ns = 5000.0;
+    if (!$value$plusargs("limit_ns=%f", limit_ns))               limit_ns        = 60000.0;
     plant_x = $test$plusargs("plant_x");
   end
 
@@ -38,7 +40,11 @@ module tb_fourstate;
   wire [2:0]   loop_sel;
   wire [2:0]   status_led;
 
+`ifdef VARIANT_B
+  awg_top #(.VARIANT("B")) dut (
+`else
   awg_top #(.VARIANT("A")) dut (
+`endif
     .clk_25m, .ref_10m, .dac_data, .dac_clk, .adc_a_data, .adc_b_data, .adc_or, .adc_enc,
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .mdc, .mdio, .phy_rst_n, .trig_in, .trig_out, .marker, .loop_en, .loop_sel, .status_led
@@ -98,9 +104,12 @@ module tb_fourstate;
   // mdio is judged on its enable side: the driver enable must be known, and
   // the pin must carry a known level while driven and Z while released.
   localparam integer OUTPUTS = 14;
-  integer unknown_count [0:OUTPUTS-1];
-  real    unknown_first [0:OUTPUTS-1];
-  integer samples_taken = 0;
+  localparam integer PHASES  = 5;     // power-on, then one reset of each domain
+  integer unknown_count [0:PHASES*OUTPUTS-1];
+  real    unknown_first [0:PHASES*OUTPUTS-1];
+  integer samples_taken [0:PHASES-1];
+  real    window_start  [0:PHASES-1];
+  real    window_stop   [0:PHASES-1];
   bit     reentered = 1'b0;
 
   function [8*12-1:0] output_name(input integer index);
@@ -122,6 +131,16 @@ module tb_fourstate;
     endcase
   endfunction
 
+  function [8*16-1:0] phase_name(input integer phase);
+    case (phase)
+      0: phase_name = "power-on";
+      1: phase_name = "ctrl reset";
+      2: phase_name = "tx reset";
+      3: phase_name = "rx reset";
+      default: phase_name = "sample reset";
+    endcase
+  endfunction
+
   function known(input [127:0] value);
     known = ((^value) !== 1'bx);
   endfunction
@@ -132,24 +151,84 @@ module tb_fourstate;
     else                           mdio_known = 1'b0;
   endfunction
 
-  task note_output(input integer index, input ok);
+  task note_output(input integer phase, input integer index, input ok);
     if (!ok) begin
-      if (unknown_count[index] == 0) unknown_first[index] = $realtime;
-      unknown_count[index] = unknown_count[index] + 1;
+      if (unknown_count[phase*OUTPUTS+index] == 0) unknown_first[phase*OUTPUTS+index] = $realtime;
+      unknown_count[phase*OUTPUTS+index] = unknown_count[phase*OUTPUTS+index] + 1;
     end
   endtask
 
   // SAMPLING
   // One sample every 1 ns, finer than the shortest clock period of 8 ns, so
   // every cycle of every domain is seen at least once.
+  task sample_window(input integer phase, input real span_ns);
+    real stop_ns;
+    begin
+      window_start[phase] = $realtime;
+      stop_ns = $realtime + span_ns;
+      while ($realtime < stop_ns) begin
+        note_output(phase, 0,  known(dac_data));
+        note_output(phase, 1,  known(dac_clk));
+        note_output(phase, 2,  known(adc_enc));
+        note_output(phase, 3,  known(rgmii_txc));
+        note_output(phase, 4,  known(rgmii_tx_ctl));
+        note_output(phase, 5,  known(rgmii_txd));
+        note_output(phase, 6,  known(mdc));
+        note_output(phase, 7,  mdio_known(1'b0));
+        note_output(phase, 8,  known(phy_rst_n));
+        note_output(phase, 9,  known(trig_out));
+        note_output(phase, 10, known(marker));
+        note_output(phase, 11, known(loop_en));
+        note_output(phase, 12, known(loop_sel));
+        note_output(phase, 13, known(status_led));
+        samples_taken[phase] = samples_taken[phase] + 1;
+        if (released !== 4'b1111 && !reentered) begin
+          reentered = 1'b1;
+          $display("note: a domain entered reset again at %0.3f ns", $realtime);
+        end
+        #1.0;
+      end
+      window_stop[phase] = $realtime;
+    end
+  endtask
+
+  // SINGLE-DOMAIN RESET
+  // Icarus refuses a force on the ext_rst_* hooks, which a continuous assignment
+  // drives, so the request input of the domain's synchronizer is forced instead.
+  task reset_domain(input integer domain_index);
+    real deadline;
+    begin
+      case (domain_index)
+        0: force dut.u_shell.u_resets.u_ctrl.request = 1'b1;
+        1: force dut.u_shell.u_resets.u_tx.request = 1'b1;
+        2: force dut.u_shell.u_resets.u_rx.request = 1'b1;
+        default: force dut.u_shell.u_resets.u_sample.request = 1'b1;
+      endcase
+      #1000.0;
+      case (domain_index)
+        0: release dut.u_shell.u_resets.u_ctrl.request;
+        1: release dut.u_shell.u_resets.u_tx.request;
+        2: release dut.u_shell.u_resets.u_rx.request;
+        default: release dut.u_shell.u_resets.u_sample.request;
+      endcase
+      deadline = $realtime + 2000.0;
+      while (released !== 4'b1111 && $realtime < deadline) #1.0;
+    end
+  endtask
+
   integer index;
-  real    start_ns;
-  real    stop_ns;
+  integer phase;
+  integer failures;
+  bit     stuck;
+  real    forced_at;
 
   initial begin
-    for (index = 0; index < OUTPUTS; index = index + 1) unknown_count[index] = 0;
+    for (index = 0; index < PHASES*OUTPUTS; index = index + 1) unknown_count[index] = 0;
+    for (phase = 0; phase < PHASES; phase = phase + 1) samples_taken[phase] = 0;
+    failures = 0;
+    stuck = 1'b0;
 
-    // every domain out of reset
+    // every domain out of power-on reset
     while (released !== 4'b1111 && $realtime < limit_ns) #1.0;
     if (released !== 4'b1111) begin
       for (index = 0; index < 4; index = index + 1)
@@ -158,8 +237,6 @@ module tb_fourstate;
       $display("RESULT fail");
       $finish;
     end
-    start_ns = $realtime;
-    stop_ns = start_ns + window_ns;
     for (index = 0; index < 4; index = index + 1)
       $display("reset %-6s ended at %10.3f ns", domain_name(index), released_at[index]);
 
@@ -174,46 +251,42 @@ module tb_fourstate;
         end
       join_none
     end
+    sample_window(0, window_ns);
 
-    while ($realtime < stop_ns) begin
-      note_output(0,  known(dac_data));
-      note_output(1,  known(dac_clk));
-      note_output(2,  known(adc_enc));
-      note_output(3,  known(rgmii_txc));
-      note_output(4,  known(rgmii_tx_ctl));
-      note_output(5,  known(rgmii_txd));
-      note_output(6,  known(mdc));
-      note_output(7,  mdio_known(1'b0));
-      note_output(8,  known(phy_rst_n));
-      note_output(9,  known(trig_out));
-      note_output(10, known(marker));
-      note_output(11, known(loop_en));
-      note_output(12, known(loop_sel));
-      note_output(13, known(status_led));
-      samples_taken = samples_taken + 1;
-      if (released !== 4'b1111 && !reentered) begin
-        reentered = 1'b1;
-        $display("note: a domain entered reset again at %0.3f ns", $realtime);
+    // each domain reset alone, then checked again
+    for (phase = 1; phase < PHASES; phase = phase + 1) begin
+      reentered = 1'b0;
+      forced_at = $realtime;
+      reset_domain(phase - 1);
+      if (released_at[phase - 1] < forced_at) begin
+        $display("FAIL %0s: the domain reset was never asserted", phase_name(phase));
+        stuck = 1'b1;
+      end else if (released !== 4'b1111) begin
+        $display("FAIL %0s: the domain did not leave reset within 2 us of the release", phase_name(phase));
+        stuck = 1'b1;
+      end else begin
+        $display("%-12s ended at %10.3f ns", phase_name(phase), released_at[phase - 1]);
+        sample_window(phase, reset_window_ns);
       end
-      #1.0;
     end
 
     // REPORT
-    $display("checked %0d samples from %0.3f ns to %0.3f ns", samples_taken, start_ns, $realtime);
-    begin : report
-      integer failures;
-      failures = 0;
-      for (index = 0; index < OUTPUTS; index = index + 1) begin
-        if (unknown_count[index] != 0) begin
-          failures = failures + 1;
-          $display("FAIL %-12s unknown in %0d samples, first at %0.3f ns",
-                   output_name(index), unknown_count[index], unknown_first[index]);
-        end else begin
-          $display("PASS %-12s known in every sample", output_name(index));
-        end
+    for (phase = 0; phase < PHASES; phase = phase + 1)
+      $display("after %-12s %0d samples from %0.3f ns to %0.3f ns", phase_name(phase), samples_taken[phase],
+               window_start[phase], window_stop[phase]);
+    for (index = 0; index < OUTPUTS; index = index + 1) begin : per_output
+      integer total;
+      total = 0;
+      for (phase = 0; phase < PHASES; phase = phase + 1) begin
+        if (unknown_count[phase*OUTPUTS+index] != 0)
+          $display("FAIL %-12s unknown in %0d samples after the %0s, first at %0.3f ns", output_name(index),
+                   unknown_count[phase*OUTPUTS+index], phase_name(phase), unknown_first[phase*OUTPUTS+index]);
+        total = total + unknown_count[phase*OUTPUTS+index];
       end
-      $display("RESULT %0s", failures == 0 ? "pass" : "fail");
+      if (total == 0) $display("PASS %-12s known in every sample", output_name(index));
+      else            failures = failures + 1;
     end
+    $display("RESULT %0s", failures == 0 && !stuck ? "pass" : "fail");
     $finish;
   end
 
