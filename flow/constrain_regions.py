@@ -17,7 +17,51 @@ UNIT_PLANS = {
         [(0, 0, 27, 35)], [(28, 0, 55, 35)], [(56, 0, 73, 47)], [(74, 0, 88, 47)],
         [(89, 0, 105, 47)], [(106, 0, 126, 47)], [(56, 48, 90, 94)], [(91, 48, 126, 94)]]),
 }
+INSERTED_CARRY = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB([01])$")
 
+
+def in_shell(location):
+    return SHELL_X[0] <= location.x <= SHELL_X[1] and SHELL_Y[0] <= location.y <= SHELL_Y[1]
+
+
+def carry_neighbour(cell_name, port, downstream):
+    port_info = ctx.cells[cell_name].ports[port]
+    if port_info.net is None:
+        return None
+    if not downstream:
+        driver = port_info.net.driver.cell
+        return driver.name if driver is not None else None
+    for user in port_info.net.users:
+        return user.cell.name
+    return None
+
+
+def stable_name(name):
+    # nextpnr numbers the CCU2C it adds to a carry chain across the whole design. Such a cell
+    # is named after the chain cell next to it, as scripts/lock_shell.py does.
+    match = INSERTED_CARRY.match(name)
+    if not match:
+        return name
+    base = name[:-len("$CCU2_COMB0")]
+    before = carry_neighbour(base + "$CCU2_COMB0", "FCI", False)
+    after = carry_neighbour(base + "$CCU2_COMB1", "FCO", True)
+    if before and not INSERTED_CARRY.match(before):
+        return f"{before}$carry_after$COMB{match.group(1)}"
+    if after and not INSERTED_CARRY.match(after):
+        return f"{after}$carry_before$COMB{match.group(1)}"
+    return name
+
+
+# REGIONS
+ctx.createRectangularRegion("shell", SHELL_X[0], SHELL_Y[0], SHELL_X[1], SHELL_Y[1])
+
+# The region side is not a rectangle, so it starts as the band above the shell and the
+# remaining bels to the right of the shell are added one by one.
+ctx.createRectangularRegion("region", 0, 0, 126, SHELL_Y[0] - 1)
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    if location.y >= SHELL_Y[0] and not in_shell(location):
+        ctx.addBelToRegion("region", bel)
 
 def add_rectangles(name, rectangles):
     x0, y0, x1, y1 = rectangles[0]
@@ -94,5 +138,5 @@ for region_prefix, (unit_prefix, plan) in UNIT_PLANS.items():
         print(f"constrain_regions: {region_prefix} cells per unit {placed}")
         if min(placed) == 0:
             raise RuntimeError(f"constrain_regions: a unit of {region_prefix} has no cells")
-if counts["region"] and not unit_counts and any(name.startswith("g_region_a.") for name in stable_names.values()):
+if any(stable.startswith("g_region_a.") for stable in stable_names.values()) and not unit_counts:
     raise RuntimeError("constrain_regions: no lane cells found")
