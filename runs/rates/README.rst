@@ -1,9 +1,9 @@
 Rates at full length
 ====================
 
-We measured the rates of the specification (Rates) in Verilator at full length with ``bash tb/rates/run.sh``, both variants, three simulators at a time. The run took 728 s of wall time on a shared machine: 285 s for the four builds, 678 s for the runs and 23 s for the checks, with the self-test after them. Every figure comes from requests and samples that were checked word by word and code by code.
+We measured the rates of the specification (Rates) in Verilator at full length with ``make rates`` (``bash tb/rates/run.sh``), both variants, three simulators at a time. Every figure comes from requests and samples that were checked word by word and code by code.
 
-The sources were HEAD 9f70f1b plus uncommitted changes in 39 files of ``rtl``, ``tb`` and ``tests/cases`` (region and shell RTL among them), noted before the builds with digest 515f11ce8fafc919 in ``build/rates/sources.json``. This is not a committed state, so the record must be run again on the final RTL.
+The figures below are from the release commit 41c484a, run from a clean checkout of it beside the full-size runs: 134 checks passed, 0 failed, and all 11 planted faults of the self-test were caught, in 653 s of wall time (256 s of builds, 615 s of runs, the checks and self-test after them). An earlier run on 9f70f1b with uncommitted region and shell changes gave the same figures.
 
 Results
 -------

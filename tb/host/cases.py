@@ -816,6 +816,9 @@ REPLAY_CASES = sorted(path.stem for path in (model_bridge.ROOT / "tests" / "case
                       if replay.playable(replay.load(path.stem)))
 for _name in REPLAY_CASES:
     spec = {"case": replay.case_factory(_name), "lock_phase": 0, "plain": True}
+    # 65,534 clk_ctrl resets take about 150 ms of simulated time, longer than the default limit.
+    if _name == "replay_session_wraps":
+        spec["wall_limit"] = 3600.0
     (LONG_RUNS if _name == "replay_session_wraps" else RUNS)[_name] = spec
 
 # EVERY UNIT AT THE PINS, AND THE REPLAY CASES WITH A FORCED MOMENT

@@ -44,7 +44,8 @@ def run_one(root, name, backend="sim", binary=None, wall_limit=900.0):
         if backend == "sim":
             if spec.get("binary") == "twin":
                 binary = str(binary).replace("/obj/", "/obj_twin/")
-            link = SimBackend(binary, folder, plusargs_for(name) + board_args, wall_limit=wall_limit)
+            link = SimBackend(binary, folder, plusargs_for(name) + board_args,
+                              wall_limit=spec.get("wall_limit", wall_limit))
         else:
             link = spec.get("oracle", OracleBackend)(folder, plusargs_for(name) + board_args)
     except (SimError, OSError) as exc:
