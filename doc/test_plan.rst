@@ -151,9 +151,9 @@ Model runs
    * - ``model/fracdelay.py``
      - the filter design and its figures in ``build/model/fracdelay_figures.txt``
      - exists
-   * - spurs bit-exact with the RTL
-     - the spur grid replayed through the lane RTL in Verilator, codes identical to the model
-     - planned. The grid is judged on the model alone, and the lane RTL is tied to the model by ``run_lane.py`` and the shots at the pins, which use other carriers and levels
+   * - spurs bit-exact with the RTL (``tb/rates``, ``make rates``)
+     - the spur grid replayed through the lane of variant A and the pair of variant B in Verilator, every code identical to the model, and the spur figure taken from those codes
+     - exists
 
 Formal
 ------
@@ -351,9 +351,9 @@ Flow
    * - ``scripts/pnr_report.py``
      - timing of every clock with hold from the SDF, cells on the correct side of the rectangle, utilization of each side
      - exists
-   * - crossing report
-     - every clock crossing listed, its synchronizer found and its routed delay bounded
-     - planned. No script in the repository bounds the routed delay of each crossing yet
+   * - crossing report (``scripts/crossings.py``, ``make crossings``, ``make crossings-netlist``)
+     - every clock crossing listed, its synchronizer found and its routed delay bounded (``doc/crossings.rst``), run on every release run and on CI's runs, and failing on a crossing without a synchronizer (fault F8, ``make crossings-selftest``)
+     - exists
 
 Planted faults
 --------------
@@ -383,14 +383,14 @@ Release runs
      - Shows
      - Status
    * - ``make release``
-     - locked place and route of each variant on seeds 1 to 4, every clock met with hold on the committed seed and on at least one other, all four reported, no allow-fail or allow-unconstrained option. The full-size runs of both variants are recorded in ``runs/pnr_AB_fcfdcc3``
+     - locked place and route of each variant on seeds 1 to 4, every clock met with hold on the committed seed and on at least one other, all four reported, no allow-fail or allow-unconstrained option. The full-size runs of release 1.0 are recorded in ``runs/release_41c484a``
      - exists
    * - lock comparison (``scripts/compare_bels.py``)
      - every shell cell on the same BEL in every routed result as in the lock
      - exists
-   * - full-length Verilator runs
-     - the host, bridge and upload rates of the specification at full length
-     - planned. No full-length run is in the repository yet, so the rates of the specification remain estimates
+   * - full-length Verilator runs (``tb/rates``, ``make rates``)
+     - the host, bridge and upload rates, a 1,024-step shot with a hop every 32 samples on every lane and the calibration time at full length, recorded in ``runs/rates``
+     - exists
    * - netlist smoke test
      - a short top-level case on the synthesized netlist (``make netlist-smoke``, ``tb/release/netlist_smoke.sh``)
      - exists

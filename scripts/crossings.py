@@ -51,6 +51,19 @@ class Netlist:
             fail(f"{path}: expected one top module, found {len(tops)}")
         module = modules[tops[0]]
         self.cells = module["cells"]
+
+        # nextpnr names the pad of a port <port>$tr_io. A TRELLIS_IO made by synthesis (the MDIO
+        # pad) keeps its instance name, so its port is found through the bit on its B pin.
+        port_of_bit = {}
+        for port, entry in module.get("ports", {}).items():
+            for bit in entry["bits"]:
+                port_of_bit[bit] = port
+        for name, cell in self.cells.items():
+            if cell["type"] == "TRELLIS_IO" and "$tr_io" not in name:
+                pad = cell["connections"].get("B", [None])[0]
+                if pad not in port_of_bit:
+                    fail(f"{path}: I/O cell {name} is on no top-level port")
+                PAD_PORTS[name] = port_of_bit[pad]
         self.driver = {}
         self.users = defaultdict(list)
         for name, cell in self.cells.items():
@@ -300,8 +313,11 @@ def read_pins(path):
     return inputs
 
 
+PAD_PORTS = {}
+
+
 def pin_domain(cell_name):
-    port = re.sub(r"\[\d+\]$", "", cell_name.split("$tr_io")[0])
+    port = PAD_PORTS.get(cell_name) or re.sub(r"\[\d+\]$", "", cell_name.split("$tr_io")[0])
     return SYNCHRONOUS_PINS.get(port, ASYNC), port
 
 
