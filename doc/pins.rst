@@ -385,7 +385,7 @@ Inside the region side every lane (variant A) and every pair (variant B) has rec
 
 In variant A the two lanes over the shell take both DSP rows of the band, the four lanes to their right take narrower columns from Y 0 to 47, and the two upper lanes share the right-hand half of the shell's rows.
 
-.. list-table:: Variant A, one lane each (a lane uses 11 EBR and 13 MULT18)
+.. list-table:: Variant A, one lane each (a lane uses 11 EBR and 11 MULT18)
    :header-rows: 1
 
    * - Lane
@@ -434,9 +434,9 @@ In variant A the two lanes over the shell take both DSP rows of the band, the fo
      - 28
      - 14
 
-A pair needs more multipliers than one DSP row of its columns holds, so the pairs of variant B are cut into stepped shapes of two or three rectangles. Each pair has two multiplier sites to spare, because the placer stalled on a plan that left a pair none. Pairs 0 to 2 share the band and the strip, and pair 3 takes the upper block with the right end of the strip and of DSP row 34.
+In variant B pairs 0 and 1 split the band, pair 1 with the part of the strip above it, pair 2 takes the columns to their right from Y 0 to 47, and pair 3 the upper block.
 
-.. list-table:: Variant B, one pair each (a pair uses 19 EBR and 31 MULT18)
+.. list-table:: Variant B, one pair each (a pair uses 19 EBR and 27 MULT18)
    :header-rows: 1
 
    * - Pair
@@ -445,24 +445,24 @@ A pair needs more multipliers than one DSP row of its columns holds, so the pair
      - EBR
      - MULT18
    * - 0
-     - 0-44, 0-23 and 0-34, 24-35
-     - 9,784
+     - 0-44, 0-35
+     - 10,664
      - 19
-     - 33
+     - 38
    * - 1
-     - 45-78, 0-23 and 35-78, 24-35 and 56-78, 36-47
-     - 11,336
-     - 23
+     - 45-89, 0-35 and 56-89, 36-47
+     - 14,152
      - 33
+     - 38
    * - 2
-     - 79-126, 0-23 and 79-109, 24-47
-     - 12,816
-     - 33
-     - 33
+     - 90-126, 0-47
+     - 11,760
+     - 28
+     - 28
    * - 3
-     - 56-126, 48-94 and 110-126, 24-47
-     - 26,376
-     - 61
-     - 33
+     - 56-126, 48-94
+     - 23,736
+     - 56
+     - 28
 
-The counts are of nextpnr BELs in each rectangle. Lane 0 and pair 0 have exactly the 11 and 19 block RAMs they need, so neither can grow by a block RAM without a new plan. Lanes 2 to 7 have one multiplier to spare and every pair two, so a lane that grows by two multipliers or a pair that grows by three needs a new plan as well.
+The counts are of nextpnr BELs in each rectangle. Lane 0 and pair 0 have exactly the 11 and 19 block RAMs they need, so neither can grow by a block RAM without a new plan. Pairs 2 and 3 have one multiplier to spare and lanes 2 to 7 three, so a pair that grows by two multipliers or a lane that grows by four needs a new plan as well.

@@ -7,15 +7,14 @@ SHELL_Y = (36, 94)
 SHELL_PREFIX = "u_shell."
 REGION_PREFIXES = ("g_region_a.u_region.", "g_region_b.u_region.")
 
-# Each lane of variant A gets rectangles of its own that hold its multipliers and block RAMs (DSP
-# rows at Y 10, 34, 58, EBR rows at Y 22, 46, 70, 82), the same as in the out-of-context runs of the
-# region. The pairs of variant B have none. Every plan that gives each pair its 31 multipliers needs a
-# rectangle reaching from the upper DSP row to a lower one, and with such plans the annealing after
-# static placement stalled on all four seeds, so variant B is held only to the region side.
+# Each lane or pair gets rectangles of its own that hold its multipliers and block RAMs (DSP rows at
+# Y 10, 34, 58, EBR rows at Y 22, 46, 70, 82), the same as in the out-of-context runs of the regions.
 UNIT_PLANS = {
     "g_region_a.u_region.": ("g_lane[{}].u_lane.", [
         [(0, 0, 27, 35)], [(28, 0, 55, 35)], [(56, 0, 73, 47)], [(74, 0, 88, 47)],
         [(89, 0, 105, 47)], [(106, 0, 126, 47)], [(56, 48, 90, 94)], [(91, 48, 126, 94)]]),
+    "g_region_b.u_region.": ("g_pair[{}].u_pair.", [
+        [(0, 0, 44, 35)], [(45, 0, 89, 35), (56, 36, 89, 47)], [(90, 0, 126, 47)], [(56, 48, 126, 94)]]),
 }
 INSERTED_CARRY = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB([01])$")
 
@@ -138,5 +137,5 @@ for region_prefix, (unit_prefix, plan) in UNIT_PLANS.items():
         print(f"constrain_regions: {region_prefix} cells per unit {placed}")
         if min(placed) == 0:
             raise RuntimeError(f"constrain_regions: a unit of {region_prefix} has no cells")
-if any(stable.startswith("g_region_a.") for stable in stable_names.values()) and not unit_counts:
-    raise RuntimeError("constrain_regions: no lane cells found")
+if counts["region"] and not unit_counts:
+    raise RuntimeError("constrain_regions: no lane or pair cells found")

@@ -37,7 +37,7 @@ done
 
 declare -A TOP=([lane]=awg_lane_real [pair]=awg_pair_iq [region_a]=awg_region_a [region_b]=awg_region_b)
 declare -A CLOCK=([lane]=clk [pair]=clk [region_a]=clk_sample [region_b]=clk_sample)
-declare -A MULTS=([lane]=13 [pair]=31 [region_a]=104 [region_b]=124)
+declare -A MULTS=([lane]=11 [pair]=27 [region_a]=88 [region_b]=108)
 declare -A EBRS=([lane]=11 [pair]=19 [region_a]=88 [region_b]=76)
 for run in $RUNS; do
   test -n "${TOP[$run]:-}" || { echo "unknown run $run" >&2; exit 1; }
@@ -109,7 +109,7 @@ done
 # its netlist, and the script fails at the end.
 # FLOORPLAN
 # With FLOORPLAN=1 a region run is kept off the shell rectangle of flow/constrain_regions.py, and every
-# lane of variant A gets the rectangles of the full flow (see there why the pairs have none). The hook
+# lane or pair gets the rectangles of the full flow. The hook
 # runs after packing, and a carry cell that the packer adds goes with the chain cell next to it.
 cat > "$OUT/floorplan.py" <<'PYTHON'
 import os
@@ -121,7 +121,8 @@ PLANS = {
     "region_a": ("g_lane[{}].u_lane.", [
         [(0, 0, 27, 35)], [(28, 0, 55, 35)], [(56, 0, 73, 47)], [(74, 0, 88, 47)],
         [(89, 0, 105, 47)], [(106, 0, 126, 47)], [(56, 48, 90, 94)], [(91, 48, 126, 94)]]),
-    "region_b": ("g_pair[{}].u_pair.", []),
+    "region_b": ("g_pair[{}].u_pair.", [
+        [(0, 0, 44, 35)], [(45, 0, 89, 35), (56, 36, 89, 47)], [(90, 0, 126, 47)], [(56, 48, 126, 94)]]),
 }
 INSERTED_CARRY = re.compile(r"^\$nextpnr_CCU2C_\d+\$CCU2_COMB[01]$")
 
@@ -171,7 +172,7 @@ if RUN in PLANS:
             ctx.constrainCellToRegion(name, f"unit{unit}")
             counts[unit] += 1
     print(f"floorplan: {RUN} cells per unit {counts[:-1]}, {counts[-1]} on the region side")
-    if plan and min(counts[:-1]) == 0:
+    if min(counts[:-1]) == 0:
         raise RuntimeError("floorplan: a unit has no cells")
 PYTHON
 

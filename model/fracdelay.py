@@ -5,14 +5,14 @@ import sys
 
 import numpy as np
 
-TAPS = 10
+TAPS = 8
 PHASES = 64
 CENTRE = TAPS // 2 - 1      # tap of h[0]
 COEF_BITS = 18
 ONE = 65536
 BAND = 0.355                # fitted band edge, fraction of fs
 PHASE_WEIGHT = 10.0
-GROUP_WEIGHT = 20.0         # weight of the group-delay slope term
+GROUP_WEIGHT = 0.0          # weight of the group-delay slope term, 0 in the committed design
 FIT_POINTS = 400
 CAP_POINTS = 256
 CAP_TOLERANCE = 4e-6        # well under one coefficient LSB

@@ -29,7 +29,7 @@ COUNT_DEFAULT = correlator.DEFAULT_COUNT
 SETTLE_DEFAULT = ddc.SETTLE_OUTPUTS
 
 # DELAY REGISTER
-DELAY_MIN = -256
+DELAY_MIN = -320
 DELAY_MAX = 639
 LEVEL_MIN = 1 << 30                    # |A|^2 and |B|^2 over the count, below this the path is dead
 COHERENCE_NUM, COHERENCE_DEN = 63, 64  # |C|^2 against |A|^2 |B|^2
@@ -170,9 +170,9 @@ def skew_value(error):
 # LATE-HALF FILTER ERROR
 def filter_phase(delay_corr, half, ftw):
     """Angle (2^-24 turn) of a lane's delay filter, integer part included, at tuning word ftw.
-    One product per tap of the coefficients with the lanes' sine and cosine, then the CORDIC."""
-    d64 = min(max(512 + delay_corr + 32 * half, 256), 1215)
-    whole = (d64 >> 6) - tables.FRAC_CENTRE
+    Eight products of the coefficients with the lanes' sine and cosine, then the CORDIC."""
+    d64 = min(max(512 + delay_corr + 32 * half, 192), 1215)
+    whole = (d64 >> 6) - 3
     taps = tables.FRACDELAY[d64 & 63]
     theta = (np.arange(whole, whole + len(taps), dtype=np.int64) * ftw) & 0xFFFFFFFF
     sin_t, cos_t = tables.sine_cosine(theta)

@@ -6,7 +6,7 @@ from awg_model import tables
 
 MASK32 = 0xFFFFFFFF
 NOMINAL_D64 = 512
-D64_MIN = 256
+D64_MIN = 192
 D64_MAX = 1215
 NOMINAL_DELAY = NOMINAL_D64 // 64
 CODE_MIN = -8192
@@ -53,7 +53,7 @@ def modulate(env, amp, play, s):
 
 def delay_setting(corr, late_half):
     d64 = min(max(NOMINAL_D64 + scen.signed11(corr) + 32 * int(bool(late_half)), D64_MIN), D64_MAX)
-    return (d64 >> 6) - tables.FRAC_CENTRE, d64 & 63
+    return (d64 >> 6) - 3, d64 & 63
 
 
 def delay_filter(x, corr, late_half, n_out, coef=None):

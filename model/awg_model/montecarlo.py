@@ -135,7 +135,7 @@ def phase_delay(board, lanes, lane, ftw, half, corrections, amp):
     design = 2 * np.pi * lanes.design_phase(lane) / calibration.TURN
     raw = -np.angle(tone_phasor(codes, ftw) * np.exp(-1j * design)) / omega
     period = 2 * np.pi / omega
-    expected = np.clip(512 + corrections.delay[lane] + 32 * half, 256, 1215) / 64
+    expected = np.clip(512 + corrections.delay[lane] + 32 * half, 192, 1215) / 64
     digital = raw + period * np.round((expected - raw) / period)
     return digital + board.lane_delay[lane]
 
@@ -148,9 +148,9 @@ def group_skew(board, corrections):
     for half in (0, 1):
         delay = np.empty((LANES, SKEW_CARRIERS.size))
         for lane in range(LANES):
-            d64 = int(np.clip(512 + corrections.delay[lane] + 32 * half, 256, 1215))
+            d64 = int(np.clip(512 + corrections.delay[lane] + 32 * half, 192, 1215))
             _, group = fracdelay.response(table[d64 & 63], SKEW_CARRIERS / SAMPLE_RATE)
-            delay[lane] = (d64 >> 6) - tables.FRAC_CENTRE + group + board.lane_delay[lane]
+            delay[lane] = (d64 >> 6) - 3 + group + board.lane_delay[lane]
         worst = np.maximum(worst, np.abs(delay - delay[0]).max(axis=1))
     return worst
 

@@ -11,7 +11,7 @@ ENV_DEPTH = 8192
 BLOCK = 32
 PROGRAM_STEPS = 1024
 MIN_STEP = 32
-OUTPUT_TAIL = 24            # covers the longest delay, 14 + 9 samples
+OUTPUT_TAIL = 24            # covers the longest delay, 15 + 7 samples
 
 
 def signed16(value):

@@ -5,7 +5,6 @@ import fracdelay
 QUARTER_SIZE = 1024
 SINE_FULL = 131071
 FRAC_TAPS = fracdelay.TAPS
-FRAC_CENTRE = fracdelay.CENTRE
 FRAC_PHASES = fracdelay.PHASES
 
 QUARTER = np.round(SINE_FULL * np.sin(2 * np.pi * (np.arange(QUARTER_SIZE) + 0.5) / 4096)).astype(np.int64)

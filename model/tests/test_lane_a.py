@@ -88,12 +88,12 @@ def ref_envelope(source, lane):
 
 def ref_delay(xs, corr, late_half, n_out):
     corr = ((corr + 1024) & 2047) - 1024
-    d64 = max(256, min(1215, 512 + corr + 32 * late_half))
-    dint, f = (d64 >> 6) - 4, d64 & 63
+    d64 = max(192, min(1215, 512 + corr + 32 * late_half))
+    dint, f = (d64 >> 6) - 3, d64 & 63
     z = []
     for t in range(n_out):
         total = 0
-        for j in range(10):
+        for j in range(8):
             n = t - dint - j
             if 0 <= n < len(xs):
                 total += int(tables.FRACDELAY[f][j]) * xs[n]

@@ -21,17 +21,17 @@ module awg_lane_output #(
 
   localparam logic [40:0] SEED = 41'(64'hA5A5A5A5 + 64'(LANE + 1) * 64'h1_0000_0001);
 
-  // Each copy of the flush flag equals quiet_count != 0. The flag reaches about 210 loads spread over
+  // Each copy of the flush flag equals quiet_count != 0. The flag reaches about 170 loads spread over
   // the filter blocks, so every group of loads has a register of its own.
   logic       quiet_write, quiet_delay, quiet_dac;
-  logic [9:0] quiet_tap;
+  logic [7:0] quiet_tap;
 
   (* keep *)
   always_ff @(posedge clk) begin
     quiet_write <= quiet_next;
     quiet_delay <= quiet_next;
     quiet_dac   <= quiet_next;
-    quiet_tap   <= {10{quiet_next}};
+    quiet_tap   <= {8{quiet_next}};
   end
 
   // DELAY SETTING
@@ -48,16 +48,16 @@ module awg_lane_output #(
     d64_sum_4 <= 13'sd512 + 13'(signed'(delay)) + (late_3 ? 13'sd32 : 13'sd0);
 
     d64_sum_5 <= 11'(d64_sum_4);
-    below_5   <= d64_sum_4 < 13'sd256;
+    below_5   <= d64_sum_4 < 13'sd192;
     above_5   <= d64_sum_4 > 13'sd1215;
 
     if (below_5)
-      d64_6 <= 11'd256;
+      d64_6 <= 11'd192;
     else if (above_5)
       d64_6 <= 11'd1215;
     else
       d64_6 <= d64_sum_5;
-    dint_7 <= 4'(d64_6[10:6] - 5'd4);
+    dint_7 <= 4'(d64_6[10:6] - 5'd3);
     frac_7 <= d64_6[5:0];
   end
 
@@ -85,7 +85,7 @@ module awg_lane_output #(
   // the flag until the last of them has arrived (QUIET_CYCLES).
   logic [17:0]        delay_ram [16];
   logic [3:0]         write_ptr;
-  logic signed [17:0] tap [10];
+  logic signed [17:0] tap [8];
 
   always_ff @(posedge clk) begin
     delay_ram[write_ptr] <= quiet_write ? 18'sd0 : x_17;
@@ -97,34 +97,33 @@ module awg_lane_output #(
 
   always_ff @(posedge clk) begin
     tap[0] <= quiet_delay ? 18'sd0 : delay_ram[write_ptr - 4'd1 - dint_7];
-    for (int j = 1; j < 10; j++)
+    for (int j = 1; j < 8; j++)
       tap[j] <= tap[j - 1];
   end
 
   // FRACTIONAL DELAY FILTER
-  logic signed [35:0] product_f_22 [10];
-  logic signed [36:0] sum_23 [5];
+  logic signed [35:0] product_f_22 [8];
+  logic signed [36:0] sum_23 [4];
   logic signed [37:0] sum_24 [2];
-  logic signed [37:0] last_24;
   logic signed [38:0] z_25;
 
   // The coefficient table is looked up in two steps, four candidates from the upper bits of f
   // and then a four-way select, so that no path through it is deeper than two levels.
-  logic signed [17:0] coef_part [10][4];
-  logic signed [17:0] coef_select [10];
+  logic signed [17:0] coef_part [8][4];
+  logic signed [17:0] coef_select [8];
   logic [1:0]         frac_low_8;
 
   always_ff @(posedge clk) begin
     frac_low_8 <= frac_7[1:0];
-    for (int j = 0; j < 10; j++) begin
+    for (int j = 0; j < 8; j++) begin
       for (int q = 0; q < 4; q++)
-        coef_part[j][q] <= awg_fracdelay_pkg::fd_coef({frac_7[5:2], 2'(q)}, 4'(j));
+        coef_part[j][q] <= awg_fracdelay_pkg::fd_coef({frac_7[5:2], 2'(q)}, 3'(j));
       coef_select[j] <= coef_part[j][frac_low_8];
     end
   end
 
   // The input registers of each block take the flushed tap and the selected coefficient.
-  for (genvar j = 0; j < 10; j++) begin : g_filter
+  for (genvar j = 0; j < 8; j++) begin : g_filter
     awg_mult18 u_mult_f (
       .clk     (clk),
       .a       (coef_select[j]),
@@ -134,18 +133,21 @@ module awg_lane_output #(
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++)
+    for (int k = 0; k < 4; k++)
       sum_23[k] <= 37'(product_f_22[2 * k]) + 37'(product_f_22[2 * k + 1]);
     for (int k = 0; k < 2; k++)
       sum_24[k] <= 38'(sum_23[2 * k]) + 38'(sum_23[2 * k + 1]);
-    z_25 <= 39'(sum_24[0]) + 39'(sum_24[1]) + 39'(last_24);
   end
 
-  // The offset enters the last pair sum as O << 20, which is (O << 8) after the shift by 12 and
+  // The offset enters the last sum as O << 20, which is (O << 8) after the shift by 12 and
   // saturates with the filter output.
   if (WITH_OFFSET) begin : g_offset
-    always_ff @(posedge clk)
-      last_24 <= 38'(sum_23[4]) + (38'(offset) <<< 20);
+    logic signed [38:0] offset_24;
+
+    always_ff @(posedge clk) begin
+      offset_24 <= 39'(offset) <<< 20;
+      z_25      <= 39'(sum_24[0]) + 39'(sum_24[1]) + offset_24;
+    end
   end else begin : g_no_offset
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [15:0] offset_unused;
@@ -154,7 +156,7 @@ module awg_lane_output #(
     assign offset_unused = offset;
 
     always_ff @(posedge clk)
-      last_24 <= 38'(sum_23[4]);
+      z_25 <= 39'(sum_24[0]) + 39'(sum_24[1]);
   end
 
   // SATURATION AND DITHER

@@ -181,7 +181,7 @@ The lowest ``D64`` is therefore 256, the lowest ``DELAY`` that calibration write
 Checks
 ------
 
-The change was prepared on a copy of the tree and checked there, then applied as it stands (commit 9f70f1b), so the committed table is the ten-tap one. The pair rectangles of the floorplan were recut for the extra multipliers in the same commit and again in 5c0545e.
+The change was prepared on a copy of the tree and checked there, then applied in commit 9f70f1b with the floorplan recut for the extra multipliers. It has since been taken back out of the RTL, the model and the floorplan, because the extra multipliers cost the timing closure of variant B, so the committed table is the eight-tap one again. Region B needs 124 of its 132 multipliers with ten taps. Every pair floorplan that gave each pair its 31 multipliers stalled the annealing of nextpnr (four locked runs, one unlocked run and three out-of-context runs). Without pair rectangles the locked runs of B missed 125 MHz (117.70 MHz on seed 1, 124.18 MHz on seed 2), and their worst paths ran from a pair's multipliers, placed far from its adders, through 6.2 to 7.3 ns of routing.
 
 - ``model/tests``: 110 passed, with a new check of the group-delay spread and the gain floor that fails on the ten-tap tables of weight 0 (spread) and 100 (gain)
 - lane unit testbench: 7,005 passed, 0 failed

@@ -1,9 +1,9 @@
-// Response of a lane's delay filter at one tuning word, from the ten coefficients and the lanes' sine table.
+// Response of a lane's delay filter at one tuning word, from the eight coefficients and the lanes' sine table.
 module awg_cal_late (
   input  logic               clk,
   input  logic               rst,
   input  logic               start,
-  input  logic [10:0]        d64,           // 256 to 1215
+  input  logic [10:0]        d64,           // 192 to 1215
   input  logic [31:0]        ftw,
   output logic               busy,
   output logic signed [39:0] response_re,   // sum of h[j] cos((Dint + j) ftw)
@@ -14,13 +14,12 @@ module awg_cal_late (
   localparam int                 LAST_TICK = 18;
 
   // COEFFICIENT TABLE
-  // Entry {f, j} is h[f][j], in one block RAM like the sine table. Entries 10 to 15 of each f are unused.
+  // Entry {f, j} is h[f][j], in one block RAM like the sine table.
   function automatic logic [20479:0] coefficient_image();
     logic [20479:0] image;
     image = 20480'h0;
-    for (int f = 0; f < awg_fracdelay_pkg::FD_PHASES; f++)
-      for (int j = 0; j < awg_fracdelay_pkg::FD_TAPS; j++)
-        image[20 * (16 * f + j) +: 18] = awg_fracdelay_pkg::fd_coef(6'(f), 4'(j));
+    for (int i = 0; i < awg_fracdelay_pkg::FD_PHASES * awg_fracdelay_pkg::FD_TAPS; i++)
+      image[20 * i +: 18] = awg_fracdelay_pkg::fd_coef(6'(i >> 3), 3'(i));
     return image;
   endfunction
 
@@ -31,9 +30,9 @@ module awg_cal_late (
   } late_state_t;
 
   late_state_t        state;
-  logic [3:0]         whole;         // Dint, taps j = 0..9 sit at Dint + j
+  logic [3:0]         whole;         // Dint - 3, taps j = 0..7 sit at Dint - 3 + j
   logic [5:0]         fraction;
-  logic [3:0]         tap;
+  logic [2:0]         tap;
   logic [LAST_TICK:0] tick;          // cycle within one tap, one-hot
   logic [31:0]        theta;
 
@@ -61,7 +60,7 @@ module awg_cal_late (
   ) u_coefficients (
     .clk     (clk),
     .write_a (1'b0),
-    .addr_a  ({fraction, tap}),
+    .addr_a  ({1'b0, fraction, tap}),
     .wdata_a (18'd0),
     .rdata_a (coefficient_word),
     .addr_b  (10'd0),
@@ -131,7 +130,7 @@ module awg_cal_late (
       case (state)
         LT_IDLE:  if (start) state <= LT_WHOLE;
         LT_WHOLE: if (whole == '0) state <= LT_TAP;
-        LT_TAP:   if (tick[LAST_TICK] && tap == 4'd9) state <= LT_IDLE;
+        LT_TAP:   if (tick[LAST_TICK] && tap == 3'd7) state <= LT_IDLE;
         default:  state <= LT_IDLE;
       endcase
     end
@@ -141,7 +140,7 @@ module awg_cal_late (
     case (state)
       LT_IDLE:
         if (start) begin
-          whole       <= 4'(d64[10:6] - 5'd4);
+          whole       <= 4'(d64[10:6] - 5'd3);
           fraction    <= d64[5:0];
           tap         <= '0;
           theta       <= '0;
