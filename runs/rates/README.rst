@@ -3,7 +3,7 @@ Rates at full length
 
 We measured the rates of the specification (Rates) in Verilator at full length with ``make rates`` (``bash tb/rates/run.sh``), both variants, three simulators at a time. Every figure comes from requests and samples that were checked word by word and code by code.
 
-The figures below are from the release commit 41c484a, run from a clean checkout of it beside the full-size runs: 134 checks passed, 0 failed, and all 11 planted faults of the self-test were caught, in 653 s of wall time (256 s of builds, 615 s of runs, the checks and self-test after them). An earlier run on 9f70f1b with uncommitted region and shell changes gave the same figures.
+The figures below are from the release commit 81a7035, with eight-tap delay filters, run from a clean checkout of it beside the full-size runs: 134 checks passed, 0 failed, and all 11 planted faults of the self-test were caught, in 423 s of wall time (138 s of builds, 391 s of runs, the checks and self-test after them). Runs of the ten-tap design on 9f70f1b and 41c484a gave the same rates, and spurs of 86.48 dBc (A) and 84.09 dBc (B).
 
 Results
 -------
@@ -49,12 +49,12 @@ Results
      - 1.80 us (region read 1.88 us)
    * - two shots of 1,024 steps, a hop every 32 samples on every lane
      - every sample exact, every hop within 0.02 rad
-     - exact, 16,368 hops, worst 0.0014 rad
-     - exact, 16,368 hops, worst 0.0017 rad
+     - exact, 16,368 hops, worst 0.0043 rad
+     - exact, 16,368 hops, worst 0.0046 rad
    * - spur grid through the RTL (182 points)
      - every code as the model, at least 80 dBc
-     - exact, worst 86.48 dBc
-     - exact, worst 84.09 dBc
+     - exact, worst 85.03 dBc
+     - exact, worst 84.64 dBc
    * - calibration with the defaults, request to ``loop_en`` low
      - 3.29 ms of measurements plus engine work
      - 3.360 ms
