@@ -59,9 +59,9 @@ No false path or multicycle constraint is used, and none is needed. nextpnr 0.11
 
 .. code-block:: text
 
-   Info: Max delay posedge $glbnet$clk_ctrl                -> posedge $glbnet$clk_tx                 : 2.21 ns
-   Info: Max delay posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$clk_ctrl               : 1.59 ns
-   Info: Max delay posedge clk_sample                      -> posedge $glbnet$clk_ctrl               : 1.69 ns
+   Info: Max delay posedge $glbnet$clk_ctrl                -> posedge $glbnet$clk_tx                 : 2.23 ns
+   Info: Max delay posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN -> posedge $glbnet$clk_ctrl               : 1.28 ns
+   Info: Max delay posedge clk_sample                      -> posedge $glbnet$clk_ctrl               : 1.37 ns
 
 ``report.json`` gives ``fmax`` only for the four same-net clocks. A crossing would therefore be timed as a same-clock path only if both of its ends sat on one net. The script checks that every clock of the table reaches its registers on exactly one net and that the two ends of every crossing are on different nets. Paths from pins into I/O registers and from the PLL lock outputs are not timed by nextpnr at all. The script lists them as notes.
 
@@ -86,7 +86,7 @@ The clock nets that nextpnr sees are given below.
 Results
 -------
 
-The figures are from runs A-1 and B-2 of commit fcfdcc3 (shell locked, seeds 1 and 2). Both variants have the same 37 crossings, because every crossing is in the shell. 35 are synchronized and 2 fail in each.
+The figures are from runs A-1 and B-1 of commit e0db3c9 (shell locked, seed 1). Both variants have the same 37 crossings, because every crossing is in the shell, and all 37 are synchronized in each run.
 
 .. list-table::
    :header-rows: 1
@@ -94,22 +94,22 @@ The figures are from runs A-1 and B-2 of commit fcfdcc3 (shell locked, seeds 1 a
    * - Kind
      - Count
      - Worst figure, A-1
-     - Worst figure, B-2
+     - Worst figure, B-1
      - Bound
    * - two-flop
-     - 11
-     - resolution 6.007 ns (``trig_in`` input cell)
-     - resolution 6.000 ns (``trig_in`` input cell)
+     - 13
+     - resolution 5.434 ns (``trig_in`` input cell)
+     - resolution 5.434 ns (``trig_in`` input cell)
      - > 0
    * - Gray pointer
      - 13
-     - skew 0.702 ns (request FIFO ``u_wr_to_rd``)
-     - skew 0.524 ns (request FIFO ``u_wr_to_rd``)
+     - skew 0.631 ns (``u_host.u_request_fifo.u_rd_to_wr``)
+     - skew 0.562 ns (``u_host.u_request_fifo.u_rd_to_wr``)
      - 8.000 ns
    * - held data
      - 5
-     - 2.296 ns (response FIFO)
-     - 2.323 ns (response FIFO)
+     - 2.331 ns (response FIFO)
+     - 2.212 ns (response FIFO)
      - 8.000 ns
    * - reset
      - 5
@@ -122,12 +122,14 @@ The figures are from runs A-1 and B-2 of commit fcfdcc3 (shell locked, seeds 1 a
      - ``u_clocks.fallback`` register
      - no logic
    * - unsynchronized
-     - 2
-     - fail
-     - fail
+     - 0
+     - none
+     - none
      - none allowed
 
-The longest route into a first flop is 4.322 ns, from the crystal PLL lock output to ``u_clocks.u_sync`` in both runs. The first stages of the Gray pointers leave at least 6.236 ns (A-1) and 6.217 ns (B-2) for resolution.
+The longest route into a first flop runs from the reference PLL lock output to ``u_clocks.u_sync`` in both runs, 4.101 ns in A-1 and 4.018 ns in B-1. The first stages of the Gray pointers leave at least 6.196 ns (A-1) and 6.462 ns (B-1) for resolution.
+
+Commit fcfdcc3 had two unsynchronized crossings, the LED active flag (``u_active_sync``) and the bridge hold (``u_bridge.u_hold_to_sample``), each a combinational decode of a state register in front of the first flop, and both now cross from a register in their source domain (``active_q`` and ``c_hold_q``).
 
 Two-flop synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -140,85 +142,115 @@ Two-flop synchronizers
      - From
      - To
      - Route in, A-1 (ns)
+     - Route in, B-1 (ns)
      - Resolution, A-1 (ns)
-     - Resolution, B-2 (ns)
+     - Resolution, B-1 (ns)
    * - ``trig_in`` input DDR cell, ``u_trigger.u_sync``
      - ``trig_in`` pin
      - async
      - ``clk_sample``
      - 0.100
-     - 6.007
-     - 6.000
+     - 0.100
+     - 5.434
+     - 5.434
+   * - ``u_active_sync``
+     - ``active_q``
+     - ``clk_sample``
+     - ``clk_ctrl``
+     - 0.664
+     - 0.664
+     - 18.712
+     - 18.431
    * - ``u_bridge.u_handshake_to_ctrl``
      - ``s_req``
      - ``clk_sample``
      - ``clk_ctrl``
-     - 0.425
-     - 18.908
-     - 18.908
+     - 0.437
+     - 0.437
+     - 18.853
+     - 18.790
    * - ``u_bridge.u_handshake_to_ctrl``
      - ``s_ack``
      - ``clk_sample``
      - ``clk_ctrl``
-     - 0.425
-     - 19.172
-     - 19.172
+     - 0.592
+     - 0.592
+     - 18.484
+     - 18.948
+   * - ``u_bridge.u_hold_to_sample``
+     - ``c_hold_q``
+     - ``clk_ctrl``
+     - ``clk_sample``
+     - 0.596
+     - 0.596
+     - 7.171
+     - 7.171
    * - ``u_clocks.u_sync``
      - ``ref_10m`` pin
      - async
      - ``clk_ctrl``
-     - 1.253
-     - 18.680
-     - 18.680
+     - 1.185
+     - 1.185
+     - 18.324
+     - 18.324
    * - ``u_clocks.u_sync``
      - reference PLL lock
      - async
      - ``clk_ctrl``
-     - 4.228
-     - 18.711
-     - 19.099
+     - 4.101
+     - 4.018
+     - 19.177
+     - 19.177
    * - ``u_clocks.u_sync``
      - crystal PLL lock
      - async
      - ``clk_ctrl``
-     - 4.322
-     - 18.311
-     - 18.311
+     - 3.703
+     - 3.702
+     - 18.840
+     - 18.840
    * - ``u_clocks.u_sync``
      - ``rst_sample``
      - ``clk_sample``
      - ``clk_ctrl``
-     - 0.958
-     - 18.330
-     - 18.349
+     - 0.908
+     - 0.908
+     - 18.242
+     - 18.640
    * - ``u_fallback_sync``
      - ``fallback``
      - ``clk_ctrl``
      - ``clk_sample``
-     - 1.241
-     - 6.674
-     - 6.707
+     - 1.544
+     - 1.717
+     - 7.171
+     - 7.171
    * - ``u_host.u_mdio.u_sync``
      - ``mdio`` pin
      - async
      - ``clk_ctrl``
-     - 1.796
-     - 19.172
-     - 19.172
+     - 2.094
+     - 2.094
+     - 18.938
+     - 18.477
    * - ``u_host.u_por_rx``
      - ``por_ctrl``
      - ``clk_ctrl``
      - ``clk_rx``
-     - 2.192
-     - 6.125
-     - 6.106
+     - 1.715
+     - 1.663
+     - 7.073
+     - 7.172
    * - ``u_host.u_por_tx``
      - ``por_ctrl``
      - ``clk_ctrl``
      - ``clk_tx``
-     - 1.166
-     - 7.172
-     - 7.172
+     - 1.168
+     - 1.159
+     - 6.723
+     - 6.707
+
+The ``mdio`` pad is the bidirectional buffer ``u_mdio`` of the top level. Synthesis makes it a ``TRELLIS_IO`` that keeps its instance name, so the script finds its port through the net on its B pin.
 
 Gray pointers
 ~~~~~~~~~~~~~
@@ -231,85 +263,85 @@ Gray pointers
      - To
      - Bits
      - Skew, A-1 (ns)
-     - Skew, B-2 (ns)
+     - Skew, B-1 (ns)
    * - ``u_bridge.u_commands.u_wr_to_rd``
      - ``clk_ctrl``
      - ``clk_sample``
      - 5
-     - 0.443
-     - 0.443
+     - 0.428
+     - 0.171
    * - ``u_bridge.u_commands.u_rd_to_wr``
      - ``clk_sample``
      - ``clk_ctrl``
      - 5
-     - 0.238
-     - 0.238
+     - 0.443
+     - 0.168
    * - ``u_bridge.u_responses.u_wr_to_rd``
      - ``clk_sample``
      - ``clk_ctrl``
      - 5
-     - 0.195
-     - 0.195
+     - 0.224
+     - 0.247
    * - ``u_bridge.u_responses.u_rd_to_wr``
      - ``clk_ctrl``
      - ``clk_sample``
      - 5
-     - 0.409
-     - 0.409
+     - 0.065
+     - 0.218
    * - ``u_host.u_request_fifo.u_wr_to_rd``
      - ``clk_rx``
      - ``clk_ctrl``
      - 10
-     - 0.702
-     - 0.524
+     - 0.372
+     - 0.374
    * - ``u_host.u_request_fifo.u_rd_to_wr``
      - ``clk_ctrl``
      - ``clk_rx``
      - 10
-     - 0.453
-     - 0.288
+     - 0.631
+     - 0.562
    * - ``u_host.u_arp_fifo.u_wr_to_rd``
      - ``clk_rx``
      - ``clk_tx``
      - 3
-     - 0.177
-     - 0.177
+     - 0.005
+     - 0.005
    * - ``u_host.u_arp_fifo.u_rd_to_wr``
      - ``clk_tx``
      - ``clk_rx``
      - 3
-     - 0.025
-     - 0.025
+     - 0.225
+     - 0.225
    * - ``u_host.u_response_fifo.u_wr_to_rd``
      - ``clk_ctrl``
      - ``clk_tx``
      - 6
-     - 0.204
-     - 0.419
+     - 0.451
+     - 0.280
    * - ``u_host.u_response_fifo.u_rd_to_wr``
      - ``clk_tx``
      - ``clk_ctrl``
      - 6
-     - 0.072
-     - 0.072
+     - 0.513
+     - 0.513
    * - ``u_host.u_counts_sync`` (``answered_gray``)
      - ``clk_rx``
      - ``clk_ctrl``
      - 8
-     - 0.250
-     - 0.250
+     - 0.107
+     - 0.107
    * - ``u_host.u_counts_sync`` (``dropped_gray``)
      - ``clk_rx``
      - ``clk_ctrl``
      - 8
-     - 0.397
-     - 0.397
+     - 0.039
+     - 0.039
    * - ``u_host.u_counts_sync`` (``other_gray``)
      - ``clk_rx``
      - ``clk_ctrl``
      - 8
-     - 0.221
-     - 0.221
+     - 0.399
+     - 0.242
 
 Held data
 ~~~~~~~~~
@@ -322,37 +354,45 @@ Held data
      - To
      - :math:`K`
      - :math:`d_{data} + t_{su} - d_q`, A-1 (ns)
-     - :math:`d_{data} + t_{su} - d_q`, B-2 (ns)
+     - :math:`d_{data} + t_{su} - d_q`, B-1 (ns)
+     - Bound (ns)
    * - ``u_bridge.u_commands`` (distributed RAM)
      - ``clk_ctrl``
      - ``clk_sample``
      - 3
-     - 0.036
-     - 0.036
+     - -0.001
+     - -0.038
+     - 8.000
    * - ``u_bridge.u_responses`` (distributed RAM)
      - ``clk_sample``
      - ``clk_ctrl``
      - 4
-     - 1.629
-     - 1.629
+     - 0.952
+     - 0.946
+     - 20.000
    * - ``u_host.u_arp_fifo`` (distributed RAM)
      - ``clk_rx``
      - ``clk_tx``
      - 3
-     - 1.740
-     - 1.708
+     - 1.572
+     - 1.571
+     - 8.000
    * - ``u_host.u_response_fifo`` (distributed RAM)
      - ``clk_ctrl``
      - ``clk_tx``
      - 3
-     - 2.296
-     - 2.323
+     - 2.331
+     - 2.212
+     - 8.000
    * - ``u_host.u_request_fifo`` (block RAM)
      - ``clk_rx``
      - ``clk_ctrl``
      - 3
      - inside the RAM
      - inside the RAM
+     - :math:`K \ge 2`
+
+A negative figure means that the stored word reaches its capture register before the pointer reaches its first flop.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
@@ -376,7 +416,7 @@ Reset synchronizers
      - ``por_ctrl``
      - ``clk_tx``
      - 3
-   * - ``u_resets.u_sample``
+   * - ``u_resets.u_sample_loop``
      - ``por_ctrl``, ``sample_hold``, ``clk_fallback``, reference PLL lock
      - ``clk_sample``
      - 3
@@ -385,25 +425,7 @@ Reset synchronizers
      - ``clk_sample``
      - 3
 
-``u_resets.u_ctrl`` takes ``por_ctrl`` in its own clock and is not a crossing.
-
-Failing crossings
-~~~~~~~~~~~~~~~~~
-
-Both failures are a combinational decode in front of the first flop, so a glitch of the decode while the source state changes can be captured.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Synchronizer
-     - Source
-     - Fix
-   * - ``u_active_sync`` (``clk_sample`` to ``clk_ctrl``)
-     - ``active`` in ``awg_sequencer``, a decode of ``state``
-     - register ``active`` in ``clk_sample`` before the synchronizer
-   * - ``u_bridge.u_hold_to_sample`` (``clk_ctrl`` to ``clk_sample``)
-     - ``c_hold`` in ``awg_bridge``, a decode of ``state``
-     - register ``c_hold`` in ``clk_ctrl`` before the synchronizer
+``u_resets.u_sample`` and ``u_resets.u_sample_loop`` take the same request, and synthesis merges them into one chain that drives both ``rst_sample`` and ``rst_loop``, so the report lists one synchronizer. ``u_resets.u_ctrl`` takes ``por_ctrl`` in its own clock and is not a crossing.
 
 Running the check
 -----------------

@@ -56,7 +56,7 @@ Each row is a fault that was shown on the plan with a concrete case before the d
      - A full-height shell strands DSP rows, and no column split gives both the shell its LUTs and region B its 108 multipliers with margin.
      - medium
      - The shell is confined to rows 36 to 94 and columns 0 to 55, which crosses one DSP row. PHY, LVDS and markers are in bank 6.
-     - ``make lock`` and the locked full-size runs of both variants with ``scripts/pnr_report.py`` utilization per side, recorded in ``runs/pnr_AB_fcfdcc3``
+     - ``make lock`` and the locked full-size runs of both variants with ``scripts/pnr_report.py`` utilization per side, recorded in ``runs/release_e0db3c9``
    * - R10
      - CI stopped at packing, so a swapped DAC pin or a clock constraint changed from 125 MHz to 100 MHz passes every check.
      - medium

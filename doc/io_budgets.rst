@@ -3,9 +3,9 @@ I/O timing budgets
 
 Every fast pin of the AWG has its register in the I/O cell (``doc/pins.rst``, I/O cells), so the FPGA's share of each external budget is set by the pad buffers, the I/O cell and the clock tree, and not by placement. This note gives one budget per external interface. The FPGA figures come from the routed results of a run, and the part and board figures are assumptions, each with its basis in the table at the end.
 
-The tables below are from commit fcfdcc3, runs ``A-1`` (variant A, seed 1) and ``B-2`` (variant B, seed 2) of the release flow. The release runs will replace them. The tables between the ``begin`` and ``end`` comments are generated and are rewritten in place by::
+The tables below are from the release runs of commit e0db3c9, ``A-2`` (variant A, seed 2) and ``B-1`` (variant B, seed 1), both locked. Seed 1 of variant A had not finished routing when they were made, and the I/O cells, PLLs and clock routing belong to the locked shell, so the seed changes only the fabric-driven pins. The tables between the ``begin`` and ``end`` comments are generated and are rewritten in place by::
 
-    python3 scripts/io_timing.py build/pnr/A-1 build/pnr/B-2 --update doc/io_budgets.rst
+    python3 scripts/io_timing.py build/pnr/A-2 build/pnr/B-1 --update doc/io_budgets.rst
 
 Figures
 -------
@@ -40,8 +40,8 @@ Results
      - setup 0.843 ns, hold 0.843 ns
      - PHY TX clock delay off
    * - MDIO
-     - **fails**, the pad never releases MDIO (see MDIO)
-     - timing margins over 40 ns
+     - write setup 226.989 ns, read setup 130.355 ns, read hold 46.477 ns
+     - PHY drive of MDIO within 300 ns
    * - DAC
      - setup 0.466 ns, hold 0.966 ns
      - 40/60 duty of ``clk_sample`` allowed
@@ -58,7 +58,7 @@ Results
      - all PLL input limits met
      - assumed source figures
 
-The two variants give the same figures to the picosecond on every fast pin, because the I/O cells, the PLLs and the clock routing belong to the locked shell. Only the fabric-driven pins differ, MDC and MDIO by up to 0.14 ns and the loopback switches by 0.15 ns.
+The two variants give the same figures to the picosecond on every fast pin, because the I/O cells, the PLLs and the clock routing belong to the locked shell. Only the fabric-driven pins differ, MDC and MDIO by up to 0.53 ns and the loopback switches by 0.09 ns.
 
 RGMII receive
 -------------
@@ -75,8 +75,8 @@ Without the PHY's clock delay the data change within 0.5 ns of the clock edge, a
    :header-rows: 1
 
    * - Figure (ns)
-     - A-1
-     - B-2
+     - A-2
+     - B-1
      - Source
    * - data pad to IDDRX1F D, min
      - 0.907
@@ -146,8 +146,8 @@ With the PHY's TX delay on, the PHY expects TXC within 0.5 ns of the data and ad
    :header-rows: 1
 
    * - Figure (ns)
-     - A-1
-     - B-2
+     - A-2
+     - B-1
      - Source
    * - PLL output to TXD and TX_CTL pads, min
      - 2.952
@@ -197,7 +197,7 @@ MDIO
 
 MDC and MDIO are driven from fabric flip-flops in ``clk_ctrl`` (``awg_mdio.sv``), so their delays depend on placement and differ between the variants. MDC has a period of 24 cycles (480 ns), is high for 11 cycles and low for 13. MDIO changes one cycle after MDC falls, 12 cycles before the next rising edge. In a read the pin is taken by the synchronizer two cycles before the rising edge of MDC that ends the bit, 22 cycles after the rising edge from which the PHY drives it, and the PHY may take up to 300 ns. Every timing margin is over 40 ns.
 
-In both runs the tristate control of the MDIO pad is a LUT with no inputs and an all-zero INITVAL, so the pad drives MDIO at all times and a PHY can never answer a read. The elaborated top level still has ``T = ~mdio_oe``. The constant appears in the top-level synthesis, which elaborates ``BB`` from the Yosys ECP5 simulation model of ``TRELLIS_IO``, and that model's test of ``T`` against high impedance folds to a constant. The script reports this as a failed budget. The fix belongs to the flow, which must keep ``BB`` as a primitive in the top-level read. The write timing is unaffected.
+At fcfdcc3 the tristate control of the MDIO pad was a constant, so the pad drove MDIO at all times and a PHY could never answer a read. The top-level synthesis had elaborated ``BB`` from the Yosys ECP5 simulation model of ``TRELLIS_IO``, whose test of ``T`` against high impedance folds to a constant. The flow now keeps ``BB`` a black box in the top-level read, so synthesis maps it to a ``TRELLIS_IO`` (``u_mdio``) with its ``T`` input driven, and the top-level stage fails if it finds a ``$_TBUF_`` or no ``TRELLIS_IO``. The script checks that the enable is not a constant.
 
 .. begin mdio
 
@@ -205,32 +205,32 @@ In both runs the tristate control of the MDIO pad is a LUT with no inputs and an
    :header-rows: 1
 
    * - Figure (ns)
-     - A-1
-     - B-2
+     - A-2
+     - B-1
      - Source
    * - clk_ctrl flip-flop to MDC pad, min
-     - 4.497
-     - 4.561
+     - 4.110
+     - 4.110
      - SDF and Trellis
    * - clk_ctrl flip-flop to MDC pad, max
-     - 5.045
-     - 5.122
+     - 4.611
+     - 4.611
      - SDF and Trellis
    * - clk_ctrl flip-flop to MDIO pad (data and enable), min
-     - 5.033
-     - 4.898
+     - 4.254
+     - 4.283
      - SDF and Trellis
    * - clk_ctrl flip-flop to MDIO pad (data and enable), max
-     - 5.689
-     - 5.556
+     - 6.121
+     - 5.595
      - SDF and Trellis
    * - MDIO pad to synchronizer, min
-     - 2.376
-     - 2.376
+     - 2.635
+     - 2.635
      - SDF and Trellis
    * - MDIO pad to synchronizer, max
-     - 2.736
-     - 2.736
+     - 3.034
+     - 3.034
      - SDF and Trellis
    * - synchronizer flip-flop setup
      - 0.000
@@ -244,33 +244,29 @@ In both runs the tristate control of the MDIO pad is a LUT with no inputs and an
      - 20.000
      - 20.000
      - RTL and clocks
-   * - MDIO released for the PHY to drive
-     - not in this netlist, mdio$tr_io/T is driven by a constant (LUT mdio$tr_io$invert_T, INITVAL 0000000000000000) **negative**
-     - not in this netlist, mdio$tr_io/T is driven by a constant (LUT mdio$tr_io$invert_T, INITVAL 0000000000000000) **negative**
-     - margin
    * - MDC period, 24 cycles
      - 480.000 - 400.000 = 80.000
      - 480.000 - 400.000 = 80.000
      - margin
    * - MDC high, 11 cycles
-     - 220.000 - 0.548 - 160.000 = 59.452
-     - 220.000 - 0.561 - 160.000 = 59.439
+     - 220.000 - 0.501 - 160.000 = 59.499
+     - 220.000 - 0.501 - 160.000 = 59.499
      - margin
    * - write setup at the PHY, 12 cycles
-     - 240.000 + 4.497 - 5.689 - 1.000 - 10.000 = 227.808
-     - 240.000 + 4.561 - 5.556 - 1.000 - 10.000 = 228.005
+     - 240.000 + 4.110 - 6.121 - 1.000 - 10.000 = 226.989
+     - 240.000 + 4.110 - 5.595 - 1.000 - 10.000 = 227.515
      - margin
    * - write hold at the PHY, 12 cycles
-     - 240.000 + 5.033 - 5.045 - 1.000 - 10.000 = 228.988
-     - 240.000 + 4.898 - 5.122 - 1.000 - 10.000 = 228.776
+     - 240.000 + 4.254 - 4.611 - 1.000 - 10.000 = 228.643
+     - 240.000 + 4.283 - 4.611 - 1.000 - 10.000 = 228.672
      - margin
    * - read setup, sampled 22 cycles after MDC rose
-     - 440.000 - 5.045 - 2.000 - 300.000 - 2.736 - 0.000 = 130.219
-     - 440.000 - 5.122 - 2.000 - 300.000 - 2.736 - 0.000 = 130.142
+     - 440.000 - 4.611 - 2.000 - 300.000 - 3.034 - 0.000 = 130.355
+     - 440.000 - 4.611 - 2.000 - 300.000 - 3.034 - 0.000 = 130.355
      - margin
    * - read hold, next MDC rise 2 cycles later
-     - 40.000 + 4.497 + 2.376 - 0.268 = 46.605
-     - 40.000 + 4.561 + 2.376 - 0.268 = 46.669
+     - 40.000 + 4.110 + 2.635 - 0.268 = 46.477
+     - 40.000 + 4.110 + 2.635 - 0.268 = 46.477
      - margin
 
 .. end mdio
@@ -288,8 +284,8 @@ The reference PLL divides its VCO by 5 for CLKOP, an odd divider, and we allow a
    :header-rows: 1
 
    * - Figure (ns)
-     - A-1
-     - B-2
+     - A-2
+     - B-1
      - Source
    * - clk_sample clock pin to pad (ODDRX1F, LVCMOS33), min
      - 2.864
@@ -331,8 +327,8 @@ The budget follows one conversion from the encode edge, through the FPGA's outpu
    :header-rows: 1
 
    * - Figure (ns)
-     - A-1
-     - B-2
+     - A-2
+     - B-1
      - Source
    * - clk_sample tree to adc_enc pad, min
      - 2.864
@@ -400,8 +396,8 @@ With a 1 m cable at 5 ns/m the arrival lies 3.19 to 4.00 ns after a capture edge
    :header-rows: 1
 
    * - Figure (ns)
-     - A-1
-     - B-2
+     - A-2
+     - B-1
      - Source
    * - reference pad to trig_out pad (ODDRX1F, LVDS), min
      - 2.436
@@ -489,8 +485,8 @@ The markers leave output DDR cells on ``clk_sample`` in LVCMOS25, like the DAC d
    :header-rows: 1
 
    * - Figure (ns)
-     - A-1
-     - B-2
+     - A-2
+     - B-1
      - Source
    * - clk_sample tree to marker pads (ODDRX1F, LVCMOS25), min
      - 2.802
@@ -509,16 +505,16 @@ The markers leave output DDR cells on ``clk_sample`` in LVCMOS25, like the DAC d
      - -0.055
      - SDF and Trellis
    * - clk_sample flip-flop to loop_en and loop_sel pads, max
-     - 5.580
-     - 5.727
+     - 6.669
+     - 6.755
      - SDF and Trellis
    * - marker skew to the DAC data, within half a sample
      - 3.200 - 0.596 = 2.604
      - 3.200 - 0.596 = 2.604
      - margin
    * - switch settling before the first kept DDC output
-     - 6000.000 - 5.580 - 1000.000 = 4994.420
-     - 6000.000 - 5.727 - 1000.000 = 4994.273
+     - 6000.000 - 6.669 - 1000.000 = 4993.331
+     - 6000.000 - 6.755 - 1000.000 = 4993.245
      - margin
 
 .. end markers
@@ -534,8 +530,8 @@ The 10 MHz reference (W2) and the 25 MHz crystal (C2) enter on the dedicated PLL
    :header-rows: 1
 
    * - Figure (ns)
-     - A-1
-     - B-2
+     - A-2
+     - B-1
      - Source
    * - ref_10m pad to PADDI (LVCMOS25), max
      - 0.940

@@ -383,7 +383,7 @@ Release runs
      - Shows
      - Status
    * - ``make release``
-     - locked place and route of each variant on seeds 1 to 4, every clock met with hold on the committed seed and on at least one other, all four reported, no allow-fail or allow-unconstrained option. The full-size runs of release 1.0 are recorded in ``runs/release_41c484a``
+     - locked place and route of each variant on seeds 1 to 4, every clock met with hold on the committed seed and on at least one other, all four reported, no allow-fail or allow-unconstrained option. The full-size runs of release 1.0 are recorded in ``runs/release_e0db3c9``
      - exists
    * - lock comparison (``scripts/compare_bels.py``)
      - every shell cell on the same BEL in every routed result as in the lock
@@ -477,7 +477,7 @@ Design review coverage
      - ``run_lane.py`` on ``hops_a``, ``test_hop_fields_land_on_named_sample``, top-level ``play_p0`` continuity and 32-sample steps, ``units_hops`` (``every_hop`` on every lane)
      - exists
    * - R9
-     - ``make release`` with ``scripts/pnr_report.py`` utilization per side of both variants, full-size runs in ``runs/pnr_AB_fcfdcc3``
+     - ``make release`` with ``scripts/pnr_report.py`` utilization per side of both variants, full-size runs in ``runs/release_e0db3c9``
      - exists
    * - R10
      - ``make check-constraints`` and a constraint row in the fault table
