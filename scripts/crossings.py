@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict, deque
 from pathlib import Path
 
+from pads import synthesized_pads
+
 ROOT = Path(__file__).resolve().parents[1]
 
 # Input pins that are sampled in a clock of their own board source rather than asynchronously.
@@ -52,18 +54,12 @@ class Netlist:
         module = modules[tops[0]]
         self.cells = module["cells"]
 
-        # nextpnr names the pad of a port <port>$tr_io. A TRELLIS_IO made by synthesis (the MDIO
-        # pad) keeps its instance name, so its port is found through the bit on its B pin.
-        port_of_bit = {}
-        for port, entry in module.get("ports", {}).items():
-            for bit in entry["bits"]:
-                port_of_bit[bit] = port
-        for name, cell in self.cells.items():
-            if cell["type"] == "TRELLIS_IO" and "$tr_io" not in name:
-                pad = cell["connections"].get("B", [None])[0]
-                if pad not in port_of_bit:
-                    fail(f"{path}: I/O cell {name} is on no top-level port")
-                PAD_PORTS[name] = port_of_bit[pad]
+        try:
+            pads = synthesized_pads(module)
+        except ValueError as problem:
+            fail(f"{path}: {problem}")
+        for name, port in pads.items():
+            PAD_PORTS[name] = re.sub(r"\[\d+\]$", "", port)
         self.driver = {}
         self.users = defaultdict(list)
         for name, cell in self.cells.items():

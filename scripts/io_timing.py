@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from pads import synthesized_pads
+
 ROOT = Path(__file__).resolve().parent.parent
 TRELLIS_TIMING = Path("/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json")
 
@@ -214,25 +216,14 @@ class Design:
             raise IoTimingError(f"{self.run}: I/O cells without a row in the pin table: {', '.join(extra)}")
 
     def map_port_cells(self, top):
-        # nextpnr names the pad cell of a port <port>$tr_io, but a TRELLIS_IO that synthesis made
-        # (the MDIO pad) keeps its instance name and is found through the port bit on its B pin.
-        bit_names = {}
-        for port, entry in top.get("ports", {}).items():
-            bits = entry["bits"]
-            for index, bit in enumerate(bits):
-                bit_names[bit] = port if len(bits) == 1 else f"{port}[{index}]"
+        try:
+            synthesized = synthesized_pads(top)
+        except ValueError as problem:
+            raise IoTimingError(f"{self.run}: {problem}")
         cells = {}
         for name, cell in self.cells.items():
-            if cell["type"] != "TRELLIS_IO":
-                continue
-            if name.endswith("$tr_io"):
-                key = name[:-len("$tr_io")]
-            else:
-                pad = cell["connections"].get("B", [None])[0]
-                key = bit_names.get(pad)
-                if key is None:
-                    raise IoTimingError(f"{self.run}: I/O cell {name} is on no top-level port")
-            cells[key] = name
+            if cell["type"] == "TRELLIS_IO":
+                cells[synthesized.get(name, name[:-len("$tr_io")])] = name
         return cells
 
     def key_of(self, name):
