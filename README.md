@@ -65,7 +65,7 @@ Every flow stage reruns when the content of its inputs, its command or the tool 
 
 ## Status
 
-Release 1.0 is commit e0db3c9. Its lock and eight locked runs were made from a clean checkout of that commit with an empty `build/`, and its CI run from a clean clone. The other release checks ran from a clean checkout of 81a7035, whose RTL, testbench and model are those of e0db3c9 (e0db3c9 only moves three lane rectangles back). Everything is recorded in `runs/release_e0db3c9/`. The later commits add records and documents only. The ten-tap attempt that preceded the release is in `runs/pnr_AB_41c484a/`.
+Release 1.0 is commit e0db3c9. Its lock and eight locked runs were made from a clean checkout of that commit with an empty `build/`, and its CI run from a clean clone. The other release checks ran from a clean checkout of 81a7035, whose RTL, testbench and model are those of e0db3c9 (e0db3c9 only moves three lane rectangles back). Everything is recorded in `runs/release_e0db3c9/`. The later commits add records and documents, and move the pad lookup that the crossing and I/O scripts shared into one function (their outputs on the release runs are unchanged). The ten-tap attempt that preceded the release is in `runs/pnr_AB_41c484a/`.
 
 ### Met
 
