@@ -6,7 +6,7 @@ Release 1.0 (``ID`` image version ``0x10``) was placed, routed and checked from 
 Full-size runs
 --------------
 
-Before this lock, a lock of 81a7035 was started with lanes 3 to 5 still in the rectangles recut for ten-tap lanes (X 74-88, 89-105, 106-126). Its reference run of variant A routed slowly from iteration 177,000 on: the overused wires fell from 514 to 18, but the last thousand iterations took 801 s, and the run had not finished after about 35 minutes of routing when it was stopped. An eight-tap lane needs only 11 multipliers, so the lanes went back to their earlier rectangles in e0db3c9, whose reference run routed in the usual time. No picture exists of the stopped run, which never wrote a routed netlist.
+Before this lock, a lock of 81a7035 was started with lanes 3 to 5 still in the rectangles recut for ten-tap lanes (X 74-88, 89-105, 106-126). Its reference run of variant A routed slowly from iteration 177,000 on: the overused wires fell from 514 to 18, but the last thousand iterations took 801 s, and the run, started 39 minutes earlier, had not finished when it was stopped. An eight-tap lane needs only 11 multipliers, so the lanes went back to their earlier rectangles in e0db3c9, whose reference run routed in the usual time. No picture exists of the stopped run, which never wrote a routed netlist.
 
 .. list-table::
    :header-rows: 1
