@@ -77,6 +77,41 @@ Each row is a fault that was shown on the plan with a concrete case before the d
      - low
      - Arm and calibrate are answered on acceptance and their completion is read from ``STATE``.
      - ``make model`` cover of a calibrate retransmitted while calibrating, ``replay_calibrate_retransmitted`` at the pins in both variants (``make sim``), where the retransmission arrives during a full calibration, and ``cal.busy`` in ``cal_p0`` and ``cal_p1``
+   * - R14
+     - Start delays align the units' shots, but a symbol reaches a slave about one repeat (5 cycles) before the master in shot time. In a 32-sample branch step the decidable span is about 7 cycles, so an edge that a slave sees before its window, while the master sees it inside, makes the two units take different branches. With three units no send time suits all of them.
+     - high
+     - Each unit delays its synchronized input pair by its own whole-sample start delay plus 3 cycles in one block RAM before the symbol decoder, so the start pulse lands in shot cycle 0 and a symbol on the same shot cycle in every unit. The window is defined on that delayed stream.
+     - ``fb_ring`` at the pins in both variants (``ring.window_first``, ``ring.window_last``: a feedback source in the ring, unequal start delays, symbols on the first and last cycle of a 32-sample window, both units on the same branch and the same sample), ``tb_shell`` delay line and window ends, ``fb_branches`` ``fb.delay_6``
+   * - R15
+     - The repeat forwarded only the rising-edge sample while the decoder reads both halves. A 5 ns glitch on a slave's falling edge opens a symbol there (bit 0, the real 1 that follows ignored) but is never forwarded, so the master decodes the 1 and the two units branch apart.
+     - high
+     - A symbol opens only if the line is still high two cycles after its edge, and shorter pulses are rejected and counted. A slave forwards both samples of its input pair through an output DDR cell, so it forwards what it decodes. The repeat bound is two repeats (specification, Feedback branches, Repeat).
+     - ``fb_cuts`` ``fb.glitches`` (1 to 9 ns at every nanosecond of phase in both halves, counted as rejected when a sample sees them, no decision), ``tb_shell`` symbol table and the repeat of both halves, ``rates_branch`` (rejected and malformed pulses in a full-length shot)
+   * - R16
+     - A slave that becomes armed after the start pulse has passed fires from the first feedback symbol and plays out of step with the ring.
+     - medium
+     - A start is confirmed only if the line is still high 14 cycles after its edge. The master's pulse is 16 cycles and a symbol at most 12. An unconfirmed start stops its count, or cancels its shot before any sample or marker leaves the unit, so the latency of release 1.0 is kept.
+     - ``fb_ring`` ``ring.late_arm`` (a unit armed during the ring's shot does not start from a symbol and then starts from the next pulse at the latency of release 1.0), ``fb_branches`` ``fb.short_start``, ``tb_shell`` start confirmation for W of 0, 12, 13 and more
+   * - R17
+     - The returning start pulse holds the master's line high until about 16 cycles after the capture, so a window in a 32-sample step 0 always times out at the master while a slave with a longer start delay may decode it.
+     - medium
+     - The specification gives the earliest window close after the shot start (shot cycle 32, a step 0 of 59 samples) and the sender's margin from both ends of a window (2 cycles). In shot time the start pulse holds the line in every unit alike.
+     - ``fb_branches`` ``fb.close_59`` (a branch at step 0 of 59 samples decides on a symbol in shot cycle 32) and ``fb.close_58`` (one cycle earlier it times out)
+   * - R18
+     - A ``LOOP`` write is accepted in the 79-cycle guard after the last shot, so the switches can move with about 70 cycles of the shot still on their way to the DAC pins.
+     - medium
+     - Calibrate is refused ``BUSY`` and the switch lines keep their setting until the guard has ended. A ``LOOP`` write in the guard is stored and taken when the guard ends.
+     - ``misc_guard`` at the pins in both variants (``guard.write.held``, ``guard.calibrate.after_guard``: the last code of the shot leaves the DAC pins on the front-panel setting), ``tb_shell`` guard cases
+   * - R19
+     - Folding the amplitude into the variant B pair's gain gives 116 region multipliers only if the folded product uses none (124 otherwise, where B stalled the placer). The clamp at 1.0 between the amplitude and the gain makes a folded pair clip early, and a folded gain left at zero after a reset fails calibration.
+     - medium
+     - The multiplier count of each candidate is worked out before it is built (``runs/fracdelay``, Third attempt).
+     - the count in ``runs/fracdelay`` (Third attempt), made before the attempt was built. The attempt chosen by it (ten taps, amplitude folded into the pair's gain as a serial product) met the filter bars in the model and bit-exact in ``make unit-lane`` and ``make unit-pair`` (with a full-scale envelope at full amplitude and a calibration tone right after a sample-domain reset), but region B stalled the placer out of context on every seed, so the eight-tap table stays (README, known issues)
+   * - R20
+     - A slave reset or fallback in a shot drove its ``trig_out`` low at once, so a symbol 1 cut after 5 cycles reached the units downstream as a 0 while the units upstream read 1.
+     - low
+     - The repeat register and the output DDR cell have no reset, so a slave's sample-domain reset no longer cuts a passing symbol. A reference loss can still cut one during the clock switch, and the specification states what the units downstream see (rejected, 0, malformed or 1 by where the cut falls).
+     - ``fb_ring`` ``ring.slave_reset`` (a sample-domain reset of the slave in mid-symbol, the master decides the sent bit), ``tb_shell`` repeat through a reset. A cut by a reference loss is stated in the specification and not tested at the pins
    * - S1
      - The clock select, the fallback state and the switch sequence live in ``clk_ctrl``. A ``clk_ctrl`` reset in fallback either switches the DCSC to a dead reference without the hold sequence, or leaves fallback without the host command, or, with the other reset value, changes the clock under a running shot.
      - high

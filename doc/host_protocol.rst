@@ -223,7 +223,8 @@ Not modelled
 ------------
 
 - Read, burst write and abort requests. A read repeats without harm, and abort behaves like arm. A burst cut short by a reset has written only some of its words and leaves ``EXECUTED`` unchanged, so the host re-issues all of it and writes the same words again.
-- ``FORMAT``, ``ADDR`` and ``FALLBACK`` answers, the fallback state, and control-space requests that never cross the bridge. A write to ``CLK_CMD`` that is in doubt can be re-issued, because a second one is refused ``FALLBACK`` without effect.
+- ``FORMAT``, ``ADDR`` and ``FALLBACK`` answers, the fallback state, and control-space requests that never cross the bridge. A write to ``CLK_CMD`` that is in doubt can be re-issued, because a second one is refused ``FALLBACK`` without effect. A burst write that covers ``CMD`` is one of the ``FORMAT`` answers. It is refused in the format check, before the session and sequence checks, so none of its words reaches the bridge.
+- ICMP echo requests. They pass through the engine in order with the requests, but they never cross the bridge and neither read nor write ``S``, ``E``, the stored response or ``EXECUTED``.
 - A ``clk_sample`` reset. It keeps ``EXECUTED``, so the host's count stays valid.
 - More than one host. The replay rules assume a single host.
 - Time. The retransmit timer may fire at any moment, which covers every timeout.
@@ -380,3 +381,56 @@ Writes go to ``SHOTS`` (``0x00008``). Power-on starts the unit at session 1 with
      - the ``E-1`` and ``SEQ`` rules, fault ``repeat_executes``
    * - ``replay_session_wraps``
      - fault ``no_datagram_lifetime``, the counter coming round to 1
+
+Echo requests
+-------------
+
+ICMP echo requests are answered by the command engine, so the request FIFO is the only queue and an echo reply leaves in its place among the responses. The ARP responder keeps its own FIFO into ``clk_tx``, and the transmitter serves it first. An echo changes nothing that the model above holds, so the rules checked there are not affected.
+
+The receive filter takes an echo request (type 8, code 0) to the unit's MAC and IPv4 address with the same IPv4 checks as a request, and with an IPv4 total length of 28 to 1,068 bytes. It writes the frame into the request FIFO in the layout of a request. Bit 34 of the FIFO word marks the first word of an echo request.
+
+.. list-table:: Request FIFO words
+   :header-rows: 1
+
+   * - Word
+     - UDP request
+     - Echo request
+   * - 0 (first)
+     - source port, payload bytes
+     - identifier, data bytes
+   * - 1
+     - source IPv4 address
+     - source IPv4 address
+   * - 2, 3
+     - source MAC, then 16 bits of 0
+     - source MAC, then the sequence number
+   * - 4 and on
+     - payload
+     - data
+   * - trailer
+     - good or bad
+     - good or bad, with the checksum field in bits 31:16 and the folded sum of identifier, sequence and data in bits 15:0
+
+The engine keeps data words 0 to 3 in its request field registers and the next 256 in the lower half of its buffer, the half that holds request data. The upper half keeps the stored response through an echo. This gives 1,040 data bytes, so ``ICMP_MAX_BYTES`` is 8 + 1,040 = 1,048, the same as the largest request datagram. Data of one to three bytes ends while the header words are still being written, so the filter holds that word and writes it at byte 45.
+
+The engine checks the ICMP sum from the trailer. The folded data sum, the checksum field and the type word ``0x0800`` must fold to ``0xFFFF``. A failed sum drops the request and counts it in ``RX_ERRORS``, and an answered echo counts in ``RX_FRAMES``. The reply checksum is the complement of the folded data sum, which is the checksum computed afresh over the reply. An all-zero message therefore gets ``0xFFFF``, and a nonzero one whose words sum to ``0xFFFF`` gets ``0x0000``.
+
+The engine sends the reply as a response whose data words are the echo data, with one more word after the first, tagged as the echo word, that holds the reply checksum and the sequence number. The transmitter writes protocol 1 in the IPv4 header and the ICMP header where a response has its UDP header. The IPv4 header is otherwise that of a response (identification 0, DF set, TTL 64).
+
+.. list-table:: ICMP frames to the unit's MAC
+   :header-rows: 1
+
+   * - Frame
+     - Outcome
+   * - echo request of 8 to 1,048 bytes with a sound header and ICMP sum
+     - answered, ``RX_FRAMES``
+   * - echo request with a bad ICMP sum, FCS or length, a bad IPv4 header checksum, a fragment, or an IPv4 length under 28 or over 1,500
+     - dropped, ``RX_ERRORS``
+   * - any ICMP frame with IPv4 options
+     - dropped, ``RX_ERRORS``
+   * - echo request over 1,048 bytes with a sound IPv4 header
+     - dropped, ``RX_OTHER``
+   * - other type or a nonzero code, or another IPv4 address
+     - dropped, ``RX_OTHER``
+   * - echo request that meets a full request FIFO
+     - dropped, ``RX_ERRORS``

@@ -147,7 +147,7 @@ Reference PLL: CLKI_DIV 2, CLKFB_DIV 25, CLKOP_DIV 5 (VCO 625 MHz, PFD 5 MHz). C
 Host link
 ---------
 
-The unit answers ARP requests for its IPv4 address and UDP datagrams to its port. Every other frame is dropped and counted, in ``RX_ERRORS`` when it is damaged or malformed and in ``RX_OTHER`` when it is meant for another host or service (see Control registers). A request answered ``FORMAT`` is also counted in ``RX_ERRORS``. MAC address, IPv4 address and UDP port are parameters of ``awg_top``.
+The unit answers ARP requests for its IPv4 address, ICMP echo requests to it and UDP datagrams to its port. Every other frame is dropped and counted, in ``RX_ERRORS`` when it is damaged or malformed and in ``RX_OTHER`` when it is meant for another host or service (see Control registers). A request answered ``FORMAT`` is also counted in ``RX_ERRORS``. MAC address, IPv4 address and UDP port are parameters of ``awg_top``.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +162,8 @@ The unit answers ARP requests for its IPv4 address and UDP datagrams to its port
      - 16727 (``0x4157``)
 
 A response goes to the source MAC, IPv4 address and UDP port of its request. Frames with a bad FCS, a bad IPv4 header checksum, IPv4 options, fragments, or a UDP payload shorter than 16 bytes are dropped and counted. A nonzero UDP checksum is checked and a mismatch drops the frame. Responses carry a UDP checksum of zero.
+
+An ICMP echo request (type 8, code 0) to the unit's IPv4 address is answered with an echo reply (type 0) carrying the same identifier, sequence number and data, to the source MAC and IPv4 address of the request, when its ICMP message is at most ``ICMP_MAX_BYTES`` (1,048) bytes, the size of the largest request datagram. A longer echo request is dropped and counted in ``RX_OTHER``, and one whose ICMP checksum fails is dropped and counted in ``RX_ERRORS``. Other ICMP types, and type 8 with a nonzero code, are counted in ``RX_OTHER``. An echo request is answered only when it is sent to the unit's MAC address, and it passes the same frame and IPv4 header checks as a request, so one with a bad FCS, a bad IPv4 header checksum, IPv4 options, a fragment, or an IPv4 total length under 28 or past the end of its frame is dropped and counted in ``RX_ERRORS``. A longer echo request is counted in ``RX_OTHER`` only when its IPv4 header is otherwise sound. The reply has the IPv4 header of a response with protocol 1, and its ICMP checksum is computed over the reply itself, so an all-zero message gets ``0xFFFF``. An answered echo request counts in ``RX_FRAMES`` and touches neither the session, the sequence, the stored response nor ``EXECUTED``.
 
 Request
 ~~~~~~~
@@ -236,7 +238,7 @@ Request
      - 0
      - read ``STATE``, ``SHOTS_DONE``, ``CLK_STATUS``, ``SESSION`` and ``EXECUTED`` as five data words
 
-A datagram whose length is not 16 + 4 x count for a write or burst write, or 16 for any other opcode, or whose count, opcode, flags or reserved field is out of range, or whose words would run past address ``0xFFFFF``, is answered with status ``FORMAT``. It is not executed and the sequence does not advance.
+A datagram whose length is not 16 + 4 x count for a write or burst write, or 16 for any other opcode, or whose count, opcode, flags or reserved field is out of range, or whose words would run past address ``0xFFFFF``, or a burst write whose words cover ``CMD`` (``0x00004``), is answered with status ``FORMAT``. It is not executed and the sequence does not advance.
 
 Response
 ~~~~~~~~
@@ -366,11 +368,11 @@ Shell registers
    * - ``0x00000``
      - ``ID``
      - RO
-     - ``0x4157`` in 31:16, image version in 15:8 (major in 15:12, minor in 11:8, ``0x10`` for release 1.0), variant in 3:0 (``0xA`` or ``0xB``) as read from ``REGION_ID`` after the last sample-domain reset
+     - ``0x4157`` in 31:16, image version in 15:8 (major in 15:12, minor in 11:8, ``0x20`` for release 2.0), variant in 3:0 (``0xA`` or ``0xB``) as read from ``REGION_ID`` after the last sample-domain reset
    * - ``0x00001``
      - ``STATE``
      - RO
-     - 2:0 state (0 idle, 1 armed, 2 playing, 3 calibrating, 4 fallback), 8 calibration valid, 9 late half of the last shot, 10 a short step was stretched, 11 calibration failed (see Sequencer states)
+     - 2:0 state (0 idle, 1 armed, 2 playing, 3 calibrating, 4 fallback, 5 arming), 8 calibration valid, 9 late half of the last shot, 10 a short step was stretched, 11 calibration failed, 13:12 cause of the last failure (0 none, 1 a measurement failed its check or needed the clamp, 2 ADC overrange during a measurement) (see Sequencer states)
    * - ``0x00002``
      - ``SHOTS_DONE``
      - RO
@@ -386,7 +388,15 @@ Shell registers
    * - ``0x00005``
      - ``TRIG_MISSED``
      - RO
-     - 15:0 trigger edges ignored while armed or playing since the last arm (during a start delay, a shot or the guard after it), saturating at 65,535
+     - 15:0 edges that started nothing and decided nothing since the last arm: cancelled starts, symbols outside a window or after the deciding one, and edges in the guard after a shot (specification, Feedback branches, Counting), saturating at 65,535
+   * - ``0x00006``
+     - ``FB_STATUS``
+     - RO
+     - 0 bit of the last decision (0 after a timeout), 1 a window has timed out since the last arm
+   * - ``0x00007``
+     - ``FB_BRANCHES``
+     - RO
+     - 15:0 branches decided by a symbol, 31:16 timeouts, each saturating at 65,535
    * - ``0x00008``
      - ``SHOTS``
      - RW
@@ -403,6 +413,14 @@ Shell registers
      - ``TRIG_HOLDOFF``
      - RW
      - master only, cycles from ready to trigger-out pulse
+   * - ``0x0000C``
+     - ``FB_PULSES``
+     - RO
+     - 15:0 rejected pulses, 31:16 malformed pulses, each saturating at 65,535
+   * - ``0x0000D``
+     - ``ADC_OVERRANGE``
+     - RW1C
+     - 0 ADC A, 1 ADC B. A bit is set by every sample taken with the overrange pin of its ADC high, and a write of 1 clears it. Writes are accepted in every state.
    * - ``0x00010`` to ``0x0001F``
      - calibration settings
      - RW
@@ -410,9 +428,9 @@ Shell registers
    * - ``0x00020``
      - ``LOOP``
      - RW
-     - 0 ``LOOP_EN``, 3:1 ``LOOP_SEL``. A read returns the switches as driven, which while calibrating is the engine's choice.
+     - 0 ``LOOP_EN``, 3:1 ``LOOP_SEL``. A read returns the switches as driven, which while calibrating is the engine's choice and in the guard after a shot the setting in force before the write. The switches take a new setting only when the guard has ended.
 
-Writes to the program, the region (memories, corrections and ``CAL_MODE``), the calibration settings, ``SHOTS``, ``START_DELAY``, ``TRIG_CTRL``, ``TRIG_HOLDOFF`` and ``LOOP`` are refused ``BUSY`` while arming, armed, playing or calibrating. ``CMD`` rules are in the state table below. After power-on ``SHOTS`` is 1 and the other settings are 0. A write to a read-only shell register or to an unlisted shell address is answered ``ADDR``. Reads of unlisted shell addresses up to ``0x000FF``, and of ``CMD``, return 0 with status ``OK``. Bits outside the fields of ``START_DELAY``, ``TRIG_CTRL`` and ``LOOP`` read 0, and the calibration settings read back all 32 bits as written.
+Writes to the program, the region (memories, corrections and ``CAL_MODE``), the calibration settings, ``SHOTS``, ``START_DELAY``, ``TRIG_CTRL``, ``TRIG_HOLDOFF`` and ``LOOP`` are refused ``BUSY`` while arming, armed, playing or calibrating. ``FB_STATUS``, ``FB_BRANCHES`` and ``FB_PULSES`` are cleared by arm and by every sample-domain reset, and ``ADC_OVERRANGE`` by every sample-domain reset. ``CMD`` rules are in the state table below. After power-on ``SHOTS`` is 1 and the other settings are 0. A write to a read-only shell register or to an unlisted shell address is answered ``ADDR``. Reads of unlisted shell addresses up to ``0x000FF``, and of ``CMD``, return 0 with status ``OK``. Bits outside the fields of ``START_DELAY``, ``TRIG_CTRL`` and ``LOOP`` read 0, and the calibration settings read back all 32 bits as written.
 
 Program step
 ~~~~~~~~~~~~
@@ -429,8 +447,17 @@ Step ``k`` is at ``0x00800 + 2k``.
      - 8:0
      - table index
    * - 0
+     - 15:9
+     - target step, bits 6:0
+   * - 0
      - 23:16
      - markers
+   * - 0
+     - 26:24
+     - target step, bits 9:7
+   * - 0
+     - 30
+     - branch step
    * - 0
      - 31
      - last step of the shot
@@ -438,7 +465,7 @@ Step ``k`` is at ``0x00800 + 2k``.
      - 31:0
      - duration in samples, a value under 32 plays as 32 and sets ``STATE`` bit 10
 
-Bits of word 0 outside these fields read 0. A shot plays steps 0, 1, ... up to the first step with the last bit set, or up to step 1,023.
+Bits of word 0 outside these fields read 0. Without branches a shot plays steps 0, 1, ... up to the first step with the last bit set, or up to step 1,023. A branch step continues at the target step on a symbol of bit 1, and on bit 0 or a timeout as if it had no branch bit (specification, Feedback branches). The target of a step without the branch bit is stored and read back but not used.
 
 Control registers (``clk_ctrl``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,11 +492,11 @@ Control registers (``clk_ctrl``)
    * - ``0xF0003``
      - ``RX_FRAMES``
      - RO
-     - frames accepted
+     - frames accepted, answered echo requests included
    * - ``0xF0004``
      - ``RX_ERRORS``
      - RO
-     - frames dropped for a bad FCS, a GMII error or a bad length, datagrams to the unit's address and port that fail a header, checksum, length or format check, and frames that met a full FIFO
+     - frames dropped for a bad FCS, a GMII error or a bad length, datagrams to the unit's address and port and echo requests to it that fail a header, checksum, length or format check, and frames that met a full FIFO
    * - ``0xF0005``
      - ``MDIO_CMD``
      - WO
@@ -481,7 +508,7 @@ Control registers (``clk_ctrl``)
    * - ``0xF0007``
      - ``RX_OTHER``
      - RO
-     - intact frames for other hosts or services (another MAC or IPv4 address, UDP port or protocol, a broadcast other than an ARP request for the unit, another EtherType)
+     - intact frames for other hosts or services (another MAC or IPv4 address, UDP port or protocol, a broadcast other than an ARP request for the unit, another EtherType, an ICMP message other than an echo request, an echo request longer than ``ICMP_MAX_BYTES``)
 
 ``RX_FRAMES``, ``RX_ERRORS`` and ``RX_OTHER`` count modulo 2^32 and are cleared by a ``clk_ctrl`` reset. Reads of ``CLK_CMD`` and ``MDIO_CMD`` return 0. A write to any other control register, and any access to ``0xF0008`` to ``0xFFFFF``, is answered ``ADDR``.
 
@@ -574,10 +601,10 @@ Sequencer states
      - Memory and setting writes
    * - idle (0)
      - to arming, ``OK``
-     - to calibrating, ``OK``
+     - to calibrating, ``OK``, or ``BUSY`` in the guard after a shot or an abort
      - ``OK``, no change
      - ``OK``
-   * - arming (reads 0)
+   * - arming (5)
      - ``BUSY``
      - ``BUSY``
      - to idle, ``OK``
@@ -603,14 +630,14 @@ Sequencer states
      - ``OK``, no change
      - ``OK``
 
-Arming ends in armed once step 0 is in the shadow registers, the DELAYF has reached its setting and the guard of the last shot has ended. ``STATE`` reads idle while arming. ``STATE`` shows playing through the guard of ``TRIG_GUARD`` cycles after each shot that has another one to follow (specification, Trigger spacing), and abort in the guard mutes the tail and goes to idle. ``CMD`` 4 is carried out in every state and answered ``RESET`` (see Where requests meet).
+Arming ends in armed once step 0 is in the shadow registers, the DELAYF has reached its setting and the guard of the last shot has ended. After the last shot of an arm, and after an abort of a shot, the unit is idle at once but the guard of ``TRIG_GUARD`` cycles still runs. Until it ends, calibrate is answered ``BUSY`` and the loopback switches keep the setting they had, so they never move while samples of the shot are still on their way to the DAC pins. A ``LOOP`` write in that time is accepted and takes effect when the guard ends. ``STATE`` shows playing through the guard of ``TRIG_GUARD`` cycles after each shot that has another one to follow (specification, Trigger spacing), and abort in the guard mutes the tail and goes to idle. ``CMD`` 4 is carried out in every state and answered ``RESET`` (see Where requests meet).
 
 Reads are allowed in every state. Arm answers ``OK`` when it is accepted, and a trigger before ``STATE`` shows armed is ignored.
 
 Calibrate starts the calibration engine (``doc/loopback.rst``, Receiver and engine in RTL). The unit stays calibrating until the engine has let go of the switches and the region bus, which after an abort takes a few hundred cycles. While it calibrates, ``LOOP_EN`` is set and the engine chooses ``LOOP_SEL`` and ``lo_select``. On leaving the state the switches follow ``LOOP`` again. The calibration bits of ``STATE`` move as follows.
 
-- Bit 8 is set when the engine ends with its corrections written. A calibration that ends otherwise leaves it as it was, and every sample-domain reset clears it.
-- Bit 11 is cleared when a calibration starts and set when one ends without new corrections and without an abort. An aborted calibration leaves it clear.
+- Bit 8 is set when the engine ends with its corrections written. A calibration that ends otherwise leaves it as it was. Every sample-domain reset clears it, and so does every host write answered ``OK`` to ``DELAY`` (``DELAY_I``), ``DELAY_Q``, ``NCO_OFFSET`` or ``CAL_SKEW`` of any slot, including a burst write that covers one of them.
+- Bit 11 is cleared when a calibration starts and set when one ends without new corrections and without an abort. An aborted calibration leaves it clear. Bits 13:12 give the cause of the failure and follow bit 11. A sample with the overrange pin of either ADC high in the window of a measurement (``doc/loopback.rst``, ADC overrange) fails the calibration with cause 2, whatever the checks of that or any other measurement give. An abort leaves bits 13:12 at 0.
 
 Shell to region boundary
 ------------------------
@@ -703,6 +730,8 @@ Trigger capture
 ---------------
 
 The trigger passes a DELAYF and an IDDRX1F clocked by ``clk_sample``. ``trig_capture[0]`` (Q0) is the sample taken at a rising edge and ``trig_capture[1]`` (Q1) the sample taken at the following falling edge, so Q0 is the earlier of the pair.
+
+``trig_out`` leaves through an ODDRX1F clocked by ``clk_sample``. A slave drives D0 with the synchronized Q0 and D1 with the synchronized Q1, so the pair leaves in the order it was taken, and a master drives both with its pulse.
 
 Sample arithmetic, variant A
 ----------------------------
@@ -832,7 +861,7 @@ The host port executes one request at a time, strictly in order, so two host req
      - Both return the stored row, and the order is free. The bus access takes the port and the fetch follows one cycle later, which the ``hop_load`` slot allows for, so the hop still lands on its sample.
    * - host read of the program against a step fetch
      - program read port
-     - The step fetch goes first and the host read one cycle later. Both return the stored step.
+     - The step fetches go first and the host read follows them. A branch step fetches two steps (step k+1 and its target) in consecutive cycles, so a host read waits at most two cycles. Every read returns the stored step.
    * - ``hop_load`` of step k+1 against ``hop_apply`` of step k
      - shadow registers
      - They never meet. With steps of at least 32 samples the new row reaches the shadow registers after the last read of step k.
@@ -843,8 +872,26 @@ The host port executes one request at a time, strictly in order, so two host req
      - trigger input
      - A trigger edge counts only once ``STATE`` shows armed, which is after step 0 is in the shadow registers and the DELAYF has reached its setting. An earlier edge is ignored, and a trigger level that is already high then does not fire. An edge in the first armed cycle fires.
    * - a second trigger during the start delay or a shot
+     - trigger input, symbol decoder
+     - Judged in shot time by the symbol decoder (specification, Feedback branches). Outside a branch window it decides nothing and is counted in ``TRIG_MISSED``, or in ``FB_PULSES`` when it is rejected. When ``SHOTS`` asks for more shots, the next one needs an edge after ``STATE`` shows armed again, which is ``TRIG_GUARD`` (79) cycles after the last sample of the shot (see Trigger spacing in the specification). An edge inside that guard is ignored and counted in ``TRIG_MISSED``. Triggers are ignored, and not counted, while idle, arming, calibrating and in fallback.
+   * - symbol against abort
+     - sequencer, symbol decoder
+     - Abort closes an open window without a decision and without a timeout, and ends the judging, so symbols still in the delay line are not counted. An arm in the first cycle after the abort is accepted, and the unit is armed when the guard ends.
+   * - symbol against a sample-domain reset or a reference loss
+     - sequencer, symbol decoder, counters
+     - As abort, and the reset clears ``FB_STATUS``, ``FB_BRANCHES``, ``FB_PULSES`` and ``TRIG_MISSED``. A request in the first cycle after the reset meets the bridge as in the reset rows below. The repeat on ``trig_out`` of a slave runs through the reset, and a reference loss can cut a pulse passing through it (specification, Feedback branches, Repeat).
+   * - symbol against arm
+     - counters, symbol decoder
+     - Arm clears the feedback counters with ``TRIG_MISSED`` and ends the judging of the last shot's edges, so a read after the arm shows only events of the new arm.
+   * - symbol against the decision cycle
+     - sequencer
+     - A symbol whose edge lands in shot cycle ``t_{k+1} - 27`` reaches the sequencer in the decision cycle and decides. One a cycle later is outside the window and counted in ``TRIG_MISSED``, and the step times out.
+   * - start edge against a symbol while armed
      - trigger input
-     - Ignored, not remembered and counted in ``TRIG_MISSED``. When ``SHOTS`` asks for more shots, the next one needs an edge after ``STATE`` shows armed again, which is ``TRIG_GUARD`` (79) cycles after the last sample of the shot (see Trigger spacing in the specification). An edge inside that guard is ignored and counted the same way. Triggers are also ignored, and not counted, while idle, arming, calibrating and in fallback.
+     - The first edge starts the count. A pulse that is low ``START_CONFIRM`` cycles after its edge is a symbol or a glitch, its start is cancelled before any sample or marker leaves the unit, and the unit is armed again ``TRIG_GUARD`` cycles later.
+   * - calibrate or ``LOOP`` write against the guard after a shot
+     - sequencer state, loopback switches
+     - Calibrate is answered ``BUSY`` until the guard has ended. A ``LOOP`` write while idle in the guard is answered ``OK`` and stored, and the switches take it when the guard ends, so the last sample of the shot leaves on the setting it was played with.
    * - abort against the end of a shot
      - sequencer state
      - The order is free, abort is answered ``OK`` and the unit ends idle. If the shot ends first, ``SHOTS_DONE`` counts it and abort takes the unit from armed or idle to idle. If abort comes first, the shot stops at once, the outputs go to zero code and the markers to 0, and ``SHOTS_DONE`` does not count it.
@@ -859,7 +906,7 @@ The host port executes one request at a time, strictly in order, so two host req
      - The host access takes the bus in its execute cycle and the engine's request waits one cycle. Reads come back in the fixed region latency, and each answer goes to its own reader in request order, so a host read is answered within a few cycles at any point of a calibration. Host region writes are refused ``BUSY`` while calibrating and never meet the engine's writes. A host read of a register the engine writes returns either value.
    * - host write of a correction against the engine's write of it
      - ``DELAY``, ``DELAY_Q``, ``NCO_OFFSET``, ``CAL_SKEW``, ``CAL_FTW``, ``CAL_AMP``, ``CAL_MODE``
-     - They never meet, because the host's write is refused ``BUSY`` while calibrating and the engine writes only then. The engine starts from the values the host wrote last and writes them back after an abort or a failed check. After a calibration that wrote its corrections, a host write replaces the engine's value and ``STATE`` bit 8 stays set.
+     - They never meet, because the host's write is refused ``BUSY`` while calibrating and the engine writes only then. The engine starts from the values the host wrote last and writes them back after an abort or a failed check. After a calibration that wrote its corrections, a host write of ``DELAY``, ``DELAY_Q``, ``NCO_OFFSET`` or ``CAL_SKEW`` replaces the engine's value and clears ``STATE`` bit 8.
    * - memory or setting write against a sample-domain reset
      - bridge and register block
      - A request that reaches the bridge while the sample domain is in reset, or before the bridge has reopened after it, is answered ``RESET`` and has no effect. A write takes effect and is answered in the cycle after its execute cycle, which is the cycle in which the region's boundary register takes a region write, so a reset before that edge stops the write and its answer together and the bridge answers ``RESET``. An answer sent before the reset reaches the host unchanged, because the bridge takes answers for ``BRIDGE_DRAIN_CYCLES`` (4) ``clk_ctrl`` cycles after it sees the reset before it answers the rest ``RESET``. A write answered ``OK`` keeps its effect, except that the reset clears ``DELAY`` (``DELAY_I``), ``DELAY_Q``, ``NCO_OFFSET``, ``CAL_SKEW``, ``CAL_FTW``, ``CAL_AMP`` and ``CAL_MODE``.
@@ -896,6 +943,15 @@ The host port executes one request at a time, strictly in order, so two host req
    * - ARP reply against a response
      - RGMII transmitter
      - Frames are sent whole, one after the other. When both are waiting, the ARP reply goes first.
+   * - ICMP echo request against a request or an ARP request
+     - command engine, RGMII transmitter
+     - The echo request takes its place in the request FIFO and is answered in order with the requests around it, so an echo reply leaves after the responses to earlier requests and before those to later ones. An ARP reply waiting at the same time goes first.
+   * - burst write that covers ``CMD``
+     - command engine
+     - Answered ``FORMAT`` before any word is written. Nothing is executed, ``EXECUTED`` does not move and the sequence does not advance.
+   * - ``ADC_OVERRANGE`` write against an overrange sample
+     - sticky overrange bits
+     - A sample in the cycle of the write sets the bit again, so the bit reads 1 after the write.
    * - status read against the bridge hold
      - bridge
      - Answered ``RESET`` with five data words, and the sequence advances. ``CLK_STATUS`` and ``SESSION`` carry their values, and ``STATE``, ``SHOTS_DONE`` and ``EXECUTED`` read 0. A read of ``CLK_STATUS`` alone never waits for the bridge and is answered ``OK``.
@@ -904,7 +960,7 @@ The host port executes one request at a time, strictly in order, so two host req
      - ``TRIG_CTRL`` is refused ``BUSY`` while arming, armed, playing or calibrating. The cell is stepped only while idle, arming or in fallback, and arm completes only once it has reached the setting.
    * - ``LOOP`` write against calibration
      - loopback switches
-     - Refused ``BUSY`` while calibrating, as in every busy state. On leaving the calibrating state the switches follow the ``LOOP`` setting again.
+     - Refused ``BUSY`` while calibrating, as in every busy state. On leaving the calibrating state the switches follow the ``LOOP`` setting again. The calibrating state is never entered during the guard after a shot.
    * - read of ``TRIG_MISSED`` or ``SHOTS_DONE`` against arm and the trigger
      - the two counters
      - Arm clears both counters in the cycle after it is accepted, and the unit cannot be armed before that cycle, so a read after the arm shows only events of the new arm and a read before it the count of the old one. An edge or shot end in the execute cycle of a read shows in the next read.

@@ -191,7 +191,7 @@ Every fast pin has its register in the I/O cell, so its timing does not depend o
    * - ``trig_out``
      - ODDRX1F
      - ``clk_sample``
-     - D0 = D1
+     - D0 = synchronized Q0 and D1 = synchronized Q1 of ``trig_in`` in a slave, D0 = D1 = the pulse in a master
    * - ``marker``
      - ODDRX1F
      - ``clk_sample``
@@ -377,6 +377,8 @@ The shell is confined to a rectangle of nextpnr tiles, X (column) 0 to 55 and Y 
 The counts are of nextpnr BELs inside and outside the rectangle.
 
 ``flow/constrain_regions.py`` gives nextpnr the rectangle after packing, so every shell cell must land inside it and every region cell outside it. ``scripts/pnr_report.py`` fails a run in which any cell is on the wrong side.
+
+The locked runs bind every shell cell to the BEL it has in the reference run (``flow/apply_lock.py``). Where one LUT drives several FFs, the packer of another netlist may pair it with another FF than in the reference, so a locked FF whose DI would come from a LUT outside its own position in the slice takes its data through M, as it did in the reference.
 
 Lanes and pairs
 ~~~~~~~~~~~~~~~

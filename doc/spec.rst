@@ -397,8 +397,9 @@ Trigger and sync
 
 The trigger passes a DELAYF and an input DDR cell on ``clk_sample`` (``doc/interface.rst``, Trigger capture), then a two-stage synchronizer. The edge detector compares each pair with the falling-edge sample of the pair before. An edge that the rising-edge sample sees is early, and one that only the falling-edge sample sees is late. The capture instant is the clock edge, rising or falling, that first sees the trigger.
 
-- The first edge after ``STATE`` shows armed starts the shot. Edges before, and edges during the start delay or the shot, are ignored. A trigger level that is already high when the unit becomes armed does not fire.
-- An edge that is ignored while the unit is armed or playing is counted in ``TRIG_MISSED``, which the next arm clears.
+- The first edge after ``STATE`` shows armed starts the start delay and then the shot. Edges before are ignored. A trigger level that is already high when the unit becomes armed does not fire.
+- A start pulse must still be high 14 cycles after its edge, in the half that saw the edge (``START_CONFIRM`` = 14). The master's pulse is 16 cycles long and a feedback symbol at most 12, so a unit that becomes armed while other units play cannot start from a symbol (see Feedback branches, Start pulse and symbol).
+- Edges after the start are judged in shot time by the symbol decoder, and edges in the guard after a shot are counted in ``TRIG_MISSED``, which the next arm clears (see Feedback branches, Counting).
 - ``START_DELAY`` counts half samples. Its low bit adds to the late-half flag, and the carry goes into the whole-sample count, so shot starts land on a 4 ns grid.
 - ``late_half`` goes with ``shot_start`` to every lane, which adds half a sample to the fractional delay and chooses the late NCO offset, and to the markers, whose output DDR cells then repeat the previous value in their first half.
 - The latency from the capture instant to the first sample at the DAC pins is ``512 ns + START_DELAY x 4 ns`` in both halves, both lock phases and both variants (see Latency).
@@ -410,7 +411,7 @@ The trigger passes a DELAYF and an input DDR cell on ``clk_sample`` (``doc/inter
 Trigger spacing
 ~~~~~~~~~~~~~~~
 
-A new ``shot_start`` moves the fraction and the late half of every lane at once, and it would also move the samples of the previous shot that are still in the lane's delay line. The sequencer therefore stays in the playing state for ``TRIG_GUARD`` = ``LAT_REGION`` + 31 = 79 cycles after the last sample of a shot has left it, which is longer than the region latency plus the longest lane delay, and becomes armed for the next shot only then. After the last shot of an arm it goes to idle at once, and a new arm becomes armed no earlier than the end of the same 79 cycles. An abort during a shot also starts the guard.
+A new ``shot_start`` moves the fraction and the late half of every lane at once, and it would also move the samples of the previous shot that are still in the lane's delay line. The sequencer therefore stays in the playing state for ``TRIG_GUARD`` = ``LAT_REGION`` + 31 = 79 cycles after the last sample of a shot has left it, which is longer than the region latency plus the longest lane delay, and becomes armed for the next shot only then. After the last shot of an arm it goes to idle at once, and a new arm becomes armed no earlier than the end of the same 79 cycles. An abort during a shot also starts the guard. Until the guard ends, calibrate is refused ``BUSY`` and the loopback switches keep their setting, so they never move while samples of the shot are on their way to the DAC pins.
 
 At the trigger input this gives a minimum spacing. Let ``L`` be the length of the previous shot in samples (the sum of its step durations, each at least 32) and ``W`` the whole cycles of its start delay (``START_DELAY`` / 2 rounded down, plus 1 when ``START_DELAY`` is odd and the edge was late). The edge is seen three cycles before ``shot_start`` leaves the sequencer when ``W`` is 0, so
 
@@ -419,7 +420,110 @@ At the trigger input this gives a minimum spacing. Let ``L`` be the length of th
 
 Both edges are counted in the cycle whose input pair first sees them, so for two edges of the same half (both early or both late) the spacing of their capture instants is exactly that number of cycles. The guard adds 79 cycles (632 ns) to the time between shots and nothing to the latency of a shot.
 
-In master mode (``TRIG_CTRL`` bit 0) the unit drives a 16-cycle pulse on ``trig_out`` ``TRIG_HOLDOFF`` cycles after it becomes armed, and fires from that pulse taken back through ``trig_in`` like every other unit on the chain. Otherwise ``trig_out`` repeats the synchronized ``trig_in``. Within a unit the shot start is one registered signal, so every lane sees the same latency. Cable and chain differences between units are taken out with ``START_DELAY``.
+In master mode (``TRIG_CTRL`` bit 0) the unit drives a 16-cycle pulse on ``trig_out`` ``TRIG_HOLDOFF`` cycles after it becomes armed, and fires from that pulse taken back through ``trig_in`` like every other unit on the chain. A master repeats nothing, so no symbol can circulate in a ring. Otherwise ``trig_out`` repeats both samples of the synchronized input pair through its output DDR cell, the rising-edge sample in the first half of the cycle and the falling-edge sample in the second, so a slave forwards exactly what its decoder sees. The repeat is not reset by a sample-domain reset (see Feedback branches, Repeat). Within a unit the shot start is one registered signal, so every lane sees the same latency. Cable and chain differences between units are taken out with ``START_DELAY``.
+
+Feedback branches
+-----------------
+
+A program step can branch on a feedback bit that arrives on the trigger pair while the shot plays. A feedback source sits in the ring between the master's ``trig_out`` and the first slave's ``trig_in``. It forwards the ring's traffic and adds its own symbols, so every unit, the master included, sees the start pulse and each symbol once, after the same path from the source.
+
+Shot time
+~~~~~~~~~
+
+Shot cycle 0 is the cycle in which the sequencer raises ``shot_start`` and the ``hop_apply`` of step 0. Step ``k`` begins in shot cycle ``t_k``, the sum of the durations of the steps played before it. Let ``W`` be the whole cycles of the start delay (Trigger spacing). Each unit delays its synchronized input pair by ``W + 3`` cycles in one block RAM (``FEEDBACK_LINE_DEPTH`` = 4,096 entries of the pair) before the symbol decoder, so the delayed edge of the start pulse lands in shot cycle 0. A symbol whose edge follows the start pulse's edge by ``T`` cycles at the input pair lands in shot cycle ``T``. The start pulse and the symbols take the same path from the source to every unit, so ``T`` is the same in every unit of a ring, and every unit judges a symbol on the same shot cycle, whatever its start delay.
+
+Symbol
+~~~~~~
+
+A sender drives a pulse of 4 cycles (32 ns) for 0 and 12 cycles (96 ns) for 1, returns the line low within 16 cycles and spaces the rising edges of its symbols, and of the start pulse before the first symbol, at least 32 cycles apart. The decoder looks at the delayed pair and takes every level in the half, rising or falling, that saw the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line high at (cycles after the edge)
+     - Outcome
+   * - not at 2
+     - rejected, counted in ``FB_PULSES`` 15:0, decides nothing
+   * - at 2, not at 6, 8, 10 or 14
+     - symbol 0
+   * - at 2, 6, 8 and 10, not at 14
+     - symbol 1
+   * - at 2, any other pattern
+     - malformed, counted in ``FB_PULSES`` 31:16. It is still a symbol, whose bit is the level at 8.
+
+An opened symbol (high at 2) carries the level at 8 as its bit and reaches the sequencer in the cycle 9 cycles after its edge (``SYMBOL_LATENCY`` = 9). The decoder takes no new edge until the pulse it measures is judged, which is 3 cycles after a rejected edge and 15 cycles after an opened one. A later edge within that time belongs to the same pulse and shows only in its pattern.
+
+A glitch that no sample sees leaves no trace. One that a sample sees is at most one sample wide when it is shorter than 4 ns, and is rejected, because the line is low again 2 cycles later. Every pulse up to 16 ns wide is rejected in every phase.
+
+Start pulse and symbol
+~~~~~~~~~~~~~~~~~~~~~~
+
+While armed, the first edge starts the start delay at once, so the latency of release 1.0 holds. The start is confirmed only when the line is still high ``START_CONFIRM`` (14) cycles after the edge, in its half. A start that is not confirmed is cancelled. With ``W`` of 13 or more the count stops before the shot begins. With a shorter start delay the shot has already begun at the sequencer, and the cancel reaches it in shot cycle ``12 - W``, long before its first sample can reach the DAC pins (56 cycles after ``shot_start`` at the nominal delay, 51 at the shortest lane delay). The outputs and the markers are held at zero code for ``DRAIN_CYCLES`` from the cancel, as after an abort. Either way no sample of the cancelled shot leaves the unit, ``SHOTS_DONE`` and ``STATE`` bit 9 keep their values, and the edge is counted in ``TRIG_MISSED``. ``STATE`` bit 10 is set when step 0 is a short step, because the sequencer has taken it. The unit then runs the guard as after a last sample, counted from the cycle in which the cancel reaches the sequencer, and is armed again ``TRIG_GUARD`` + 1 cycles after that cycle with step 0 in the shadow registers. ``STATE`` reads playing from ``shot_start``, or from the cancel when no shot had begun, until then.
+
+A trigger source other than a master must therefore drive pulses of at least 15 cycles (120 ns). The master's pulse is 16 cycles.
+
+Branch step
+~~~~~~~~~~~
+
+Word 0 of a program step carries a branch bit and a 10-bit target step (``doc/interface.rst``, Program step). Step ``k`` with the branch bit set opens a window for the edges of shot cycles ``t_k`` to ``t_{k+1} - 27``, and the sequencer decides in its decision cycle, shot cycle ``t_{k+1} - 18``, which is the last cycle in which a symbol of the window reaches it.
+
+- The first symbol whose edge lies in the window decides. Bit 1 continues at the target step, and bit 0 at step ``k + 1``, or ends the shot when step ``k`` also has its last bit set.
+- A symbol later in the same window, and a symbol outside every window, decides nothing and is counted in ``TRIG_MISSED``.
+- When no symbol has arrived by the decision cycle, the sequencer takes the bit-0 successor, sets the sticky timeout bit (``FB_STATUS`` bit 1) and counts a timeout.
+- At the ``hop_apply`` of step ``k`` the sequencer fetches step ``k + 1`` and, for a branch step, the target as well, one cycle later. Both are held until the decision. ``hop_load`` with the chosen step's table index is raised in its unchanged slot, 16 cycles before ``t_{k+1}``, so both outcomes land on ``t_{k+1}`` with the latency of release 1.0, on every lane and in both variants.
+- A target at or before ``k`` makes a loop. A shot with a loop plays until a bit ends it or the host aborts. The guard and the trigger spacing rule apply to the length actually played.
+- The step after step 1,023 is step 0 of the next shot, as without branches. The target of a step is any step from 0 to 1,023.
+
+Abort, a sample-domain reset and a reference loss close an open window without a decision and without a timeout.
+
+Derived figures
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - decision cycle
+     - ``t_{k+1} - 18``
+     - ``hop_load`` leaves the sequencer in ``t_{k+1} - 16``, its index is registered in ``t_{k+1} - 17``, and the choice must be registered a cycle earlier
+   * - window
+     - edges in ``t_k`` to ``t_{k+1} - 27``, that is ``L - 26`` cycles for a step of ``L`` samples
+     - the decision cycle less ``SYMBOL_LATENCY``
+   * - shortest branch step
+     - 32 samples, with a window of 6 cycles
+     - the shortest step of every kind. The target's fetch is ready 5 cycles after ``t_k``, long before the decision cycle
+   * - earliest window close after the shot start
+     - shot cycle 32 (step 0 of 59 samples), or 34 (61 samples) with the sender's margin
+     - the start pulse holds the line high for 16 cycles after its edge, and a sender places its first symbol at least 32 cycles after the start pulse's edge, so a window of step 0 that closes before shot cycle 32 can only time out
+   * - sender's margin
+     - 2 cycles (16 ns) inside both ends of the window, measured from the start pulse's rising edge at the sender's output
+     - each repeat moves a symbol's edge against the start pulse's edge by less than half a sample, and the input pair of the deciding unit counts ``T`` in whole cycles, which adds less than one cycle. With two repeats that is less than two cycles.
+   * - feedback latency
+     - ``91 + W`` cycles plus the window slack, from the symbol's edge at the unit's ``trig_in`` pins to the first sample of the chosen step at its DAC pins, at the nominal lane delay
+     - a sample of shot cycle ``t`` is at the DAC pins ``64 + W + t`` cycles after the start pulse's edge at the pins (Latency), and an edge at the window's close is at ``t_{k+1} - 27``. The slack is the distance of the edge from the close. In a ring the edge reaches a unit with a smaller ``W`` later by the same amount, so the chosen sample is on the same absolute time in every unit.
+
+Repeat
+~~~~~~
+
+A slave repeats its synchronized input pair, both halves, on ``trig_out``. The tightest margins of the symbol table are those of the opening sample, the sample at 10 and the start confirmation, 16 ns each: a 32 ns symbol must stay wider than 16 ns, a 96 ns symbol wider than 80 ns and a 128 ns start pulse wider than 112 ns, each plus the position of the deciding unit's capture.
+
+A ring runs on one reference, with the feedback source on it too, and each unit's DELAYF keeps the arrival of ``trig_in`` clear of the capture window of its input DDR cell (``doc/io_budgets.rst``, Trigger between two units). Both edges of a pulse are then whole cycles apart on a grid that stands still against every unit's clock, so every capture and every repeat moves both edges by the same amount and keeps the width. What is left per repeat is the pulse-width distortion of the LVDS driver and receiver, for which we assume at most 1 ns (an assumed figure), and the routed spread of the ``trig_out`` and ``trig_in`` cells. A source that is not on the reference is captured at an arbitrary phase by the first unit after it, which can change a width once by a whole capture span (the half period, the cell's setup and hold window and the clock uncertainty). ``doc/io_budgets.rst`` (Feedback symbols) gives the margins of one, two and three repeats in both cases from the routed runs. We state a ring of a master and at most two slaves (two repeats), with the feedback source before the first slave. The same budget shows the case of no common phase at every capture, which holds only one repeat.
+
+The repeat register and the output DDR cell of ``trig_out`` have no reset. A slave whose sample domain is reset in mid-symbol forwards the symbol unchanged, so the units downstream decide as if nothing had happened, and only the reset unit's own shot is aborted. A reference loss switches the slave's ``clk_sample`` to the crystal. While the DCSC switches, the repeat can cut or stretch a passing pulse, and the units downstream then see a pulse that the symbol table judges by its width: a cut within 2 cycles of the edge is rejected (a timeout unless another symbol follows in the window), a cut within 6 cycles reads as symbol 0, a cut between 6 and 10 cycles is malformed and reads its level at 8, and a bit 1 cut after 10 cycles still reads 1. After the switch the slave forwards on the crystal clock, whose edges drift against the ring's by up to 50 ppm, so the units downstream must be rearmed after the slave has returned to the reference.
+
+Counting
+~~~~~~~~
+
+Every edge that reaches the unit while it is armed, in a shot or in the guard between two shots of one arm is counted once, in ``TRIG_MISSED``, ``FB_PULSES`` 15:0 or ``FB_BRANCHES``. A malformed symbol is also counted in ``FB_PULSES`` 31:16. Edges that reach an idle unit are not counted, also in the guard after the last shot of an arm.
+
+- While armed, the first edge starts the count. A cancelled start is counted in ``TRIG_MISSED``.
+- An edge that reaches the unit during the start delay or the shot is judged in shot time by the decoder. Its delayed copy lands up to ``W + 3`` cycles after the shot's last sample, so after the last sample the decoder judges for ``W + 3`` more cycles. A rejected pulse is counted in ``FB_PULSES``, a symbol that decides is counted in ``FB_BRANCHES``, and every other symbol in ``TRIG_MISSED``.
+- An edge that reaches the unit in the guard between two shots is counted in ``TRIG_MISSED``, as in release 1.0.
+- An arm, an abort, a cancelled start and a sample-domain reset end the judging at once, so edges still in the delay line, and a symbol that reaches the sequencer in that same cycle, are not counted. A pulse whose edge was taken before the judging ends is measured to its end.
+
+``FB_STATUS`` bit 0 holds the bit of the last decision (0 after a timeout) and bit 1 is set by every timeout. ``FB_BRANCHES`` counts decisions by a symbol and timeouts, and ``FB_PULSES`` rejected and malformed pulses, each saturating at 65,535. Arm and every sample-domain reset clear all of them.
 
 Reference loss and fallback
 ---------------------------
@@ -454,7 +558,7 @@ Derived sizes and margins
 Resources
 ~~~~~~~~~
 
-The unit estimates (LUTs, EBR and MULT18 each) are 3,400, 11 and 11 per variant A channel, 6,800, 22 and 22 per variant B pair, and 17,300, 34 and 16 for the shell, of which 7,000, 20 and 16 are the loopback correlator and calibration. A variant A lane needs 11 MULT18 and 11 EBR, and a variant B pair 27 MULT18 and 19 EBR (see Channel datapaths). The placed figures below are nextpnr's counts per side from the reference run of variant A and the locked runs of variant B recorded in ``runs/pnr_AB_fcfdcc3`` (``scripts/pnr_report.py``).
+The unit estimates (LUTs, EBR and MULT18 each) are 3,400, 11 and 11 per variant A channel, 6,800, 22 and 22 per variant B pair, and 17,300, 34 and 16 for the shell, of which 7,000, 20 and 16 are the loopback correlator and calibration. A variant A lane needs 11 MULT18 and 11 EBR, and a variant B pair 27 MULT18 and 19 EBR (see Channel datapaths). The placed figures below are nextpnr's counts per side from the locked runs of release 2.0 recorded in ``runs/release_d8b18ad`` (``scripts/pnr_report.py``).
 
 .. list-table::
    :header-rows: 1
@@ -462,28 +566,27 @@ The unit estimates (LUTs, EBR and MULT18 each) are 3,400, 11 and 11 per variant 
    * - Side
      - Available (LUT4, EBR, MULT18)
      - Estimate
-     - Placed at fcfdcc3
+     - Placed at d8b18ad
    * - shell rectangle
      - 23,328, 72, 24
      - 17,300, 34, 16
-     - 11,750 LUT4, 10,114 FF, 12 EBR, 7 MULT18
+     - 12,843 LUT4, 11,007 FF, 14 EBR, 7 MULT18
    * - region A
      - 60,312, 136, 132
      - 27,200, 88, 88
-     - 20,545 LUT4, 21,280 FF, 88 EBR, 88 MULT18
+     - 20,654 LUT4, 21,408 FF, 88 EBR, 88 MULT18
    * - region B
      - 60,312, 136, 132
      - 27,200, 88, 88
-     - 19,955 LUT4, 17,871 FF, 76 EBR, 108 MULT18
+     - 19,975 LUT4, 17,926 FF, 76 EBR, 108 MULT18
 
-The EBR and MULT18 counts are those of the current RTL. The LUT4 and FF figures of the current design, with the retimed calibration engine in the shell, come from the release record in ``runs/``.
 
 The margins follow.
 
-- Shell. 11,750 LUT4 of 23,328 (50%) at fcfdcc3, 12 EBR of 72 and 7 MULT18 of 24. The loopback unit takes about 6,500 LUT4, 7 EBR and 7 MULT18 against its estimate of 7,000, 20 and 16, because the receiver shares one multiplier between the taps of each filter and the correlator's products, and the engine's arithmetic is sequential.
-- Region A. 88 MULT18 of 132 (67%) and 88 EBR of 136 (65%). At fcfdcc3 the region took 20,545 LUT4 of 60,312 (34%), about 2,570 LUT4 a lane against the estimate of 3,400, and 2,736 of its flip-flops padded the lanes to ``LAT_REGION``.
-- Region B. 108 MULT18 of 132 (82%) and 76 EBR of 136. At fcfdcc3 the region took 19,955 LUT4 (33%), about 5,000 LUT4 a pair against the estimate of 6,800. The multiplier count is the tightest margin of the design, 24 spare in the region and 17 in the shell rectangle.
-- Whole image. Variant A uses 95 of 156 MULT18 and variant B 115, each the region's count and the shell's 7. At fcfdcc3 variant A placed 100 of 208 EBR and variant B 88.
+- Shell. 12,843 LUT4 of 23,328 (55%) at d8b18ad, 14 EBR of 72 and 7 MULT18 of 24. The feedback line and the wider program memory take the two EBR added in release 2.0. The loopback unit takes about 6,500 LUT4, 7 EBR and 7 MULT18 against its estimate of 7,000, 20 and 16, because the receiver shares one multiplier between the taps of each filter and the correlator's products, and the engine's arithmetic is sequential.
+- Region A. 88 MULT18 of 132 (67%) and 88 EBR of 136 (65%). At d8b18ad the region took 20,654 LUT4 of 60,312 (34%), about 2,580 LUT4 a lane against the estimate of 3,400, and 2,736 of its flip-flops padded the lanes to ``LAT_REGION``.
+- Region B. 108 MULT18 of 132 (82%) and 76 EBR of 136. At d8b18ad the region took 19,975 LUT4 (33%), about 5,000 LUT4 a pair against the estimate of 6,800. The multiplier count is the tightest margin of the design, 24 spare in the region and 17 in the shell rectangle.
+- Whole image. Variant A uses 95 of 156 MULT18 and variant B 115, each the region's count and the shell's 7. At d8b18ad variant A placed 102 of 208 EBR and variant B 90.
 
 Memory depths
 ~~~~~~~~~~~~~
@@ -504,17 +607,20 @@ Memory depths
      - 8,192 x 32 per pair
      - as variant A, I and Q in one word
    * - program
-     - 1,024 steps, 18 + 32 bits (3 EBR)
-     - the 10-bit step address
+     - 1,024 steps, 29 + 32 bits (4 EBR)
+     - the 10-bit step address. Word 0 holds index, target, markers, branch and last bits in two 1,024 x 18 memories and word 1 its 32 bits in two more, because a host write covers one word
+   * - feedback line
+     - 4,096 x 4 (1 EBR), the pair in two bits
+     - the largest whole-sample start delay (2,048) plus 3
    * - integer delay
      - 16 x 18 per lane
      - ``Dint`` of 0 to 15
    * - receive FIFO
-     - 512 x 34
-     - one request of 256 data words is 265 FIFO words with its addressing words and trailer
+     - 512 x 35
+     - one request of 256 data words, or an echo request of 1,048 bytes, is 265 FIFO words with its addressing words and trailer. Bit 34 marks the first word of an echo request
    * - engine buffer
      - 512 x 32
-     - 256 request words and 256 stored response words
+     - 256 request or echo data words and 256 stored response words
    * - response FIFO
      - 32 x 34
      - the engine fills it faster than the transmitter drains it
@@ -533,7 +639,7 @@ Rates
 - Burst. A 256-word burst then takes 8.85 us on the wire, 256 x 0.23 us = 58.9 us in the bridge and 0.67 us for the response, about 68 us, or 15 MB/s, before the host's own turnaround.
 - Full upload. Variant A has 8 x (2,048 table words + 4,096 envelope words) + 2,048 program words = 51,200 words, 200 bursts and about 13.7 ms. Variant B has 4 x (2,048 + 8,192) + 2,048 = 43,008 words, 168 bursts and about 11.5 ms. Both are estimates built on the bridge figure. The run in ``runs/rates`` took 60.9 us for a 256-word burst (16.8 MB/s) and 12.19 ms and 10.24 ms for the full uploads.
 - Region bus. The region accepts one write per cycle, and the bridge delivers one about every 26 cycles.
-- Step fetch. The next step's fields are ready 3 cycles after the apply that starts the fetch, and are needed at the load slot, which at the 32-sample minimum is 16 cycles after that apply. The sequencer has the program read port first, so a host read of the program waits one cycle and never delays a fetch.
+- Step fetch. The next step's fields are ready 3 cycles after the apply that starts the fetch, and a branch step's target one cycle later, and are needed at the load slot, which at the 32-sample minimum is 16 cycles after that apply. The sequencer has the program read port first, so a host read of the program waits one cycle and never delays a fetch.
 - Table read and shadow load. See Load slot. At the 32-sample minimum the new row arrives at least 11 cycles after the last read of the old one and at least 12 cycles before its own first read.
 - Converters. Each DAC lane takes one 14-bit code per cycle. Each ADC is sampled every second cycle (62.5 MSPS). The DDC rates are in ``doc/loopback.rst``.
 
@@ -570,6 +676,15 @@ Latency
    * - zero code after a sample-domain reset
      - at least 32 cycles after the reset ends
      - ``QUIET_CYCLES`` in ``awg_lane_real.sv``
+   * - edge of the input pair to the delayed edge at the symbol decoder
+     - ``W + 3`` cycles, which puts the start pulse in shot cycle 0
+     - feedback line in ``awg_trigger.sv``
+   * - symbol edge at the decoder to the sequencer
+     - 9 cycles
+     - ``SYMBOL_LATENCY`` in ``awg_shell_pkg.sv``
+   * - start edge to the cancel of an unconfirmed start at the sequencer
+     - 15 cycles, shot cycle ``12 - W`` when a shot has begun
+     - ``START_CONFIRM`` in ``awg_shell_pkg.sv``
 
 From the capture instant to the first sample of the shot at the DAC pins the latency is 8 + ``LAT_REGION`` + 8 = 64 cycles (512 ns) plus ``START_DELAY`` half samples. In the late half the shot starts in the same cycle as for the early half of that input pair but half a sample later at the pins, which is exactly the 4 ns by which the falling-edge capture follows the rising one. The figure is the same in both variants because both regions pad to ``LAT_REGION``. A variant B pair needs 42 cycles, because its complex product and IQ correction put three more multipliers in series, and the remaining 6 cycles leave room for pipelining either region without moving the shell. No FIFO or clock crossing lies between the trigger pin and the DAC pins, so the latency does not depend on reset timing. The pad-to-cell delays of the trigger and DAC pins and the DELAYF setting add a fixed amount per board.
 
@@ -589,7 +704,7 @@ Domain resets
    * - power-on
      - every domain reset, session 1 with ``E`` = 0, ``EXECUTED`` and the shell settings cleared (the calibration settings are cleared only at configuration), clock controller on the crystal in fallback with the automatic first return armed, PHY held in reset for 10.5 ms after ``rst_ctrl`` first ends
    * - ``clk_sample``
-     - shot aborted and sequencer idle (then fallback if the controller is in fallback), hop path and shadow registers cleared, accumulators cleared, ``mute`` asserted and every lane at zero code until at least 32 cycles after the reset ends, ``DELAY``, ``NCO_OFFSET``, ``CAL_FTW``, ``CAL_AMP``, ``CAL_MODE`` and in variant B ``DELAY_Q`` and ``CAL_SKEW`` cleared and calibration marked stale, ``STATE`` flags and ``SHOTS_DONE`` cleared, calibration engine stopped, DELAYF reloaded and stepped back to its setting, loopback switches back on the ``LOOP`` setting, ADC encode phase and ``adc_valid`` restarted, ``REGION_ID`` read again into ``ID`` before the first request is taken. Table, envelope and program memories, the shell settings and ``EXECUTED`` keep their values. The bridge holds and every request that needs it is answered ``RESET``.
+     - shot aborted and sequencer idle (then fallback if the controller is in fallback), hop path and shadow registers cleared, accumulators cleared, ``mute`` asserted and every lane at zero code until at least 32 cycles after the reset ends, ``DELAY``, ``NCO_OFFSET``, ``CAL_FTW``, ``CAL_AMP``, ``CAL_MODE`` and in variant B ``DELAY_Q`` and ``CAL_SKEW`` cleared and calibration marked stale, ``STATE`` flags, ``SHOTS_DONE``, ``TRIG_MISSED``, the feedback counters and ``ADC_OVERRANGE`` cleared, an open branch window closed without a decision, calibration engine stopped, DELAYF reloaded and stepped back to its setting, loopback switches back on the ``LOOP`` setting, ADC encode phase and ``adc_valid`` restarted, the repeat on ``trig_out`` left running, ``REGION_ID`` read again into ``ID`` before the first request is taken. Table, envelope and program memories, the shell settings and ``EXECUTED`` keep their values. The bridge holds and every request that needs it is answered ``RESET``.
    * - ``clk_ctrl``
      - command engine idle, the request in progress lost without an answer, session incremented (skipping 0), ``E`` = 0 with no stored response, ``RX_FRAMES``, ``RX_ERRORS`` and ``RX_OTHER`` cleared, an MDIO frame in progress cut off (MDC low, MDIO released), bridge held until it is empty. A command the sample side has started is carried out and its answer is discarded. The sample domain, the clock controller, the clock select and the fallback state run on.
    * - ``clk_rx``
@@ -686,8 +801,3 @@ Settled rules
 - Calibration uses the calibration mode of the regions, with its own tuning word (``CAL_FTW``), amplitude (``CAL_AMP``) and a constant full-scale envelope, so uploaded tables and envelopes survive calibration. The engine drives ``CAL_FTW``, ``CAL_AMP`` and ``CAL_MODE`` while it runs.
 - Every lane, lane 0 included, sits at the nominal delay of 8 samples, and corrections move it either way within ``D64`` of 192 to 1,215.
 - Arm completes only when step 0 is in the shadow registers and the DELAYF has reached its setting.
-
-Not built yet
--------------
-
-- The trigger feedback bit for later sequencer branches. It must arrive on the trigger pair without moving a pin, be decoded in ``clk_sample`` at a fixed cycle relative to the step it decides, and be known before that step's prefetch, so that the branch keeps the fixed ``hop_load`` slot and the same latency in both outcomes. Both variants are closed again after it is added.
