@@ -29,7 +29,7 @@ module awg_async_fifo #(
   logic [PW-1:0]         wr_bin_plus1, wr_gray, wr_gray_plus1;
   logic [PW-1:0] rd_gray_at_wr;
   logic          wr_advance;
-  logic          full_if_held, full_after_push;
+  (* keep *) logic full_if_held, full_after_push;
 
   // Both outcomes are compared ahead of the enable, which then only picks
   // one. The enable comes late from the writer's own logic.

@@ -1,4 +1,4 @@
-// Ethernet host port: MAC, ARP, IPv4 and UDP, command engine and control registers.
+// Ethernet host port: MAC, ARP, IPv4, UDP and ICMP echo, command engine and control registers.
 module awg_host #(
   parameter logic [47:0] MAC_ADDR         = 48'h02_41_57_00_00_01,
   parameter logic [31:0] IP_ADDR          = 32'hC0_00_02_32,
@@ -56,7 +56,7 @@ module awg_host #(
 
   // RECEIVE
   logic        req_wr_en, req_wr_full, req_rd_en, req_empty;
-  logic [33:0] req_wr_data, req_rd_data;
+  logic [34:0] req_wr_data, req_rd_data;
   logic        arp_wr_en, arp_wr_full, arp_rd_en, arp_empty;
   logic [79:0] arp_wr_data, arp_rd_data;
   logic [7:0]  answered_gray, dropped_gray, other_gray;
@@ -69,7 +69,7 @@ module awg_host #(
     .answered_gray, .dropped_gray, .other_gray
   );
 
-  awg_async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) u_request_fifo (
+  awg_async_fifo #(.WIDTH(35), .DEPTH_LOG2(9)) u_request_fifo (
     .wr_clk(clk_rx), .wr_rst(por_rx), .wr_en(req_wr_en), .wr_data(req_wr_data), .wr_full(req_wr_full),
     .rd_clk(clk_ctrl), .rd_rst(por_ctrl), .rd_en(req_rd_en), .rd_data(req_rd_data), .rd_empty(req_empty)
   );

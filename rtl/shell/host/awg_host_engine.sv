@@ -1,4 +1,4 @@
-// Command engine of the host port: replay rules, bus master and control registers.
+// Command engine of the host port: replay rules, echo replies, bus master and control registers.
 module awg_host_engine
   import awg_pkg::*;
   import awg_host_pkg::*;
@@ -8,7 +8,7 @@ module awg_host_engine
   input  logic        por_ctrl,
 
   // request words from clk_rx
-  input  logic [33:0] req_data,
+  input  logic [34:0] req_data,       // {echo, tag, word}
   input  logic        req_empty,
   output logic        req_pop,
 
@@ -60,7 +60,7 @@ module awg_host_engine
   localparam logic [19:0] ADDR_RX_OTHER   = 20'hF0007;
 
   typedef enum logic [3:0] {
-    WAIT_FIRST, COLLECT, CHECK, LOAD, ISSUE, WAIT_BUS, WAIT_CLOCK, STORE, SEND
+    WAIT_FIRST, COLLECT, CHECK, ECHO, LOAD, ISSUE, WAIT_BUS, WAIT_CLOCK, STORE, SEND
   } engine_state_t;
   engine_state_t state;
 
@@ -81,7 +81,8 @@ module awg_host_engine
   end
 
   // BUFFER
-  // Lower half holds request data, upper half the stored response data.
+  // Lower half holds request or echo data, upper half the stored response
+  // data, which an echo request leaves alone.
   logic [31:0] buffer [512];
   logic        buf_we;
   logic [8:0]  buf_waddr, buf_raddr;
@@ -101,6 +102,19 @@ module awg_host_engine
   logic [7:0]  req_op, req_flags;
   logic [31:0] req_addr;
 
+  // The first four echo data words stay in the request field registers.
+  logic        echo;
+  logic [15:0] echo_seq, echo_check, echo_sum;
+  logic [17:0] echo_total;
+  logic [16:0] echo_fold;
+  logic [8:0]  echo_words;
+  logic        echo_sum_ok;
+
+  assign echo_total  = {2'b0, echo_sum} + {2'b0, echo_check} + 18'h00800;
+  assign echo_fold   = {1'b0, echo_total[15:0]} + {15'b0, echo_total[17:16]};
+  assign echo_sum_ok = echo_fold == 17'h0FFFF;
+  assign echo_words  = 9'((payload_len[10:0] + 11'd3) >> 2);
+
   logic [1:0]  tag;
   logic [31:0] word;
   assign tag  = req_data[33:32];
@@ -109,7 +123,7 @@ module awg_host_engine
   assign req_pop = !rst_ctrl && !req_empty && (state == WAIT_FIRST || state == COLLECT);
 
   // FORMAT CHECK
-  logic op_known, op_has_data, op_is_range, count_ok, length_ok, range_ok, format_ok;
+  logic op_known, op_has_data, op_is_range, count_ok, length_ok, range_ok, covers_cmd, format_ok;
   logic [15:0] expected_len;
 
   always_comb begin
@@ -124,7 +138,9 @@ module awg_host_engine
     expected_len = op_has_data ? 16'd16 + {req_count[13:0], 2'b00} : 16'd16;
     length_ok    = payload_len == expected_len;
     range_ok     = !op_is_range || {1'b0, req_addr[19:0]} + {12'b0, req_count[8:0]} <= 21'h100000;
-    format_ok    = op_known && count_ok && length_ok && range_ok
+    covers_cmd   = req_op == OP_BURST && req_addr[19:3] == 0 && req_addr[2:0] <= ADDR_CMD[2:0]
+                   && (req_count[8:3] != 0 || {1'b0, req_addr[2:0]} + {1'b0, req_count[2:0]} > {1'b0, ADDR_CMD[2:0]});
+    format_ok    = op_known && count_ok && length_ok && range_ok && !covers_cmd
                    && req_flags == 0 && req_reserved == 0 && req_addr[31:20] == 0;
   end
 
@@ -237,25 +253,37 @@ module awg_host_engine
   logic [1:0]  reply_tag;
 
   assign reply_count = reply_stored ? stored_count : {15'b0, refuse_word};
-  assign send_total  = 10'd8 + reply_count[9:0];
+  assign send_total  = echo ? 10'd4 + {1'b0, echo_words} : 10'd8 + reply_count[9:0];
+
+  // An echo reply has the words of a response, with the data in place of
+  // the request header and read data, and one more word after the first.
+  // Every answered request has the magic number, so req_magic stands for it.
+  logic echo_due, echo_sent;
+
+  assign echo_due = echo && send_index == 10'd1 && !echo_sent;
 
   always_comb begin
     reply_tag = TAG_DATA;
     case (send_index)
       10'd0: begin
         reply_tag  = TAG_FIRST;
-        reply_word = {peer_port, 16'd16 + {reply_count[13:0], 2'b00}};
+        reply_word = {peer_port, echo ? payload_len : 16'd16 + {reply_count[13:0], 2'b00}};
       end
       10'd1: reply_word = peer_ip;
       10'd2: reply_word = peer_mac[47:16];
       10'd3: reply_word = {peer_mac[15:0], 16'h0};
-      10'd4: reply_word = {MAGIC, req_session};
-      10'd5: reply_word = reply_stored ? {stored_seq, stored_op, stored_status}
-                                       : {req_seq, req_op, refuse_status};
+      10'd4: reply_word = {req_magic, req_session};
+      10'd5: reply_word = echo ? {req_seq, req_op, req_flags}
+                        : reply_stored ? {stored_seq, stored_op, stored_status}
+                        : {req_seq, req_op, refuse_status};
       10'd6: reply_word = reply_stored ? stored_addr : req_addr;
-      10'd7: reply_word = {reply_count, 16'h0};
-      default: reply_word = reply_stored ? buf_q : {session, expected_seq};
+      10'd7: reply_word = echo ? {req_count, req_reserved} : {reply_count, 16'h0};
+      default: reply_word = (reply_stored || echo) ? buf_q : {session, expected_seq};
     endcase
+    if (echo_due) begin
+      reply_tag  = TAG_ECHO;
+      reply_word = {~echo_sum, echo_seq};
+    end
   end
 
   assign rsp_push = state == SEND && !rsp_full && !rst_ctrl;
@@ -263,7 +291,7 @@ module awg_host_engine
 
   // BUFFER PORTS
   logic [7:0] send_next, exec_next;
-  assign send_next = send_index[7:0] + 8'(rsp_push);
+  assign send_next = send_index[7:0] + 8'(rsp_push && !echo_due);
   assign exec_next = exec_index[7:0] + 8'(exec_done);
 
   always_comb begin
@@ -279,7 +307,7 @@ module awg_host_engine
     end
 
     case (state)
-      SEND:    buf_raddr = {1'b1, send_next - 8'd8};
+      SEND:    buf_raddr = {!echo, send_next - 8'd8};
       CHECK:   buf_raddr = '0;
       default: buf_raddr = {1'b0, exec_next};
     endcase
@@ -309,15 +337,18 @@ module awg_host_engine
               word_index  <= 10'd1;
               peer_port   <= word[31:16];
               payload_len <= word[15:0];
+              echo        <= req_data[34];
             end else if (state == COLLECT) begin
-              if (tag == TAG_GOOD)
-                state <= word_index >= 10'd8 ? CHECK : WAIT_FIRST;
-              else if (tag == TAG_BAD)
+              if (tag == TAG_GOOD) begin
+                state                  <= echo ? ECHO : word_index >= 10'd8 ? CHECK : WAIT_FIRST;
+                {echo_check, echo_sum} <= word;
+              end else if (tag == TAG_BAD) begin
                 state <= WAIT_FIRST;
+              end
               case (word_index)
                 10'd1: peer_ip <= word;
                 10'd2: peer_mac[47:16] <= word;
-                10'd3: peer_mac[15:0] <= word[31:16];
+                10'd3: {peer_mac[15:0], echo_seq} <= word;
                 10'd4: {req_magic, req_session} <= word;
                 10'd5: {req_seq, req_op, req_flags} <= word;
                 10'd6: req_addr <= word;
@@ -359,6 +390,20 @@ module awg_host_engine
           end
         end
 
+        // An echo reply leaves the sequence and the stored response as they are.
+        ECHO: begin
+          send_index   <= '0;
+          echo_sent    <= 1'b0;
+          reply_stored <= 1'b0;
+          if (echo_sum_ok) begin
+            frame_counted <= 1'b1;
+            state         <= SEND;
+          end else begin
+            error_counted <= 1'b1;
+            state         <= WAIT_FIRST;
+          end
+        end
+
         ISSUE, WAIT_BUS, WAIT_CLOCK:
           if (state == ISSUE && !exec_local && bm_ready && !bs_valid) begin
             state <= WAIT_BUS;
@@ -397,7 +442,9 @@ module awg_host_engine
         end
 
         SEND:
-          if (rsp_push) begin
+          if (rsp_push && echo_due) begin
+            echo_sent <= 1'b1;
+          end else if (rsp_push) begin
             send_index <= send_index + 10'd1;
             if (send_index + 10'd1 == send_total) state <= WAIT_FIRST;
           end

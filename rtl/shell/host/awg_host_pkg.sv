@@ -6,11 +6,18 @@ package awg_host_pkg;
   localparam logic [1:0] TAG_FIRST = 2'd1;
   localparam logic [1:0] TAG_BAD   = 2'd2;
   localparam logic [1:0] TAG_GOOD  = 2'd3;
+  localparam logic [1:0] TAG_ECHO  = 2'd2;    // response FIFO only, second word of an echo reply
 
   // REQUEST
   localparam logic [15:0] MAGIC         = 16'h4157;
   localparam int          MIN_PAYLOAD   = 16;
   localparam int          MAX_WORDS     = 256;
+
+  // ICMP ECHO
+  // The engine holds four data words in registers and 256 in its buffer,
+  // and the echo header travels in the frame words, so the largest message
+  // is 8 + 4 x 260 bytes, the size of the largest request datagram.
+  localparam int          ICMP_MAX_BYTES = 1048;
 
   localparam logic [7:0] OP_WRITE     = 8'h01;
   localparam logic [7:0] OP_READ      = 8'h02;

@@ -1,4 +1,4 @@
-// Receive MAC and ARP, IPv4 and UDP filter for the host port.
+// Receive MAC and ARP, IPv4, UDP and ICMP echo filter for the host port.
 module awg_host_rx
   import awg_host_pkg::*;
 #(
@@ -13,9 +13,9 @@ module awg_host_rx
   input  logic        gmii_rx_dv,
   input  logic        gmii_rx_er,
 
-  // request words towards clk_ctrl
+  // request and echo words towards clk_ctrl
   output logic        fifo_wr_en,
-  output logic [33:0] fifo_wr_data,
+  output logic [34:0] fifo_wr_data,  // {echo, tag, word}
   input  logic        fifo_wr_full,
 
   // ARP requests towards clk_tx
@@ -75,7 +75,7 @@ module awg_host_rx
   rx_state_t state;
 
   logic [10:0] pos;           // bytes after SFD, saturates
-  logic [44:0] at;            // one-hot header position, empty past byte 44
+  logic [45:0] at;            // one-hot header position, empty past byte 45
   logic        ip_word_at;    // at on the second byte of an IPv4 header word
   logic        udp_word_at;   // the same for the pseudo header and UDP header
   logic        src_mac_at, arp_sha_at, ip_peer_at, arp_peer_at;
@@ -88,22 +88,30 @@ module awg_host_rx
   logic [31:0] peer_ip;
   logic        ip_ok, arp_ok, udp_checked;
   logic        ihl_five, udp_protocol, ip_dest_ok, port_dest_ok;
+  logic        icmp_protocol, echo_type, icmp_len_ok, icmp_long;
   logic [7:0]  high_byte;
   logic [25:0] ip_sum, udp_sum;
   logic        ip_add_en, udp_add_en;
   logic [15:0] ip_add_word, udp_add_word;
   logic [16:0] ip_fold;
   logic        ip_sum_ok;
-  logic        take, take_now, ip_len_ok, udp_len_ok;
+  logic        take, take_now, ip_len_ok, udp_len_ok, udp_ready, echo_ready;
   logic [15:0] ip_len_short;
   logic [10:0] payload_left;
-  logic [15:0] payload_size;  // UDP payload bytes, ready a byte before the first request word
+  logic [15:0] payload_size;  // UDP payload or echo data bytes, ready a byte before the first request word
+  logic [10:0] echo_data_len;
+  logic        echo_data_none, echo_data_one, payload_empty, payload_single;
   logic [31:0] word_buf;
   logic        overflow;
 
   logic        is_ip, is_arp;
 
-  assign take_now = is_ip && mac_us && ip_ok && ip_sum_ok && ip_len_ok && udp_len_ok;
+  // ICMP echo fields, the identifier kept in src_port
+  logic        icmp_word_at, icmp_add_en;
+  logic [25:0] icmp_sum;
+  logic [15:0] icmp_check, echo_seq;
+
+  assign take_now = (udp_ready && udp_len_ok) || echo_ready;
 
   // byte_in enables most of the frame state, so it comes from a register, set from the
   // next state and the input register's own input. It equals state == BODY && dv.
@@ -120,13 +128,14 @@ module awg_host_rx
   // payload byte lanes, first payload byte at pos 42
   logic [1:0]  lane;
   logic [31:0] word_now;
-  logic        payload_byte, payload_last;
+  logic        payload_byte, payload_last, payload_word_end;
 
   // payload_on and payload_last are set a byte ahead
   logic payload_on;
 
   assign lane         = pos[1:0] ^ 2'b10;
   assign payload_byte = byte_in && payload_on;
+  assign payload_word_end = payload_byte && (pos[0] || payload_last);
 
   always_comb begin
     word_now = word_buf;
@@ -135,12 +144,16 @@ module awg_host_rx
   end
 
   // pending write towards the request FIFO
-  logic        wr_pending, trailer;
-  logic [33:0] wr_word;
+  // Echo data of one to three bytes ends under the header words, so that
+  // word is held and written at byte 45.
+  logic        wr_pending, trailer, word_held;
+  logic [34:0] wr_word;
 
   // END OF FRAME PIPELINE
   logic        end0, end1, end2;
-  logic        end_crc_ok, end_len_ok, end_take, end_overflow, end_arp, end_udp_nz, end_for_port;
+  logic        end_crc_ok, end_len_ok, end_take, end_overflow, end_arp, end_udp_nz, end_for_port, end_for_echo;
+  logic [16:0] end_icmp_fold;
+  logic [15:0] end_icmp_sum, end_icmp_check;
   logic [25:0] end_udp_sum;
   logic        end_good;
 
@@ -156,9 +169,11 @@ module awg_host_rx
     end else begin
       if (ip_add_en) ip_sum <= ip_sum + {10'b0, ip_add_word};
       if (udp_add_en) udp_sum <= udp_sum + {10'b0, udp_add_word};
+      if (icmp_add_en) icmp_sum <= icmp_sum + {10'b0, udp_add_word};
       if (!byte_in) begin
-        ip_add_en  <= 1'b0;
-        udp_add_en <= 1'b0;
+        ip_add_en   <= 1'b0;
+        udp_add_en  <= 1'b0;
+        icmp_add_en <= 1'b0;
       end
 
       case (state)
@@ -181,7 +196,7 @@ module awg_host_rx
       // SFD finds it ready.
       if (state != BODY) begin
         pos          <= '0;
-        at           <= 45'd1;
+        at           <= 46'd1;
         ip_word_at   <= 1'b0;
         udp_word_at  <= 1'b0;
         src_mac_at   <= 1'b0;
@@ -198,6 +213,8 @@ module awg_host_rx
         udp_protocol <= 1'b1;
         ip_dest_ok   <= 1'b1;
         port_dest_ok <= 1'b1;
+        icmp_protocol <= 1'b1;
+        echo_type    <= 1'b1;
         arp_ok       <= 1'b1;
         udp_checked  <= 1'b0;
         ip_sum       <= '0;
@@ -205,10 +222,14 @@ module awg_host_rx
         take         <= 1'b0;
         overflow     <= 1'b0;
         payload_on   <= 1'b0;
+        word_held    <= 1'b0;
         is_ip        <= 1'b0;
         is_arp       <= 1'b0;
         ip_add_en    <= 1'b0;
         udp_add_en   <= 1'b0;
+        icmp_word_at <= 1'b0;
+        icmp_add_en  <= 1'b0;
+        icmp_sum     <= '0;
       end
 
       // BYTE
@@ -224,6 +245,7 @@ module awg_host_rx
         ip_word_at  <= at[14] || at[16] || at[18] || at[20] || at[22] || at[24] || at[26] || at[28]
                        || at[30] || at[32];
         udp_word_at <= at[26] || at[28] || at[30] || at[32] || at[34] || at[36] || at[38] || at[40];
+        icmp_word_at <= at[38] || at[40];
         src_mac_at  <= |at[10:5];
         arp_sha_at  <= |at[26:21];
         ip_peer_at  <= |at[28:25];
@@ -244,19 +266,22 @@ module awg_host_rx
           is_arp <= ethertype == 16'h0806;
         end
 
-        // IPv4 and UDP header
-        if ((at[14] && !is_45) || (at[20] && !low6_zero) || (at[21] && !is_00) || (at[23] && !is_11)
+        // IPv4, UDP and ICMP header
+        if ((at[14] && !is_45) || (at[20] && !low6_zero) || (at[21] && !is_00)
             || (at[30] && !ip_match[0]) || (at[31] && !ip_match[1])
-            || (at[32] && !ip_match[2]) || (at[33] && !ip_match[3])
-            || (at[36] && !port_high) || (at[37] && !port_low))
+            || (at[32] && !ip_match[2]) || (at[33] && !ip_match[3]))
           ip_ok <= 1'b0;
         if (at[14] && !is_45) ihl_five <= 1'b0;
         if (at[23] && !is_11) udp_protocol <= 1'b0;
+        if (at[23] && !is_01) icmp_protocol <= 1'b0;
+        if ((at[34] && !is_08) || (at[35] && !is_00)) echo_type <= 1'b0;
         if ((at[30] && !ip_match[0]) || (at[31] && !ip_match[1]) || (at[32] && !ip_match[2]) || (at[33] && !ip_match[3]))
           ip_dest_ok <= 1'b0;
         if ((at[36] && !port_high) || (at[37] && !port_low)) port_dest_ok <= 1'b0;
         if (|at[17:16]) ip_len <= {ip_len[7:0], rxd};
-        if (|at[35:34]) src_port <= {src_port[7:0], rxd};
+        if (|at[35:34] || (icmp_protocol && |at[39:38])) src_port <= {src_port[7:0], rxd};
+        if (|at[37:36]) icmp_check <= {icmp_check[7:0], rxd};
+        if (|at[41:40]) echo_seq <= {echo_seq[7:0], rxd};
         if (|at[39:38]) udp_len <= {udp_len[7:0], rxd};
         if (|at[41:40] && !is_00) udp_checked <= 1'b1;
         if (is_ip && ip_peer_at) peer_ip <= {peer_ip[23:0], rxd};
@@ -279,7 +304,7 @@ module awg_host_rx
 
         // UDP checksum: pseudo header addresses, the length once more, then
         // the datagram up to its length field
-        udp_add_en <= udp_word_at || at[40] || (payload_byte && (pos[0] || payload_last));
+        udp_add_en <= udp_word_at || at[40] || payload_word_end;
         if (udp_word_at)
           udp_add_word <= {high_byte, rxd};
         else if (at[40])
@@ -287,51 +312,56 @@ module awg_host_rx
         else
           udp_add_word <= {pos[0] ? high_byte : rxd, pos[0] ? rxd : 8'h00};
 
+        // ICMP checksum: the identifier, sequence and data that the reply
+        // carries, on the same words as the UDP sum
+        icmp_add_en <= icmp_word_at || payload_word_end;
+
         // ACCEPTANCE
         if (at[20]) begin
-          ip_len_ok    <= ip_len <= 16'd1500;
-          ip_len_short <= ip_len - 16'd20;
+          ip_len_ok      <= ip_len <= 16'd1500;
+          ip_len_short   <= ip_len - 16'd20;
+          icmp_len_ok    <= ip_len >= 16'd28 && ip_len <= 16'(20 + ICMP_MAX_BYTES);
+          icmp_long      <= ip_len > 16'(20 + ICMP_MAX_BYTES);
+          echo_data_len  <= ip_len[10:0] - 11'd28;
+          echo_data_none <= ip_len == 16'd28;
+          echo_data_one  <= ip_len == 16'd29;
         end
         if (at[40]) begin
           // The minimum is under 32, so only the low five bits need a comparison.
-          udp_len_ok   <= !(udp_len[15:5] == '0 && udp_len[4:0] < 5'(8 + MIN_PAYLOAD)) && udp_len == ip_len_short;
-          payload_left <= udp_len[10:0] - 11'd8;
-          payload_size <= udp_len - 16'd8;
+          udp_len_ok     <= !(udp_len[15:5] == '0 && udp_len[4:0] < 5'(8 + MIN_PAYLOAD)) && udp_len == ip_len_short;
+          udp_ready      <= is_ip && mac_us && ip_ok && ip_sum_ok && ip_len_ok && udp_protocol && port_dest_ok;
+          echo_ready     <= is_ip && mac_us && ip_ok && ip_sum_ok && ip_len_ok && icmp_protocol && echo_type
+                            && icmp_len_ok;
+          payload_left   <= icmp_protocol ? echo_data_len : udp_len[10:0] - 11'd8;
+          payload_size   <= icmp_protocol ? {5'b0, echo_data_len} : udp_len - 16'd8;
+          payload_empty  <= icmp_protocol && echo_data_none;
+          payload_single <= icmp_protocol && echo_data_one;
         end
         if (at[41]) begin
           take         <= take_now;
-          payload_on   <= take_now;
-          payload_last <= 1'b0;
+          payload_on   <= take_now && !payload_empty;
+          payload_last <= payload_single;
         end
 
         // REQUEST WORDS
-        if (|at[44:41]) begin
-          wr_pending <= at[41] ? take_now : take;
-          case (1'b1)
-            at[41]: wr_word <= {TAG_FIRST, src_port, payload_size};
-            at[42]: wr_word <= {TAG_DATA, peer_ip};
-            at[43]: wr_word <= {TAG_DATA, src_mac[47:16]};
-            default: wr_word <= {TAG_DATA, src_mac[15:0], 16'h0};
-          endcase
-        end
+        if (|at[44:41]) wr_pending <= at[41] ? take_now : take;
 
         if (payload_byte) begin
           word_buf     <= word_now;
           payload_left <= payload_left - 11'd1;
           payload_last <= payload_left == 11'd2;
           if (payload_last) payload_on <= 1'b0;
-          if (lane == 2'd3 || payload_last) begin
-            wr_pending <= 1'b1;
-            wr_word    <= {TAG_DATA, word_now};
-          end
+          if (payload_last && |at[44:42]) word_held <= 1'b1;
+          else if (lane == 2'd3 || payload_last) wr_pending <= 1'b1;
         end
+
+        if (at[45] && word_held) wr_pending <= 1'b1;
       end
 
       // TRAILER
       if (end2 && end_take) begin
         wr_pending <= !end_overflow;
         trailer    <= 1'b1;
-        wr_word    <= {end_good ? TAG_GOOD : TAG_BAD, 32'h0};
       end
 
       // a frame that met a full FIFO writes nothing more
@@ -339,6 +369,28 @@ module awg_host_rx
       if ((overflow || (wr_pending && fifo_wr_full)) && !(end2 && end_take)) wr_pending <= 1'b0;
     end
   end
+
+  // WORD SELECTION
+  // The word is chosen by position alone and is used only with wr_pending,
+  // which keeps the selection to one level of AND-OR after the header
+  // flags. An echo request sends its identifier in place of the source
+  // port and its sequence beside the source MAC. Its trailer carries the
+  // checksum field and the folded data sum for the engine to check.
+  logic        word_from_data;
+  logic [34:0] first_word, trailer_word, data_word;
+
+  assign word_from_data = !(|at[44:41]) && !end2;
+  assign first_word     = {echo_ready, TAG_FIRST, src_port, payload_size};
+  assign trailer_word   = {1'b0, end_good ? TAG_GOOD : TAG_BAD, end_icmp_check, end_icmp_sum};
+  assign data_word      = {1'b0, TAG_DATA, word_held ? word_buf : word_now};
+
+  always_ff @(posedge clk_rx)
+    wr_word <= ({35{at[41]}} & first_word)
+             | ({35{at[42]}} & {1'b0, TAG_DATA, peer_ip})
+             | ({35{at[43]}} & {1'b0, TAG_DATA, src_mac[47:16]})
+             | ({35{at[44]}} & {1'b0, TAG_DATA, src_mac[15:0], echo_seq})
+             | ({35{end2}} & trailer_word)
+             | ({35{word_from_data}} & data_word);
 
   // A frame that met a full FIFO stops writing, so only a complete frame
   // ever carries a trailer. The engine drops a frame left without one.
@@ -365,11 +417,20 @@ module awg_host_rx
       // With IPv4 options the ports are not at their usual place, so such a
       // datagram to the unit's address counts as an error whatever its port.
       end_for_port <= is_ip && mac_us && ip_dest_ok && udp_protocol && (port_dest_ok || !ihl_five);
-      end_udp_nz   <= udp_checked;
+      // An echo request that is too long but otherwise sound is for a service
+      // the unit does not offer. With options the type is not known, as above.
+      end_for_echo <= is_ip && mac_us && ip_dest_ok && icmp_protocol
+                      && (!ihl_five || (echo_type && !(ip_ok && ip_sum_ok && ip_len_ok && icmp_long)));
+      end_udp_nz   <= udp_checked && udp_protocol;
       end_udp_sum  <= udp_sum;
+      end_icmp_fold  <= {1'b0, icmp_sum[15:0]} + {7'b0, icmp_sum[25:16]};
+      end_icmp_check <= icmp_check;
     end
 
-    if (end0) end_udp_fold <= {1'b0, end_udp_sum[15:0]} + {7'b0, end_udp_sum[25:16]};
+    if (end0) begin
+      end_udp_fold <= {1'b0, end_udp_sum[15:0]} + {7'b0, end_udp_sum[25:16]};
+      end_icmp_sum <= end_icmp_fold[15:0] + {15'b0, end_icmp_fold[16]};
+    end
     if (end1) begin
       end_udp_ok <= !end_udp_nz || end_udp_fold == 17'h0FFFF;
     end
@@ -380,7 +441,8 @@ module awg_host_rx
   // ARP AND COUNTS
   // A frame with a bad FCS, a GMII error or a bad length is an error
   // wherever it was sent. A good frame is an error only if it was addressed
-  // to the unit's UDP port, and is otherwise for another host or service.
+  // to the unit's UDP port or echo service, and is otherwise for another
+  // host or service.
   logic [7:0] answered_count, dropped_count, other_count;
   logic       answered_event, dropped_event, other_event, arp_push, end_intact;
 
@@ -396,8 +458,8 @@ module awg_host_rx
     answered_event <= arp_push && !arp_wr_full;
     dropped_event  <= (trailer && (!end_good || end_overflow || fifo_wr_full))
                       || (arp_push && arp_wr_full)
-                      || (end2 && !end_take && (!end_intact || end_for_port));
-    other_event    <= end2 && !end_take && end_intact && !end_for_port && !end_arp;
+                      || (end2 && !end_take && (!end_intact || end_for_port || end_for_echo));
+    other_event    <= end2 && !end_take && end_intact && !end_for_port && !end_for_echo && !end_arp;
 
     if (por_rx) begin
       answered_count <= '0;

@@ -1,4 +1,4 @@
-// Transmit framer for responses and ARP replies.
+// Transmit framer for responses, echo replies and ARP replies.
 module awg_host_tx
   import awg_host_pkg::*;
 #(
@@ -22,20 +22,23 @@ module awg_host_tx
   output logic        gmii_tx_er
 );
 
-  localparam logic [19:0] HEADER_SUM = 20'h4500 + 20'h4000 + 20'h4011
-                                       + {4'b0, IP_ADDR[31:16]} + {4'b0, IP_ADDR[15:0]};
+  localparam logic [19:0] HEADER_SUM_UDP  = 20'h4500 + 20'h4000 + 20'h4011
+                                            + {4'b0, IP_ADDR[31:16]} + {4'b0, IP_ADDR[15:0]};
+  localparam logic [19:0] HEADER_SUM_ECHO = HEADER_SUM_UDP - 20'h00010;
 
   typedef enum logic [3:0] {IDLE, META, SUM0, SUM1, SUM2, PREAMBLE, HEADER, PAYLOAD, PAD, FCS, GAP} tx_state_t;
   tx_state_t state;
 
   // FRAME FIELDS
-  logic        is_arp;
+  // An echo reply puts its checksum, identifier and sequence in the three
+  // header words that follow the UDP source port of a response.
+  logic        is_arp, is_echo;
   logic [47:0] peer_mac;
   logic [31:0] peer_ip;
-  logic [15:0] peer_port, payload_len;
+  logic [15:0] peer_port, payload_len, echo_check, echo_seq;
   logic [1:0]  meta_index;
-  logic [15:0] ip_total, udp_len, ip_checksum;
-  logic [19:0] sum_a, sum_b;
+  logic [15:0] ip_total, field36, field38, field40, ip_checksum;
+  logic [19:0] sum_a, sum_b, header_base;
   logic [4:0]  pad_len;         // bytes of padding up to the 60-byte minimum
 
   logic [1:0]  tag;
@@ -50,8 +53,10 @@ module awg_host_tx
   logic [12:0] payload_load, pad_load;     // segment loads prepared before the frame
   // The header byte is chosen in two registered steps, eight bytes of a
   // group first, for ARP and UDP apart, and then the group and the kind, so
-  // header_index runs two bytes ahead.
+  // header_index runs two bytes ahead. header_pick is its low three bits
+  // one-hot, so the first step is an AND-OR of registers.
   logic [5:0]  header_index;
+  logic [7:0]  header_pick;
   logic [2:0]  group_late;
   logic [7:0]  header_arp [6];
   logic [7:0]  header_udp [6];
@@ -63,6 +68,7 @@ module awg_host_tx
   logic        fetched, pay_valid, meta_phase;
   logic [31:0] meta_word;
   logic        meta_first, pay_first;   // the header word and the fetched word start a response
+  logic        meta_echo;               // the header word is the echo word of a reply
 
   // Pops depend on registered state only.
   assign arp_pop = !rst_tx && state == IDLE && !arp_empty;
@@ -114,7 +120,7 @@ module awg_host_tx
         6'd17: b = ip_total[7:0];
         6'd20: b = 8'h40;
         6'd22: b = 8'd64;
-        6'd23: b = 8'd17;
+        6'd23: b = is_echo ? 8'd1 : 8'd17;
         6'd24: b = ip_checksum[15:8];
         6'd25: b = ip_checksum[7:0];
         6'd26: b = IP_ADDR[31:24];
@@ -122,15 +128,25 @@ module awg_host_tx
         6'd28: b = IP_ADDR[15:8];
         6'd29: b = IP_ADDR[7:0];
         6'd30, 6'd31, 6'd32, 6'd33: b = peer_ip[31 - 8*ip_lane -: 8];
-        6'd34: b = UDP_PORT[15:8];
-        6'd35: b = UDP_PORT[7:0];
-        6'd36: b = peer_port[15:8];
-        6'd37: b = peer_port[7:0];
-        6'd38: b = udp_len[15:8];
-        6'd39: b = udp_len[7:0];
+        6'd34: b = is_echo ? 8'h00 : UDP_PORT[15:8];
+        6'd35: b = is_echo ? 8'h00 : UDP_PORT[7:0];
+        6'd36: b = field36[15:8];
+        6'd37: b = field36[7:0];
+        6'd38: b = field38[15:8];
+        6'd39: b = field38[7:0];
+        6'd40: b = field40[15:8];
+        6'd41: b = field40[7:0];
         default: ;
       endcase
     end
+    return b;
+  endfunction
+
+  function automatic logic [7:0] picked_byte(input logic [2:0] group, input logic [7:0] pick, input logic arp);
+    logic [7:0] b;
+    b = '0;
+    for (int k = 0; k < 8; k++)
+      if (pick[k]) b |= header_byte({group, 3'(k)}, arp);
     return b;
   endfunction
 
@@ -139,16 +155,22 @@ module awg_host_tx
     return {value == 11'd1, value == 11'd2, value - 11'd1};
   endfunction
 
+  // The load of the segment after the current one is kept in a register,
+  // set when the current one is loaded, so the count has a three-way choice
+  // and no state decode in front of it. Payload and padding can be a
+  // single byte long, so it cannot wait for the segment to start.
+  logic        counting;
+  logic [12:0] segment_next;
+
+  assign counting = state inside {PREAMBLE, HEADER, PAYLOAD, PAD, FCS};
+
   always_comb begin
-    {zero_next, one_next, count_next} = {count_one, count == 11'd2, count - 11'd1};
-    case (state)
-      IDLE, META, SUM0, SUM1, SUM2, GAP: {zero_next, one_next, count_next} = load(11'd8);
-      PREAMBLE: if (count_zero) {zero_next, one_next, count_next} = load(11'd42);
-      HEADER:  if (count_zero) {zero_next, one_next, count_next} = has_payload ? payload_load : pad_load;
-      PAYLOAD: if (count_zero) {zero_next, one_next, count_next} = has_pad ? pad_load : load(11'd4);
-      PAD: if (count_zero) {zero_next, one_next, count_next} = load(11'd4);
-      default: ;
-    endcase
+    if (!counting)
+      {zero_next, one_next, count_next} = load(11'd8);
+    else if (count_zero)
+      {zero_next, one_next, count_next} = segment_next;
+    else
+      {zero_next, one_next, count_next} = {count_one, count == 11'd2, count - 11'd1};
   end
 
   always_ff @(posedge clk_tx) begin
@@ -159,6 +181,15 @@ module awg_host_tx
     has_pad      <= pad_len != 0;
     payload_load <= load(payload_len[10:0]);
     pad_load     <= load(11'(pad_len));
+
+    if (!counting)
+      segment_next <= load(11'd42);
+    else if (count_zero)
+      case (state)
+        PREAMBLE: segment_next <= has_payload ? payload_load : pad_load;
+        HEADER:   segment_next <= has_payload && has_pad ? pad_load : load(11'd4);
+        default:  segment_next <= load(11'd4);
+      endcase
   end
 
   // STAGE 1: BYTE SELECTION
@@ -169,8 +200,8 @@ module awg_host_tx
 
   always_ff @(posedge clk_tx) begin
     for (int g = 0; g < 6; g++) begin
-      header_arp[g] <= header_byte({3'(g), header_index[2:0]}, 1'b1);
-      header_udp[g] <= header_byte({3'(g), header_index[2:0]}, 1'b0);
+      header_arp[g] <= picked_byte(3'(g), header_pick, 1'b1);
+      header_udp[g] <= picked_byte(3'(g), header_pick, 1'b0);
     end
     group_late        <= header_index[5:3];
     header_next       <= is_arp ? header_arp[group_late] : header_udp[group_late];
@@ -218,6 +249,7 @@ module awg_host_tx
               gap_count  <= '0;
               meta_word  <= rsp_data[31:0];
               meta_first <= tag == TAG_FIRST;
+              meta_echo  <= tag == TAG_ECHO;
               meta_phase <= 1'b1;
             end
           end else begin
@@ -225,7 +257,15 @@ module awg_host_tx
             meta_index <= meta_index + 2'd1;
             case (meta_index)
               2'd0: if (!meta_first) meta_index <= 2'd0;
-              2'd1: peer_ip <= meta_word[31:0];
+              // the echo word of an echo reply comes between its first two
+              2'd1:
+                if (meta_echo) begin
+                  is_echo                <= 1'b1;
+                  {echo_check, echo_seq} <= meta_word[31:0];
+                  meta_index             <= 2'd1;
+                end else begin
+                  peer_ip <= meta_word[31:0];
+                end
               2'd2: peer_mac[47:16] <= meta_word[31:0];
               2'd3: begin
                 peer_mac[15:0] <= meta_word[31:16];
@@ -235,6 +275,7 @@ module awg_host_tx
             endcase
             // a new response start means the one in progress was cut short
             if (meta_first) begin
+              is_echo     <= 1'b0;
               peer_port   <= meta_word[31:16];
               payload_len <= meta_word[15:0];
               meta_index  <= 2'd1;
@@ -243,15 +284,18 @@ module awg_host_tx
           end
 
         SUM0: begin
-          ip_total <= payload_len + 16'd28;
-          udp_len  <= payload_len + 16'd8;
-          sum_b    <= {4'b0, peer_ip[31:16]} + {4'b0, peer_ip[15:0]};
-          pad_len  <= payload_len < 16'd18 ? 5'(18 - payload_len[4:0]) : 5'd0;
-          state    <= SUM1;
+          ip_total    <= payload_len + 16'd28;
+          field36     <= is_echo ? echo_check : peer_port;
+          field38     <= is_echo ? peer_port : payload_len + 16'd8;
+          field40     <= is_echo ? echo_seq : 16'h0;
+          header_base <= is_echo ? HEADER_SUM_ECHO : HEADER_SUM_UDP;
+          sum_b       <= {4'b0, peer_ip[31:16]} + {4'b0, peer_ip[15:0]};
+          pad_len     <= payload_len < 16'd18 ? 5'(18 - payload_len[4:0]) : 5'd0;
+          state       <= SUM1;
         end
 
         SUM1: begin
-          sum_a <= HEADER_SUM + {4'b0, ip_total} + sum_b;
+          sum_a <= header_base + {4'b0, ip_total} + sum_b;
           state <= SUM2;
         end
 
@@ -264,6 +308,7 @@ module awg_host_tx
           s1_valid     <= 1'b1;
           s1_byte      <= count_zero ? 8'hD5 : 8'h55;
           header_index <= count_one ? 6'd1 : count_zero ? 6'd2 : 6'd0;
+          header_pick  <= count_one ? 8'b0000_0010 : count_zero ? 8'b0000_0100 : 8'b0000_0001;
           if (count_zero) begin
             state <= HEADER;
           end
@@ -275,6 +320,7 @@ module awg_host_tx
           s1_first     <= count == 11'd41;
           s1_byte      <= header_next;
           header_index <= header_index + 6'd1;
+          header_pick  <= {header_pick[6:0], header_pick[7]};
           fetch        <= count_one && has_payload;
           if (count_zero) begin
             lane <= '0;
@@ -349,6 +395,7 @@ module awg_host_tx
         state     <= GAP;
         if (pay_valid) begin
           resume      <= 1'b1;
+          is_echo     <= 1'b0;
           peer_port   <= pay_word[31:16];
           payload_len <= pay_word[15:0];
           meta_index  <= 2'd1;
