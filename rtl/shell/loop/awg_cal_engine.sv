@@ -9,6 +9,7 @@ module awg_cal_engine (
   output logic               busy,
   output logic               done,
   output logic               ok,
+  output logic [1:0]         fail_cause,     // 1 check or clamp, 2 ADC overrange
   input  logic [3:0]         variant,
 
   // SETTINGS
@@ -35,6 +36,10 @@ module awg_cal_engine (
   input  logic signed [53:0] cross_im,
   input  logic [52:0]        power_a,
   input  logic [52:0]        power_b,
+
+  // ADC OVERRANGE
+  input  logic               adc_valid,
+  input  logic [1:0]         adc_or,
 
   // REGION BUS
   output logic               bm_valid,
@@ -366,6 +371,46 @@ module awg_cal_engine (
   always_ff @(posedge clk)
     math_idle <= !math_busy && !issue && !math_init && !math_measure && !math_registers && !math_late;
 
+  // OVERRANGE WINDOW
+  // The counted DDC outputs are formed from samples 64 settle to 64 (settle + count - 1) + 735
+  // of the measurement, which are the blocks of 32 samples 2 settle to
+  // 2 (settle + count) + 20. Overrange is watched on those samples only, so settling and
+  // the switch moves between shots never fail a calibration.
+  logic [4:0]  block_sample;
+  logic [8:0]  blocks_before;
+  logic [17:0] blocks_inside;
+  logic        before_zero, inside_zero;
+  logic        overranged;       // seen in this calibration
+
+  always_ff @(posedge clk) begin
+    if (rx_start) begin
+      block_sample  <= '0;
+      blocks_before <= {rx_settle, 1'b0};
+      blocks_inside <= {1'b0, rx_count, 1'b0} + 18'd21;
+      before_zero   <= rx_settle == '0;
+      inside_zero   <= 1'b0;
+    end else if (adc_valid) begin
+      block_sample <= block_sample + 5'd1;
+      if (block_sample == 5'd31) begin
+        if (!before_zero) begin
+          blocks_before <= blocks_before - 9'd1;
+          before_zero   <= blocks_before == 9'd1;
+        end else if (!inside_zero) begin
+          blocks_inside <= blocks_inside - 18'd1;
+          inside_zero   <= blocks_inside == 18'd1;
+        end
+      end
+    end
+
+    if (rst || (state == EN_IDLE && start))
+      overranged <= 1'b0;
+    else if (adc_valid && !rx_start && play && before_zero && !inside_zero && adc_or != 2'b00)
+      overranged <= 1'b1;
+
+    if (rst)
+      inside_zero <= 1'b1;
+  end
+
   // SEQUENCE
   // An abort is acted on at the next safe point: the end of a burst or of a
   // wait. The kept values are written back from there.
@@ -383,6 +428,7 @@ module awg_cal_engine (
       busy       <= 1'b0;
       done       <= 1'b0;
       ok         <= 1'b0;
+      fail_cause <= 2'd0;
       stopping   <= 1'b0;
       restoring  <= 1'b0;
       math_abort <= 1'b0;
@@ -445,6 +491,7 @@ module awg_cal_engine (
           if (start) begin
             busy       <= 1'b1;
             ok         <= 1'b0;
+            fail_cause <= 2'd0;
             stopping   <= 1'b0;
             restoring  <= 1'b0;
             kept_count <= '0;
@@ -462,8 +509,9 @@ module awg_cal_engine (
             math_init <= 1'b1;
             enter(EN_READ);
           end else begin
-            busy  <= 1'b0;
-            done  <= 1'b1;
+            busy       <= 1'b0;
+            done       <= 1'b1;
+            fail_cause <= 2'd1;
             enter(EN_IDLE);
           end
 
@@ -550,9 +598,10 @@ module awg_cal_engine (
             enter(leave ? EN_RESTORE : EN_TUNE);
           end
 
+        // Overrange fails the calibration whatever the checks found.
         EN_FINAL:
           if (stopping || math_idle)
-            enter(!stopping && math_valid ? EN_CORRECT : EN_RESTORE);
+            enter(!stopping && math_valid && !overranged ? EN_CORRECT : EN_RESTORE);
 
         EN_CORRECT:
           if (burst_over)
@@ -572,6 +621,8 @@ module awg_cal_engine (
               busy      <= 1'b0;
               done      <= 1'b1;
               ok        <= !restoring;
+              if (restoring && !stopping)
+                fail_cause <= overranged ? 2'd2 : 2'd1;
               loop_sel  <= '0;
               late_half <= 1'b0;
               enter(EN_IDLE);

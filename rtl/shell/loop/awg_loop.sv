@@ -7,6 +7,7 @@ module awg_loop (
   input  logic [13:0]  adc_a,
   input  logic [13:0]  adc_b,
   input  logic         adc_valid,
+  input  logic [1:0]   adc_or,          // overrange A, B
   input  logic [31:0]  lo_a,
   input  logic [31:0]  lo_b,
 
@@ -16,6 +17,7 @@ module awg_loop (
   output logic         busy,
   output logic         done,
   output logic         ok,
+  output logic [1:0]   fail_cause,
   input  logic [3:0]   variant,
 
   // SETTINGS
@@ -58,10 +60,11 @@ module awg_loop (
 
   awg_cal_engine u_engine (
     .clk (clk_sample), .rst (rst_sample),
-    .start, .abort, .busy, .done, .ok, .variant,
+    .start, .abort, .busy, .done, .ok, .fail_cause, .variant,
     .tone_1, .tone_2, .tone_3, .freq, .level, .count, .settle,
     .loop_sel, .shot_start, .late_half, .play,
     .rx_start, .rx_settle, .rx_count, .rx_done, .cross_re, .cross_im, .power_a, .power_b,
+    .adc_valid, .adc_or,
     .bm_valid, .bm_ready, .bm_write, .bm_addr, .bm_wdata, .bm_rvalid, .bm_rdata
   );
 
