@@ -10,8 +10,6 @@ lint_off -rule UNUSEDPARAM -file "rtl/common/*_pkg.sv"
 lint_off -rule PINCONNECTEMPTY -file "rtl/top/awg_top.sv"
 
 // FIELDS AND FLAGS WITH NO READER
-// The overrange bits are not read. Calibration drives the ADCs near -6 dBFS, and clipping would only add harmonics that the DDC removes.
-lint_off -rule UNUSEDSIGNAL -file "rtl/shell/awg_shell.sv" -match "*'adc_or_q'*"
 lint_off -rule UNUSEDSIGNAL -file "rtl/shell/awg_bridge.sv" -match "*'rsp_full'*"
 lint_off -rule UNUSEDSIGNAL -file "rtl/shell/awg_sequencer.sv" -match "*'step_word0'*"
 lint_off -rule UNUSEDSIGNAL -file "rtl/shell/awg_trigger.sv" -match "*'trig_ctrl'*"

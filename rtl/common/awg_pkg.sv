@@ -24,7 +24,8 @@ package awg_pkg;
     ST_ARMED       = 3'd1,
     ST_PLAYING     = 3'd2,
     ST_CALIBRATING = 3'd3,
-    ST_FALLBACK    = 3'd4
+    ST_FALLBACK    = 3'd4,
+    ST_ARMING      = 3'd5
   } seq_state_t;
 
   // HOST STATUS CODES

@@ -41,7 +41,11 @@ module awg_regs
   input  logic [31:0] state_word,
   input  logic [31:0] shots_done,
   input  logic [15:0] trig_missed,
+  input  logic [1:0]  fb_status,
+  input  logic [31:0] fb_branches,
+  input  logic [31:0] fb_pulses,
   input  logic        busy,           // arming, armed, playing or calibrating
+  input  logic        guard_running,  // calibrate waits for the guard after a shot
   input  logic        in_fallback,
   input  logic [3:0]  loop_live,
   output logic        cmd_arm,
@@ -54,6 +58,11 @@ module awg_regs
   output logic [31:0] step_word0,
   output logic [31:0] step_word1,
   output logic [3:0]  variant,        // REGION_ID, read after every sample reset
+  output logic        correction_written,
+
+  // ADC
+  input  logic [1:0]  adc_or,
+  input  logic        adc_valid,
 
   // SETTINGS
   output logic [31:0] shots,
@@ -103,6 +112,8 @@ module awg_regs
   // execute cycle then sees a few flags only.
   logic in_shell, in_program, in_region, in_cal_settings;
   logic sel_shots, sel_start_delay, sel_trig_ctrl, sel_holdoff, sel_loop, sel_cmd, sel_setting;
+  logic sel_overrange;
+  logic correction;             // DELAY, NCO_OFFSET, DELAY_Q or CAL_SKEW of a lane or pair
   logic small_value;            // wdata below 8, so wdata[2:0] is the CMD code
   logic [2:0] command_code;
   logic [3:0] read_select;
@@ -111,19 +122,30 @@ module awg_regs
   // with in_shell.
   function automatic logic [3:0] read_code(input logic [7:0] a);
     case (a)
-      A_ID[7:0]:           return 4'd1;
-      A_STATE[7:0]:        return 4'd2;
-      A_SHOTS_DONE[7:0]:   return 4'd3;
-      A_SHOTS[7:0]:        return 4'd4;
-      A_START_DELAY[7:0]:  return 4'd5;
-      A_TRIG_CTRL[7:0]:    return 4'd6;
-      A_TRIG_HOLDOFF[7:0]: return 4'd7;
-      A_LOOP[7:0]:         return 4'd8;
-      A_EXECUTED[7:0]:     return 4'd10;
-      A_TRIG_MISSED[7:0]:  return 4'd11;
-      default:             return a[7:4] == 4'h1 ? 4'd9 : 4'd0;
+      A_ID[7:0]:             return 4'd1;
+      A_STATE[7:0]:          return 4'd2;
+      A_SHOTS_DONE[7:0]:     return 4'd3;
+      A_SHOTS[7:0]:          return 4'd4;
+      A_START_DELAY[7:0]:    return 4'd5;
+      A_TRIG_CTRL[7:0]:      return 4'd6;
+      A_TRIG_HOLDOFF[7:0]:   return 4'd7;
+      A_LOOP[7:0]:           return 4'd8;
+      A_EXECUTED[7:0]:       return 4'd10;
+      A_TRIG_MISSED[7:0]:    return 4'd11;
+      A_FB_STATUS[7:0]:      return 4'd12;
+      A_FB_BRANCHES[7:0]:    return 4'd13;
+      A_FB_PULSES[7:0]:      return 4'd14;
+      A_ADC_OVERRANGE[7:0]:  return 4'd15;
+      default:               return a[7:4] == 4'h1 ? 4'd9 : 4'd0;
     endcase
   endfunction
+
+  // Variant B has four pairs and the Q lane registers of each.
+  logic lane_slot, correction_offset;
+
+  assign lane_slot         = variant == 4'hB ? addr[18:17] == 2'b00 : !addr[18];
+  assign correction_offset = addr[14:0] inside {15'h1000, 15'h1001} ||
+                             (variant == 4'hB && addr[14:0] inside {15'h1008, 15'h100C});
 
   always_ff @(posedge clk_sample)
     if (state == RG_DECODE) begin
@@ -137,6 +159,8 @@ module awg_regs
       sel_holdoff     <= addr[7:0] == A_TRIG_HOLDOFF[7:0];
       sel_loop        <= addr[7:0] == A_LOOP[7:0];
       sel_cmd         <= addr[7:0] == A_CMD[7:0];
+      sel_overrange   <= addr[7:0] == A_ADC_OVERRANGE[7:0];
+      correction      <= addr[19] && lane_slot && correction_offset;
       sel_setting     <= addr[7:0] inside {A_SHOTS[7:0], A_START_DELAY[7:0], A_TRIG_CTRL[7:0],
                                            A_TRIG_HOLDOFF[7:0], A_LOOP[7:0]};
       small_value     <= wdata[31:3] == '0;
@@ -144,7 +168,7 @@ module awg_regs
       read_select     <= read_code(addr[7:0]);
     end
 
-  logic arm_request, calibrate_request, abort_request, reset_request;
+  logic arm_request, calibrate_request, abort_request, reset_request, overrange_request;
   logic needs_idle;     // a memory or setting write, refused while busy
 
   always_ff @(posedge clk_sample)
@@ -153,6 +177,7 @@ module awg_regs
       calibrate_request <= in_shell && sel_cmd && small_value && command_code == 3'(CMD_CALIBRATE);
       abort_request     <= in_shell && sel_cmd && small_value && command_code == 3'(CMD_ABORT);
       reset_request     <= in_shell && sel_cmd && small_value && command_code == 3'(CMD_RESET);
+      overrange_request <= in_shell && sel_overrange;
       needs_idle        <= (in_shell && sel_setting) || in_cal_settings || in_program || in_region;
     end
 
@@ -162,9 +187,11 @@ module awg_regs
   logic [7:0] write_status;
 
   always_comb
-    if (arm_request || calibrate_request)
+    if (arm_request)
       write_status = in_fallback ? HS_FALLBACK : busy ? HS_BUSY : HS_OK;
-    else if (abort_request)
+    else if (calibrate_request)
+      write_status = in_fallback ? HS_FALLBACK : busy || guard_running ? HS_BUSY : HS_OK;
+    else if (abort_request || overrange_request)
       write_status = HS_OK;
     else if (reset_request)
       write_status = HS_RESET;
@@ -179,8 +206,9 @@ module awg_regs
   // do not wait for the status code to be formed and compared.
   logic write_accepted;
 
-  assign write_accepted = arm_request || calibrate_request ? !in_fallback && !busy :
-                          abort_request || (!reset_request && needs_idle && !busy);
+  assign write_accepted = arm_request       ? !in_fallback && !busy :
+                          calibrate_request ? !in_fallback && !busy && !guard_running :
+                          abort_request || overrange_request || (!reset_request && needs_idle && !busy);
 
   // A write takes effect and is answered in the cycle after its execute
   // cycle, the cycle in which the region boundary register takes a region
@@ -194,31 +222,43 @@ module awg_regs
   // PROGRAM MEMORY
   // One read port serves the sequencer and the host, with the sequencer
   // first. A second read port would double the block RAMs. Word 0 keeps
-  // only its defined fields (reserved bits read 0), and every memory is at
-  // most 18 bits wide, so each is one block RAM. The block RAM output
-  // register is followed by a fabric register, because the memories and
-  // the sequencer are placed apart. Writes are refused while the sequencer
-  // fetches.
-  logic [17:0] fields_read;
+  // only its 29 defined bits (reserved bits read 0) in two memories, word 1
+  // takes two more, and every memory is at most 18 bits wide, so each is
+  // one block RAM. The block RAM output register is followed by a fabric
+  // register, because the memories and the sequencer are placed apart.
+  // Writes are refused while the sequencer fetches.
+  logic [28:0] fields_write;
   logic [9:0]  program_read_addr;
   logic        program_write;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [17:0] low_read, high_read;          // 17:16 unused
-  logic [17:0] fields_idle, low_idle, high_idle;
+  logic [17:0] fields_low_read, fields_high_read;   // 17:11 of the high half unused
+  logic [17:0] low_read, high_read;                 // 17:16 unused
+  logic [17:0] fields_low_idle, fields_high_idle, low_idle, high_idle;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  assign fields_write      = {wdata[31:30], wdata[26:0]};
   assign program_write     = commit && in_program;
   assign program_read_addr = step_read ? step_addr : addr[10:1];
 
-  awg_bram #(.WIDTH(18)) u_program_fields (
+  awg_bram #(.WIDTH(18)) u_program_fields_low (
     .clk     (clk_sample),
     .write_a (program_write && !addr[0]),
     .addr_a  (addr[10:1]),
-    .wdata_a ({wdata[31], wdata[23:16], wdata[8:0]}),
-    .rdata_a (fields_idle),
+    .wdata_a (fields_write[17:0]),
+    .rdata_a (fields_low_idle),
     .addr_b  (program_read_addr),
-    .rdata_b (fields_read)
+    .rdata_b (fields_low_read)
+  );
+
+  awg_bram #(.WIDTH(18)) u_program_fields_high (
+    .clk     (clk_sample),
+    .write_a (program_write && !addr[0]),
+    .addr_a  (addr[10:1]),
+    .wdata_a ({7'd0, fields_write[28:18]}),
+    .rdata_a (fields_high_idle),
+    .addr_b  (program_read_addr),
+    .rdata_b (fields_high_read)
   );
 
   awg_bram #(.WIDTH(18)) u_program_low (
@@ -242,7 +282,7 @@ module awg_regs
   );
 
   always_ff @(posedge clk_sample) begin
-    step_word0 <= {fields_read[17], 7'd0, fields_read[16:9], 7'd0, fields_read[8:0]};
+    step_word0 <= {fields_high_read[10:9], 3'd0, fields_high_read[8:0], fields_low_read};
     step_word1 <= {high_read[15:0], low_read[15:0]};
   end
 
@@ -299,6 +339,29 @@ module awg_regs
       if (sel_loop)        loop_setting <= wdata[3:0];
     end
 
+  // ADC OVERRANGE
+  // A sample in the cycle of a clearing write sets its bit again.
+  logic [1:0] overrange;
+
+  always_ff @(posedge clk_sample)
+    if (rst_sample) begin
+      overrange <= '0;
+    end else begin
+      if (setting_write && sel_overrange)
+        overrange <= (overrange & ~wdata[1:0]) | (adc_valid ? adc_or : 2'b00);
+      else
+        overrange <= overrange | (adc_valid ? adc_or : 2'b00);
+    end
+
+  // CALIBRATION VALID
+  // A host write of a correction makes the calibration stale. The engine's
+  // own writes never pass through commit.
+  always_ff @(posedge clk_sample)
+    if (rst_sample)
+      correction_written <= 1'b0;
+    else
+      correction_written <= commit && in_region && correction;
+
   // SHELL REGISTER READ
   // Two stages, with the calibration settings apart from the rest, so that
   // neither half of the read multiplexer limits clk_sample.
@@ -317,6 +380,10 @@ module awg_regs
       4'd8:    misc_read <= {28'd0, loop_live};
       4'd10:   misc_read <= {16'd0, executed};
       4'd11:   misc_read <= {16'd0, trig_missed};
+      4'd12:   misc_read <= {30'd0, fb_status};
+      4'd13:   misc_read <= fb_branches;
+      4'd14:   misc_read <= fb_pulses;
+      4'd15:   misc_read <= {30'd0, overrange};
       default: misc_read <= '0;
     endcase
   end

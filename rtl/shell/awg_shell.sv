@@ -33,7 +33,7 @@ module awg_shell #(
   output logic         trig_del_loadn,  // DELAYF control
   output logic         trig_del_move,
   output logic         trig_del_dir,
-  output logic         trig_out,        // clk_sample, to the output register
+  output logic [1:0]   trig_out,        // {falling half, rising half} to the output DDR cell
 
   // ADC
   input  logic [13:0]  adc_a,           // clk_sample, from the input registers
@@ -132,10 +132,39 @@ module awg_shell #(
     .rsp_valid, .rsp_rdata, .rsp_status
   );
 
+  // ADC INPUT REGISTERS
+  // The ADC data carry adc_phase, which marks the cycles that hold a new
+  // sample, through the input register. Both LO phases take one register
+  // each, so the offset between LO and ADC data is the same for both ADCs.
+  logic        adc_phase;
+  logic [13:0] adc_a_q, adc_b_q;
+  logic [1:0]  adc_or_q;
+  logic        adc_valid_q;
+  logic [31:0] lo_a_q, lo_b_q;
+
+  always_ff @(posedge clk_sample)
+    if (rst_sample)
+      adc_phase <= 1'b0;
+    else
+      adc_phase <= !adc_phase;
+
+  always_ff @(posedge clk_sample) begin
+    adc_enc     <= !adc_phase;
+    adc_a_q     <= adc_a;
+    adc_b_q     <= adc_b;
+    adc_or_q    <= adc_or;
+    adc_valid_q <= adc_phase;
+    lo_a_q      <= lo_phase_a;
+    lo_b_q      <= lo_phase_b;
+  end
+
   // REGISTERS
   logic [31:0] state_word, shots_done;
-  logic        busy, in_fallback, active, arm_taken;
+  logic        busy, guard_running, in_fallback, active, arm_taken;
   logic [15:0] trig_missed;
+  logic [1:0]  fb_status;
+  logic [31:0] fb_branches, fb_pulses;
+  logic        correction_written;
   logic [3:0]  loop_setting;
   logic        cmd_arm, cmd_abort, abort_next, cmd_calibrate;
   logic [9:0]  step_addr;
@@ -159,21 +188,25 @@ module awg_shell #(
     .bus_addr, .bus_wdata, .bus_write, .bus_read, .bus_rdata, .bus_rvalid,
     .engine_valid, .engine_ready, .engine_write, .engine_addr, .engine_wdata,
     .engine_rvalid, .engine_rdata,
-    .state_word, .shots_done, .trig_missed, .busy, .in_fallback,
+    .state_word, .shots_done, .trig_missed, .fb_status, .fb_branches, .fb_pulses,
+    .busy, .guard_running, .in_fallback,
     .loop_live({loop_sel, loop_en}),
     .cmd_arm, .cmd_abort, .abort_next, .cmd_calibrate, .cmd_reset(sample_command),
-    .step_addr, .step_read, .step_word0, .step_word1, .variant,
+    .step_addr, .step_read, .step_word0, .step_word1, .variant, .correction_written,
+    .adc_or (adc_or_q), .adc_valid (adc_valid_q),
     .shots, .start_delay, .trig_ctrl, .trig_holdoff, .loop_setting,
     .cal_tone_1, .cal_tone_2, .cal_tone_3, .cal_freq, .cal_level, .cal_count, .cal_settle
   );
 
   // SEQUENCER
   logic       fallback_sample;
-  logic       ready, may_move, fire, fire_late, delay_settled;
+  logic       ready, may_move, in_guard, fire, fire_late, cancel, delay_settled;
+  logic       symbol_valid, symbol_bit, shot_end, symbol_missed;
   logic       abort_mute;
   logic [8:0] seq_hop_index;
   logic       seq_hop_load, seq_hop_apply, seq_play, seq_shot_start, seq_late_half;
   logic       cal_start, cal_abort, cal_busy, cal_done, cal_ok;
+  logic [1:0] cal_fail_cause;
   logic [2:0] cal_loop_sel;
 
   awg_sync #(.WIDTH(1), .STAGES(2)) u_fallback_sync (
@@ -183,11 +216,13 @@ module awg_shell #(
   awg_sequencer u_sequencer (
     .clk_sample, .rst_sample,
     .cmd_arm, .cmd_abort, .abort_next, .cmd_calibrate,
-    .fallback(fallback_sample), .shots, .loop_setting,
+    .fallback(fallback_sample), .shots, .loop_setting, .correction_written,
     .step_addr, .step_read, .step_word0, .step_word1,
-    .delay_settled, .ready, .may_move, .fire, .fire_late,
-    .state_word, .shots_done, .busy, .in_fallback, .active, .arm_taken, .abort_mute,
-    .cal_start, .cal_abort, .cal_busy, .cal_done, .cal_ok, .cal_loop_sel,
+    .delay_settled, .ready, .may_move, .in_guard, .fire, .fire_late, .cancel,
+    .symbol_valid, .symbol_bit, .shot_end, .symbol_missed,
+    .state_word, .shots_done, .fb_status, .fb_branches, .busy, .guard_running, .in_fallback,
+    .active, .arm_taken, .abort_mute,
+    .cal_start, .cal_abort, .cal_busy, .cal_done, .cal_ok, .cal_fail_cause, .cal_loop_sel,
     .hop_index(seq_hop_index), .hop_load(seq_hop_load), .hop_apply(seq_hop_apply),
     .play(seq_play), .shot_start(seq_shot_start), .late_half(seq_late_half),
     .marker_rise, .marker_fall, .loop_en, .loop_sel
@@ -196,44 +231,24 @@ module awg_shell #(
   // TRIGGER
   awg_trigger u_trigger (
     .clk_sample, .rst_sample,
-    .trig_capture, .start_delay, .trig_ctrl, .trig_holdoff, .ready, .may_move,
-    .active, .arm_taken, .missed(trig_missed),
-    .fire, .fire_late, .delay_settled,
+    .trig_capture, .start_delay, .trig_ctrl, .trig_holdoff,
+    .ready, .may_move, .in_guard, .arm_taken, .arm_next(cmd_arm),
+    .abort_next,
+    .shot_start(seq_shot_start), .shot_end, .symbol_missed,
+    .fire, .fire_late, .cancel, .symbol_valid, .symbol_bit, .delay_settled,
+    .missed(trig_missed), .pulses(fb_pulses),
     .trig_out, .trig_del_loadn, .trig_del_move, .trig_del_dir
   );
 
   // LOOPBACK UNIT
-  // The ADC data carry adc_phase, which marks the cycles that hold a new
-  // sample, through the input register. Both LO phases take one register
-  // each, so the offset between LO and ADC data is the same for both ADCs.
-  logic        adc_phase;
-  logic [13:0] adc_a_q, adc_b_q;
-  logic [1:0]  adc_or_q;
-  logic        adc_valid_q;
-  logic [31:0] lo_a_q, lo_b_q;
-  logic        cal_shot_start, cal_late_half, cal_play;
-
-  always_ff @(posedge clk_sample)
-    if (rst_sample)
-      adc_phase <= 1'b0;
-    else
-      adc_phase <= !adc_phase;
-
-  always_ff @(posedge clk_sample) begin
-    adc_enc     <= !adc_phase;
-    adc_a_q     <= adc_a;
-    adc_b_q     <= adc_b;
-    adc_or_q    <= adc_or;
-    adc_valid_q <= adc_phase;
-    lo_a_q      <= lo_phase_a;
-    lo_b_q      <= lo_phase_b;
-  end
+  logic cal_shot_start, cal_late_half, cal_play;
 
   awg_loop u_loop (
     .clk_sample, .rst_sample (rst_loop),
-    .adc_a (adc_a_q), .adc_b (adc_b_q), .adc_valid (adc_valid_q), .lo_a (lo_a_q), .lo_b (lo_b_q),
+    .adc_a (adc_a_q), .adc_b (adc_b_q), .adc_valid (adc_valid_q), .adc_or (adc_or_q),
+    .lo_a (lo_a_q), .lo_b (lo_b_q),
     .start (cal_start), .abort (cal_abort), .busy (cal_busy), .done (cal_done), .ok (cal_ok),
-    .variant,
+    .fail_cause (cal_fail_cause), .variant,
     .tone_1 (cal_tone_1), .tone_2 (cal_tone_2), .tone_3 (cal_tone_3), .freq (cal_freq),
     .level (cal_level), .count (cal_count), .settle (cal_settle),
     .loop_sel (cal_loop_sel), .shot_start (cal_shot_start), .late_half (cal_late_half), .play (cal_play),

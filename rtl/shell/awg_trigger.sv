@@ -1,4 +1,4 @@
-// Trigger capture, start delay, master pulse and DELAYF control.
+// Trigger capture, start delay and confirmation, feedback symbols, trigger out and DELAYF control.
 module awg_trigger
   import awg_shell_pkg::*;
 (
@@ -9,16 +9,29 @@ module awg_trigger
   input  logic [11:0] start_delay,    // half samples
   input  logic [14:0] trig_ctrl,
   input  logic [31:0] trig_holdoff,
-  input  logic        ready,
-  input  logic        may_move,
-  input  logic        active,         // armed or playing
-  input  logic        arm_taken,
 
+  // SEQUENCER
+  input  logic        ready,          // armed
+  input  logic        may_move,
+  input  logic        in_guard,       // guard between the shots of one arm
+  input  logic        arm_taken,
+  input  logic        arm_next,       // arm_taken in the next cycle
+  input  logic        abort_next,     // cmd_abort in the next cycle
+  input  logic        shot_start,
+  input  logic        shot_end,       // first cycle after the last sample of a shot
+  input  logic        symbol_missed,  // a symbol decided nothing
   output logic        fire,
   output logic        fire_late,
+  output logic        cancel,         // start not confirmed
+  output logic        symbol_valid,
+  output logic        symbol_bit,
   output logic        delay_settled,
-  output logic [15:0] missed,         // edges that fired nothing since the arm
-  output logic        trig_out,
+
+  // COUNTERS
+  output logic [15:0] missed,
+  output logic [31:0] pulses,         // {malformed, rejected}
+
+  output logic [1:0]  trig_out,       // {falling half, rising half} for the output DDR cell
   output logic        trig_del_loadn,
   output logic        trig_del_move,
   output logic        trig_del_dir
@@ -46,56 +59,259 @@ module awg_trigger
   // START DELAY
   // The half bit of the delay adds to the late flag, and its carry to the
   // whole samples, so the shot lands on the half-sample grid.
-  logic        counting, fired;
+  // Both whole counts are registered, so the edge only selects one.
+  logic        start_busy, start_taken, counting;
   logic [11:0] count;
-  logic [11:0] whole;
+  logic [11:0] whole, whole_early, whole_late, shot_whole;
   logic        late_sum;
 
-  assign whole    = {1'b0, start_delay[11:1]} + 12'(!early && start_delay[0]);
-  assign late_sum = !early ^ start_delay[0];
+  always_ff @(posedge clk_sample) begin
+    whole_early <= {1'b0, start_delay[11:1]};
+    whole_late  <= {1'b0, start_delay[11:1]} + 12'(start_delay[0]);
+  end
+
+  assign whole       = early ? whole_early : whole_late;
+  assign late_sum    = !early ^ start_delay[0];
+  assign start_taken = ready && !start_busy && edge_seen;
+
+  // START CONFIRMATION
+  // The count runs from the edge, so a short start delay fires before the
+  // pulse is confirmed and the cancel then reaches the sequencer in shot
+  // cycle 12 - W. From W = 13 on, the check comes first and stops the count.
+  logic       confirming, confirm_half, unconfirmed;
+  logic [3:0] confirm_timer;
+
+  assign unconfirmed = confirming && confirm_timer == '0 && !(confirm_half ? late : early);
+
+  // Arm and abort are taken from the cycle before, so the reset of the
+  // start logic comes from one local flip-flop. A sample-domain reset
+  // reaches it a cycle late, while the sequencer is already held.
+  logic stop_start;
 
   always_ff @(posedge clk_sample)
-    if (rst_sample || !ready) begin
-      counting  <= 1'b0;
-      fired     <= 1'b0;
-      fire      <= 1'b0;
-      fire_late <= 1'b0;
-      count     <= '0;
+    stop_start <= rst_sample || arm_next || abort_next;
+
+  always_ff @(posedge clk_sample)
+    if (stop_start) begin
+      start_busy <= 1'b0;
+      counting   <= 1'b0;
+      confirming <= 1'b0;
+      fire       <= 1'b0;
+      fire_late  <= 1'b0;
+      cancel     <= 1'b0;
+      count      <= '0;
+      shot_whole <= '0;
     end else begin
-      fire <= 1'b0;
-      if (!counting && !fired && edge_seen) begin
-        counting  <= 1'b1;
-        count     <= whole;
-        fire_late <= late_sum;
-      end else if (counting) begin
-        if (count == '0) begin
-          counting <= 1'b0;
-          fired    <= 1'b1;
-          fire     <= 1'b1;
-        end else begin
-          count <= count - 1'b1;
+      fire   <= 1'b0;
+      cancel <= 1'b0;
+      if (!ready) start_busy <= 1'b0;
+
+      if (start_taken) begin
+        start_busy    <= 1'b1;
+        counting      <= 1'b1;
+        count         <= whole;
+        shot_whole    <= whole;
+        fire_late     <= late_sum;
+        confirming    <= 1'b1;
+        confirm_half  <= !early;
+        confirm_timer <= 4'(START_CONFIRM - 1);
+      end else begin
+        if (counting) begin
+          if (count == '0) begin
+            counting <= 1'b0;
+            fire     <= !unconfirmed;
+          end else begin
+            count <= count - 1'b1;
+          end
+        end
+        if (confirming) begin
+          confirm_timer <= confirm_timer - 1'b1;
+          if (confirm_timer == '0) begin
+            confirming <= 1'b0;
+            if (unconfirmed) begin
+              counting <= 1'b0;
+              cancel   <= 1'b1;
+            end
+          end
         end
       end
     end
 
-  // MISSED EDGES
-  // An edge while armed or playing that does not start the count, for
-  // instance one inside the guard after a shot, is counted and dropped.
-  logic taken;
+  // FEEDBACK LINE
+  // The polarity-corrected pair is delayed by W + 3 cycles, so the start
+  // edge reaches the decoder in shot cycle 0. The block RAM reads two edges
+  // after its address, and the read address trails the write address by
+  // W + 1. Before a start the line runs at the early-half delay, and a late
+  // edge that adds a cycle moves it two cycles after the edge. That is in
+  // time for the start edge itself in shot cycle 0, though with W = 1 the
+  // sample before it repeats the edge's own. Nothing is judged before shot
+  // cycle 1, so the edge is not selected through this path. While the last
+  // shot's edges are still being judged or measured the line keeps its
+  // delay, and a start taken in that time moves it when they are done.
+  localparam int LINE_BITS = $clog2(FEEDBACK_LINE_DEPTH);
 
-  assign taken = ready && !counting && !fired && edge_seen;
+  logic       judging, measuring, pulse_half, level;
+  logic       line_previous, line_edge;
+  logic [3:0] pulse_age;
+  logic       at_early, at_bit, at_late;
+  logic       stop_judging;
+
+  logic [LINE_BITS-1:0] line_write, line_read, read_early, read_late;
+  logic [1:0]           line;           // {late, early} in shot time
+  logic                 line_locked;    // holds the delay of a start in progress
+  logic                 line_late;      // that start has the late whole count
+  logic                 line_hold;
+  logic [11:0]          tail_count;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] line_port_a;
+  logic [3:0] line_word;                // 3:2 unused
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign line_hold = shot_end || tail_count != '0 || measuring;
+  assign line      = line_word[1:0];
+
+  // read_early and read_late are the read addresses of the next cycle for
+  // either whole count.
+  always_ff @(posedge clk_sample)
+    if (rst_sample)
+      line_write <= '0;
+    else
+      line_write <= line_write + 1'b1;
+
+  always_ff @(posedge clk_sample) begin
+    read_early <= line_write + 1'b1 - LINE_BITS'(whole_early);
+    read_late  <= line_write + 1'b1 - LINE_BITS'(whole_late);
+    if (line_hold)
+      line_read <= line_read + 1'b1;
+    else if (line_locked && line_late)
+      line_read <= read_late;
+    else
+      line_read <= read_early;
+  end
+
+  awg_bram #(.WIDTH(4)) u_line (
+    .clk     (clk_sample),
+    .write_a (1'b1),
+    .addr_a  (line_write),
+    .wdata_a ({2'b00, late, early}),
+    .rdata_a (line_port_a),
+    .addr_b  (line_read),
+    .rdata_b (line_word)
+  );
+
+  // SYMBOL DECODER
+  // Edges are judged from shot cycle 1, so the start pulse itself is never
+  // a symbol, until W + 3 cycles after the last sample. Arm, abort, cancel
+  // and reset end the judging at once and drop the pulse being measured.
+  // The stop is registered from the cycle before each of them, so the
+  // decoder's reset comes from one local flip-flop.
+  logic cancel_next;
+
+  assign line_edge   = !line_previous && (line[0] || line[1]);
+  assign level       = pulse_half ? line[1] : line[0];
+  assign cancel_next = unconfirmed && !stop_start;
 
   always_ff @(posedge clk_sample)
-    if (rst_sample || arm_taken)
-      missed <= '0;
-    else if (active && edge_seen && !taken && missed != '1)
-      missed <= missed + 1'b1;
+    stop_judging <= rst_sample || arm_next || abort_next || cancel_next;
+
+  always_ff @(posedge clk_sample)
+    line_previous <= line[1];
+
+  always_ff @(posedge clk_sample)
+    if (stop_judging) begin
+      line_locked <= 1'b0;
+    end else if (start_taken) begin
+      line_locked <= 1'b1;
+      line_late   <= !early;
+    end else if (shot_end) begin
+      line_locked <= 1'b0;
+    end
+
+  logic rejected, malformed;
+
+  always_ff @(posedge clk_sample)
+    if (stop_judging) begin
+      judging      <= 1'b0;
+      tail_count   <= '0;
+      measuring    <= 1'b0;
+      symbol_valid <= 1'b0;
+      symbol_bit   <= 1'b0;
+      rejected     <= 1'b0;
+      malformed    <= 1'b0;
+    end else begin
+      symbol_valid <= 1'b0;
+      rejected     <= 1'b0;
+      malformed    <= 1'b0;
+
+      if (shot_start) begin
+        judging    <= 1'b1;
+        tail_count <= '0;
+      end else if (shot_end) begin
+        tail_count <= shot_whole + 12'd2;
+      end else if (tail_count != '0) begin
+        tail_count <= tail_count - 1'b1;
+        if (tail_count == 12'd1) judging <= 1'b0;
+      end
+
+      if (!measuring) begin
+        if (judging && line_edge) begin
+          measuring  <= 1'b1;
+          pulse_age  <= 4'd1;
+          pulse_half <= !line[0];
+        end
+      end else begin
+        pulse_age <= pulse_age + 1'b1;
+        case (int'(pulse_age))
+          SYMBOL_OPEN:
+            if (!level) begin
+              measuring <= 1'b0;
+              rejected  <= 1'b1;
+            end
+          SYMBOL_EARLY: at_early <= level;
+          SYMBOL_BIT: begin
+            at_bit       <= level;
+            symbol_valid <= 1'b1;
+            symbol_bit   <= level;
+          end
+          SYMBOL_LATE: at_late <= level;
+          SYMBOL_END: begin
+            measuring <= 1'b0;
+            malformed <= level || !(at_early == at_bit && at_bit == at_late);
+          end
+          default: ;
+        endcase
+      end
+    end
+
+  // COUNTERS
+  // An edge in the guard between shots is counted at the input, an edge in
+  // a start delay or a shot when the decoder or the sequencer has judged it.
+  logic        guard_edge;
+  logic [1:0]  missed_step;
+  logic [16:0] missed_sum;
+
+  assign missed_sum = {1'b0, missed} + 17'(missed_step);
+
+  always_ff @(posedge clk_sample)
+    if (rst_sample || arm_taken) begin
+      guard_edge  <= 1'b0;
+      missed_step <= '0;
+      missed      <= '0;
+      pulses      <= '0;
+    end else begin
+      guard_edge  <= in_guard && edge_seen;
+      missed_step <= 2'(guard_edge) + 2'(cancel) + 2'(symbol_missed);
+      missed      <= missed_sum[16] ? '1 : missed_sum[15:0];
+      if (rejected && pulses[15:0] != '1) pulses[15:0] <= pulses[15:0] + 1'b1;
+      if (malformed && pulses[31:16] != '1) pulses[31:16] <= pulses[31:16] + 1'b1;
+    end
 
   // TRIGGER OUT
   // A master sends one pulse per ready period and fires from its return
-  // through trig_in. Otherwise the input is repeated. The holdoff counts
-  // down from TRIG_HOLDOFF - 1 and ends on its borrow bit, so no wide
-  // compare sits in front of the counter enable.
+  // through trig_in. The holdoff counts down from TRIG_HOLDOFF - 1 and ends
+  // on its borrow bit, so no wide compare sits in front of the counter
+  // enable.
   logic        ready_last;
   logic        holdoff_run;
   logic [32:0] holdoff_count;
@@ -107,7 +323,6 @@ module awg_trigger
       holdoff_run   <= 1'b0;
       holdoff_count <= '0;
       pulse_count   <= '0;
-      trig_out      <= 1'b0;
     end else begin
       ready_last <= ready;
       if (!ready || !trig_ctrl[0]) begin
@@ -124,8 +339,12 @@ module awg_trigger
         end
       end
       if (pulse_count != '0) pulse_count <= pulse_count - 1'b1;
-      trig_out <= trig_ctrl[0] ? pulse_count != '0 : capture_s[0];
     end
+
+  // The repeat has no reset, so a slave forwards a symbol unchanged through
+  // a reset of its own sample domain.
+  always_ff @(posedge clk_sample)
+    trig_out <= trig_ctrl[0] ? {2{pulse_count != '0}} : capture_s;
 
   // DELAYF
   // After a reset the cell is reloaded to zero taps, then stepped one tap

@@ -69,7 +69,7 @@ module awg_top #(
   logic         trig_del_loadn;
   logic         trig_del_move;
   logic         trig_del_dir;
-  logic         trig_out_reg;
+  logic [1:0]   trig_out_reg;   // {falling half, rising half}
   logic [13:0]  adc_a;
   logic [13:0]  adc_b;
   logic [1:0]   adc_or_reg;
@@ -297,8 +297,8 @@ module awg_top #(
   ODDRX1F u_trig_oddr (
     .SCLK (clk_sample),
     .RST  (1'b0),
-    .D0   (trig_out_reg),
-    .D1   (trig_out_reg),
+    .D0   (trig_out_reg[0]),
+    .D1   (trig_out_reg[1]),
     .Q    (trig_out)
   );
 
