@@ -31,11 +31,13 @@ CAL_FREQ_BAND = (4.0e6, 0.35 * ddc.SAMPLE_RATE)
 
 
 # DRAW
-def draw(variant, seed, index, force=False, cal_freq=False):
+def draw(variant, seed, index, force=False, cal_freq=False, gain=1.0):
     """A board of the model's Monte Carlo draw, seed and index as there.
 
     With force, four lanes are redrawn so that one lags lane 0 and one leads
-    it by more than a sample, and one lags and one leads by a fraction.
+    it by more than a sample, and one lags and one leads by a fraction. Every
+    loopback gain is multiplied by gain. At 2.5 the half-scale calibration
+    tone of any lane drives the ADCs into overrange.
     """
     rng = np.random.default_rng([seed, index])
     board = analog.draw_board(rng, variant)
@@ -55,7 +57,7 @@ def draw(variant, seed, index, force=False, cal_freq=False):
     return {
         "variant": variant, "seed": seed, "index": index, "forced": bool(force),
         "lane_delay": delay.tolist(), "lane_phase": board.lane_phase.tolist(),
-        "lane_gain": board.lane_gain.tolist(), "adc_delay": board.adc_delay.tolist(),
+        "lane_gain": (board.lane_gain * gain).tolist(), "adc_delay": board.adc_delay.tolist(),
         "adc_phase": board.adc_phase.tolist(), "noise_rms": board.noise_rms,
         "noise_seed": int(rng.integers(1, 2 ** 31)), "cal_ftw": int(cal_ftw),
         "kernel_half": KERNEL_HALF, "kernel_beta": KERNEL_BETA, "cable": CABLE,

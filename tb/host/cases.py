@@ -13,8 +13,13 @@ OTHER_PORT = 0x4158
 COHERENT_NS = 2.0
 
 STATE_MASK = 0x7
-IDLE, ARMED, PLAYING, CALIBRATING, FALLBACK_STATE = range(5)
-IMAGE_VERSION = 0x10            # ID 15:8, release 1.0
+IDLE, ARMED, PLAYING, CALIBRATING, FALLBACK_STATE, ARMING = range(6)
+IMAGE_VERSION = 0x20            # ID 15:8, release 2.0
+ID_MASK = 0xFFFFFF0F
+
+# A start must still be high 14 cycles after its edge, so every start pulse
+# of the testbench is 16 cycles long, as the master's.
+START_NS = 128.0
 
 
 # VARIANT
@@ -81,7 +86,9 @@ CLEARED = {0x1000, 0x1001, 0x1008}
 def program_words(program):
     words = []
     for step in program:
-        words.append((step["index"] & 0x1FF) | ((step["markers"] & 0xFF) << 16) | (int(step["last"]) << 31))
+        target = step.get("target", 0) & 0x3FF
+        words.append((step["index"] & 0x1FF) | ((target & 0x7F) << 9) | ((step["markers"] & 0xFF) << 16) |
+                     ((target >> 7) << 24) | (int(step.get("branch", False)) << 30) | (int(step["last"]) << 31))
         words.append(step["duration"] & 0xFFFFFFFF)
     return words
 
@@ -192,11 +199,11 @@ def play(h, scenario_path, check, mode="coherent", offset=COHERENT_NS, state_che
     h.cmd("log 1")
     h.wait(200)
     if mode == "coherent":
-        at = h.trigger("coherent", offset, 100, parity)
+        at = h.trigger("coherent", offset, START_NS, parity)
     elif mode == "armed":
-        at = h.trigger("armed", 100000, 100)
+        at = h.trigger("armed", 100000, START_NS)
     else:
-        at = h.trigger("now", 0, 100)
+        at = h.trigger("now", 0, START_NS)
     if at is None:
         h.fail(check + ".samples", "trigger not fired")
         h.cmd("log 0")
@@ -218,7 +225,7 @@ def play(h, scenario_path, check, mode="coherent", offset=COHERENT_NS, state_che
 # CASE 1 AND 6: PLAY EVERY LANE
 def case_play(h):
     h.connect("play.connect")
-    h.read(fr.REG_ID, check="play.id", expect_data=[ID_WORD], mask=[0xFFFF000F])
+    h.read(fr.REG_ID, check="play.id", expect_data=[ID_WORD], mask=[ID_MASK])
     upload(h, PLAY, "play.upload")
     readback(h, PLAY, "play.readback")
     h.write(fr.REG_SHOTS, 1, check="play.upload")
@@ -372,7 +379,7 @@ def case_seq(h):
 
     # refused while playing, then an abort in mid-shot
     h.cmd("log 1")
-    at = h.trigger("now", 0, 100)
+    at = h.trigger("now", 0, START_NS)
     h.wait(2000)
     h.poll("seq.busy_playing", "STATE playing", None, STATE_MASK, PLAYING, tries=1)
     busy_attempts(h, "seq.busy_playing")
@@ -392,7 +399,7 @@ def case_seq(h):
     h.cmd("log 1")
     payload = fr.request(h.session, h.expected, fr.ARM)
     raw = fr.udp_frame(payload, ident=h.next_ident())
-    reply = h.frame_cmd("sendtrig %g 100 96 %s" % (len(raw) * 4, raw.hex()),
+    reply = h.frame_cmd("sendtrig %g %g 96 %s" % (len(raw) * 4, START_NS, raw.hex()),
                         [fr.response(h.session, h.expected, fr.ARM, OK, 0)])
     send_at, early = int(reply[1]), int(reply[3])
     got = h.collect(60000, 1)
@@ -423,7 +430,7 @@ def case_reset(h):
     # SAMPLE DOMAIN IN A SHOT
     arm(h, "reset.sample_shot")
     h.cmd("log 1")
-    at = h.trigger("now", 0, 100)
+    at = h.trigger("now", 0, START_NS)
     h.wait(6000)
     forced = int(h.cmd("reset sample 1")[1])
     h.wait(300)
@@ -496,7 +503,7 @@ def case_reset(h):
     write_corrections(h, LONG, "reset.ctrl_shot")
     arm(h, "reset.ctrl_shot")
     h.cmd("log 1")
-    at = h.trigger("now", 0, 100)
+    at = h.trigger("now", 0, START_NS)
     h.wait(3000)
     h.cmd("reset ctrl 1")
     h.wait(1000)
@@ -635,7 +642,7 @@ def case_refloss(h, hold_ms=1.0):
     arm(h, "refloss.arm")
 
     h.cmd("log 1")
-    at = h.trigger("now", 0, 100)
+    at = h.trigger("now", 0, START_NS)
     h.wait(5000)
     stopped = int(h.cmd("ref 0")[1])
     h.wait(4000)
@@ -770,7 +777,7 @@ def case_twin(h):
         arm(second, "twin.arm")
         h.cmd("log 1")
         h.wait(200)
-        at = h.trigger("coherent", COHERENT_NS, 100, parity)
+        at = h.trigger("coherent", COHERENT_NS, START_NS, parity)
         h.wait(shot_length_ns(PLAY) + 3000)
         h.cmd("log 0")
         for unit, tag in ((h, "a"), (second, "b")):
@@ -822,11 +829,17 @@ for _name in REPLAY_CASES:
     (LONG_RUNS if _name == "replay_session_wraps" else RUNS)[_name] = spec
 
 # EVERY UNIT AT THE PINS, AND THE REPLAY CASES WITH A FORCED MOMENT
+import fb_cases  # noqa: E402
+import misc_cases  # noqa: E402
 import replay_forced  # noqa: E402
 import unit_cases  # noqa: E402
 
 RUNS.update(unit_cases.RUNS)
 LONG_RUNS.update(unit_cases.LONG_RUNS)
+RUNS.update(misc_cases.RUNS)
+LONG_RUNS.update(misc_cases.LONG_RUNS)
+RUNS.update(fb_cases.RUNS)
+LONG_RUNS.update(fb_cases.LONG_RUNS)
 for _name in replay_forced.NAMES:
     LONG_RUNS[_name] = {"case": replay_forced.case_factory(_name), "lock_phase": 0, "plain": True,
                         "oracle": unit_cases.UnitOracle}
@@ -863,6 +876,8 @@ CHECKS["twin"] = ["twin.upload", "twin.arm", "twin.latency_equal", "twin.grids_d
                   "host.executed"] + ["twin.%s_%s.%s" % (tag, name, part) for tag in "ab" for name in ("even", "odd")
                                       for part in ("samples", "half_reported", "markers", "lanes_equal")]
 CHECKS.update(unit_cases.checks())
+CHECKS.update(misc_cases.checks())
+CHECKS.update(fb_cases.checks())
 for name in CHECKS:
     CHECKS[name] += ["session.power_on", "bringup.reference"]
 for _name in REPLAY_CASES + list(replay_forced.NAMES):

@@ -30,6 +30,7 @@ class Pins:
         self.unparsed = []
         self.adc = {0: [], 1: []}
         self.loop = []
+        self.trig_in = []
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 words = line.split()
@@ -51,7 +52,9 @@ class Pins:
                                                       int(words[5])))
                     elif kind == "P":
                         self.loop.append((at, int(words[2]), int(words[3])))
-                    elif kind not in ("L", "T", "X", "S", "R", "F", "O", "U", "Y"):
+                    elif kind == "I":
+                        self.trig_in.append((at, int(words[2])))
+                    elif kind not in ("L", "T", "X", "S", "R", "F", "O", "U", "Y", "K", "J"):
                         raise ValueError(kind)
                 except (ValueError, IndexError):
                     self.unparsed.append("%d: %s" % (number, line.strip()[:80]))
@@ -286,7 +289,7 @@ def check_hold(event, res, run):
 
 
 def check_zero(event, pins, res, run):
-    times, values, _ = pins.window(event["from_fs"], event["to_fs"])
+    times, values, _ = pins.window(event["from_fs"], event["to_fs"], event.get("unit", 1))
     nonzero = np.nonzero(values.any(axis=1))[0]
     if len(nonzero):
         first = nonzero[0]
@@ -345,6 +348,12 @@ def best_offset(captured, expected, limit):
     return best
 
 
+def played_steps(scenario):
+    """Steps in the order the shot plays them, branches resolved."""
+    from awg_model import scenario as scen
+    return scen.load(scenario).steps
+
+
 def phase_steps(codes, scenario, lane, late_half, rate_start):
     """Phase of one lane at both ends of every step, fitted to the samples alone.
 
@@ -356,9 +365,9 @@ def phase_steps(codes, scenario, lane, late_half, rate_start):
     start = 0
     ends = []
     residual = 0.0
-    for step in scenario["program"]:
-        duration = max(step["duration"], 32)
-        ftw = table[str(step["index"])][0]
+    for step in played_steps(scenario):
+        duration = step.duration
+        ftw = table[str(step.index)][0]
         omega = 2 * math.pi * ftw / 2 ** 32
         lo = int(math.ceil(start + delay + 4.5))
         hi = int(math.floor(start + duration + delay - 4.5))
@@ -886,16 +895,21 @@ def plant_generic(folder, run, check):
             values = [int(pins[i].split()[column]) for i in lines]
             first = next(k for k, v in enumerate(values) if v)
             if part == "samples":
-                words = pins[lines[first + 40]].split()
+                # a short stopped shot may hold fewer than 40 samples
+                line = lines[min(first + 40, len(lines) - 1)]
+                words = pins[line].split()
                 words[column] = str(int(words[column]) + 1)
-                pins[lines[first + 40]] = " ".join(words)
+                pins[line] = " ".join(words)
             elif part == "lanes_equal":
                 for k in range(len(lines) - 1, 0, -1):
                     words = pins[lines[k]].split()
                     words[column] = pins[lines[k - 1]].split()[column]
                     pins[lines[k]] = " ".join(words)
             else:
-                for k in lines[first + 200:first + 232]:
+                # one middle step turned over, a phase step of pi at both of its hops
+                steps = played_steps(model_bridge.load(shot["scenario"]))
+                middle = steps[len(steps) // 2]
+                for k in lines[first + middle.start + 2:first + middle.start + middle.duration - 2]:
                     words = pins[k].split()
                     words[column] = str(-int(words[column]))
                     pins[k] = " ".join(words)
@@ -921,11 +935,12 @@ def plant_generic(folder, run, check):
         elif kind == "range":
             event["got"] = event["high"] + 1
         elif kind == "zero":
+            tag = "E " if event.get("unit", 1) == 2 else "D "
             at = event["from_fs"] + (event["to_fs"] - event["from_fs"]) // 2
-            near = [l for l in pins if l.startswith("D ") and int(l.split()[1]) >= at]
+            near = [l for l in pins if l.startswith(tag) and int(l.split()[1]) >= at]
             at = int(near[0].split()[1]) if near else at
-            pins = [l for l in pins if not (l.startswith("D ") and int(l.split()[1]) == at)]
-            pins.append("D %d 0 0 0 0 3 0 0 0 0" % at)
+            pins = [l for l in pins if not (l.startswith(tag) and int(l.split()[1]) == at)]
+            pins.append("%s%d 0 0 0 0 3 0 0 0 0" % (tag, at))
             pins.sort(key=lambda l: int(l.split()[1]))
         elif kind == "hold":
             event["first_set_fs"] = event["restart_fs"] + int(0.5e6 * NS)

@@ -10,17 +10,24 @@ PHASE_TOLERANCE_RAD = 0.02
 SAME_INSTANT_FS = 10_000                # 10 ps, as between lock phases
 FIT_MARGIN = 5.0                        # samples left out at each end of a step
 
-KINDS = ("units_hops", "units_same_start", "units_grids", "units_halves")
+KINDS = ("units_hops", "units_same_start", "units_grids", "units_halves", "fb_latency")
+FEEDBACK_CYCLES = 91                    # symbol edge at the pins to the chosen step, less W and the slack
+WINDOW_CLOSE = 27
 
 
 # PHASE AT EVERY HOP OF EVERY LANE
+def played_steps(scenario):
+    from awg_model import scenario as scen
+    return scen.load(scenario).steps
+
+
 def step_gains(scenario, lane):
     """Complex gain of every step of a lane, whose argument the output carries on top of theta."""
     variant = model_bridge.variant(scenario)
     channel = model_bridge.channels(scenario)[lane if variant == "A" else lane // 2]
     gains = []
-    for step in scenario["program"]:
-        ftw, phase, amp, block = channel["table"][str(step["index"])]
+    for step in played_steps(scenario):
+        ftw, phase, amp, block = channel["table"][str(step.index)]
         level = channel["envelope"][str(block)][0]
         envelope = complex(level, 0) if variant == "A" else complex(level[0], level[1])
         gains.append((ftw, phase, amp * envelope))
@@ -37,8 +44,8 @@ def hop_errors(codes, scenario, lane, late_half):
     delay = (512 + model_bridge.lane_delay(scenario, lane) + 32 * late_half) / 64.0
     start = 0
     fitted = []
-    for (ftw, phase, gain), step in zip(step_gains(scenario, lane), scenario["program"]):
-        duration = max(step["duration"], 32)
+    for (ftw, phase, gain), step in zip(step_gains(scenario, lane), played_steps(scenario)):
+        duration = step.duration
         omega = 2 * math.pi * ftw / 2 ** 32
         lo = int(math.ceil(start + delay + FIT_MARGIN))
         hi = int(math.floor(start + duration + delay - FIT_MARGIN))
@@ -137,6 +144,33 @@ def check_halves(event, res, run, shots):
             (got, event["halves"]))
 
 
+# SYMBOL TO CHOSEN STEP
+def check_feedback_latency(event, pins, res, run, shots):
+    """The chosen step's first sample at the DAC pins against 91 + W cycles plus the slack from the
+    symbol's edge at trig_in. What is left is the start pulse's own edge to capture instant, under
+    half a sample."""
+    summary = shots.get((run, event["shot"]))
+    if not summary or summary.get("latency_fs") is None:
+        res.add(run, event["check"], False, "shot %s has no latency" % event["shot"])
+        return
+    period = summary["period_fs"]
+    edge = event["symbol_fs"]
+    seen = [at for at, level in pins.trig_in if level == 1 and abs(at - edge) < period // 2]
+    if pins.trig_in and not seen:
+        res.add(run, event["check"], False, "no edge on trig_in within half a sample of %.3f ns" % (edge / NS))
+        return
+    edge = seen[0] if seen else edge
+    chosen = event["trigger_fs"] + summary["latency_fs"] - period // 2 + event["next_start"] * period
+    slack = event["next_start"] - WINDOW_CLOSE - event["symbol_cycle"]
+    formula = (FEEDBACK_CYCLES + event["whole_cycles"] + slack) * period
+    left = chosen - edge - formula
+    res.add(run, event["check"], 0 <= left < period // 2,
+            "symbol edge to step %d at the pins %.3f ns, formula %.3f ns (slack %d cycles)" %
+            (event["next_start"], (chosen - edge) / NS, formula / NS, slack))
+    res.note("%s %s: symbol to chosen step %.3f ns, %.3f ns over the formula" % (run, event["check"],
+                                                                                   (chosen - edge) / NS, left / NS))
+
+
 def check(event, pins, res, run, shots):
     kind = event["kind"]
     if kind == "units_hops":
@@ -147,6 +181,8 @@ def check(event, pins, res, run, shots):
         check_grids(event, res, run, shots)
     elif kind == "units_halves":
         check_halves(event, res, run, shots)
+    elif kind == "fb_latency":
+        check_feedback_latency(event, pins, res, run, shots)
 
 
 # PLANTED FAULTS FOR THE SELF-TEST
@@ -157,13 +193,19 @@ def plant(event, events, pins):
         # the second shot expected in the half the first one took
         event["halves"][1] = event["halves"][0]
         return pins
+    if kind == "fb_latency":
+        # the symbol placed a cycle later than it was sent
+        event["symbol_fs"] += 8 * NS
+        return pins
     if kind == "units_hops":
-        # one lane turned over for one step, a phase step of pi at both of its hops
+        # one lane turned over for one middle step, a phase step of pi at both of its hops
         shot = next(e for e in events if e["kind"] == "shot" and e["check"] == event["shot"])
         tag = "E " if shot.get("unit", 1) == 2 else "D "
         lines = [i for i, l in enumerate(pins) if l.startswith(tag) and int(l.split()[1]) > shot["trigger_fs"]]
         first = next(k for k, i in enumerate(lines) if any(int(v) for v in pins[i].split()[3:]))
-        for i in lines[first + 300:first + 332]:
+        steps = played_steps(model_bridge.load(event["scenario"]))
+        middle = steps[len(steps) // 2]
+        for i in lines[first + middle.start + 2:first + middle.start + middle.duration - 2]:
             words = pins[i].split()
             words[3 + 5] = str(-int(words[3 + 5]))
             pins[i] = " ".join(words)

@@ -12,6 +12,7 @@ from awg_model import calibration
 
 NS = 1_000_000                  # femtoseconds per nanosecond, the unit of every pin time
 SAMPLE_NS = 8.0
+CORRECTIONS = {0x1000, 0x1001, 0x1008, 0x100C}     # DELAY, NCO_OFFSET, DELAY_Q and CAL_SKEW of a slot
 
 
 class SimError(Exception):
@@ -163,6 +164,12 @@ class OracleBackend:
             self.loop = int.from_bytes(request[16:20], "big") & 0xF
         elif opcode == fr.WRITE and address == fr.REG_CAL_COUNT:
             self.calibration_count = (int.from_bytes(request[16:20], "big") & 0xFFFF) or 64
+        if opcode in (fr.WRITE, fr.BURST) and address & 0x80000:
+            # a correction written by the host marks the calibration stale
+            count = int.from_bytes(request[12:14], "big") if opcode == fr.BURST else 1
+            offsets = {(address + n) & 0x7FFF for n in range(max(count, 1))}
+            if offsets & CORRECTIONS:
+                self.calibration_valid = False
 
     def _stretch(self):
         """Calibration-mode tones of every lane at tone 1 with ADC B on two lanes in turn."""
@@ -633,9 +640,9 @@ class Host:
         return event
 
     def zero(self, check, from_fs, to_fs, note=""):
-        return self.record(kind="zero", check=check, from_fs=from_fs, to_fs=to_fs, note=note)
+        return self.record(kind="zero", check=check, from_fs=from_fs, to_fs=to_fs, note=note, unit=self.unit)
 
-    def trigger(self, mode="now", a=0.0, b=100.0, parity=-1):
+    def trigger(self, mode="now", a=0.0, b=128.0, parity=-1):
         reply = self.cmd("trig %s %g %g %d" % (mode, a, b, parity))
         if reply[0] != "ok":
             return None

@@ -34,6 +34,22 @@ def load(scenario):
     return json.loads(path.read_text())
 
 
+def write_cases(outputs, check):
+    """Write generated scenarios into tests/cases, or with check list those that differ. Returns the exit status."""
+    stale = []
+    for name, scenario in outputs.items():
+        text = json.dumps(scenario, indent=1) + "\n"
+        path = ROOT / "tests" / "cases" / name
+        if check:
+            if not path.exists() or path.read_text() != text:
+                stale.append(name)
+        else:
+            path.write_text(text)
+    for name in stale:
+        print("FAIL %s differs from the generator" % name)
+    return 1 if stale else 0
+
+
 def variant(scenario):
     return load(scenario).get("variant", "A")
 

@@ -153,9 +153,9 @@ def shot_played(h, check):
     and playing. The LED is status_led bit 2."""
     leds = int(h.cmd("pins")[2])
     if leds & 0x4:
-        at = h.trigger("now", 0, 100)
+        at = h.trigger("now", 0)
     else:
-        at = h.trigger("armed", SHOT_TIMEOUT_NS, 100)
+        at = h.trigger("armed", SHOT_TIMEOUT_NS)
     if at is None:
         h.fail(check, "the armed LED never rose, so no shot was fired")
         return

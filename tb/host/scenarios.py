@@ -1,5 +1,4 @@
 import argparse
-import json
 import sys
 
 import model_bridge
@@ -88,18 +87,7 @@ def main():
         "top_tones_a.json": tones("A"),
         "top_tones_b.json": tones("B"),
     }
-    stale = []
-    for name, scenario in outputs.items():
-        text = json.dumps(scenario, indent=1) + "\n"
-        path = CASES / name
-        if args.check:
-            if not path.exists() or path.read_text() != text:
-                stale.append(name)
-        else:
-            path.write_text(text)
-    for name in stale:
-        print("FAIL %s differs from the generator" % name)
-    return 1 if stale else 0
+    return model_bridge.write_cases(outputs, args.check)
 
 
 if __name__ == "__main__":

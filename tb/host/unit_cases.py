@@ -2,7 +2,7 @@ import math
 
 import cases
 import frames as fr
-from cases import (ARMED, COHERENT_NS, FORMAT, IDLE, OK, RESET, SESSION, STATE_MASK, arm, bring_up, final_status,
+from cases import (ARMED, COHERENT_NS, FORMAT, IDLE, OK, RESET, SESSION, START_NS, STATE_MASK, arm, bring_up, final_status,
                    slot_of,
                    shot_length_ns, upload, write_corrections, write_program)
 import model_bridge
@@ -58,7 +58,7 @@ def finish_shot(h, check, scenario, trigger_fs, edge_fs, state_check, state=IDLE
     return event
 
 
-def fire(h, check, scenario, parity=0, shift_ns=0.0, width=100.0, state_check=None, state=IDLE, shots_done=1):
+def fire(h, check, scenario, parity=0, shift_ns=0.0, width=START_NS, state_check=None, state=IDLE, shots_done=1):
     """A reference-coherent trigger on an armed unit, with the shot logged and handed over."""
     h.cmd("log 1")
     h.wait(200)
@@ -126,9 +126,9 @@ def shots(h, play):
 
     h.cmd("log 1")
     h.wait(200)
-    at = h.trigger("coherent", COHERENT_NS, 100, 0)
+    at = h.trigger("coherent", COHERENT_NS, START_NS, 0)
     h.wait(2000)
-    h.trigger("now", 0, 100)
+    h.trigger("now", 0, START_NS)
     h.wait(shot_length_ns(play) + 1000)
     h.cmd("log 0")
     finish_shot(h, "trigger.shots_1", play, at, at - int(COHERENT_NS * NS), "trigger.shots", ARMED, 1)
@@ -247,7 +247,7 @@ def case_twin_units(h):
             arm(unit, "pair.arm")
         h.cmd("log 1")
         h.wait(200)
-        at = h.trigger("coherent", COHERENT_NS, 100, parity)
+        at = h.trigger("coherent", COHERENT_NS, START_NS, parity)
         h.wait(shot_length_ns(play) + 3000)
         h.cmd("log 0")
         edge = at - int(COHERENT_NS * NS)
@@ -286,7 +286,7 @@ def case_resets(h):
     # the checker tries first, so it aligns the long shot quickly.
     arm(h, "resets.arm")
     h.cmd("log 1")
-    at = h.trigger("coherent", COHERENT_NS, 100, 1)
+    at = h.trigger("coherent", COHERENT_NS, START_NS, 1)
     h.wait(3000)
     ctrl_first_access(h)
     rx_first_access(h)
@@ -935,7 +935,7 @@ def spacing_arm(h, play, start_delay, first_late, period_ns):
     h.read(fr.REG_TRIG_MISSED, check="spacing.cleared", expect_data=[0], note="TRIG_MISSED after the arm")
     h.cmd("log 1")
     h.wait(200)
-    first = h.trigger("coherent", COHERENT_NS, 100, 0)
+    first = h.trigger("coherent", COHERENT_NS, START_NS, 0)
     if first is None:
         h.fail(tag + ".shot_1.samples", "trigger not fired")
         h.cmd("log 0")
@@ -955,14 +955,14 @@ def spacing_arm(h, play, start_delay, first_late, period_ns):
     h.cmd("log 0")
     h.cmd("log 1")
     h.wait_until(instant(second_cycle, second_late))
-    second = h.trigger("now", 0, 100)
+    second = h.trigger("now", 0, START_NS)
     h.wait_until(instant(third_cycle - 1, 0) - 60 * NS)
     h.cmd("log 0")
     h.cmd("log 1")
     h.wait_until(instant(third_cycle - 1, 0))
     missed = h.trigger("now", 0, MISSED_WIDTH_NS)
     h.wait_until(instant(third_cycle, second_late))
-    third = h.trigger("now", 0, 100)
+    third = h.trigger("now", 0, START_NS)
     h.wait(shot_length_ns(play) + start_delay * HALF_NS + 3000)
     h.cmd("log 0")
 

@@ -86,18 +86,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the hop scenarios of the unit runs into tests/cases.")
     parser.add_argument("--check", action="store_true", help="fail if a file differs from what would be written")
     args = parser.parse_args()
-    stale = []
-    for name, scenario in outputs().items():
-        text = json.dumps(scenario, indent=1) + "\n"
-        path = CASES / name
-        if args.check:
-            if not path.exists() or path.read_text() != text:
-                stale.append(name)
-        else:
-            path.write_text(text)
-    for name in stale:
-        print("FAIL %s differs from the generator" % name)
-    return 1 if stale else 0
+    return model_bridge.write_cases(outputs(), args.check)
 
 
 if __name__ == "__main__":

@@ -1,11 +1,15 @@
 import argparse
+import cmath
 import hashlib
 import json
+import math
 import pathlib
 import re
 import subprocess
 import sys
 import time
+
+import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "tb" / "host"))
@@ -13,7 +17,9 @@ sys.path.insert(0, str(ROOT / "tb" / "rates"))
 
 import cases  # noqa: E402
 import check  # noqa: E402
+import check_units  # noqa: E402
 import figures  # noqa: E402
+import model_bridge  # noqa: E402
 import runner  # noqa: E402
 import top_cases  # noqa: E402
 
@@ -56,7 +62,7 @@ def judge_top(build, variant, names, table, results):
     cases.configure(variant)
     top_cases.register()
     root = build / ("top_%s" % variant) / "runs"
-    res, _ = check.evaluate(root, names, cases.CHECKS, [])
+    res, shots = check.evaluate(root, names, cases.CHECKS, [])
     for (run, name), entry in sorted(res.items.items()):
         results.append(("%s %s %s" % (variant, run, name), entry["ok"],
                         " | ".join(entry["messages"]).replace("\n", " ")))
@@ -64,6 +70,8 @@ def judge_top(build, variant, names, table, results):
         results.append(("note", None, "%s: %s" % (variant, note)))
     if "rates_full" in names:
         hop_table(variant, res, table)
+    if "rates_branch" in names:
+        judge_branches(root / "rates_branch", variant, shots, table, results)
     found = figures.Figures(variant)
     for name, measure in (("rates_full", figures.upload_figures), ("rates_bridge", figures.bridge_figures),
                           ("rates_cal", figures.calibration_figures)):
@@ -92,6 +100,141 @@ def hop_table(variant, res, table):
                   "ok": len(hops) == 2 and bool(shots) and all(entry["ok"] for _, _, entry in shots),
                   "note": "largest phase error at %s hops, %d checks of the shots" % (
                       " and ".join(str(count) for count, _ in hops) or "no", len(shots))})
+
+
+def branch_model(scenario):
+    """Steps and feedback registers of the shot by the model's own reading of the branch rules."""
+    from awg_model import scenario as model_scenario
+    played = model_scenario.parse(scenario)
+    feedback = getattr(played, "feedback", None)
+    if feedback is None:
+        raise ValueError("the model knows no branches")
+    return feedback.path, {"trig_missed": feedback.missed, "fb_status": feedback.status(),
+                           "fb_branches": feedback.branches | feedback.timeouts << 16,
+                           "fb_pulses": feedback.rejected | feedback.malformed << 16}
+
+
+def played_blocks(scenario, lane):
+    """(tuning word, table phase, complex gain, samples) of every step as played, by the plan's path.
+
+    A step longer than 32 samples reads on into the following envelope blocks,
+    which the phase fit cannot take as one tone, so it is cut into one piece a
+    block. The cuts then count as hops with no change of table row.
+    """
+    variant = scenario["variant"]
+    channel = model_bridge.channels(scenario)[lane if variant == "A" else lane // 2]
+    pieces = []
+    for k in scenario["plan"]["path"]:
+        step = scenario["program"][k]
+        ftw, phase, amp, block = channel["table"][str(step["index"])]
+        for part in range(max(step["duration"], 32) // 32):
+            level = channel["envelope"][str((block + part) % 256)][0]
+            envelope = complex(level, 0) if variant == "A" else complex(level[0], level[1])
+            pieces.append((ftw, phase, amp * envelope, 32))
+    return pieces
+
+
+def hop_errors(codes, scenario, lane, late_half):
+    """Measured less expected phase step at every hop of one lane, each piece fitted with its own tone."""
+    delay = (512 + model_bridge.lane_delay(scenario, lane) + 32 * late_half) / 64.0
+    start = 0
+    fitted = []
+    for ftw, phase, gain, duration in played_blocks(scenario, lane):
+        omega = 2 * math.pi * ftw / 2 ** 32
+        lo = int(math.ceil(start + delay + check_units.FIT_MARGIN))
+        hi = int(math.floor(start + duration + delay - check_units.FIT_MARGIN))
+        if lo < 0 or hi >= len(codes):
+            return None, "step at sample %d cannot be fitted" % start
+        t = np.arange(lo, hi + 1)
+        basis = np.column_stack([np.sin(omega * (t - start - delay)), np.cos(omega * (t - start - delay)),
+                                 np.ones(len(t))])
+        (a, b, _), *_ = np.linalg.lstsq(basis, codes[t].astype(float), rcond=None)
+        if abs(gain) == 0 or math.hypot(a, b) < 100:
+            return None, "step at sample %d has no tone" % start
+        began = math.atan2(b, a)
+        fitted.append((start, began, began + omega * duration, 2 * math.pi * phase / 65536 + cmath.phase(gain)))
+        start += duration
+    errors = []
+    for (_, _, ended, was), (at, began, _, now) in zip(fitted, fitted[1:]):
+        error = (began - ended) - (now - was)
+        errors.append((at, (error + math.pi) % (2 * math.pi) - math.pi))
+    return errors, ""
+
+
+def path_hops(scenario, shot, summary, pins):
+    """Phase error at every hop along the steps as played, each lane from its own match with the model."""
+    expected, _ = model_bridge.render(scenario, summary["late_half"])
+    trigger = shot["trigger_fs"]
+    _, values, _ = pins.window(trigger, pins.logging_end(trigger + 1))
+    worst, hops, problems = (0.0, None, None), 0, []
+    for lane in range(8):
+        offset, _ = check.best_offset(values[:, lane], expected[lane], len(expected[lane]))
+        if offset is None:
+            problems.append("lane %d never lines up with the model" % lane)
+            continue
+        errors, problem = hop_errors(values[offset:, lane], scenario, lane, summary["late_half"])
+        if errors is None:
+            problems.append("lane %d: %s" % (lane, problem))
+            continue
+        hops += len(errors)
+        worst = max([worst] + [(error, lane, at) for at, error in errors], key=lambda w: abs(w[0]))
+    if worst[1] is not None and abs(worst[0]) >= check_units.PHASE_TOLERANCE_RAD:
+        problems.append("lane %d jumps by %.4f rad against its table at the hop on sample %d" % (worst[1], worst[0],
+                                                                                                 worst[2]))
+    return hops, abs(worst[0]), problems
+
+
+def judge_branches(folder, variant, shots, table, results):
+    """The branch shots: the model's path and registers against the plan, and the phase at every hop."""
+    label = "%s rates_branch rates.branch" % variant
+    try:
+        events = json.loads((folder / "transcript.json").read_text())
+        pins = check.Pins(folder / "pins.log")
+        fired = [e for e in events if e["kind"] == "shot" and e["check"].startswith("rates.branch_")]
+        scenario = model_bridge.load(fired[0]["scenario"]) if fired else None
+    except (OSError, ValueError) as error:
+        results.append((label + ".every_hop", False, "run not readable: %r" % error))
+        return
+    if scenario is None:
+        results.append((label + ".every_hop", False, "no branch shot fired"))
+        return
+
+    plan = scenario["plan"]
+    try:
+        path, registers = branch_model(scenario)
+        wrong = [] if path == plan["path"] else ["model plays %d steps, the plan %d, first apart at %s" % (
+            len(path), len(plan["path"]), next((i for i, (a, b) in enumerate(zip(path, plan["path"])) if a != b),
+                                               min(len(path), len(plan["path"]))))]
+        wrong += ["%s %#x by the model, %#x by the plan" % (name, value, plan["final"][name])
+                  for name, value in registers.items() if value != plan["final"][name]]
+    except (ValueError, KeyError, ImportError) as error:
+        wrong = ["model: %s" % error]
+    results.append((label + ".model", not wrong, "; ".join(wrong)))
+
+    figures = []
+    for shot in fired:
+        check_name = "%s rates_branch %s.every_hop" % (variant, shot["check"])
+        summary = shots.get(("rates_branch", shot["check"]))
+        if not summary:
+            results.append((check_name, False, "shot not evaluated"))
+            continue
+        try:
+            hops, worst, problems = path_hops(scenario, shot, summary, pins)
+        except (ValueError, KeyError, IndexError) as error:
+            hops, worst, problems = 0, None, ["hops not fitted: %r" % error]
+        results.append((check_name, not problems and hops > 0, "; ".join(problems) or "no hop fitted"))
+        figures.append((hops, worst, not problems and hops > 0))
+    names = [check_name for check_name, _, _ in results if check_name.startswith("%s rates_branch" % variant)]
+    passed = all(ok for check_name, ok, _ in results if check_name in names)
+    cuts = 8 * sum(max(scenario["program"][k]["duration"], 32) // 32 - 1 for k in plan["path"])
+    table.append({"variant": variant, "figure": "shot of {:,} steps with loops and branches".format(len(plan["path"])),
+                  "value": max((w for _, w, _ in figures if w is not None), default=None), "unit": "rad",
+                  "spec": "every sample exact, every hop within 0.02 rad",
+                  "ok": len(figures) == 2 and all(ok for _, _, ok in figures) and passed,
+                  "note": "largest phase error at %s hops on 8 lanes (%d of them block cuts in a long step), "
+                          "%d decisions and %d timeouts read back in each shot" % (
+                              " and ".join(str(h) for h, _, _ in figures) or "no", cuts,
+                              plan["final"]["fb_branches"] & 0xFFFF, plan["final"]["fb_branches"] >> 16)})
 
 
 def judge_spurs(build, variant, table, results):

@@ -64,8 +64,116 @@ def full(variant, seed=29):
     return {"variant": "B", "pairs": pairs, "program": program, "shots": [{"late_half": 0}]}
 
 
+# BRANCHES AND LOOPS
+# The memories are those of the full scenario, which the run merges in. Each
+# visit of a branch step takes the next outcome of its list in PLAN, which
+# places the symbol at the open or close of the window, or one cycle outside.
+WINDOW_CLOSE = 27
+DECISION = 18
+SYMBOL_WIDTH = {0: 4, 1: 12}
+QUIET_BEFORE = 100              # cycles around a register read with no edge and no decision
+QUIET_AFTER = 600
+LONG_STEP = 400
+JUMPS = {115: 100, 200: 200, 201: 300, 202: 260, 203: 210, 300: 0, 320: 500, 340: 600, 400: 700,
+         450: 480, 600: 620, 700: 760, 1023: 1010}
+PLAN = {
+    115: [(1, "open"), (1, "close"), (1, "open"), (0, "close")],
+    200: [(1, "open")] * 4 + [(0, "open")],
+    201: [(0, "close")],
+    202: [(0, "close")],
+    203: [(1, "close")],
+    300: [(None, None)],
+    320: [(None, "after")],
+    340: [(None, "before")],
+    400: [(0, "open", {"second": 40})],
+    450: [(1, "open", {"width": 9})],
+    600: [(0, "open", {"width": 7})],
+    700: [(1, "open")],
+    1023: [(1, "open"), (1, "close"), (0, "open")],
+}
+REJECTED = (50, 10, 2)          # step, cycles into it, width
+READS = (70, 160, 250, 370, 530, 900)
+
+
+def branch(variant, seed=37):
+    rng = random.Random(seed)
+    program = [{"index": (step * STRIDE) % ROWS, "duration": 32, "markers": rng.randrange(0, 256),
+                "last": step == STEPS - 1} for step in range(STEPS)]
+    program[LONG_STEP]["duration"] = 96
+    for step, target in JUMPS.items():
+        program[step].update(branch=True, target=target)
+    return dict(walk(program), variant=variant, memories="rates_full_%s.json" % variant.lower(), program=program,
+                shots=[{"late_half": 0}])
+
+
+def walk(program):
+    """Symbols of the plan, the steps as played and the feedback registers they leave."""
+    visits = {step: list(outcomes) for step, outcomes in PLAN.items()}
+    symbols, path, decisions, missed, starts = [], [], [], [], {}
+    k = start = 0
+    while True:
+        step = program[k]
+        end = start + step["duration"]
+        starts.setdefault(k, start)
+        path.append(k)
+        following = None if step["last"] else k + 1
+        if step.get("branch"):
+            bit, where, *extra = visits[k].pop(0)
+            extra = extra[0] if extra else {}
+            close = end - WINDOW_CLOSE
+            if bit is None:
+                decisions.append((end - DECISION, None, 0))
+                if where:
+                    at = close + 1 if where == "after" else start - 1
+                    symbols.append({"at": at, "bit": 1, "width": SYMBOL_WIDTH[1]})
+                    missed.append(at)
+            else:
+                at = start if where == "open" else close
+                symbols.append({"at": at, "bit": bit, "width": extra.get("width", SYMBOL_WIDTH[bit])})
+                decisions.append((end - DECISION, at, bit))
+                if "second" in extra:
+                    second = start + extra["second"]
+                    assert second <= close
+                    symbols.append({"at": second, "bit": 1 - bit, "width": SYMBOL_WIDTH[1 - bit]})
+                    missed.append(second)
+                if bit:
+                    following = step["target"]
+        start = end
+        if following is None:
+            break
+        k = following
+    assert not any(visits.values()), "plan not used up"
+
+    step, into, width = REJECTED
+    symbols.append({"at": starts[step] + into, "width": width})
+    symbols.sort(key=lambda symbol: symbol["at"])
+    assert symbols[0]["at"] >= 32
+    assert all(b["at"] - a["at"] >= 32 for a, b in zip(symbols, symbols[1:]))
+
+    def registers(before):
+        decided = [bit for cycle, at, bit in decisions if cycle < before]
+        timeouts = sum(at is None for cycle, at, _ in decisions if cycle < before)
+        edges = [s for s in symbols if s["at"] < before]
+        rejected = sum(s["width"] <= 2 for s in edges)
+        malformed = sum(s["width"] > 2 and s["width"] not in (3, 4, 5, 6, 11, 12, 13, 14) for s in edges)
+        return {"trig_missed": sum(at < before for at in missed),
+                "fb_status": (decided[-1] if decided else 0) | (timeouts > 0) << 1,
+                "fb_branches": len(decided) - timeouts | timeouts << 16,
+                "fb_pulses": rejected | malformed << 16}
+
+    reads = []
+    for step in READS:
+        at = starts[step]
+        events = [s["at"] for s in symbols] + [cycle for cycle, _, _ in decisions]
+        assert not any(at - QUIET_BEFORE <= e <= at + QUIET_AFTER for e in events), "read at step %d" % step
+        reads.append(dict(registers(at), at=at))
+    return {"symbols": symbols, "plan": {"path": path, "length": start, "reads": reads,
+                                         "final": registers(start + 1)}}
+
+
 def outputs():
-    return {"rates_full_a.json": full("A"), "rates_full_b.json": full("B")}
+    return {"rates_full_a.json": full("A"), "rates_full_b.json": full("B"),
+            "rates_branch_a.json": branch("A"), "rates_branch_b.json": branch("B")}
 
 
 def text_of(scenario):

@@ -6,15 +6,16 @@ cd "$(dirname "$0")/../.."
 VARIANTS=(A B)
 JOBS=3
 SELFTEST=1
+OUT=build/rates
 while (( $# )); do
   case $1 in
+    --out)         OUT=$2; shift 2 ;;
     --variant)     VARIANTS=("$2"); shift 2 ;;
     --jobs)        JOBS=$2; shift 2 ;;
     --no-selftest) SELFTEST=0; shift ;;
     *) echo "FAIL unknown option $1"; echo "0 passed, 1 failed"; exit 1 ;;
   esac
 done
-OUT=build/rates
 PYTHON=${PYTHON:-python3}
 STARTED=$SECONDS
 mkdir -p "$OUT/spurs"
@@ -26,10 +27,10 @@ fail() {
 }
 
 # SCENARIOS
-"$PYTHON" tb/rates/rates_scenarios.py --check || fail "tests/cases/rates_full_*.json are not those tb/rates/rates_scenarios.py writes"
+"$PYTHON" tb/rates/rates_scenarios.py --check || fail "tests/cases/rates_*.json are not those tb/rates/rates_scenarios.py writes"
 
 # BUILDS
-"$PYTHON" tb/rates/rates.py sources || fail "state of the sources not noted"
+"$PYTHON" tb/rates/rates.py --build "$OUT" sources || fail "state of the sources not noted"
 # The top-level build is the one of tb/top/run.sh, into folders of our own.
 RTL=( $(ls rtl/common/*.sv | sort) $(find rtl/shell -name '*.sv' | sort) $(ls rtl/region/*.sv | sort) rtl/top/awg_top.sv )
 for variant in "${VARIANTS[@]}"; do
@@ -50,9 +51,9 @@ echo "built in $(( SECONDS - STARTED )) s"
 # then fails for its missing or unfinished output.
 list=$OUT/jobs.txt
 : > "$list"
-for name in rates_full rates_cal rates_bridge; do
+for name in rates_full rates_branch rates_cal rates_bridge; do
   for variant in "${VARIANTS[@]}"; do
-    echo "timeout 3600 $PYTHON tb/rates/rates.py run --variant $variant $name > $OUT/${name}_$variant.log 2>&1" >> "$list"
+    echo "timeout 3600 $PYTHON tb/rates/rates.py --build $OUT run --variant $variant $name > $OUT/${name}_$variant.log 2>&1" >> "$list"
   done
 done
 for variant in "${VARIANTS[@]}"; do
@@ -63,13 +64,13 @@ tr '\n' '\0' < "$list" | xargs -0 -P "$JOBS" -I{} bash -c '{}'
 echo "ran in $(( SECONDS - STARTED )) s"
 
 # CHECKS AND FIGURES
-"$PYTHON" tb/rates/rates.py report --variants "${VARIANTS[@]}"
+"$PYTHON" tb/rates/rates.py --build "$OUT" report --variants "${VARIANTS[@]}"
 status=$?
 
 # SELF-TEST
 # Faults planted in copies of the runs and in the spur codes must each fail.
 if (( SELFTEST )); then
-  "$PYTHON" tb/rates/plant.py --variant "${VARIANTS[0]}" || status=1
+  "$PYTHON" tb/rates/plant.py --variant "${VARIANTS[0]}" --build "$OUT" || status=1
 fi
 
 echo "total $(( SECONDS - STARTED )) s"

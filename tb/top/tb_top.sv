@@ -35,7 +35,7 @@ module tb_top;
   wire          mdc;
   tri1          mdio;
   wire          phy_rst_n;
-  logic         trig_in = 1'b0;
+  logic         trig_in;
   wire          trig_out;
   wire  [7:0]   marker;
   wire          loop_en;
@@ -184,7 +184,16 @@ module tb_top;
   endfunction
 
   // RESET FORCE POINTS
-  task automatic set_reset(input string domain, input bit value);
+  task automatic set_reset(input string domain, input bit value, input bit second = 1'b0);
+`ifdef TWIN
+    if (second) begin
+      if (domain != "sample") $fatal(1, "tb_top: the second unit takes only a sample-domain reset");
+      if (value) force dut2.u_shell.u_resets.ext_rst_sample = 1'b1;
+      else       release dut2.u_shell.u_resets.ext_rst_sample;
+      $fwrite(log_fd, "R %0d sample2 %0d\n", fs($realtime), value);
+      return;
+    end
+`endif
     case (domain)
       "sample": if (value) force dut.u_shell.u_resets.ext_rst_sample = 1'b1;
                 else       release dut.u_shell.u_resets.ext_rst_sample;
@@ -200,12 +209,14 @@ module tb_top;
   endtask
 
   // TRIGGER
+  logic trig_drive = 1'b0;      // testbench pulses, or trig_out through the cable in chain mode
+
   task automatic pulse_trigger(input real width, output realtime at);
-    trig_in = 1'b1;
+    trig_drive = 1'b1;
     at = $realtime;
     $fwrite(log_fd, "T %0d\n", fs(at));
     #(width);
-    trig_in = 1'b0;
+    trig_drive = 1'b0;
   endtask
 
   // TRIGGER CHAIN
@@ -217,7 +228,66 @@ module tb_top;
   real trig_skew = 0.0;
 
   always @(trig_out)
-    if (chain_on) trig_in <= #(chain_delay) trig_out;
+    if (chain_on) trig_drive <= #(chain_delay) trig_out;
+
+  // FEEDBACK SOURCE
+  // It forwards its input and adds the queued pulses, timed from the first
+  // rising edge at its input after fbarm. Offsets and widths in cycles are
+  // scaled to the sample period of the reference, so a symbol keeps its
+  // shot cycle over a long step.
+  real     source_period = 8.0;
+  real     pulse_at [$];
+  real     pulse_width [$];
+  bit      source_armed = 1'b0;
+  int      pulses_high = 0;
+  logic    pulse_line = 1'b0;
+  logic    source_in;
+  wire     source_out = source_in | pulse_line;
+
+  // RING
+  // In ring mode the first unit's trig_out reaches the source through a
+  // cable, the source drives the second unit, and the second unit's trig_out
+  // returns to the first through another cable.
+  bit   ring_on = 1'b0;
+  real  ring_cable = 2.0;
+  logic ring_forward = 1'b0;
+  logic ring_return = 1'b0;
+
+  assign source_in = ring_on ? ring_forward : trig_drive;
+  always_comb trig_in = ring_on ? ring_return : source_out;
+
+  always @(trig_out)
+    if (ring_on) ring_forward <= #(ring_cable) trig_out;
+
+  initial begin
+    #0;
+    source_period = 8.0 / (1.0 + ref_ppm * 1.0e-6);
+  end
+
+  task automatic source_pulse(input real at, input real width);
+    #(at);
+    pulses_high++;
+    pulse_line = 1'b1;
+    #(width);
+    pulses_high--;
+    if (pulses_high == 0) pulse_line = 1'b0;
+  endtask
+
+  always @(posedge source_in) begin
+    if (source_armed) begin
+      source_armed = 1'b0;
+      $fwrite(log_fd, "K %0d\n", fs($realtime));
+      for (int i = 0; i < pulse_at.size(); i++) begin
+        automatic real at = pulse_at[i];
+        automatic real width = pulse_width[i];
+        fork
+          source_pulse(at, width);
+        join_none
+      end
+    end
+  end
+
+  always @(trig_in) $fwrite(log_fd, "I %0d %0d\n", fs($realtime), trig_in);
 
   // TRIGGER OUT PULSES
   realtime out_rise [2][$];
@@ -335,7 +405,11 @@ module tb_top;
 
   always @(marker_b) $fwrite(log_fd, "N %0d %0d\n", fs($realtime), marker_b);
 
-  always @(trig_in) trig_in_b <= #(trig_skew) trig_in;
+  wire feed_b = ring_on ? source_out : trig_in;
+  always @(feed_b) trig_in_b <= #(trig_skew) feed_b;
+  always @(trig_out_b)
+    if (ring_on) ring_return <= #(ring_cable) trig_out_b;
+  always @(trig_in_b) $fwrite(log_fd, "J %0d %0d\n", fs($realtime), trig_in_b);
   always @(trig_out_b) note_out(1, trig_out_b);
   always @(posedge status_led_b[2]) armed_led_at[1] = $realtime;
   localparam int UNITS = 2;
@@ -403,6 +477,7 @@ module tb_top;
     string hex;
     real   number;
     real   number2;
+    real   number3;
     real   gap;
     bit    second;
     int    fields;
@@ -585,7 +660,37 @@ module tb_top;
           chain_on = (number != 0.0);
           chain_delay = number2;
           trig_skew = gap;
-          if (!chain_on) trig_in = 1'b0;
+          if (!chain_on) trig_drive = 1'b0;
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
+        "ring": begin
+          // ring <1 on, 0 off> <cable ns>
+          fields = $sscanf(line, "%s %f %f", op, number, number2);
+          if (UNITS < 2 && number != 0.0) $fatal(1, "tb_top: ring mode needs the two-unit testbench");
+          ring_on = (number != 0.0);
+          ring_cable = number2;
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
+        "fbclear": begin
+          pulse_at.delete();
+          pulse_width.delete();
+          source_armed = 1'b0;
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
+        "fbadd": begin
+          // fbadd <cycles> <ns> <width cycles> <width ns>: a pulse at cycles plus ns after the start edge
+          fields = $sscanf(line, "%s %f %f %f %f", op, number, number2, gap, number3);
+          if (fields != 5) $fatal(1, "tb_top: fbadd needs four numbers: '%s'", line);
+          pulse_at.push_back(number * source_period + number2);
+          pulse_width.push_back(gap * source_period + number3);
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
+        "fbarm": begin
+          source_armed = 1'b1;
           reply($sformatf("ok %0d", fs($realtime)));
         end
 
@@ -625,7 +730,7 @@ module tb_top;
         "reset": begin
           // reset <domain> <1 assert, 0 release>
           fields = $sscanf(line, "%s %s %f", op, word, number);
-          set_reset(word, number != 0.0);
+          set_reset(word, number != 0.0, second);
           reply($sformatf("ok %0d", fs($realtime)));
         end
 

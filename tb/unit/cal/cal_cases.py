@@ -27,6 +27,7 @@ DEFAULTS = (calibration.TONE_1, calibration.TONE_2, calibration.TONE_3, calibrat
             calibration.CAL_AMP_DEFAULT, calibration.COUNT_DEFAULT, calibration.SETTLE_DEFAULT)
 
 EVENT_KINDS = {"none": 0, "abort": 1, "reset": 2}
+ADC_BITS = {"A": 1, "B": 2, "AB": 3}
 EVENT_PLACES = {"setup": 0, "measure": 1, "final": 2}
 
 # DDC output magnitude per unit of CAL_AMP at unit loop gain: half scale gives about 2^15
@@ -335,6 +336,27 @@ def place_ties(variant, board, settings, seed, description):
     return tweaks, ["%s%+d@%d" % (tie["tie"], tie["sign"], lane) for tie, lane in placed]
 
 
+# OVERRANGE
+# Counted output j is formed from samples 64 j to 64 j + 735 of the measurement.
+def overrange_window(settings):
+    first = 64 * settings.settle
+    return first, 64 * (settings.settle + settings.count - 1) + 735
+
+
+def overrange_plants(run, settings, measurements, name):
+    first, last = overrange_window(settings)
+    places = {"first": first, "last": last, "before": first - 1, "after": last + 1}
+    plants = []
+    for plant in run.get("overrange", []):
+        sample = places[plant["sample"]] if isinstance(plant["sample"], str) else plant["sample"]
+        sample += plant.get("offset", 0)
+        if not 0 <= plant["measurement"] < measurements or sample < 0:
+            raise SystemExit("%s: overrange sample %s outside the sequence" % (name, plant))
+        plants.append((plant["measurement"], sample, ADC_BITS[plant["adc"]]))
+    inside = any(first <= sample <= last for _, sample, _ in plants)
+    return plants, inside
+
+
 def packed(pair):
     return ((pair[1] & 0xFFFF) << 16) | (pair[0] & 0xFFFF)
 
@@ -386,7 +408,8 @@ def build_case(path, out_dir):
              hex_line("variant", [0xA if variant == "A" else 0xB]),
              hex_line("bus", [bus.get("ready", 70), bus.get("bursts", 10), *bus.get("read_latency", [7, 12]),
                               *bus.get("rx_delay", [40, 160]), description["seed"] & 0xFFFFFFFF | 1]),
-             hex_line("pokes", [1 if description.get("idle_pokes") else 0])]
+             hex_line("pokes", [1 if description.get("idle_pokes") else 0]),
+             hex_line("receiver", [1 if description.get("rx_after_window") else 0])]
     for address, value in initial_registers(rng, variant, description).items():
         lines.append(hex_line("register", [address, value]))
 
@@ -415,15 +438,26 @@ def build_case(path, out_dir):
                                               result.power_a, result.power_b]
                                   + correction_fields(delay, nco, cal_skew)))
         corrections = outcome.corrections
+        plants, inside = overrange_plants(run, settings, len(calls), path.name)
+        if plants and not description.get("rx_after_window"):
+            raise SystemExit("%s: overrange samples need rx_after_window" % path.name)
+        cause = 2 if inside else 0 if outcome.valid else 1
+        lines.append(hex_line("flood", [1 if run.get("flood") else 0]))
+        for plant in plants:
+            lines.append(hex_line("overrange", plant))
+        lines.append(hex_line("cause", [cause]))
         lines.append(hex_line("outcome", [int(outcome.valid)]
                               + correction_fields(corrections.delay, corrections.nco, corrections.cal_skew)))
         summary.append("%s %s%s" % ("valid" if outcome.valid else "invalid", event["kind"],
                                    "".join(" edge@%d" % edge["call"] for edge in edges)
-                                   + "".join(" " + tie for tie in ties)))
+                                   + "".join(" " + tie for tie in ties) + " cause %d" % cause))
         expected_valid = run.get("expect_valid")
         if expected_valid is not None and expected_valid != outcome.valid:
             raise SystemExit("%s: the model gives valid=%s, the case expects %s"
                              % (path.name, outcome.valid, expected_valid))
+        expected_cause = run.get("expect_cause")
+        if expected_cause is not None and expected_cause != cause:
+            raise SystemExit("%s: the cause is %d, the case expects %d" % (path.name, cause, expected_cause))
     lines.append("end")
     out = out_dir / (name + ".txt")
     out.write_text("\n".join(lines) + "\n")

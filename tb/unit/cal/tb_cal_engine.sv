@@ -13,6 +13,7 @@ module tb_cal_engine;
   localparam int POKE_CYCLES      = 60;
   localparam int TAIL_CYCLES      = 200;
   localparam int MAX_REPORTS      = 12;
+  localparam int MAX_PLANTS       = 8;        // overrange samples placed per run
 
   // REGION OFFSETS
   localparam logic [14:0] O_DELAY    = 15'h1000;
@@ -52,12 +53,16 @@ module tb_cal_engine;
   logic [31:0]        bm_wdata;
   logic               bm_rvalid = 1'b0;
   logic [31:0]        bm_rdata = '0;
+  logic               adc_valid = 1'b0;
+  logic [1:0]         adc_or = '0;
+  logic [1:0]         fail_cause;
 
   awg_cal_engine dut (
-    .clk, .rst, .start, .abort, .busy, .done, .ok, .variant,
+    .clk, .rst, .start, .abort, .busy, .done, .ok, .fail_cause, .variant,
     .tone_1, .tone_2, .tone_3, .freq, .level, .count, .settle,
     .loop_sel, .shot_start, .late_half, .play,
     .rx_start, .rx_settle, .rx_count, .rx_done, .cross_re, .cross_im, .power_a, .power_b,
+    .adc_valid, .adc_or,
     .bm_valid, .bm_ready, .bm_write, .bm_addr, .bm_wdata, .bm_rvalid, .bm_rdata
   );
 
@@ -86,6 +91,15 @@ module tb_cal_engine;
   logic [31:0] m_corr  [MAX_RUNS][MAX_MEASUREMENTS][20];   // 8 delays, 8 NCO owners, 4 CAL_SKEW
   logic        out_valid [MAX_RUNS];
   logic [31:0] out_corr  [MAX_RUNS][20];
+
+  // OVERRANGE PLAN
+  bit          rx_follows = 1'b0;          // rx_done only after the last sample of the window
+  bit          flood       [MAX_RUNS];     // every sample outside a window overranged
+  int          out_cause   [MAX_RUNS];
+  int          plant_count [MAX_RUNS];
+  int          plant_measurement [MAX_RUNS][MAX_PLANTS];
+  int          plant_sample      [MAX_RUNS][MAX_PLANTS];
+  logic [1:0]  plant_bits        [MAX_RUNS][MAX_PLANTS];
 
   // REGION MODEL
   logic [31:0] regs     [logic [19:0]];
@@ -191,6 +205,8 @@ module tb_cal_engine;
         random_state   = 32'(field(fd));
       end else if (word == "pokes") begin
         pokes = int'(field(fd));
+      end else if (word == "receiver") begin
+        rx_follows = 1'(field(fd));
       end else if (word == "register") begin
         a = 20'(field(fd));
         regs[a] = 32'(field(fd));
@@ -206,6 +222,9 @@ module tb_cal_engine;
         event_offset[run_count]  = int'(field(fd));
         event_length[run_count]  = int'(field(fd));
         measure_count[run_count] = 0;
+        flood[run_count]         = 1'b0;
+        plant_count[run_count]   = 0;
+        out_cause[run_count]     = -1;
         run_count++;
       end else if (word == "settings" && run_count > 0) begin
         for (int i = 0; i < 7; i++) setting_raw[run_count - 1][i] = 32'(field(fd));
@@ -226,6 +245,19 @@ module tb_cal_engine;
         m_pb[run_count - 1][measurement]   = 53'(field(fd));
         for (int i = 0; i < 20; i++) m_corr[run_count - 1][measurement][i] = 32'(field(fd));
         measure_count[run_count - 1]++;
+      end else if (word == "flood" && run_count > 0) begin
+        flood[run_count - 1] = 1'(field(fd));
+      end else if (word == "overrange" && run_count > 0) begin
+        if (plant_count[run_count - 1] == MAX_PLANTS) begin
+          parse_error = "too many overrange samples";
+          break;
+        end
+        plant_measurement[run_count - 1][plant_count[run_count - 1]] = int'(field(fd));
+        plant_sample[run_count - 1][plant_count[run_count - 1]]      = int'(field(fd));
+        plant_bits[run_count - 1][plant_count[run_count - 1]]        = 2'(field(fd));
+        plant_count[run_count - 1]++;
+      end else if (word == "cause" && run_count > 0) begin
+        out_cause[run_count - 1] = int'(field(fd));
       end else if (word == "outcome" && run_count > 0) begin
         out_valid[run_count - 1] = 1'(field(fd));
         for (int i = 0; i < 20; i++) out_corr[run_count - 1][i] = 32'(field(fd));
@@ -238,6 +270,9 @@ module tb_cal_engine;
       $fclose(fd);
     if (parse_error == "" && (run_count == 0 || outcomes != run_count))
       parse_error = "no runs or a run without outcome";
+    for (int i = 0; i < run_count && parse_error == ""; i++)
+      if (out_cause[i] < 0 || out_cause[i] > 2)
+        parse_error = "a run without a valid cause";
     if (parse_error != "") begin
       $display("ERROR case file: %s", parse_error);
       $display("RESULT FAIL %s case file", case_name);
@@ -317,6 +352,12 @@ module tb_cal_engine;
   bit          finishing = 0;
   int          finish_cycle;
 
+  // ADC MODEL
+  int          sample_number;        // samples of the measurement so far
+  int          window_first, window_last;
+  bit          overrange_seen;       // an overrange sample inside a window of this run
+  int          plants_driven;
+
   // RECEIVER MODEL
   int          rx_due = -1;
   int          rx_run, rx_measurement;
@@ -379,13 +420,24 @@ module tb_cal_engine;
     if (aborted) begin
       if (ok)
         fail("ok after abort");
+      if (fail_cause != 2'd0)
+        fail($sformatf("fail_cause %0d after abort", fail_cause));
       compare_corrections(kept, "kept corrections at done after abort");
     end else begin
       if (measured != measure_count[r])
         fail($sformatf("done after %0d of %0d measurements", measured, measure_count[r]));
-      if (ok != out_valid[r])
-        fail($sformatf("ok %0d, model valid %0d", ok, out_valid[r]));
-      if (out_valid[r])
+      if (plants_driven != plant_count[r])
+        fail($sformatf("%0d of %0d overrange samples driven", plants_driven, plant_count[r]));
+      if (overrange_seen != (out_cause[r] == 2))
+        fail($sformatf("testbench drove overrange inside a window %0d, case cause %0d", overrange_seen,
+                       out_cause[r]));
+      if (out_cause[r] != 2 && (out_cause[r] == 0) != out_valid[r])
+        fail($sformatf("case cause %0d against model valid %0d", out_cause[r], out_valid[r]));
+      if (ok != (out_cause[r] == 0))
+        fail($sformatf("ok %0d, model valid %0d, expected cause %0d", ok, out_valid[r], out_cause[r]));
+      if (fail_cause != 2'(out_cause[r]))
+        fail($sformatf("fail_cause %0d, expected %0d", fail_cause, out_cause[r]));
+      if (out_cause[r] == 0)
         compare_corrections(corr, "new corrections at done");
       else
         compare_corrections(kept, "kept corrections at done");
@@ -405,7 +457,8 @@ module tb_cal_engine;
   // ONE CYCLE
   always @(posedge clk) if (parse_error == "") begin : bench
     int          due, m;
-    logic        next_rst, next_start, next_abort;
+    logic        next_rst, next_start, next_abort, next_valid;
+    logic [1:0]  next_or;
     int          r;
 
     // RUN OF THIS CYCLE
@@ -456,6 +509,8 @@ module tb_cal_engine;
       last_progress   = now;
       play_until      = -100;
       snapshot        = regs;
+      overrange_seen  = 1'b0;
+      plants_driven   = 0;
     end
 
     // MEASUREMENTS
@@ -492,7 +547,12 @@ module tb_cal_engine;
         held_count      = rx_count;
         rx_run          = r;
         rx_measurement  = m;
-        rx_due          = now + uniform(rx_min, rx_max);
+        window_first    = 64 * int'(rx_settle);
+        window_last     = 64 * (int'(rx_settle) + int'(rx_count) - 1) + 735;
+        if (rx_follows)
+          rx_due = now + 2 * window_last + 4 + uniform(rx_min, rx_max);
+        else
+          rx_due = now + uniform(rx_min, rx_max);
         if (event_kind[r] != EV_NONE && event_place[r] == AT_MEASURE && event_index[r] == m) begin
           event_cycle = now + event_offset[r];
           if (rx_due <= event_cycle + 8)
@@ -538,6 +598,17 @@ module tb_cal_engine;
       end
     end
 
+    // ADC SAMPLES
+    // The sample in the rx_start cycle belongs to no measurement, as at the receiver.
+    if (rx_start) begin
+      sample_number = 0;
+    end else if (adc_valid) begin
+      if (measuring && !aborted && adc_or != 2'b00 && sample_number >= window_first
+          && sample_number <= window_last)
+        overrange_seen = 1'b1;
+      sample_number++;
+    end
+
     // END OF A MEASUREMENT
     if (rx_done && measuring && state == ACTIVE && !aborted) begin
       measuring    = 1'b0;
@@ -553,8 +624,8 @@ module tb_cal_engine;
         fail("done outside a calibration");
       end else begin
         judge_done(r);
-        $display("INFO cycle %0d run %0d: done, ok %0d, %0d measurements, %0d transfers, aborted %0d", now, r,
-                 ok, measured, transfers, aborted);
+        $display("INFO cycle %0d run %0d: done, ok %0d, fail_cause %0d, %0d measurements, %0d transfers, aborted %0d, overrange %0d",
+                 now, r, ok, fail_cause, measured, transfers, aborted, overrange_seen);
         state = OVER;
         ready_cycle = now + 1;
       end
@@ -645,6 +716,27 @@ module tb_cal_engine;
     end else begin
       rx_done <= 1'b0;
     end
+
+    // ADC
+    // A sample every second cycle. The overrange bits are random between samples, so only
+    // the cycles with adc_valid may count.
+    next_valid = !adc_valid;
+    next_or    = 2'(next_random());
+    if (next_valid) begin
+      next_or = 2'b00;
+      if (run >= 0 && flood[run] && !(measuring && sample_number >= window_first && sample_number <= window_last))
+        next_or = 2'(uniform(1, 3));
+      if (measuring && !aborted) begin
+        for (int p = 0; p < plant_count[run]; p++) begin
+          if (plant_measurement[run][p] == measured - 1 && plant_sample[run][p] == sample_number) begin
+            next_or = plant_bits[run][p];
+            plants_driven++;
+          end
+        end
+      end
+    end
+    adc_valid <= next_valid;
+    adc_or    <= next_or;
 
     // REGION BUS
     if (next_rst) begin

@@ -8,6 +8,7 @@ module awg_cal_engine (
   output logic               busy,
   output logic               done,
   output logic               ok,
+  output logic [1:0]         fail_cause,
   input  logic [3:0]         variant,
   input  logic [31:0]        tone_1,
   input  logic [31:0]        tone_2,
@@ -28,6 +29,8 @@ module awg_cal_engine (
   input  logic signed [53:0] cross_im,
   input  logic [52:0]        power_a,
   input  logic [52:0]        power_b,
+  input  logic               adc_valid,
+  input  logic [1:0]         adc_or,
   output logic               bm_valid,
   input  logic               bm_ready,
   output logic               bm_write,
@@ -49,12 +52,15 @@ module awg_cal_engine (
   int          run_cycles   = 64;
   int          abort_cycles = 40;
   logic        finish_ok    = 1'b0;
+  logic [1:0]  finish_cause = 2'd1;
 
   // RECORD
   int          starts = 0, aborts = 0, dones = 0, ready_in_reset = 0;
   logic [31:0] read_data [$];
   logic [3:0]  variant_seen;
   logic [31:0] settings_seen [7];
+  logic        seen_valid;
+  logic [1:0]  seen_or;
   longint      cycle = 0, shot_at = -1, abort_at = -1, done_at = -1;
 
   typedef enum {IDLE, BUS, SHOT, WAIT, ABORTING} stub_state_t;
@@ -66,6 +72,11 @@ module awg_cal_engine (
   assign rx_count  = count;
 
   always @(posedge clk) begin
+    seen_valid <= adc_valid;
+    seen_or    <= adc_or;
+  end
+
+  always @(posedge clk) begin
     cycle++;
     if (rst && bm_ready) ready_in_reset++;
     if (rst) begin
@@ -73,6 +84,7 @@ module awg_cal_engine (
       busy       <= 1'b0;
       done       <= 1'b0;
       ok         <= 1'b0;
+      fail_cause <= 2'd0;
       bm_valid   <= 1'b0;
       shot_start <= 1'b0;
       late_half  <= 1'b0;
@@ -147,9 +159,10 @@ module awg_cal_engine (
 
           WAIT:
             if (elapsed >= run_cycles && reads_out == 0) begin
-              busy   <= 1'b0;
-              done   <= 1'b1;
-              ok     <= finish_ok;
+              busy       <= 1'b0;
+              done       <= 1'b1;
+              ok         <= finish_ok;
+              fail_cause <= finish_ok ? 2'd0 : finish_cause;
               dones++;
               done_at = cycle;
               state  <= IDLE;
@@ -157,9 +170,10 @@ module awg_cal_engine (
 
           default:
             if (--abort_left <= 0) begin
-              busy   <= 1'b0;
-              done   <= 1'b1;
-              ok     <= 1'b0;
+              busy       <= 1'b0;
+              done       <= 1'b1;
+              ok         <= 1'b0;
+              fail_cause <= 2'd0;
               dones++;
               done_at = cycle;
               state  <= IDLE;

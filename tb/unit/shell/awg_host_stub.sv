@@ -54,6 +54,7 @@ module awg_host #(
   logic        queue_write [$];
   logic [19:0] queue_addr [$];
   logic [31:0] queue_data [$];
+  logic        queue_last [$];
   int          queue_tag [$];
   int          issued_tag [$];
   int          current_tag;
@@ -73,13 +74,19 @@ module awg_host #(
   logic        return_accepted;
   longint      return_time;
 
-  function automatic int send(input logic write, input logic [19:0] addr, input logic [31:0] data);
+  // A burst is a run of words of which only the final one has `last` set.
+  function automatic int send_word(input logic write, input logic [19:0] addr, input logic [31:0] data, input logic last);
     queue_write.push_back(write);
     queue_addr.push_back(addr);
     queue_data.push_back(data);
+    queue_last.push_back(last);
     queue_tag.push_back(next_tag);
     next_tag++;
     return next_tag - 1;
+  endfunction
+
+  function automatic int send(input logic write, input logic [19:0] addr, input logic [31:0] data);
+    return send_word(write, addr, data, write);
   endfunction
 
   function automatic logic done(input int tag);
@@ -117,6 +124,7 @@ module awg_host #(
       queue_write.delete();
       queue_addr.delete();
       queue_data.delete();
+      queue_last.delete();
       queue_tag.delete();
       bm_valid <= 1'b0;
     end else begin
@@ -143,6 +151,7 @@ module awg_host #(
           bm_write    <= queue_write.pop_front();
           bm_addr     <= queue_addr.pop_front();
           bm_wdata    <= queue_data.pop_front();
+          bm_last     <= queue_last.pop_front();
           current_tag  = queue_tag.pop_front();
         end else begin
           bm_valid <= 1'b0;
@@ -150,8 +159,5 @@ module awg_host #(
       end
     end
   end
-
-  // Every request of this stub is one word long.
-  assign bm_last = bm_write;
 
 endmodule

@@ -21,20 +21,41 @@ verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET
 
 # Warnings stop the build. The testbench's variable delays may be zero on purpose, so ZERODLY is waived.
 verilator --binary --timing -j 3 -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb_shell \
-  -Mdir "$out/obj" $files -o tb_shell > "$out/build.log" 2>&1 \
+  --output-split 20000 -Itb/unit/shell -Mdir "$out/obj" $files -o tb_shell > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "build failed"; exit 1; }
 
-status=0
-timeout 600 "$out/obj/tb_shell" > "$out/run.log" 2>&1 || status=$?
-grep -E "^(FAIL|INFO [a-z ]+half|INFO trigger)" "$out/run.log" || true
-summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/run.log" | tail -n 1 || true)
-if [ -z "$summary" ]; then
-  echo "no summary line, exit status $status"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-echo "$summary"
-case "$summary" in
-  *" 0 failed") [ "$status" -eq 0 ] || exit 1 ;;
-  *) exit 1 ;;
-esac
+# Each phase starts from power-on in a simulator process of its own.
+# PHASES narrows the run, for planted faults that one phase catches.
+phases=${PHASES:-main feedback saturation}
+for phase in $phases; do
+  (
+    status=0
+    timeout 600 "$out/obj/tb_shell" +phase=$phase > "$out/run_$phase.log" 2>&1 || status=$?
+    echo "$status" > "$out/status_$phase"
+  ) &
+done
+wait
+
+passed=0
+failed=0
+for phase in $phases; do
+  log=$out/run_$phase.log
+  status=$(cat "$out/status_$phase" 2>/dev/null || echo missing)
+  grep -E "^(FAIL|INFO [a-z ]+half|INFO trigger|INFO [a-z ]+: trig_out)" "$log" | sed "s/^/$phase: /" || true
+  summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1 || true)
+  if [ -z "$summary" ]; then
+    echo "$phase: no summary line, exit status $status"
+    failed=$((failed + 1))
+    continue
+  fi
+  echo "$phase: $summary"
+  set -- $summary
+  passed=$((passed + $1))
+  failed=$((failed + $3))
+  if [ "$status" != 0 ] && [ "$3" -eq 0 ]; then
+    echo "$phase: exit status $status"
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

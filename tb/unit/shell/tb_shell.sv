@@ -42,20 +42,35 @@ module tb_shell;
 
   assign clk_sample = clk_fallback ? clk_xtal : clk_ref;
 
-  // TRIGGER PIN AND INPUT DDR CELL
+  // TRIGGER PIN AND DDR CELLS
+  // The pin is the OR of the level driven by the tests and the pulses of
+  // the feedback sender.
   logic       trig_level = 1'b0;
+  logic       trig_symbols = 1'b0;
+  logic       trig_pin;
   logic       q0_cell = 1'b0, q1_cell = 1'b0;
   logic [1:0] trig_capture = '0;
-  logic       trig_del_loadn, trig_del_move, trig_del_dir, trig_out;
+  logic       trig_del_loadn, trig_del_move, trig_del_dir;
+  logic [1:0] trig_out;
+  logic [1:0] trig_out_cell = '0;
+  logic       trig_out_pin;
   int         delay_taps = 0;
+
+  assign trig_pin = trig_level || trig_symbols;
 
   always @(posedge clk_sample) begin
     trig_capture <= {q1_cell, q0_cell};
-    q0_cell      <= trig_level;
+    q0_cell      <= trig_pin;
   end
 
   always @(negedge clk_sample)
-    q1_cell <= trig_level;
+    q1_cell <= trig_pin;
+
+  // D0 leaves in the high half of the cycle after its edge, D1 in the low half.
+  always @(posedge clk_sample)
+    trig_out_cell <= trig_out;
+
+  assign trig_out_pin = clk_sample ? trig_out_cell[0] : trig_out_cell[1];
 
   always @(posedge trig_del_move or negedge trig_del_loadn)
     if (!trig_del_loadn)
@@ -80,6 +95,9 @@ module tb_shell;
   logic [31:0] drive_count = '0;
   logic [13:0] adc_a_drive, adc_b_drive;
   logic [31:0] lo_a_drive, lo_b_drive;
+  logic [1:0]  adc_or_drive = 2'b00;
+  logic [1:0]  adc_or_in;
+  logic        or_follows_count = 1'b0;
 
   always @(posedge clk_sample) drive_count <= drive_count + 1;
 
@@ -87,6 +105,7 @@ module tb_shell;
   assign adc_b_drive = drive_count[13:0] ^ 14'h3FFF;
   assign lo_a_drive  = drive_count;
   assign lo_b_drive  = drive_count + 32'h1000_0000;
+  assign adc_or_in   = or_follows_count ? drive_count[5:4] : adc_or_drive;
 
   awg_shell dut (
     .clk_sample, .clk_ctrl, .clk_tx, .clk_rx,
@@ -94,7 +113,7 @@ module tb_shell;
     .gmii_rxd(8'd0), .gmii_rx_dv(1'b0), .gmii_rx_er(1'b0),
     .gmii_txd, .gmii_tx_en, .gmii_tx_er, .mdc, .mdio_o, .mdio_oe, .mdio_i(1'b1), .phy_rst_n,
     .trig_capture, .trig_del_loadn, .trig_del_move, .trig_del_dir, .trig_out,
-    .adc_a(adc_a_drive), .adc_b(adc_b_drive), .adc_or(2'd0), .adc_enc,
+    .adc_a(adc_a_drive), .adc_b(adc_b_drive), .adc_or(adc_or_in), .adc_enc,
     .marker_rise, .marker_fall, .loop_en, .loop_sel, .status_led,
     .rst_sample, .bus_addr, .bus_wdata, .bus_write, .bus_read, .bus_rdata, .bus_rvalid,
     .hop_index, .hop_load, .hop_apply, .play, .shot_start, .late_half, .mute,
@@ -118,6 +137,8 @@ module tb_shell;
   logic [7:0] fall_log [longint];
   logic   play_log [longint];
   logic   mute_log [longint];
+  logic [1:0] trig_out_log [longint];
+  logic [3:0] loop_log [longint];
 
   function automatic logic [31:0] region_word(input logic [19:0] a);
     return region_memory.exists(int'(a)) ? region_memory[int'(a)] : {12'hA5A, a};
@@ -153,6 +174,8 @@ module tb_shell;
     fall_log[cycle] = marker_fall;
     play_log[cycle] = play;
     mute_log[cycle] = mute;
+    trig_out_log[cycle] = trig_out;
+    loop_log[cycle] = {loop_sel, loop_en};
   end
 
   // The last pipe stage is the region's output register.
@@ -162,32 +185,52 @@ module tb_shell;
   // RESULTS
   int passed = 0, failed = 0;
 
-  task automatic check(input logic condition, input string name);
+  function automatic void check(input logic condition, input string name);
     if (condition) begin
       passed++;
     end else begin
       failed++;
       $display("FAIL %s at %0t", name, $time);
     end
-  endtask
+  endfunction
 
   // HOST ACCESS
-  task automatic access(input logic write, input logic [19:0] addr, input logic [31:0] data,
-                        output logic [7:0] status, output logic [31:0] rdata);
+  // One process waits for the answers, so every inlined copy of access
+  // stays short and the testbench builds in reasonable time.
+  logic        host_busy = 1'b0;
+  logic        host_write;
+  logic [19:0] host_addr;
+  logic [31:0] host_data, host_rdata;
+  logic [7:0]  host_status;
+
+  initial forever begin
     int tag, waited;
-    tag    = dut.u_host.send(write, addr, data);
+    wait (host_busy);
+    tag    = dut.u_host.send(host_write, host_addr, host_data);
     waited = 0;
     while (!dut.u_host.done(tag) && waited < 20000) begin
       @(posedge clk_ctrl);
       waited++;
     end
     if (dut.u_host.done(tag)) begin
-      status = dut.u_host.result_status[tag];
-      rdata  = dut.u_host.result_data[tag];
+      host_status = dut.u_host.result_status[tag];
+      host_rdata  = dut.u_host.result_data[tag];
     end else begin
-      status = 8'hFF;
-      rdata  = 'x;
+      host_status = 8'hFF;
+      host_rdata  = 'x;
     end
+    host_busy = 1'b0;
+  end
+
+  task automatic access(input logic write, input logic [19:0] addr, input logic [31:0] data,
+                        output logic [7:0] status, output logic [31:0] rdata);
+    host_write = write;
+    host_addr  = addr;
+    host_data  = data;
+    host_busy  = 1'b1;
+    wait (!host_busy);
+    status = host_status;
+    rdata  = host_rdata;
   endtask
 
   task automatic write_expect(input logic [19:0] addr, input logic [31:0] data,
@@ -298,11 +341,16 @@ module tb_shell;
   endtask
 
   // MAIN
+  // The release 1.0 tests run as phase "main", the feedback tests as
+  // "feedback" and the counter saturation as "saturation", each from power-on.
   logic [7:0]  status;
   logic [31:0] word;
   longint      mark;
+  string       phase = "main";
 
   initial begin
+    void'($value$plusargs("phase=%s", phase));
+    or_follows_count = phase == "main";
     #2us;
     xtal_pll_lock = 1'b1;
 
@@ -311,9 +359,17 @@ module tb_shell;
     wait (clk_fallback === 1'b0 && rst_sample === 1'b0);
     check(clk_fallback === 1'b0, "power-on returns to the reference by itself");
     sample_cycles(50);
-    read_expect(A_ID, 32'h4157_100A, "ID");
+    read_expect(A_ID, 32'h4157_200A, "ID");
     read_expect(A_STATE, 0, "STATE idle with every flag clear after power-on");
     check(mute === 1'b0, "mute low after power-on on the reference");
+
+    if (phase == "feedback") begin
+      feedback_phase();
+    end else if (phase == "saturation") begin
+      saturation_phase();
+    end else if (phase != "main") begin
+      check(1'b0, {"unknown phase ", phase});
+    end else begin
 
     // REGISTERS
     $display("INFO %0t ps: registers", $time);
@@ -477,6 +533,7 @@ module tb_shell;
         sample_cycles(200);
       end
       check(cycles[0] == cycles[1], "both halves of a pair have the same latency");
+      check(cycles[0] == 8, $sformatf("shot_start 8 cycles after the rising edge of the input pair, %0d", cycles[0]));
     end
 
     // TRIGGER IN THE FIRST CYCLE AFTER ARM COMPLETES
@@ -531,7 +588,7 @@ module tb_shell;
       void'(dut.u_host.send(1'b1, A_CMD, 32'(CMD_ARM)));
       @(posedge clk_sample iff dut.u_sequencer.ready);
       ready_at = cycle;
-      @(posedge clk_sample iff trig_out);
+      @(posedge clk_sample iff (trig_out != 2'b00));
       pulse_at = cycle;
       check(pulse_at - ready_at >= 100 && pulse_at - ready_at <= 104,
             $sformatf("master pulse %0d cycles after arm completes", pulse_at - ready_at));
@@ -544,10 +601,10 @@ module tb_shell;
       sample_cycles(10);
       trig_level = 1'b1;
       sample_cycles(6);
-      check(trig_out === 1'b1, "slave repeats trig_in on trig_out");
+      check(trig_out === 2'b11, "slave repeats trig_in on trig_out");
       trig_level = 1'b0;
       sample_cycles(6);
-      check(trig_out === 1'b0, "slave repeats trig_in low");
+      check(trig_out === 2'b00, "slave repeats trig_in low");
 
       // Falling-edge trigger: the rise is ignored, the fall fires.
       write_expect(A_TRIG_CTRL, 32'h0202, HS_OK, "TRIG_CTRL falling edge");
@@ -646,14 +703,18 @@ module tb_shell;
       check(word[2:0] == ST_IDLE && word[8] && !word[11], "calibration ending with ok sets bit 8");
       check(loop_en === 1'b0 && loop_sel === 3'd2 && lo_select === 3'd2, "switches follow LOOP after calibration");
 
-      // A failed run sets bit 11 and leaves bit 8.
+      // A failed run sets bit 11 and leaves bit 8. Bits 13:12 give its cause.
       engine_clear();
       dut.u_loop.u_engine.shot_cycles = 0;
       dut.u_loop.u_engine.run_cycles  = 2000;
       dut.u_loop.u_engine.finish_ok   = 1'b0;
-      write_expect(A_CMD, CMD_CALIBRATE, HS_OK, "calibrate");
-      do read_word(A_STATE, word); while (word[2:0] == ST_CALIBRATING);
-      check(word[2:0] == ST_IDLE && word[11] && word[8], "failed calibration sets bit 11 and leaves bit 8");
+      for (int cause = 2; cause >= 1; cause--) begin
+        dut.u_loop.u_engine.finish_cause = 2'(cause);
+        write_expect(A_CMD, CMD_CALIBRATE, HS_OK, "calibrate");
+        do read_word(A_STATE, word); while (word[2:0] == ST_CALIBRATING);
+        check(word[2:0] == ST_IDLE && word[11] && word[8] && word[13:12] == 2'(cause),
+              $sformatf("failed calibration sets bit 11, cause %0d in 13:12, and leaves bit 8, STATE %h", cause, word));
+      end
 
       // Abort is passed to the engine, which lets go of the switches later.
       dut.u_loop.u_engine.run_cycles   = 100000;
@@ -662,7 +723,8 @@ module tb_shell;
       dut.u_loop.u_engine.shot_lane    = 3'd6;
       write_expect(A_CMD, CMD_CALIBRATE, HS_OK, "calibrate");
       read_word(A_STATE, word);
-      check(word[2:0] == ST_CALIBRATING && !word[11] && word[8], "a new calibration clears bit 11 only");
+      check(word[2:0] == ST_CALIBRATING && !word[11] && word[13:12] == 2'd0 && word[8],
+            "a new calibration clears bit 11 and the cause only");
       starts = dut.u_loop.u_engine.aborts;
       write_expect(A_CMD, CMD_ABORT, HS_OK, "abort while calibrating");
       check(dut.u_loop.u_engine.aborts == starts + 1, "abort reaches the engine");
@@ -712,7 +774,7 @@ module tb_shell;
       region_memory[int'(A_REGION_ID)] = 32'hB;
       write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4");
       read_word(A_ID, word);
-      check(word == 32'h4157_100B, $sformatf("ID %h takes the variant from REGION_ID", word));
+      check(word == 32'h4157_200B, $sformatf("ID %h takes the variant from REGION_ID", word));
       dut.u_loop.u_engine.run_cycles = 100;
       write_expect(A_CMD, CMD_CALIBRATE, HS_OK, "calibrate");
       wait_state(ST_IDLE, 5, "idle");
@@ -720,7 +782,7 @@ module tb_shell;
       region_memory[int'(A_REGION_ID)] = 32'hA;
       write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4");
       read_word(A_ID, word);
-      check(word == 32'h4157_100A, $sformatf("ID %h back to variant A", word));
+      check(word == 32'h4157_200A, $sformatf("ID %h back to variant A", word));
     end
 
     // REFERENCE LOSS IN MID-SHOT
@@ -1025,11 +1087,12 @@ module tb_shell;
         check(switched && releases_on_ref == releases, "a loss after the switch keeps the hold until the crystal is back");
       wait_state(ST_FALLBACK, 10, "fallback after the trial");
     end
+    end
 
     check(dut.u_host.unexpected == 0, "no response without a request");
     check(region_writes_busy == 0, "no host region write while busy");
     check(taken_in_reset == 0 && dut.u_loop.u_engine.ready_in_reset == 0, "no request taken during a sample reset");
-    check(id_first >= 8 && id_not_first == 0,
+    check((phase != "main" || id_first >= 8) && id_not_first == 0,
           $sformatf("REGION_ID read first after every sample reset, %0d times, %0d not", id_first, id_not_first));
     check(rx_misaligned == 0 && rx_valid_stuck == 0,
           $sformatf("receiver inputs aligned and adc_valid alternating, %0d and %0d faults", rx_misaligned, rx_valid_stuck));
@@ -1045,10 +1108,15 @@ module tb_shell;
   logic trig_loopback = 1'b0;
   int   trig_out_pulses = 0;
 
-  always @(trig_out)
-    if (trig_loopback) trig_level <= #3000 trig_out;
+  // The pin is looked at just after each clock edge, where it changes.
+  logic trig_out_last = 1'b0;
 
-  always @(posedge trig_out) trig_out_pulses++;
+  always @(posedge clk_sample or negedge clk_sample) begin
+    #1ps;
+    if (trig_loopback) trig_level <= #2999ps trig_out_pin;
+    if (trig_out_pin && !trig_out_last) trig_out_pulses++;
+    trig_out_last = trig_out_pin;
+  end
 
   int     dut_first_ready_hits = 0, dut_early_ignored = 0;
   logic   ready_before = 1'b0;
@@ -1103,6 +1171,9 @@ module tb_shell;
             dut.u_loop.u_rx.seen_lo_b != dut.u_loop.u_rx.seen_lo_a + 32'h1000_0000)
           rx_misaligned++;
         if (dut.u_loop.u_rx.seen_valid == rx_valid_last) rx_valid_stuck++;
+        if (or_follows_count && (dut.u_loop.u_engine.seen_or != dut.u_loop.u_rx.seen_a[5:4] ||
+                                 dut.u_loop.u_engine.seen_valid != dut.u_loop.u_rx.seen_valid))
+          rx_misaligned++;
       end
       if (rx_since_reset == 4) begin
         if (dut.u_loop.u_rx.seen_valid) rx_restart_high++;
@@ -1126,7 +1197,9 @@ module tb_shell;
   always @(negedge dut.sample_hold) if (!clk_fallback) releases_on_ref++;
 
   initial begin
-    #40ms;
+    #1ps;
+    if (phase == "saturation") #80ms;
+    else #40ms;
     $display("FAIL watchdog at %0t", $time);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "shell testbench timed out");
@@ -1249,5 +1322,7 @@ module tb_shell;
       executed_data.push_back(dut.u_regs.wdata);
       executed_time.push_back($realtime);
     end
+
+`include "feedback_tests.svh"
 
 endmodule
