@@ -100,6 +100,7 @@ flow-selftest: crossings-selftest
 
 # Both variants of one seed, budgets of doc/io_budgets.rst
 io-timing:
+	$(PYTHON) scripts/io_timing.py --self-test
 	$(PYTHON) scripts/io_timing.py $(PNR_DIR)/A-$(SEED) $(PNR_DIR)/B-$(SEED) --json build/release/io_timing.json
 
 # WHOLE RELEASE RUN, FROM A CLEAN CHECKOUT WITH AN EMPTY build/

@@ -430,6 +430,7 @@ ASSUMED = {
     "reference_duty": (45.0, "squared 10 MHz lab reference, worst duty cycle, %"),
     "crystal_jitter": (0.05, "25 MHz CMOS crystal oscillator, period jitter p-p"),
     "crystal_duty": (45.0, "25 MHz CMOS crystal oscillator, worst duty cycle, %"),
+    "lvds_pulse_distortion": (1.0, "pulse-width distortion of the LVDS receiver and driver of one repeating slave, estimate without a data sheet figure"),
 }
 
 
@@ -726,7 +727,82 @@ def trigger(design):
     budget.margin("setup with that setting", [(1, half), (-1, shifted_max), (-1, setup), (-1, unc)])
     budget.margin("hold with that setting", [(1, shifted_min), (-1, hold), (-1, unc)])
     budget.figure("window left for the arrival per half period", half - setup - hold - 2 * unc, "fpga")
+    feedback(budget, launch_max - launch_min, arrive_max - arrive_min, setup, hold, half, unc,
+             assumed("lvds_pulse_distortion"))
     return budget
+
+
+# Pulse lengths in cycles
+SYMBOL_0 = 4
+SYMBOL_1 = 12
+START_PULSE = 16
+SENDER_MARGIN = 2
+RING_REPEATS = 2
+
+
+def feedback(budget, launch_spread, arrival_spread, setup, hold, half, unc, distortion):
+    cycle = 2 * half
+    window = setup + hold + 2 * unc
+    budget.figure("trig_out launch spread, rising against falling edge", launch_spread, "fpga")
+    budget.figure("trig_in arrival spread, rising against falling edge", arrival_spread, "fpga")
+    per_repeat = budget.figure("width change per repeat on the reference", distortion + launch_spread
+                               + arrival_spread, "fpga")
+    span = budget.figure("capture span of an edge off the reference", half + window, "fpga")
+
+    # Capture of an edge on the reference, after its arrival. The DELAYF setting keeps the
+    # arrival clear of the cell's window, so the setup and hold terms cancel in every margin.
+    on_grid = (setup + unc, half - hold - unc)
+    off_grid = (-hold - unc, half + setup + unc)
+
+    def high(prefix, label, cycles, sample, change, capture, selected):
+        budget.margin(f"{prefix}, {label}", [(1, cycles * cycle), (-1, change), (-1, sample * cycle),
+                                             (-1, capture[1]), (-1, hold), (-1, unc)], selected=selected)
+
+    def low(prefix, label, cycles, sample, change, capture, selected):
+        budget.margin(f"{prefix}, {label}", [(1, sample * cycle), (1, capture[0]), (-1, setup), (-1, unc),
+                                             (-1, cycles * cycle), (-1, change)], selected=selected)
+
+    def symbols(prefix, change, capture, selected):
+        high(prefix, "symbol 0 high at 2 (opening sample)", SYMBOL_0, 2, change, capture, selected)
+        high(prefix, "symbol 1 high at 10", SYMBOL_1, 10, change, capture, selected)
+        high(prefix, "symbol 1 high at 8 (bit)", SYMBOL_1, 8, change, capture, selected)
+        low(prefix, "symbol 0 low at 8 (bit)", SYMBOL_0, 8, change, capture, selected)
+        low(prefix, "symbol 0 low at 6", SYMBOL_0, 6, change, capture, selected)
+        low(prefix, "symbol 1 low at 14 (no start from a symbol)", SYMBOL_1, 14, change, capture, selected)
+
+    # RING ON THE REFERENCE
+    for repeats in (1, 2, 3):
+        ring = f"{repeats} repeat{'s' if repeats > 1 else ''}"
+        change = repeats * per_repeat + arrival_spread
+        symbols(f"{ring}, source on the reference", change, on_grid, True)
+        high(ring, "start pulse high at 14 (start confirmation)", START_PULSE, 14, launch_spread + change,
+             on_grid, True)
+
+        # A shifted edge can still cross one capture edge, so the deciding unit costs a half period.
+        budget.margin(f"{ring}, source on the reference, symbol edge within the {SENDER_MARGIN}-cycle sender's margin",
+                      [(1, SENDER_MARGIN * cycle), (-1, change), (-1, half)])
+
+    # SOURCE OFF THE REFERENCE
+    for repeats in (1, 2, 3):
+        ring = f"{repeats} repeat{'s' if repeats > 1 else ''}, source off the reference"
+        change = span + repeats * per_repeat + arrival_spread
+        symbols(ring, change, on_grid, True)
+        budget.margin(f"{ring}, symbol edge within the {SENDER_MARGIN}-cycle sender's margin",
+                      [(1, SENDER_MARGIN * cycle), (-1, change), (-1, half)])
+
+    # NO COMMON PHASE AT ANY CAPTURE
+    # Not an operating condition of a ring. It is listed to show what the DELAYF setting and the
+    # common reference buy, and none of these margins fails the run.
+    shift = budget.figure("edge shift per repeat with no common phase", span + launch_spread + arrival_spread, "fpga")
+    for repeats in (1, 2, 3):
+        prefix = f"{repeats} repeat{'s' if repeats > 1 else ''}, no common phase (information)"
+        change = repeats * (shift + distortion) + arrival_spread
+        high(prefix, "symbol 0 high at 2 (opening sample)", SYMBOL_0, 2, change, off_grid, False)
+        high(prefix, "start pulse high at 14 (start confirmation)", START_PULSE, 14, launch_spread + change,
+             off_grid, False)
+        budget.margin(f"{prefix}, symbol edge within the {SENDER_MARGIN}-cycle sender's margin",
+                      [(1, SENDER_MARGIN * cycle), (-1, repeats * shift), (-1, window), (-1, arrival_spread)],
+                      selected=False)
 
 
 def markers(design):
@@ -893,9 +969,61 @@ def update_document(path, generated):
     Path(path).write_text(text)
 
 
+def self_test():
+    # Hand values for a 4 ns half period, no routed spreads and 1 ns of distortion per repeat.
+    # The second set gives the cell a 0.5 ns setup and hold, which must cancel on the reference.
+    expected = {
+        0.0: {
+            "1 repeat, source on the reference, symbol 0 high at 2 (opening sample)": 11.0,
+            "2 repeats, source on the reference, symbol 0 high at 2 (opening sample)": 10.0,
+            "3 repeats, source on the reference, symbol 0 high at 2 (opening sample)": 9.0,
+            "2 repeats, source on the reference, symbol 1 high at 10": 10.0,
+            "2 repeats, source on the reference, symbol 1 high at 8 (bit)": 26.0,
+            "2 repeats, source on the reference, symbol 0 low at 8 (bit)": 30.0,
+            "2 repeats, source on the reference, symbol 0 low at 6": 14.0,
+            "2 repeats, source on the reference, symbol 1 low at 14 (no start from a symbol)": 14.0,
+            "2 repeats, start pulse high at 14 (start confirmation)": 10.0,
+            "2 repeats, source on the reference, symbol edge within the 2-cycle sender's margin": 10.0,
+            "2 repeats, source off the reference, symbol 0 high at 2 (opening sample)": 6.0,
+            "3 repeats, source off the reference, symbol 0 high at 2 (opening sample)": 5.0,
+            "2 repeats, source off the reference, symbol 0 low at 6": 10.0,
+            "2 repeats, source off the reference, symbol edge within the 2-cycle sender's margin": 6.0,
+            "2 repeats, no common phase (information), symbol 0 high at 2 (opening sample)": 2.0,
+            "3 repeats, no common phase (information), symbol 0 high at 2 (opening sample)": -3.0,
+            "2 repeats, no common phase (information), symbol edge within the 2-cycle sender's margin": 8.0,
+            "3 repeats, no common phase (information), symbol edge within the 2-cycle sender's margin": 4.0,
+        },
+        0.5: {
+            "2 repeats, source on the reference, symbol 0 high at 2 (opening sample)": 10.0,
+            "2 repeats, source on the reference, symbol 0 low at 6": 14.0,
+            "2 repeats, source off the reference, symbol 0 high at 2 (opening sample)": 5.0,
+            "2 repeats, no common phase (information), symbol 0 high at 2 (opening sample)": -1.0,
+        },
+    }
+    wrong = []
+    for window, values in expected.items():
+        budget = Budget("trigger", "Trigger")
+        feedback(budget, 0.0, 0.0, window, window, 4.0, 0.0, 1.0)
+        margins = {margin["label"]: margin["value"] for margin in budget.margins}
+        wrong += [f"{label} ({window} ns setup and hold): {margins.get(label)} instead of {value}"
+                  for label, value in values.items()
+                  if margins.get(label) is None or abs(margins[label] - value) > 1e-9]
+    if wrong:
+        raise IoTimingError("self-test: " + "; ".join(wrong))
+    print(f"io_timing self-test: {sum(len(values) for values in expected.values())} feedback margins as expected")
+
+
 def main():
+    if sys.argv[1:] == ["--self-test"]:
+        try:
+            self_test()
+        except IoTimingError as error:
+            print(f"io_timing: {error}", file=sys.stderr)
+            return 2
+        return 0
+
     parser = argparse.ArgumentParser(description="I/O timing budgets from routed nextpnr results")
-    parser.add_argument("runs", nargs="+", help="run folders holding routed.json and awg.sdf")
+    parser.add_argument("runs", nargs="+", help="run folders holding routed.json and awg.sdf (or --self-test alone)")
     parser.add_argument("--pins", default=ROOT / "doc" / "pins.csv")
     parser.add_argument("--lpf", default=ROOT / "constraints" / "awg.lpf")
     parser.add_argument("--trellis", default=TRELLIS_TIMING, help="Trellis cells.json of the speed grade")
