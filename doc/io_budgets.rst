@@ -3,9 +3,9 @@ I/O timing budgets
 
 Every fast pin of the AWG has its register in the I/O cell (``doc/pins.rst``, I/O cells), so the FPGA's share of each external budget is set by the pad buffers, the I/O cell and the clock tree, and not by placement. This note gives one budget per external interface. The FPGA figures come from the routed results of a run, and the part and board figures are assumptions, each with its basis in the table at the end.
 
-The tables below are from the release runs of commit e0db3c9, ``A-2`` (variant A, seed 2) and ``B-1`` (variant B, seed 1), both locked. Seed 1 of variant A had not finished routing when they were made, and the I/O cells, PLLs and clock routing belong to the locked shell, so the seed changes only the fabric-driven pins. The tables between the ``begin`` and ``end`` comments are generated and are rewritten in place by::
+The tables below are from the release runs of commit d8b18ad, ``A-1`` (variant A, seed 1) and ``B-1`` (variant B, seed 1), both locked. The I/O cells, PLLs and clock routing belong to the locked shell, so the seed changes only the fabric-driven pins. The tables between the ``begin`` and ``end`` comments are generated and are rewritten in place by::
 
-    python3 scripts/io_timing.py build/pnr/A-2 build/pnr/B-1 --update doc/io_budgets.rst
+    python3 scripts/io_timing.py build/pnr/A-1 build/pnr/B-1 --update doc/io_budgets.rst
 
 Figures
 -------
@@ -51,6 +51,9 @@ Results
    * - Trigger between two units
      - setup 1.200 ns, hold 1.220 ns
      - 1 m cable with ``TRIG_CTRL`` 14:8 = 94, **setup -0.450 ns** at 0 taps
+   * - Feedback symbol on the trigger pair
+     - 9.578 ns with two repeats and the source on the reference, 4.810 ns with the source off it, at the opening sample and the sample at 10
+     - ring on one reference with DELAYF set in every unit, 1 ns LVDS pulse-width distortion per repeat
    * - Markers and switches
      - markers within 0.596 ns of the DAC data
      - no external clock
@@ -75,7 +78,7 @@ Without the PHY's clock delay the data change within 0.5 ns of the clock edge, a
    :header-rows: 1
 
    * - Figure (ns)
-     - A-2
+     - A-1
      - B-1
      - Source
    * - data pad to IDDRX1F D, min
@@ -146,7 +149,7 @@ With the PHY's TX delay on, the PHY expects TXC within 0.5 ns of the data and ad
    :header-rows: 1
 
    * - Figure (ns)
-     - A-2
+     - A-1
      - B-1
      - Source
    * - PLL output to TXD and TX_CTL pads, min
@@ -205,32 +208,32 @@ At fcfdcc3 the tristate control of the MDIO pad was a constant, so the pad drove
    :header-rows: 1
 
    * - Figure (ns)
-     - A-2
+     - A-1
      - B-1
      - Source
    * - clk_ctrl flip-flop to MDC pad, min
-     - 4.110
-     - 4.110
+     - 4.994
+     - 4.994
      - SDF and Trellis
    * - clk_ctrl flip-flop to MDC pad, max
-     - 4.611
-     - 4.611
+     - 5.616
+     - 5.616
      - SDF and Trellis
    * - clk_ctrl flip-flop to MDIO pad (data and enable), min
-     - 4.254
-     - 4.283
+     - 5.062
+     - 5.382
      - SDF and Trellis
    * - clk_ctrl flip-flop to MDIO pad (data and enable), max
-     - 6.121
-     - 5.595
+     - 6.610
+     - 7.032
      - SDF and Trellis
    * - MDIO pad to synchronizer, min
-     - 2.635
-     - 2.635
+     - 3.228
+     - 3.180
      - SDF and Trellis
    * - MDIO pad to synchronizer, max
-     - 3.034
-     - 3.034
+     - 3.746
+     - 3.708
      - SDF and Trellis
    * - synchronizer flip-flop setup
      - 0.000
@@ -249,24 +252,24 @@ At fcfdcc3 the tristate control of the MDIO pad was a constant, so the pad drove
      - 480.000 - 400.000 = 80.000
      - margin
    * - MDC high, 11 cycles
-     - 220.000 - 0.501 - 160.000 = 59.499
-     - 220.000 - 0.501 - 160.000 = 59.499
+     - 220.000 - 0.622 - 160.000 = 59.378
+     - 220.000 - 0.622 - 160.000 = 59.378
      - margin
    * - write setup at the PHY, 12 cycles
-     - 240.000 + 4.110 - 6.121 - 1.000 - 10.000 = 226.989
-     - 240.000 + 4.110 - 5.595 - 1.000 - 10.000 = 227.515
+     - 240.000 + 4.994 - 6.610 - 1.000 - 10.000 = 227.384
+     - 240.000 + 4.994 - 7.032 - 1.000 - 10.000 = 226.962
      - margin
    * - write hold at the PHY, 12 cycles
-     - 240.000 + 4.254 - 4.611 - 1.000 - 10.000 = 228.643
-     - 240.000 + 4.283 - 4.611 - 1.000 - 10.000 = 228.672
+     - 240.000 + 5.062 - 5.616 - 1.000 - 10.000 = 228.446
+     - 240.000 + 5.382 - 5.616 - 1.000 - 10.000 = 228.766
      - margin
    * - read setup, sampled 22 cycles after MDC rose
-     - 440.000 - 4.611 - 2.000 - 300.000 - 3.034 - 0.000 = 130.355
-     - 440.000 - 4.611 - 2.000 - 300.000 - 3.034 - 0.000 = 130.355
+     - 440.000 - 5.616 - 2.000 - 300.000 - 3.746 - 0.000 = 128.638
+     - 440.000 - 5.616 - 2.000 - 300.000 - 3.708 - 0.000 = 128.676
      - margin
    * - read hold, next MDC rise 2 cycles later
-     - 40.000 + 4.110 + 2.635 - 0.268 = 46.477
-     - 40.000 + 4.110 + 2.635 - 0.268 = 46.477
+     - 40.000 + 4.994 + 3.228 - 0.268 = 47.954
+     - 40.000 + 4.994 + 3.180 - 0.268 = 47.906
      - margin
 
 .. end mdio
@@ -284,7 +287,7 @@ The reference PLL divides its VCO by 5 for CLKOP, an odd divider, and we allow a
    :header-rows: 1
 
    * - Figure (ns)
-     - A-2
+     - A-1
      - B-1
      - Source
    * - clk_sample clock pin to pad (ODDRX1F, LVCMOS33), min
@@ -327,7 +330,7 @@ The budget follows one conversion from the encode edge, through the FPGA's outpu
    :header-rows: 1
 
    * - Figure (ns)
-     - A-2
+     - A-1
      - B-1
      - Source
    * - clk_sample tree to adc_enc pad, min
@@ -390,13 +393,93 @@ The trigger is taken on both edges, so only its arrival modulo the 4 ns half per
 
 With a 1 m cable at 5 ns/m the arrival lies 3.19 to 4.00 ns after a capture edge, and the setup margin to the next edge is -0.450 ns. A DELAYF of 94 taps (2.35 ns) moves the arrival to the middle of the half period and gives 1.2 ns either side. The setting depends on the cable, so it is made per installation in ``TRIG_CTRL`` 14:8, and the same budget holds for the return path from the slave. A cable that is longer or shorter by 0.4 m shifts the arrival by 2 ns, so every installation needs its own setting.
 
+Feedback symbols
+~~~~~~~~~~~~~~~~
+
+From release 2.0 the pair also carries the feedback symbols of ``doc/spec.rst`` (Feedback branches), pulses of 4 cycles for 0 and 12 cycles for 1, and a slave repeats both samples of its input pair on ``trig_out`` (D0 the rising-edge sample, D1 the falling-edge sample). The decoder takes the line 2, 6, 8, 10 and 14 cycles after the clock edge that saw the rising edge, in the same half. The sample at 2 opens a symbol, the one at 8 is its bit, and the one at 14 confirms a start against the master's 16-cycle pulse.
+
+A ring runs on one reference, and every unit has its DELAYF set as above, so an edge reaches each input cell between the hold side of one clock edge and the setup side of the next. It is captured from the setup time plus the clock uncertainty to a half period less the hold time and the uncertainty after its arrival. A sample reads high when the falling edge reaches the cell after the hold window of the sample's clock edge, and low when it arrives before the setup window. The cell's setup and hold then cancel, and a high sample keeps the pulse width less the sample point, a half period and the width change. Both edges of a pulse sit on a grid that stands still against every clock, so the cable and every capture move them by the same amount. A repeat changes a width by the assumed LVDS pulse-width distortion (1 ns) and the launch and arrival spreads of ``trig_out`` and ``trig_in`` between rising and falling edges, 1.210 ns in all. The decoding unit adds its own arrival spread, and the start pulse also carries the master's launch spread.
+
+A feedback source that is not on the reference is captured at any phase by the first unit after it. That capture lies from the hold time plus the uncertainty before the arrival to a half period plus the setup time plus the uncertainty after it, and it changes the width once by that span (4.768 ns). The units after it are on the grid again. The start pulse comes from the master and does not carry this span.
+
+These margins are judged, and a negative one fails ``make io-timing``. The figures are the same in all eight release runs of e0db3c9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin (ns)
+     - 1 repeat
+     - 2 repeats
+     - 3 repeats
+   * - On the reference, opening sample and sample at 10
+     - 10.788
+     - 9.578
+     - 8.368
+   * - On the reference, start confirmation
+     - 10.580
+     - 9.370
+     - 8.160
+   * - On the reference, symbol 0 low at 6 and symbol 1 low at 14
+     - 14.788
+     - 13.578
+     - 12.368
+   * - On the reference, edge within the sender's 2 cycles
+     - 10.788
+     - 9.578
+     - 8.368
+   * - Source off the reference, opening sample and sample at 10
+     - 6.020
+     - 4.810
+     - 3.600
+   * - Source off the reference, symbol 0 low at 6 and symbol 1 low at 14
+     - 10.020
+     - 8.810
+     - 7.600
+   * - Source off the reference, edge within the sender's 2 cycles
+     - 6.020
+     - 4.810
+     - 3.600
+
+The bit at 8 keeps at least 19.600 ns in every case. A repeat moves a symbol's edge against the start pulse's edge by no more than the width change, and the deciding unit can see a shifted edge one capture edge later, so the sender's margin of 2 cycles (16 ns) must hold the width change, the span of an off-reference source and a half period.
+
+We add the width changes of the repeats as the specification does. A slave whose arrival is clear of the window restores whole cycles, so the true change is smaller, but only while every edge keeps clear of the window. The DELAYF budget above covers the routed spreads and leaves 1.2 ns either side, and the 1 ns distortion is not part of it, so about 0.2 ns is left for the cable setting. The budget uses the nominal 4 ns half period. With the 40/60 duty that the DAC budget allows for the odd CLKOP divider, the longer half of 4.8 ns takes up to 0.8 ns off the margins on the reference and 1.6 ns off those of a source off the reference, which stay positive.
+
+No common phase
+^^^^^^^^^^^^^^^
+
+This case is not an operating condition of a ring and its margins do not fail the run. It takes every capture to be unrelated to ``clk_sample``, as if no unit had its DELAYF set and no unit ran on the reference, and shows what the common reference buys. Each repeat then changes a width by the capture span, the two routed spreads and the distortion (5.978 ns), and moves an edge by 4.978 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin (ns), no common phase
+     - 1 repeat
+     - 2 repeats
+     - 3 repeats
+   * - Opening sample and sample at 10
+     - 5.252
+     - **-0.726**
+     - **-6.704**
+   * - Start confirmation
+     - 5.044
+     - **-0.934**
+     - **-6.912**
+   * - Edge within the sender's 2 cycles
+     - 10.252
+     - 5.274
+     - 0.296
+
+Without a common phase a ring would hold one repeat.
+
+``python3 scripts/io_timing.py --self-test`` runs the symbol arithmetic with a 4 ns half period, no routed spreads and 1 ns of distortion, once with an ideal cell and once with 0.5 ns of setup and hold, and compares 22 margins with their hand values. With no common phase it gives 2 ns at the opening sample for two repeats and -3 ns for three.
+
 .. begin trigger
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (ns)
-     - A-2
+     - A-1
      - B-1
      - Source
    * - reference pad to trig_out pad (ODDRX1F, LVDS), min
@@ -455,6 +538,26 @@ With a 1 m cable at 5 ns/m the arrival lies 3.19 to 4.00 ns after a capture edge
      - 3.232
      - 3.232
      - SDF and Trellis
+   * - trig_out launch spread, rising against falling edge
+     - 0.208
+     - 0.208
+     - SDF and Trellis
+   * - trig_in arrival spread, rising against falling edge
+     - 0.002
+     - 0.002
+     - SDF and Trellis
+   * - width change per repeat on the reference
+     - 1.210
+     - 1.210
+     - SDF and Trellis
+   * - capture span of an edge off the reference
+     - 4.768
+     - 4.768
+     - SDF and Trellis
+   * - edge shift per repeat with no common phase
+     - 4.978
+     - 4.978
+     - SDF and Trellis
    * - setup to the next capture edge, DELAYF 0 (alternative)
      - 4.000 - 3.997 - 0.353 - 0.100 = -0.450 **negative**
      - 4.000 - 3.997 - 0.353 - 0.100 = -0.450 **negative**
@@ -471,6 +574,222 @@ With a 1 m cable at 5 ns/m the arrival lies 3.19 to 4.00 ns after a capture edge
      - 1.535 - 0.215 - 0.100 = 1.220
      - 1.535 - 0.215 - 0.100 = 1.220
      - margin
+   * - 1 repeat, source on the reference, symbol 0 high at 2 (opening sample)
+     - 32.000 - 1.212 - 16.000 - 3.685 - 0.215 - 0.100 = 10.788
+     - 32.000 - 1.212 - 16.000 - 3.685 - 0.215 - 0.100 = 10.788
+     - margin
+   * - 1 repeat, source on the reference, symbol 1 high at 10
+     - 96.000 - 1.212 - 80.000 - 3.685 - 0.215 - 0.100 = 10.788
+     - 96.000 - 1.212 - 80.000 - 3.685 - 0.215 - 0.100 = 10.788
+     - margin
+   * - 1 repeat, source on the reference, symbol 1 high at 8 (bit)
+     - 96.000 - 1.212 - 64.000 - 3.685 - 0.215 - 0.100 = 26.788
+     - 96.000 - 1.212 - 64.000 - 3.685 - 0.215 - 0.100 = 26.788
+     - margin
+   * - 1 repeat, source on the reference, symbol 0 low at 8 (bit)
+     - 64.000 + 0.453 - 0.353 - 0.100 - 32.000 - 1.212 = 30.788
+     - 64.000 + 0.453 - 0.353 - 0.100 - 32.000 - 1.212 = 30.788
+     - margin
+   * - 1 repeat, source on the reference, symbol 0 low at 6
+     - 48.000 + 0.453 - 0.353 - 0.100 - 32.000 - 1.212 = 14.788
+     - 48.000 + 0.453 - 0.353 - 0.100 - 32.000 - 1.212 = 14.788
+     - margin
+   * - 1 repeat, source on the reference, symbol 1 low at 14 (no start from a symbol)
+     - 112.000 + 0.453 - 0.353 - 0.100 - 96.000 - 1.212 = 14.788
+     - 112.000 + 0.453 - 0.353 - 0.100 - 96.000 - 1.212 = 14.788
+     - margin
+   * - 1 repeat, start pulse high at 14 (start confirmation)
+     - 128.000 - 1.420 - 112.000 - 3.685 - 0.215 - 0.100 = 10.580
+     - 128.000 - 1.420 - 112.000 - 3.685 - 0.215 - 0.100 = 10.580
+     - margin
+   * - 1 repeat, source on the reference, symbol edge within the 2-cycle sender's margin
+     - 16.000 - 1.212 - 4.000 = 10.788
+     - 16.000 - 1.212 - 4.000 = 10.788
+     - margin
+   * - 2 repeats, source on the reference, symbol 0 high at 2 (opening sample)
+     - 32.000 - 2.422 - 16.000 - 3.685 - 0.215 - 0.100 = 9.578
+     - 32.000 - 2.422 - 16.000 - 3.685 - 0.215 - 0.100 = 9.578
+     - margin
+   * - 2 repeats, source on the reference, symbol 1 high at 10
+     - 96.000 - 2.422 - 80.000 - 3.685 - 0.215 - 0.100 = 9.578
+     - 96.000 - 2.422 - 80.000 - 3.685 - 0.215 - 0.100 = 9.578
+     - margin
+   * - 2 repeats, source on the reference, symbol 1 high at 8 (bit)
+     - 96.000 - 2.422 - 64.000 - 3.685 - 0.215 - 0.100 = 25.578
+     - 96.000 - 2.422 - 64.000 - 3.685 - 0.215 - 0.100 = 25.578
+     - margin
+   * - 2 repeats, source on the reference, symbol 0 low at 8 (bit)
+     - 64.000 + 0.453 - 0.353 - 0.100 - 32.000 - 2.422 = 29.578
+     - 64.000 + 0.453 - 0.353 - 0.100 - 32.000 - 2.422 = 29.578
+     - margin
+   * - 2 repeats, source on the reference, symbol 0 low at 6
+     - 48.000 + 0.453 - 0.353 - 0.100 - 32.000 - 2.422 = 13.578
+     - 48.000 + 0.453 - 0.353 - 0.100 - 32.000 - 2.422 = 13.578
+     - margin
+   * - 2 repeats, source on the reference, symbol 1 low at 14 (no start from a symbol)
+     - 112.000 + 0.453 - 0.353 - 0.100 - 96.000 - 2.422 = 13.578
+     - 112.000 + 0.453 - 0.353 - 0.100 - 96.000 - 2.422 = 13.578
+     - margin
+   * - 2 repeats, start pulse high at 14 (start confirmation)
+     - 128.000 - 2.630 - 112.000 - 3.685 - 0.215 - 0.100 = 9.370
+     - 128.000 - 2.630 - 112.000 - 3.685 - 0.215 - 0.100 = 9.370
+     - margin
+   * - 2 repeats, source on the reference, symbol edge within the 2-cycle sender's margin
+     - 16.000 - 2.422 - 4.000 = 9.578
+     - 16.000 - 2.422 - 4.000 = 9.578
+     - margin
+   * - 3 repeats, source on the reference, symbol 0 high at 2 (opening sample)
+     - 32.000 - 3.632 - 16.000 - 3.685 - 0.215 - 0.100 = 8.368
+     - 32.000 - 3.632 - 16.000 - 3.685 - 0.215 - 0.100 = 8.368
+     - margin
+   * - 3 repeats, source on the reference, symbol 1 high at 10
+     - 96.000 - 3.632 - 80.000 - 3.685 - 0.215 - 0.100 = 8.368
+     - 96.000 - 3.632 - 80.000 - 3.685 - 0.215 - 0.100 = 8.368
+     - margin
+   * - 3 repeats, source on the reference, symbol 1 high at 8 (bit)
+     - 96.000 - 3.632 - 64.000 - 3.685 - 0.215 - 0.100 = 24.368
+     - 96.000 - 3.632 - 64.000 - 3.685 - 0.215 - 0.100 = 24.368
+     - margin
+   * - 3 repeats, source on the reference, symbol 0 low at 8 (bit)
+     - 64.000 + 0.453 - 0.353 - 0.100 - 32.000 - 3.632 = 28.368
+     - 64.000 + 0.453 - 0.353 - 0.100 - 32.000 - 3.632 = 28.368
+     - margin
+   * - 3 repeats, source on the reference, symbol 0 low at 6
+     - 48.000 + 0.453 - 0.353 - 0.100 - 32.000 - 3.632 = 12.368
+     - 48.000 + 0.453 - 0.353 - 0.100 - 32.000 - 3.632 = 12.368
+     - margin
+   * - 3 repeats, source on the reference, symbol 1 low at 14 (no start from a symbol)
+     - 112.000 + 0.453 - 0.353 - 0.100 - 96.000 - 3.632 = 12.368
+     - 112.000 + 0.453 - 0.353 - 0.100 - 96.000 - 3.632 = 12.368
+     - margin
+   * - 3 repeats, start pulse high at 14 (start confirmation)
+     - 128.000 - 3.840 - 112.000 - 3.685 - 0.215 - 0.100 = 8.160
+     - 128.000 - 3.840 - 112.000 - 3.685 - 0.215 - 0.100 = 8.160
+     - margin
+   * - 3 repeats, source on the reference, symbol edge within the 2-cycle sender's margin
+     - 16.000 - 3.632 - 4.000 = 8.368
+     - 16.000 - 3.632 - 4.000 = 8.368
+     - margin
+   * - 1 repeat, source off the reference, symbol 0 high at 2 (opening sample)
+     - 32.000 - 5.980 - 16.000 - 3.685 - 0.215 - 0.100 = 6.020
+     - 32.000 - 5.980 - 16.000 - 3.685 - 0.215 - 0.100 = 6.020
+     - margin
+   * - 1 repeat, source off the reference, symbol 1 high at 10
+     - 96.000 - 5.980 - 80.000 - 3.685 - 0.215 - 0.100 = 6.020
+     - 96.000 - 5.980 - 80.000 - 3.685 - 0.215 - 0.100 = 6.020
+     - margin
+   * - 1 repeat, source off the reference, symbol 1 high at 8 (bit)
+     - 96.000 - 5.980 - 64.000 - 3.685 - 0.215 - 0.100 = 22.020
+     - 96.000 - 5.980 - 64.000 - 3.685 - 0.215 - 0.100 = 22.020
+     - margin
+   * - 1 repeat, source off the reference, symbol 0 low at 8 (bit)
+     - 64.000 + 0.453 - 0.353 - 0.100 - 32.000 - 5.980 = 26.020
+     - 64.000 + 0.453 - 0.353 - 0.100 - 32.000 - 5.980 = 26.020
+     - margin
+   * - 1 repeat, source off the reference, symbol 0 low at 6
+     - 48.000 + 0.453 - 0.353 - 0.100 - 32.000 - 5.980 = 10.020
+     - 48.000 + 0.453 - 0.353 - 0.100 - 32.000 - 5.980 = 10.020
+     - margin
+   * - 1 repeat, source off the reference, symbol 1 low at 14 (no start from a symbol)
+     - 112.000 + 0.453 - 0.353 - 0.100 - 96.000 - 5.980 = 10.020
+     - 112.000 + 0.453 - 0.353 - 0.100 - 96.000 - 5.980 = 10.020
+     - margin
+   * - 1 repeat, source off the reference, symbol edge within the 2-cycle sender's margin
+     - 16.000 - 5.980 - 4.000 = 6.020
+     - 16.000 - 5.980 - 4.000 = 6.020
+     - margin
+   * - 2 repeats, source off the reference, symbol 0 high at 2 (opening sample)
+     - 32.000 - 7.190 - 16.000 - 3.685 - 0.215 - 0.100 = 4.810
+     - 32.000 - 7.190 - 16.000 - 3.685 - 0.215 - 0.100 = 4.810
+     - margin
+   * - 2 repeats, source off the reference, symbol 1 high at 10
+     - 96.000 - 7.190 - 80.000 - 3.685 - 0.215 - 0.100 = 4.810
+     - 96.000 - 7.190 - 80.000 - 3.685 - 0.215 - 0.100 = 4.810
+     - margin
+   * - 2 repeats, source off the reference, symbol 1 high at 8 (bit)
+     - 96.000 - 7.190 - 64.000 - 3.685 - 0.215 - 0.100 = 20.810
+     - 96.000 - 7.190 - 64.000 - 3.685 - 0.215 - 0.100 = 20.810
+     - margin
+   * - 2 repeats, source off the reference, symbol 0 low at 8 (bit)
+     - 64.000 + 0.453 - 0.353 - 0.100 - 32.000 - 7.190 = 24.810
+     - 64.000 + 0.453 - 0.353 - 0.100 - 32.000 - 7.190 = 24.810
+     - margin
+   * - 2 repeats, source off the reference, symbol 0 low at 6
+     - 48.000 + 0.453 - 0.353 - 0.100 - 32.000 - 7.190 = 8.810
+     - 48.000 + 0.453 - 0.353 - 0.100 - 32.000 - 7.190 = 8.810
+     - margin
+   * - 2 repeats, source off the reference, symbol 1 low at 14 (no start from a symbol)
+     - 112.000 + 0.453 - 0.353 - 0.100 - 96.000 - 7.190 = 8.810
+     - 112.000 + 0.453 - 0.353 - 0.100 - 96.000 - 7.190 = 8.810
+     - margin
+   * - 2 repeats, source off the reference, symbol edge within the 2-cycle sender's margin
+     - 16.000 - 7.190 - 4.000 = 4.810
+     - 16.000 - 7.190 - 4.000 = 4.810
+     - margin
+   * - 3 repeats, source off the reference, symbol 0 high at 2 (opening sample)
+     - 32.000 - 8.400 - 16.000 - 3.685 - 0.215 - 0.100 = 3.600
+     - 32.000 - 8.400 - 16.000 - 3.685 - 0.215 - 0.100 = 3.600
+     - margin
+   * - 3 repeats, source off the reference, symbol 1 high at 10
+     - 96.000 - 8.400 - 80.000 - 3.685 - 0.215 - 0.100 = 3.600
+     - 96.000 - 8.400 - 80.000 - 3.685 - 0.215 - 0.100 = 3.600
+     - margin
+   * - 3 repeats, source off the reference, symbol 1 high at 8 (bit)
+     - 96.000 - 8.400 - 64.000 - 3.685 - 0.215 - 0.100 = 19.600
+     - 96.000 - 8.400 - 64.000 - 3.685 - 0.215 - 0.100 = 19.600
+     - margin
+   * - 3 repeats, source off the reference, symbol 0 low at 8 (bit)
+     - 64.000 + 0.453 - 0.353 - 0.100 - 32.000 - 8.400 = 23.600
+     - 64.000 + 0.453 - 0.353 - 0.100 - 32.000 - 8.400 = 23.600
+     - margin
+   * - 3 repeats, source off the reference, symbol 0 low at 6
+     - 48.000 + 0.453 - 0.353 - 0.100 - 32.000 - 8.400 = 7.600
+     - 48.000 + 0.453 - 0.353 - 0.100 - 32.000 - 8.400 = 7.600
+     - margin
+   * - 3 repeats, source off the reference, symbol 1 low at 14 (no start from a symbol)
+     - 112.000 + 0.453 - 0.353 - 0.100 - 96.000 - 8.400 = 7.600
+     - 112.000 + 0.453 - 0.353 - 0.100 - 96.000 - 8.400 = 7.600
+     - margin
+   * - 3 repeats, source off the reference, symbol edge within the 2-cycle sender's margin
+     - 16.000 - 8.400 - 4.000 = 3.600
+     - 16.000 - 8.400 - 4.000 = 3.600
+     - margin
+   * - 1 repeat, no common phase (information), symbol 0 high at 2 (opening sample) (alternative)
+     - 32.000 - 5.980 - 16.000 - 4.453 - 0.215 - 0.100 = 5.252
+     - 32.000 - 5.980 - 16.000 - 4.453 - 0.215 - 0.100 = 5.252
+     - margin
+   * - 1 repeat, no common phase (information), start pulse high at 14 (start confirmation) (alternative)
+     - 128.000 - 6.188 - 112.000 - 4.453 - 0.215 - 0.100 = 5.044
+     - 128.000 - 6.188 - 112.000 - 4.453 - 0.215 - 0.100 = 5.044
+     - margin
+   * - 1 repeat, no common phase (information), symbol edge within the 2-cycle sender's margin (alternative)
+     - 16.000 - 4.978 - 0.768 - 0.002 = 10.252
+     - 16.000 - 4.978 - 0.768 - 0.002 = 10.252
+     - margin
+   * - 2 repeats, no common phase (information), symbol 0 high at 2 (opening sample) (alternative)
+     - 32.000 - 11.958 - 16.000 - 4.453 - 0.215 - 0.100 = -0.726 **negative**
+     - 32.000 - 11.958 - 16.000 - 4.453 - 0.215 - 0.100 = -0.726 **negative**
+     - margin
+   * - 2 repeats, no common phase (information), start pulse high at 14 (start confirmation) (alternative)
+     - 128.000 - 12.166 - 112.000 - 4.453 - 0.215 - 0.100 = -0.934 **negative**
+     - 128.000 - 12.166 - 112.000 - 4.453 - 0.215 - 0.100 = -0.934 **negative**
+     - margin
+   * - 2 repeats, no common phase (information), symbol edge within the 2-cycle sender's margin (alternative)
+     - 16.000 - 9.956 - 0.768 - 0.002 = 5.274
+     - 16.000 - 9.956 - 0.768 - 0.002 = 5.274
+     - margin
+   * - 3 repeats, no common phase (information), symbol 0 high at 2 (opening sample) (alternative)
+     - 32.000 - 17.936 - 16.000 - 4.453 - 0.215 - 0.100 = -6.704 **negative**
+     - 32.000 - 17.936 - 16.000 - 4.453 - 0.215 - 0.100 = -6.704 **negative**
+     - margin
+   * - 3 repeats, no common phase (information), start pulse high at 14 (start confirmation) (alternative)
+     - 128.000 - 18.144 - 112.000 - 4.453 - 0.215 - 0.100 = -6.912 **negative**
+     - 128.000 - 18.144 - 112.000 - 4.453 - 0.215 - 0.100 = -6.912 **negative**
+     - margin
+   * - 3 repeats, no common phase (information), symbol edge within the 2-cycle sender's margin (alternative)
+     - 16.000 - 14.934 - 0.768 - 0.002 = 0.296
+     - 16.000 - 14.934 - 0.768 - 0.002 = 0.296
+     - margin
 
 .. end trigger
 
@@ -485,7 +804,7 @@ The markers leave output DDR cells on ``clk_sample`` in LVCMOS25, like the DAC d
    :header-rows: 1
 
    * - Figure (ns)
-     - A-2
+     - A-1
      - B-1
      - Source
    * - clk_sample tree to marker pads (ODDRX1F, LVCMOS25), min
@@ -505,16 +824,16 @@ The markers leave output DDR cells on ``clk_sample`` in LVCMOS25, like the DAC d
      - -0.055
      - SDF and Trellis
    * - clk_sample flip-flop to loop_en and loop_sel pads, max
-     - 6.669
-     - 6.755
+     - 6.404
+     - 6.115
      - SDF and Trellis
    * - marker skew to the DAC data, within half a sample
      - 3.200 - 0.596 = 2.604
      - 3.200 - 0.596 = 2.604
      - margin
    * - switch settling before the first kept DDC output
-     - 6000.000 - 6.669 - 1000.000 = 4993.331
-     - 6000.000 - 6.755 - 1000.000 = 4993.245
+     - 6000.000 - 6.404 - 1000.000 = 4993.596
+     - 6000.000 - 6.115 - 1000.000 = 4993.885
      - margin
 
 .. end markers
@@ -530,7 +849,7 @@ The 10 MHz reference (W2) and the 25 MHz crystal (C2) enter on the dedicated PLL
    :header-rows: 1
 
    * - Figure (ns)
-     - A-2
+     - A-1
      - B-1
      - Source
    * - ref_10m pad to PADDI (LVCMOS25), max
@@ -748,6 +1067,9 @@ Every figure below is assumed, in ns unless its basis gives another unit, and no
    * - ``crystal_duty``
      - 45
      - 25 MHz CMOS crystal oscillator, worst duty cycle, %
+   * - ``lvds_pulse_distortion``
+     - 1
+     - pulse-width distortion of the LVDS receiver and driver of one repeating slave, estimate without a data sheet figure
 
 .. end assumed
 

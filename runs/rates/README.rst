@@ -3,7 +3,7 @@ Rates at full length
 
 We measured the rates of the specification (Rates) in Verilator at full length with ``make rates`` (``bash tb/rates/run.sh``), both variants, three simulators at a time. Every figure comes from requests and samples that were checked word by word and code by code.
 
-The figures below are from the release commit 81a7035, with eight-tap delay filters, run from a clean checkout of it beside the full-size runs: 134 checks passed, 0 failed, and all 11 planted faults of the self-test were caught, in 423 s of wall time (138 s of builds, 391 s of runs, the checks and self-test after them). Runs of the ten-tap design on 9f70f1b and 41c484a gave the same rates, and spurs of 86.48 dBc (A) and 84.09 dBc (B).
+The latest run is that of release 2.0, made on d8b18ad from a clean checkout with an empty ``build/`` beside the other release checks (``make release-run``). It adds the ``rates_branch`` run, a full-length shot that branches and loops. 184 checks passed and 0 failed, and all 18 planted faults of the self-test were caught, in 683 s of wall time. The release 1.0 figures were taken on 81a7035 from a clean checkout, with 134 checks and 11 planted faults.
 
 Results
 -------
@@ -51,6 +51,14 @@ Results
      - every sample exact, every hop within 0.02 rad
      - exact, 16,368 hops, worst 0.0043 rad
      - exact, 16,368 hops, worst 0.0046 rad
+   * - two shots of 1,010 steps with loops and branches
+     - every sample exact, every hop within 0.02 rad
+     - exact, 16,144 hops, worst 0.0043 rad
+     - exact, 16,144 hops, worst 0.0046 rad
+   * - feedback registers of the branch shots, after each arm, at six points of each shot and after it
+     - as the branch rules give them
+     - all 16 reads as planned
+     - all 16 reads as planned
    * - spur grid through the RTL (182 points)
      - every code as the model, at least 80 dBc
      - exact, worst 85.03 dBc
@@ -60,7 +68,79 @@ Results
      - 3.360 ms
      - 3.360 ms
 
-Every bound held, and the run ended ``134 passed, 0 failed`` with all 11 planted faults caught.
+Every bound held, and the run ended ``184 passed, 0 failed`` with all 18 planted faults caught. The rates, the hop phases and the spurs are those of release 1.0, whose regions are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 81a7035 (A / B)
+     - d8b18ad (A / B)
+   * - worst hop phase error, ``rates_full``
+     - 0.0043 / 0.0046 rad
+     - 0.0043 / 0.0046 rad
+   * - worst carrier spur
+     - 85.03 / 84.64 dBc
+     - 85.03 / 84.64 dBc
+   * - checks, planted faults caught
+     - 134, 11 of 11
+     - 184, 18 of 18
+
+Branch shot
+-----------
+
+The shot plays 1,010 of the program's 1,024 steps in 32,384 samples. It has 19 decisions by a symbol and 3 timeouts, among them a 16-step block that loops three times, a step that branches to itself four times and then three more branch steps in a row, symbols on the first and last cycle of their windows and one cycle outside them, a second symbol in a long window, malformed and rejected pulses, and a last step that loops twice before it ends the shot. ``tb/rates/README.rst`` lists the cases. Both variants played every sample as the model, after an even and an odd reference edge, so in both halves. The counters read back during the shot of variant A were as follows, and variant B and both second shots read the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shot cycle
+     - ``TRIG_MISSED``
+     - ``FB_STATUS``
+     - ``FB_BRANCHES``
+     - ``FB_PULSES``
+   * - after the arm
+     - 0
+     - 0
+     - 0x00000000
+     - 0x00000000
+   * - 2,240
+     - 0
+     - 0
+     - 0x00000000
+     - 0x00000001
+   * - 6,656
+     - 0
+     - 0
+     - 0x00000004
+     - 0x00000001
+   * - 9,472
+     - 0
+     - 1
+     - 0x0000000C
+     - 0x00000001
+   * - 13,312
+     - 2
+     - 2
+     - 0x0003000C
+     - 0x00000001
+   * - 17,568
+     - 3
+     - 3
+     - 0x0003000E
+     - 0x00010001
+   * - 27,520
+     - 3
+     - 3
+     - 0x00030010
+     - 0x00020001
+   * - after the shot
+     - 3
+     - 2
+     - 0x00030013
+     - 0x00020001
+
+The hop count includes the two block boundaries of the 96-sample step on each lane, which the phase fit takes as steps of their own. We also compared the rising edges on ``trig_in`` in the pin log with the plan by hand, and all 23 symbols of every shot were on their shot cycle and width, to 0.01 cycle. That comparison is not a committed check.
 
 Notes
 -----
@@ -91,6 +171,8 @@ Runs that failed
 Not run
 -------
 
+- In the branch shot, an edge in the guard after the last shot of an arm, a symbol judged in the ``W + 3`` cycles after the last sample, a start delay other than 0, and a ring of units.
+- Symbols shifted by part of a cycle against the start pulse. The feedback source places every edge a whole number of cycles after the start edge, so a symbol on the edge of its window is on it exactly.
 - The undithered spur reference of the specification, because the RTL has no switch that turns the dither off.
 - The spur grid of variant B in calibration mode. The RTL takes ``GAIN`` and ``SKEW`` as 1.0 and 0 in calibration mode, so the grid's mixer correction cannot be applied there. Variant B plays table row 0 over an envelope memory of 32767 + j0 instead, which gives the same fields as the model's calibration-mode render.
 - Calibration with settings other than the defaults, and on boards other than one.

@@ -115,80 +115,6 @@ Worst path of each clock
 The worst path of every clock in every run is printed by ``scripts/pnr_report.py`` into the run's ``summary.txt``. The worst ``clk_sample`` path of each run, and all four clocks of B seed 1:
 
 ::
-   :header-rows: 1
-
-   * - Run
-     - ``clk_sample`` (125 MHz)
-     - ``clk_tx`` (125)
-     - ``rgmii_rxc`` (125)
-     - ``clk_ctrl`` (50)
-     - Worst hold slack
-     - nextpnr time
-   * - A reference, seed 1
-     - 157.43
-     - 166.94
-     - 180.31
-     - 81.37
-     - +0.363 ns
-     - about 17 min
-   * - A locked, seed 1
-     - 155.57
-     - 162.10
-     - 181.00
-     - 82.40
-     - +0.363 ns
-     - 24.2 min
-   * - A locked, seed 2
-     - 158.35
-     - 162.10
-     - 186.71
-     - 80.55
-     - +0.363 ns
-     - 15.4 min
-   * - A locked, seed 3
-     - 155.79
-     - 162.42
-     - 186.29
-     - 81.31
-     - +0.228 ns
-     - 15.2 min
-   * - A locked, seed 4
-     - 154.49
-     - 162.00
-     - 180.64
-     - 81.57
-     - +0.363 ns
-     - 15.1 min
-   * - B locked, seed 1
-     - 158.35
-     - 157.88
-     - 184.43
-     - 80.55
-     - +0.363 ns
-     - 20.6 min
-   * - B locked, seed 2
-     - 154.01
-     - 166.39
-     - 186.36
-     - 81.51
-     - +0.394 ns
-     - 15.1 min
-   * - B locked, seed 3
-     - 152.53
-     - 162.10
-     - 180.64
-     - 80.78
-     - +0.394 ns
-     - 15.3 min
-   * - B locked, seed 4
-     - 155.42
-     - 171.67
-     - 181.42
-     - 81.37
-     - +0.363 ns
-     - 13.5 min
-
-::
 
    reference_A_s1  clk_sample g_region_a.u_region.g_lane[5].u_lane.table_write_2_TRELLIS_FF_Q.Q -> g_region_a.u_region.g_lane[5].u_lane.u_table.same_6_3_TRELLIS_FF_Q.DI, 5 logic cells, 1.50 ns logic, 4.85 ns routing
    A-1             clk_tx     u_shell.u_host.u_tx.state_TRELLIS_FF_Q_6.Q -> u_shell.u_host.u_tx.state_TRELLIS_FF_Q_6.DI, 6 logic cells, 1.71 ns logic, 4.46 ns routing

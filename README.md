@@ -1,14 +1,14 @@
 # Coherent AWG on the LFE5U-85F-7
 
-A coherent arbitrary waveform generator for qubit control lines, in SystemVerilog, for one Lattice LFE5U-85F-7 in CABGA554 with the open flow (yosys, nextpnr-ecp5, ecppack). Variant A drives eight real outputs at 125 MSPS, variant B four IQ pairs. A host on gigabit Ethernet uploads envelope segments and per-channel tables and arms shots, which an LVDS trigger pair fires. Both variants share one shell, which is synthesized once, placed once and locked.
+A coherent arbitrary waveform generator for qubit control lines, in SystemVerilog, for one Lattice LFE5U-85F-7 in CABGA554 with the open flow (yosys, nextpnr-ecp5, ecppack). Variant A drives eight real outputs at 125 MSPS, variant B four IQ pairs. A host on gigabit Ethernet uploads envelope segments and per-channel tables and arms shots, which an LVDS trigger pair fires. A shot can branch on a feedback bit that a source in the trigger ring sends while it plays. Both variants share one shell, which is synthesized once, placed once and locked.
 
-This is release 1.0. Its image reads `0x4157_10_0A` (variant A) or `0x4157_10_0B` (variant B) from `ID`, with the image version `0x10` in bits 15:8.
+This is release 2.0, the first with feedback branches. Its image reads `0x4157_20_0A` (variant A) or `0x4157_20_0B` (variant B) from `ID`, with the image version `0x20` in bits 15:8.
 
 The design is described in `doc/`:
 
 | Document | Contents |
 | --- | --- |
-| `doc/spec.rst` | units, clocks and resets, hop path and its timing, datapaths, trigger, reference loss, derived sizes, rates and latencies, domain reset table |
+| `doc/spec.rst` | units, clocks and resets, hop path and its timing, datapaths, trigger, feedback branches, reference loss, derived sizes, rates and latencies, domain reset table |
 | `doc/interface.rst` | pins, host packets and replay rules, register map, program and table formats, boundary signals, sample arithmetic of both variants, where requests meet |
 | `doc/host_protocol.rst` | Murphi model of the replay and session rules, its findings and what it leaves out |
 | `doc/loopback.rst` | loopback DDC, correlator, calibration sequence and time, receiver and engine ports, board model, Monte Carlo |
@@ -17,6 +17,43 @@ The design is described in `doc/`:
 | `doc/io_budgets.rst` | timing budget of every external interface, FPGA figures from the routed SDF |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `doc/test_plan.rst` | every test and run, with its status |
+
+## Using feedback branches
+
+A lab ring of two or three units runs from one 10 MHz reference. One unit is the master (`TRIG_CTRL` bit 0 set) and the others are slaves.
+
+### Wiring
+
+- Connect the master's `trig_out` to the feedback source's input, the source's output to the first slave's `trig_in`, that slave's `trig_out` to the next slave's `trig_in`, and the last slave's `trig_out` back to the master's `trig_in`. With one slave, its `trig_out` goes to the master.
+- The source must forward the ring's traffic unchanged and add its own symbols. A symbol is a pulse of 4 cycles (32 ns) for 0 and 12 cycles (96 ns) for 1. Rising edges, the start pulse's included, must be at least 32 cycles (256 ns) apart, and a pulse must end within 16 cycles.
+- The whole ring, the source included, must run from the one reference, and each unit's DELAYF must keep its trigger arrival clear of the capture window (below). Then a repeat keeps every pulse's width, and a ring of a master and up to two slaves has the margins of `doc/io_budgets.rst` (Feedback symbols).
+- Any other trigger source must drive start pulses of at least 15 cycles (120 ns), because a shorter pulse while armed is taken for a symbol and its start is cancelled.
+
+### Start delays and trigger taps
+
+- Set `TRIG_CTRL` 14:8 (DELAYF taps) on each unit so that its trigger cable meets the capture window (`doc/io_budgets.rst`, Trigger).
+- Measure, or work out from the cable lengths, when the start pulse reaches each unit. The unit that sees it last gets `START_DELAY` 0, and every other unit gets the difference to it in half samples (4 ns). This aligns the shots, and because each unit also delays the symbols by its own start delay, it aligns the branch decisions as well.
+- Read `STATE` bit 9 after a shot to see which half the start pulse arrived in.
+
+### Writing a branch program
+
+- Word 0 of a step holds the table index in 8:0, the markers in 23:16, the last-step bit 31, the branch bit 30 and the 10-bit target step in 26:24 (bits 9:7) and 15:9 (bits 6:0).
+- A branch step of `L` samples starting at shot cycle `t` accepts symbols whose rising edge follows the start pulse's edge by `t` to `t + L - 27` cycles, measured anywhere on the ring. Keep the edge at least 2 cycles inside both ends. A 32-sample branch step leaves a window of 6 cycles, of which the middle 2 are safe.
+- Bit 1 goes to the target, bit 0 to the next step. When the branch step is also the last step, bit 0 ends the shot. Without a symbol the step times out and takes the bit-0 path.
+- A target at or before the branch step makes a loop, which repeats while the source sends 1 and ends on 0 or a timeout.
+- Step 0 cannot decide before shot cycle 32, because the start pulse holds the line for 16 cycles and the first symbol follows it by 32. A branch step 0 therefore needs at least 59 samples, or 61 with the margin.
+- The first sample of the chosen step is at the DAC pins `91 + W` cycles after a symbol edge at the window's close (W the unit's whole-sample start delay), plus the distance of the edge from the close.
+
+### Reading the feedback status
+
+| Register | What it shows |
+| --- | --- |
+| `FB_STATUS` (`0x00006`) | bit 0 the last decided bit, bit 1 a window timed out |
+| `FB_BRANCHES` (`0x00007`) | decisions by a symbol in 15:0, timeouts in 31:16 |
+| `FB_PULSES` (`0x0000C`) | rejected pulses (glitches) in 15:0, malformed pulses in 31:16 |
+| `TRIG_MISSED` (`0x00005`) | symbols outside a window or after the deciding one, cancelled starts and edges in the guard |
+
+Arm clears all four. After a shot, equal `FB_BRANCHES` on every unit of the ring show that they took the same path, and growing `FB_PULSES` counts point at the cabling or the source.
 
 ## Layout
 
@@ -65,49 +102,56 @@ Every flow stage reruns when the content of its inputs, its command or the tool 
 
 ## Status
 
-Release 1.0 is commit e0db3c9. Its lock and eight locked runs were made from a clean checkout of that commit with an empty `build/`, and its CI run from a clean clone. The other release checks ran from a clean checkout of 81a7035, whose RTL, testbench and model are those of e0db3c9 (e0db3c9 only moves three lane rectangles back). Everything is recorded in `runs/release_e0db3c9/`. The later commits add records and documents, and move the pad lookup that the crossing and I/O scripts shared into one function (their outputs on the release runs are unchanged). The ten-tap attempt that preceded the release is in `runs/pnr_AB_41c484a/`.
+Release 2.0 is commit d8b18ad. Every release check ran from one clean checkout of that commit with an empty `build/` (`make release-run`), and CI from a clean clone of 17902a5, whose RTL, testbenches, model and CI targets are those of d8b18ad (d8b18ad adds the lock fix of `flow/apply_lock.py` and the symbol margins of `scripts/io_timing.py`, which CI does not use, and documents). Everything is recorded in `runs/release_d8b18ad/`, and the first lock, which stopped in routing variant B, in `runs/pnr_AB_17902a5/`. The later commits add records and documents, and let the four scenario generators of the testbench share one write-or-check function (their outputs are unchanged).
 
 ### Met
 
 | Item | Figure | Source |
 | --- | --- | --- |
-| Every clock met on the full device, both variants, all four seeds under one shell lock, hold included | `clk_sample` 157.43 MHz in the reference run; locked A 155.57, 158.35, 155.79, 154.49 MHz and locked B 158.35, 154.01, 152.53, 155.42 MHz on seeds 1 to 4 against 125; `clk_tx` 157.88 to 171.67, `rgmii_rxc` 180.31 to 186.71 against 125; `clk_ctrl` 80.55 to 82.40 against 50; worst hold slack +0.228 ns; worst path of every clock in each run's report | `make lock`, `make release`, `runs/release_e0db3c9/` |
-| One shell lock for both variants | all 22,174 shell cells on their locked BELs in the eight locked runs | `scripts/compare_bels.py` |
+| Every clock met on the full device, both variants, all four seeds under one shell lock, hold included | `clk_sample` 144.15 MHz in the reference run; locked A 144.13, 143.76, 144.22, 144.49 MHz and locked B 147.15, 143.53, 144.22, 139.82 MHz on seeds 1 to 4 against 125; `clk_tx` 177.87 to 180.93, `rgmii_rxc` 185.36 to 197.04 against 125; `clk_ctrl` 83.28 to 87.14 against 50; worst hold slack +0.228 ns; worst path of every clock in each run's report | `make lock`, `make release`, `runs/release_d8b18ad/` |
+| One shell lock for both variants | all 23,992 shell cells on their locked BELs in the eight locked runs | `scripts/compare_bels.py` |
 | Bitstreams | both variants pack on every seed (`ecppack --compress`) | `make release` |
-| Utilization, full device | A 32,427 LUT4, 31,673 FF, 100 EBR, 95 MULT18; B 31,748 LUT4, 28,191 FF, 88 EBR, 115 MULT18; shell 11,769 LUT4, 10,265 FF, 12 EBR, 7 MULT18 | `runs/release_e0db3c9/` |
-| Clock crossings listed, synchronized and bounded in routed delays | 37 crossings in every locked run (two-flop, Gray pointer, held data, reset synchronizer, clock select), all synchronized; worst Gray-pointer skew 0.631 ns and worst held-data difference 2.331 ns against bounds of 8 ns or more; planted bypass (F8) caught | `make crossings`, `doc/crossings.rst` |
-| I/O timing budget of every external interface | every chosen setup has a positive margin (RGMII receive setup 0.914 ns, hold 0.652 ns; transmit 0.843 ns; DAC setup 0.466 ns; ADC setup 4.044 ns; trigger between two units 1.200 ns with 94 DELAYF taps); MDIO released by the pad; assumed part figures marked | `make io-timing`, `doc/io_budgets.rst` |
-| Model bit-exact to the RTL, variant A | every sample of every lane at the region ports (7,619 checks) and at the DAC pins | `make unit-lane`, `make sim` |
-| Model bit-exact to the RTL, variant B | every sample of every lane at the region ports (11 cases, every clamp point reached) and at the DAC pins | `make unit-pair`, `make sim` |
-| Loopback receiver and calibration engine bit-exact to the model | 15 receiver cases, 20 engine cases in both variants | `make unit-loop`, `make unit-cal` |
-| Top-level testbench at the pins, both variants | 2,617 checks passed, 0 failed (1,308 per variant and the latency comparison): upload, program, arm, LVDS trigger, start delay in half samples, master mode, falling edge, DELAYF taps, several shots per arm, trigger spacing at the guard and a cycle before it, hops every 32 samples on every lane, latency, both lock phases, link faults, CRC and FORMAT errors first after each domain reset, power-on with traffic, arm after the return from fallback, calibration and its refusals, resets in mid-calibration, drifting clocks, two units on one trigger line, forced replays | `make sim` at 81a7035 and in CI |
-| Equal trigger-to-first-sample latency on every lane, in both lock phases and in both variants | 512 ns (64 cycles, 16 + `LAT_REGION`) from the capture instant, every figure within 10 ps | `variants.latency_equal` in `make sim` |
+| Utilization, full device | A 33,501 LUT4, 32,415 FF, 102 EBR, 95 MULT18; B 32,822 LUT4, 28,933 FF, 90 EBR, 115 MULT18; shell 12,843 LUT4, 11,007 FF, 14 EBR, 7 MULT18 | `runs/release_d8b18ad/` |
+| Clock crossings listed, synchronized and bounded in routed delays | 37 crossings in every locked run (two-flop, Gray pointer, held data, reset synchronizer, clock select), all synchronized; worst Gray-pointer skew 0.709 ns (B-3) and worst held-data difference 2.424 ns (A-1) against bounds of 8 ns or more; planted bypass (F8) caught | `make crossings`, `doc/crossings.rst` |
+| I/O timing budget of every external interface | every chosen setup has a positive margin on A-1 and B-1 (RGMII receive setup 0.914 ns, hold 0.652 ns; transmit 0.843 ns; DAC setup 0.466 ns; ADC setup 4.044 ns; trigger between two units 1.200 ns with 94 DELAYF taps); feedback symbols keep 9.578 ns after two repeats on the reference and 4.810 ns with the source off it; MDIO released by the pad; assumed part figures marked | `make io-timing`, `doc/io_budgets.rst` |
+| Feedback branches at the pins, both variants | 272 checks per variant in `fb_branches`, `fb_cuts` and `fb_ring`: both bits landing on the next step at the latency of release 1.0, symbols on the first and last cycle of a window and one cycle outside, timeouts, two symbols, loops, back-to-back 32-sample branch steps with phase continuity at every hop, a branch at step 0 at the earliest close and a cycle earlier, abort, `CMD` 4 and reference loss with a window open, glitches of 1 to 9 ns at every phase, a two-unit ring deciding alike at both window ends, a late arm, a slave reset in mid-symbol; feedback latency 91 + W cycles plus the slack as derived | `make sim` |
+| Other shell changes at the pins, both variants | ICMP echo up to 1,048 bytes (longer and bad checksums dropped and counted), burst over `CMD` refused `FORMAT`, `STATE` 5 while arming, calibrate and the switches held through the guard, calibration-valid cleared by a correction write, overrange failing a calibration with cause 2, `ID` version `0x20` (72 checks per variant) | `make sim` |
+| Model bit-exact to the RTL, variant A | every sample of every lane at the region ports (7,619 checks) and at the DAC pins, branch shots included | `make unit-lane`, `make sim` |
+| Model bit-exact to the RTL, variant B | every sample of every lane at the region ports (11 cases, every clamp point reached) and at the DAC pins, branch shots included | `make unit-pair`, `make sim` |
+| Loopback receiver and calibration engine bit-exact to the model | 15 receiver cases, 22 engine cases in both variants (overrange in and outside a measurement window among them) | `make unit-loop`, `make unit-cal` |
+| Shell unit testbench | 1,974 checks, 1,457 of them on the feedback logic (every symbol width from 1 to 20 cycles in both halves, start confirmation, delay line up to W 2,048, window ends, counters and saturation) | `make unit-shell` |
+| Top-level testbench at the pins, both variants | 3,993 checks passed, 0 failed (1,996 per variant and the latency comparison) | `make sim` in CI at 17902a5 |
+| Equal trigger-to-first-sample latency on every lane, in both lock phases and in both variants | 512 ns (64 cycles, 16 + `LAT_REGION`) from the capture instant, every one of 1,168 figures at 511.978 ns | `variants.latency_equal` in `make sim` |
 | Calibration at the pins on 20 drawn boards per variant | 20 of 20 boards pass every check in each variant (600 checks each); worst residual skew 0.0126 sample in both, worst phase 0.0057 degree (A) and 0.0071 degree (B) | `bash tb/top/run.sh --boards 20` |
 | Residual skew and phase after calibration, 1,000 boards per variant | 100% of boards within 1/32 sample and 0.2 degree on every lane; worst lane skew p95 0.0111 sample in both, phase p95 0.0049 (A) and 0.0059 (B) degree | `make mc` |
 | Carrier spurs over the grid | 364 points (13 carriers, 0 to -20 dBFS, both halves, both variants), worst 84.64 dBc against 80 | `make spurs` |
-| Rates at full length in Verilator | 256-word burst in 60.91 us (16.8 MB/s against about 15), full upload 12.19 ms (A) and 10.24 ms (B) against 13.7 and 11.5, bridge 199.8 ns a written word against about 230, a 1,024-step shot with a hop every 32 samples exact on every lane, the spur grid through the lane RTL identical to the model (85.03 and 84.64 dBc), calibration 3.36 ms against 3.29 ms of measurements plus engine work | `make rates`, `runs/rates/` |
-| Replay and session rules model-checked | 1,519,236 states in 48 s, no error, 19 planted faults caught | `make model` |
+| Rates at full length in Verilator | 256-word burst in 60.91 us (16.8 MB/s against about 15), full upload 12.19 ms (A) and 10.24 ms (B) against 13.7 and 11.5, bridge 199.8 ns a written word against about 230, a 1,024-step shot with a hop every 32 samples and a 1,010-step shot with loops and branches exact on every lane, the spur grid through the lane RTL identical to the model (85.03 and 84.64 dBc), calibration 3.36 ms against 3.29 ms of measurements plus engine work; 184 checks, 18 planted faults caught | `make rates`, `runs/rates/` |
+| Replay and session rules model-checked | 1,519,236 states in 49 s, no error, 19 planted faults caught | `make model` |
 | No unknown control output after reset, both variants (Icarus) | every control output known after power-on and after each domain's own reset | `make fourstate` |
-| Line coverage of the top-level testbench | 94.5% of the lines of `rtl/` with both variants merged (2,825 of 2,989), A 94.6%, B 94.2%, over the default runs of each variant including calibration at the pins; uncovered lines listed by file with reasons | `make coverage`, `tb/release/README.rst` |
+| Line coverage of the top-level testbench | 94.8% of the lines of `rtl/` with both variants merged (3,143 of 3,315), A 94.9%, B 94.5%, over the default runs of each variant including calibration at the pins; the new trigger logic 100%, the sequencer 96.9%, the host engine 97.5% and receiver 97.8%; uncovered lines listed by file with reasons | `make coverage`, `tb/release/README.rst` |
 | Netlist smoke test | 15 of 15 checks in each variant on its synthesized netlist, with the MDIO pad check | `make netlist-smoke` |
-| Planted faults | 7 active rows caught (six RTL, among them the receiver, the engine, region B and a synchronizer bypass caught by the crossing report, and one constraint); F2 is equivalent and listed | `make faults` |
+| Long runs | soak, two units on one trigger line and the session-wrap replay, with every default run beside them (the two-unit feedback ring among them): 2,071 checks passed, 0 failed in each variant (75 in the three long runs) | `bash tb/top/run.sh --long` |
+| Regions out of context | every unit meets 167 MHz on seeds 1 to 3: lane 215.19, 216.97, 212.49 MHz; pair 183.69, 188.11, 185.56; region A 185.19, 174.49, 183.76; region B 172.21, 169.03, 172.68 | `flow/ooc_region.sh` |
+| Planted faults | 8 active rows caught (seven RTL, among them the receiver, the engine, region B, the start confirmation and a synchronizer bypass caught by the crossing report, and one constraint); F2 and F9 are equivalent and listed | `make faults` |
 | Constraint check against pin and clock tables | 186 port bits on 188 pins, 9 clocks | `make check-constraints` |
-| CI from a clean clone with an empty HOME | 14 of 14 targets passed in 17 min at e0db3c9 (`ci-pack` 17.3 min with both variants placed, routed, checked for crossings and packed unlocked on seed 1, A 157.43 MHz and B 129.89 MHz on `clk_sample`; `sim` 6.4 min; `faults` 7.0 min). The later commits add records and documents only | `.ci/run` |
+| CI from a clean clone with an empty HOME | 14 of 14 targets passed in 25 min at 17902a5 while the release run of the same RTL used the other cores (`ci-pack` 24.8 min, unlocked seed 1: A 144.15 MHz and B 131.56 MHz on `clk_sample`; `sim` 20.4 min; `faults` 21.0 min) | `.ci/run` |
 
 ### Known issues
 
-- The shell out of context in its rectangle misses 167 MHz on `clk_sample` on all three seeds (143.45, 159.16 and 144.49 MHz at 81a7035), and on seeds 2 and 3 also `clk_tx` (162.79, 160.54 MHz) and `rgmii_rxc` (140.00 MHz on seed 2). Three rounds of changes were made, each from the reports: the FIFO flags, receiver enables, transmitter tags, DDC clamp and correlator flags; then the loopback unit's own reset chain, the short-step zero test and a one-hot leading-one search; then the leading-byte test from registered flags, one write-accepted flag and a marker copy of abort. The best figures on one netlist were 156.57, 139.78 and 145.20 MHz (6ca6bb9), and the best single seed 160.93 MHz before the engine changes. The remaining worst paths are the engine's leading-one search (six or seven LUT levels) and the register block's abort through the trigger's `fire` to the sequencer's step registers (five levels, 5.4 ns of routing). The full device at 125 MHz meets with the margins in the status table.
-- The eight-tap fractional delay filters meet the phase-delay bar (0.00282 sample to 0.35 fs), but their group delay spreads by 0.16 sample near 0.35 fs (0.026 sample to 0.30 fs), so envelope edges of carriers near the top of the band are not held to 1/32 sample (group-delay skew p95 0.16 sample in the Monte Carlo, reported only). Two attempts are recorded in `runs/fracdelay`: the group delay weighted into the eight-tap fit held it to 1/64 sample only with 1.57 dB of droop, and a ten-tap table (spread 0.0205 sample, droop no worse than today) needed 124 of the 132 region multipliers in variant B, which cost its closure (`runs/pnr_AB_41c484a`: B missed on three of four seeds, and every pair floorplan stalled the placer).
+- The shell out of context in its rectangle misses 167 MHz on `clk_sample` on all three seeds (133.82, 135.57, 138.39 MHz at d8b18ad), worse than release 1.0 (143.45, 159.16, 144.49 MHz), because the feedback logic, the ICMP path and the overrange bits added about 1,070 LUT4 and 740 FF to the shell. The link clocks now meet on every seed. Three rounds of changes were made for release 1.0 and a fourth for 2.0 (trigger edge to the delay-line read address, the branch choice fan-out, abort and cancel kept off the decision logic, the start logic's reset from a local flip-flop). The remaining worst paths are the sequencer state into the next step number (seven logic cells, 5.5 ns of routing) and `rst_sample` into the loopback engine. The full device at 125 MHz meets with the margins in the status table. Registering the successor's step number is the next change to try.
+- The envelope group delay misses its bar. The eight-tap fractional delay filters meet the phase-delay bar (0.00282 sample to 0.35 fs), but their group delay spreads by 0.16 sample near 0.35 fs (0.026 sample to 0.30 fs), against 1/32 sample (group-delay skew p95 0.16 sample in the Monte Carlo, reported only). Three different attempts are recorded in `runs/fracdelay`. The group delay weighted into the eight-tap fit held it to 1/64 sample only with 1.57 dB of droop. A ten-tap table (spread 0.0205 sample, best figure) needed 124 of the 132 region multipliers in variant B, which cost its closure (`runs/pnr_AB_41c484a`). Ten taps with the amplitude folded into the pair gain as a serial product needed 116, met every filter bar in the model and bit-exact in the lane and pair testbenches, but region B stalled the placer out of context on every seed, and the late-half correction of the calibration engine would need the ten-tap table too. The eight-tap table stays.
 - In variant B the calibration corrects delay, phase and the I-to-Q phase of each pair. The pair's gain and offset stay the host's mixer terms, because the loopback taps each lane before its mixer and its own gain spreads by 15% from lane to lane.
 - `LAT_REGION` is 48 cycles in both variants because a variant B pair needs 42. The latency at the pins is 512 ns, and the margin of 6 cycles is unused.
-- Behaviour a lab user may not expect, documented in `doc/interface.rst` but not changed: calibrate is accepted during the 79-cycle guard after the last shot, so the loopback switches move while the shot's last samples are still on their way to the DAC pins; a burst write that contains `CMD` carries the command out and can then stop with `ADDR` or `BUSY`, and is not counted in `EXECUTED`; `STATE` reads idle while arming; the calibration-valid bit stays set after the host overwrites a correction.
-- The long runs (soak, two units on one trigger line, session wrap) and the regions out of context were run on the ten-tap RTL only (6ca6bb9 and 0312738), not on the release RTL, whose lanes differ in the delay filter. On that RTL the soak and two-unit runs passed, and the session-wrap replay passed in both variants once it had a wall-clock limit of its own (3,600 s; 1,540 s and 1,414 s used). The lane, pair and region A out of context reached 201.29 to 210.97, 184.20 to 195.50 and 175.69 to 185.29 MHz on seeds 1 to 3 with ten taps.
+- Feedback behaviour a lab may not expect, documented in `doc/spec.rst` (Feedback branches): a start pulse must be at least 15 cycles (120 ns) wide, so a trigger source other than a master with shorter pulses no longer starts shots; a cancelled start with a start delay of 13 cycles or more shows `STATE` playing through the guard although no shot began; edges in the guard after the last shot of an arm are not counted; a malformed symbol still decides with its level at 8; with `START_DELAY` 1 and a late edge the delayed start edge reaches the decoder one cycle early, which changes no judgement.
+- The symbol margins are judged for a ring on one reference with each DELAYF setting keeping the arrival clear of the capture window. The DELAYF budget leaves 1.2 ns either side for a 1 m cable and does not include the assumed 1 ns LVDS pulse-width distortion. Without a common phase at every capture two repeats would miss by 0.726 ns (reported for information). The ring tests in simulation have no repeat jitter, so the sender's 2-cycle margin is not exercised, and a symbol cut by a reference loss in a slave is stated in the specification but not tested at the pins.
 - The loopback unit was meant to take its reset from a synchronizer chain of its own (`u_resets.u_sample_loop`), to take the engine's loads off `rst_sample`. The `keep` on the instance does not stop synthesis from merging the two identical chains, so both nets are one in the routed netlists, and the crossing report lists the chain under the loop's name. The full device meets with it.
-- Tone settings with F2 or F3 not above F1 are outside the specification.
-- The trigger feedback bit for later sequencer branches is not built. ICMP is not answered, and MAC address, IPv4 address and UDP port are synthesis parameters. The ADC overrange bits are not read.
+- Tone settings with F2 or F3 not above F1 fail the calibration with cause 1 without a measurement. No test covers that case.
+- MAC address, IPv4 address and UDP port are synthesis parameters.
 - Lattice's ECP5 sysCLOCK guide could not be found in the material searched, so the DCSC select convention (both select lines driven together) is taken from the primitive's port list only. The DAC image at 125 MHz plus the carrier is not in the board model.
 - The I/O budgets take the pad and DDR-cell figures from the Trellis speed-grade database and assume the clock tree's delay and skew (0.1 ns between pins of one clock), which neither nextpnr nor Trellis gives. The RGMII receive hold margin of 0.652 ns is also the largest clock-tree delay it can absorb. The part and board figures are assumed and marked, and three settings need a value per installation (PHY receive delay on, PHY transmit delay off, DELAYF taps for the trigger cable).
 - The crossing report recognises a Gray pointer by its source register name and all its bits crossing, bounds held data with an assumed 1.0 ns for the distributed RAM's read (nextpnr has no delay for it), computes no MTBF and does not check that the sample domain is held in reset around a clock switch.
 - Coverage counts lines only. `awg_mdio.sv` is reached by the netlist smoke test but only to 28.6% by the top-level testbench, which sends no MDIO command. The netlist smoke test simulates a whole-top synthesis, not the assembled shell-and-region netlist of the flow.
-- The Murphi model leaves out reads, bursts and abort, the FORMAT, ADDR and FALLBACK answers, the fallback state, a `clk_sample` reset, more than one host, time, the playing state (merged with armed) and the bridge's four cycles of taking answers after a reset. `doc/host_protocol.rst` gives the reasons.
-- Testbench weaknesses: narrow trigger pulses (4 ns, then an edge 4 ns later in the same half) are not tested, and the absolute `TRIG_HOLDOFF` is bounded only to -80 to +40 ns at the pins.
+- The Murphi model leaves out reads, bursts and abort, the FORMAT, ADDR and FALLBACK answers, the fallback state, a `clk_sample` reset, more than one host, time, the playing state (merged with armed) and the bridge's four cycles of taking answers after a reset. `doc/host_protocol.rst` gives the reasons. ICMP echo requests, which touch no session state, are not in it.
+- `tb/unit/shell/faults.sh` misses one of its eleven new faults: the rule that an overrange sample in the cycle of an `ADC_OVERRANGE` write wins is not tested, because the testbench holds `adc_or` high across the write. Its eighteen older rows were not run again on the release 2.0 testbench. The script is outside CI.
+- Testbench weaknesses: the absolute `TRIG_HOLDOFF` is bounded only to -80 to +40 ns at the pins; the echo checks are recorded as a count of problems per case, and the standalone checks of the echo checker (`misc_cases.py --judge`) and of the feedback scenarios (`fb_cases.py --check`) are not in CI; the model refuses overlapping symbols instead of merging them; a `LOOP` read in the guard, overrange on ADC B alone and echo frames in `RX_FRAMES` are not tested at the pins.
+- Unmended duplication behind the shell lock: `write_accepted` in `awg_regs` repeats the judgement of `write_status` (kept for timing, with a simulation assertion that they agree); `abort_copy` in the sequencer is a deliberate register copy of `cmd_abort` (asserted equal); `awg_resets` writes the sample reset request twice for the loop chain; the port lists of `awg_region_a` and `awg_region_b`, and of `awg_lane_real` and `awg_pair_iq`, repeat each other. `tb/release/TRELLIS_IO_BIDIR.v` has the shape of `tb/prims/BB.v`.
