@@ -86,7 +86,7 @@ The clock nets that nextpnr sees are given below.
 Results
 -------
 
-The figures are from runs A-1 and B-1 of commit e0db3c9 (shell locked, seed 1). Both variants have the same 37 crossings, because every crossing is in the shell, and all 37 are synchronized in each run. The release 2.0 runs of d8b18ad have the same 37 crossings, all synchronized in all eight runs, with the worst Gray-pointer skew 0.709 ns (B-3) and the worst held-data difference 2.424 ns (A-1). The feedback logic adds no crossing, because the trigger pair is synchronized where it was before and everything after it runs in ``clk_sample``.
+The figures are from runs A-1 and B-1 of commit e0db3c9 (shell locked, seed 1). Both variants have the same 37 crossings, because every crossing is in the shell, and all 37 are synchronized in each run. The release 2.0 runs of 99addd1 have the same 37 crossings, all synchronized in all eight runs, with the worst Gray-pointer skew 0.709 ns (B-3) and the worst held-data difference 2.424 ns (A-1). The feedback logic adds no crossing, because the trigger pair is synchronized where it was before and everything after it runs in ``clk_sample``.
 
 .. list-table::
    :header-rows: 1

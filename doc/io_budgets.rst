@@ -3,7 +3,7 @@ I/O timing budgets
 
 Every fast pin of the AWG has its register in the I/O cell (``doc/pins.rst``, I/O cells), so the FPGA's share of each external budget is set by the pad buffers, the I/O cell and the clock tree, and not by placement. This note gives one budget per external interface. The FPGA figures come from the routed results of a run, and the part and board figures are assumptions, each with its basis in the table at the end.
 
-The tables below are from the release runs of commit d8b18ad, ``A-1`` (variant A, seed 1) and ``B-1`` (variant B, seed 1), both locked. The I/O cells, PLLs and clock routing belong to the locked shell, so the seed changes only the fabric-driven pins. The tables between the ``begin`` and ``end`` comments are generated and are rewritten in place by::
+The tables below are from the release runs of commit 99addd1, ``A-1`` (variant A, seed 1) and ``B-1`` (variant B, seed 1), both locked. The I/O cells, PLLs and clock routing belong to the locked shell, so the seed changes only the fabric-driven pins. The tables between the ``begin`` and ``end`` comments are generated and are rewritten in place by::
 
     python3 scripts/io_timing.py build/pnr/A-1 build/pnr/B-1 --update doc/io_budgets.rst
 

@@ -3,7 +3,7 @@ Rates at full length
 
 We measured the rates of the specification (Rates) in Verilator at full length with ``make rates`` (``bash tb/rates/run.sh``), both variants, three simulators at a time. Every figure comes from requests and samples that were checked word by word and code by code.
 
-The latest run is that of release 2.0, made on d8b18ad from a clean checkout with an empty ``build/`` beside the other release checks (``make release-run``). It adds the ``rates_branch`` run, a full-length shot that branches and loops. 184 checks passed and 0 failed, and all 18 planted faults of the self-test were caught, in 683 s of wall time. The release 1.0 figures were taken on 81a7035 from a clean checkout, with 134 checks and 11 planted faults.
+The latest run is that of release 2.0, made on 99addd1 from a clean checkout with an empty ``build/`` beside the other release checks (``make release-run``). It adds the ``rates_branch`` run, a full-length shot that branches and loops. 184 checks passed and 0 failed, and all 18 planted faults of the self-test were caught, in 683 s of wall time. The release 1.0 figures were taken on 81a7035 from a clean checkout, with 134 checks and 11 planted faults.
 
 Results
 -------
@@ -75,7 +75,7 @@ Every bound held, and the run ended ``184 passed, 0 failed`` with all 18 planted
 
    * - Figure
      - 81a7035 (A / B)
-     - d8b18ad (A / B)
+     - 99addd1 (A / B)
    * - worst hop phase error, ``rates_full``
      - 0.0043 / 0.0046 rad
      - 0.0043 / 0.0046 rad

@@ -102,16 +102,16 @@ Every flow stage reruns when the content of its inputs, its command or the tool 
 
 ## Status
 
-Release 2.0 is commit d8b18ad. Every release check ran from one clean checkout of that commit with an empty `build/` (`make release-run`), and CI from a clean clone of 17902a5, whose RTL, testbenches, model and CI targets are those of d8b18ad (d8b18ad adds the lock fix of `flow/apply_lock.py` and the symbol margins of `scripts/io_timing.py`, which CI does not use, and documents). Everything is recorded in `runs/release_d8b18ad/`, and the first lock, which stopped in routing variant B, in `runs/pnr_AB_17902a5/`. The later commits add records and documents, and let the four scenario generators of the testbench share one write-or-check function (their outputs are unchanged).
+Release 2.0 is commit 99addd1. Every release check ran from one clean checkout of that commit with an empty `build/` (`make release-run`), and CI from a clean clone of the same commit. Everything is recorded in `runs/release_99addd1/`, and the lock of 5cb4cc4, which has the same RTL but not the lock fix of `flow/apply_lock.py` and stops in routing variant B, in `runs/pnr_B_5cb4cc4/`. The later commits add records and documents.
 
 ### Met
 
 | Item | Figure | Source |
 | --- | --- | --- |
-| Every clock met on the full device, both variants, all four seeds under one shell lock, hold included | `clk_sample` 144.15 MHz in the reference run; locked A 144.13, 143.76, 144.22, 144.49 MHz and locked B 147.15, 143.53, 144.22, 139.82 MHz on seeds 1 to 4 against 125; `clk_tx` 177.87 to 180.93, `rgmii_rxc` 185.36 to 197.04 against 125; `clk_ctrl` 83.28 to 87.14 against 50; worst hold slack +0.228 ns; worst path of every clock in each run's report | `make lock`, `make release`, `runs/release_d8b18ad/` |
+| Every clock met on the full device, both variants, all four seeds under one shell lock, hold included | `clk_sample` 144.15 MHz in the reference run; locked A 144.13, 143.76, 144.22, 144.49 MHz and locked B 147.15, 143.53, 144.22, 139.82 MHz on seeds 1 to 4 against 125; `clk_tx` 177.87 to 180.93, `rgmii_rxc` 185.36 to 197.04 against 125; `clk_ctrl` 83.28 to 87.14 against 50; worst hold slack +0.228 ns; worst path of every clock in each run's report | `make lock`, `make release`, `runs/release_99addd1/` |
 | One shell lock for both variants | all 23,992 shell cells on their locked BELs in the eight locked runs | `scripts/compare_bels.py` |
 | Bitstreams | both variants pack on every seed (`ecppack --compress`) | `make release` |
-| Utilization, full device | A 33,501 LUT4, 32,415 FF, 102 EBR, 95 MULT18; B 32,822 LUT4, 28,933 FF, 90 EBR, 115 MULT18; shell 12,843 LUT4, 11,007 FF, 14 EBR, 7 MULT18 | `runs/release_d8b18ad/` |
+| Utilization, full device | A 33,501 LUT4, 32,415 FF, 102 EBR, 95 MULT18; B 32,822 LUT4, 28,933 FF, 90 EBR, 115 MULT18; shell 12,843 LUT4, 11,007 FF, 14 EBR, 7 MULT18 | `runs/release_99addd1/` |
 | Clock crossings listed, synchronized and bounded in routed delays | 37 crossings in every locked run (two-flop, Gray pointer, held data, reset synchronizer, clock select), all synchronized; worst Gray-pointer skew 0.709 ns (B-3) and worst held-data difference 2.424 ns (A-1) against bounds of 8 ns or more; planted bypass (F8) caught | `make crossings`, `doc/crossings.rst` |
 | I/O timing budget of every external interface | every chosen setup has a positive margin on A-1 and B-1 (RGMII receive setup 0.914 ns, hold 0.652 ns; transmit 0.843 ns; DAC setup 0.466 ns; ADC setup 4.044 ns; trigger between two units 1.200 ns with 94 DELAYF taps); feedback symbols keep 9.578 ns after two repeats on the reference and 4.810 ns with the source off it; MDIO released by the pad; assumed part figures marked | `make io-timing`, `doc/io_budgets.rst` |
 | Feedback branches at the pins, both variants | 272 checks per variant in `fb_branches`, `fb_cuts` and `fb_ring`: both bits landing on the next step at the latency of release 1.0, symbols on the first and last cycle of a window and one cycle outside, timeouts, two symbols, loops, back-to-back 32-sample branch steps with phase continuity at every hop, a branch at step 0 at the earliest close and a cycle earlier, abort, `CMD` 4 and reference loss with a window open, glitches of 1 to 9 ns at every phase, a two-unit ring deciding alike at both window ends, a late arm, a slave reset in mid-symbol; feedback latency 91 + W cycles plus the slack as derived | `make sim` |
@@ -120,13 +120,13 @@ Release 2.0 is commit d8b18ad. Every release check ran from one clean checkout o
 | Model bit-exact to the RTL, variant B | every sample of every lane at the region ports (11 cases, every clamp point reached) and at the DAC pins, branch shots included | `make unit-pair`, `make sim` |
 | Loopback receiver and calibration engine bit-exact to the model | 15 receiver cases, 22 engine cases in both variants (overrange in and outside a measurement window among them) | `make unit-loop`, `make unit-cal` |
 | Shell unit testbench | 1,974 checks, 1,457 of them on the feedback logic (every symbol width from 1 to 20 cycles in both halves, start confirmation, delay line up to W 2,048, window ends, counters and saturation) | `make unit-shell` |
-| Top-level testbench at the pins, both variants | 3,993 checks passed, 0 failed (1,996 per variant and the latency comparison) | `make sim` in CI at 17902a5 |
+| Top-level testbench at the pins, both variants | 3,993 checks passed, 0 failed (1,996 per variant and the latency comparison) | `make sim` in CI at 99addd1 |
 | Equal trigger-to-first-sample latency on every lane, in both lock phases and in both variants | 512 ns (64 cycles, 16 + `LAT_REGION`) from the capture instant, every one of 1,168 figures at 511.978 ns | `variants.latency_equal` in `make sim` |
 | Calibration at the pins on 20 drawn boards per variant | 20 of 20 boards pass every check in each variant (600 checks each); worst residual skew 0.0126 sample in both, worst phase 0.0057 degree (A) and 0.0071 degree (B) | `bash tb/top/run.sh --boards 20` |
 | Residual skew and phase after calibration, 1,000 boards per variant | 100% of boards within 1/32 sample and 0.2 degree on every lane; worst lane skew p95 0.0111 sample in both, phase p95 0.0049 (A) and 0.0059 (B) degree | `make mc` |
 | Carrier spurs over the grid | 364 points (13 carriers, 0 to -20 dBFS, both halves, both variants), worst 84.64 dBc against 80 | `make spurs` |
 | Rates at full length in Verilator | 256-word burst in 60.91 us (16.8 MB/s against about 15), full upload 12.19 ms (A) and 10.24 ms (B) against 13.7 and 11.5, bridge 199.8 ns a written word against about 230, a 1,024-step shot with a hop every 32 samples and a 1,010-step shot with loops and branches exact on every lane, the spur grid through the lane RTL identical to the model (85.03 and 84.64 dBc), calibration 3.36 ms against 3.29 ms of measurements plus engine work; 184 checks, 18 planted faults caught | `make rates`, `runs/rates/` |
-| Replay and session rules model-checked | 1,519,236 states in 49 s, no error, 19 planted faults caught | `make model` |
+| Replay and session rules model-checked | 1,519,236 states in 24 s, no error, 19 planted faults caught | `make model` |
 | No unknown control output after reset, both variants (Icarus) | every control output known after power-on and after each domain's own reset | `make fourstate` |
 | Line coverage of the top-level testbench | 94.8% of the lines of `rtl/` with both variants merged (3,143 of 3,315), A 94.9%, B 94.5%, over the default runs of each variant including calibration at the pins; the new trigger logic 100%, the sequencer 96.9%, the host engine 97.5% and receiver 97.8%; uncovered lines listed by file with reasons | `make coverage`, `tb/release/README.rst` |
 | Netlist smoke test | 15 of 15 checks in each variant on its synthesized netlist, with the MDIO pad check | `make netlist-smoke` |
@@ -134,11 +134,11 @@ Release 2.0 is commit d8b18ad. Every release check ran from one clean checkout o
 | Regions out of context | every unit meets 167 MHz on seeds 1 to 3: lane 215.19, 216.97, 212.49 MHz; pair 183.69, 188.11, 185.56; region A 185.19, 174.49, 183.76; region B 172.21, 169.03, 172.68 | `flow/ooc_region.sh` |
 | Planted faults | 8 active rows caught (seven RTL, among them the receiver, the engine, region B, the start confirmation and a synchronizer bypass caught by the crossing report, and one constraint); F2 and F9 are equivalent and listed | `make faults` |
 | Constraint check against pin and clock tables | 186 port bits on 188 pins, 9 clocks | `make check-constraints` |
-| CI from a clean clone with an empty HOME | 14 of 14 targets passed in 25 min at 17902a5 while the release run of the same RTL used the other cores (`ci-pack` 24.8 min, unlocked seed 1: A 144.15 MHz and B 131.56 MHz on `clk_sample`; `sim` 20.4 min; `faults` 21.0 min) | `.ci/run` |
+| CI from a clean clone with an empty HOME | 14 of 14 targets passed in 11 min at 99addd1 while the release run of the same commit used the other cores (`ci-pack` 11.1 min, unlocked seed 1: A 144.15 MHz and B 131.56 MHz on `clk_sample`; `faults` 9.1 min; `sim` 8.9 min) | `.ci/run` |
 
 ### Known issues
 
-- The shell out of context in its rectangle misses 167 MHz on `clk_sample` on all three seeds (133.82, 135.57, 138.39 MHz at d8b18ad), worse than release 1.0 (143.45, 159.16, 144.49 MHz), because the feedback logic, the ICMP path and the overrange bits added about 1,070 LUT4 and 740 FF to the shell. The link clocks now meet on every seed. Three rounds of changes were made for release 1.0 and a fourth for 2.0 (trigger edge to the delay-line read address, the branch choice fan-out, abort and cancel kept off the decision logic, the start logic's reset from a local flip-flop). The remaining worst paths are the sequencer state into the next step number (seven logic cells, 5.5 ns of routing) and `rst_sample` into the loopback engine. The full device at 125 MHz meets with the margins in the status table. Registering the successor's step number is the next change to try.
+- The shell out of context in its rectangle misses 167 MHz on `clk_sample` on all three seeds (133.82, 135.57, 138.39 MHz at 99addd1), worse than release 1.0 (143.45, 159.16, 144.49 MHz), because the feedback logic, the ICMP path and the overrange bits added about 1,070 LUT4 and 740 FF to the shell. The link clocks now meet on every seed. Three rounds of changes were made for release 1.0 and a fourth for 2.0 (trigger edge to the delay-line read address, the branch choice fan-out, abort and cancel kept off the decision logic, the start logic's reset from a local flip-flop). The remaining worst paths are the sequencer state into the next step number (seven logic cells, 5.5 ns of routing) and `rst_sample` into the loopback engine. The full device at 125 MHz meets with the margins in the status table. Registering the successor's step number is the next change to try.
 - The envelope group delay misses its bar. The eight-tap fractional delay filters meet the phase-delay bar (0.00282 sample to 0.35 fs), but their group delay spreads by 0.16 sample near 0.35 fs (0.026 sample to 0.30 fs), against 1/32 sample (group-delay skew p95 0.16 sample in the Monte Carlo, reported only). Three different attempts are recorded in `runs/fracdelay`. The group delay weighted into the eight-tap fit held it to 1/64 sample only with 1.57 dB of droop. A ten-tap table (spread 0.0205 sample, best figure) needed 124 of the 132 region multipliers in variant B, which cost its closure (`runs/pnr_AB_41c484a`). Ten taps with the amplitude folded into the pair gain as a serial product needed 116, met every filter bar in the model and bit-exact in the lane and pair testbenches, but region B stalled the placer out of context on every seed, and the late-half correction of the calibration engine would need the ten-tap table too. The eight-tap table stays.
 - In variant B the calibration corrects delay, phase and the I-to-Q phase of each pair. The pair's gain and offset stay the host's mixer terms, because the loopback taps each lane before its mixer and its own gain spreads by 15% from lane to lane.
 - `LAT_REGION` is 48 cycles in both variants because a variant B pair needs 42. The latency at the pins is 512 ns, and the margin of 6 cycles is unused.
