@@ -22,30 +22,28 @@ def played_steps(scenario):
 
 
 def step_gains(scenario, lane):
-    """Complex gain of every step of a lane, whose argument the output carries on top of theta."""
+    """Tuning word, table phase, complex gain and length of every step as played on a lane."""
     variant = model_bridge.variant(scenario)
     channel = model_bridge.channels(scenario)[lane if variant == "A" else lane // 2]
-    gains = []
+    pieces = []
     for step in played_steps(scenario):
         ftw, phase, amp, block = channel["table"][str(step.index)]
         level = channel["envelope"][str(block)][0]
         envelope = complex(level, 0) if variant == "A" else complex(level[0], level[1])
-        gains.append((ftw, phase, amp * envelope))
-    return gains
+        pieces.append((ftw, phase, amp * envelope, step.duration))
+    return pieces
 
 
-def hop_errors(codes, scenario, lane, late_half):
-    """Measured less expected phase step at every hop of one lane, from its samples alone.
+def fit_hops(codes, pieces, delay):
+    """Measured less expected phase step at every hop between pieces, each fitted from its samples alone.
 
-    Each step is fitted with a tone of its own tuning word and a constant. The
+    Each piece is fitted with a tone of its own tuning word and a constant. The
     expected step is the change of table phase and of the argument of the
-    step's envelope times amplitude, since the accumulator runs on.
+    piece's envelope times amplitude, since the accumulator runs on.
     """
-    delay = (512 + model_bridge.lane_delay(scenario, lane) + 32 * late_half) / 64.0
     start = 0
     fitted = []
-    for (ftw, phase, gain), step in zip(step_gains(scenario, lane), played_steps(scenario)):
-        duration = step.duration
+    for ftw, phase, gain, duration in pieces:
         omega = 2 * math.pi * ftw / 2 ** 32
         lo = int(math.ceil(start + delay + FIT_MARGIN))
         hi = int(math.floor(start + duration + delay - FIT_MARGIN))
@@ -55,9 +53,9 @@ def hop_errors(codes, scenario, lane, late_half):
         basis = np.column_stack([np.sin(omega * (t - start - delay)), np.cos(omega * (t - start - delay)),
                                  np.ones(len(t))])
         (a, b, _), *_ = np.linalg.lstsq(basis, codes[t].astype(float), rcond=None)
-        began = math.atan2(b, a)
         if abs(gain) == 0 or math.hypot(a, b) < 100:
             return None, "step at sample %d has no tone" % start
+        began = math.atan2(b, a)
         fitted.append((start, began, began + omega * duration, 2 * math.pi * phase / 65536 + cmath.phase(gain)))
         start += duration
     errors = []
@@ -65,6 +63,16 @@ def hop_errors(codes, scenario, lane, late_half):
         error = (began - ended) - (now - was)
         errors.append((at, (error + math.pi) % (2 * math.pi) - math.pi))
     return errors, ""
+
+
+def lane_delay_samples(scenario, lane, late_half):
+    """Delay of a lane's samples behind the step boundaries, in samples."""
+    return (512 + model_bridge.lane_delay(scenario, lane) + 32 * late_half) / 64.0
+
+
+def hop_errors(codes, scenario, lane, late_half):
+    """Phase error at every hop of one lane."""
+    return fit_hops(codes, step_gains(scenario, lane), lane_delay_samples(scenario, lane, late_half))
 
 
 def check_hops(event, pins, res, run, shots):

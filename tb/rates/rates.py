@@ -1,15 +1,12 @@
 import argparse
-import cmath
 import hashlib
 import json
-import math
 import pathlib
 import re
 import subprocess
 import sys
 import time
 
-import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "tb" / "host"))
@@ -135,30 +132,9 @@ def played_blocks(scenario, lane):
 
 
 def hop_errors(codes, scenario, lane, late_half):
-    """Measured less expected phase step at every hop of one lane, each piece fitted with its own tone."""
-    delay = (512 + model_bridge.lane_delay(scenario, lane) + 32 * late_half) / 64.0
-    start = 0
-    fitted = []
-    for ftw, phase, gain, duration in played_blocks(scenario, lane):
-        omega = 2 * math.pi * ftw / 2 ** 32
-        lo = int(math.ceil(start + delay + check_units.FIT_MARGIN))
-        hi = int(math.floor(start + duration + delay - check_units.FIT_MARGIN))
-        if lo < 0 or hi >= len(codes):
-            return None, "step at sample %d cannot be fitted" % start
-        t = np.arange(lo, hi + 1)
-        basis = np.column_stack([np.sin(omega * (t - start - delay)), np.cos(omega * (t - start - delay)),
-                                 np.ones(len(t))])
-        (a, b, _), *_ = np.linalg.lstsq(basis, codes[t].astype(float), rcond=None)
-        if abs(gain) == 0 or math.hypot(a, b) < 100:
-            return None, "step at sample %d has no tone" % start
-        began = math.atan2(b, a)
-        fitted.append((start, began, began + omega * duration, 2 * math.pi * phase / 65536 + cmath.phase(gain)))
-        start += duration
-    errors = []
-    for (_, _, ended, was), (at, began, _, now) in zip(fitted, fitted[1:]):
-        error = (began - ended) - (now - was)
-        errors.append((at, (error + math.pi) % (2 * math.pi) - math.pi))
-    return errors, ""
+    """Phase error at every hop of one lane, each 32-sample piece fitted with its own tone."""
+    return check_units.fit_hops(codes, played_blocks(scenario, lane),
+                                check_units.lane_delay_samples(scenario, lane, late_half))
 
 
 def path_hops(scenario, shot, summary, pins):
