@@ -139,6 +139,7 @@ Release 2.0 is commit 99addd1. Every release check ran from one clean checkout o
 ### Known issues
 
 - The shell out of context in its rectangle misses 167 MHz on `clk_sample` on all three seeds (133.82, 135.57, 138.39 MHz at 99addd1), worse than release 1.0 (143.45, 159.16, 144.49 MHz), because the feedback logic, the ICMP path and the overrange bits added about 1,070 LUT4 and 740 FF to the shell. The link clocks now meet on every seed. Three rounds of changes were made for release 1.0 and a fourth for 2.0 (trigger edge to the delay-line read address, the branch choice fan-out, abort and cancel kept off the decision logic, the start logic's reset from a local flip-flop). The remaining worst paths are the sequencer state into the next step number (seven logic cells, 5.5 ns of routing) and `rst_sample` into the loopback engine. The full device at 125 MHz meets with the margins in the status table. Registering the successor's step number is the next change to try.
+- Out of context alone (`tb/unit/shell/ooc.sh`), the changed shell units meet 167 MHz on seeds 1 to 3 at 99addd1 except `awg_loop` on seed 1 (166.31 MHz, against 178.38 and 167.62 on seeds 2 and 3). Its worst path lies in the loopback receiver, which release 2.0 did not change.
 - The envelope group delay misses its bar. The eight-tap fractional delay filters meet the phase-delay bar (0.00282 sample to 0.35 fs), but their group delay spreads by 0.16 sample near 0.35 fs (0.026 sample to 0.30 fs), against 1/32 sample (group-delay skew p95 0.16 sample in the Monte Carlo, reported only). Three different attempts are recorded in `runs/fracdelay`. The group delay weighted into the eight-tap fit held it to 1/64 sample only with 1.57 dB of droop. A ten-tap table (spread 0.0205 sample, best figure) needed 124 of the 132 region multipliers in variant B, which cost its closure (`runs/pnr_AB_41c484a`). Ten taps with the amplitude folded into the pair gain as a serial product needed 116, met every filter bar in the model and bit-exact in the lane and pair testbenches, but region B stalled the placer out of context on every seed, and the late-half correction of the calibration engine would need the ten-tap table too. The eight-tap table stays.
 - In variant B the calibration corrects delay, phase and the I-to-Q phase of each pair. The pair's gain and offset stay the host's mixer terms, because the loopback taps each lane before its mixer and its own gain spreads by 15% from lane to lane.
 - `LAT_REGION` is 48 cycles in both variants because a variant B pair needs 42. The latency at the pins is 512 ns, and the margin of 6 cycles is unused.
