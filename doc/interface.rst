@@ -116,6 +116,26 @@ Pin locations and banks are in ``constraints/awg.lpf``, which ``scripts/check_co
      - 6
      - LVCMOS25
      - link, reference, armed
+   * - ``flash_cs_n``, ``flash_mosi``, ``flash_miso``
+     - out, out, in
+     - 1, 1, 1
+     - 8
+     - LVCMOS33
+     - configuration flash, on the master SPI pins ``CSSPIN``, ``D0/MOSI`` and ``D1/MISO``
+   * - ``flash_wp_n``, ``flash_hold_n``
+     - out
+     - 1, 1
+     - 8
+     - LVCMOS33
+     - driven high, on ``D2`` and ``D3``
+   * - ``reload_n``
+     - out, open drain
+     - 1
+     - 8
+     - LVCMOS33
+     - low starts a configuration, wired to ``PROGRAMN`` on the board
+
+The flash clock has no pin of its own in ``constraints/awg.lpf``. After configuration it reaches the dedicated ``MCLK`` pin only through the ``USRMCLK`` primitive, which ``awg_top`` instantiates.
 
 Clocks
 ------
@@ -147,7 +167,7 @@ Reference PLL: CLKI_DIV 2, CLKFB_DIV 25, CLKOP_DIV 5 (VCO 625 MHz, PFD 5 MHz). C
 Host link
 ---------
 
-The unit answers ARP requests for its IPv4 address, ICMP echo requests to it and UDP datagrams to its port. Every other frame is dropped and counted, in ``RX_ERRORS`` when it is damaged or malformed and in ``RX_OTHER`` when it is meant for another host or service (see Control registers). A request answered ``FORMAT`` is also counted in ``RX_ERRORS``. MAC address, IPv4 address and UDP port are parameters of ``awg_top``.
+The unit answers ARP requests for its IPv4 address, ICMP echo requests to it and UDP datagrams to its port. Every other frame is dropped and counted, in ``RX_ERRORS`` when it is damaged or malformed and in ``RX_OTHER`` when it is meant for another host or service (see Control registers). A request answered ``FORMAT`` is also counted in ``RX_ERRORS``. MAC address, IPv4 address and UDP port come from the settings record in the configuration flash (Configuration flash). The parameters of ``awg_top`` below are the defaults, used when the flash holds no valid record.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +388,7 @@ Shell registers
    * - ``0x00000``
      - ``ID``
      - RO
-     - ``0x4157`` in 31:16, image version in 15:8 (major in 15:12, minor in 11:8, ``0x20`` for release 2.0), variant in 3:0 (``0xA`` or ``0xB``) as read from ``REGION_ID`` after the last sample-domain reset
+     - ``0x4157`` in 31:16, image version in 15:8 (major in 15:12, minor in 11:8, ``0x30`` for release 3.0), variant in 3:0 (``0xA`` or ``0xB``) as read from ``REGION_ID`` after the last sample-domain reset
    * - ``0x00001``
      - ``STATE``
      - RO
@@ -408,7 +428,7 @@ Shell registers
    * - ``0x0000A``
      - ``TRIG_CTRL``
      - RW
-     - 0 master, 1 trigger on falling edge, 14:8 DELAYF taps
+     - 0 master, 1 trigger on falling edge, 2 feedback symbols enabled (``FEEDBACK``), 14:8 DELAYF taps
    * - ``0x0000B``
      - ``TRIG_HOLDOFF``
      - RW
@@ -430,7 +450,7 @@ Shell registers
      - RW
      - 0 ``LOOP_EN``, 3:1 ``LOOP_SEL``. A read returns the switches as driven, which while calibrating is the engine's choice and in the guard after a shot the setting in force before the write. The switches take a new setting only when the guard has ended.
 
-Writes to the program, the region (memories, corrections and ``CAL_MODE``), the calibration settings, ``SHOTS``, ``START_DELAY``, ``TRIG_CTRL``, ``TRIG_HOLDOFF`` and ``LOOP`` are refused ``BUSY`` while arming, armed, playing or calibrating. ``FB_STATUS``, ``FB_BRANCHES`` and ``FB_PULSES`` are cleared by arm and by every sample-domain reset, and ``ADC_OVERRANGE`` by every sample-domain reset. ``CMD`` rules are in the state table below. After power-on ``SHOTS`` is 1 and the other settings are 0. A write to a read-only shell register or to an unlisted shell address is answered ``ADDR``. Reads of unlisted shell addresses up to ``0x000FF``, and of ``CMD``, return 0 with status ``OK``. Bits outside the fields of ``START_DELAY``, ``TRIG_CTRL`` and ``LOOP`` read 0, and the calibration settings read back all 32 bits as written.
+Writes to the program, the region (memories, corrections and ``CAL_MODE``), the calibration settings, ``SHOTS``, ``START_DELAY``, ``TRIG_CTRL``, ``TRIG_HOLDOFF`` and ``LOOP`` are refused ``BUSY`` while arming, armed, playing or calibrating. ``FB_STATUS``, ``FB_BRANCHES`` and ``FB_PULSES`` are cleared by arm and by every sample-domain reset, and ``ADC_OVERRANGE`` by every sample-domain reset. ``CMD`` rules are in the state table below. After power-on ``SHOTS`` is 1 and the other settings are 0, until the load writes the stored ones (Configuration flash, Load). With ``TRIG_CTRL`` bit 2 (``FEEDBACK``) clear, which is its power-on value, a start pulse is judged as in release 1.0, so the first edge while armed starts the shot whatever the pulse's width, the symbol decoder takes no symbol, every branch window times out and ``FB_PULSES`` stays 0. Every unit of a feedback ring sets the bit, normally from its stored settings. A write to a read-only shell register or to an unlisted shell address is answered ``ADDR``. Reads of unlisted shell addresses up to ``0x000FF``, and of ``CMD``, return 0 with status ``OK``. Bits outside the fields of ``START_DELAY``, ``TRIG_CTRL`` and ``LOOP`` read 0, and the calibration settings read back all 32 bits as written.
 
 Program step
 ~~~~~~~~~~~~
@@ -510,7 +530,60 @@ Control registers (``clk_ctrl``)
      - RO
      - intact frames for other hosts or services (another MAC or IPv4 address, UDP port or protocol, a broadcast other than an ARP request for the unit, another EtherType, an ICMP message other than an echo request, an echo request longer than ``ICMP_MAX_BYTES``)
 
-``RX_FRAMES``, ``RX_ERRORS`` and ``RX_OTHER`` count modulo 2^32 and are cleared by a ``clk_ctrl`` reset. Reads of ``CLK_CMD`` and ``MDIO_CMD`` return 0. A write to any other control register, and any access to ``0xF0008`` to ``0xFFFFF``, is answered ``ADDR``.
+   * - ``0xF0010``
+     - ``FLASH_ADDR``
+     - RW
+     - 23:0 flash byte address of the next command
+   * - ``0xF0011``
+     - ``FLASH_LENGTH``
+     - RW
+     - 24:0 bytes covered by a CRC command, 1 to 2^24
+   * - ``0xF0012``
+     - ``FLASH_CMD``
+     - WO
+     - 3:0 command (Configuration flash, Commands)
+   * - ``0xF0013``
+     - ``FLASH_UNLOCK``
+     - WO
+     - ``0x554E4C4B`` unlocks the next command
+   * - ``0xF0014``
+     - ``FLASH_STATUS``
+     - RO
+     - 0 busy, 1 done, 3:2 error cause of the last command, 4 page buffer locked, 5 defaults in use, 6 unlocked, 8 copy 0 valid at the load, 9 copy 1 valid at the load, 10 the record in use is copy 1, 15:12 last accepted command
+   * - ``0xF0015``
+     - ``FLASH_ID``
+     - RO
+     - 23:0 JEDEC ID read at the load (manufacturer in 23:16)
+   * - ``0xF0016``
+     - ``FLASH_SEQUENCE``
+     - RO
+     - sequence number of the record in use, 0 on defaults
+   * - ``0xF0017``
+     - ``FLASH_CRC``
+     - RO
+     - CRC-32 of the last CRC command
+   * - ``0xF0018``
+     - ``HOST_MAC_HIGH``
+     - RO
+     - bits 47:16 of the MAC address in use
+   * - ``0xF0019``
+     - ``HOST_MAC_LOW``
+     - RO
+     - 15:0 bits 15:0 of the MAC address in use
+   * - ``0xF001A``
+     - ``HOST_IP``
+     - RO
+     - IPv4 address in use
+   * - ``0xF001B``
+     - ``HOST_PORT``
+     - RO
+     - 15:0 UDP port in use
+   * - ``0xF0100`` to ``0xF013F``
+     - ``FLASH_BUFFER``
+     - RW
+     - page buffer, word ``w`` holds bytes ``4w`` to ``4w+3`` of the page with byte ``4w`` in 31:24
+
+``RX_FRAMES``, ``RX_ERRORS`` and ``RX_OTHER`` count modulo 2^32 and are cleared by a ``clk_ctrl`` reset. Reads of ``CLK_CMD``, ``MDIO_CMD``, ``FLASH_CMD`` and ``FLASH_UNLOCK`` return 0. A write to any other control register not marked RW or WO, and any access to an address of ``0xF0000`` to ``0xFFFFF`` not listed, is answered ``ADDR``. Writes of ``FLASH_ADDR`` and ``FLASH_LENGTH`` are refused ``BUSY`` while a flash command runs, and accesses to ``FLASH_BUFFER`` while the page buffer is locked. Bits outside the fields read 0.
 
 Management frames follow IEEE 802.3 Clause 22 with the full 32-bit preamble, 64 MDC periods in all. MDC runs at 2.08 MHz (a period of 24 ``clk_ctrl`` cycles) during a frame and rests low between frames, where MDIO is released. MDIO changes one ``clk_ctrl`` cycle after the falling edge of MDC. A read bit is taken from the pin about 40 ns before the rising edge of MDC that ends it, so the PHY may drive it up to 300 ns after the rising edge before. A read without a PHY returns 0xFFFF through the pull-up, with bit 17 clear.
 
@@ -587,6 +660,244 @@ Slot 13:
      - 0 calibration mode: every lane plays ``CAL_FTW`` and ``CAL_AMP`` with a constant full-scale envelope in place of its table and envelope memory
 
 Reads of an offset not listed return 0 with status ``OK``. Unused table words and envelope words of a write are stored as written.
+
+Configuration flash
+-------------------
+
+The device configures from an SPI NOR flash on the master SPI pins of bank 8. After configuration the flash controller (``awg_flash`` in ``clk_ctrl``) owns these pins. It loads the unit's identity and installation settings from the flash after every power-on reset of ``clk_ctrl``, and it carries out the flash commands of the host.
+
+Flash port
+~~~~~~~~~~
+
+The flash clock ``MCLK`` runs at 25 MHz during a transfer and rests low between transfers, SPI mode 0. It is a ``clk_ctrl`` register toggled every cycle and reaches the pin through ``USRMCLK``. A transfer begins with ``flash_cs_n`` falling one ``clk_ctrl`` cycle before the first rising edge of ``MCLK``, shifts every byte most significant bit first, and ends with ``flash_cs_n`` rising one cycle after the last falling edge. ``flash_cs_n`` stays high for at least 4 cycles (80 ns) between transfers.
+
+- ``flash_mosi`` changes on the ``clk_ctrl`` edge that drives ``MCLK`` low, and on the edge that lowers ``flash_cs_n`` for the first bit. The flash takes it on the rising edge.
+- ``flash_miso`` is sampled on the ``clk_ctrl`` edge that drives ``MCLK`` low at the end of each bit, a full flash clock period after the falling edge on which the flash shifted the bit out. The I/O budget of this edge is in ``doc/io_budgets.rst`` (Configuration flash).
+- ``flash_wp_n`` and ``flash_hold_n`` are driven high at all times.
+- ``reload_n`` is released (high impedance) except after an accepted reload (Reload).
+
+The part is assumed to be a 128 Mbit serial NOR with 3-byte addresses, 256-byte pages, 64 KB erase sectors and the JEDEC commands below. Its figures are assumed and marked, as for the other parts on the board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Code
+     - Use
+   * - read data
+     - ``0x03``
+     - the load, page read, CRC
+   * - write enable
+     - ``0x06``
+     - before every program and erase
+   * - page program
+     - ``0x02``
+     - program one page from the page buffer
+   * - sector erase (64 KB)
+     - ``0xD8``
+     - erase one sector
+   * - read status
+     - ``0x05``
+     - bit 0 busy (write in progress), bit 1 write enable latch
+   * - read JEDEC ID
+     - ``0x9F``
+     - three bytes, at the load
+
+.. list-table:: Assumed part figures
+   :header-rows: 1
+
+   * - Figure
+     - Typical
+     - Maximum
+   * - page program time
+     - 0.4 ms
+     - 3 ms (assumed)
+   * - 64 KB sector erase time
+     - 150 ms
+     - 2 s (assumed)
+   * - clock low to output valid
+     -
+     - 7 ns at 30 pF (assumed)
+   * - output hold after clock low
+     - 
+     - 0 ns minimum (assumed)
+   * - read data clock
+     -
+     - 50 MHz (assumed)
+
+A program waits for the busy bit for at most ``PROGRAM_TIMEOUT`` (2^18 ``clk_ctrl`` cycles, 5.24 ms) and an erase for at most ``ERASE_TIMEOUT`` (2^27 cycles, 2.68 s), each the part's maximum with margin, counted from the rise of ``flash_cs_n`` after the command. The busy bit is polled with read status transfers back to back.
+
+Flash map
+~~~~~~~~~
+
+We use the device's dual boot as the Trellis tools build it (the Lattice ECP5 sysCONFIG usage guide, Dual Boot and Multi-Boot). At power-on the device configures from address 0, and a reload through ``PROGRAMN`` configures from the boot address of the image that runs, which is 0 for the primary image. When the primary image fails its check, the device follows the jump page in the top sector to the golden image. This boot and fallback behaviour belongs to the device and is not simulated.
+
+An uncompressed LFE5U-85F image is 1,927,725 bytes (13,294 frames), and ``ecpmulti`` places 256 bytes of padding ahead of each image, so an image needs 29.4 sectors. A slot is 32 sectors (2 MiB), so the slots decode on address bits 23:21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Range
+     - Sectors
+     - Contents
+     - Erase and program by the host
+   * - ``0x000000`` to ``0x1FFFFF``
+     - 0 to 31
+     - primary image, boot address 0
+     - allowed
+   * - ``0x200000`` to ``0x3FFFFF``
+     - 32 to 63
+     - golden image
+     - refused ``ADDR``
+   * - ``0x400000`` to ``0xFCFFFF``
+     - 64 to 252
+     - unused
+     - allowed
+   * - ``0xFD0000`` to ``0xFDFFFF``
+     - 253
+     - settings record, copy 0
+     - only after the unlock
+   * - ``0xFE0000`` to ``0xFEFFFF``
+     - 254
+     - settings record, copy 1
+     - only after the unlock
+   * - ``0xFF0000`` to ``0xFFFFFF``
+     - 255
+     - jump page to the golden image
+     - refused ``ADDR``
+
+Reads and CRC commands may cover any address.
+
+Settings record
+~~~~~~~~~~~~~~~
+
+A copy of the record sits in the first 44 bytes of its sector. Fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bytes
+     - Field
+   * - 0
+     - 4
+     - magic ``0x41575352``
+   * - 4
+     - 2
+     - format version, 1
+   * - 6
+     - 2
+     - record length in bytes, 44
+   * - 8
+     - 4
+     - sequence number
+   * - 12
+     - 6
+     - MAC address
+   * - 18
+     - 2
+     - UDP port
+   * - 20
+     - 4
+     - IPv4 address
+   * - 24
+     - 4
+     - ``TRIG_CTRL``
+   * - 28
+     - 4
+     - ``START_DELAY``
+   * - 32
+     - 4
+     - ``TRIG_HOLDOFF``
+   * - 36
+     - 4
+     - ``LOOP``
+   * - 40
+     - 4
+     - CRC-32 of bytes 0 to 39
+
+The CRC is the CRC-32 of IEEE 802.3 (polynomial ``0x04C11DB7``, reflected, initial value and final XOR all ones), the value that ``zlib.crc32`` returns, stored as a big-endian word. A copy is valid when its magic, version, length and CRC match. When both copies are valid the one with the higher sequence number, compared as an unsigned 32-bit number, is used, and copy 0 on a tie. The host writes a new record into the sector that does not hold the record in use, with a sequence number one higher, so a power loss during the write always leaves one valid copy. A new record takes effect at the next power-on or reload.
+
+Load
+~~~~
+
+The load runs after every power-on reset of ``clk_ctrl``, which is power-on and every loss of lock of the crystal PLL. While it runs, ``rst_rx``, ``rst_tx`` and the command engine are held in reset, so no frame is taken or answered and no ARP request is answered with an address that is still changing.
+
+#. The controller reads the status until the flash is idle, for at most ``ERASE_TIMEOUT``, because a program or erase inside the flash runs on through a reset of the FPGA.
+#. It reads the JEDEC ID, then the first 44 bytes of each settings sector.
+#. With a valid copy, it takes the MAC address, IPv4 address and UDP port from the record and writes ``TRIG_CTRL``, ``START_DELAY``, ``TRIG_HOLDOFF`` and ``LOOP``, in this order, through the register bus as ordinary writes. A write answered ``RESET`` is sent again until it is answered otherwise. These writes are not counted in ``EXECUTED``.
+#. Without a valid copy, or when the idle wait times out, the unit takes the defaults of ``awg_top`` and the settings keep their power-on values. ``FLASH_STATUS`` bit 5 is set, and the idle timeout also sets error cause 1.
+#. The addresses change in one ``clk_ctrl`` cycle, and the receive and transmit sides and the command engine are released.
+
+A ``clk_ctrl`` reset during the load starts it again from step 1. After the load a ``clk_ctrl`` reset keeps the addresses and the settings. The controller then waits for an idle flash as in step 1 and refuses commands ``BUSY`` meanwhile. A unit on defaults shares its identity with every other unit on defaults, so it must be connected alone.
+
+Commands
+~~~~~~~~
+
+A write to ``FLASH_CMD`` is answered when the command is accepted or refused. Its completion and error cause are read from ``FLASH_STATUS``. Acceptance clears bits 1 to 3 and sets bit 0, and the end of the command clears bit 0 and sets bit 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Command
+     - Action
+   * - 1
+     - read page
+     - read 256 bytes from ``FLASH_ADDR`` (bits 7:0 zero) into the page buffer
+   * - 2
+     - program page
+     - write enable, then program the page at ``FLASH_ADDR`` (bits 7:0 zero) from the page buffer, then wait for the busy bit for at most ``PROGRAM_TIMEOUT``
+   * - 3
+     - erase sector
+     - write enable, then erase the sector at ``FLASH_ADDR`` (bits 15:0 zero), then wait for the busy bit for at most ``ERASE_TIMEOUT``
+   * - 4
+     - CRC
+     - read ``FLASH_LENGTH`` bytes from ``FLASH_ADDR`` and leave their CRC-32 (as in the record) in ``FLASH_CRC``
+   * - 5
+     - reload
+     - configure the device again from the flash (Reload)
+
+A write is refused, and the command not started, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Status
+   * - a command or the idle wait after a reset is running
+     - ``BUSY``
+   * - a code other than 1 to 5
+     - ``ADDR``
+   * - program or read with ``FLASH_ADDR`` bits 7:0 not zero, erase with bits 15:0 not zero, CRC with a length of 0 or past ``0xFFFFFF``
+     - ``ADDR``
+   * - program or erase in the golden slot or the top sector
+     - ``ADDR``
+   * - program or erase in a settings sector, or reload, without the unlock
+     - ``ADDR``
+   * - reload while the sequencer is arming, armed, playing or calibrating
+     - ``BUSY``
+
+The unlock is set by a write of ``0x554E4C4B`` to ``FLASH_UNLOCK``, and any other value is answered ``ADDR`` and clears it. The next write to ``FLASH_CMD`` clears it, whether accepted or refused, and so does a ``clk_ctrl`` reset. A program, erase or reload therefore needs its own unlock.
+
+.. list-table:: Error causes in ``FLASH_STATUS`` 3:2
+   :header-rows: 1
+
+   * - Cause
+     - Meaning
+   * - 0
+     - none
+   * - 1
+     - the busy bit was still set at ``PROGRAM_TIMEOUT`` or ``ERASE_TIMEOUT``
+   * - 2
+     - the write enable latch read clear after write enable, so the program or erase was not sent
+
+The page buffer is locked from the acceptance of a read page until its 256 bytes are in the buffer, and from the acceptance of a program page until its 256 bytes have been shifted out, which is before the wait for the busy bit. Every access to ``FLASH_BUFFER`` while it is locked is answered ``BUSY``, and an access in the first cycle after it is free is carried out. ``FLASH_STATUS`` bit 4 shows the lock.
+
+Reload
+~~~~~~
+
+A reload is accepted only after the unlock, with the sequencer idle or in fallback and no flash command running. The answer is pushed to the transmitter first, and the command engine takes no request after it. ``RELOAD_DELAY`` (4,096 ``clk_ctrl`` cycles, 81.9 us) after the answer's last word, ample for the longest frame to leave, ``reload_n`` is driven low and held low. The device then configures again from the flash, which is a power-on for the replay rules: session 1, ``E`` = 0 with no stored response, and ``EXECUTED`` 0. A ``clk_ctrl`` reset before ``reload_n`` falls cancels the reload, and the engine starts a new session as after any ``clk_ctrl`` reset. The host rules for a reload are in the host protocol note.
 
 Sequencer states
 ----------------
@@ -888,7 +1199,7 @@ The host port executes one request at a time, strictly in order, so two host req
      - A symbol whose edge lands in shot cycle ``t_{k+1} - 27`` reaches the sequencer in the decision cycle and decides. One a cycle later is outside the window and counted in ``TRIG_MISSED``, and the step times out.
    * - start edge against a symbol while armed
      - trigger input
-     - The first edge starts the count. A pulse that is low ``START_CONFIRM`` cycles after its edge is a symbol or a glitch, its start is cancelled before any sample or marker leaves the unit, and the unit is armed again ``TRIG_GUARD`` cycles later.
+     - With ``FEEDBACK`` clear the first edge starts the shot and is never cancelled. With it set, the first edge starts the count. A pulse that is low ``START_CONFIRM`` cycles after its edge is a symbol or a glitch, its start is cancelled before any sample or marker leaves the unit, and the unit is armed again ``TRIG_GUARD`` cycles later.
    * - calibrate or ``LOOP`` write against the guard after a shot
      - sequencer state, loopback switches
      - Calibrate is answered ``BUSY`` until the guard has ended. A ``LOOP`` write while idle in the guard is answered ``OK`` and stored, and the switches take it when the guard ends, so the last sample of the shot leaves on the setting it was played with.
@@ -964,6 +1275,42 @@ The host port executes one request at a time, strictly in order, so two host req
    * - read of ``TRIG_MISSED`` or ``SHOTS_DONE`` against arm and the trigger
      - the two counters
      - Arm clears both counters in the cycle after it is accepted, and the unit cannot be armed before that cycle, so a read after the arm shows only events of the new arm and a read before it the count of the old one. An edge or shot end in the execute cycle of a read shows in the next read.
+   * - flash command against a ``clk_ctrl`` reset
+     - flash controller, flash
+     - The transfer in progress is cut, ``flash_cs_n`` rises in the first cycle of the reset, and the command gets no completion. A program or erase already inside the flash runs on. After the reset the controller waits for an idle flash and refuses commands ``BUSY`` meanwhile. ``FLASH_STATUS`` bits 1 to 3 read 0. The host finds the outcome by reading the page back or by a CRC, and repeats the command.
+   * - flash command against a sample-domain reset, a reference loss or a shot
+     - none
+     - They never meet. The flash controller runs in ``clk_ctrl`` from the crystal PLL, so commands other than reload are carried out while the unit arms, plays, calibrates, resets its sample domain or falls back. Reload is refused ``BUSY`` while arming, armed, playing or calibrating, and accepted in fallback and during a sample-domain reset, which leaves the sequencer idle or in fallback.
+   * - flash command against a second command
+     - flash controller
+     - The second is answered ``BUSY`` and clears the unlock. ``FLASH_ADDR`` and ``FLASH_LENGTH`` writes are answered ``BUSY`` while a command runs, so the running command keeps its operands.
+   * - retransmitted flash command
+     - command engine
+     - Answered from the stored response and never carried out twice, as every request.
+   * - page buffer access against a running buffer command
+     - page buffer
+     - Answered ``BUSY`` from the acceptance of a read page or program page until the buffer is filled or shifted out. A burst write stops at its first refused word (last row). An access in the first cycle after the lock ends is carried out, so a buffer refilled after a program was accepted never overwrites bytes still to be shifted, and a read after a page read returns the new page.
+   * - the load against traffic
+     - receiver, transmitter, command engine
+     - Frames and ARP requests that arrive during the load are not taken, because ``rst_rx`` is held, and are not counted. The first frame that starts after the load is answered at the stored addresses. The host retransmits.
+   * - the load against a ``clk_ctrl`` reset
+     - flash controller, register bus
+     - The load starts again from the idle wait, and the settings are written again in full, so no setting is lost. A settings write that meets the bridge hold is answered ``RESET`` and sent again.
+   * - the load against a loss of lock of the crystal PLL
+     - every domain
+     - A power-on reset of ``clk_ctrl``, which clears the settings and runs the load again.
+   * - reload against a flash command, a shot or calibration
+     - flash controller, sequencer state
+     - Answered ``BUSY``, and the unlock is cleared.
+   * - reload against a retransmission or a later request
+     - command engine
+     - The engine takes no request after it answers a reload, so neither is answered. After the reconfiguration the unit answers in session 1.
+   * - reload against a ``clk_ctrl`` reset
+     - command engine, ``reload_n``
+     - A reset before ``reload_n`` falls cancels the reload, the engine takes requests again in a new session, and ``EXECUTED`` keeps its count. After ``reload_n`` falls the reset changes nothing, because the device is configuring.
+   * - reload against a sample-domain reset or a reference loss
+     - none
+     - They never meet once the reload is accepted, because the device configures again whatever the sample domain does.
    * - word of a read or burst write that is refused
      - command engine
      - A read or burst write stops at the first word that is not answered ``OK``. The answer carries that word's status, a read returns the words before it, and a burst write leaves the words before it written and is not counted in ``EXECUTED``. A status request reads all five words whatever their status.
