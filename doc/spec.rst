@@ -184,12 +184,12 @@ Every reset below comes from an ``awg_reset_sync`` of its own (``RESET_STAGES`` 
      - third ``clk_ctrl`` edge after ``por_ctrl`` ends
    * - ``rst_tx``
      - ``clk_tx``
-     - ``por_ctrl``
-     - third ``clk_tx`` edge after ``por_ctrl`` ends
+     - ``por_ctrl``, the flash load
+     - third ``clk_tx`` edge after the load has finished
    * - ``rst_rx``
      - ``clk_rx``
-     - ``por_ctrl``
-     - third ``rgmii_rxc`` edge after ``por_ctrl`` ends, so only once the PHY drives RXC
+     - ``por_ctrl``, the flash load
+     - third ``rgmii_rxc`` edge after the load has finished, so only once the PHY drives RXC
    * - ``por_sample``
      - ``clk_sample``
      - ``por_ctrl``
@@ -208,11 +208,12 @@ Every reset below comes from an ``awg_reset_sync`` of its own (``RESET_STAGES`` 
 The crystal PLL runs without a reset and drives ``clk_ctrl``, ``clk_tx`` and the fallback sample clock. At power-on the releases therefore come in this order.
 
 #. The crystal PLL locks, and ``por_ctrl`` ends 1,024 ``clk_ctrl`` cycles later (20.5 us).
-#. ``rst_ctrl``, ``rst_tx``, ``por_sample`` and ``rst_sample`` end within three cycles of their own clocks, in no fixed order. ``clk_sample`` runs from the crystal PLL, because power-on selects fallback.
-#. ``phy_rst_n`` rises 10.5 ms after ``rst_ctrl`` ends, and ``rst_rx`` ends on the third edge of RXC from the PHY.
+#. ``rst_ctrl``, ``por_sample`` and ``rst_sample`` end within three cycles of their own clocks, in no fixed order. ``clk_sample`` runs from the crystal PLL, because power-on selects fallback.
+#. The flash controller loads the identity and settings from the configuration flash (``doc/interface.rst``, Configuration flash, Load). The load reads 3 and 2 x 44 bytes and writes four settings through the bridge, about 35 us with an idle flash. The command engine is held in reset until it has finished.
+#. ``rst_tx`` ends three ``clk_tx`` cycles after the load. ``phy_rst_n`` rises 10.5 ms after ``rst_ctrl`` ends, and ``rst_rx`` ends on the third edge of RXC from the PHY, or three cycles after the load if that is later.
 #. Once the reference PLL has held lock for 1 ms, the clock controller holds ``rst_sample`` for 16 ``clk_ctrl`` cycles, switches the DCSC to the reference, and releases it 16 cycles later (see Reference loss and fallback).
 
-No logic depends on the order of steps 2 and 3. The bridge stays held until both of its sides are out of reset, and ``awg_regs`` takes no request until it has read ``REGION_ID``.
+No logic depends on the order of steps 2 to 4, except that the receive and transmit sides and the command engine start after the load, so the host port never runs on an address that is still changing. The bridge stays held until both of its sides are out of reset, and ``awg_regs`` takes no request until it has read ``REGION_ID``.
 
 Shell and region boundary
 -------------------------
@@ -552,6 +553,43 @@ The packets, status codes, replay and session rules, register map and sequencer 
 - Every word of a request crosses the bridge on its own and the engine waits for its answer before the next, so the bridge never holds more than one command.
 - Addresses ``0xF0000`` to ``0xFFFFF`` are served in ``clk_ctrl`` and never wait for the bridge. A ``CLK_CMD`` write of 1 waits two cycles for the clock controller's answer, and an ``MDIO_CMD`` write waits for the management frame before it (30.7 us at most).
 
+Configuration flash
+-------------------
+
+The flash port, map, record, commands and reload are in ``doc/interface.rst`` (Configuration flash). The controller (``awg_flash``) sits in ``clk_ctrl`` beside the command engine and owns one EBR as its page buffer. These figures follow from the interface and the assumed part figures.
+
+- A flash clock period is two ``clk_ctrl`` cycles (40 ns), and a transfer costs two cycles of ``flash_cs_n`` set-up and hold and four high between transfers, so a transfer of ``n`` bytes takes ``16n + 6`` cycles.
+- The load reads the status once with an idle flash (38 cycles), the JEDEC ID (70 cycles) and two records of 4 + 44 bytes (774 cycles each), and writes four settings through the bridge, about 0.5 us each. It takes about 35 us after ``rst_ctrl`` ends.
+- A page program is a write enable, a status read for the latch and the program of 4 + 256 bytes, 4,250 cycles (85 us), and then the part's program time, 0.4 ms typical and 3 ms at most. The page buffer is free again after the 85 us, so a host can fill the next page while the flash programs.
+- A CRC command reads at 25 Mbit/s, so a 2 MiB slot takes 0.671 s.
+- ``PROGRAM_TIMEOUT`` (2^18 cycles, 5.24 ms) and ``ERASE_TIMEOUT`` (2^27 cycles, 2.68 s) exceed the part's maximum program and erase times (3 ms and 2 s) by at least 34%.
+
+Time to write and check a full primary slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is 32 sectors and 8,192 pages. A page's request carries 64 words (a frame of 338 bytes with preamble and gap, 2.7 us at 1 Gbit/s), and the engine writes them into the page buffer in about 5 us. The host then writes ``FLASH_ADDR`` and ``FLASH_CMD`` and reads ``FLASH_STATUS`` until the program has ended, a few short requests. With a host that answers within 0.1 ms, filling the buffer for the next page fits inside the program time of the last, so the link does not add to the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Typical
+     - Maximum
+   * - erase, 32 sectors of 150 ms (2 s)
+     - 4.8 s
+     - 64 s
+   * - program, 8,192 pages of 85 us + 0.4 ms (3 ms)
+     - 3.97 s
+     - 25.3 s
+   * - CRC of 2 MiB
+     - 0.67 s
+     - 0.67 s
+   * - whole slot
+     - 9.4 s
+     - 90 s
+
+An image of 1,927,981 bytes with its padding needs 30 sectors and 7,532 pages, about 8.8 s typical. The testbench measures the unit's own share, the SPI transfers and the engine's time per page, with the part's times set short in the flash model (``doc/test_plan.rst``).
+
 Derived sizes and margins
 -------------------------
 
@@ -702,11 +740,11 @@ Domain resets
    * - Reset alone
      - Effect
    * - power-on
-     - every domain reset, session 1 with ``E`` = 0, ``EXECUTED`` and the shell settings cleared (the calibration settings are cleared only at configuration), clock controller on the crystal in fallback with the automatic first return armed, PHY held in reset for 10.5 ms after ``rst_ctrl`` first ends
+     - every domain reset, session 1 with ``E`` = 0, ``EXECUTED`` and the shell settings cleared (the calibration settings are cleared only at configuration), clock controller on the crystal in fallback with the automatic first return armed, PHY held in reset for 10.5 ms after ``rst_ctrl`` first ends, identity and settings loaded from the flash before the host port starts
    * - ``clk_sample``
      - shot aborted and sequencer idle (then fallback if the controller is in fallback), hop path and shadow registers cleared, accumulators cleared, ``mute`` asserted and every lane at zero code until at least 32 cycles after the reset ends, ``DELAY``, ``NCO_OFFSET``, ``CAL_FTW``, ``CAL_AMP``, ``CAL_MODE`` and in variant B ``DELAY_Q`` and ``CAL_SKEW`` cleared and calibration marked stale, ``STATE`` flags, ``SHOTS_DONE``, ``TRIG_MISSED``, the feedback counters and ``ADC_OVERRANGE`` cleared, an open branch window closed without a decision, calibration engine stopped, DELAYF reloaded and stepped back to its setting, loopback switches back on the ``LOOP`` setting, ADC encode phase and ``adc_valid`` restarted, the repeat on ``trig_out`` left running, ``REGION_ID`` read again into ``ID`` before the first request is taken. Table, envelope and program memories, the shell settings and ``EXECUTED`` keep their values. The bridge holds and every request that needs it is answered ``RESET``.
    * - ``clk_ctrl``
-     - command engine idle, the request in progress lost without an answer, session incremented (skipping 0), ``E`` = 0 with no stored response, ``RX_FRAMES``, ``RX_ERRORS`` and ``RX_OTHER`` cleared, an MDIO frame in progress cut off (MDC low, MDIO released), bridge held until it is empty. A command the sample side has started is carried out and its answer is discarded. The sample domain, the clock controller, the clock select and the fallback state run on.
+     - command engine idle, the request in progress lost without an answer, session incremented (skipping 0), ``E`` = 0 with no stored response, ``RX_FRAMES``, ``RX_ERRORS`` and ``RX_OTHER`` cleared, an MDIO frame in progress cut off (MDC low, MDIO released), a flash transfer cut off and the flash awaited until idle, the unlock and an accepted reload cancelled, a load in progress started again, bridge held until it is empty. The identity, the loaded settings and the page buffer keep their values. A command the sample side has started is carried out and its answer is discarded. The sample domain, the clock controller, the clock select and the fallback state run on.
    * - ``clk_rx``
      - a frame in progress is dropped, including one whose first byte arrived during the reset. Frames already in the receive FIFO are kept. The host retransmits.
    * - ``clk_tx``
@@ -722,7 +760,11 @@ No port accepts a transfer while the logic behind it is in reset.
    * - RGMII receive
      - ``awg_host_rx`` takes a frame only if it was out of reset at its first byte
    * - receive FIFO to engine
-     - ``req_pop`` is gated by ``rst_ctrl``
+     - ``req_pop`` is gated by ``rst_ctrl`` and by the load
+   * - flash controller to the register bus
+     - the loader drives the bus master only while the engine is held, and a settings write answered ``RESET`` is sent again
+   * - host registers to the page buffer
+     - every access is refused ``BUSY`` while a buffer command holds the buffer
    * - engine to response FIFO
      - ``rsp_push`` is gated by ``rst_ctrl``
    * - host FIFOs themselves
