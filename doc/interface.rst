@@ -897,7 +897,7 @@ The page buffer is locked from the acceptance of a read page until its 256 bytes
 Reload
 ~~~~~~
 
-A reload is accepted only after the unlock, with the sequencer idle or in fallback and no flash command running. The answer is pushed to the transmitter first, and the command engine takes no request after it. ``RELOAD_DELAY`` (4,096 ``clk_ctrl`` cycles, 81.9 us) after the answer's last word, ample for the longest frame to leave, ``reload_n`` is driven low and held low. The device then configures again from the flash, which is a power-on for the replay rules: session 1, ``E`` = 0 with no stored response, and ``EXECUTED`` 0. A ``clk_ctrl`` reset before ``reload_n`` falls cancels the reload, and the engine starts a new session as after any ``clk_ctrl`` reset. The host rules for a reload are in the host protocol note.
+A reload is accepted only after the unlock, with the sequencer idle or in fallback and no flash command running. The answer is pushed to the transmitter first, and the command engine takes no request after it. ``RELOAD_DELAY`` (4,096 ``clk_ctrl`` cycles, 81.9 us) after the answer's last word, ample for the longest frame to leave, ``reload_n`` is driven low and held low. The device then configures again from the flash, which is a power-on for the replay rules: session 1, ``E`` = 0 with no stored response, and ``EXECUTED`` 0. An accepted reload is carried out whatever follows. A ``clk_ctrl`` reset neither cancels it nor lets the engine take another request, and when the reset cuts the answer, ``RELOAD_DELAY`` counts from the reset instead. Only a power-on reset of ``clk_ctrl`` clears it, and that is a power-on for the replay rules as well. The host rules for a reload are in the host protocol note.
 
 Sequencer states
 ----------------
@@ -1307,7 +1307,7 @@ The host port executes one request at a time, strictly in order, so two host req
      - The engine takes no request after it answers a reload, so neither is answered. After the reconfiguration the unit answers in session 1.
    * - reload against a ``clk_ctrl`` reset
      - command engine, ``reload_n``
-     - A reset before ``reload_n`` falls cancels the reload, the engine takes requests again in a new session, and ``EXECUTED`` keeps its count. After ``reload_n`` falls the reset changes nothing, because the device is configuring.
+     - The reload is carried out. The engine takes no request after the reset, the answer is lost if the reset cut it, and ``reload_n`` falls ``RELOAD_DELAY`` after the answer or after the reset. A host that met the reset gets no answer, retransmits after the reconfiguration and is answered ``SEQ`` or ``SESSION`` in session 1. A loss of lock of the crystal PLL instead clears the reload with everything else, which leaves the unit in session 1 as a reconfiguration would.
    * - reload against a sample-domain reset or a reference loss
      - none
      - They never meet once the reload is accepted, because the device configures again whatever the sample domain does.
