@@ -3,7 +3,7 @@ const
   SESSIONS:  3;     -- sessions 1 to 3, session 0 is the host's probe
   SEQUENCES: 4;     -- sequence numbers wrap at this count
   SLOTS:     2;     -- datagrams in flight each way
-  INTENTS:   4;     -- host script length
+  INTENTS:   6;     -- host script length
   COUNTS:    4;     -- EXECUTED wraps at this count
 
 type
@@ -12,12 +12,13 @@ type
   count_t:   0..COUNTS-1;
   intent_t:  0..INTENTS;   -- INTENTS once the script is done
   data_t:    0..2;
+  epoch_t:   0..1;         -- reconfigurations so far
   slot_t:    scalarset(SLOTS);
 
-  op_t:     enum { WRITE, ARM, CALIBRATE, STATUS };
-  result_t: enum { OK, SEQ, SESSION, BUSY, RESET };
+  op_t:     enum { WRITE, ARM, CALIBRATE, STATUS, UNLOCK, RELOAD };
+  result_t: enum { OK, SEQ, SESSION, BUSY, RESET, ADDR };
   state_t:  enum { IDLE, ARMED, CALIBRATING };
-  engine_t: enum { READY, WAITING };
+  engine_t: enum { READY, WAITING, RELOADING };
   mode_t:   enum { PROBE, SEND, RECOVER, FINISHED };
 
   request_t: record
@@ -26,6 +27,7 @@ type
     op:      op_t;
     data:    data_t;     -- writes only
     intent:  intent_t;   -- checker only, the unit never reads it
+    epoch:   epoch_t;    -- checker only
   end;
 
   -- The header echoes the request's session and sequence. A SESSION answer
@@ -38,6 +40,7 @@ type
     unit_session: session_t;   -- SESSION only
     expected:     seq_t;       -- SESSION only
     executed:     count_t;     -- status answered OK only
+    epoch:        epoch_t;     -- checker only
   end;
 
   command_t: record
@@ -62,6 +65,7 @@ var
   stored:        response_t;   -- undefined until a request of the session is done
   engine:        engine_t;
   in_progress:   request_t;
+  unlocked:      boolean;
 
   -- BRIDGE
   command:    command_t;
@@ -82,7 +86,11 @@ var
   host_value:   data_t;    -- last write the host saw done
 
   -- CHECKER
-  done: array [0..INTENTS-1] of boolean;
+  done:        array [0..INTENTS-1] of boolean;
+  epoch:       epoch_t;
+  host_epoch:  epoch_t;   -- power-on that the host's session belongs to
+  count_epoch: epoch_t;   -- power-on that host_count was read in
+  fresh_epoch: epoch_t;   -- earliest power-on the next session may belong to
 
 -- HOST SCRIPT
 function intent_op(i: intent_t): op_t;
@@ -91,6 +99,8 @@ begin
     case 0: return WRITE;
     case 1: return ARM;
     case 2: return CALIBRATE;
+    case 3: return UNLOCK;
+    case 4: return RELOAD;
   else
     return WRITE;
   endswitch;
@@ -100,6 +110,11 @@ function intent_data(i: intent_t): data_t;
 begin
   if i = 0 then return 1; endif;
   return 2;
+end;
+
+function crosses_bridge(op: op_t): boolean;
+begin
+  return op != UNLOCK & op != RELOAD;
 end;
 
 -- NETWORK HELPERS
@@ -142,15 +157,20 @@ begin
 end;
 
 -- No datagram outlives a wrap of the session or sequence numbers. Anything
--- still in flight with the number pair now being reused is discarded.
-procedure expire(session: session_t; seq: seq_t; whole_session: boolean);
+-- of the same power-on still in flight with the number pair now being
+-- reused is discarded. A reload starts the numbers again, so datagrams of
+-- the previous power-on are kept.
+procedure expire(session: session_t; seq: seq_t; whole_session: boolean;
+                 sent_in: epoch_t);
 begin
   for s: slot_t do
     if !isundefined(to_unit[s].session) & to_unit[s].session = session
+       & to_unit[s].epoch = sent_in
        & (whole_session | to_unit[s].seq = seq) then
       undefine to_unit[s];
     endif;
     if !isundefined(to_host[s].session) & to_host[s].session = session
+       & to_host[s].epoch = sent_in
        & (whole_session | to_host[s].seq = seq) then
       undefine to_host[s];
     endif;
@@ -158,7 +178,7 @@ begin
 end;
 
 -- COMMAND ENGINE
-procedure refuse(r: request_t; result: result_t);
+function reply(r: request_t; result: result_t): response_t;
 var answer: response_t;
 begin
   undefine answer;
@@ -166,6 +186,14 @@ begin
   answer.seq := r.seq;
   answer.op := r.op;
   answer.result := result;
+  answer.epoch := epoch;
+  return answer;
+end;
+
+procedure refuse(r: request_t; result: result_t);
+var answer: response_t;
+begin
+  answer := reply(r, result);
   if result = SESSION then
     answer.unit_session := unit_session;
     answer.expected := unit_expected;
@@ -177,8 +205,28 @@ procedure finish(answer: response_t);
 begin
   stored := answer;
   unit_expected := (unit_expected + 1) % SEQUENCES;
-  expire(unit_session, unit_expected, false);
+  expire(unit_session, unit_expected, false, epoch);
   send_response(answer);
+end;
+
+-- Reload never crosses the bridge. Once it is accepted the engine takes no
+-- other request until the unit has configured again.
+procedure reload(r: request_t);
+var accepted: boolean;
+begin
+  accepted := unlocked & state = IDLE;
+  if accepted then
+    assert current = r.intent "request executed out of host order";
+    assert !done[r.intent] "request executed twice";
+    done[r.intent] := true;
+    engine := RELOADING;
+    finish(reply(r, OK));
+  elsif unlocked then
+    finish(reply(r, BUSY));
+  else
+    finish(reply(r, ADDR));
+  endif;
+  unlocked := false;
 end;
 
 ruleset s: slot_t do
@@ -186,7 +234,6 @@ ruleset s: slot_t do
     engine = READY & !isundefined(to_unit[s].session)
   ==>
   var r: request_t;
-      answer: response_t;
   begin
     r := to_unit[s];
     undefine to_unit[s];
@@ -195,13 +242,13 @@ ruleset s: slot_t do
       refuse(r, SESSION);
 
     elsif r.seq = unit_expected then
-      if hold then
-        undefine answer;
-        answer.session := r.session;
-        answer.seq := r.seq;
-        answer.op := r.op;
-        answer.result := RESET;
-        finish(answer);
+      if r.op = UNLOCK then
+        unlocked := true;
+        finish(reply(r, OK));
+      elsif r.op = RELOAD then
+        reload(r);
+      elsif hold then
+        finish(reply(r, RESET));
       else
         engine := WAITING;
         in_progress := r;
@@ -229,11 +276,7 @@ rule "unit answers from bridge"
 ==>
 var answer: response_t;
 begin
-  undefine answer;
-  answer.session := in_progress.session;
-  answer.seq := in_progress.seq;
-  answer.op := in_progress.op;
-  answer.result := completion.result;
+  answer := reply(in_progress, completion.result);
   if in_progress.op = STATUS then
     answer.executed := completion.executed;
   endif;
@@ -246,19 +289,53 @@ end;
 -- The sample side may be part way through the command when the reset
 -- arrives, so the command stays and the hold waits for it. The unit never
 -- comes round to the host's own session before the host has heard of a
--- newer one, which is the wrap assumption for the host's state.
+-- newer one, which is the wrap assumption for the host's state. A reload
+-- starts the numbers again, so the assumption holds within one power-on.
+-- An accepted reload goes ahead through the reset.
 rule "clk_ctrl reset"
   host_mode = FINISHED | unit_session % SESSIONS + 1 != host_session
+  | epoch != host_epoch
 ==>
 begin
   unit_session := unit_session % SESSIONS + 1;
   unit_expected := 0;
   undefine stored;
-  engine := READY;
+  if engine = WAITING then
+    engine := READY;
+  endif;
   undefine in_progress;
   undefine completion;
   hold := true;
-  expire(unit_session, 0, true);
+  unlocked := false;
+  expire(unit_session, 0, true, epoch);
+end;
+
+-- RECONFIGURATION
+-- The link is down while the device configures, and no datagram outlives
+-- that, so the network comes back empty.
+rule "unit reconfigures"
+  engine = RELOADING
+==>
+begin
+  assert epoch = 0 "unit reloaded twice";
+  epoch := 1;
+  undefine to_unit;
+  undefine to_host;
+
+  unit_session := 1;
+  unit_expected := 0;
+  undefine stored;
+  engine := READY;
+  undefine in_progress;
+  unlocked := false;
+
+  undefine command;
+  undefine completion;
+  hold := false;
+
+  state := IDLE;
+  register := 0;
+  executed := 0;
 end;
 
 -- BRIDGE AND SAMPLE DOMAIN
@@ -363,6 +440,7 @@ begin
   undefine r;
   r.session := host_session;
   r.seq := host_seq;
+  r.epoch := host_epoch;
   if host_mode = SEND then
     r.op := intent_op(current);
     r.intent := current;
@@ -380,37 +458,74 @@ begin
   host_seq := (host_seq + 1) % SEQUENCES;
 end;
 
+-- A reload is never sent with sequence 0, so a copy that arrives after the
+-- reconfiguration is never taken as the first request of session 1. The
+-- host reads status in its place.
+procedure resume();
+begin
+  if intent_op(current) = RELOAD & host_seq = 0 then
+    host_mode := RECOVER;
+  else
+    host_mode := SEND;
+  endif;
+end;
+
 procedure next_intent();
 begin
   current := current + 1;
   if current = INTENTS then
     host_mode := FINISHED;
   else
-    host_mode := SEND;
+    resume();
   endif;
 end;
 
 -- Every new session starts with a status read, which learns EXECUTED and
 -- settles whether the request left in the old session took effect.
-procedure adopt(session: session_t; seq: seq_t);
+procedure adopt(r: response_t);
 begin
-  host_session := session;
-  host_seq := seq;
+  host_session := r.unit_session;
+  host_seq := r.expected;
+  host_epoch := r.epoch;
   host_mode := RECOVER;
+end;
+
+-- The host leaves its session on the answer to a reload and starts again
+-- from a probe, as after power-on. It waits until no copy of the reload can
+-- still arrive before it sends the probe.
+procedure end_session(next_epoch: epoch_t);
+begin
+  expire(host_session, host_seq, false, host_epoch);
+  host_session := 0;
+  host_seq := 0;
+  undefine host_count;
+  undefine count_epoch;
+  undefine host_value;
+  fresh_epoch := next_epoch;
+  next_intent();
+  if host_mode != FINISHED then
+    host_mode := PROBE;
+  endif;
 end;
 
 procedure host_intent_answered(r: response_t);
 begin
   switch r.result
     case OK:
-      assert done[current] "host believes a request done that never took effect";
-      host_count := (host_count + 1) % COUNTS;
-      if intent_op(current) = WRITE then
-        host_value := intent_data(current);
+      if intent_op(current) = RELOAD then
+        end_session(1);
+      else
+        if crosses_bridge(intent_op(current)) then
+          assert done[current] "host believes a request done that never took effect";
+          host_count := (host_count + 1) % COUNTS;
+        endif;
+        if intent_op(current) = WRITE then
+          host_value := intent_data(current);
+        endif;
+        next_request();
+        next_intent();
       endif;
-      next_request();
-      next_intent();
-    case BUSY:
+    case BUSY, ADDR:
       assert !done[current] "host believes a request refused that took effect";
       next_request();
       next_intent();
@@ -428,8 +543,10 @@ begin
       next_request();
       if isundefined(host_count) then
         host_count := r.executed;
-        host_mode := SEND;
+        count_epoch := r.epoch;
+        resume();
       else
+        assert count_epoch = r.epoch "EXECUTED compared across a reload";
         step := (r.executed + COUNTS - host_count) % COUNTS;
         if step = 1 then
           assert done[current] "host believes a request done that never took effect";
@@ -440,7 +557,7 @@ begin
           next_intent();
         elsif step = 0 then
           assert !done[current] "host re-issues a request that took effect";
-          host_mode := SEND;
+          resume();
         else
           error "EXECUTED moved by more than one request";
         endif;
@@ -462,6 +579,7 @@ begin
     r.session := 0;
     r.seq := 0;
     r.op := STATUS;
+    r.epoch := host_epoch;
   else
     r := outstanding();
   endif;
@@ -480,7 +598,8 @@ ruleset s: slot_t do
 
     if host_mode = PROBE then
       if r.result = SESSION & r.session = 0 then
-        adopt(r.unit_session, r.expected);
+        assert r.epoch >= fresh_epoch "answer from before the reload starts the new session";
+        adopt(r);
       else
         error "unexpected answer to the probe";
       endif;
@@ -495,10 +614,19 @@ ruleset s: slot_t do
             if r.unit_session = host_session then
               error "SESSION answer names the host's own session";
             endif;
-            adopt(r.unit_session, r.expected);
+            if waiting.op = RELOAD then
+              end_session(r.epoch);
+            else
+              adopt(r);
+            endif;
           case SEQ:
-            error "SEQ answer to the outstanding request";
+            if waiting.op != RELOAD then
+              error "SEQ answer to the outstanding request";
+            endif;
+            assert r.epoch != host_epoch "SEQ answer to the outstanding request";
+            end_session(r.epoch);
         else
+          assert r.epoch = host_epoch "answer from another power-on taken in the session";
           if host_mode = SEND then
             host_intent_answered(r);
           else
@@ -524,6 +652,7 @@ begin
   undefine stored;
   engine := READY;
   undefine in_progress;
+  unlocked := false;
 
   undefine command;
   undefine completion;
@@ -543,6 +672,10 @@ begin
   for i: 0..INTENTS-1 do
     done[i] := false;
   endfor;
+  epoch := 0;
+  host_epoch := 0;
+  undefine count_epoch;
+  fresh_epoch := 0;
 end;
 
 -- PROPERTIES
@@ -550,7 +683,7 @@ invariant "bridge completion without a request"
   !isundefined(completion.result) -> engine = WAITING;
 
 invariant "register holds the last write the host saw done"
-  host_mode = FINISHED -> register = host_value;
+  host_mode = FINISHED & !isundefined(host_value) -> register = host_value;
 
 liveness "host finishes its script"
   host_mode = FINISHED;
@@ -590,3 +723,24 @@ cover "session number wrapped"
 
 cover "sequence number wrapped"
   host_mode = SEND & host_seq = 0;
+
+cover "clk_ctrl reset while a reload is pending"
+  engine = RELOADING & hold;
+
+cover "reload refused busy"
+  exists s: slot_t do
+    !isundefined(to_host[s].session) & to_host[s].op = RELOAD
+    & to_host[s].result = BUSY
+  endexists;
+
+cover "reload retransmitted after the reconfiguration answered SEQ"
+  exists s: slot_t do
+    !isundefined(to_host[s].session) & to_host[s].op = RELOAD
+    & to_host[s].result = SEQ
+  endexists;
+
+cover "reload retransmitted after the reconfiguration answered SESSION"
+  exists s: slot_t do
+    !isundefined(to_host[s].session) & to_host[s].op = RELOAD
+    & to_host[s].result = SESSION & to_host[s].epoch = 1
+  endexists;

@@ -5,6 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out="$root/build/murphi"
 limit=${MURPHI_TIMEOUT:-300}
+threads=${MURPHI_THREADS:-0}
 failures=0
 
 for tool in rumur cc timeout python3; do
@@ -40,7 +41,7 @@ check() {
 # MODELS THAT MUST PASS
 for model in "$here"/*.m; do
   name=$(basename "$model" .m)
-  check "$name" "$model"
+  check "$name" "$model" "$threads"
   if [ "$status" -eq 124 ]; then
     echo "FAIL $name: timed out after $limit s"
     failures=$((failures + 1))
@@ -162,12 +163,14 @@ plant executed_counts_two \
   'EXECUTED moved by more than one request'
 
 plant host_skips_status \
-  '  host_mode := RECOVER;' \
-  '  if isundefined(host_count) then host_mode := RECOVER; else host_mode := SEND; endif;' \
+  '  host_mode := RECOVER;
+end;' \
+  '  if isundefined(host_count) then host_mode := RECOVER; else host_mode := SEND; endif;
+end;' \
   'host believes a request refused that took effect'
 
 plant no_datagram_lifetime \
-  '  expire(unit_session, 0, true);' \
+  '  expire(unit_session, 0, true, epoch);' \
   '' \
   'answer carries another opcode'
 
@@ -180,6 +183,39 @@ plant resets_stop_at_end \
   '  host_mode = FINISHED | unit_session % SESSIONS + 1 != host_session' \
   '  unit_session % SESSIONS + 1 != host_session' \
   'deadlock'
+
+plant engine_answers_after_reload \
+  '    engine = READY & !isundefined(to_unit[s].session)' \
+  '    engine != WAITING & !isundefined(to_unit[s].session)' \
+  'answer from before the reload starts the new session'
+
+plant reset_cancels_reload \
+  '  if engine = WAITING then' \
+  '  if true then' \
+  'answer from before the reload starts the new session'
+
+plant reload_keeps_count \
+  '  undefine host_count;
+  undefine count_epoch;' \
+  '' \
+  'EXECUTED compared across a reload'
+
+plant seq_keeps_session \
+  '"SEQ answer to the outstanding request";
+            end_session(r.epoch);' \
+  '"SEQ answer to the outstanding request";
+            next_request(); next_intent();' \
+  'SEQ answer to the outstanding request'
+
+plant reload_at_sequence_zero \
+  '  if intent_op(current) = RELOAD & host_seq = 0 then' \
+  '  if false then' \
+  'answer from another power-on taken in the session'
+
+plant no_quiet_time \
+  '  expire(host_session, host_seq, false, host_epoch);' \
+  '' \
+  'answer carries another opcode'
 
 if [ "$failures" -ne 0 ]; then
   echo "$failures check(s) failed"
