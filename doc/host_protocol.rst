@@ -1,22 +1,24 @@
 Host protocol model
 ===================
 
-The command engine in ``clk_ctrl`` executes host requests one at a time, in sequence order, and answers a repeat of the last request from its stored response. A ``clk_ctrl`` reset starts a new session while the sample domain, which carries out writes, arm and calibrate, keeps running. We checked these rules with a Murphi model (``model/murphi/host_replay.m``) before writing the RTL. ``model/murphi/run.sh`` builds it with rumur, checks it, and then checks nineteen copies of it with a planted fault each. ``make model`` runs it outside CI.
+The command engine in ``clk_ctrl`` executes host requests one at a time, in sequence order, and answers a repeat of the last request from its stored response. A ``clk_ctrl`` reset starts a new session while the sample domain, which carries out writes, arm and calibrate, keeps running. A reload of the configuration flash is a power-on, so it starts the session numbers again from 1. We checked these rules with a Murphi model (``model/murphi/host_replay.m``) before writing the RTL, the reload included. ``model/murphi/run.sh`` builds it with rumur, checks it, and then checks twenty-five copies of it with a planted fault each. ``make model`` runs it outside CI, and ``MURPHI_THREADS`` sets the verifier's threads (all cores by default).
 
-The model found two faults in the rules of the Interface note (Host link, Replay and session rules). A refusal does not say which request it refuses, so a host can take a stale answer for a fresh one. And nothing the host can read tells it whether the request it left in the old session took effect. The rules below fix both, and the model passes with them.
+The model found two faults in the rules of the Interface note (Host link, Replay and session rules). A refusal does not say which request it refuses, so a host can take a stale answer for a fresh one. And nothing the host can read tells it whether the request it left in the old session took effect. The rules below fix both, and the model passes with them. With the reload added, the model found two more faults in the host's side of the reload rules, both caused by copies of the reload that arrive after the unit has configured again.
 
 The model
 ---------
 
 The model has five parts.
 
-- The command engine holds the session ``S``, the expected sequence ``E`` and the stored response. It takes one request at a time. A request that needs the bridge waits there until the sample side answers.
+- The command engine holds the session ``S``, the expected sequence ``E``, the stored response and the unlock. It takes one request at a time. A request that needs the bridge waits there until the sample side answers. The unlock write and the reload are control-space requests and never cross the bridge.
 - The bridge holds at most one command and one completion, and a ``hold`` flag that a ``clk_ctrl`` reset raises.
 - The sample domain holds the sequencer state (idle, armed, calibrating), one setting register (``SHOTS``) and the ``EXECUTED`` counter. Shots and calibrations finish on their own at any time.
-- The host runs a fixed script of four requests, a write of 1 to ``SHOTS``, an arm, a calibrate and a write of 2 to ``SHOTS``. It starts with a probe in session 0, keeps one request outstanding and retransmits at any time.
+- The host runs a fixed script of six requests: a write of 1 to ``SHOTS``, an arm, a calibrate, the unlock write, a reload and a write of 2 to ``SHOTS``. It starts with a probe in session 0, keeps one request outstanding and retransmits at any time.
 - The network holds a few datagrams each way. It can lose, duplicate and reorder them.
 
-A ``clk_ctrl`` reset can fire in any state. It increments the session (skipping 0), clears ``E`` and the stored response, drops the request in progress and raises the hold. A command that the sample side has started still takes effect during the hold, and its completion is discarded. A command it has not started is discarded. The hold ends once the bridge is empty.
+A ``clk_ctrl`` reset can fire in any state. It increments the session (skipping 0), clears ``E``, the stored response and the unlock, drops the request in progress and raises the hold. A command that the sample side has started still takes effect during the hold, and its completion is discarded. A command it has not started is discarded. The hold ends once the bridge is empty.
+
+The unlock write sets the unlock. A reload with sequence ``E`` clears it and is accepted only if it was set and the sequencer is idle. Otherwise it is refused, ``ADDR`` without the unlock and ``BUSY`` while armed or calibrating. An accepted reload is answered ``OK`` at once, and the engine then takes no request. The reconfiguration can follow at any later time, a ``clk_ctrl`` reset in between included. It is a power-on of the unit: session 1, ``E`` = 0, no stored response, no unlock, an empty bridge, the sequencer idle, ``SHOTS`` at its power-on value and ``EXECUTED`` at 0. The network is empty afterwards, because the link is down while the device configures.
 
 .. list-table:: Model sizes
    :header-rows: 1
@@ -34,13 +36,15 @@ A ``clk_ctrl`` reset can fire in any state. It increments the session (skipping 
      - 2 each way
      - unbounded
    * - ``INTENTS``
-     - 4
+     - 6
      - unbounded
    * - ``COUNTS``
      - 4
      - 65,536
 
 Four sequence numbers keep a stale ``E-2`` apart from ``E-1``, ``E`` and ``E+1``, and three sessions let the unit run two resets ahead of the host, which the first fault below needs. Fields that a message or register does not use are undefined, so empty slots and unused payloads do not multiply the states. The two network slots are a scalarset, so their order does not count either.
+
+The checker counts the reconfigurations (0 or 1, as the script holds one reload) and tags every datagram with the one it was sent in. The host never reads the tag. It lets the wrap assumption below apply within one power-on only, and it gives the properties on the host's sessions.
 
 Properties
 ----------
@@ -72,9 +76,18 @@ Properties
    * - bridge completion without a request
      - invariant
      - a completion reaches an engine that is not waiting for one
+   * - answer from another power-on taken in the session
+     - assertion at the host
+     - the host takes an answer that the unit gave in a power-on other than the one its session belongs to
+   * - answer from before the reload starts the new session
+     - assertion at the host
+     - after the ``OK`` of a reload, the host adopts a session from a unit that has not configured again
+   * - EXECUTED compared across a reload
+     - assertion at the host
+     - the host compares an ``EXECUTED`` read after a reload with a count it learned before
    * - unexpected answers
      - error at the host
-     - the probe gets anything but SESSION, an answer carries another opcode, a SESSION answer names the host's own session, SEQ answers the outstanding request, status is refused, or ``EXECUTED`` moves by more than one
+     - the probe gets anything but SESSION, an answer carries another opcode, a SESSION answer names the host's own session, SEQ answers an outstanding request other than a reload or answers a reload from the same power-on, status is refused, or ``EXECUTED`` moves by more than one
    * - host finishes its script
      - liveness
      - some reachable state cannot reach the end of the script
@@ -84,7 +97,7 @@ Properties
 
 rumur checks liveness as "from every reachable state some path reaches the property". On a finite graph this means the host finishes under any schedule that takes every transition enabled infinitely often, which includes fair delivery. It does not cover a network that loses every datagram or a reset that fires forever.
 
-Eight cover properties make sure the collisions of interest are reached. Each is an error if no state hits it.
+Twelve cover properties make sure the collisions of interest are reached. Each is an error if no state hits it.
 
 .. list-table:: Cover hits
    :header-rows: 1
@@ -98,20 +111,28 @@ Eight cover properties make sure the collisions of interest are reached. Each is
    * - host recovers an arm that never arrived
      - 61,644
    * - calibrate retransmitted while calibrating
-     - 2,412
+     - 2,340
    * - calibrate refused busy
      - 25,944
    * - request of an old session in flight after the host moved on
-     - 555,552
+     - 1,290,258
    * - session number wrapped
-     - 206,584
+     - 444,620
    * - sequence number wrapped
-     - 115,518
+     - 226,218
+   * - ``clk_ctrl`` reset while a reload is pending
+     - 6,726
+   * - reload refused busy
+     - 44,124
+   * - reload retransmitted after the reconfiguration answered SEQ
+     - 1,188
+   * - reload retransmitted after the reconfiguration answered SESSION
+     - 1,332
 
 Results
 -------
 
-We ran rumur 2025.02.02 with its C compiled by ``cc -O2 -mcx16`` on 15 threads. Each run is limited to 300 s by ``timeout``. The planted faults run on one thread, so their breadth-first search gives the same shortest counterexample on every run.
+We ran rumur 2025.02.02 with its C compiled by ``cc -O2 -mcx16``, on 15 threads before the reload was added and on 3 threads (``MURPHI_THREADS=3``) since. Each run is limited to 300 s by ``timeout``. The planted faults run on one thread, so their breadth-first search gives the same shortest counterexample on every run. The three reload runs before the final one were copies of the final model with host rules taken out, run on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -136,13 +157,33 @@ We ran rumur 2025.02.02 with its C compiled by ``cc -O2 -mcx16`` on 15 threads. 
      - not reported
      - 300 s
      - timed out, cut down
-   * - echoed header, stale responses dropped (final)
+   * - echoed header, stale responses dropped
      - 1,519,236
      - 12,440,628
      - 35 to 39 s
      - no error, every cover hit, liveness proved
+   * - reload, sent at any sequence, no wait for its copies
+     - 742,664
+     - 5,307,929
+     - 11 s
+     - answer from another power-on taken in the session
+   * - reload, never at sequence 0, no wait, wrap assumption across power-ons
+     - 3,559,968
+     - not kept
+     - 111 s
+     - no error, a fault of the model (a late copy of the reload was discarded as a reused number pair)
+   * - reload, never at sequence 0, no wait, wrap assumption within one power-on
+     - 937,848
+     - 6,808,104
+     - 16 s
+     - answer carries another opcode
+   * - reload, host waits out the copies of its reload (final)
+     - 3,419,904
+     - 27,892,290
+     - 60 to 71 s
+     - no error, every cover hit, liveness proved
 
-The state size is 161 bits. The search itself takes about 5 s of the final run and the liveness proof the rest. The whole of ``run.sh`` takes about four minutes.
+The state size is 187 bits. The search itself takes about 23 s of the final run and the liveness proof the rest. The whole of ``run.sh`` takes 4 min 10 s to 4 min 50 s on 3 threads, against 2 min 9 s without the reload on the same threads. About a third of that is spent compiling the 26 verifiers.
 
 To bring the model under five minutes we drop at once every response that does not answer the host's outstanding request. The host ignores such a response in any case. Its session and sequence can only come back after a wrap, which the lifetime assumption below excludes.
 
@@ -170,6 +211,19 @@ Session and sequence wrap
 
 An old-session duplicate can be confused after the session counter wraps. In the trace of fault ``no_datagram_lifetime`` a write sent at (2, 0) is still in flight when the unit has gone round from session 2 through 3 and 1 back to 2. The host adopts the new session 2 and sends its status read at (2, 0). The old write arrives first and takes sequence 0 in its place. Nothing in the datagram tells the two apart, so the rules can only hold if no datagram outlives 65,535 ``clk_ctrl`` resets or 65,536 requests of one session. The host session must not outlive 65,535 resets either, or a retransmission of a request that took effect in the first use of that session would execute again. The model encodes these assumptions by discarding datagrams whose numbers are being reused and by holding the reset back while it would bring the unit round to the host's own session.
 
+Copies of a reload
+~~~~~~~~~~~~~~~~~~
+
+A reload starts the unit again in session 1 with ``E`` = 0, so copies of the reload that reach the unit after the reconfiguration meet a number space that the unit is reusing. With only the host rules of ending the session on ``OK``, ``SEQ`` or ``SESSION``, the model found a copy taken as a new request. The host is in session 2 and its sequence numbers have wrapped, so it writes the unlock at the last number and sends the reload at (2, 0). The unit accepts it, and the ``OK`` is lost as the link goes down. The unit configures again in session 1, and a ``clk_ctrl`` reset takes it to session 2 with ``E`` = 0. The next copy of the reload at (2, 0) is now the first request of that session. The unit executes it and refuses it ``ADDR``, because the reconfiguration cleared the unlock. The host takes the refusal as the answer to its reload and keeps its session and its ``EXECUTED`` count, which belong to the previous power-on. In session 1 the same happens without the reset. With no unlock, the copy would reload the unit a second time.
+
+We therefore never send a reload with sequence 0. When the next number is 0, the host reads status first and sends the reload at 1. A copy that arrives after the reconfiguration then gets ``SEQ`` or ``SESSION`` (fault ``reload_at_sequence_zero``).
+
+The second fault follows a ``SEQ``. In the counterexample the host sends the reload at (1, 1), after a wrap, and its ``OK`` is lost. After the reconfiguration one copy gets ``SEQ``, and the host starts a new session, which is session 1 again, with a probe and a status read at (1, 0). A second copy of the reload arrives next and is taken as request (1, 1). It is refused ``ADDR`` and stored, so the host's write at (1, 1) gets the reload's answer and never takes effect. After a ``SEQ`` or ``SESSION`` answer to its reload, the host must therefore wait until no copy can still arrive before it sends the probe (fault ``no_quiet_time``). After the ``OK`` no wait is needed, because every copy was sent before the link went down.
+
+Our first model with the reload missed this fault. Its wrap assumption discarded every datagram whose number pair the unit was about to reuse, and so also the copy from the previous power-on. The assumption now holds within one power-on only, which the checker's tag on each datagram makes possible.
+
+An accepted reload must go ahead through a ``clk_ctrl`` reset, and the engine must take no request until the reconfiguration. If the reset cancels the reload, the host, which has the ``OK``, starts its new session with a unit that will not configure again (fault ``reset_cancels_reload``). If the engine answers a request after the reload, the host's probe is answered before the reconfiguration, and the host learns its new count from the old power-on (fault ``engine_answers_after_reload``).
+
 Smaller decisions
 ~~~~~~~~~~~~~~~~~
 
@@ -179,6 +233,10 @@ Smaller decisions
 - Status crosses the bridge, so it is answered RESET during the hold.
 - BUSY and RESET do not count in ``EXECUTED``. The host re-issues after RESET and moves on after BUSY.
 - Arm and calibrate are answered when accepted. A retransmitted calibrate while calibrating gets the stored OK, and only a new calibrate gets BUSY, which closes the case of a calibration that outlasts the host's timeout.
+- Every reload with sequence ``E`` clears the unlock, whether it is accepted or refused, and so does a ``clk_ctrl`` reset. The host writes the unlock again before another reload.
+- With both host rules for the reload in place, the model also passes without the unlock. The unlock matters only to a host that breaks the sequence 0 rule, where it turns a second reload into a refusal.
+- A reload accepted while armed breaks no property of the model. The idle condition protects the shot, not the replay rules.
+- Keeping the stored response through the reconfiguration breaks no property either, because only copies of the reload can ask for it. The unit clears it as any power-on does.
 
 Rules checked
 -------------
@@ -202,6 +260,10 @@ Replay and session rules.
    - Any other sequence is answered ``SEQ``.
    - Power-on sets ``S`` to 1. Every ``clk_ctrl`` reset increments ``S`` (skipping 0), sets ``E`` to 0 with no stored response, and holds the bridge. A command the sample side has started is carried out as far as its words reached the bridge, and its completion is discarded. A command it has not started is discarded. The bridge is released when it is empty, and no request of the new session crosses it before then.
    - Arm and calibrate are answered when accepted. Their completion is read from ``STATE``.
+   - The unlock write and the reload never cross the bridge, so neither is answered ``RESET`` during the hold.
+   - A reload with sequence ``E`` is accepted only if the unlock is set, the sequencer is idle or in fallback and no flash command runs. It clears the unlock in every case, and a refused reload is answered and stored like any other request. A ``clk_ctrl`` reset also clears the unlock.
+   - An accepted reload is answered ``OK`` and the response is sent before the reload line is driven. The engine takes no request after it, so a copy before the reconfiguration gets no answer. A ``clk_ctrl`` reset does not stop an accepted reload.
+   - The reconfiguration is a power-on: ``S`` = 1, ``E`` = 0, no stored response and ``EXECUTED`` = 0.
 
 Host rules.
    - A host keeps at most one request outstanding and ignores every answer whose header does not name that request.
@@ -209,10 +271,14 @@ Host rules.
    - After a ``SESSION`` answer to its outstanding request the host takes ``S`` and ``E`` from the data word and sends status as its first request. If ``EXECUTED`` is one more than the count it holds, the request left in the old session took effect. If the two are equal, the host re-issues that request with a new sequence number. Any other difference is an error.
    - The host never sends a request of an older session again.
    - After ``RESET`` the host re-issues the request with the next sequence number. After ``BUSY`` the request had no effect.
-   - A ``SEQ`` answer to the outstanding request is a host error.
+   - The host never sends a reload with sequence 0. It reads status at 0 and sends the reload at 1.
+   - On the ``OK`` of its reload, or on a ``SEQ`` or ``SESSION`` answer to an outstanding reload, the host ends its session and sends no more copies of the reload. After ``SEQ`` or ``SESSION`` it waits until no copy can still arrive. It then starts a new session with a request in session 0, as after power-on, and takes its ``EXECUTED`` count afresh from the first status read. It never compares that count with one from the old session.
+   - ``SEQ`` to a reload means that the reload took place. After ``SESSION`` it may or may not have taken place, and the image version in ``ID`` tells which image runs.
+   - After ``BUSY`` or ``ADDR`` the reload had no effect and the session goes on.
+   - A ``SEQ`` answer to any other outstanding request is a host error.
 
 Lifetime.
-   The rules hold while no datagram outlives 65,535 ``clk_ctrl`` resets or 65,536 requests of one session, and while a host does not keep a session across 65,535 resets without an answer.
+   The rules hold while no datagram outlives 65,535 ``clk_ctrl`` resets or 65,536 requests of one power-on's session, while a host does not keep a session across 65,535 resets without an answer, and while no datagram outlives the reconfiguration that follows a reload, during which the link is down.
 
 No pipeline model
 -----------------
@@ -223,17 +289,20 @@ Not modelled
 ------------
 
 - Read, burst write and abort requests. A read repeats without harm, and abort behaves like arm. A burst cut short by a reset has written only some of its words and leaves ``EXECUTED`` unchanged, so the host re-issues all of it and writes the same words again.
-- ``FORMAT``, ``ADDR`` and ``FALLBACK`` answers, the fallback state, and control-space requests that never cross the bridge. A write to ``CLK_CMD`` that is in doubt can be re-issued, because a second one is refused ``FALLBACK`` without effect. A burst write that covers ``CMD`` is one of the ``FORMAT`` answers. It is refused in the format check, before the session and sequence checks, so none of its words reaches the bridge.
+- ``FORMAT`` and ``FALLBACK`` answers, ``ADDR`` other than to a reload, the fallback state, and control-space requests other than the unlock write and the reload. A write to ``CLK_CMD`` that is in doubt can be re-issued, because a second one is refused ``FALLBACK`` without effect. A burst write that covers ``CMD`` is one of the ``FORMAT`` answers. It is refused in the format check, before the session and sequence checks, so none of its words reaches the bridge.
 - ICMP echo requests. They pass through the engine in order with the requests, but they never cross the bridge and neither read nor write ``S``, ``E``, the stored response or ``EXECUTED``.
 - A ``clk_sample`` reset. It keeps ``EXECUTED``, so the host's count stays valid.
 - More than one host. The replay rules assume a single host.
 - Time. The retransmit timer may fire at any moment, which covers every timeout.
 - The playing state, which the model merges with armed.
+- Flash commands (page read, program, erase, CRC) and the page buffer window. They are answered on acceptance and never cross the bridge, so they replay like the unlock write. A running flash command is one more reason to refuse a reload, as armed is.
+- A second reload. The checker counts one reconfiguration, which the script's single reload bounds.
+- The time the reconfiguration takes and the settings load after it. The unit answers nothing until the load has finished, and the model's reconfiguration may come at any time after the ``OK``, which covers both.
 
 Planted faults
 --------------
 
-``run.sh`` changes one line in a copy of the model for each fault. A fault counts as caught only if the verifier exits with an error and names the expected property. Every property and error check of the model, and the cover check, is the catch of at least one fault.
+``run.sh`` changes one line in a copy of the model for each fault (two adjacent lines for ``reload_keeps_count``). A fault counts as caught only if the verifier exits with an error and names the expected property. Every property and error check of the model, and the cover check, is the catch of at least one fault.
 
 .. list-table::
    :header-rows: 1
@@ -281,23 +350,23 @@ Planted faults
    * - ``hold_never_released``
      - the hold never ends
      - liveness, host finishes its script
-     - 201,479
+     - 343,729
    * - ``status_refused_busy``
      - status is refused BUSY while armed or calibrating
      - unexpected answer to a status read
-     - 67,656
+     - 67,655
    * - ``write_data_lost``
      - a write stores 1 whatever its data
      - register holds the last write the host saw done
-     - 118,153
+     - 307,805
    * - ``busy_counted``
      - a BUSY answer also counts in ``EXECUTED``
      - host believes a request done that never took effect
-     - 169,421
+     - 169,479
    * - ``arm_not_counted``
      - only writes count in ``EXECUTED``
      - host re-issues a request that took effect
-     - 67,649
+     - 67,648
    * - ``executed_counts_two``
      - ``EXECUTED`` steps by two
      - EXECUTED moved by more than one request
@@ -309,15 +378,39 @@ Planted faults
    * - ``no_datagram_lifetime``
      - datagrams survive a session wrap
      - answer carries another opcode
-     - 333,568
+     - 333,938
    * - ``shots_never_done``
      - a shot never ends
      - cover "calibrate retransmitted while calibrating" not hit
-     - 540,744
+     - 897,912
    * - ``resets_stop_at_end``
      - resets stay blocked once the host has finished
      - deadlock
-     - 227,515
+     - 528,853
+   * - ``engine_answers_after_reload``
+     - the engine takes requests after accepting a reload
+     - answer from before the reload starts the new session
+     - 218,684
+   * - ``reset_cancels_reload``
+     - a ``clk_ctrl`` reset cancels an accepted reload
+     - answer from before the reload starts the new session
+     - 254,743
+   * - ``reload_keeps_count``
+     - the host keeps its ``EXECUTED`` count through a reload
+     - EXECUTED compared across a reload
+     - 527,959
+   * - ``seq_keeps_session``
+     - the host takes ``SEQ`` to its reload as done and keeps its session
+     - SEQ answer to the outstanding request
+     - 354,418
+   * - ``reload_at_sequence_zero``
+     - the host sends a reload with sequence 0
+     - answer from another power-on taken in the session
+     - 737,711
+   * - ``no_quiet_time``
+     - the host starts its new session while copies of the reload are in flight
+     - answer carries another opcode
+     - 937,848
 
 Host-level test cases
 ---------------------
@@ -381,6 +474,39 @@ Writes go to ``SHOTS`` (``0x00008``). Power-on starts the unit at session 1 with
      - the ``E-1`` and ``SEQ`` rules, fault ``repeat_executes``
    * - ``replay_session_wraps``
      - fault ``no_datagram_lifetime``, the counter coming round to 1
+
+Reload cases
+~~~~~~~~~~~~
+
+The reload cases below are written with the flash controller's RTL, because the testbench replays every ``replay_*.json`` it finds. They add the ops ``unlock`` and ``reload`` to ``send`` and a step ``reconfigure``, in which the testbench waits for the reload line to fall and then starts the unit again as at power-on, with a valid settings record in the flash. In each case the unlock is written at (1, 1) and the reload sent at (1, 2), after the status read at (1, 0), unless the case says otherwise.
+
+.. list-table:: Reload cases
+   :header-rows: 1
+
+   * - Case
+     - Steps and expected answers
+     - Source
+   * - ``replay_reload_answered``
+     - reload answered ``OK``, a probe sent before the reconfiguration gets no answer, then ``reconfigure``, the probe answered ``SESSION`` (1, 0) and status at (1, 0) with ``EXECUTED`` 0
+     - faults ``engine_answers_after_reload`` and ``reload_keeps_count``
+   * - ``replay_reload_answer_lost``
+     - the ``OK`` lost, ``reconfigure``, a copy of the reload answered ``SEQ`` with header (1, 2) and data word (1, 0), then the probe and status as above
+     - cover "reload retransmitted after the reconfiguration answered SEQ", fault ``seq_keeps_session``
+   * - ``replay_reload_session_after_reset``
+     - as ``replay_reload_answer_lost``, with a ``clk_ctrl`` reset after the reconfiguration, so the copy is answered ``SESSION`` with data word (2, 0)
+     - cover "reload retransmitted after the reconfiguration answered SESSION"
+   * - ``replay_reload_through_reset``
+     - a ``clk_ctrl`` reset after ``accepted`` of the reload, the ``OK`` delivered, the reload line still falls, then the probe and status as above
+     - fault ``reset_cancels_reload``, cover "clk_ctrl reset while a reload is pending"
+   * - ``replay_reload_late_copy``
+     - the ``OK`` lost, two copies of the reload, ``reconfigure``, the first copy answered ``SEQ``, probe, status at (1, 0) and a write at (1, 1), then the second copy delivered and answered ``ADDR`` with header (1, 2), and a write at (1, 2) answered with a copy of that answer and no effect
+     - fault ``no_quiet_time`` as found, showing why the host waits
+   * - ``replay_reload_at_sequence_zero``
+     - 65,534 status reads after the first, the unlock at (1, 65535), the reload at (1, 0) with its ``OK`` lost, ``reconfigure``, and a copy answered ``ADDR`` with header (1, 0), run under ``run.sh --long``
+     - fault ``reload_at_sequence_zero`` as found
+   * - ``replay_reload_refused``
+     - a reload without the unlock answered ``ADDR``, the unlock, an arm and a reload while armed answered ``BUSY``, and a reload after the shot answered ``ADDR`` because the refusal cleared the unlock
+     - cover "reload refused busy"
 
 Echo requests
 -------------

@@ -169,11 +169,11 @@ Formal
      - Shows
      - Status
    * - ``model/murphi/host_replay.m`` (``make model``)
-     - replay and session rules with a ``clk_ctrl`` reset: no request executes twice or out of order, the host's view is right, liveness, no deadlock, eight cover properties hit
-     - passed in the release run of 99addd1
+     - replay and session rules with a ``clk_ctrl`` reset and a reload of the configuration flash: no request executes twice or out of order, the host's view is right and never spans a reload, liveness, no deadlock, twelve cover properties hit
+     - passed with the reload (3,419,904 states), not yet in a release run
    * - ``model/murphi/run.sh`` planted faults
-     - each of the nineteen faults of ``doc/host_protocol.rst`` fails with its named property
-     - passed in the release run of 99addd1
+     - each of the twenty-five faults of ``doc/host_protocol.rst`` fails with its named property
+     - passed with the reload (25 of 25), not yet in a release run
    * - ``tests/cases/replay_*.json`` at the top level
      - the nine counterexample and collision cases replayed against the RTL, in both variants: four from the pins alone (``tb/host/replay.py``), four with the engine's accept or execute moment made by stopping ``clk_sample`` (``tb/host/replay_forced.py``), and ``replay_session_wraps`` under ``run.sh --long``
      - passed in CI at 99addd1 (``replay_session_wraps`` in the release run's long runs)
@@ -396,8 +396,8 @@ Planted faults
      - the local fault lists above
      - passed in CI at 99addd1
    * - Murphi faults (``make model``)
-     - the nineteen faults of ``doc/host_protocol.rst``
-     - passed in the release run of 99addd1
+     - the twenty-five faults of ``doc/host_protocol.rst``
+     - passed with the reload (25 of 25), not yet in a release run
 
 Release runs
 ------------

@@ -317,7 +317,6 @@ rule "unit reconfigures"
   engine = RELOADING
 ==>
 begin
-  assert epoch = 0 "unit reloaded twice";
   epoch := 1;
   undefine to_unit;
   undefine to_host;

@@ -55,9 +55,10 @@ for model in "$here"/*.m; do
 done
 
 # PLANTED FAULTS
-# Each copy of the model changes exactly one line and must fail with the
-# named message. One thread keeps the search breadth-first, so the shortest
-# counterexample and its message are the same on every run.
+# Each copy of the model changes exactly one line (two adjacent lines for
+# reload_keeps_count) and must fail with the named message. One thread keeps
+# the search breadth-first, so the shortest counterexample and its message
+# are the same on every run.
 plant() {
   local name=$1 old=$2 new=$3 expect=$4
   local copy="$out/fault_$name.m"

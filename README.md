@@ -126,7 +126,7 @@ Release 2.0 is commit 99addd1. Every release check ran from one clean checkout o
 | Residual skew and phase after calibration, 1,000 boards per variant | 100% of boards within 1/32 sample and 0.2 degree on every lane; worst lane skew p95 0.0111 sample in both, phase p95 0.0049 (A) and 0.0059 (B) degree | `make mc` |
 | Carrier spurs over the grid | 364 points (13 carriers, 0 to -20 dBFS, both halves, both variants), worst 84.64 dBc against 80 | `make spurs` |
 | Rates at full length in Verilator | 256-word burst in 60.91 us (16.8 MB/s against about 15), full upload 12.19 ms (A) and 10.24 ms (B) against 13.7 and 11.5, bridge 199.8 ns a written word against about 230, a 1,024-step shot with a hop every 32 samples and a 1,010-step shot with loops and branches exact on every lane, the spur grid through the lane RTL identical to the model (85.03 and 84.64 dBc), calibration 3.36 ms against 3.29 ms of measurements plus engine work; 184 checks, 18 planted faults caught | `make rates`, `runs/rates/` |
-| Replay and session rules model-checked | 1,519,236 states in 24 s, no error, 19 planted faults caught | `make model` |
+| Replay and session rules model-checked, configuration reload included | 3,419,904 states in 60 to 71 s on 3 threads, no error, 25 planted faults caught (six on the reload) | `make model` |
 | No unknown control output after reset, both variants (Icarus) | every control output known after power-on and after each domain's own reset | `make fourstate` |
 | Line coverage of the top-level testbench | 94.8% of the lines of `rtl/` with both variants merged (3,143 of 3,315), A 94.9%, B 94.5%, over the default runs of each variant including calibration at the pins; the new trigger logic 100%, the sequencer 96.9%, the host engine 97.5% and receiver 97.8%; uncovered lines listed by file with reasons | `make coverage`, `tb/release/README.rst` |
 | Netlist smoke test | 15 of 15 checks in each variant on its synthesized netlist, with the MDIO pad check | `make netlist-smoke` |
