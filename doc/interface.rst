@@ -732,7 +732,7 @@ Flash map
 
 We use the device's dual boot as the Trellis tools build it (the Lattice ECP5 sysCONFIG usage guide, Dual Boot and Multi-Boot). At power-on the device configures from address 0, and a reload through ``PROGRAMN`` configures from the boot address of the image that runs, which is 0 for the primary image. When the primary image fails its check, the device follows the jump page in the top sector to the golden image. This boot and fallback behaviour belongs to the device and is not simulated.
 
-An uncompressed LFE5U-85F image is 1,927,725 bytes (13,294 frames), and ``ecpmulti`` places 256 bytes of padding ahead of each image, so an image needs 29.4 sectors. A slot is 32 sectors (2 MiB), so the slots decode on address bits 23:21.
+An uncompressed LFE5U-85F image is 1,927,725 bytes (13,294 frames) and 2,318 bytes more for every EBR with initial contents, so an image with all 208 EBRs initialized is 2,409,869 bytes. ``ecpmulti`` places 256 bytes of padding ahead of each image, so the largest image needs 36.8 sectors. A slot is 40 sectors (2.5 MiB), which leaves 8% to spare. The images of release 3.0 initialize 103 EBRs and take 33.1 sectors.
 
 .. list-table::
    :header-rows: 1
@@ -741,16 +741,16 @@ An uncompressed LFE5U-85F image is 1,927,725 bytes (13,294 frames), and ``ecpmul
      - Sectors
      - Contents
      - Erase and program by the host
-   * - ``0x000000`` to ``0x1FFFFF``
-     - 0 to 31
+   * - ``0x000000`` to ``0x27FFFF``
+     - 0 to 39
      - primary image, boot address 0
      - allowed
-   * - ``0x200000`` to ``0x3FFFFF``
-     - 32 to 63
+   * - ``0x280000`` to ``0x4FFFFF``
+     - 40 to 79
      - golden image
      - refused ``ADDR``
-   * - ``0x400000`` to ``0xFCFFFF``
-     - 64 to 252
+   * - ``0x500000`` to ``0xFCFFFF``
+     - 80 to 252
      - unused
      - allowed
    * - ``0xFD0000`` to ``0xFDFFFF``

@@ -561,13 +561,13 @@ The flash port, map, record, commands and reload are in ``doc/interface.rst`` (C
 - A flash clock period is two ``clk_ctrl`` cycles (40 ns), and a transfer costs two cycles of ``flash_cs_n`` set-up and hold and four high between transfers, so a transfer of ``n`` bytes takes ``16n + 6`` cycles.
 - The load reads the status once with an idle flash (38 cycles), the JEDEC ID (70 cycles) and two records of 4 + 44 bytes (774 cycles each), and writes four settings through the bridge, about 0.5 us each. It takes about 35 us after ``rst_ctrl`` ends.
 - A page program is a write enable, a status read for the latch and the program of 4 + 256 bytes, 4,250 cycles (85 us), and then the part's program time, 0.4 ms typical and 3 ms at most. The page buffer is free again after the 85 us, so a host can fill the next page while the flash programs.
-- A CRC command reads at 25 Mbit/s, so a 2 MiB slot takes 0.671 s.
+- A CRC command reads at 25 Mbit/s, so a 2.5 MiB slot takes 0.839 s.
 - ``PROGRAM_TIMEOUT`` (2^18 cycles, 5.24 ms) and ``ERASE_TIMEOUT`` (2^27 cycles, 2.68 s) exceed the part's maximum program and erase times (3 ms and 2 s) by at least 34%.
 
 Time to write and check a full primary slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot is 32 sectors and 8,192 pages. A page's request carries 64 words (a frame of 338 bytes with preamble and gap, 2.7 us at 1 Gbit/s), and the engine writes them into the page buffer in about 5 us. The host then writes ``FLASH_ADDR`` and ``FLASH_CMD`` and reads ``FLASH_STATUS`` until the program has ended, a few short requests. With a host that answers within 0.1 ms, filling the buffer for the next page fits inside the program time of the last, so the link does not add to the time.
+A slot is 40 sectors and 10,240 pages. A page's request carries 64 words (a frame of 338 bytes with preamble and gap, 2.7 us at 1 Gbit/s), and the engine writes them into the page buffer in about 5 us. The host then writes ``FLASH_ADDR`` and ``FLASH_CMD`` and reads ``FLASH_STATUS`` until the program has ended, a few short requests. With a host that answers within 0.1 ms, filling the buffer for the next page fits inside the program time of the last, so the link does not add to the time.
 
 .. list-table::
    :header-rows: 1
@@ -575,20 +575,20 @@ A slot is 32 sectors and 8,192 pages. A page's request carries 64 words (a frame
    * - Step
      - Typical
      - Maximum
-   * - erase, 32 sectors of 150 ms (2 s)
-     - 4.8 s
-     - 64 s
-   * - program, 8,192 pages of 85 us + 0.4 ms (3 ms)
-     - 3.97 s
-     - 25.3 s
-   * - CRC of 2 MiB
-     - 0.67 s
-     - 0.67 s
+   * - erase, 40 sectors of 150 ms (2 s)
+     - 6.0 s
+     - 80 s
+   * - program, 10,240 pages of 85 us + 0.4 ms (3 ms)
+     - 4.97 s
+     - 31.6 s
+   * - CRC of 2.5 MiB
+     - 0.84 s
+     - 0.84 s
    * - whole slot
-     - 9.4 s
-     - 90 s
+     - 11.8 s
+     - 112 s
 
-An image of 1,927,981 bytes with its padding needs 30 sectors and 7,532 pages, about 8.8 s typical. The testbench measures the unit's own share, the SPI transfers and the engine's time per page, with the part's times set short in the flash model (``doc/test_plan.rst``).
+The variant A image of release 3.0 with its padding, 2,166,735 bytes, needs 34 sectors and 8,464 pages, about 9.9 s typical. The testbench measures the unit's own share, the SPI transfers and the engine's time per page, with the part's times set short in the flash model (``doc/test_plan.rst``).
 
 Derived sizes and margins
 -------------------------
