@@ -2,6 +2,7 @@
 YOSYS      ?= yosys
 NEXTPNR    ?= nextpnr-ecp5
 ECPPACK    ?= ecppack
+ECPMULTI   ?= ecpmulti
 PYTHON     ?= python3
 FLOW_DIR   ?= build/flow
 PNR_DIR    ?= build/pnr
@@ -35,7 +36,7 @@ region_module = awg_region_$(shell echo $(1) | tr A-Z a-z)
 
 # The pattern targets (synth-region-%, top-%, assemble-%, release-%) are not marked phony, because
 # make skips pattern rules for phony targets. No file of those names is ever made.
-.PHONY: synth synth-shell pnr pack lock release pnr-report check-constraints ooc flow-selftest ci-pack
+.PHONY: synth synth-shell pnr pack lock release pnr-report check-constraints ooc flow-selftest ci-pack flash
 
 # SYNTHESIS
 # The shell is synthesized once with its default parameters and read by both variants.
@@ -156,6 +157,48 @@ ci-pnr-%:
 	$(PYTHON) scripts/crossings.py $(FLOW_DIR)/ci_$* --out $(FLOW_DIR)/ci_$*/crossings
 	$(ECPPACK) --compress $(FLOW_DIR)/ci_$*/awg.config $(FLOW_DIR)/ci_$*/awg.bit
 	test -s $(FLOW_DIR)/ci_$*/awg.bit
+
+# FLASH FILE
+# make flash VARIANT=A MAC=02:41:57:00:01:07 IP=192.0.2.61 writes one unit's flash file from the
+# run in FLASH_RUN, for example FLASH_RUN=build/flow/ci_A. The golden image is the release the unit
+# ships with, so GOLDEN_RUN is the same run at production. Plain assignments, so a PORT or IP of
+# the environment never reaches the record.
+FLASH_DIR    = build/flash
+FLASH_RUN    = $(PNR_DIR)/$(VARIANT)-$(SEED)
+GOLDEN_RUN   = $(FLASH_RUN)
+MAC          = 02:41:57:00:00:01
+IP           = 192.0.2.50
+PORT         = 16727
+TRIG_CTRL    = 0
+START_DELAY  = 0
+TRIG_HOLDOFF = 0
+LOOP         = 0
+SEQUENCE     = 1
+
+FLASH_UNIT   = $(VARIANT)_$(subst :,,$(MAC))
+FLASH_FILE   = $(FLASH_DIR)/awg_$(FLASH_UNIT).bin
+
+# ecpmulti gives its first image the address of the next as boot address and writes a third image
+# whenever it writes a jump page, so it supplies only the jump page here. The images come from
+# ecppack --bootaddr 0, the bytes that ecpmulti writes for an image with boot address 0.
+flash:
+	$(STAGE) flash_primary_$(VARIANT) --in $(FLASH_RUN)/awg.config --out $(FLASH_DIR)/primary_$(VARIANT).bit -- \
+	  $(ECPPACK) --bootaddr 0 $(FLASH_RUN)/awg.config $(FLASH_DIR)/primary_$(VARIANT).bit
+	$(STAGE) flash_golden_$(VARIANT) --in $(GOLDEN_RUN)/awg.config --out $(FLASH_DIR)/golden_$(VARIANT).bit -- \
+	  $(ECPPACK) --bootaddr 0 $(GOLDEN_RUN)/awg.config $(FLASH_DIR)/golden_$(VARIANT).bit
+	$(STAGE) flash_jump_$(VARIANT) --in $(FLASH_DIR)/golden_$(VARIANT).bit --out $(FLASH_DIR)/multi_$(VARIANT).bin -- \
+	  $(ECPMULTI) --flashsize 128 --input $(FLASH_DIR)/golden_$(VARIANT).bit --golden $(FLASH_DIR)/golden_$(VARIANT).bit \
+	  --goldenaddr 0x200000 --address 0x400000 --input $(FLASH_DIR)/golden_$(VARIANT).bit $(FLASH_DIR)/multi_$(VARIANT).bin
+	$(STAGE) flash_record_$(FLASH_UNIT) --in scripts/flash_record.py --out $(FLASH_DIR)/record_$(FLASH_UNIT).bin -- \
+	  $(PYTHON) scripts/flash_record.py encode --mac $(MAC) --ip $(IP) --port $(PORT) --trig-ctrl $(TRIG_CTRL) \
+	  --start-delay $(START_DELAY) --trig-holdoff $(TRIG_HOLDOFF) --loop $(LOOP) --sequence $(SEQUENCE) \
+	  -o $(FLASH_DIR)/record_$(FLASH_UNIT).bin
+	$(STAGE) flash_$(FLASH_UNIT) --in flow/flash_image.py scripts/flash_record.py $(FLASH_DIR)/primary_$(VARIANT).bit \
+	  $(FLASH_DIR)/golden_$(VARIANT).bit $(FLASH_DIR)/multi_$(VARIANT).bin $(FLASH_DIR)/record_$(FLASH_UNIT).bin \
+	  --out $(FLASH_FILE) -- \
+	  $(PYTHON) flow/flash_image.py --primary $(FLASH_DIR)/primary_$(VARIANT).bit --golden $(FLASH_DIR)/golden_$(VARIANT).bit \
+	  --multi $(FLASH_DIR)/multi_$(VARIANT).bin --record $(FLASH_DIR)/record_$(FLASH_UNIT).bin -o $(FLASH_FILE)
+	$(PYTHON) scripts/check_flash.py $(FLASH_FILE)
 
 # CHECKS
 check-constraints:

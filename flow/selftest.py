@@ -230,6 +230,85 @@ with tempfile.TemporaryDirectory() as scratch:
     fake.write_text("#!/bin/sh\n# rebuilt\ncp \"$1\" \"$2\"\n")
     expect("stage reruns on a changed tool", with_tool, True, "done", cwd=work, env=tool_env)
 
+    # FLASH FILE
+    # Real images of an empty LFE5U-85F configuration, so no routed run is needed.
+    flash_dir = Path(scratch) / "flash"
+    flash_dir.mkdir()
+    (flash_dir / "empty.config").write_text(".device LFE5U-85F\n")
+    for name, command in (("boot0.bit", ["ecppack", "--bootaddr", "0", "empty.config", "boot0.bit"]),
+                          ("boot2m.bit", ["ecppack", "--bootaddr", "0x200000", "empty.config", "boot2m.bit"]),
+                          ("packed.bit", ["ecppack", "--compress", "empty.config", "packed.bit"]),
+                          ("multi.bin", ["ecpmulti", "--flashsize", "128", "--input", "boot0.bit", "--golden", "boot0.bit",
+                                         "--goldenaddr", "0x200000", "--address", "0x400000", "--input", "boot0.bit",
+                                         "multi.bin"])):
+        made = subprocess.run(command, cwd=flash_dir, capture_output=True, text=True)
+        if made.returncode != 0 or not (flash_dir / name).is_file():
+            raise SystemExit(f"selftest: {' '.join(command)} failed\n{made.stderr}")
+    record_tool = ROOT / "scripts/flash_record.py"
+    expect("settings record is written", [record_tool, "encode", "--mac", "02:41:57:00:01:07", "--ip", "192.0.2.61",
+                                          "--port", "16727", "--trig-ctrl", "0x5E04", "--start-delay", "12",
+                                          "-o", flash_dir / "record.bin"], True, "CRC 0x")
+    expect("settings record reads back", [record_tool, "decode", flash_dir / "record.bin"], True,
+           "MAC 02:41:57:00:01:07, IPv4 192.0.2.61, UDP port 16727, TRIG_CTRL 0x5E04, START_DELAY 12")
+    expect("group MAC address is refused", [record_tool, "encode", "--mac", "03:41:57:00:01:07", "--ip", "192.0.2.61",
+                                            "--port", "16727", "-o", flash_dir / "bad.bin"], False, "group address")
+    expect("TRIG_CTRL bit outside its fields is refused",
+           [record_tool, "encode", "--mac", "02:41:57:00:01:07", "--ip", "192.0.2.61", "--port", "16727",
+            "--trig-ctrl", "0x8000", "-o", flash_dir / "bad.bin"], False, "outside its field")
+    expect("UDP port 0 is refused", [record_tool, "encode", "--mac", "02:41:57:00:01:07", "--ip", "192.0.2.61",
+                                     "--port", "0", "-o", flash_dir / "bad.bin"], False, "out of range")
+    expect("flash file is assembled", [ROOT / "flow/flash_image.py", "--primary", flash_dir / "boot0.bit",
+                                       "--golden", flash_dir / "boot0.bit", "--multi", flash_dir / "multi.bin",
+                                       "--record", flash_dir / "record.bin", "-o", flash_dir / "good.bin"], True)
+    check_flash = ROOT / "scripts/check_flash.py"
+    expect("flash layout as assembled passes", [check_flash, flash_dir / "good.bin"], True, "PASS")
+
+    good = (flash_dir / "good.bin").read_bytes()
+    image0 = (flash_dir / "boot0.bit").read_bytes()
+    record_bytes = (flash_dir / "record.bin").read_bytes()
+
+    def layout(name, edits):
+        flash = bytearray(good)
+        for address, data in edits:
+            flash[address:address + len(data)] = data
+        path = flash_dir / f"{name}.bin"
+        path.write_bytes(flash)
+        return path
+
+    erased_slot = b"\xff" * 0x200000
+    padded = b"\xff" * 256 + image0
+    first_frame = image0.index(b"\x82\x91") + 4
+    preamble = image0.index(b"\xff\xff\xbd\xb3")
+    broken_record = bytearray(record_bytes)
+    broken_record[20] ^= 1
+    bad_layouts = (
+        ("golden moved to 0x400000", [(0x200000, erased_slot), (0x400000, padded)], "golden slot at 0x200000"),
+        ("golden missing", [(0x200000, erased_slot)], "no bitstream header"),
+        ("primary with boot address 0x200000", [(0x100, (flash_dir / "boot2m.bit").read_bytes())],
+         "boot address 0x200000"),
+        ("compressed primary", [(0, b"\xff" * 0x200000), (0x100, (flash_dir / "packed.bit").read_bytes())],
+         "compressed"),
+        ("frame bit flipped in the golden image", [(0x200100 + first_frame + 145 * 500 + 7, b"\x5a")], "CRC of frame"),
+        ("primary running into the golden slot",
+         [(0x100, image0[:preamble + 8] + b"\xff" * 0x30000 + image0[preamble + 8:0x200000 - 0x100 - 0x30000 - 8])],
+         "runs past 0x200000"),
+        ("record CRC broken", [(0xFD0000, bytes(broken_record))], "CRC 0x"),
+        ("record magic wrong", [(0xFD0000, b"AWSX")], "magic"),
+        ("record version 2", [(0xFD0004, b"\x00\x02")], "format version 2"),
+        ("record length 40", [(0xFD0006, b"\x00\x28")], "record length 40"),
+        ("settings copy 0 erased", [(0xFD0000, b"\xff" * 44)], "copy 0 is erased"),
+        ("settings copy 1 written", [(0xFE0000, record_bytes)], "copy 1 is written"),
+        ("settings record in the top sector", [(0xFF0000, record_bytes)], "top sector"),
+        ("jump page missing", [(0xFFFF00, b"\xff" * 256)], "no preamble in the jump page"),
+        ("jump page to 0x400000", [(0xFFFF00 + good[0xFFFF00:].index(b"\x7e") + 5, b"\x40")], "points to 0x400000"),
+        ("data in the unused range", [(0x800000, b"\x00")], "unused range"),
+    )
+    for label, edits, message in bad_layouts:
+        expect(f"flash layout with {label} is caught", [check_flash, layout(label.replace(" ", "_"), edits)], False,
+               message)
+    (flash_dir / "short.bin").write_bytes(good[:8 << 20])
+    expect("8 MiB flash file is caught", [check_flash, flash_dir / "short.bin"], False, "16,777,216")
+
 failed = results.count(False)
 print(f"selftest: {len(results) - failed} of {len(results)} passed")
 sys.exit(1 if failed else 0)

@@ -25,7 +25,7 @@ def expand(patterns):
 
 # A new build of a tool can keep its version string, so the key takes the
 # content of the executable itself, found on PATH as the command names it.
-TOOLS = ("yosys", "nextpnr-ecp5", "ecppack", "verilator", "iverilog")
+TOOLS = ("yosys", "nextpnr-ecp5", "ecppack", "ecpmulti", "verilator", "iverilog")
 
 
 def tool_versions(command):
