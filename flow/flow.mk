@@ -179,25 +179,30 @@ FLASH_UNIT   = $(VARIANT)_$(subst :,,$(MAC))
 FLASH_FILE   = $(FLASH_DIR)/awg_$(FLASH_UNIT).bin
 
 # ecpmulti gives its first image the address of the next as boot address and writes a third image
-# whenever it writes a jump page, so it supplies only the jump page here. The images come from
-# ecppack --bootaddr 0, the bytes that ecpmulti writes for an image with boot address 0.
+# whenever it writes a jump page, so it supplies only the jump page here, made from an image of an
+# empty device. The images come from ecppack --bootaddr 0, the bytes that ecpmulti writes for an
+# image with boot address 0.
 flash:
-	$(STAGE) flash_primary_$(VARIANT) --in $(FLASH_RUN)/awg.config --out $(FLASH_DIR)/primary_$(VARIANT).bit -- \
-	  $(ECPPACK) --bootaddr 0 $(FLASH_RUN)/awg.config $(FLASH_DIR)/primary_$(VARIANT).bit
-	$(STAGE) flash_golden_$(VARIANT) --in $(GOLDEN_RUN)/awg.config --out $(FLASH_DIR)/golden_$(VARIANT).bit -- \
-	  $(ECPPACK) --bootaddr 0 $(GOLDEN_RUN)/awg.config $(FLASH_DIR)/golden_$(VARIANT).bit
-	$(STAGE) flash_jump_$(VARIANT) --in $(FLASH_DIR)/golden_$(VARIANT).bit --out $(FLASH_DIR)/multi_$(VARIANT).bin -- \
-	  $(ECPMULTI) --flashsize 128 --input $(FLASH_DIR)/golden_$(VARIANT).bit --golden $(FLASH_DIR)/golden_$(VARIANT).bit \
-	  --goldenaddr 0x200000 --address 0x400000 --input $(FLASH_DIR)/golden_$(VARIANT).bit $(FLASH_DIR)/multi_$(VARIANT).bin
 	$(STAGE) flash_record_$(FLASH_UNIT) --in scripts/flash_record.py --out $(FLASH_DIR)/record_$(FLASH_UNIT).bin -- \
 	  $(PYTHON) scripts/flash_record.py encode --mac $(MAC) --ip $(IP) --port $(PORT) --trig-ctrl $(TRIG_CTRL) \
 	  --start-delay $(START_DELAY) --trig-holdoff $(TRIG_HOLDOFF) --loop $(LOOP) --sequence $(SEQUENCE) \
 	  -o $(FLASH_DIR)/record_$(FLASH_UNIT).bin
+	$(STAGE) flash_primary_$(VARIANT) --in $(FLASH_RUN)/awg.config --out $(FLASH_DIR)/primary_$(VARIANT).bit -- \
+	  $(ECPPACK) --bootaddr 0 $(FLASH_RUN)/awg.config $(FLASH_DIR)/primary_$(VARIANT).bit
+	$(STAGE) flash_golden_$(VARIANT) --in $(GOLDEN_RUN)/awg.config --out $(FLASH_DIR)/golden_$(VARIANT).bit -- \
+	  $(ECPPACK) --bootaddr 0 $(GOLDEN_RUN)/awg.config $(FLASH_DIR)/golden_$(VARIANT).bit
+	mkdir -p $(FLASH_DIR)
+	printf '.device LFE5U-85F\n' > $(FLASH_DIR)/empty.config
+	$(STAGE) flash_empty --in $(FLASH_DIR)/empty.config --out $(FLASH_DIR)/empty.bit -- \
+	  $(ECPPACK) --bootaddr 0 $(FLASH_DIR)/empty.config $(FLASH_DIR)/empty.bit
+	$(STAGE) flash_jump --in $(FLASH_DIR)/empty.bit --out $(FLASH_DIR)/multi.bin -- \
+	  $(ECPMULTI) --flashsize 128 --input $(FLASH_DIR)/empty.bit --golden $(FLASH_DIR)/empty.bit \
+	  --goldenaddr 0x200000 --address 0x400000 --input $(FLASH_DIR)/empty.bit $(FLASH_DIR)/multi.bin
 	$(STAGE) flash_$(FLASH_UNIT) --in flow/flash_image.py scripts/flash_record.py $(FLASH_DIR)/primary_$(VARIANT).bit \
-	  $(FLASH_DIR)/golden_$(VARIANT).bit $(FLASH_DIR)/multi_$(VARIANT).bin $(FLASH_DIR)/record_$(FLASH_UNIT).bin \
+	  $(FLASH_DIR)/golden_$(VARIANT).bit $(FLASH_DIR)/multi.bin $(FLASH_DIR)/record_$(FLASH_UNIT).bin \
 	  --out $(FLASH_FILE) -- \
 	  $(PYTHON) flow/flash_image.py --primary $(FLASH_DIR)/primary_$(VARIANT).bit --golden $(FLASH_DIR)/golden_$(VARIANT).bit \
-	  --multi $(FLASH_DIR)/multi_$(VARIANT).bin --record $(FLASH_DIR)/record_$(FLASH_UNIT).bin -o $(FLASH_FILE)
+	  --multi $(FLASH_DIR)/multi.bin --record $(FLASH_DIR)/record_$(FLASH_UNIT).bin -o $(FLASH_FILE)
 	$(PYTHON) scripts/check_flash.py $(FLASH_FILE)
 
 # CHECKS
