@@ -12,6 +12,7 @@ module awg_resets
   input  logic clk_fallback,      // DCSC select, clk_ctrl register
   input  logic sample_hold,       // clock controller, clk_ctrl register
   input  logic sample_command,    // CMD 4, clk_sample register
+  input  logic loaded,            // the flash load has ended, clk_ctrl register
 
   output logic por_ctrl,
   output logic por_sample,
@@ -62,12 +63,13 @@ module awg_resets
     .clk(clk_ctrl), .request(por_ctrl || ext_rst_ctrl), .rst(rst_ctrl)
   );
 
+  // The host port sides wait for the load, which sets their addresses.
   awg_reset_sync #(.STAGES(RESET_STAGES)) u_tx (
-    .clk(clk_tx), .request(por_ctrl || ext_rst_tx), .rst(rst_tx)
+    .clk(clk_tx), .request(por_ctrl || !loaded || ext_rst_tx), .rst(rst_tx)
   );
 
   awg_reset_sync #(.STAGES(RESET_STAGES)) u_rx (
-    .clk(clk_rx), .request(por_ctrl || ext_rst_rx), .rst(rst_rx)
+    .clk(clk_rx), .request(por_ctrl || !loaded || ext_rst_rx), .rst(rst_rx)
   );
 
   awg_reset_sync #(.STAGES(RESET_STAGES)) u_sample (

@@ -28,6 +28,15 @@ module awg_shell #(
   input  logic         mdio_i,
   output logic         phy_rst_n,
 
+  // CONFIGURATION FLASH
+  output logic         flash_clk,       // to USRMCLK
+  output logic         flash_cs_n,
+  output logic         flash_mosi,
+  input  logic         flash_miso,
+  output logic         flash_wp_n,
+  output logic         flash_hold_n,
+  output logic         reload_drive,    // pulls reload_n low
+
   // TRIGGER
   input  logic [1:0]   trig_capture,    // {falling, rising} edge samples from the input DDR cell
   output logic         trig_del_loadn,  // DELAYF control
@@ -73,12 +82,12 @@ module awg_shell #(
   // RESETS
   logic por_ctrl, por_sample;
   logic rst_ctrl, rst_tx, rst_rx, rst_loop;
-  logic sample_hold, sample_command;
+  logic sample_hold, sample_command, loaded;
 
   awg_resets u_resets (
     .clk_ctrl, .clk_tx, .clk_rx, .clk_sample,
     .xtal_pll_lock, .ref_pll_lock, .clk_fallback,
-    .sample_hold, .sample_command,
+    .sample_hold, .sample_command, .loaded,
     .por_ctrl, .por_sample, .rst_ctrl, .rst_tx, .rst_rx, .rst_sample, .rst_loop
   );
 
@@ -103,6 +112,7 @@ module awg_shell #(
   logic [31:0] bs_rdata;
   logic [7:0]  bs_status;
   logic        link_activity;
+  logic        sequencer_busy;
 
   awg_host #(.MAC_ADDR(MAC_ADDR), .IP_ADDR(IP_ADDR), .UDP_PORT(UDP_PORT)) u_host (
     .clk_rx, .rst_rx, .gmii_rxd, .gmii_rx_dv, .gmii_rx_er,
@@ -111,7 +121,9 @@ module awg_shell #(
     .bm_valid, .bm_ready, .bm_write, .bm_addr, .bm_wdata, .bm_last,
     .bs_valid, .bs_rdata, .bs_status,
     .clk_status, .ref_return, .ref_return_done, .ref_return_ok,
-    .link_activity, .mdc, .mdio_o, .mdio_oe, .mdio_i, .phy_rst_n
+    .link_activity, .mdc, .mdio_o, .mdio_oe, .mdio_i, .phy_rst_n,
+    .sequencer_busy, .loaded,
+    .flash_clk, .flash_cs_n, .flash_mosi, .flash_miso, .flash_wp_n, .flash_hold_n, .reload_drive
   );
 
   // BRIDGE
@@ -304,6 +316,16 @@ module awg_shell #(
       mute      <= fallback_sample || abort_mute;
       lo_select <= loop_sel;
     end
+
+  // SEQUENCER BUSY FOR THE RELOAD
+  logic busy_q;
+
+  always_ff @(posedge clk_sample)
+    busy_q <= busy;
+
+  awg_sync #(.WIDTH(1), .STAGES(2)) u_busy_sync (
+    .clk(clk_ctrl), .d(busy_q), .q(sequencer_busy)
+  );
 
   // STATUS LEDS
   logic                        active_ctrl;

@@ -38,7 +38,15 @@ module awg_top #(
   output logic [7:0]     marker,
   output logic           loop_en,
   output logic [2:0]     loop_sel,
-  output logic [2:0]     status_led
+  output logic [2:0]     status_led,
+
+  // CONFIGURATION FLASH
+  output logic           flash_cs_n,
+  output logic           flash_mosi,
+  input  logic           flash_miso,
+  output logic           flash_wp_n,
+  output logic           flash_hold_n,
+  inout  wire            reload_n        // open drain to PROGRAMN
 );
 
   // CLOCKS
@@ -375,6 +383,23 @@ module awg_top #(
     .B (mdio)
   );
 
+  // CONFIGURATION FLASH
+  // After configuration MCLK is reached only through USRMCLK.
+  logic flash_clk;
+  logic reload_drive;
+
+  USRMCLK u_usrmclk (
+    .USRMCLKI  (flash_clk),
+    .USRMCLKTS (1'b0)
+  );
+
+  BB u_reload (
+    .I (1'b0),
+    .T (~reload_drive),
+    .O (),
+    .B (reload_n)
+  );
+
   // SHELL
   awg_shell #(
     .MAC_ADDR (MAC_ADDR),
@@ -401,6 +426,13 @@ module awg_top #(
     .mdio_oe        (mdio_oe),
     .mdio_i         (mdio_i),
     .phy_rst_n      (phy_rst_n),
+    .flash_clk      (flash_clk),
+    .flash_cs_n     (flash_cs_n),
+    .flash_mosi     (flash_mosi),
+    .flash_miso     (flash_miso),
+    .flash_wp_n     (flash_wp_n),
+    .flash_hold_n   (flash_hold_n),
+    .reload_drive   (reload_drive),
     .trig_capture   (trig_capture),
     .trig_del_loadn (trig_del_loadn),
     .trig_del_move  (trig_del_move),

@@ -43,7 +43,18 @@ module awg_host #(
   output logic        mdio_o,
   output logic        mdio_oe,
   input  logic        mdio_i,
-  output logic        phy_rst_n
+  output logic        phy_rst_n,
+
+  // configuration flash
+  input  logic        sequencer_busy,   // clk_ctrl, synchronized
+  output logic        loaded,
+  output logic        flash_clk,
+  output logic        flash_cs_n,
+  output logic        flash_mosi,
+  input  logic        flash_miso,
+  output logic        flash_wp_n,
+  output logic        flash_hold_n,
+  output logic        reload_drive
 );
 
   // POWER-ON IN EACH DOMAIN
@@ -61,8 +72,17 @@ module awg_host #(
   logic [79:0] arp_wr_data, arp_rd_data;
   logic [7:0]  answered_gray, dropped_gray, other_gray;
 
-  awg_host_rx #(.MAC_ADDR(MAC_ADDR), .IP_ADDR(IP_ADDR), .UDP_PORT(UDP_PORT)) u_rx (
+  // UNIT IDENTITY
+  // host_mac, host_ip and host_port are clk_ctrl registers of the flash
+  // controller. They change only before the load ends, while rst_rx and
+  // rst_tx are requested, so both sides take them as held data.
+  logic [47:0] host_mac;
+  logic [31:0] host_ip;
+  logic [15:0] host_port;
+
+  awg_host_rx u_rx (
     .clk_rx, .rst_rx, .por_rx,
+    .host_mac, .host_ip, .host_port,
     .gmii_rxd, .gmii_rx_dv, .gmii_rx_er,
     .fifo_wr_en(req_wr_en), .fifo_wr_data(req_wr_data), .fifo_wr_full(req_wr_full),
     .arp_wr_en, .arp_wr_data, .arp_wr_full,
@@ -92,19 +112,54 @@ module awg_host #(
   logic        mdio_start, mdio_busy, mdio_answered;
   logic [26:0] mdio_command;
   logic [15:0] mdio_rdata;
+  logic        engine_valid, engine_write, engine_last;
+  logic [19:0] engine_addr;
+  logic [31:0] engine_wdata;
+  logic        flash_valid, flash_write, flash_done, flash_reload, reload_sent;
+  logic [8:0]  flash_addr;
+  logic [31:0] flash_wdata, flash_rdata;
+  logic [7:0]  flash_status;
 
   awg_host_engine u_engine (
-    .clk_ctrl, .rst_ctrl, .por_ctrl,
+    .clk_ctrl, .rst_ctrl, .por_ctrl, .hold(!loaded),
     .req_data(req_rd_data), .req_empty, .req_pop(req_rd_en),
     .rsp_push(rsp_wr_en), .rsp_data(rsp_wr_data), .rsp_full(rsp_wr_full),
     .answered_gray(counts_at_ctrl[23:16]), .dropped_gray(counts_at_ctrl[15:8]),
     .other_gray(counts_at_ctrl[7:0]),
-    .bm_valid, .bm_ready, .bm_write, .bm_addr, .bm_wdata, .bm_last,
+    .bm_valid(engine_valid), .bm_ready, .bm_write(engine_write), .bm_addr(engine_addr),
+    .bm_wdata(engine_wdata), .bm_last(engine_last),
     .bs_valid, .bs_rdata, .bs_status,
     .clk_status, .ref_return, .ref_return_done, .ref_return_ok,
     .mdio_start, .mdio_command, .mdio_busy, .mdio_rdata, .mdio_answered,
-    .rx_event
+    .rx_event,
+    .flash_valid, .flash_write, .flash_addr, .flash_wdata,
+    .flash_done, .flash_status, .flash_rdata, .flash_reload, .reload_sent
   );
+
+  // CONFIGURATION FLASH
+  logic        load_valid;
+  logic [19:0] load_addr;
+  logic [31:0] load_wdata;
+
+  awg_flash #(.MAC_ADDR(MAC_ADDR), .IP_ADDR(IP_ADDR), .UDP_PORT(UDP_PORT)) u_flash (
+    .clk_ctrl, .rst_ctrl, .por_ctrl,
+    .reg_valid(flash_valid), .reg_write(flash_write), .reg_addr(flash_addr), .reg_wdata(flash_wdata),
+    .reg_done(flash_done), .reg_status(flash_status), .reg_rdata(flash_rdata),
+    .reload_accepted(flash_reload), .reload_sent,
+    .sequencer_busy,
+    .loaded, .host_mac, .host_ip, .host_port,
+    .bm_valid(load_valid), .bm_ready, .bm_addr(load_addr), .bm_wdata(load_wdata),
+    .bs_valid, .bs_status,
+    .flash_clk, .flash_cs_n, .flash_mosi, .flash_miso, .flash_wp_n, .flash_hold_n, .reload_drive
+  );
+
+  // The loader owns the bus master until the load ends. Its writes have
+  // bm_last low, so EXECUTED does not count them.
+  assign bm_valid = loaded ? engine_valid : load_valid;
+  assign bm_write = loaded ? engine_write : 1'b1;
+  assign bm_addr  = loaded ? engine_addr  : load_addr;
+  assign bm_wdata = loaded ? engine_wdata : load_wdata;
+  assign bm_last  = loaded && engine_last;
 
   // The engine fills faster than the transmitter drains, so a small
   // distributed FIFO never runs dry inside a response.
@@ -114,8 +169,9 @@ module awg_host #(
   );
 
   // TRANSMIT
-  awg_host_tx #(.MAC_ADDR(MAC_ADDR), .IP_ADDR(IP_ADDR), .UDP_PORT(UDP_PORT)) u_tx (
+  awg_host_tx u_tx (
     .clk_tx, .rst_tx,
+    .host_mac, .host_ip, .host_port,
     .arp_data(arp_rd_data), .arp_empty, .arp_pop(arp_rd_en),
     .rsp_data(rsp_rd_data), .rsp_empty, .rsp_pop(rsp_rd_en),
     .gmii_txd, .gmii_tx_en, .gmii_tx_er

@@ -6,6 +6,7 @@ module awg_host_engine
   input  logic        clk_ctrl,
   input  logic        rst_ctrl,
   input  logic        por_ctrl,
+  input  logic        hold,           // the load has not finished
 
   // request words from clk_rx
   input  logic [34:0] req_data,       // {echo, tag, word}
@@ -43,7 +44,18 @@ module awg_host_engine
   input  logic        mdio_busy,
   input  logic [15:0] mdio_rdata,
   input  logic        mdio_answered,
-  output logic        rx_event
+  output logic        rx_event,
+
+  // flash registers and page buffer, 0xF0010 to 0xF001F and 0xF0100 to 0xF01FF
+  output logic        flash_valid,
+  output logic        flash_write,
+  output logic [8:0]  flash_addr,
+  output logic [31:0] flash_wdata,
+  input  logic        flash_done,
+  input  logic [7:0]  flash_status,
+  input  logic [31:0] flash_rdata,
+  input  logic        flash_reload,   // the access was an accepted reload
+  output logic        reload_sent
 );
 
   localparam logic [19:0] ADDR_CMD        = 20'h00004;
@@ -60,9 +72,14 @@ module awg_host_engine
   localparam logic [19:0] ADDR_RX_OTHER   = 20'hF0007;
 
   typedef enum logic [3:0] {
-    WAIT_FIRST, COLLECT, CHECK, ECHO, LOAD, ISSUE, WAIT_BUS, WAIT_CLOCK, STORE, SEND
+    WAIT_FIRST, COLLECT, CHECK, ECHO, LOAD, ISSUE, WAIT_BUS, WAIT_CLOCK, WAIT_FLASH, STORE, SEND, HALT
   } engine_state_t;
   engine_state_t state;
+
+  // The engine stands still in reset and while the load runs. Only a
+  // clk_ctrl reset starts a new session.
+  logic halt;
+  assign halt = rst_ctrl || hold;
 
   // SESSION
   // Only power-on clears the session. A clk_ctrl reset that is already
@@ -120,7 +137,7 @@ module awg_host_engine
   assign tag  = req_data[33:32];
   assign word = req_data[31:0];
 
-  assign req_pop = !rst_ctrl && !req_empty && (state == WAIT_FIRST || state == COLLECT);
+  assign req_pop = !halt && !req_empty && (state == WAIT_FIRST || state == COLLECT);
 
   // FORMAT CHECK
   logic op_known, op_has_data, op_is_range, count_ok, length_ok, range_ok, covers_cmd, format_ok;
@@ -158,7 +175,7 @@ module awg_host_engine
   logic [8:0]  exec_index, exec_total;
   logic [7:0]  exec_status;
   logic [19:0] exec_addr;
-  logic        exec_write, exec_local;
+  logic        exec_write, exec_local, exec_flash;
   logic [31:0] exec_wdata, next_wdata;
   logic        exec_done;          // word finished this cycle
   logic [7:0]  done_status;
@@ -185,6 +202,7 @@ module awg_host_engine
       default:      next_wdata = buf_q;
     endcase
     exec_local = exec_addr[19:16] == 4'hF;
+    exec_flash = exec_local && exec_addr[15:9] == '0 && (exec_addr[8:4] == 5'h01 || exec_addr[8]);
   end
 
   // CONTROL REGISTERS
@@ -198,8 +216,12 @@ module awg_host_engine
 
   assign clock_request = exec_write && exec_addr == ADDR_CLK_CMD && exec_wdata == 32'd1;
   assign mdio_request  = exec_write && exec_addr == ADDR_MDIO_CMD;
-  assign local_wait    = clock_request || (mdio_request && mdio_busy);
-  assign mdio_start    = state == ISSUE && exec_local && mdio_request && !mdio_busy && !rst_ctrl;
+  assign local_wait    = clock_request || (mdio_request && mdio_busy) || exec_flash;
+  assign mdio_start    = state == ISSUE && exec_local && mdio_request && !mdio_busy && !halt;
+  assign flash_valid   = state == ISSUE && exec_flash && !halt;
+  assign flash_write   = exec_write;
+  assign flash_addr    = exec_addr[8:0];
+  assign flash_wdata   = exec_wdata;
   assign mdio_command  = exec_wdata[26:0];
 
   always_comb begin
@@ -233,6 +255,10 @@ module awg_host_engine
     end else if (state == WAIT_CLOCK) begin
       exec_done   = ref_return_done;
       done_status = ref_return_ok ? HS_OK : HS_FALLBACK;
+    end else if (state == WAIT_FLASH) begin
+      exec_done   = flash_done;
+      done_status = flash_status;
+      done_rdata  = flash_rdata;
     end else if ((state == ISSUE && bm_ready) || state == WAIT_BUS) begin
       exec_done   = bs_valid;
       done_status = bs_status;
@@ -240,7 +266,7 @@ module awg_host_engine
     end
   end
 
-  assign bm_valid = state == ISSUE && !exec_local && !rst_ctrl;
+  assign bm_valid = state == ISSUE && !exec_local && !halt;
   assign bm_write = exec_write;
   assign bm_addr  = exec_addr;
   assign bm_wdata = exec_wdata;
@@ -286,7 +312,7 @@ module awg_host_engine
     end
   end
 
-  assign rsp_push = state == SEND && !rsp_full && !rst_ctrl;
+  assign rsp_push = state == SEND && !rsp_full && !halt;
   assign rsp_data = {reply_tag, reply_word};
 
   // BUFFER PORTS
@@ -314,19 +340,21 @@ module awg_host_engine
   end
 
   // ENGINE
-  logic frame_counted, error_counted;
+  logic frame_counted, error_counted, reload_taken;
 
   always_ff @(posedge clk_ctrl) begin
     frame_counted <= 1'b0;
     error_counted <= 1'b0;
     ref_return    <= 1'b0;
+    reload_sent   <= 1'b0;
 
-    if (rst_ctrl || por_ctrl) begin
+    if (halt || por_ctrl) begin
       state        <= WAIT_FIRST;
       expected_seq <= '0;
       stored_valid <= 1'b0;
       exec_index   <= '0;
       word_index   <= '0;
+      reload_taken <= 1'b0;
     end else begin
       case (state)
         WAIT_FIRST, COLLECT:
@@ -404,13 +432,16 @@ module awg_host_engine
           end
         end
 
-        ISSUE, WAIT_BUS, WAIT_CLOCK:
+        ISSUE, WAIT_BUS, WAIT_CLOCK, WAIT_FLASH:
           if (state == ISSUE && !exec_local && bm_ready && !bs_valid) begin
             state <= WAIT_BUS;
           end else if (state == ISSUE && exec_local && clock_request) begin
             ref_return <= 1'b1;
             state      <= WAIT_CLOCK;
+          end else if (state == ISSUE && exec_flash) begin
+            state <= WAIT_FLASH;
           end else if (exec_done) begin
+            if (state == WAIT_FLASH && flash_reload) reload_taken <= 1'b1;
             if (done_status != HS_OK && exec_status == HS_OK) exec_status <= done_status;
             // a failed word ends a read or write run, status reads go on
             if ((done_status != HS_OK && req_op != OP_STATUS) || exec_index + 9'd1 == exec_total) begin
@@ -441,13 +472,19 @@ module awg_host_engine
           state         <= SEND;
         end
 
+        // After the answer to a reload the engine takes no request.
         SEND:
           if (rsp_push && echo_due) begin
             echo_sent <= 1'b1;
           end else if (rsp_push) begin
             send_index <= send_index + 10'd1;
-            if (send_index + 10'd1 == send_total) state <= WAIT_FIRST;
+            if (send_index + 10'd1 == send_total) begin
+              state       <= reload_taken ? HALT : WAIT_FIRST;
+              reload_sent <= reload_taken;
+            end
           end
+
+        HALT: ;
 
         default: state <= WAIT_FIRST;
       endcase

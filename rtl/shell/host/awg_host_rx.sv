@@ -1,14 +1,16 @@
 // Receive MAC and ARP, IPv4, UDP and ICMP echo filter for the host port.
 module awg_host_rx
   import awg_host_pkg::*;
-#(
-  parameter logic [47:0] MAC_ADDR = 48'h02_41_57_00_00_01,
-  parameter logic [31:0] IP_ADDR  = 32'hC0_00_02_32,
-  parameter logic [15:0] UDP_PORT = 16'h4157
-) (
+(
   input  logic        clk_rx,
   input  logic        rst_rx,
   input  logic        por_rx,
+
+  // unit identity, held in clk_ctrl while rst_rx is asserted
+  input  logic [47:0] host_mac,
+  input  logic [31:0] host_ip,
+  input  logic [15:0] host_port,
+
   input  logic [7:0]  gmii_rxd,
   input  logic        gmii_rx_dv,
   input  logic        gmii_rx_er,
@@ -29,12 +31,26 @@ module awg_host_rx
   output logic [7:0]  other_gray      // frames for other hosts and services
 );
 
+  // IDENTITY
+  // The addresses change only while this side is held in reset, so they are
+  // taken as held data, with no synchronizer, and kept once the reset ends.
+  logic [47:0] mac_rx;
+  logic [31:0] ip_rx;
+  logic [15:0] port_rx;
+
+  always_ff @(posedge clk_rx)
+    if (rst_rx) begin
+      mac_rx  <= host_mac;
+      ip_rx   <= host_ip;
+      port_rx <= host_port;
+    end
+
   function automatic logic [7:0] mac_byte(input logic [2:0] index);
-    return MAC_ADDR[47 - 8*index -: 8];
+    return mac_rx[47 - 8*index -: 8];
   endfunction
 
   function automatic logic [7:0] ip_byte(input logic [1:0] index);
-    return IP_ADDR[31 - 8*index -: 8];
+    return ip_rx[31 - 8*index -: 8];
   endfunction
 
   // INPUT REGISTERS
@@ -64,8 +80,8 @@ module awg_host_rx
     is_45         <= gmii_rxd == 8'h45;
     is_ff         <= gmii_rxd == 8'hFF;
     low6_zero     <= gmii_rxd[5:0] == 6'h00;
-    port_high     <= gmii_rxd == UDP_PORT[15:8];
-    port_low      <= gmii_rxd == UDP_PORT[7:0];
+    port_high     <= gmii_rxd == port_rx[15:8];
+    port_low      <= gmii_rxd == port_rx[7:0];
     for (int i = 0; i < 6; i++) mac_match[i] <= gmii_rxd == mac_byte(3'(i));
     for (int i = 0; i < 4; i++) ip_match[i]  <= gmii_rxd == ip_byte(2'(i));
   end

@@ -1,13 +1,14 @@
 // Transmit framer for responses, echo replies and ARP replies.
 module awg_host_tx
   import awg_host_pkg::*;
-#(
-  parameter logic [47:0] MAC_ADDR = 48'h02_41_57_00_00_01,
-  parameter logic [31:0] IP_ADDR  = 32'hC0_00_02_32,
-  parameter logic [15:0] UDP_PORT = 16'h4157
-) (
+(
   input  logic        clk_tx,
   input  logic        rst_tx,
+
+  // unit identity, held in clk_ctrl while rst_tx is asserted
+  input  logic [47:0] host_mac,
+  input  logic [31:0] host_ip,
+  input  logic [15:0] host_port,
 
   input  logic [79:0] arp_data,      // {requester MAC, requester IPv4}
   input  logic        arp_empty,
@@ -22,9 +23,23 @@ module awg_host_tx
   output logic        gmii_tx_er
 );
 
-  localparam logic [19:0] HEADER_SUM_UDP  = 20'h4500 + 20'h4000 + 20'h4011
-                                            + {4'b0, IP_ADDR[31:16]} + {4'b0, IP_ADDR[15:0]};
-  localparam logic [19:0] HEADER_SUM_ECHO = HEADER_SUM_UDP - 20'h00010;
+  // IDENTITY
+  // The addresses change only while this side is held in reset, so they are
+  // taken as held data, with no synchronizer, and kept once the reset ends.
+  logic [47:0] mac_tx;
+  logic [31:0] ip_tx;
+  logic [15:0] port_tx;
+  logic [19:0] header_sum_udp, header_sum_echo;
+
+  always_ff @(posedge clk_tx) begin
+    if (rst_tx) begin
+      mac_tx  <= host_mac;
+      ip_tx   <= host_ip;
+      port_tx <= host_port;
+    end
+    header_sum_udp  <= 20'h4500 + 20'h4000 + 20'h4011 + {4'b0, ip_tx[31:16]} + {4'b0, ip_tx[15:0]};
+    header_sum_echo <= 20'h4500 + 20'h4000 + 20'h4001 + {4'b0, ip_tx[31:16]} + {4'b0, ip_tx[15:0]};
+  end
 
   typedef enum logic [3:0] {IDLE, META, SUM0, SUM1, SUM2, PREAMBLE, HEADER, PAYLOAD, PAD, FCS, GAP} tx_state_t;
   tx_state_t state;
@@ -82,12 +97,12 @@ module awg_host_tx
     ip_lane = f[1:0] ^ 2'b10;
     case (f)
       6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: b = peer_mac[47 - 8*f[2:0] -: 8];
-      6'd6:  b = MAC_ADDR[47:40];
-      6'd7:  b = MAC_ADDR[39:32];
-      6'd8:  b = MAC_ADDR[31:24];
-      6'd9:  b = MAC_ADDR[23:16];
-      6'd10: b = MAC_ADDR[15:8];
-      6'd11: b = MAC_ADDR[7:0];
+      6'd6:  b = mac_tx[47:40];
+      6'd7:  b = mac_tx[39:32];
+      6'd8:  b = mac_tx[31:24];
+      6'd9:  b = mac_tx[23:16];
+      6'd10: b = mac_tx[15:8];
+      6'd11: b = mac_tx[7:0];
       6'd12: b = 8'h08;
       6'd13: b = arp ? 8'h06 : 8'h00;
       default: ;
@@ -99,16 +114,16 @@ module awg_host_tx
         6'd18: b = 8'h06;
         6'd19: b = 8'h04;
         6'd21: b = 8'h02;
-        6'd22: b = MAC_ADDR[47:40];
-        6'd23: b = MAC_ADDR[39:32];
-        6'd24: b = MAC_ADDR[31:24];
-        6'd25: b = MAC_ADDR[23:16];
-        6'd26: b = MAC_ADDR[15:8];
-        6'd27: b = MAC_ADDR[7:0];
-        6'd28: b = IP_ADDR[31:24];
-        6'd29: b = IP_ADDR[23:16];
-        6'd30: b = IP_ADDR[15:8];
-        6'd31: b = IP_ADDR[7:0];
+        6'd22: b = mac_tx[47:40];
+        6'd23: b = mac_tx[39:32];
+        6'd24: b = mac_tx[31:24];
+        6'd25: b = mac_tx[23:16];
+        6'd26: b = mac_tx[15:8];
+        6'd27: b = mac_tx[7:0];
+        6'd28: b = ip_tx[31:24];
+        6'd29: b = ip_tx[23:16];
+        6'd30: b = ip_tx[15:8];
+        6'd31: b = ip_tx[7:0];
         6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: b = peer_mac[47 - 8*(f - 6'd32) -: 8];
         6'd38, 6'd39, 6'd40, 6'd41: b = peer_ip[31 - 8*ip_lane -: 8];
         default: ;
@@ -123,13 +138,13 @@ module awg_host_tx
         6'd23: b = is_echo ? 8'd1 : 8'd17;
         6'd24: b = ip_checksum[15:8];
         6'd25: b = ip_checksum[7:0];
-        6'd26: b = IP_ADDR[31:24];
-        6'd27: b = IP_ADDR[23:16];
-        6'd28: b = IP_ADDR[15:8];
-        6'd29: b = IP_ADDR[7:0];
+        6'd26: b = ip_tx[31:24];
+        6'd27: b = ip_tx[23:16];
+        6'd28: b = ip_tx[15:8];
+        6'd29: b = ip_tx[7:0];
         6'd30, 6'd31, 6'd32, 6'd33: b = peer_ip[31 - 8*ip_lane -: 8];
-        6'd34: b = is_echo ? 8'h00 : UDP_PORT[15:8];
-        6'd35: b = is_echo ? 8'h00 : UDP_PORT[7:0];
+        6'd34: b = is_echo ? 8'h00 : port_tx[15:8];
+        6'd35: b = is_echo ? 8'h00 : port_tx[7:0];
         6'd36: b = field36[15:8];
         6'd37: b = field36[7:0];
         6'd38: b = field38[15:8];
@@ -288,7 +303,7 @@ module awg_host_tx
           field36     <= is_echo ? echo_check : peer_port;
           field38     <= is_echo ? peer_port : payload_len + 16'd8;
           field40     <= is_echo ? echo_seq : 16'h0;
-          header_base <= is_echo ? HEADER_SUM_ECHO : HEADER_SUM_UDP;
+          header_base <= is_echo ? header_sum_echo : header_sum_udp;
           sum_b       <= {4'b0, peer_ip[31:16]} + {4'b0, peer_ip[15:0]};
           pad_len     <= payload_len < 16'd18 ? 5'(18 - payload_len[4:0]) : 5'd0;
           state       <= SUM1;

@@ -21,10 +21,14 @@ if [[ $(printf '%s\n' 5.040 "$version" | sort -V | head -1) != 5.040 ]]; then
 fi
 
 sources=(
+  "$root/tb/prims/DP16KD.v"
   "$rtl/common/awg_pkg.sv"
   "$rtl/shell/host/awg_host_pkg.sv"
   "$rtl/common/awg_sync.sv"
   "$rtl/common/awg_async_fifo.sv"
+  "$rtl/common/awg_bram.sv"
+  "$rtl/shell/host/awg_flash_spi.sv"
+  "$rtl/shell/host/awg_flash.sv"
   "$rtl/shell/host/awg_host_rx.sv"
   "$rtl/shell/host/awg_host_engine.sv"
   "$rtl/shell/host/awg_host_tx.sv"
@@ -59,7 +63,8 @@ for file in "$out"/cases/*.hex; do
 done
 
 # LINT
-if ! verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module awg_host "${sources[@]}" \
+if ! verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module awg_host \
+     "$root/tb/unit/host/lint.vlt" "${sources[@]}" \
      > "$out/lint.log" 2>&1; then
   echo "FAIL lint"
   cat "$out/lint.log"

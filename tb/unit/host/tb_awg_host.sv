@@ -34,6 +34,7 @@ module tb_awg_host;
   logic [7:0]  bs_status, clk_status = 8'h23;
   logic        ref_return, link_activity, mdc, mdio_o, mdio_oe, phy_rst_n;
   logic        ref_return_done = 1'b0, ref_return_ok = 1'b0, mdio_line;
+  logic        flash_clk, flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n, reload_drive, loaded;
 
   awg_host #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) dut (
     .clk_rx, .rst_rx, .gmii_rxd, .gmii_rx_dv, .gmii_rx_er,
@@ -42,7 +43,9 @@ module tb_awg_host;
     .bm_valid, .bm_ready, .bm_write, .bm_addr, .bm_wdata, .bm_last(),
     .bs_valid, .bs_rdata, .bs_status,
     .clk_status, .ref_return, .ref_return_done, .ref_return_ok, .link_activity,
-    .mdc, .mdio_o, .mdio_oe, .mdio_i(mdio_line), .phy_rst_n
+    .mdc, .mdio_o, .mdio_oe, .mdio_i(mdio_line), .phy_rst_n,
+    .sequencer_busy(1'b0), .loaded,
+    .flash_clk, .flash_cs_n, .flash_mosi, .flash_miso(1'b0), .flash_wp_n, .flash_hold_n, .reload_drive
   );
 
   // RESULTS
@@ -830,7 +833,7 @@ module tb_awg_host;
     check(r.valid && r.status == HS_OK && ref_return_pulses == 4, "CLK_CMD of 0 does nothing");
     do_write(32'hF0000, 5, r);
     check(r.valid && r.status == HS_ADDR, "write to CLK_STATUS refused ADDR");
-    do_read(32'hF0010, 1, r);
+    do_read(32'hF0008, 1, r);
     check(r.valid && r.status == HS_ADDR && r.count == 0, "unmapped control read ADDR");
     check(bm_control_space == 0, "control space never reaches the bus");
     read_control(32'hF0003, rx_frames_before);
@@ -1138,10 +1141,13 @@ module tb_awg_host;
     begin_test("phy reset held until rst_ctrl falls");
     check(!phy_rst_n && !mdc && !mdio_oe, "PHY in reset and MDIO idle");
     end_test();
+    // A flash that reads all zeros is idle and holds no record, so the load
+    // ends on the defaults. The port sides leave reset after it.
     rst_ctrl <= 0;
+    rst_release_cycle = cycle;
+    wait (loaded);
     rst_rx   <= 0;
     rst_tx   <= 0;
-    rst_release_cycle = cycle;
     repeat (20) @(posedge clk_ctrl);
 
     // ARP

@@ -36,7 +36,16 @@ module awg_host #(
   output logic        mdio_o,
   output logic        mdio_oe,
   input  logic        mdio_i,
-  output logic        phy_rst_n
+  output logic        phy_rst_n,
+  input  logic        sequencer_busy,
+  output logic        loaded,
+  output logic        flash_clk,
+  output logic        flash_cs_n,
+  output logic        flash_mosi,
+  input  logic        flash_miso,
+  output logic        flash_wp_n,
+  output logic        flash_hold_n,
+  output logic        reload_drive
 );
 
   import awg_pkg::*;
@@ -49,6 +58,15 @@ module awg_host #(
   assign mdio_o        = 1'b0;
   assign mdio_oe       = 1'b0;
   assign phy_rst_n     = 1'b1;
+
+  // The stand-in has no flash and no load.
+  assign loaded        = 1'b1;
+  assign flash_clk     = 1'b0;
+  assign flash_cs_n    = 1'b1;
+  assign flash_mosi    = 1'b0;
+  assign flash_wp_n    = 1'b1;
+  assign flash_hold_n  = 1'b1;
+  assign reload_drive  = 1'b0;
 
   // QUEUES
   logic        queue_write [$];

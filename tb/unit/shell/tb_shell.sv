@@ -90,6 +90,7 @@ module tb_shell;
   logic         hop_load, hop_apply, play, shot_start, late_half, mute;
   logic [7:0]   gmii_txd;
   logic         gmii_tx_en, gmii_tx_er, mdc, mdio_o, mdio_oe, phy_rst_n, adc_enc;
+  logic         flash_clk, flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n, reload_drive;
 
   // ADC and LO inputs carry one count, so their delays to the receiver can be compared.
   logic [31:0] drive_count = '0;
@@ -112,6 +113,7 @@ module tb_shell;
     .ref_pll_lock, .xtal_pll_lock, .ref_in, .clk_fallback, .ref_pll_rst,
     .gmii_rxd(8'd0), .gmii_rx_dv(1'b0), .gmii_rx_er(1'b0),
     .gmii_txd, .gmii_tx_en, .gmii_tx_er, .mdc, .mdio_o, .mdio_oe, .mdio_i(1'b1), .phy_rst_n,
+    .flash_clk, .flash_cs_n, .flash_mosi, .flash_miso(1'b1), .flash_wp_n, .flash_hold_n, .reload_drive,
     .trig_capture, .trig_del_loadn, .trig_del_move, .trig_del_dir, .trig_out,
     .adc_a(adc_a_drive), .adc_b(adc_b_drive), .adc_or(adc_or_in), .adc_enc,
     .marker_rise, .marker_fall, .loop_en, .loop_sel, .status_led,
