@@ -553,10 +553,7 @@ module awg_flash
           if (spi_done) state <= S_FINISH;
 
         S_CRC:
-          if (spi_done) begin
-            flash_crc <= ~crc;
-            state     <= S_FINISH;
-          end
+          if (spi_done) state <= S_FINISH;
 
         S_ENABLE:
           if (spi_done) state <= S_LATCH;
@@ -589,7 +586,9 @@ module awg_flash
             end
           end
 
+        // The last byte of a CRC has been added by now.
         S_FINISH: begin
+          if (last_command == CMD_CRC) flash_crc <= ~crc;
           buffer_locked <= 1'b0;
           command_done  <= 1'b1;
           state         <= S_READY;
