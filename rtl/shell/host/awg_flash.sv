@@ -363,6 +363,35 @@ module awg_flash
     end
   end
 
+  // IDENTITY AND RECORD IN USE
+  // The defaults are taken when the idle wait of the load times out or
+  // neither copy is valid. A copy sets the sequence when it is copy 0 or
+  // newer than copy 0.
+  logic idle_timeout, record_end, record_newer, take_defaults, field_take;
+
+  assign idle_timeout  = state == S_IDLE_WAIT && spi_done && spi_rx_byte[0] && timer_expired;
+  assign record_end    = state == S_RECORD && spi_done;
+  assign record_newer  = record_valid && (!copy0_valid || record_sequence > flash_sequence);
+  assign take_defaults = (idle_timeout && !loaded) || (record_end && record_copy && !record_valid && !copy0_valid);
+  assign field_take    = state == S_FIELD && field_wait == 2'd2 && field_index < 3'd3;
+
+  always_ff @(posedge clk_ctrl)
+    if (por_ctrl || (!rst_ctrl && take_defaults)) begin
+      host_mac       <= MAC_ADDR;
+      host_ip        <= IP_ADDR;
+      host_port      <= UDP_PORT;
+      flash_sequence <= '0;
+    end else if (!rst_ctrl) begin
+      if (record_end && (!record_copy || record_newer))
+        flash_sequence <= record_valid ? record_sequence : '0;
+      if (field_take)
+        case (field_index)
+          3'd0:    host_mac[47:16] <= buffer_q;
+          3'd1:    {host_mac[15:0], host_port} <= buffer_q;
+          default: host_ip <= buffer_q;
+        endcase
+    end
+
   // CONTROLLER
   always_ff @(posedge clk_ctrl) begin
     ctrl_write <= 1'b0;
@@ -370,15 +399,11 @@ module awg_flash
 
     if (por_ctrl) begin
       loaded         <= 1'b0;
-      host_mac       <= MAC_ADDR;
-      host_ip        <= IP_ADDR;
-      host_port      <= UDP_PORT;
       defaults       <= 1'b0;
       copy0_valid    <= 1'b0;
       copy1_valid    <= 1'b0;
       copy1_used     <= 1'b0;
       flash_id       <= '0;
-      flash_sequence <= '0;
       flash_crc      <= '0;
       last_command   <= '0;
       reload_drive   <= 1'b0;
@@ -469,10 +494,6 @@ module awg_flash
                 copy0_valid <= 1'b0;
                 copy1_valid <= 1'b0;
                 copy1_used  <= 1'b0;
-                flash_sequence <= '0;
-                host_mac    <= MAC_ADDR;
-                host_ip     <= IP_ADDR;
-                host_port   <= UDP_PORT;
                 loaded      <= 1'b1;
                 state       <= S_READY;
               end
@@ -489,14 +510,11 @@ module awg_flash
         S_RECORD:
           if (spi_done) begin
             if (!record_copy) begin
-              copy0_valid    <= record_valid;
-              flash_sequence <= record_valid ? record_sequence : '0;
-              record_copy    <= 1'b1;
+              copy0_valid <= record_valid;
+              record_copy <= 1'b1;
             end else begin
               copy1_valid <= record_valid;
-              copy1_used  <= record_valid && (!copy0_valid || record_sequence > flash_sequence);
-              if (record_valid && (!copy0_valid || record_sequence > flash_sequence))
-                flash_sequence <= record_sequence;
+              copy1_used  <= record_newer;
               field_index <= '0;
               field_wait  <= '0;
               if (record_valid || copy0_valid) begin
@@ -504,9 +522,6 @@ module awg_flash
                 state    <= S_FIELD;
               end else begin
                 defaults  <= 1'b1;
-                host_mac  <= MAC_ADDR;
-                host_ip   <= IP_ADDR;
-                host_port <= UDP_PORT;
                 loaded    <= 1'b1;
                 state     <= S_READY;
               end
@@ -518,18 +533,14 @@ module awg_flash
           field_wait <= field_wait + 2'd1;
           if (field_wait == 2'd2) begin
             field_wait <= '0;
-            case (field_index)
-              3'd0: host_mac[47:16] <= buffer_q;
-              3'd1: {host_mac[15:0], host_port} <= buffer_q;
-              3'd2: host_ip <= buffer_q;
-              default: begin
-                bm_addr  <= setting_addr(2'(field_index - 3'd3));
-                bm_wdata <= buffer_q;
-                bm_valid <= 1'b1;
-                state    <= S_SETTING;
-              end
-            endcase
-            if (field_index < 3'd3) field_index <= field_index + 3'd1;
+            if (field_index < 3'd3) begin
+              field_index <= field_index + 3'd1;
+            end else begin
+              bm_addr  <= setting_addr(2'(field_index - 3'd3));
+              bm_wdata <= buffer_q;
+              bm_valid <= 1'b1;
+              state    <= S_SETTING;
+            end
           end
         end
 
