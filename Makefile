@@ -8,7 +8,7 @@ include flow/flow.mk
 
 JOBS ?= 14
 
-.PHONY: ci lint model-test unit unit-lane unit-host unit-shell unit-loop unit-cal unit-pair sim spurs mc model faults fourstate coverage netlist-smoke \
+.PHONY: ci lint model-test unit unit-lane unit-host unit-shell unit-loop unit-cal unit-pair unit-flash sim spurs mc model faults fourstate coverage netlist-smoke \
         crossings crossings-netlist crossings-selftest io-timing rates release-run
 
 # CI
@@ -40,7 +40,7 @@ model:
 	bash model/murphi/run.sh
 
 # UNIT TESTBENCHES
-unit: unit-lane unit-host unit-shell unit-loop unit-cal unit-pair
+unit: unit-lane unit-host unit-shell unit-loop unit-cal unit-pair unit-flash
 
 unit-lane:
 	$(PYTHON) tb/unit/lane/run_lane.py
@@ -59,6 +59,9 @@ unit-cal:
 
 unit-pair:
 	$(PYTHON) tb/unit/pair/run_pair.py
+
+unit-flash:
+	bash tb/unit/flash/run.sh
 
 # TOP-LEVEL TESTBENCH
 sim:
