@@ -43,6 +43,7 @@ module spi_nor_model #(
 
   // PRELOAD, TIMES AND OPTIONS
   string path;
+  real   busy_ns;
 
   initial begin
     for (int a = 0; a < SIZE; a++) mem[a] = 8'hFF;
@@ -61,12 +62,12 @@ module spi_nor_model #(
     void'($value$plusargs("flash_program_ns=%f", program_ns));
     void'($value$plusargs("flash_erase_ns=%f", erase_ns));
     if ($value$plusargs("flash_load=%s", path)) load(path);
-    if ($test$plusargs("flash_busy_at_start")) begin
-      // A program or erase left running inside the part through the FPGA's own power-on.
+    if ($value$plusargs("flash_busy_ns=%f", busy_ns)) begin
+      // A program or erase that runs on inside the part through a power cycle of the FPGA.
       busy = 1'b1;
       wel = 1'b1;
       busy_start = 0;
-      busy_end = erase_ns;
+      busy_end = busy_ns > 0.0 ? busy_ns : 0.0;
       pending_erase = 1'b0;
       pending_mask = '0;
     end
@@ -90,15 +91,24 @@ module spi_nor_model #(
     end
     for (int page = 0; page < SIZE / 256; page++) begin
       blank = 1'b1;
-      for (int i = 0; i < 256; i++) if (mem[page * 256 + i] != 8'hFF) blank = 1'b0;
+      for (int i = 0; i < 256; i++) if (settled(page * 256 + i) != 8'hFF) blank = 1'b0;
       if (!blank) begin
         $fwrite(fd, "@%0h\n", page * 256);
         for (int i = 0; i < 256; i += 16) begin
-          for (int j = 0; j < 16; j++) $fwrite(fd, "%02h%s", mem[page * 256 + i + j], j == 15 ? "\n" : " ");
+          for (int j = 0; j < 16; j++) $fwrite(fd, "%02h%s", settled(page * 256 + i + j), j == 15 ? "\n" : " ");
         end
       end
     end
     $fclose(fd);
+  endfunction
+
+  // Byte as it will be once the program or erase in progress has ended.
+  function automatic bit [7:0] settled(input int address);
+    if (!busy) return mem[address];
+    if (pending_erase) return address >> 16 == pending_page >> 16 ? 8'hFF : mem[address];
+    if (address >> 8 == pending_page >> 8 && pending_mask[address % 256])
+      return mem[address] & pending_data[address % 256];
+    return mem[address];
   endfunction
 
   function automatic void flag(input string what);
