@@ -883,4 +883,15 @@ for name in CHECKS:
 for _name in REPLAY_CASES + list(replay_forced.NAMES):
     CHECKS[_name] = ["replay." + _name[len("replay_"):], "drift.clocks"]
 CHECKS["play_p1"] = list(CHECKS["play_p0"])
+
+# CONFIGURATION FLASH AT THE PINS
+import flash_cases  # noqa: E402
+
+RUNS.update(flash_cases.RUNS)
+LONG_RUNS.update(flash_cases.LONG_RUNS)
+RUNS_DEFAULT = dict(RUNS)
+ALL_RUNS = dict(RUNS, **LONG_RUNS)
+CHECKS.update(flash_cases.checks())
+for _name in CHECKS:
+    CHECKS[_name].append("flash.protocol")
 CROSS_CHECKS = ["lockphase.first_sample_time", "lockphase.grids_differ"]

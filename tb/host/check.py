@@ -54,7 +54,7 @@ class Pins:
                         self.loop.append((at, int(words[2]), int(words[3])))
                     elif kind == "I":
                         self.trig_in.append((at, int(words[2])))
-                    elif kind not in ("L", "T", "X", "S", "R", "F", "O", "U", "Y", "K", "J"):
+                    elif kind not in ("L", "T", "X", "S", "R", "F", "O", "U", "Y", "K", "J", "Q", "C"):
                         raise ValueError(kind)
                 except (ValueError, IndexError):
                     self.unparsed.append("%d: %s" % (number, line.strip()[:80]))
@@ -115,7 +115,7 @@ class Results:
 
 
 # FRAMES
-def frame_problems(entry, allow_corrupt=False):
+def frame_problems(entry, allow_corrupt=False, unit=None):
     """Layer checks on a frame from the unit, with its parsed form."""
     at, error, hex_text = entry
     raw = bytes.fromhex(hex_text)
@@ -125,22 +125,23 @@ def frame_problems(entry, allow_corrupt=False):
         parsed = fr.parse(raw)
     except fr.FrameError as exc:
         return None, str(exc)
-    if parsed["src"] != fr.UNIT_MAC:
+    if parsed["src"] != fr.identity_of(unit)[0]:
         return None, "source MAC %s" % parsed["src"].hex()
     return parsed, ""
 
 
-def udp_problems(parsed, request_raw):
+def udp_problems(parsed, request_raw, unit=None):
+    unit_mac, unit_ip, unit_port = fr.identity_of(unit)
     request = fr.parse(request_raw)
     if parsed["dst"] != request["src"]:
         return "destination MAC %s" % parsed["dst"].hex()
     if "ip" not in parsed:
         return "not an IPv4 frame"
-    if parsed["ip"]["src"] != fr.UNIT_IP or parsed["ip"]["dst"] != request["ip"]["src"]:
+    if parsed["ip"]["src"] != unit_ip or parsed["ip"]["dst"] != request["ip"]["src"]:
         return "IPv4 addresses %s to %s" % (parsed["ip"]["src"].hex(), parsed["ip"]["dst"].hex())
     if parsed["ip"]["flags"] & 0x3FFF:
         return "response fragmented"
-    if parsed["udp"]["src"] != fr.UNIT_PORT or parsed["udp"]["dst"] != request["udp"]["src"]:
+    if parsed["udp"]["src"] != unit_port or parsed["udp"]["dst"] != request["udp"]["src"]:
         return "UDP ports %d to %d" % (parsed["udp"]["src"], parsed["udp"]["dst"])
     if parsed["udp"]["checksum"] != 0:
         return "UDP checksum 0x%04x, zero expected" % parsed["udp"]["checksum"]
@@ -169,7 +170,7 @@ def check_request(event, res, run):
     responses = event["responses"]
     valid = []
     for entry in responses:
-        parsed, problem = frame_problems(entry)
+        parsed, problem = frame_problems(entry, unit=event.get("unit_id"))
         if parsed is None:
             if not event.get("allow_corrupt"):
                 res.add(run, check, False, "%s: bad frame from the unit (%s)" % (label, problem))
@@ -186,7 +187,7 @@ def check_request(event, res, run):
         res.add(run, check, False, "%s: %d responses to one request" % (label, len(valid)))
         return
     parsed = valid[0]
-    problem = udp_problems(parsed, bytes.fromhex(event["frame"]))
+    problem = udp_problems(parsed, bytes.fromhex(event["frame"]), event.get("unit_id"))
     if problem:
         res.add(run, check, False, "%s: %s" % (label, problem))
         return
@@ -217,7 +218,7 @@ def check_raw(event, res, run):
     label = event.get("note") or check
     valid = []
     for entry in event["responses"]:
-        parsed, problem = frame_problems(entry)
+        parsed, problem = frame_problems(entry, unit=event.get("unit_id"))
         if parsed is None:
             if not event.get("allow_corrupt"):
                 res.add(run, check, False, "%s: bad frame from the unit (%s)" % (label, problem))

@@ -86,9 +86,9 @@ def arp_request(target_ip=UNIT_IP, src_mac=HOST_MAC, src_ip=HOST_IP):
     return ethernet(b"\xff" * 6, src_mac, 0x0806, payload)
 
 
-def arp_reply_expected(src_mac=HOST_MAC, src_ip=HOST_IP):
-    payload = struct.pack("!HHBBH6s4s6s4s", 1, 0x0800, 6, 4, 2, UNIT_MAC, UNIT_IP, src_mac, src_ip)
-    return ethernet(src_mac, UNIT_MAC, 0x0806, payload)
+def arp_reply_expected(src_mac=HOST_MAC, src_ip=HOST_IP, unit_mac=UNIT_MAC, unit_ip=UNIT_IP):
+    payload = struct.pack("!HHBBH6s4s6s4s", 1, 0x0800, 6, 4, 2, unit_mac, unit_ip, src_mac, src_ip)
+    return ethernet(src_mac, unit_mac, 0x0806, payload)
 
 
 def request(session, sequence, opcode, address=0, count=0, data=(), flags=0, reserved=0):
@@ -103,11 +103,25 @@ def response(session, sequence, opcode, status, address, data=()):
     return payload + b"".join(struct.pack("!I", word & 0xFFFFFFFF) for word in data)
 
 
-def response_frame(payload, ident=None, dst_mac=HOST_MAC, dst_ip=HOST_IP, dst_port=HOST_PORT):
+def response_frame(payload, ident=None, dst_mac=HOST_MAC, dst_ip=HOST_IP, dst_port=HOST_PORT, unit=None):
     # The identification field of a response is not specified, so the
     # expectation leaves it to the comparison to copy it from the frame seen.
-    return udp_frame(payload, src_port=UNIT_PORT, dst_port=dst_port, dst_mac=dst_mac,
-                     dst_ip=dst_ip, src_mac=UNIT_MAC, src_ip=UNIT_IP, ident=ident or 0)
+    unit_mac, unit_ip, unit_port = unit or (UNIT_MAC, UNIT_IP, UNIT_PORT)
+    return udp_frame(payload, src_port=unit_port, dst_port=dst_port, dst_mac=dst_mac,
+                     dst_ip=dst_ip, src_mac=unit_mac, src_ip=unit_ip, ident=ident or 0)
+
+
+# IDENTITY
+# A unit loaded from a settings record answers at its stored addresses. Events
+# carry them as hex text, so the checker judges each frame against its own unit.
+def identity_text(unit):
+    return [unit[0].hex(), unit[1].hex(), unit[2]]
+
+
+def identity_of(text):
+    if not text:
+        return UNIT_MAC, UNIT_IP, UNIT_PORT
+    return bytes.fromhex(text[0]), bytes.fromhex(text[1]), int(text[2])
 
 
 class FrameError(Exception):

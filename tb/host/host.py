@@ -27,6 +27,8 @@ class SimBackend:
         self.outdir = pathlib.Path(outdir)
         self.wall_limit = wall_limit
         self.started = time.monotonic()
+        self.binary = binary
+        self.plusargs = list(plusargs)
         cmd_path = self.outdir / "cmd.pipe"
         evt_path = self.outdir / "evt.pipe"
         for path in (cmd_path, evt_path):
@@ -415,6 +417,7 @@ class Host:
         self.folder = None
         self.board = None
         self.last_shot = None
+        self.unit_id = None         # stored MAC, IPv4 address and UDP port, None for the defaults
 
     # low level
     def cmd(self, line):
@@ -497,7 +500,11 @@ class Host:
         payload = fr.request(session, sequence, opcode, address, count, data, flags, reserved)
         if trim:
             payload = payload[:len(payload) - trim] if trim > 0 else payload + bytes(-trim)
-        raw = fr.udp_frame(payload, ident=self.next_ident(), **(frame_options or {}))
+        options = dict(frame_options or {})
+        if self.unit_id is not None:
+            for key, value in zip(("dst_mac", "dst_ip", "dst_port"), self.unit_id):
+                options.setdefault(key, value)
+        raw = fr.udp_frame(payload, ident=self.next_ident(), **options)
 
         reply_data = expect_data
         if reply_data is None:
@@ -516,7 +523,7 @@ class Host:
 
         # a read of many words takes the bridge a while, and the frame is queued once it has ended
         timeout = max(timeout, 60000.0 + 600.0 * (count if opcode == fr.READ else 0))
-        t_start, t_end = self.send_frame(raw, gap, [fr.response_frame(expected_payload)])
+        t_start, t_end = self.send_frame(raw, gap, [fr.response_frame(expected_payload, unit=self.unit_id)])
         got = self.collect(timeout, 1)
         event = self.record(kind="request", check=check, note=note, frame=raw.hex(), t_start=t_start,
                             t_end=t_end, responses=got, expect=expected_payload.hex(),
@@ -528,11 +535,13 @@ class Host:
         answer = got
         retries = []
         while not answer and len(retries) < 2:
-            self.send_frame(raw, gap, [fr.response_frame(expected_payload)])
+            self.send_frame(raw, gap, [fr.response_frame(expected_payload, unit=self.unit_id)])
             answer = self.collect(timeout, 1)
             retries.append(answer)
         if retries:
             event["retries"] = retries
+        if self.unit_id is not None:
+            event["unit_id"] = fr.identity_text(self.unit_id)
 
         # keep the replay state, resynchronising from a refusal the rules did not predict
         actual = None
@@ -570,8 +579,11 @@ class Host:
         """A frame built by the caller, with the frames expected back (none for a drop)."""
         t_start, t_end = self.send_frame(raw, gap, list(expect_frames))
         got = self.collect(timeout, len(expect_frames))
-        return self.record(kind="raw", check=check, note=note, frame=raw.hex(), t_start=t_start, t_end=t_end,
-                           responses=got, expect=[f.hex() for f in expect_frames])
+        event = self.record(kind="raw", check=check, note=note, frame=raw.hex(), t_start=t_start, t_end=t_end,
+                            responses=got, expect=[f.hex() for f in expect_frames])
+        if self.unit_id is not None:
+            event["unit_id"] = fr.identity_text(self.unit_id)
+        return event
 
     def read(self, address, count=1, **kwargs):
         actual = self.request(fr.READ, address, count=count, **kwargs)

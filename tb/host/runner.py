@@ -10,6 +10,7 @@ from concurrent.futures import ProcessPoolExecutor
 
 import board as boards
 import cases
+import flash_cases
 from host import Host, OracleBackend, SimBackend, SimError
 
 
@@ -40,6 +41,8 @@ def run_one(root, name, backend="sim", binary=None, wall_limit=900.0):
     spec = cases.ALL_RUNS[name]
     started = time.monotonic()
     drawn, board_args = board_for(folder, spec)
+    if "setup" in spec:
+        board_args = board_args + spec["setup"](folder)
     try:
         if backend == "sim":
             if spec.get("binary") == "twin":
@@ -56,12 +59,14 @@ def run_one(root, name, backend="sim", binary=None, wall_limit=900.0):
     h = Host(link, name)
     h.folder = folder.resolve()
     h.board = drawn
+    h.unit_id = spec.get("unit_id")
     try:
         if not spec.get("plain"):
             cases.bring_up(h)
         spec["case"](h)
         if not spec.get("plain"):
             cases.final_status(h)
+        flash_cases.protocol(h)
         settings = dict(cases.DRIFT, ref_stopped=spec["case"] is cases.case_refloss or bool(spec.get("ref_stopped")))
         cases.record_clocks(h, settings)
         h.record(kind="end", check="run")

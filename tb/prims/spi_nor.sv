@@ -32,6 +32,8 @@ module spi_nor_model #(
   bit          cut_allowed;       // set by the testbench around a forced reset
   bit          hang;              // program and erase stay busy until cleared
   bit          trace;
+  bit          deaf;              // write enable ignored, so the latch stays clear
+  bit [23:0]   jedec_id;
   real         program_ns;
   real         erase_ns;
   realtime     busy_start;
@@ -59,6 +61,9 @@ module spi_nor_model #(
     cut_allowed = 1'b0;
     hang = $test$plusargs("flash_hang");
     trace = $test$plusargs("flash_trace");
+    deaf = 1'b0;
+    jedec_id = JEDEC_ID;
+    void'($value$plusargs("flash_jedec_id=%h", jedec_id));
     void'($value$plusargs("flash_program_ns=%f", program_ns));
     void'($value$plusargs("flash_erase_ns=%f", erase_ns));
     if ($value$plusargs("flash_load=%s", path)) load(path);
@@ -138,7 +143,8 @@ module spi_nor_model #(
   assign miso = drive ? out_bit : 1'bz;
 
   always @(negedge cs_n) begin
-    if ($realtime - last_deselect < DESELECT_NS && last_deselect > 0)
+    // The tolerance covers the crystal offset of a deselect counted in clk_ctrl cycles.
+    if ($realtime - last_deselect < DESELECT_NS - 0.05 && last_deselect > 0)
       flag($sformatf("chip select high for %0.1f ns", $realtime - last_deselect));
     if (sck !== 1'b0) flag("clock not low at chip select, not mode 0");
     selected = 1'b1;
@@ -237,7 +243,7 @@ module spi_nor_model #(
       8'h9F: begin
         if (bits < 8) return -1;
         k = bits - 8;
-        value = JEDEC_ID[23 - 8 * ((k / 8) % 3) -: 8];
+        value = jedec_id[23 - 8 * ((k / 8) % 3) -: 8];
       end
       default: return -1;
     endcase
@@ -260,7 +266,7 @@ module spi_nor_model #(
     case (opcode)
       8'h06: begin
         if (bits != 8) flag($sformatf("write enable of %0d bytes", bits / 8));
-        else wel = 1'b1;
+        else if (!deaf) wel = 1'b1;
       end
       8'h02: begin
         count = data.size();

@@ -39,7 +39,7 @@ for variant in "${VARIANTS[@]}"; do
   mkdir -p "$OUT/top_$variant"
   verilator --binary --timing -O1 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
     --top-module tb_top -Irtl/common "${defines[@]}" -Mdir "$OUT/top_$variant/obj" -j "$JOBS" \
-    tb/prims/*.v "${RTL[@]}" tb/top/tb_top.sv > "$OUT/top_$variant/build.log" 2>&1 ||
+    tb/prims/*.v tb/prims/spi_nor.sv "${RTL[@]}" tb/top/tb_top.sv > "$OUT/top_$variant/build.log" 2>&1 ||
     fail "build of the top-level testbench, variant $variant: see $OUT/top_$variant/build.log"
   "$PYTHON" tb/rates/spur_grid.py --variant "$variant" --out "$OUT/spurs" --build-only ||
     fail "build of the spur testbench, variant $variant"

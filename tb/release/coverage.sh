@@ -98,7 +98,7 @@ EXTRA=$(sed -n 2p <<< "$SELECTION")
 build() {
   timeout "${BUILD_LIMIT_S:-3600}" verilator --binary --timing --coverage-line -O1 -CFLAGS -O1 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb_top -I$SRC/rtl/common "${DEFINES[@]}" "${@:3}" \
-    -Mdir "$OUT/$1" -j "${BUILD_JOBS:-2}" tb/prims/*.v "${RTL[@]}" tb/top/tb_top.sv > "$OUT/$2" 2>&1
+    -Mdir "$OUT/$1" -j "${BUILD_JOBS:-2}" tb/prims/*.v tb/prims/spi_nor.sv "${RTL[@]}" tb/top/tb_top.sv > "$OUT/$2" 2>&1
 }
 started=$(date +%s)
 rm -rf "$OUT/obj" "$OUT/obj_twin"

@@ -51,7 +51,7 @@ if (( RTL )); then
     RTL_FILES=( $(ls rtl/common/*.sv | sort) $(find rtl/shell -name '*.sv' | sort) $(ls rtl/region/*.sv | sort) rtl/top/awg_top.sv )
     timeout "${BUILD_LIMIT_S:-3600}" verilator --binary --timing -O1 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
       -Wno-ZERODLY --top-module tb_top -Irtl/common "${DEFINES[@]}" -Mdir "$OUT/obj" -j "${BUILD_JOBS:-2}" \
-      tb/prims/*.v "${RTL_FILES[@]}" "$OUT/tb_top_rtl.sv" > "$OUT/build.log" 2>&1 ||
+      tb/prims/*.v tb/prims/spi_nor.sv "${RTL_FILES[@]}" "$OUT/tb_top_rtl.sv" > "$OUT/build.log" 2>&1 ||
       { grep -E '%Error' "$OUT/build.log" | head -20; fail "RTL simulator build, see $OUT/build.log"; }
   fi
   exec "$PYTHON" tb/release/netlist_smoke.py --variant "$VARIANT" --binary "$OUT/obj/Vtb_top" --root "$OUT/runs" "${SMOKE_ARGS[@]}"

@@ -55,7 +55,7 @@ fi
 build() {
   verilator --binary --timing -O1 -CFLAGS -O1 -Wno-lint -Wno-style -Wno-ZERODLY \
     --top-module tb_top -Irtl/common "${DEFINES[@]}" "${@:3}" -Mdir "$OUT/$1" -j 3 \
-    tb/prims/*.v "${RTL[@]}" tb/top/tb_top.sv > "$OUT/$2" 2>&1
+    tb/prims/*.v tb/prims/spi_nor.sv "${RTL[@]}" tb/top/tb_top.sv > "$OUT/$2" 2>&1
 }
 build obj build.log &
 plain=$!

@@ -41,6 +41,12 @@ module tb_top;
   wire          loop_en;
   wire  [2:0]   loop_sel;
   wire  [2:0]   status_led;
+  wire          flash_cs_n;
+  wire          flash_mosi;
+  tri1          flash_miso;     // released by the flash while it is deselected
+  wire          flash_wp_n;
+  wire          flash_hold_n;
+  tri1          reload_n;       // open drain, pulled up on the board
 
 `ifdef VARIANT_B
   localparam string VARIANT_NAME = "B";
@@ -62,10 +68,39 @@ module tb_top;
     .log_fd, .dac_data, .dac_clk, .adc_enc, .loop_en, .loop_sel, .adc_a_data, .adc_b_data, .adc_or
   );
 
+  // CONFIGURATION FLASH
+  // The flash clock has no pin of its own, so it is taken from the USRMCLK model.
+  wire flash_sck = dut.u_usrmclk.mclk_pin;
+
+  spi_nor_model u_flash (
+    .cs_n(flash_cs_n), .sck(flash_sck), .mosi(flash_mosi), .miso(flash_miso),
+    .wp_n(flash_wp_n), .hold_n(flash_hold_n)
+  );
+
+  longint  flash_selects = 0;   // falling edges of flash_cs_n
+  realtime select_first = -1.0; // first fall since the last flashmark
+  realtime select_fall = -1.0;
+  realtime select_rise = -1.0;
+  realtime reload_fell = -1.0;
+
+  always @(negedge flash_cs_n) begin
+    flash_selects++;
+    if (select_first < 0.0) select_first = $realtime;
+    select_fall = $realtime;
+  end
+
+  always @(posedge flash_cs_n) select_rise = $realtime;
+
+  always @(reload_n) begin
+    if (reload_n === 1'b0 && reload_fell < 0.0) reload_fell = $realtime;
+    $fwrite(log_fd, "Q %0d %0d\n", fs($realtime), reload_n === 1'b0 ? 0 : 1);
+  end
+
   // CLOCKS
   // Edges are placed at start + n * half period, so rounding to the time
   // precision never accumulates into a frequency error.
   logic ref_running = 1'b1;
+  logic xtal_running = 1'b1;
 
   initial begin : gen_xtal
     realtime half, start;
@@ -73,11 +108,18 @@ module tb_top;
     #0;  // after the plusargs are read
     half = 20.0 / (1.0 + xtal_ppm * 1.0e-6);
     start = 3.0;
-    n = 0;
     forever begin
-      #(start + n * half - $realtime);
-      clk_25m = ~clk_25m;
-      n++;
+      if (!xtal_running) begin
+        clk_25m = 1'b0;
+        wait (xtal_running);
+        start = $realtime + 3.0;
+      end
+      n = 0;
+      while (xtal_running) begin
+        #(start + n * half - $realtime);
+        if (xtal_running) clk_25m = ~clk_25m;
+        n++;
+      end
     end
   end
 
@@ -349,6 +391,12 @@ module tb_top;
   wire          loop_en_b;
   wire  [2:0]   loop_sel_b;
   wire  [2:0]   status_led_b;
+  wire          flash_cs_n_b;
+  wire          flash_mosi_b;
+  tri1          flash_miso_b;
+  wire          flash_wp_n_b;
+  wire          flash_hold_n_b;
+  tri1          reload_n_b;
 
   awg_top #(.VARIANT(VARIANT_NAME)) dut2 (
     .clk_25m(clk_25m_b), .ref_10m, .dac_data(dac_data_b), .dac_clk(dac_clk_b),
@@ -356,7 +404,16 @@ module tb_top;
     .rgmii_rxc(rgmii_rxc_b), .rgmii_rx_ctl(rgmii_rx_ctl_b), .rgmii_rxd(rgmii_rxd_b),
     .rgmii_txc(rgmii_txc_b), .rgmii_tx_ctl(rgmii_tx_ctl_b), .rgmii_txd(rgmii_txd_b),
     .mdc(mdc_b), .mdio(mdio_b), .phy_rst_n(phy_rst_n_b), .trig_in(trig_in_b), .trig_out(trig_out_b),
-    .marker(marker_b), .loop_en(loop_en_b), .loop_sel(loop_sel_b), .status_led(status_led_b)
+    .marker(marker_b), .loop_en(loop_en_b), .loop_sel(loop_sel_b), .status_led(status_led_b),
+    .flash_cs_n(flash_cs_n_b), .flash_mosi(flash_mosi_b), .flash_miso(flash_miso_b),
+    .flash_wp_n(flash_wp_n_b), .flash_hold_n(flash_hold_n_b), .reload_n(reload_n_b)
+  );
+
+  wire flash_sck_b = dut2.u_usrmclk.mclk_pin;
+
+  spi_nor_model #(.NAME("flash2")) u_flash2 (
+    .cs_n(flash_cs_n_b), .sck(flash_sck_b), .mosi(flash_mosi_b), .miso(flash_miso_b),
+    .wp_n(flash_wp_n_b), .hold_n(flash_hold_n_b)
   );
 
   tb_phy #(.PPM_ARG("rx2_ppm"), .PPM_DEFAULT(70.0), .RXC_START(0.9), .TX_TAG("Y")) u_phy2 (
@@ -752,6 +809,72 @@ module tb_top;
           ref_running = (number != 0.0);
           $fwrite(log_fd, "F %0d %0d\n", fs($realtime), ref_running);
           reply($sformatf("ok %0d", fs($realtime)));
+        end
+
+        "xtal": begin
+          // xtal <1 run, 0 stop>
+          fields = $sscanf(line, "%s %f", op, number);
+          xtal_running = (number != 0.0);
+          $fwrite(log_fd, "C %0d %0d\n", fs($realtime), xtal_running);
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
+        "flash": begin
+          // flash: protocol errors, cut transfers, programs, erases, busy, remaining busy ns
+          // (-1 for a hang), selects, reload_n, the time it fell (-1 for never), the first
+          // select since flashmark, the last select and the last deselect (-1 for none)
+          reply($sformatf("ok %0d %0d %0d %0d %0d %0d %.3f %0d %0d %0d %0d %0d %0d", fs($realtime), u_flash.errors,
+                          u_flash.cuts, u_flash.programs, u_flash.erases, u_flash.busy,
+                          u_flash.busy ? (u_flash.hang ? -1.0 : u_flash.busy_end - $realtime) : 0.0,
+                          flash_selects, reload_n === 1'b0 ? 0 : 1,
+                          reload_fell < 0.0 ? -1 : fs(reload_fell), select_first < 0.0 ? -1 : fs(select_first),
+                          select_fall < 0.0 ? -1 : fs(select_fall), select_rise < 0.0 ? -1 : fs(select_rise)));
+        end
+
+        "flashmark": begin
+          select_first = -1.0;
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
+        "flashset": begin
+          // flashset <hang|cut|trace|deaf> <0|1>
+          fields = $sscanf(line, "%s %s %f", op, word, number);
+          case (word)
+            "hang":  u_flash.hang = (number != 0.0);
+            "cut":   u_flash.cut_allowed = (number != 0.0);
+            "trace": u_flash.trace = (number != 0.0);
+            "deaf":  u_flash.deaf = (number != 0.0);
+            default: $fatal(1, "tb_top: unknown flash setting %s", word);
+          endcase
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
+        "flashdump": begin
+          // flashdump <path>: every page that is not erased, a pending program or erase included
+          fields = $sscanf(line, "%s %s", op, word);
+          u_flash.dump(word);
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
+        "flashwait": begin
+          // flashwait <selects> <timeout ns> [1]: until flash_cs_n has fallen that many
+          // times, and with 1 until it has risen again
+          gap = 0.0;
+          fields = $sscanf(line, "%s %f %f %f", op, number, number2, gap);
+          deadline = $realtime + number2;
+          while (flash_selects < longint'(number) && $realtime < deadline) #(1.0);
+          if (gap != 0.0) while (flash_cs_n !== 1'b1 && $realtime < deadline) #(1.0);
+          reply($sformatf("%s %0d %0d", flash_selects >= longint'(number) && (gap == 0.0 || flash_cs_n === 1'b1)
+                          ? "ok" : "timeout", fs($realtime), flash_selects));
+        end
+
+        "reloadwait": begin
+          // reloadwait <timeout ns>: until reload_n is low
+          fields = $sscanf(line, "%s %f", op, number);
+          deadline = $realtime + number;
+          while (reload_n !== 1'b0 && $realtime < deadline) #(10.0);
+          reply($sformatf("%s %0d %0d", reload_n === 1'b0 ? "ok" : "timeout", fs($realtime),
+                          reload_fell < 0.0 ? -1 : fs(reload_fell)));
         end
 
         "log": begin
