@@ -56,7 +56,8 @@ synth-region-%:
 # The top level keeps the shell and the region as black boxes. The shell cell must carry
 # the parameters the shell netlist was built with, because they are dropped here.
 # BB is kept a black box too, because its simulation model folds the enable of the MDIO
-# pad to a constant. Synthesis then maps it to a TRELLIS_IO with its T input intact.
+# pad to a constant. Synthesis then maps the MDIO and reload_n pads to TRELLIS_IO cells
+# with their T inputs intact.
 TOP_READ = read_verilog -lib -specify +/ecp5/cells_sim.v; \
   $(SLANG) --top awg_top -G VARIANT=\"$*\" $(PRIMITIVES) \
   --blackboxed-module awg_shell --blackboxed-module awg_region_a --blackboxed-module awg_region_b \
@@ -75,7 +76,7 @@ top-%:
 	$(STAGE) top_$* --in $(ALL_RTL) $(CELLS_BB) $(CELLS_SIM) $(FLOW_DIR)/top_$*_unset.ys --out $(FLOW_DIR)/top_$*_bb.json -- \
 	  $(YOSYS) -q -l $(FLOW_DIR)/top_$*.log -p "$(TOP_READ); script $(FLOW_DIR)/top_$*_unset.ys; \
 	  synth_ecp5 -top awg_top -nowidelut -noiopad; \
-  select -assert-none t:\$$_TBUF_; select -assert-count 1 t:TRELLIS_IO; \
+  select -assert-none t:\$$_TBUF_; select -assert-count 2 t:TRELLIS_IO; \
 	  write_json $(FLOW_DIR)/top_$*_bb.json"
 
 assemble-%: synth-shell synth-region-% top-%

@@ -290,11 +290,14 @@ module awg_flash
     reload_accepted <= 1'b0;
     host_write      <= 1'b0;
 
+    if (por_ctrl) begin
+      flash_addr   <= '0;
+      flash_length <= '0;
+    end
+
     if (rst_ctrl || por_ctrl) begin
       read_pending <= 1'b0;
       unlocked     <= 1'b0;
-      flash_addr   <= '0;
-      flash_length <= '0;
     end else if (read_pending) begin
       read_wait <= read_wait + 2'd1;
       if (read_wait == 2'd2) begin
