@@ -412,3 +412,19 @@ LOCATE COMP "mdio" SITE "L3";
 IOBUF PORT "mdio" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=UP;
 LOCATE COMP "phy_rst_n" SITE "N3";
 IOBUF PORT "phy_rst_n" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
+
+# CONFIGURATION FLASH (clk_ctrl)
+# Master SPI pins of bank 8. MCLK has no entry, USRMCLK drives it. MASTER_SPI_PORT stays at its
+# default (DISABLE), because with ENABLE the port keeps the pins and USRMCLK cannot drive MCLK.
+LOCATE COMP "flash_cs_n" SITE "AA2";
+IOBUF PORT "flash_cs_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+LOCATE COMP "flash_mosi" SITE "AE2";
+IOBUF PORT "flash_mosi" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+LOCATE COMP "flash_miso" SITE "AD2";
+IOBUF PORT "flash_miso" IO_TYPE=LVCMOS33 PULLMODE=UP;
+LOCATE COMP "flash_wp_n" SITE "AF2";
+IOBUF PORT "flash_wp_n" IO_TYPE=LVCMOS33 SLEWRATE=SLOW;
+LOCATE COMP "flash_hold_n" SITE "AE1";
+IOBUF PORT "flash_hold_n" IO_TYPE=LVCMOS33 SLEWRATE=SLOW;
+LOCATE COMP "reload_n" SITE "AA1";
+IOBUF PORT "reload_n" IO_TYPE=LVCMOS33 OPENDRAIN=ON SLEWRATE=SLOW;

@@ -1,7 +1,7 @@
 Pins, clocks and floorplan
 ==========================
 
-The AWG uses 188 of the 259 user pins of the LFE5U-85F-7 in CABGA554. The converters sit in the 3.3 V banks on the top and right edges, and the PHY, trigger, markers and board controls sit in bank 6, the 2.5 V bank on the lower left beside the shell. Every port bit of ``awg_top`` has one row in ``doc/pins.csv`` (port, bit, pin, bank, standard, direction), and ``constraints/awg.lpf`` places it. The clocks and PLL settings are in ``doc/clocks.csv``. ``scripts/check_constraints.py`` holds the three files, the ports of ``awg_top`` and the PLL parameters in ``rtl/top/awg_top.sv`` against each other and against the Trellis device database (``make check-constraints``).
+The AWG uses 194 of the 259 user pins of the LFE5U-85F-7 in CABGA554. The converters sit in the 3.3 V banks on the top and right edges, and the PHY, trigger, markers and board controls sit in bank 6, the 2.5 V bank on the lower left beside the shell. The configuration flash keeps the master SPI pins of bank 8, from which the device configures. Every port bit of ``awg_top`` has one row in ``doc/pins.csv`` (port, bit, pin, bank, standard, direction), and ``constraints/awg.lpf`` places it. The clocks and PLL settings are in ``doc/clocks.csv``. ``scripts/check_constraints.py`` holds the three files, the ports of ``awg_top`` and the PLL parameters in ``rtl/top/awg_top.sv`` against each other and against the Trellis device database (``make check-constraints``).
 
 Banks
 -----
@@ -57,8 +57,14 @@ Banks
      - 25 MHz crystal
      - 1
      - 32
+   * - 8
+     - 3.3 V
+     - bottom left
+     - configuration flash, reload line
+     - 6
+     - 13
 
-Banks 5 and 8 carry no user signals. The counts match the board plan exactly, so bank 0 and bank 3 have no spare pin.
+Bank 5 carries no user signals. The counts match the board plan exactly, so bank 0 and bank 3 have no spare pin.
 
 - Bank 1 keeps its six PCLK pins (E13 to C14), the URC PLL input pair (A24, A25) and the pair beside it (A23, B23) free. Bank 2 keeps its URC PLL input pair (C25, C26) and bank 4 the pair AA22, AA23.
 - Lane 7 is split because the right edge has 48 pins in bank 3. Its three low bits sit at the bottom of bank 3 (W26, W25, W24) next to the bank 4 corner.
@@ -156,6 +162,47 @@ Bank 6 and bank 7
 
 An LVDS port is one bit in ``awg_top``. Its LPF entry names only the P pin with ``IO_TYPE=LVDS``, and nextpnr takes the B pin of the same pair for the N side. The check script reserves that B pin.
 
+Bank 8
+------
+
+The flash stays on the pins that the device configures from, and ``scripts/check_constraints.py`` ties each flash port to its configuration function in the Trellis database and all six to bank 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Pin
+     - Configuration function
+     - Note
+   * - ``flash_cs_n``
+     - AA2
+     - CSSPIN
+     -
+   * - ``flash_mosi``
+     - AE2
+     - D0/MOSI
+     -
+   * - ``flash_miso``
+     - AD2
+     - D1/MISO
+     - weak pull-up on
+   * - ``flash_wp_n``
+     - AF2
+     - D2
+     - driven high
+   * - ``flash_hold_n``
+     - AE1
+     - D3
+     - driven high
+   * - ``reload_n``
+     - AA1
+     - D7
+     - ``OPENDRAIN=ON``, wired to ``PROGRAMN`` on the board
+
+The flash clock leaves on the dedicated ``MCLK`` pin, which is not a user pin and has no LPF entry. After configuration only the ``USRMCLK`` primitive reaches it, and ``awg_top`` instantiates one with ``USRMCLKTS`` tied low so that MCLK is always driven. The check script fails when the instance is missing or its tristate input is not tied low.
+
+nextpnr places user I/O on these pins without a special setting. A small design with the six ports, a ``USRMCLK`` and these constraints was placed, routed and packed with no warning, and ``ecppack`` needs no option for them. The LPF has no ``SYSCONFIG`` line, because ``MASTER_SPI_PORT`` must stay at its default (``DISABLE``). With ``ENABLE`` the pins stay with the configuration port after wake-up and nextpnr warns that ``USRMCLK`` will not function. Bank 8 also carries the configuration reads at power-on, so its VCCIO matches the 3.3 V flash and every user pin of the bank is LVCMOS33.
+
 I/O cells
 ---------
 
@@ -212,6 +259,14 @@ Every fast pin has its register in the I/O cell, so its timing does not depend o
      - BB
      - none
      - T = not ``mdio_oe``
+   * - ``flash_cs_n``, ``flash_mosi``, ``flash_miso``, ``flash_wp_n``, ``flash_hold_n``
+     - none
+     - ``clk_ctrl``
+     - fabric flip-flops of ``awg_flash``, timed from the routed SDF
+   * - ``reload_n``
+     - BB
+     - none
+     - I = 0, T = not ``reload_drive``
 
 We capture ADC data on Q0 of an input DDR cell rather than in a fabric register. nextpnr does not move a fabric flip-flop into the I/O cell, so a fabric register could land anywhere, and the ADC bank is far from the shell. With the input DDR cell the pad-to-register delay is fixed, and the shell adds the second register at its edge. The ADC parts are assumed to sample at the rising edge of their encode pin and to show each sample on their data pins seven encode periods later, changing 3 ns after an encode rising edge (assumed part figures).
 

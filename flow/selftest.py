@@ -70,6 +70,26 @@ with tempfile.TemporaryDirectory() as scratch:
     volt_lpf = planted(scratch, "volt.lpf", lpf, r'"marker\[0\]" IO_TYPE=LVCMOS25', '"marker[0]" IO_TYPE=LVCMOS33')
     volt_pins = planted(scratch, "volt.csv", pins, r"marker,0,(\w+),6,LVCMOS25", r"marker,0,\1,6,LVCMOS33")
     expect("3.3 V standard in bank 6 is caught", [check, "--lpf", volt_lpf, "--pins", volt_pins], False, "VCCIO")
+    bank_lpf = planted(scratch, "bank.lpf", lpf, r'"reload_n" SITE "AA1";\nIOBUF PORT "reload_n" IO_TYPE=LVCMOS33',
+                       '"reload_n" SITE "V3";\nIOBUF PORT "reload_n" IO_TYPE=LVCMOS25')
+    bank_pins = planted(scratch, "bank.csv", pins, r"reload_n,,AA1,8,LVCMOS33", "reload_n,,V3,6,LVCMOS25")
+    expect("reload line outside bank 8 is caught", [check, "--lpf", bank_lpf, "--pins", bank_pins], False,
+           "configuration flash is on bank 8")
+    mosi_lpf = planted(scratch, "mosi.lpf", lpf, r'"flash_mosi" SITE "AE2"', '"flash_mosi" SITE "AB1"')
+    mosi_pins = planted(scratch, "mosi.csv", pins, r"flash_mosi,,AE2,", "flash_mosi,,AB1,")
+    expect("flash data out off the MOSI pin is caught", [check, "--lpf", mosi_lpf, "--pins", mosi_pins], False,
+           "not the MOSI pin")
+    miso_lpf = planted(scratch, "miso.lpf", lpf, r'"flash_miso" IO_TYPE=LVCMOS33', '"flash_miso" IO_TYPE=LVCMOS25')
+    miso_pins = planted(scratch, "miso.csv", pins, r"flash_miso,,AD2,8,LVCMOS33", "flash_miso,,AD2,8,LVCMOS25")
+    expect("2.5 V standard on a flash pin is caught", [check, "--lpf", miso_lpf, "--pins", miso_pins], False,
+           "bank 8 is at 3.3 V")
+    stated = planted(scratch, "stated.csv", pins, r"flash_cs_n,,AA2,8,", "flash_cs_n,,AA2,6,")
+    expect("flash pin with the wrong bank in pins.csv is caught", [check, "--pins", stated], False,
+           "in bank 8, pins.csv states 6")
+    no_usrmclk = planted(scratch, "no_usrmclk.sv", top, r"USRMCLK(\s+)u_usrmclk", r"USRMCLX\1u_usrmclk")
+    expect("missing USRMCLK is caught", [check, "--top", no_usrmclk], False, "0 USRMCLK instances")
+    tristate = planted(scratch, "tristate.sv", top, r"\.USRMCLKTS(\s*)\(1'b0\)", r".USRMCLKTS\1(1'b1)")
+    expect("MCLK left in high impedance is caught", [check, "--top", tristate], False, "USRMCLKTS")
     junk = Path(scratch) / "junk.lpf"
     junk.write_text(lpf + "BLOCK ASYNCPATHS;\n")
     expect("unknown LPF line is caught", [check, "--lpf", junk], False, "unparsed")

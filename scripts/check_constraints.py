@@ -13,8 +13,12 @@ DEVICE = "LFE5U-85F"
 PACKAGE = "CABGA554"
 
 STANDARD_VOLTS = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVDS": 2.5}
-BANK_VOLTS = {0: 3.3, 1: 3.3, 2: 3.3, 3: 3.3, 4: 3.3, 6: 2.5, 7: 2.5}
+BANK_VOLTS = {0: 3.3, 1: 3.3, 2: 3.3, 3: 3.3, 4: 3.3, 6: 2.5, 7: 2.5, 8: 3.3}
 LVDS_OUTPUT_BANKS = {2, 3, 6, 7}  # true LVDS drivers sit on the left and right edges only
+# The flash stays on the pins the device configures from, so every one is tied to its function.
+CONFIG_BANK = 8
+CONFIG_PINS = {"flash_cs_n": "CSSPIN", "flash_mosi": "MOSI", "flash_miso": "MISO", "flash_wp_n": "D2",
+               "flash_hold_n": "D3", "reload_n": None}
 PLL_CORNER = {"EHXPLL_LL": "LLC", "EHXPLL_UL": "ULC", "EHXPLL_LR": "LRC", "EHXPLL_UR": "URC"}
 PFD_RANGE = (3.125, 400.0)
 VCO_RANGE = (400.0, 800.0)
@@ -215,6 +219,16 @@ def check_pins(ports, pin_rows, locates, buffers, device):
                 fail(f"pin {name} used by both {used[name]} and {key}")
             used[name] = key
 
+    for port, function in CONFIG_PINS.items():
+        row = planned.get(port)
+        if row is None or row["pin"] not in device:
+            continue
+        site = device[row["pin"]]
+        if site["bank"] != CONFIG_BANK:
+            fail(f"{port}: pin {row['pin']} is in bank {site['bank']}, the configuration flash is on bank {CONFIG_BANK}")
+        elif function is not None and function not in site["function"].split("/"):
+            fail(f"{port}: pin {row['pin']} is {site['function'] or 'general I/O'}, not the {function} pin")
+
     volts_by_bank = {}
     for key, row in planned.items():
         if row["pin"] not in device:
@@ -362,6 +376,24 @@ def check_clock_source(row, instance, by_net, planned, device):
         fail(f"{where}: phase is {phase:g} degrees by CPHASE/FPHASE, clocks.csv states {row['phase_deg']}")
 
 
+# FLASH CLOCK
+
+def check_flash_clock(source_text, locates):
+    instances = re.findall(r"\bUSRMCLK\s+(\w+)\s*\((.*?)\);", source_text, re.S)
+    if len(instances) != 1:
+        fail(f"awg_top has {len(instances)} USRMCLK instances, the flash clock needs exactly one")
+        return
+    name, body = instances[0]
+    connections = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", body))
+    if connections.get("USRMCLKTS") != "1'b0":
+        fail(f"{name}: USRMCLKTS is '{connections.get('USRMCLKTS')}', it must be tied to 1'b0 to drive MCLK")
+    if not connections.get("USRMCLKI"):
+        fail(f"{name}: USRMCLKI is not connected")
+    for key in locates:
+        if key.lower() in ("mclk", "flash_clk", "flash_sck"):
+            fail(f"LPF places {key}, but the flash clock reaches MCLK only through USRMCLK")
+
+
 # MAIN
 
 def read_csv(path, columns):
@@ -395,6 +427,7 @@ def main():
         device = load_device()
         planned, used = check_pins(ports, pin_rows, locates, buffers, device)
         check_clocks(clock_rows, frequencies, source_text, planned, device)
+        check_flash_clock(source_text, locates)
     except (CheckError, OSError, ValueError) as problem:
         print(f"check_constraints: FAIL: {problem}", file=sys.stderr)
         return 1
