@@ -60,6 +60,9 @@ Results
    * - Reference and crystal
      - all PLL input limits met
      - assumed source figures
+   * - Configuration flash
+     - MOSI hold 8.805 ns, MISO setup 14.370 ns, MISO hold 6.935 ns
+     - USRMCLK to MCLK within 1 to 8 ns (assumed), flash output valid 7 ns after the falling clock
 
 The two variants give the same figures to the picosecond on every fast pin, because the I/O cells, the PLLs and the clock routing belong to the locked shell. Only the fabric-driven pins differ, MDC and MDIO by up to 0.53 ns and the loopback switches by 0.09 ns.
 
@@ -943,6 +946,105 @@ The 10 MHz reference (W2) and the 25 MHz crystal (C2) enter on the dedicated PLL
 
 .. end clocks
 
+Configuration flash
+-------------------
+
+The flash port runs in ``clk_ctrl`` from fabric flip-flops of ``awg_flash_spi``, so its delays depend on placement like those of MDIO. MCLK is a register toggled every cycle, so the flash clock has a 40 ns period and rises one ``clk_ctrl`` cycle after the edge that lowers chip select or changes MOSI. MOSI changes on the edge that drives MCLK low, which gives the flash one cycle of setup and one of hold. The flash shifts MISO out after the falling edge of MCLK, and ``miso_q`` takes the pin on the edge that drives MCLK low at the end of the bit, two cycles (a full flash clock period) after the edge that drove it low. The next bit leaves the flash only after that edge's own falling MCLK, so the hold margin is the whole clock path out and the data path back.
+
+MCLK has no pad cell. The flip-flop drives the ``PADDO`` input of ``USRMCLK`` (nextpnr's name for ``USRMCLKI``), and the SDF ends there. Neither nextpnr nor Trellis gives the delay from ``USRMCLK`` to the MCLK pin, so it is assumed at 1 to 8 ns. The tightest margins say how much it may be instead. The MOSI hold margin of 8.805 ns (B) allows up to 16.8 ns, and the MISO setup margin of 14.370 ns allows up to 22.4 ns. A slower part moves the same margins, and the self-test shows that an output valid time of 30 ns makes the MISO setup negative.
+
+These figures come from the CI runs ``ci_A`` and ``ci_B`` (seed 1, no shell lock) of the first netlist with the flash controller, because the release runs above predate it. The flash budget is rewritten on its own with::
+
+    python3 scripts/io_timing.py build/flow/ci_A build/flow/ci_B --update doc/io_budgets.rst --blocks flash,assumed
+
+.. begin flash
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - ci_A
+     - ci_B
+     - Source
+   * - clk_ctrl flip-flop to USRMCLK input, min
+     - 2.437
+     - 4.184
+     - SDF and Trellis
+   * - clk_ctrl flip-flop to USRMCLK input, max
+     - 3.006
+     - 5.146
+     - SDF and Trellis
+   * - clk_ctrl flip-flop to flash_mosi pad, min
+     - 4.584
+     - 5.351
+     - SDF and Trellis
+   * - clk_ctrl flip-flop to flash_mosi pad, max
+     - 5.743
+     - 6.654
+     - SDF and Trellis
+   * - clk_ctrl flip-flop to flash_cs_n pad, min
+     - 4.338
+     - 5.195
+     - SDF and Trellis
+   * - clk_ctrl flip-flop to flash_cs_n pad, max
+     - 5.439
+     - 6.491
+     - SDF and Trellis
+   * - flash_miso pad to capture flip-flop, min
+     - 3.666
+     - 3.869
+     - SDF and Trellis
+   * - flash_miso pad to capture flip-flop, max
+     - 4.368
+     - 4.584
+     - SDF and Trellis
+   * - capture flip-flop setup
+     - 0.000
+     - 0.000
+     - routed SDF
+   * - capture flip-flop hold
+     - 0.268
+     - 0.268
+     - routed SDF
+   * - clk_ctrl period
+     - 20.000
+     - 20.000
+     - RTL and clocks
+   * - MOSI setup at the flash, 1 cycle
+     - 20.000 + 3.537 - 5.743 - 0.400 - 0.100 - 2.000 = 15.294
+     - 20.000 + 5.284 - 6.654 - 0.400 - 0.100 - 2.000 = 16.130
+     - margin
+   * - MOSI hold at the flash, 1 cycle
+     - 20.000 + 4.584 + 0.100 - 11.406 - 0.100 - 3.000 = 10.178
+     - 20.000 + 5.351 + 0.100 - 13.546 - 0.100 - 3.000 = 8.805
+     - margin
+   * - chip select setup to the first MCLK rise, 1 cycle
+     - 20.000 + 3.537 - 5.439 - 0.400 - 0.100 - 5.000 = 12.598
+     - 20.000 + 5.284 - 6.491 - 0.400 - 0.100 - 5.000 = 13.293
+     - margin
+   * - chip select hold after the last MCLK rise, 2 cycles
+     - 40.000 + 4.338 + 0.100 - 11.406 - 0.100 - 5.000 = 27.932
+     - 40.000 + 5.195 + 0.100 - 13.546 - 0.100 - 5.000 = 26.649
+     - margin
+   * - chip select high between transfers, 4 cycles
+     - 80.000 - 1.101 - 50.000 = 28.899
+     - 80.000 - 1.296 - 50.000 = 28.704
+     - margin
+   * - MCLK below the read clock limit (MHz)
+     - 50.000 - 25.000 = 25.000
+     - 50.000 - 25.000 = 25.000
+     - margin
+   * - MISO setup, taken 2 cycles after MCLK fell
+     - 40.000 - 11.406 - 7.000 - 0.400 - 4.368 - 0.000 - 0.100 = 16.726
+     - 40.000 - 13.546 - 7.000 - 0.400 - 4.584 - 0.000 - 0.100 = 14.370
+     - margin
+   * - MISO hold, next MCLK fall on the capture edge
+     - 3.537 + 0.000 + 0.100 + 3.666 - 0.268 - 0.100 = 6.935
+     - 5.284 + 0.000 + 0.100 + 3.869 - 0.268 - 0.100 = 8.885
+     - margin
+
+.. end flash
+
 Assumed figures
 ---------------
 
@@ -1067,6 +1169,42 @@ Every figure below is assumed, in ns unless its basis gives another unit, and no
    * - ``crystal_duty``
      - 45
      - 25 MHz CMOS crystal oscillator, worst duty cycle, %
+   * - ``usrmclk_min``
+     - 1
+     - USRMCLK input to the MCLK pad, minimum, estimate without a data sheet figure
+   * - ``usrmclk_max``
+     - 8
+     - USRMCLK input to the MCLK pad, maximum, estimate without a data sheet figure
+   * - ``flash_tv``
+     - 7
+     - flash clock low to output valid at 30 pF, maximum (part figure of doc/interface.rst)
+   * - ``flash_tho``
+     - 0
+     - flash output hold after clock low, minimum (part figure of doc/interface.rst)
+   * - ``flash_tsu``
+     - 2
+     - flash data in setup to clock rising, 128 Mbit serial NOR
+   * - ``flash_th``
+     - 3
+     - flash data in hold after clock rising, the same part
+   * - ``flash_tcss``
+     - 5
+     - flash chip select active setup to the first clock rising, the same part
+   * - ``flash_tcsh``
+     - 5
+     - flash chip select active hold after the last clock rising, the same part
+   * - ``flash_tshsl``
+     - 50
+     - flash chip select high between commands, after a program or erase, the same part
+   * - ``flash_read_mhz``
+     - 50
+     - flash clock for the read data command (0x03), maximum, MHz (doc/interface.rst)
+   * - ``flash_trace_min``
+     - 0.1
+     - FPGA to flash trace, one way, 15 mm of FR-4
+   * - ``flash_trace_max``
+     - 0.4
+     - FPGA to flash trace, one way, 60 mm of FR-4
    * - ``lvds_pulse_distortion``
      - 1
      - pulse-width distortion of the LVDS receiver and driver of one repeating slave, estimate without a data sheet figure
@@ -1081,4 +1219,5 @@ Gaps
 - The DELAYF step of 25 ps is assumed, and the delay of the cell at 0 taps is the 0.1 ns route that nextpnr gives it.
 - The capture cycles of the ADC and trigger follow the cell models in ``tb/prims``. A different latency in the silicon's input DDR cell would move the ADC capture by one ``clk_sample`` cycle, to 8 ns after the encode edge, where it falls inside the data change.
 - Trellis gives one setup and hold for the input DDR cell, against the rising edge. We apply it to the falling-edge capture (Q1) as well.
-- No budget covers ``phy_rst_n`` and ``status_led``, which are static.
+- No budget covers ``phy_rst_n``, ``status_led``, ``flash_wp_n``, ``flash_hold_n`` and ``reload_n``, which are static or, for ``reload_n``, fall once before a configuration.
+- The delay of ``USRMCLK`` to the MCLK pin is assumed, and the flash figures are those of a typical 128 Mbit serial NOR part, to be confirmed against the fitted part.

@@ -353,6 +353,16 @@ class Design:
         steps = steps + [(f"{key} {pad_arc} -> pad", "trellis", *self.pio(key, pad_arc, "PAD"))]
         return {"steps": steps, "delay": total(steps), "register": register, "clock": self.clock(register)}
 
+    def flash_clock(self):
+        # MCLK has no pad cell. The register reaches the pin through USRMCLK, whose own delay
+        # neither nextpnr nor Trellis gives, so the path here ends at its input. nextpnr renames
+        # the inputs USRMCLKI and USRMCLKTS to PADDO and PADDT.
+        cells = sorted(name for name, cell in self.cells.items() if cell["type"] == "USRMCLK")
+        if len(cells) != 1:
+            raise IoTimingError(f"{self.run}: {len(cells)} USRMCLK cells, the flash clock needs one")
+        steps, register = self.from_register(cells[0], "PADDO")
+        return {"steps": steps, "delay": total(steps), "register": register, "clock": self.clock(register)}
+
     def input_fabric(self, key):
         io = self.io[key]
         loads = [(sink, delay) for sink, delay in self.sdf.loads.get((io["cell"], "O"), [])
@@ -430,6 +440,18 @@ ASSUMED = {
     "reference_duty": (45.0, "squared 10 MHz lab reference, worst duty cycle, %"),
     "crystal_jitter": (0.05, "25 MHz CMOS crystal oscillator, period jitter p-p"),
     "crystal_duty": (45.0, "25 MHz CMOS crystal oscillator, worst duty cycle, %"),
+    "usrmclk_min": (1.0, "USRMCLK input to the MCLK pad, minimum, estimate without a data sheet figure"),
+    "usrmclk_max": (8.0, "USRMCLK input to the MCLK pad, maximum, estimate without a data sheet figure"),
+    "flash_tv": (7.0, "flash clock low to output valid at 30 pF, maximum (part figure of doc/interface.rst)"),
+    "flash_tho": (0.0, "flash output hold after clock low, minimum (part figure of doc/interface.rst)"),
+    "flash_tsu": (2.0, "flash data in setup to clock rising, 128 Mbit serial NOR"),
+    "flash_th": (3.0, "flash data in hold after clock rising, the same part"),
+    "flash_tcss": (5.0, "flash chip select active setup to the first clock rising, the same part"),
+    "flash_tcsh": (5.0, "flash chip select active hold after the last clock rising, the same part"),
+    "flash_tshsl": (50.0, "flash chip select high between commands, after a program or erase, the same part"),
+    "flash_read_mhz": (50.0, "flash clock for the read data command (0x03), maximum, MHz (doc/interface.rst)"),
+    "flash_trace_min": (0.1, "FPGA to flash trace, one way, 15 mm of FR-4"),
+    "flash_trace_max": (0.4, "FPGA to flash trace, one way, 60 mm of FR-4"),
     "lvds_pulse_distortion": (1.0, "pulse-width distortion of the LVDS receiver and driver of one repeating slave, estimate without a data sheet figure"),
 }
 
@@ -855,6 +877,63 @@ def references(design):
     return budget
 
 
+def flash(design):
+    budget = Budget("flash", "Configuration flash")
+    clock = design.flash_clock()
+    mosi = design.output_fabric("flash_mosi")
+    select = design.output_fabric("flash_cs_n")
+    miso = design.input_fabric("flash_miso")
+    roots = {path["clock"]["root"] for path in (clock, mosi, select, miso)}
+    if len(roots) != 1:
+        raise IoTimingError(f"{design.run}: the flash registers are clocked from {sorted(roots)}")
+    cycle = 1000.0 / clock_mhz("clk_ctrl")
+    figures = {"cycle": cycle, "clock": ns(clock["delay"]), "mosi": ns(mosi["delay"]),
+               "select": ns(select["delay"]), "miso": ns(miso["delay"]),
+               "setup": miso["setup"] / 1000, "hold": miso["hold"] / 1000}
+    budget.figure("clk_ctrl flip-flop to USRMCLK input, min", figures["clock"][0], "fpga")
+    budget.figure("clk_ctrl flip-flop to USRMCLK input, max", figures["clock"][1], "fpga")
+    budget.figure("clk_ctrl flip-flop to flash_mosi pad, min", figures["mosi"][0], "fpga")
+    budget.figure("clk_ctrl flip-flop to flash_mosi pad, max", figures["mosi"][1], "fpga")
+    budget.figure("clk_ctrl flip-flop to flash_cs_n pad, min", figures["select"][0], "fpga")
+    budget.figure("clk_ctrl flip-flop to flash_cs_n pad, max", figures["select"][1], "fpga")
+    budget.figure("flash_miso pad to capture flip-flop, min", figures["miso"][0], "fpga")
+    budget.figure("flash_miso pad to capture flip-flop, max", figures["miso"][1], "fpga")
+    budget.figure("capture flip-flop setup", figures["setup"], "sdf")
+    budget.figure("capture flip-flop hold", figures["hold"], "sdf")
+    budget.figure("clk_ctrl period", cycle, "rtl")
+    flash_margins(budget, figures, {name: assumed(name) for name in ASSUMED})
+    return budget
+
+
+def flash_margins(budget, figures, part):
+    # MCLK is a clk_ctrl register toggled every cycle, so it rises one cycle after the edge
+    # that launches MOSI or lowers chip select. MISO leaves the flash after the falling edge
+    # and is taken two cycles (a full flash clock period) after the edge that drove it low.
+    cycle = figures["cycle"]
+    clock_min = figures["clock"][0] + part["usrmclk_min"] + part["flash_trace_min"]
+    clock_max = figures["clock"][1] + part["usrmclk_max"] + part["flash_trace_max"]
+    trace_min, trace_max = part["flash_trace_min"], part["flash_trace_max"]
+    unc = part["clock_uncertainty"]
+    budget.margin("MOSI setup at the flash, 1 cycle", [
+        (1, cycle), (1, clock_min), (-1, figures["mosi"][1]), (-1, trace_max), (-1, unc), (-1, part["flash_tsu"])])
+    budget.margin("MOSI hold at the flash, 1 cycle", [
+        (1, cycle), (1, figures["mosi"][0]), (1, trace_min), (-1, clock_max), (-1, unc), (-1, part["flash_th"])])
+    budget.margin("chip select setup to the first MCLK rise, 1 cycle", [
+        (1, cycle), (1, clock_min), (-1, figures["select"][1]), (-1, trace_max), (-1, unc), (-1, part["flash_tcss"])])
+    budget.margin("chip select hold after the last MCLK rise, 2 cycles", [
+        (1, 2 * cycle), (1, figures["select"][0]), (1, trace_min), (-1, clock_max), (-1, unc),
+        (-1, part["flash_tcsh"])])
+    budget.margin("chip select high between transfers, 4 cycles", [
+        (1, 4 * cycle), (-1, figures["select"][1] - figures["select"][0]), (-1, part["flash_tshsl"])])
+    budget.margin("MCLK below the read clock limit (MHz)", [(1, part["flash_read_mhz"]), (-1, 500.0 / cycle)])
+    budget.margin("MISO setup, taken 2 cycles after MCLK fell", [
+        (1, 2 * cycle), (-1, clock_max), (-1, part["flash_tv"]), (-1, trace_max), (-1, figures["miso"][1]),
+        (-1, figures["setup"]), (-1, unc)])
+    budget.margin("MISO hold, next MCLK fall on the capture edge", [
+        (1, clock_min), (1, part["flash_tho"]), (1, trace_min), (1, figures["miso"][0]), (-1, figures["hold"]),
+        (-1, unc)])
+
+
 def clock_mhz(net):
     path = ROOT / "doc" / "clocks.csv"
     with open(path, newline="") as handle:
@@ -864,7 +943,7 @@ def clock_mhz(net):
     raise IoTimingError(f"{path}: no clock {net}")
 
 
-BUDGETS = (rgmii_receive, rgmii_transmit, mdio, dac, adc, trigger, markers, references)
+BUDGETS = (rgmii_receive, rgmii_transmit, mdio, dac, adc, trigger, markers, references, flash)
 
 
 # OUTPUT
@@ -952,9 +1031,10 @@ def assumed_table():
     return "\n".join(out + ["", ".. end assumed"]) + "\n"
 
 
-def update_document(path, generated):
+def update_document(path, generated, only=None):
     # Replaces every block between ".. begin NAME" and ".. end NAME" with the new one, and fails
     # when a block of the output has no place in the document or the document has a stale one.
+    # With only, just those blocks are replaced and the others keep the runs they came from.
     blocks = dict(re.findall(r"^\.\. begin (\w+)\n(.*?)^\.\. end \1$", generated, re.S | re.M))
     text = Path(path).read_text() if Path(path).is_file() else None
     if text is None:
@@ -962,6 +1042,11 @@ def update_document(path, generated):
     found = set(re.findall(r"^\.\. begin (\w+)$", text, re.M))
     if found != set(blocks):
         raise IoTimingError(f"{path}: generated blocks {sorted(found)} do not match {sorted(blocks)}")
+    if only:
+        unknown = sorted(set(only) - set(blocks))
+        if unknown:
+            raise IoTimingError(f"{path}: no generated block {', '.join(unknown)}")
+        blocks = {name: body for name, body in blocks.items() if name in only}
     for name, body in blocks.items():
         text = re.sub(rf"^\.\. begin {name}\n.*?^\.\. end {name}$",
                       lambda match, name=name, body=body: f".. begin {name}\n{body}.. end {name}", text,
@@ -1008,9 +1093,32 @@ def self_test():
         wrong += [f"{label} ({window} ns setup and hold): {margins.get(label)} instead of {value}"
                   for label, value in values.items()
                   if margins.get(label) is None or abs(margins[label] - value) > 1e-9]
+
+    # Flash port with hand figures: USRMCLK path 1 to 2 ns, MOSI and chip select 4 to 5 ns,
+    # MISO in 3 to 4 ns, then a part whose output is valid only 30 ns after the clock.
+    figures = {"cycle": 20.0, "clock": (1.0, 2.0), "mosi": (4.0, 5.0), "select": (4.0, 5.0), "miso": (3.0, 4.0),
+               "setup": 0.0, "hold": 0.3}
+    part = {name: value for name, (value, _) in ASSUMED.items()}
+    flash_expected = {
+        "MOSI setup at the flash, 1 cycle": 14.6, "MOSI hold at the flash, 1 cycle": 10.6,
+        "chip select setup to the first MCLK rise, 1 cycle": 11.6,
+        "chip select hold after the last MCLK rise, 2 cycles": 28.6,
+        "chip select high between transfers, 4 cycles": 29.0, "MCLK below the read clock limit (MHz)": 25.0,
+        "MISO setup, taken 2 cycles after MCLK fell": 18.1, "MISO hold, next MCLK fall on the capture edge": 4.8,
+    }
+    for tv, values in ((part["flash_tv"], flash_expected),
+                       (30.0, {"MISO setup, taken 2 cycles after MCLK fell": -4.9})):
+        budget = Budget("flash", "Configuration flash")
+        flash_margins(budget, figures, dict(part, flash_tv=tv))
+        margins = {margin["label"]: margin for margin in budget.margins}
+        for label, value in values.items():
+            found = margins.get(label)
+            if found is None or abs(found["value"] - value) > 1e-9 or found["negative"] != (value < 0):
+                wrong.append(f"flash {label} (tV {tv} ns): {found and found['value']} instead of {value}")
     if wrong:
         raise IoTimingError("self-test: " + "; ".join(wrong))
-    print(f"io_timing self-test: {sum(len(values) for values in expected.values())} feedback margins as expected")
+    print(f"io_timing self-test: {sum(len(values) for values in expected.values())} feedback margins and "
+          f"{len(flash_expected) + 1} flash margins as expected, the 30 ns flash output flagged negative")
 
 
 def main():
@@ -1030,6 +1138,7 @@ def main():
     parser.add_argument("--json", help="write the figures and margins here")
     parser.add_argument("--rst", help="write the budget tables as reStructuredText here")
     parser.add_argument("--update", help="replace the generated tables in this document")
+    parser.add_argument("--blocks", help="comma-separated names of the only tables to replace with --update")
     args = parser.parse_args()
 
     try:
@@ -1046,7 +1155,7 @@ def main():
         if args.rst:
             Path(args.rst).write_text(generated)
         if args.update:
-            update_document(args.update, generated)
+            update_document(args.update, generated, args.blocks.split(",") if args.blocks else None)
     except IoTimingError as error:
         print(f"io_timing: {error}", file=sys.stderr)
         return 2
