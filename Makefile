@@ -90,13 +90,21 @@ crossings-netlist: assemble-A
 	  --pack-only --write $(FLOW_DIR)/packed_A.json --log $(FLOW_DIR)/packed_A.log --quiet
 	$(PYTHON) scripts/crossings.py --netlist $(FLOW_DIR)/packed_A.json --out build/cdc/packed_A
 
+# The cases hold none of the design's held registers, so they take their own lists.
 CROSSING_CASE = $(PYTHON) scripts/crossings.py tests/cases/crossings/$(1) --clocks tests/cases/crossings/clocks.csv \
-  --pins tests/cases/crossings/pins.csv --out build/cdc/cases/$(1)
+  --pins tests/cases/crossings/pins.csv --held tests/cases/crossings/held_none.csv --out build/cdc/cases/$(1)
+
+HELD_CASE = $(PYTHON) scripts/crossings.py tests/cases/crossings/$(1) --clocks tests/cases/crossings/clocks.csv \
+  --pins tests/cases/crossings/pins.csv --held tests/cases/crossings/$(2) --out build/cdc/cases/$(1)_$(basename $(2))
 
 crossings-selftest:
 	$(call CROSSING_CASE,gray_good)
 	for case in single_flop gray_skew sdf_unparsed; do \
 	  if $(call CROSSING_CASE,$$case); then echo "crossings-selftest: $$case passed"; exit 1; fi; \
+	done
+	$(call HELD_CASE,held_good,held.csv)
+	for case in held_unlisted:held.csv held_enable:held.csv held_good:held_extra.csv held_good:held_none.csv; do \
+	  if $(call HELD_CASE,$${case%%:*},$${case##*:}); then echo "crossings-selftest: $$case passed"; exit 1; fi; \
 	done
 
 flow-selftest: crossings-selftest

@@ -7,6 +7,7 @@ Every crossing of the design passes one of four synchronizer kinds, and the DCSC
 - Gray pointer. A bus of two-flop synchronizers whose source bits come from one Gray-coded register. These are the pointer crossings ``u_wr_to_rd`` and ``u_rd_to_wr`` of every ``awg_async_fifo`` and the three frame counters of ``awg_host`` (``answered_gray``, ``dropped_gray``, ``other_gray``).
 - Held data. The memory of an ``awg_async_fifo`` is read in the destination domain only after the write pointer has crossed, so each word is held stable in the source domain while its qualifier passes the pointer synchronizer. The memory is distributed RAM in four FIFOs and block RAM in the request FIFO.
 - Reset synchronizer (``awg_reset_sync``). The request sets a chain of three flops at once and the release shifts a zero through it on the clock of the domain.
+- Held register. The unit's MAC address, IPv4 address and UDP port are ``clk_ctrl`` registers of the flash controller (``host_mac``, ``host_ip``, ``host_port`` in ``u_host.u_flash``). The receive and transmit sides copy them into registers of their own (``mac_rx``, ``ip_rx``, ``port_rx`` and ``mac_tx``, ``ip_tx``, ``port_tx``) on every cycle of ``rst_rx`` or ``rst_tx`` and keep the copy once the reset ends. The addresses change only during the load, and the load ends, at the earliest in the cycle of their last change, before it releases ``rst_rx`` and ``rst_tx``, so the copies are stable before either side runs.
 
 The DCSC select lines are driven straight from ``clk_fallback``, a ``clk_ctrl`` register in ``awg_clocks``. The DCSC runs in multiplexer mode and can glitch, so the clock controller raises ``sample_hold`` 16 ``clk_ctrl`` cycles before it changes ``clk_fallback`` and drops it 16 cycles after. ``sample_hold`` sets the ``clk_sample`` reset synchronizer, so every ``clk_sample`` register is held in reset across the switch. The script checks that the select is driven from one register with no logic. It does not check the hold sequence.
 
@@ -17,8 +18,9 @@ Method
 
 - Every register is found with its clock pin: ``TRELLIS_FF``, the I/O registers of ``IOLOGIC`` and ``SIOLOGIC``, both ports of ``DP16KD``, ``MULT18X18D`` and the write port of distributed RAM. In the 36-bit mode of a ``DP16KD`` both data buses belong to the write port A.
 - Each clock net is traced back through ``DCCA`` buffers to a source of ``doc/clocks.csv`` (PLL output, DCSC output or clock pin). A register whose clock reaches no such source, or a table clock that is not in the netlist, stops the script.
-- Every net gets the set of domains that launch onto it, through combinational cells only. Register outputs launch in their clock. Input pins are asynchronous except the ADC pins (``clk_sample``) and the RGMII receive pins (``clk_rx``). PLL lock outputs are asynchronous. Distributed RAM launches its stored data in its write clock.
+- Every net gets the set of domains that launch onto it, through combinational cells only. Register outputs launch in their clock. Input pins are asynchronous except the ADC pins (``clk_sample``), the RGMII receive pins (``clk_rx``) and ``flash_miso`` (``clk_ctrl``, because the flash answers on MCLK, a ``clk_ctrl`` register, and the I/O budget times it). PLL lock outputs are asynchronous. Distributed RAM launches its stored data in its write clock.
 - A crossing is a register input that sees any domain other than its own clock. Each one is classified by the rules of the kinds above. Anything else is reported as ``unsynchronized`` and fails.
+- Held registers are taken only from the list ``HELD_REGISTERS`` in the script, one row per source register, capture register, destination clock and releasing reset. A capture must take the source flip-flop's output on its data input with nothing between, load only on the enable from the last stage of the named reset chain, and cover every bit of both registers. A listed source that reaches a capture not in the list fails, a register crossing of a source not in the list is unsynchronized and fails, and a listed row that the netlist lacks fails.
 
 The routed delays give the bounds below. All delays are the maximum of the SDF triples. :math:`T_D` and :math:`T_S` are the destination and source periods, :math:`t_{CQ}` a clock-to-output delay, :math:`t_r` a route delay and :math:`t_{su}` a setup time.
 
@@ -41,6 +43,9 @@ The routed delays give the bounds below. All delays are the maximum of the SDF t
    * - reset
      - chain of at least two stages
      - stages
+   * - held register
+     - :math:`t_{CQ} + t_r + t_{su} < T_D`
+     - data path, :math:`K`, exact slack
 
 The Gray bound takes the shorter of the two periods because the pointer can step once per source cycle, and the skew must settle before the next step reaches the synchronizer.
 
@@ -51,6 +56,8 @@ For held data, :math:`d_q` is the earliest arrival of a pointer bit at its first
    d_{data} + t_{su} - d_q < K \cdot T_D
 
 :math:`K` is at least 2 (the two synchronizer stages) and is 3 or 4 in this design, because the registered empty flag and the read register follow. We require the stricter :math:`d_{data} + t_{su} - d_q < T_D` and report the exact slack as well. Distributed RAM has no write-clock-to-output arc in the nextpnr timing model, so :math:`d_{data}` starts from an assumed 1.0 ns from the write clock edge to the RAM output. The block RAM crossing lies inside the RAM and has no routed delay to bound. It is checked for :math:`K \ge 2` from the pointer synchronizer to the read port.
+
+For a held register the copy loads on every destination edge while the reset is asserted, and the reset falls :math:`K` destination edges after its request, where :math:`K` is the number of stages of the chain (3). The request is launched no earlier than the last change of the source, so the copy is safe when :math:`t_{CQ} + t_r + t_{su} < K \cdot T_D`. We require :math:`t_{CQ} + t_r + t_{su} < T_D`, as for the FIFO memories, and report the exact slack.
 
 Crossings and clock reports
 ---------------------------
@@ -394,6 +401,73 @@ Held data
 
 A negative figure means that the stored word reaches its capture register before the pointer reaches its first flop.
 
+Held registers
+~~~~~~~~~~~~~~
+
+The flash load adds six held registers and one two-flop synchronizer, ``u_busy_sync``, which brings the sequencer's busy flag (``busy_q``, arming, armed, playing or calibrating) from ``clk_sample`` into ``clk_ctrl`` for the reload refusal. The figures below come from the CI runs ``ci_A`` and ``ci_B`` (seed 1, no shell lock) of the first netlist with the flash controller, which have 44 crossings, all synchronized. ``u_busy_sync`` leaves 18.419 ns (A) and 18.635 ns (B) for resolution.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture
+     - Source
+     - To
+     - Bits
+     - Data path, ci_A (ns)
+     - Data path, ci_B (ns)
+     - Bound (ns)
+     - K
+   * - ``u_host.u_rx.mac_rx``
+     - ``host_mac``
+     - ``clk_rx``
+     - 48
+     - 1.999
+     - 1.839
+     - 8.000
+     - 3
+   * - ``u_host.u_rx.ip_rx``
+     - ``host_ip``
+     - ``clk_rx``
+     - 32
+     - 2.078
+     - 1.592
+     - 8.000
+     - 3
+   * - ``u_host.u_rx.port_rx``
+     - ``host_port``
+     - ``clk_rx``
+     - 16
+     - 2.068
+     - 2.130
+     - 8.000
+     - 3
+   * - ``u_host.u_tx.mac_tx``
+     - ``host_mac``
+     - ``clk_tx``
+     - 48
+     - 2.010
+     - 2.047
+     - 8.000
+     - 3
+   * - ``u_host.u_tx.ip_tx``
+     - ``host_ip``
+     - ``clk_tx``
+     - 32
+     - 2.075
+     - 1.809
+     - 8.000
+     - 3
+   * - ``u_host.u_tx.port_tx``
+     - ``host_port``
+     - ``clk_tx``
+     - 16
+     - 2.062
+     - 1.870
+     - 8.000
+     - 3
+
+The order of the load's last address change and the release of ``rst_rx`` and ``rst_tx`` is a property of ``awg_flash`` that the netlist check cannot see. It is covered by the flash runs at the pins, which send frames during the load.
+
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
 
@@ -438,7 +512,7 @@ The script takes a run folder and writes ``crossings.txt`` and ``crossings.json`
 
 With ``--netlist`` it reads a packed netlist instead (``nextpnr-ecp5 --pack-only``) and checks the structure without delays. Fault F8 is caught this way, since it takes only synthesis and packing.
 
-The cases in ``tests/cases/crossings`` are small hand-written runs with their own clock and pin tables.
+The cases in ``tests/cases/crossings`` are small runs with their own clock and pin tables, hand-written or generated.
 
 .. list-table::
    :header-rows: 1
@@ -453,6 +527,18 @@ The cases in ``tests/cases/crossings`` are small hand-written runs with their ow
      - bit skew 8.300 ns against 8.000 ns, exit 1
    * - ``sdf_unparsed``
      - unparsed SDF line, exit 2
+   * - ``held_good`` with ``held.csv``
+     - 1 held register and its reset chain, exit 0
+   * - ``held_unlisted`` with ``held.csv``
+     - listed source reaching a second, unlisted capture, exit 1
+   * - ``held_enable`` with ``held.csv``
+     - capture loading on a register other than the reset chain, exit 1
+   * - ``held_good`` with ``held_extra.csv``
+     - listed row missing from the netlist, exit 1
+   * - ``held_good`` with ``held_none.csv``
+     - the same crossing unlisted, 2 unsynchronized, exit 1
+
+The older cases run with ``held_none.csv``, because they hold none of the design's held registers. ``tests/cases/crossings/make_held.py`` writes the held cases and lists.
 
 What is not checked
 -------------------

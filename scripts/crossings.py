@@ -12,15 +12,30 @@ from pads import synthesized_pads
 ROOT = Path(__file__).resolve().parents[1]
 
 # Input pins that are sampled in a clock of their own board source rather than asynchronously.
-# The ADC is driven by an encode clock made from clk_sample and the PHY sends its receive pins
-# with rgmii_rxc. Every other input of doc/pins.csv is asynchronous.
+# The ADC is driven by an encode clock made from clk_sample, the PHY sends its receive pins
+# with rgmii_rxc and the flash answers on MCLK, a clk_ctrl register. Every other input of
+# doc/pins.csv is asynchronous.
 SYNCHRONOUS_PINS = {
+    "flash_miso": "clk_ctrl",
     "adc_a_data": "clk_sample",
     "adc_b_data": "clk_sample",
     "adc_or": "clk_sample",
     "rgmii_rxd": "clk_rx",
     "rgmii_rx_ctl": "clk_rx",
 }
+
+# Registers that cross without a synchronizer because they change only while the destination
+# is held in reset: the unit's addresses, written by the flash load before it releases rst_rx
+# and rst_tx. Each capture register loads while the named reset is asserted and holds after.
+HELD_REGISTERS = (
+    # source (clk_ctrl), capture, destination clock, release
+    ("u_shell.u_host.u_flash.host_mac", "u_shell.u_host.u_rx.mac_rx", "clk_rx", "u_shell.rst_rx"),
+    ("u_shell.u_host.u_flash.host_ip", "u_shell.u_host.u_rx.ip_rx", "clk_rx", "u_shell.rst_rx"),
+    ("u_shell.u_host.u_flash.host_port", "u_shell.u_host.u_rx.port_rx", "clk_rx", "u_shell.rst_rx"),
+    ("u_shell.u_host.u_flash.host_mac", "u_shell.u_host.u_tx.mac_tx", "clk_tx", "u_shell.rst_tx"),
+    ("u_shell.u_host.u_flash.host_ip", "u_shell.u_host.u_tx.ip_tx", "clk_tx", "u_shell.rst_tx"),
+    ("u_shell.u_host.u_flash.host_port", "u_shell.u_host.u_tx.port_tx", "clk_tx", "u_shell.rst_tx"),
+)
 
 # Distributed RAM has no write-clock-to-output arc in the nextpnr timing model, so the
 # held-data bound takes this figure (ns) for the write clock edge to the F output. Assumed.
@@ -155,7 +170,7 @@ def input_role(cell, port):
         return ("comb",) if port in ("CLK0", "CLK1") else ("select",)
     if kind == "EHXPLLL":
         return ("ignore",)
-    if kind == "TRELLIS_IO":
+    if kind in ("TRELLIS_IO", "USRMCLK"):
         return ("ignore",)
     if kind in ("IOLOGIC", "SIOLOGIC"):
         if port in ("CLK", "ECLK"):
@@ -307,6 +322,16 @@ def read_pins(path):
             if row["direction"] in ("in", "inout"):
                 inputs.add(row["port"])
     return inputs
+
+
+def read_held(path):
+    if not path.is_file():
+        fail(f"missing held-register list {path}")
+    with path.open() as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != ["source", "capture", "clock", "release"]:
+            fail(f"{path}: header {reader.fieldnames}, expected source,capture,clock,release")
+        return tuple((row["source"], row["capture"], row["clock"], row["release"]) for row in reader)
 
 
 PAD_PORTS = {}
@@ -543,7 +568,8 @@ def foreign(domains, clock):
 # CLASSIFICATION
 
 class Analysis:
-    def __init__(self, netlist, clocking, domains, delays):
+    def __init__(self, netlist, clocking, domains, delays, held_registers=HELD_REGISTERS):
+        self.held_registers = tuple(held_registers)
         self.netlist = netlist
         self.clocking = clocking
         self.domains = domains
@@ -592,6 +618,7 @@ class Analysis:
         resets = set()
         two_flop = []
         held = []
+        held_registers = defaultdict(list)
         for cell_name, port, clock, role in endpoints:
             if role[0] == "select":
                 self.clock_select(cell_name)
@@ -601,7 +628,10 @@ class Analysis:
                 continue
             bit = self.netlist.net(cell_name, port)
             others = foreign(self.domains[bit], clock)
-            if all(domain.startswith(RAM_TAG) for domain in others):
+            listed = self.held_register(cell_name, port, clock)
+            if listed is not None:
+                held_registers[listed].append((cell_name, port))
+            elif all(domain.startswith(RAM_TAG) for domain in others):
                 held.append((cell_name, port, clock, others))
             else:
                 two_flop.append((cell_name, port, clock, others))
@@ -610,6 +640,7 @@ class Analysis:
         self.group_two_flop([self.first_stage(*entry) for entry in two_flop])
         self.block_ram()
         self.held_data(held)
+        self.held_register_bounds(held_registers)
 
     def record(self, crossing):
         self.crossings.append(crossing)
@@ -926,6 +957,91 @@ class Analysis:
                                            f"is not under {period:.3f} ns")
             self.record(crossing)
 
+    # Held registers
+    def held_register(self, cell_name, port, clock):
+        """The HELD_REGISTERS row whose source drives this input, or None for any other crossing."""
+        source, _, _ = direct_driver(self.netlist, self.netlist.net(cell_name, port))
+        if source is None or self.netlist.cells[source]["type"] != "TRELLIS_FF":
+            return None
+        base = register_base(source)
+        rows = [row for row in self.held_registers if row[0] == base]
+        if not rows:
+            return None
+        for row in rows:
+            if row[1] == register_base(cell_name) and row[2] == clock:
+                return row
+        return ("unlisted", base, register_base(cell_name), clock)
+
+    def held_register_bounds(self, found):
+        netlist = self.netlist
+        width = defaultdict(int)
+        for cell_name, cell in netlist.cells.items():
+            if cell["type"] == "TRELLIS_FF":
+                width[register_base(cell_name)] += 1
+        chains = {crossing["last"]: crossing for crossing in self.crossings
+                  if crossing["kind"] == "reset" and "last" in crossing}
+        for row in [row for row in found if row[0] == "unlisted"]:
+            _, source, capture, clock = row
+            data, _, _ = direct_driver(netlist, netlist.net(*found[row][0]))
+            self.record({"kind": "held register", "name": capture, "from": self.clocking.of_pin(data, "CLK"),
+                         "to": clock, "source": source, "width": len(found[row]), "first": found[row][0][0],
+                         "failure": f"{source} reaches {capture} in {clock}, which is not a listed held register"})
+        for row in self.held_registers:
+            source, capture, clock, release = row
+            captures = found.get(row, [])
+            launch = None
+            if captures:
+                data, _, _ = direct_driver(netlist, netlist.net(*captures[0]))
+                launch = self.clocking.of_pin(data, "CLK")
+            crossing = {"kind": "held register", "name": capture, "from": launch or "-", "to": clock,
+                        "source": source, "width": len(captures), "first": captures[0][0] if captures else ""}
+            problems = []
+            if not captures:
+                problems.append("listed but not found in the netlist")
+            elif len(captures) != width[capture] or len(captures) != width[source]:
+                problems.append(f"{len(captures)} bits cross, {source} has {width[source]} and {capture} "
+                                f"{width[capture]}")
+            stages = None
+            for cell_name, port in captures:
+                data, _, buffers = direct_driver(netlist, netlist.net(cell_name, port))
+                if buffers:
+                    problems.append(f"buffer LUT {buffers[0]} in front of {cell_name}")
+                if port not in FF_DATA or netlist.cells[cell_name]["type"] != "TRELLIS_FF":
+                    problems.append(f"{cell_name}.{port} is not the data input of a flip-flop")
+                for other_port, other_bit, _ in sync_inputs(netlist, cell_name):
+                    if other_port in FF_DATA or other_port == port:
+                        continue
+                    if other_port != "CE":
+                        problems.append(f"{cell_name}.{other_port} is driven")
+                        continue
+                    enable, _, _ = direct_driver(netlist, other_bit)
+                    chain = chains.get(enable)
+                    if enable is None or register_base(enable) != release or chain is None or chain["to"] != clock:
+                        problems.append(f"{cell_name} loads on {enable}, not on the last stage of the {release} chain")
+                    else:
+                        stages = chain["stages"]
+                if "CE" not in {other_port for other_port, _, _ in sync_inputs(netlist, cell_name)}:
+                    problems.append(f"{cell_name} has no load enable from {release}")
+            if stages is not None:
+                crossing["cycles"] = stages
+            if self.delays is not None and captures and not problems:
+                worst = 0.0
+                for cell_name, port in captures:
+                    data, data_port, _ = direct_driver(netlist, netlist.net(cell_name, port))
+                    path = (self.delays.clock_to_out(data, "CLK", data_port) + self.delays.route(cell_name, port)
+                            + self.delays.setup_time(cell_name, port))
+                    worst = max(worst, path)
+                period = self.clocking.period(clock)
+                crossing["data_path"] = round(worst, 3)
+                crossing["difference"] = round(worst, 3)
+                crossing["bound"] = round(period, 3)
+                crossing["exact_slack"] = round(stages * period - worst, 3)
+                if worst >= period:
+                    problems.append(f"data path {worst:.3f} ns is not under {period:.3f} ns")
+            if problems:
+                crossing["failure"] = "; ".join(sorted(set(problems))[:3])
+            self.record(crossing)
+
     def ram_cells(self, bit, tag):
         netlist = self.netlist
         found = set()
@@ -1078,6 +1194,7 @@ def main():
     parser.add_argument("--clocks", default=str(ROOT / "doc" / "clocks.csv"))
     parser.add_argument("--pins", default=str(ROOT / "doc" / "pins.csv"))
     parser.add_argument("--out", required=True, help="folder for crossings.txt and crossings.json")
+    parser.add_argument("--held", help="CSV of held registers (source,capture,clock,release) in place of the design's")
     args = parser.parse_args()
     if bool(args.run) == bool(args.netlist):
         parser.error("give a run folder or --netlist, not both")
@@ -1101,7 +1218,10 @@ def main():
             fail(f"input pin {pin} of the pin table is not in the netlist")
         clocking = Clocking(netlist, clocks)
         domains = propagate(netlist, clocking)
-        analysis = Analysis(netlist, clocking, domains, delays)
+        held = HELD_REGISTERS
+        if args.held:
+            held = read_held(Path(args.held))
+        analysis = Analysis(netlist, clocking, domains, delays, held)
         analysis.run()
 
         problems = list(analysis.failures)
