@@ -7,7 +7,7 @@ Every crossing of the design passes one of four synchronizer kinds, and the DCSC
 - Gray pointer. A bus of two-flop synchronizers whose source bits come from one Gray-coded register. These are the pointer crossings ``u_wr_to_rd`` and ``u_rd_to_wr`` of every ``awg_async_fifo`` and the three frame counters of ``awg_host`` (``answered_gray``, ``dropped_gray``, ``other_gray``).
 - Held data. The memory of an ``awg_async_fifo`` is read in the destination domain only after the write pointer has crossed, so each word is held stable in the source domain while its qualifier passes the pointer synchronizer. The memory is distributed RAM in four FIFOs and block RAM in the request FIFO.
 - Reset synchronizer (``awg_reset_sync``). The request sets a chain of three flops at once and the release shifts a zero through it on the clock of the domain.
-- Held register. The unit's MAC address, IPv4 address and UDP port are ``clk_ctrl`` registers of the flash controller (``host_mac``, ``host_ip``, ``host_port`` in ``u_host.u_flash``). The receive and transmit sides copy them into registers of their own (``mac_rx``, ``ip_rx``, ``port_rx`` and ``mac_tx``, ``ip_tx``, ``port_tx``) on every cycle of ``rst_rx`` or ``rst_tx`` and keep the copy once the reset ends. The addresses change only during the load, and the load ends, at the earliest in the cycle of their last change, before it releases ``rst_rx`` and ``rst_tx``, so the copies are stable before either side runs.
+- Held register. The unit's MAC address, IPv4 address and UDP port are ``clk_ctrl`` registers of the flash controller (``host_mac``, ``host_ip``, ``host_port`` in ``u_host.u_flash``). The receive and transmit sides copy them into registers of their own (``mac_rx``, ``ip_rx``, ``port_rx`` and ``mac_tx``, ``ip_tx``, ``port_tx``) on every cycle of ``rst_rx`` or ``rst_tx`` and keep the copy once the reset ends. The addresses change only during the load, and ``loaded``, which releases ``rst_rx`` and ``rst_tx``, rises in the cycle of their last change at the earliest, so the copies are stable before either side runs.
 
 The DCSC select lines are driven straight from ``clk_fallback``, a ``clk_ctrl`` register in ``awg_clocks``. The DCSC runs in multiplexer mode and can glitch, so the clock controller raises ``sample_hold`` 16 ``clk_ctrl`` cycles before it changes ``clk_fallback`` and drops it 16 cycles after. ``sample_hold`` sets the ``clk_sample`` reset synchronizer, so every ``clk_sample`` register is held in reset across the switch. The script checks that the select is driven from one register with no logic. It does not check the hold sequence.
 
