@@ -208,8 +208,8 @@ def erased(flash, start, end):
     return flash.count(0xFF, start, end) == end - start
 
 
-def check(flash, device, expect_golden=GOLDEN):
-    lines = []
+def check(flash, device, expect_golden=GOLDEN, lines=None):
+    lines = [] if lines is None else lines
 
     def note(text):
         lines.append(text)
@@ -283,11 +283,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("flash")
     arguments = parser.parse_args()
+    lines = []
     try:
         device = load_device()
         flash = Path(arguments.flash).read_bytes()
-        lines = check(flash, device)
+        check(flash, device, lines=lines)
     except (FlashError, OSError, ValueError, KeyError, IndexError) as problem:
+        for line in lines:
+            print(f"check_flash: {line}")
         print(f"check_flash: FAIL: {arguments.flash}: {problem}", file=sys.stderr)
         return 1
     for line in lines:
