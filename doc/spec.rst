@@ -744,7 +744,7 @@ Domain resets
    * - ``clk_sample``
      - shot aborted and sequencer idle (then fallback if the controller is in fallback), hop path and shadow registers cleared, accumulators cleared, ``mute`` asserted and every lane at zero code until at least 32 cycles after the reset ends, ``DELAY``, ``NCO_OFFSET``, ``CAL_FTW``, ``CAL_AMP``, ``CAL_MODE`` and in variant B ``DELAY_Q`` and ``CAL_SKEW`` cleared and calibration marked stale, ``STATE`` flags, ``SHOTS_DONE``, ``TRIG_MISSED``, the feedback counters and ``ADC_OVERRANGE`` cleared, an open branch window closed without a decision, calibration engine stopped, DELAYF reloaded and stepped back to its setting, loopback switches back on the ``LOOP`` setting, ADC encode phase and ``adc_valid`` restarted, the repeat on ``trig_out`` left running, ``REGION_ID`` read again into ``ID`` before the first request is taken. Table, envelope and program memories, the shell settings and ``EXECUTED`` keep their values. The bridge holds and every request that needs it is answered ``RESET``.
    * - ``clk_ctrl``
-     - command engine idle, the request in progress lost without an answer, session incremented (skipping 0), ``E`` = 0 with no stored response, ``RX_FRAMES``, ``RX_ERRORS`` and ``RX_OTHER`` cleared, an MDIO frame in progress cut off (MDC low, MDIO released), a flash transfer cut off and the flash awaited until idle, the unlock and an accepted reload cancelled, a load in progress started again, bridge held until it is empty. The identity, the loaded settings and the page buffer keep their values. A command the sample side has started is carried out and its answer is discarded. The sample domain, the clock controller, the clock select and the fallback state run on.
+     - command engine idle, the request in progress lost without an answer, session incremented (skipping 0), ``E`` = 0 with no stored response, ``RX_FRAMES``, ``RX_ERRORS`` and ``RX_OTHER`` cleared, an MDIO frame in progress cut off (MDC low, MDIO released), a flash transfer cut off and the flash awaited until idle, ``FLASH_STATUS`` bits 1 to 4 cleared, the unlock and an accepted reload cancelled unless ``reload_n`` has fallen, a load in progress started again, bridge held until it is empty. The identity, the loaded settings, the page buffer, ``FLASH_ADDR``, ``FLASH_LENGTH``, ``FLASH_CRC`` and the load's fields of ``FLASH_STATUS`` keep their values. A command the sample side has started is carried out and its answer is discarded. The sample domain, the clock controller, the clock select and the fallback state run on.
    * - ``clk_rx``
      - a frame in progress is dropped, including one whose first byte arrived during the reset. Frames already in the receive FIFO are kept. The host retransmits.
    * - ``clk_tx``

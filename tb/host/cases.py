@@ -694,10 +694,12 @@ def case_refloss(h, hold_ms=1.0):
 def bring_up(h, expect_word=0x00010000):
     """Power-on: learn the session, then wait for the unit to run from the reference.
 
-    The unit starts in fallback and returns by itself once lock has held 1 ms.
-    If it has not, the check fails and the host returns it, so the run goes on.
+    The host port answers once the flash load has ended, about 55 us after
+    time zero with an erased flash. The unit starts in fallback and returns by
+    itself once lock has held 1 ms. If it has not, the check fails and the host
+    returns it, so the run goes on.
     """
-    h.wait(30000)
+    h.wait(70000)
     h.connect("session.power_on", expect_data=[expect_word])
     start = h.now()
     state = None

@@ -678,12 +678,13 @@ def case_first_frames(h):
 
 
 # POWER-ON WITH TRAFFIC ON THE LINK
-# Probes run back to back from time zero. The unit leaves power-on reset
-# 1,024 clk_ctrl cycles after the crystal PLL locks, which the PLL model does
-# after 40 input cycles, so a 256-word burst sent from 4.4 us before that
-# moment is cut by it. Every probe is in session 0 with a sequence of its own,
-# so each SESSION answer names its probe.
-LEAVE_RESET_NS = 3.0 + 40 * 40.0 + 1024 * 20.0
+# Probes run back to back from time zero. The receive side leaves reset after
+# the load, which starts 1,027 clk_ctrl cycles after the crystal PLL locks (the
+# PLL model locks after 40 input cycles) and takes 1,652 cycles with the
+# erased flash of the testbench, so a 256-word burst sent from 4.4 us before
+# that moment is cut by it. Every probe is in session 0 with a sequence of its
+# own, so each SESSION answer names its probe.
+LEAVE_RESET_NS = 3.0 + 40 * 40.0 + (1027 + 1652) * 20.0
 CUT_LEAD_NS = 4400.0
 PROBES_AFTER = 6
 

@@ -563,8 +563,13 @@ module awg_flash
           end
         end
 
+        // The last word is written in S_FINISH, before any host access
+        // taken after the lock can reach the buffer.
         S_READ:
-          if (spi_done) state <= S_FINISH;
+          if (spi_done) begin
+            buffer_locked <= 1'b0;
+            state         <= S_FINISH;
+          end
 
         S_CRC:
           if (spi_done) state <= S_FINISH;

@@ -137,7 +137,9 @@ module awg_host_engine
   assign tag  = req_data[33:32];
   assign word = req_data[31:0];
 
-  assign req_pop = !halt && !req_empty && (state == WAIT_FIRST || state == COLLECT);
+  // Requests that arrive after the answer to a reload are taken from the FIFO
+  // and dropped, so none is answered later, should a reset cancel the reload.
+  assign req_pop = !halt && !req_empty && (state == WAIT_FIRST || state == COLLECT || state == HALT);
 
   // FORMAT CHECK
   logic op_known, op_has_data, op_is_range, count_ok, length_ok, range_ok, covers_cmd, format_ok;
