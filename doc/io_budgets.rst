@@ -953,7 +953,7 @@ The flash port runs in ``clk_ctrl`` from fabric flip-flops of ``awg_flash_spi``,
 
 MCLK has no pad cell. The flip-flop drives the ``PADDO`` input of ``USRMCLK`` (nextpnr's name for ``USRMCLKI``), and the SDF ends there. Neither nextpnr nor Trellis gives the delay from ``USRMCLK`` to the MCLK pin, so it is assumed at 1 to 8 ns. The tightest margins say how much it may be instead. The MOSI hold margin of 8.805 ns (B) allows up to 16.8 ns, and the MISO setup margin of 14.370 ns allows up to 22.4 ns. A slower part moves the same margins, and the self-test shows that an output valid time of 30 ns makes the MISO setup negative.
 
-These figures come from the CI runs ``ci_A`` and ``ci_B`` (seed 1, no shell lock) of the first netlist with the flash controller, because the release runs above predate it. The flash budget is rewritten on its own with::
+These figures come from the CI runs ``ci_A`` and ``ci_B`` (seed 1, no shell lock) of the RTL of commit f176ab4, the first with the flash controller, because the release runs above predate it. The flash budget is rewritten on its own with::
 
     python3 scripts/io_timing.py build/flow/ci_A build/flow/ci_B --update doc/io_budgets.rst --blocks flash,assumed
 

@@ -149,7 +149,7 @@ Release 2.0 is commit 99addd1. Every release check ran from one clean checkout o
 - The loopback unit was meant to take its reset from a synchronizer chain of its own (`u_resets.u_sample_loop`), to take the engine's loads off `rst_sample`. The `keep` on the instance does not stop synthesis from merging the two identical chains, so both nets are one in the routed netlists, and the crossing report lists the chain under the loop's name. The full device meets with it.
 - Tone settings with F2 or F3 not above F1 fail the calibration with cause 1 without a measurement. No test covers that case.
 - MAC address, IPv4 address and UDP port are synthesis parameters.
-- `make flash` fails on both variants, because an uncompressed image with its block RAM initialization does not fit the 2 MiB slot of the flash map: 2,166,479 bytes in variant A (103 EBR) and 2,138,663 bytes in variant B (91 EBR) from the CI runs of the first netlist with the flash controller, plus the 256-byte pad, against 2,097,152. The map's figure of 1,927,725 bytes counts the configuration frames only. Either slot 1 moves to 0x400000 (4 MiB slots) or the images are compressed (`ecppack --compress --bootaddr 0`, about 1.1 MB), and the flash controller's refused ranges, the layout check and the jump address follow the choice. The target and the check pass on a design without block RAM initialization.
+- `make flash` fails on both variants, because an uncompressed image with its block RAM initialization does not fit the 2 MiB slot of the flash map: 2,166,479 bytes in variant A (103 EBR) and 2,138,663 bytes in variant B (91 EBR) from the CI runs of the RTL of f176ab4, plus the 256-byte pad, against 2,097,152. The map's figure of 1,927,725 bytes counts the configuration frames only. Either slot 1 moves to 0x400000 (4 MiB slots) or the images are compressed (`ecppack --compress --bootaddr 0`, about 1.1 MB), and the flash controller's refused ranges, the layout check and the jump address follow the choice. The assembly and the check pass in the flow self-test, whose images (an empty device) fit the slot.
 - Lattice's ECP5 sysCLOCK guide could not be found in the material searched, so the DCSC select convention (both select lines driven together) is taken from the primitive's port list only. The DAC image at 125 MHz plus the carrier is not in the board model.
 - The I/O budgets take the pad and DDR-cell figures from the Trellis speed-grade database and assume the clock tree's delay and skew (0.1 ns between pins of one clock), which neither nextpnr nor Trellis gives. The RGMII receive hold margin of 0.652 ns is also the largest clock-tree delay it can absorb. The part and board figures are assumed and marked, and three settings need a value per installation (PHY receive delay on, PHY transmit delay off, DELAYF taps for the trigger cable).
 - The crossing report recognises a Gray pointer by its source register name and all its bits crossing, bounds held data with an assumed 1.0 ns for the distributed RAM's read (nextpnr has no delay for it), computes no MTBF and does not check that the sample domain is held in reset around a clock switch.
