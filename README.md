@@ -97,6 +97,7 @@ Outside CI:
 | `bash tb/top/run.sh --boards 20 --variant A` | calibration at the pins on 20 drawn boards (also `--variant B`) |
 | `bash tb/top/run.sh --long` | soak, two units on one trigger line and session wrap |
 | `bash flow/ooc_shell.sh`, `bash flow/ooc_region.sh` | the shell in its rectangle and the lanes, pairs and regions out of context at 167 MHz |
+| `make flash VARIANT=A FLASH_RUN=build/pnr/A-1 MAC=... IP=...` | one unit's 16 MiB flash file (primary and golden images, jump page, settings record from the command line) and its layout check (`flow/README.rst`, Flash file) |
 
 Every flow stage reruns when the content of its inputs, its command or the tool binaries it calls change, not their dates (`scripts/stage.py`). `build/` holds every result and can be rebuilt from the committed files by these targets.
 
