@@ -398,8 +398,8 @@ Trigger and sync
 The trigger passes a DELAYF and an input DDR cell on ``clk_sample`` (``doc/interface.rst``, Trigger capture), then a two-stage synchronizer. The edge detector compares each pair with the falling-edge sample of the pair before. An edge that the rising-edge sample sees is early, and one that only the falling-edge sample sees is late. The capture instant is the clock edge, rising or falling, that first sees the trigger.
 
 - The first edge after ``STATE`` shows armed starts the start delay and then the shot. Edges before are ignored. A trigger level that is already high when the unit becomes armed does not fire.
-- A start pulse must still be high 14 cycles after its edge, in the half that saw the edge (``START_CONFIRM`` = 14). The master's pulse is 16 cycles long and a feedback symbol at most 12, so a unit that becomes armed while other units play cannot start from a symbol (see Feedback branches, Start pulse and symbol).
-- Edges after the start are judged in shot time by the symbol decoder, and edges in the guard after a shot are counted in ``TRIG_MISSED``, which the next arm clears (see Feedback branches, Counting).
+- With feedback enabled (``TRIG_CTRL`` bit 2), a start pulse must still be high 14 cycles after its edge, in the half that saw the edge (``START_CONFIRM`` = 14). The master's pulse is 16 cycles long and a feedback symbol at most 12, so a unit that becomes armed while other units play cannot start from a symbol (see Feedback branches, Start pulse and symbol). With feedback disabled, the start is never confirmed or cancelled, and a pulse of one sample fires as in release 1.0.
+- With feedback enabled, edges after the start are judged in shot time by the symbol decoder. With it disabled, they are counted in ``TRIG_MISSED`` as in release 1.0. Edges in the guard after a shot are counted in ``TRIG_MISSED`` in both modes, and the next arm clears it (see Feedback branches, Counting).
 - ``START_DELAY`` counts half samples. Its low bit adds to the late-half flag, and the carry goes into the whole-sample count, so shot starts land on a 4 ns grid.
 - ``late_half`` goes with ``shot_start`` to every lane, which adds half a sample to the fractional delay and chooses the late NCO offset, and to the markers, whose output DDR cells then repeat the previous value in their first half.
 - The latency from the capture instant to the first sample at the DAC pins is ``512 ns + START_DELAY x 4 ns`` in both halves, both lock phases and both variants (see Latency).
@@ -426,6 +426,12 @@ Feedback branches
 -----------------
 
 A program step can branch on a feedback bit that arrives on the trigger pair while the shot plays. A feedback source sits in the ring between the master's ``trig_out`` and the first slave's ``trig_in``. It forwards the ring's traffic and adds its own symbols, so every unit, the master included, sees the start pulse and each symbol once, after the same path from the source.
+
+Feedback is enabled by ``TRIG_CTRL`` bit 2, which power-on clears. Every unit of a ring must have it set. The rules below on start confirmation, symbols and counting hold with the bit set. With the bit clear, the trigger behaves as in release 1.0:
+
+- the first edge while armed starts the shot at the latency of release 1.0, which is also the latency with feedback, and is never cancelled, so a pulse of one sample (8 ns) fires,
+- the decoder takes no symbol, so every branch window times out (``FB_BRANCHES`` 31:16 and ``FB_STATUS`` bit 1) and the shot takes the bit-0 path,
+- ``FB_PULSES`` counts nothing, and every edge during the start delay and the shot is counted in ``TRIG_MISSED``.
 
 Shot time
 ~~~~~~~~~
@@ -460,7 +466,7 @@ Start pulse and symbol
 
 While armed, the first edge starts the start delay at once, so the latency of release 1.0 holds. The start is confirmed only when the line is still high ``START_CONFIRM`` (14) cycles after the edge, in its half. A start that is not confirmed is cancelled. With ``W`` of 13 or more the count stops before the shot begins. With a shorter start delay the shot has already begun at the sequencer, and the cancel reaches it in shot cycle ``12 - W``, long before its first sample can reach the DAC pins (56 cycles after ``shot_start`` at the nominal delay, 51 at the shortest lane delay). The outputs and the markers are held at zero code for ``DRAIN_CYCLES`` from the cancel, as after an abort. Either way no sample of the cancelled shot leaves the unit, ``SHOTS_DONE`` and ``STATE`` bit 9 keep their values, and the edge is counted in ``TRIG_MISSED``. ``STATE`` bit 10 is set when step 0 is a short step, because the sequencer has taken it. The unit then runs the guard as after a last sample, counted from the cycle in which the cancel reaches the sequencer, and is armed again ``TRIG_GUARD`` + 1 cycles after that cycle with step 0 in the shadow registers. ``STATE`` reads playing from ``shot_start``, or from the cancel when no shot had begun, until then.
 
-A trigger source other than a master must therefore drive pulses of at least 15 cycles (120 ns). The master's pulse is 16 cycles.
+A trigger source other than a master must therefore drive pulses of at least 15 cycles (120 ns) to a unit with feedback enabled. The master's pulse is 16 cycles. With feedback disabled any pulse that a sample sees starts the shot.
 
 Branch step
 ~~~~~~~~~~~
@@ -516,7 +522,7 @@ The repeat register and the output DDR cell of ``trig_out`` have no reset. A sla
 Counting
 ~~~~~~~~
 
-Every edge that reaches the unit while it is armed, in a shot or in the guard between two shots of one arm is counted once, in ``TRIG_MISSED``, ``FB_PULSES`` 15:0 or ``FB_BRANCHES``. A malformed symbol is also counted in ``FB_PULSES`` 31:16. Edges that reach an idle unit are not counted, also in the guard after the last shot of an arm.
+Every edge that reaches the unit while it is armed, in a shot or in the guard between two shots of one arm is counted once, in ``TRIG_MISSED``, ``FB_PULSES`` 15:0 or ``FB_BRANCHES``. A malformed symbol is also counted in ``FB_PULSES`` 31:16. Edges that reach an idle unit are not counted, also in the guard after the last shot of an arm. The list below holds with feedback enabled. With it disabled, every edge during the start delay, the shot and the guard between two shots is counted in ``TRIG_MISSED`` in the cycle in which it reaches the unit, and ``FB_BRANCHES`` counts only timeouts.
 
 - While armed, the first edge starts the count. A cancelled start is counted in ``TRIG_MISSED``.
 - An edge that reaches the unit during the start delay or the shot is judged in shot time by the decoder. Its delayed copy lands up to ``W + 3`` cycles after the shot's last sample, so after the last sample the decoder judges for ``W + 3`` more cycles. A rejected pulse is counted in ``FB_PULSES``, a symbol that decides is counted in ``FB_BRANCHES``, and every other symbol in ``TRIG_MISSED``.

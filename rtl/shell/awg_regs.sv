@@ -183,32 +183,28 @@ module awg_regs
 
   // WRITE STATUS
   // The one place where a write is judged. The answer, its effect and the
-  // EXECUTED count all follow this status.
+  // EXECUTED count all follow write_accepted, and the status code only
+  // names the cause of a refusal, so the commands do not wait for the code.
+  logic       write_accepted;
   logic [7:0] write_status;
-
-  always_comb
-    if (arm_request)
-      write_status = in_fallback ? HS_FALLBACK : busy ? HS_BUSY : HS_OK;
-    else if (calibrate_request)
-      write_status = in_fallback ? HS_FALLBACK : busy || guard_running ? HS_BUSY : HS_OK;
-    else if (abort_request || overrange_request)
-      write_status = HS_OK;
-    else if (reset_request)
-      write_status = HS_RESET;
-    else if (needs_idle)
-      write_status = busy ? HS_BUSY : HS_OK;
-    else
-      write_status = HS_ADDR;
-
-  assign abort_next = !rst_sample && state == RG_EXEC && write && abort_request;
-
-  // The same judgement as a single flag, so that the commands and write_ok
-  // do not wait for the status code to be formed and compared.
-  logic write_accepted;
 
   assign write_accepted = arm_request       ? !in_fallback && !busy :
                           calibrate_request ? !in_fallback && !busy && !guard_running :
                           abort_request || overrange_request || (!reset_request && needs_idle && !busy);
+
+  always_comb
+    if (write_accepted)
+      write_status = HS_OK;
+    else if (reset_request)
+      write_status = HS_RESET;
+    else if ((arm_request || calibrate_request) && in_fallback)
+      write_status = HS_FALLBACK;
+    else if (arm_request || calibrate_request || needs_idle)
+      write_status = HS_BUSY;
+    else
+      write_status = HS_ADDR;
+
+  assign abort_next = !rst_sample && state == RG_EXEC && write && abort_request;
 
   // A write takes effect and is answered in the cycle after its execute
   // cycle, the cycle in which the region boundary register takes a region
@@ -334,7 +330,7 @@ module awg_regs
     end else if (setting_write) begin
       if (sel_shots)       shots        <= wdata;
       if (sel_start_delay) start_delay  <= wdata[11:0];
-      if (sel_trig_ctrl)   trig_ctrl    <= {wdata[14:8], 6'd0, wdata[1:0]};
+      if (sel_trig_ctrl)   trig_ctrl    <= {wdata[14:8], 5'd0, wdata[2:0]};
       if (sel_holdoff)     trig_holdoff <= wdata;
       if (sel_loop)        loop_setting <= wdata[3:0];
     end
@@ -428,10 +424,6 @@ module awg_regs
   always_ff @(posedge clk_sample)
     if (!rst_sample && host_claim != host_bus)
       $error("awg_regs: host_claim differs from host_bus");
-
-  always_ff @(posedge clk_sample)
-    if (!rst_sample && state == RG_EXEC && write && write_accepted != (write_status == HS_OK))
-      $error("awg_regs: write_accepted differs from the write status");
 `endif
   assign engine_take  = engine_valid && engine_ready;
 

@@ -9,6 +9,8 @@ module awg_reset_sync #(
 
   logic [STAGES-1:0] chain;
 
+  // keep stops synthesis from merging two chains with the same request.
+  (* keep *)
   always_ff @(posedge clk or posedge request)
     if (request)
       chain <= '1;

@@ -70,19 +70,18 @@ module awg_resets
     .clk(clk_rx), .request(por_ctrl || ext_rst_rx), .rst(rst_rx)
   );
 
+  logic sample_request;
+  assign sample_request = por_ctrl || sample_hold || ref_lost || sample_command || ext_rst_sample;
+
   awg_reset_sync #(.STAGES(RESET_STAGES)) u_sample (
-    .clk(clk_sample),
-    .request(por_ctrl || sample_hold || ref_lost || sample_command || ext_rst_sample),
-    .rst(rst_sample)
+    .clk(clk_sample), .request(sample_request), .rst(rst_sample)
   );
 
   // The loopback unit lies apart from the rest of the sample domain, so it takes its reset
-  // from a chain of its own with the same request. keep holds the two chains apart.
-  (* keep *)
+  // from a chain of its own with the same request. The keep on the chain's flip-flops holds
+  // the two chains apart, because synthesis would merge them otherwise.
   awg_reset_sync #(.STAGES(RESET_STAGES)) u_sample_loop (
-    .clk(clk_sample),
-    .request(por_ctrl || sample_hold || ref_lost || sample_command || ext_rst_sample),
-    .rst(rst_loop)
+    .clk(clk_sample), .request(sample_request), .rst(rst_loop)
   );
 
   awg_reset_sync #(.STAGES(RESET_STAGES)) u_sample_por (

@@ -9,7 +9,6 @@ module awg_sequencer
   // COMMANDS AND SETTINGS
   input  logic        cmd_arm,
   input  logic        cmd_abort,
-  input  logic        abort_next,     // cmd_abort one cycle ahead
   input  logic        cmd_calibrate,
   input  logic        fallback,       // synchronized into clk_sample
   input  logic [31:0] shots,
@@ -126,6 +125,9 @@ module awg_sequencer
   // block RAM input and output registers and one fabric register, so it is
   // in next_step or target_step four edges after fetch_go is set. A branch
   // step fetches its target in the cycle after its successor.
+  // The memory reads fetch_num only with fetch_go, so fetch_num holds the
+  // successor's number in every cycle that fetches nothing else. It is then
+  // ready before the step begins and stays off the state logic.
   logic        fetch_go, fetch_target;
   logic [9:0]  fetch_num;
   logic [2:0]  fetch_pipe, target_pipe;
@@ -216,6 +218,14 @@ module awg_sequencer
     continues <= choice || !current_last;
   end
 
+  always_ff @(posedge clk_sample)
+    if (rst_sample || refetch || state == SQ_IDLE)
+      fetch_num <= '0;
+    else if (target_pending)
+      fetch_num <= pending_target;
+    else
+      fetch_num <= upcoming.follower;
+
   // Registered, because shots_done moves only at the end of a shot and the
   // next use is at least HOP_LOAD_LEAD cycles later.
   logic [31:0] shots_last;
@@ -230,7 +240,6 @@ module awg_sequencer
       state           <= SQ_IDLE;
       fetch_go        <= 1'b0;
       fetch_target    <= 1'b0;
-      fetch_num       <= '0;
       target_pending  <= 1'b0;
       pending_target  <= '0;
       fetched         <= 1'b0;
@@ -297,7 +306,6 @@ module awg_sequencer
         target_pending <= 1'b0;
         fetch_go       <= 1'b1;
         fetch_target   <= 1'b1;
-        fetch_num      <= pending_target;
       end
 
       // After a cancel step 0 is fetched again, because its successor is
@@ -308,7 +316,6 @@ module awg_sequencer
       if (refetch) begin
         fetch_go     <= 1'b1;
         fetch_target <= 1'b0;
-        fetch_num    <= '0;
       end
 
       // DECISION
@@ -357,7 +364,6 @@ module awg_sequencer
             state      <= SQ_ARMING;
             arm_taken  <= 1'b1;
             fetch_go   <= 1'b1;
-            fetch_num  <= '0;
             fetched    <= 1'b0;
             shots_done <= '0;
             stretched  <= 1'b0;
@@ -490,7 +496,6 @@ module awg_sequencer
         stretched       <= stretched || upcoming.stretched;
         fetch_go        <= 1'b1;
         fetch_target    <= 1'b0;
-        fetch_num       <= upcoming.follower;
         target_pending  <= upcoming.branch;
         pending_target  <= upcoming.target;
         window_wait     <= 4'(SYMBOL_LATENCY);
@@ -558,24 +563,15 @@ module awg_sequencer
   logic                                  marker_abort;
   logic [$clog2(MARKER_STAGES + 2)-1:0] marker_kill;
 
-  // The markers take abort from a copy of cmd_abort of their own, placed
-  // beside them, because the register block lies far from the marker pins.
-  // A cancel reaches them a cycle late, which the drain count covers, since
-  // the first marker of a shot needs MARKER_DELAY cycles to the pins.
-  logic abort_copy, cancel_copy;
+  // A cancel reaches the markers a cycle late, which the drain count
+  // covers, since the first marker of a shot needs MARKER_DELAY cycles to
+  // the pins.
+  logic cancel_copy;
 
-  always_ff @(posedge clk_sample) begin
-    abort_copy  <= abort_next;
-    cancel_copy <= cancel && state == SQ_PLAYING;
-  end
-
-  assign marker_abort = ((state == SQ_PLAYING || state == SQ_TAIL) && abort_copy) || cancel_copy;
-
-`ifndef SYNTHESIS
   always_ff @(posedge clk_sample)
-    if (!rst_sample && abort_copy != cmd_abort)
-      $error("awg_sequencer: abort_copy differs from cmd_abort");
-`endif
+    cancel_copy <= cancel && state == SQ_PLAYING;
+
+  assign marker_abort = ((state == SQ_PLAYING || state == SQ_TAIL) && cmd_abort) || cancel_copy;
 
   always_ff @(posedge clk_sample) begin
     marker_pipe[0] <= play ? {late_last, current_markers} : 9'd0;

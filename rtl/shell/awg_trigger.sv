@@ -78,9 +78,13 @@ module awg_trigger
   // The count runs from the edge, so a short start delay fires before the
   // pulse is confirmed and the cancel then reaches the sequencer in shot
   // cycle 12 - W. From W = 13 on, the check comes first and stops the count.
+  // Without feedback (TRIG_CTRL bit 2 clear) no start is confirmed, so every
+  // first edge fires as in release 1.0.
+  logic       feedback;
   logic       confirming, confirm_half, unconfirmed;
   logic [3:0] confirm_timer;
 
+  assign feedback    = trig_ctrl[2];
   assign unconfirmed = confirming && confirm_timer == '0 && !(confirm_half ? late : early);
 
   // Arm and abort are taken from the cycle before, so the reset of the
@@ -112,7 +116,7 @@ module awg_trigger
         count         <= whole;
         shot_whole    <= whole;
         fire_late     <= late_sum;
-        confirming    <= 1'b1;
+        confirming    <= feedback;
         confirm_half  <= !early;
         confirm_timer <= 4'(START_CONFIRM - 1);
       end else begin
@@ -202,7 +206,8 @@ module awg_trigger
 
   // SYMBOL DECODER
   // Edges are judged from shot cycle 1, so the start pulse itself is never
-  // a symbol, until W + 3 cycles after the last sample. Arm, abort, cancel
+  // a symbol, until W + 3 cycles after the last sample, and only with
+  // feedback set. Arm, abort, cancel
   // and reset end the judging at once and drop the pulse being measured.
   // The stop is registered from the cycle before each of them, so the
   // decoder's reset comes from one local flip-flop.
@@ -245,7 +250,7 @@ module awg_trigger
       malformed    <= 1'b0;
 
       if (shot_start) begin
-        judging    <= 1'b1;
+        judging    <= feedback;
         tail_count <= '0;
       end else if (shot_end) begin
         tail_count <= shot_whole + 12'd2;
@@ -287,21 +292,32 @@ module awg_trigger
   // COUNTERS
   // An edge in the guard between shots is counted at the input, an edge in
   // a start delay or a shot when the decoder or the sequencer has judged it.
-  logic        guard_edge;
+  // Without feedback nothing is judged, so every edge of a start delay or a
+  // shot is counted at the input too. playing follows the sequencer's
+  // playing state from shot_start to shot_end.
+  logic        playing, shot_running;
+  logic        input_edge;
   logic [1:0]  missed_step;
   logic [16:0] missed_sum;
 
+  assign playing    = (shot_start || shot_running) && !shot_end;
   assign missed_sum = {1'b0, missed} + 17'(missed_step);
 
   always_ff @(posedge clk_sample)
+    if (stop_start || shot_end || cancel)
+      shot_running <= 1'b0;
+    else if (shot_start)
+      shot_running <= 1'b1;
+
+  always_ff @(posedge clk_sample)
     if (rst_sample || arm_taken) begin
-      guard_edge  <= 1'b0;
+      input_edge  <= 1'b0;
       missed_step <= '0;
       missed      <= '0;
       pulses      <= '0;
     end else begin
-      guard_edge  <= in_guard && edge_seen;
-      missed_step <= 2'(guard_edge) + 2'(cancel) + 2'(symbol_missed);
+      input_edge  <= edge_seen && (in_guard || (!feedback && ((ready && start_busy) || playing)));
+      missed_step <= 2'(input_edge) + 2'(cancel) + 2'(symbol_missed);
       missed      <= missed_sum[16] ? '1 : missed_sum[15:0];
       if (rejected && pulses[15:0] != '1) pulses[15:0] <= pulses[15:0] + 1'b1;
       if (malformed && pulses[31:16] != '1) pulses[31:16] <= pulses[31:16] + 1'b1;

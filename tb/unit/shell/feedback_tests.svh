@@ -6,6 +6,7 @@
   localparam logic [2:0]  STATE_ARMING       = 3'd5;
   localparam int          TRIG_GUARD         = 79;
   localparam int          DRAIN_CYCLES       = 74;
+  localparam logic [31:0] FEEDBACK_ON        = 32'h0004;   // TRIG_CTRL bit 2
 
   // A start pulse seen by the input pair of rising edge P puts shot_start on
   // the region ports 8 cycles after edge P, which the region model logs at P + 9.
@@ -238,7 +239,10 @@
   task automatic feedback_registers();
     logic [31:0] word;
     $display("INFO %0t ps: feedback registers", $time);
-    read_expect(A_ID, 32'h4157_200A, "ID of release 2.0");
+    read_expect(A_ID, 32'h4157_300A, "ID of image version 0x30");
+    read_expect(A_TRIG_CTRL, 0, "TRIG_CTRL feedback off after power-on");
+    write_expect(A_TRIG_CTRL, FEEDBACK_ON, HS_OK, "TRIG_CTRL feedback on");
+    read_expect(A_TRIG_CTRL, FEEDBACK_ON, "TRIG_CTRL feedback on");
     read_expect(FB_STATUS_ADDR, 0, "FB_STATUS after power-on");
     read_expect(FB_BRANCHES_ADDR, 0, "FB_BRANCHES after power-on");
     read_expect(FB_PULSES_ADDR, 0, "FB_PULSES after power-on");
@@ -260,7 +264,7 @@
     read_expect(20'h00802, {1'b1, 1'b1, 3'd0, 3'b010, 8'h3C, 7'b1011010, 9'h054}, "branch step word 0 packs the other target");
 
     // Arming shows code 5 while the DELAYF steps to a new setting.
-    write_expect(A_TRIG_CTRL, 32'h7F00, HS_OK, "TRIG_CTRL 127 taps");
+    write_expect(A_TRIG_CTRL, 32'h7F00 | FEEDBACK_ON, HS_OK, "TRIG_CTRL 127 taps");
     write_expect(A_SHOTS, 1, HS_OK, "SHOTS 1");
     write_expect(A_CMD, CMD_ARM, HS_OK, "arm while the DELAYF steps");
     read_word(A_STATE, word);
@@ -269,7 +273,7 @@
     check(delay_taps == 127, $sformatf("armed with the DELAYF at 127 taps, at %0d", delay_taps));
     write_expect(A_CMD, CMD_ABORT, HS_OK, "abort");
     wait_state(ST_IDLE, 5, "idle");
-    write_expect(A_TRIG_CTRL, 32'h0000, HS_OK, "TRIG_CTRL 0 taps");
+    write_expect(A_TRIG_CTRL, FEEDBACK_ON, HS_OK, "TRIG_CTRL 0 taps");
     sample_cycles(600);
   endtask
 
@@ -805,7 +809,7 @@
         region_memory[int'(A_REGION_ID)] = 32'hB;
         write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4 to read variant B");
         read_word(A_ID, word);
-        check(word == 32'h4157_200B, $sformatf("ID %h of variant B", word));
+        check(word == 32'h4157_300B, $sformatf("ID %h of variant B", word));
       end
       calibrate_valid(names[i]);
       write_expect(corrections[i] + 20'h2, 32'h1234, HS_OK, {names[i], ": neighbour"});
@@ -832,7 +836,7 @@
     region_memory[int'(A_REGION_ID)] = 32'hA;
     write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4 to read variant A");
     read_word(A_ID, word);
-    check(word == 32'h4157_200A, $sformatf("ID %h of variant A", word));
+    check(word == 32'h4157_300A, $sformatf("ID %h of variant A", word));
   endtask
 
   // ADC OVERRANGE
@@ -900,7 +904,7 @@
     longint from, bad_best;
     int     best, runs;
     $display("INFO %0t ps: trigger repeat", $time);
-    write_expect(A_TRIG_CTRL, 32'h0000, HS_OK, "TRIG_CTRL slave");
+    write_expect(A_TRIG_CTRL, FEEDBACK_ON, HS_OK, "TRIG_CTRL slave");
     for (int trial = 0; trial < 2; trial++) begin
       string name;
       name = trial == 0 ? "repeat while idle" : "repeat through a sample-domain reset";
@@ -942,6 +946,44 @@
     wait_state(ST_IDLE, 5, "idle after the reset");
   endtask
 
+  // FEEDBACK OFF
+  // With TRIG_CTRL bit 2 clear a start pulse of one sample fires at the
+  // latency of a long one, and a symbol 1 in the window of step 0 decides
+  // nothing: the step times out and the symbol's edge counts in TRIG_MISSED.
+  task automatic feedback_off();
+    counts_t earlier, later;
+    int      widths [3] = '{16, 1, 1};
+    $display("INFO %0t ps: feedback off", $time);
+    go_idle();
+    write_expect(A_TRIG_CTRL, 0, HS_OK, "TRIG_CTRL feedback off");
+    read_expect(A_TRIG_CTRL, 0, "TRIG_CTRL feedback off");
+    write_branch_step(0, 40, 8'h10, 1'b0, 1'b1, 2, 100);
+    write_branch_step(1, 41, 8'h20, 1'b1, 1'b0, 0, 32);
+    write_branch_step(2, 42, 8'h40, 1'b1, 1'b0, 0, 32);
+    arm_with(0, 0, "feedback off");
+    foreach (widths[k]) begin
+      longint pair, first;
+      logic   late;
+      string  name;
+      late = k == 2;
+      name = $sformatf("feedback off: start pulse of %0d cycles, %s", widths[k], late ? "late" : "early");
+      read_counts(earlier);
+      pair  = next_pair();
+      first = pair + START_LOGGED;
+      start_pulse(pair, late, widths[k]);
+      symbol_at(pair, 40, 1'b0, 12);
+      wait_until(pair + 300);
+      read_counts(later);
+      check(starts_between(pair, pair + 300) == 1 && start_cycle[$] == first,
+            $sformatf("%s: shot_start %0d cycles after the start pair", name, start_cycle[$] - pair));
+      check_path(first, late, '{40, 41}, '{100, 32}, '{8'h10, 8'h20}, 40, name);
+      check(deltas_are(earlier, later, 1, 0, 1, 0, 0, 1) && later.status == 2,
+            $sformatf("%s: symbol 1 not taken, step 0 timed out, %s", name, counts_text(later)));
+    end
+    go_idle();
+    write_expect(A_TRIG_CTRL, FEEDBACK_ON, HS_OK, "TRIG_CTRL feedback on");
+  endtask
+
   // SATURATION
   // Step 0 times out on every turn and step 1 loops back on a malformed
   // bit 1, with a rejected pulse and a stray symbol on each turn after the
@@ -950,6 +992,7 @@
     counts_t later;
     longint  pair;
     $display("INFO %0t ps: saturation", $time);
+    write_expect(A_TRIG_CTRL, FEEDBACK_ON, HS_OK, "TRIG_CTRL feedback on");
     write_branch_step(0, 80, 8'h00, 1'b0, 1'b1, 5, 32);
     write_branch_step(1, 81, 8'h00, 1'b1, 1'b1, 0, 32);
     arm_with(0, 0, "saturation");
@@ -996,14 +1039,15 @@
   initial begin run_step(10); correction_writes(); feedback_step++; end
   initial begin run_step(11); adc_overrange(); feedback_step++; end
   initial begin run_step(12); trigger_repeat(); feedback_step++; end
-  initial begin run_step(14); saturation(); feedback_step++; end
+  initial begin run_step(13); feedback_off(); feedback_step++; end
+  initial begin run_step(15); saturation(); feedback_step++; end
 
   task automatic feedback_phase();
     feedback_step = 1;
-    run_step(13);
+    run_step(14);
   endtask
 
   task automatic saturation_phase();
-    feedback_step = 14;
-    run_step(15);
+    feedback_step = 15;
+    run_step(16);
   endtask

@@ -359,7 +359,7 @@ module tb_shell;
     wait (clk_fallback === 1'b0 && rst_sample === 1'b0);
     check(clk_fallback === 1'b0, "power-on returns to the reference by itself");
     sample_cycles(50);
-    read_expect(A_ID, 32'h4157_200A, "ID");
+    read_expect(A_ID, 32'h4157_300A, "ID");
     read_expect(A_STATE, 0, "STATE idle with every flag clear after power-on");
     check(mute === 1'b0, "mute low after power-on on the reference");
 
@@ -379,7 +379,7 @@ module tb_shell;
     read_expect(A_START_DELAY, 32'hFFF, "START_DELAY width");
     write_expect(A_START_DELAY, 0, HS_OK, "START_DELAY");
     write_expect(A_TRIG_CTRL, 32'hFFFF_FFFC, HS_OK, "TRIG_CTRL");
-    read_expect(A_TRIG_CTRL, 32'h7F00, "TRIG_CTRL fields");
+    read_expect(A_TRIG_CTRL, 32'h7F04, "TRIG_CTRL fields");
     write_expect(A_TRIG_CTRL, 0, HS_OK, "TRIG_CTRL");
     write_expect(A_TRIG_HOLDOFF, 32'h1234, HS_OK, "TRIG_HOLDOFF");
     read_expect(A_TRIG_HOLDOFF, 32'h1234, "TRIG_HOLDOFF");
@@ -774,7 +774,7 @@ module tb_shell;
       region_memory[int'(A_REGION_ID)] = 32'hB;
       write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4");
       read_word(A_ID, word);
-      check(word == 32'h4157_200B, $sformatf("ID %h takes the variant from REGION_ID", word));
+      check(word == 32'h4157_300B, $sformatf("ID %h takes the variant from REGION_ID", word));
       dut.u_loop.u_engine.run_cycles = 100;
       write_expect(A_CMD, CMD_CALIBRATE, HS_OK, "calibrate");
       wait_state(ST_IDLE, 5, "idle");
@@ -782,7 +782,7 @@ module tb_shell;
       region_memory[int'(A_REGION_ID)] = 32'hA;
       write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4");
       read_word(A_ID, word);
-      check(word == 32'h4157_200A, $sformatf("ID %h back to variant A", word));
+      check(word == 32'h4157_300A, $sformatf("ID %h back to variant A", word));
     end
 
     // REFERENCE LOSS IN MID-SHOT
