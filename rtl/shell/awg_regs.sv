@@ -183,24 +183,28 @@ module awg_regs
 
   // WRITE STATUS
   // The one place where a write is judged. The answer, its effect and the
-  // EXECUTED count all follow write_accepted, and the status code only
-  // names the cause of a refusal, so the commands do not wait for the code.
+  // EXECUTED count all follow it. The refusals are formed once, and both the
+  // flag and the status code take them side by side, so the commands do not
+  // wait for the code.
+  logic       known_write, fallback_refused, busy_refused;
   logic       write_accepted;
   logic [7:0] write_status;
 
-  assign write_accepted = arm_request       ? !in_fallback && !busy :
-                          calibrate_request ? !in_fallback && !busy && !guard_running :
-                          abort_request || overrange_request || (!reset_request && needs_idle && !busy);
+  assign known_write      = arm_request || calibrate_request || abort_request || overrange_request || needs_idle;
+  assign fallback_refused = (arm_request || calibrate_request) && in_fallback;
+  assign busy_refused     = ((arm_request || calibrate_request || needs_idle) && busy) ||
+                            (calibrate_request && guard_running);
+  assign write_accepted   = known_write && !reset_request && !fallback_refused && !busy_refused;
 
   always_comb
-    if (write_accepted)
-      write_status = HS_OK;
-    else if (reset_request)
+    if (reset_request)
       write_status = HS_RESET;
-    else if ((arm_request || calibrate_request) && in_fallback)
+    else if (fallback_refused)
       write_status = HS_FALLBACK;
-    else if (arm_request || calibrate_request || needs_idle)
+    else if (busy_refused)
       write_status = HS_BUSY;
+    else if (known_write)
+      write_status = HS_OK;
     else
       write_status = HS_ADDR;
 

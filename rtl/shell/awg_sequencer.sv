@@ -127,7 +127,8 @@ module awg_sequencer
   // step fetches its target in the cycle after its successor.
   // The memory reads fetch_num only with fetch_go, so fetch_num holds the
   // successor's number in every cycle that fetches nothing else. It is then
-  // ready before the step begins and stays off the state logic.
+  // ready before the step begins and stays off the state logic, and so does
+  // fetch_target, since only the target fetch follows target_pending.
   logic        fetch_go, fetch_target;
   logic [9:0]  fetch_num;
   logic [2:0]  fetch_pipe, target_pipe;
@@ -226,6 +227,9 @@ module awg_sequencer
     else
       fetch_num <= upcoming.follower;
 
+  always_ff @(posedge clk_sample)
+    fetch_target <= !rst_sample && target_pending;
+
   // Registered, because shots_done moves only at the end of a shot and the
   // next use is at least HOP_LOAD_LEAD cycles later.
   logic [31:0] shots_last;
@@ -239,7 +243,6 @@ module awg_sequencer
     if (rst_sample) begin
       state           <= SQ_IDLE;
       fetch_go        <= 1'b0;
-      fetch_target    <= 1'b0;
       target_pending  <= 1'b0;
       pending_target  <= '0;
       fetched         <= 1'b0;
@@ -286,7 +289,6 @@ module awg_sequencer
       timed_out       <= 1'b0;
     end else begin
       fetch_go      <= 1'b0;
-      fetch_target  <= 1'b0;
       hop_load      <= 1'b0;
       hop_apply     <= 1'b0;
       shot_start    <= 1'b0;
@@ -305,7 +307,6 @@ module awg_sequencer
       if (target_pending) begin
         target_pending <= 1'b0;
         fetch_go       <= 1'b1;
-        fetch_target   <= 1'b1;
       end
 
       // After a cancel step 0 is fetched again, because its successor is
@@ -315,7 +316,6 @@ module awg_sequencer
       refetch <= cancel && state == SQ_PLAYING;
       if (refetch) begin
         fetch_go     <= 1'b1;
-        fetch_target <= 1'b0;
       end
 
       // DECISION
@@ -495,7 +495,6 @@ module awg_sequencer
         current_markers <= upcoming.markers;
         stretched       <= stretched || upcoming.stretched;
         fetch_go        <= 1'b1;
-        fetch_target    <= 1'b0;
         target_pending  <= upcoming.branch;
         pending_target  <= upcoming.target;
         window_wait     <= 4'(SYMBOL_LATENCY);

@@ -14,11 +14,11 @@ COHERENT_NS = 2.0
 
 STATE_MASK = 0x7
 IDLE, ARMED, PLAYING, CALIBRATING, FALLBACK_STATE, ARMING = range(6)
-IMAGE_VERSION = 0x20            # ID 15:8, release 2.0
+IMAGE_VERSION = 0x30            # ID 15:8
 ID_MASK = 0xFFFFFF0F
 
-# A start must still be high 14 cycles after its edge, so every start pulse
-# of the testbench is 16 cycles long, as the master's.
+# With feedback enabled a start must still be high 14 cycles after its edge,
+# so every start pulse of the testbench is 16 cycles long, as the master's.
 START_NS = 128.0
 
 

@@ -22,6 +22,8 @@ HALF_NS = SAMPLE_NS / 2
 CABLE_NS = 2.0
 HOLDOFF = 2000                          # cycles from armed to the master's pulse, longer than a request
 TAPS_MAX = 127
+FEEDBACK = 0x4                          # TRIG_CTRL bit 2
+ONE_SAMPLE_NS = 8.0
 PERIOD_NS = SAMPLE_NS / (1.0 + cases.DRIFT["ref_ppm"] * 1e-6)
 STEP_SAMPLES_FITTED = 384               # the twelve blocks of one constant level
 
@@ -265,7 +267,7 @@ def short_start(h):
 def case_branches(h):
     h.connect("fb.connect")
     upload(h, scenario_file(h, "bit_0"), "fb.upload")
-    settings(h, "fb.upload", shots=1, start_delay=0, trig_ctrl=0)
+    settings(h, "fb.upload", shots=1, start_delay=0, trig_ctrl=FEEDBACK)
     branch_shot(h, "bit_0", "fb.bit_0", hops=True)
     branch_shot(h, "bit_1", "fb.bit_1", parity=1, hops=True)
     for name in ("window_first", "window_last", "window_before", "window_after", "timeout", "two_symbols",
@@ -281,7 +283,7 @@ def case_branches(h):
 def case_cuts(h):
     h.connect("fb.connect")
     upload(h, scenario_file(h, "cut"), "fb.upload")
-    settings(h, "fb.upload", shots=1, start_delay=0, trig_ctrl=0)
+    settings(h, "fb.upload", shots=1, start_delay=0, trig_ctrl=FEEDBACK)
     branch_shot(h, "glitches", "fb.glitches", extra=json.loads((CASES / "fb_shots.json").read_text())
                 ["glitches"]["glitches"])
     window_cut(h, "abort")
@@ -340,11 +342,11 @@ def back_to_back_requests(h, tag, *requests):
 def arming_state(h):
     """DELAYF taps from 0 to 127 take about 4 us, so an arm right after the write waits in arming."""
     tag = "fb.arming"
-    statuses = back_to_back_requests(h, tag, (fr.WRITE, fr.REG_TRIG_CTRL, [TAPS_MAX << 8], [OK], None),
+    statuses = back_to_back_requests(h, tag, (fr.WRITE, fr.REG_TRIG_CTRL, [TAPS_MAX << 8 | FEEDBACK], [OK], None),
                                      (fr.ARM, 0, [], [OK], None), (fr.READ, fr.REG_STATE, [], [OK], [ARMING]))
     h.poll(tag, "STATE armed once the taps are set", None, STATE_MASK, ARMED, tries=10)
     h.request(fr.ABORT, check=tag)
-    settings(h, tag, trig_ctrl=0)
+    settings(h, tag, trig_ctrl=FEEDBACK)
     return statuses
 
 
@@ -393,6 +395,44 @@ def window_cut(h, how):
     branch_shot(h, "bit_1", tag + ".next")
 
 
+# FEEDBACK DISABLED
+# With TRIG_CTRL bit 2 clear the start is never cancelled, so a start pulse of
+# one sample plays at the latency of a long one, and the decoder takes no
+# symbol: a symbol 1 sent into the window leaves the step to time out, and its
+# edge counts in TRIG_MISSED.
+def case_off(h):
+    h.connect("fb.connect")
+    upload(h, scenario_file(h, "bit_1"), "fb.upload")
+    settings(h, "fb.upload", shots=1, start_delay=0)
+    h.read(fr.REG_TRIG_CTRL, check="fb_off.trig_ctrl", expect_data=[0], note="feedback off after power-on")
+    h.write(fr.REG_TRIG_CTRL, TAPS_MAX << 8 | FEEDBACK | 1, check="fb_off.trig_ctrl")
+    h.read(fr.REG_TRIG_CTRL, check="fb_off.trig_ctrl", expect_data=[TAPS_MAX << 8 | FEEDBACK | 1])
+    h.write(fr.REG_TRIG_CTRL, 0, check="fb_off.trig_ctrl")
+    h.read(fr.REG_TRIG_CTRL, check="fb_off.trig_ctrl", expect_data=[0])
+    for tag, width, parity in (("fb_off.long", START_NS, 0), ("fb_off.one_sample", ONE_SAMPLE_NS, 0),
+                               ("fb_off.one_sample_odd", ONE_SAMPLE_NS, 1)):
+        off_shot(h, tag, width, parity)
+
+
+def off_shot(h, tag, width_ns, parity):
+    path = scenario_file(h, "bit_1", symbols=[])
+    write_program(h, path, tag + ".state")
+    arm(h, tag + ".state")
+    queue_symbols(h, shot_entry("bit_1")["symbols"])
+    h.cmd("log 1")
+    h.wait(200)
+    at = h.trigger("coherent", COHERENT_NS, width_ns, parity)
+    if at is None:
+        h.fail(tag + ".samples", "trigger not fired")
+        h.cmd("log 0")
+        return
+    h.wait(model_bridge.latency_figure_ns() + (played_samples(path) + 40) * SAMPLE_NS + 2000)
+    h.cmd("log 0")
+    finish_shot(h, tag, path, at, at - int(COHERENT_NS * NS), tag + ".state")
+    status, branches, pulses, missed = counters([feedback_of(path)[1]])
+    read_counters(h, tag + ".registers", (status, branches, pulses, missed + 1), "symbol sent with feedback off")
+
+
 # TWO UNITS IN A RING
 # The master drives the source through a cable, the source drives the slave,
 # and the slave's repeat returns to the master. The slave sees every edge
@@ -408,8 +448,8 @@ def case_ring(h):
     for unit in units:
         upload(unit, scenario_file(unit, "bit_1"), "ring.upload")
     h.cmd("ring 1 %g" % CABLE_NS)
-    settings(h, "ring.settings", shots=1, trig_ctrl=1, holdoff=HOLDOFF, start_delay=0)
-    settings(second, "ring.settings", shots=1, trig_ctrl=0, start_delay=0)
+    settings(h, "ring.settings", shots=1, trig_ctrl=1 | FEEDBACK, holdoff=HOLDOFF, start_delay=0)
+    settings(second, "ring.settings", shots=1, trig_ctrl=FEEDBACK, start_delay=0)
 
     # ring delay from one master shot
     edges = ring_shot(units, "timeout", None)
@@ -599,6 +639,7 @@ RUNS = {
     "fb_branches": {"case": case_branches, "lock_phase": 0, "oracle": FeedbackOracle},
     "fb_cuts": {"case": case_cuts, "lock_phase": 1, "oracle": FeedbackOracle, "ref_stopped": True},
     "fb_ring": {"case": case_ring, "lock_phase": 0, "lock_phase2": 1, "binary": "twin", "oracle": FeedbackOracle},
+    "fb_off": {"case": case_off, "lock_phase": 0, "oracle": FeedbackOracle},
 }
 LONG_RUNS = {}
 BRANCH_SHOTS = ["bit_0", "bit_1", "window_first", "window_last", "window_before", "window_after", "timeout",
@@ -639,7 +680,10 @@ def checks():
              "ring.late_arm.first.markers", "ring.late_arm.first.lanes_equal",
              "ring.slave_reset.state", "ring.slave_reset.registers", "ring.slave_reset.b.samples",
              "ring.slave_reset.b_mute"] + shot_checks("ring.slave_reset.a", continuity=True)
-    found = {"fb_branches": branches, "fb_cuts": cuts, "fb_ring": ring}
+    off = ["fb.connect", "fb.upload", "fb_off.trig_ctrl"]
+    for tag in ("fb_off.long", "fb_off.one_sample", "fb_off.one_sample_odd"):
+        off += shot_checks(tag) + [tag + ".state", tag + ".registers"]
+    found = {"fb_branches": branches, "fb_cuts": cuts, "fb_ring": ring, "fb_off": off}
     return {name: names + ["drift.clocks", "host.executed"] for name, names in found.items()}
 
 

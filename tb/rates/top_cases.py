@@ -9,6 +9,7 @@ sys.path.insert(0, str(ROOT / "tb" / "host"))
 import cases  # noqa: E402
 import cal_cases  # noqa: E402
 import frames as fr  # noqa: E402
+import fb_cases  # noqa: E402
 import model_bridge  # noqa: E402
 import unit_cases  # noqa: E402
 from cases import COHERENT_NS, STATE_MASK, IDLE, arm  # noqa: E402
@@ -143,7 +144,7 @@ def case_bridge(h):
 # TRIG_MISSED to FB_PULSES in one read, with SHOTS, START_DELAY, TRIG_CTRL and
 # TRIG_HOLDOFF as set between them.
 FEEDBACK_WORDS = ("trig_missed", "fb_status", "fb_branches", None, None, None, None, "fb_pulses")
-SETTLED = {3: 1, 4: 0, 5: 0, 6: 0}
+SETTLED = {3: 1, 4: 0, 5: fb_cases.FEEDBACK, 6: 0}
 START_CYCLES = 8                # capture instant to shot cycle 0 with no start delay
 
 
@@ -223,7 +224,7 @@ def case_branch(h):
     for slot, channel in enumerate(model_bridge.channels(scenario)):
         for offset, word in cases.correction_words(channel):
             h.write(fr.region(slot, offset), word, check="rates.settings")
-    unit_cases.settings(h, "rates.settings", shots=1)
+    unit_cases.settings(h, "rates.settings", shots=1, trig_ctrl=fb_cases.FEEDBACK)
     for start in range(0, len(words), BURST):
         h.read(fr.PROGRAM_BASE + start, BURST, check="rates.branch_program", expect_data=words[start:start + BURST])
 

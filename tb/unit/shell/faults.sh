@@ -33,7 +33,12 @@ faults=(
   "shell/awg_regs.sv%overrange <= (overrange & ~wdata[1:0]) | (adc_valid ? adc_or : 2'b00);%overrange <= overrange & ~wdata[1:0];%overrange write beats the sample%feedback"
   "shell/awg_sequencer.sv%end else if (guard_timer == '0) begin\n      loop_en  <= loop_setting[0];%end else begin\n      loop_en  <= loop_setting[0];%switches move in the guard%feedback"
   "shell/awg_regs.sv%inside {15'h1000, 15'h1001}%inside {15'h1000}%NCO_OFFSET write keeps calibration valid%feedback"
-  "shell/awg_trigger.sv%2'(guard_edge) + 2'(cancel) + 2'(symbol_missed)%2'(guard_edge) + 2'(symbol_missed)%cancelled start not counted%feedback"
+  "shell/awg_trigger.sv%2'(input_edge) + 2'(cancel) + 2'(symbol_missed)%2'(input_edge) + 2'(symbol_missed)%cancelled start not counted%feedback"
+  "shell/awg_trigger.sv%confirming    <= feedback;%confirming    <= 1'b1;%start confirmed with feedback off%feedback"
+  "shell/awg_trigger.sv%judging    <= feedback;%judging    <= 1'b1;%symbols decoded with feedback off%feedback"
+  "shell/awg_trigger.sv%(in_guard || (!feedback && ((ready && start_busy) || playing)))%(in_guard)%edges of a shot not counted with feedback off%feedback"
+  "shell/awg_regs.sv%trig_ctrl    <= {wdata[14:8], 5'd0, wdata[2:0]};%trig_ctrl    <= {wdata[14:8], 6'd0, wdata[1:0]};%feedback bit not stored%main"
+  "shell/awg_sequencer.sv%fetch_num <= pending_target;%fetch_num <= upcoming.follower;%branch target not fetched%feedback"
 )
 
 # A fault given on the command line, as "file%pattern%replacement%name",

@@ -20,14 +20,14 @@ The design is described in `doc/`:
 
 ## Using feedback branches
 
-A lab ring of two or three units runs from one 10 MHz reference. One unit is the master (`TRIG_CTRL` bit 0 set) and the others are slaves.
+A lab ring of two or three units runs from one 10 MHz reference. One unit is the master (`TRIG_CTRL` bit 0 set) and the others are slaves. Every unit of the ring needs feedback enabled (`TRIG_CTRL` bit 2 set). Power-on clears the bit, and a unit without it starts on any pulse and lets every branch window time out, as a unit of release 1.0 would.
 
 ### Wiring
 
 - Connect the master's `trig_out` to the feedback source's input, the source's output to the first slave's `trig_in`, that slave's `trig_out` to the next slave's `trig_in`, and the last slave's `trig_out` back to the master's `trig_in`. With one slave, its `trig_out` goes to the master.
 - The source must forward the ring's traffic unchanged and add its own symbols. A symbol is a pulse of 4 cycles (32 ns) for 0 and 12 cycles (96 ns) for 1. Rising edges, the start pulse's included, must be at least 32 cycles (256 ns) apart, and a pulse must end within 16 cycles.
 - The whole ring, the source included, must run from the one reference, and each unit's DELAYF must keep its trigger arrival clear of the capture window (below). Then a repeat keeps every pulse's width, and a ring of a master and up to two slaves has the margins of `doc/io_budgets.rst` (Feedback symbols).
-- Any other trigger source must drive start pulses of at least 15 cycles (120 ns), because a shorter pulse while armed is taken for a symbol and its start is cancelled.
+- With feedback enabled, any other trigger source must drive start pulses of at least 15 cycles (120 ns), because a shorter pulse while armed is taken for a symbol and its start is cancelled. With feedback disabled a pulse of one sample starts a shot.
 
 ### Start delays and trigger taps
 
@@ -143,7 +143,7 @@ Release 2.0 is commit 99addd1. Every release check ran from one clean checkout o
 - The envelope group delay misses its bar. The eight-tap fractional delay filters meet the phase-delay bar (0.00282 sample to 0.35 fs), but their group delay spreads by 0.16 sample near 0.35 fs (0.026 sample to 0.30 fs), against 1/32 sample (group-delay skew p95 0.16 sample in the Monte Carlo, reported only). Three different attempts are recorded in `runs/fracdelay`. The group delay weighted into the eight-tap fit held it to 1/64 sample only with 1.57 dB of droop. A ten-tap table (spread 0.0205 sample, best figure) needed 124 of the 132 region multipliers in variant B, which cost its closure (`runs/pnr_AB_41c484a`). Ten taps with the amplitude folded into the pair gain as a serial product needed 116, met every filter bar in the model and bit-exact in the lane and pair testbenches, but region B stalled the placer out of context on every seed, and the late-half correction of the calibration engine would need the ten-tap table too. The eight-tap table stays.
 - In variant B the calibration corrects delay, phase and the I-to-Q phase of each pair. The pair's gain and offset stay the host's mixer terms, because the loopback taps each lane before its mixer and its own gain spreads by 15% from lane to lane.
 - `LAT_REGION` is 48 cycles in both variants because a variant B pair needs 42. The latency at the pins is 512 ns, and the margin of 6 cycles is unused.
-- Feedback behaviour a lab may not expect, documented in `doc/spec.rst` (Feedback branches): a start pulse must be at least 15 cycles (120 ns) wide, so a trigger source other than a master with shorter pulses no longer starts shots; a cancelled start with a start delay of 13 cycles or more shows `STATE` playing through the guard although no shot began; edges in the guard after the last shot of an arm are not counted; a malformed symbol still decides with its level at 8; with `START_DELAY` 1 and a late edge the delayed start edge reaches the decoder one cycle early, which changes no judgement.
+- Feedback behaviour a lab may not expect, documented in `doc/spec.rst` (Feedback branches): with feedback enabled (`TRIG_CTRL` bit 2) a start pulse must be at least 15 cycles (120 ns) wide, so a trigger source other than a master with shorter pulses no longer starts shots; a cancelled start with a start delay of 13 cycles or more shows `STATE` playing through the guard although no shot began; edges in the guard after the last shot of an arm are not counted; a malformed symbol still decides with its level at 8; with `START_DELAY` 1 and a late edge the delayed start edge reaches the decoder one cycle early, which changes no judgement.
 - The symbol margins are judged for a ring on one reference with each DELAYF setting keeping the arrival clear of the capture window. The DELAYF budget leaves 1.2 ns either side for a 1 m cable and does not include the assumed 1 ns LVDS pulse-width distortion. Without a common phase at every capture two repeats would miss by 0.726 ns (reported for information). The ring tests in simulation have no repeat jitter, so the sender's 2-cycle margin is not exercised, and a symbol cut by a reference loss in a slave is stated in the specification but not tested at the pins.
 - The loopback unit was meant to take its reset from a synchronizer chain of its own (`u_resets.u_sample_loop`), to take the engine's loads off `rst_sample`. The `keep` on the instance does not stop synthesis from merging the two identical chains, so both nets are one in the routed netlists, and the crossing report lists the chain under the loop's name. The full device meets with it.
 - Tone settings with F2 or F3 not above F1 fail the calibration with cause 1 without a measurement. No test covers that case.
@@ -155,5 +155,5 @@ Release 2.0 is commit 99addd1. Every release check ran from one clean checkout o
 - The Murphi model leaves out reads, bursts and abort, the FORMAT, ADDR and FALLBACK answers, the fallback state, a `clk_sample` reset, more than one host, time, the playing state (merged with armed) and the bridge's four cycles of taking answers after a reset. `doc/host_protocol.rst` gives the reasons. ICMP echo requests, which touch no session state, are not in it.
 - `tb/unit/shell/faults.sh` misses one of its eleven new faults: the rule that an overrange sample in the cycle of an `ADC_OVERRANGE` write wins is not tested, because the testbench holds `adc_or` high across the write. Its eighteen older rows were not run again on the release 2.0 testbench. The script is outside CI.
 - Testbench weaknesses: the absolute `TRIG_HOLDOFF` is bounded only to -80 to +40 ns at the pins; the echo checks are recorded as a count of problems per case, and the standalone checks of the echo checker (`misc_cases.py --judge`) and of the feedback scenarios (`fb_cases.py --check`) are not in CI; the model refuses overlapping symbols instead of merging them; a `LOOP` read in the guard, overrange on ADC B alone and echo frames in `RX_FRAMES` are not tested at the pins.
-- Unmended duplication behind the shell lock: `write_accepted` in `awg_regs` repeats the judgement of `write_status` (kept for timing, with a simulation assertion that they agree); `abort_copy` in the sequencer is a deliberate register copy of `cmd_abort` (asserted equal); `awg_resets` writes the sample reset request twice for the loop chain; the byte select of the frame header in `awg_host_tx` spells out one case arm a byte, so the arms of each multi-byte field repeat one shape; the port lists of `awg_region_a` and `awg_region_b`, and of `awg_lane_real` and `awg_pair_iq`, repeat each other. `tb/release/TRELLIS_IO_BIDIR.v` has the shape of `tb/prims/BB.v`.
+- Unmended duplication behind the shell lock: the byte select of the frame header in `awg_host_tx` spells out one case arm a byte, so the arms of each multi-byte field repeat one shape; the port lists of `awg_region_a` and `awg_region_b`, and of `awg_lane_real` and `awg_pair_iq`, repeat each other. `tb/release/TRELLIS_IO_BIDIR.v` has the shape of `tb/prims/BB.v`.
 - Repeated testbench lines: `fb_cases.py` repeats the shape of a few lines of `unit_cases.py` and `unit_scenarios.py` and of itself, and `misc_cases.py` repeats one run of eight lines.
