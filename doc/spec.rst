@@ -427,7 +427,7 @@ Feedback branches
 
 A program step can branch on a feedback bit that arrives on the trigger pair while the shot plays. A feedback source sits in the ring between the master's ``trig_out`` and the first slave's ``trig_in``. It forwards the ring's traffic and adds its own symbols, so every unit, the master included, sees the start pulse and each symbol once, after the same path from the source.
 
-Feedback is enabled by ``TRIG_CTRL`` bit 2, which power-on clears. Every unit of a ring must have it set. The rules below on start confirmation, symbols and counting hold with the bit set. With the bit clear, the trigger behaves as in release 1.0:
+Feedback is enabled by ``TRIG_CTRL`` bit 2 (``FEEDBACK``), which power-on clears. Every unit of a ring must have it set. The rules below on start confirmation, symbols and counting hold with the bit set. With the bit clear, the trigger behaves as in release 1.0:
 
 - the first edge while armed starts the shot at the latency of release 1.0, which is also the latency with feedback, and is never cancelled, so a pulse of one sample (8 ns) fires,
 - the decoder takes no symbol, so every branch window times out (``FB_BRANCHES`` 31:16 and ``FB_STATUS`` bit 1) and the shot takes the bit-0 path,

@@ -204,19 +204,22 @@ def read_counters(h, check, expected, note=""):
 
 
 # ONE UNIT
-def branch_shot(h, name, tag, start_delay=0, parity=0, extra=(), hops=False):
-    """Arm, start a shot with its symbols and judge it at the pins and in the registers."""
-    path = scenario_file(h, name)
+def branch_shot(h, name, tag, start_delay=0, parity=0, extra=(), hops=False, width=START_NS, decoding=True):
+    """Arm, start a shot with its symbols and judge it at the pins and in the registers. Without
+    decoding (feedback disabled) the model plays the shot without symbols, and every symbol sent
+    counts in TRIG_MISSED."""
+    path = scenario_file(h, name, None if decoding else [])
     source = model_bridge.load(path)
+    sent = shot_entry(name)["symbols"]
     write_program(h, path, tag + ".state")
     if start_delay:
         settings(h, tag + ".state", start_delay=start_delay)
     arm(h, tag + ".state")
     read_counters(h, tag + ".registers", (0, 0, 0, 0), "cleared by the arm")
-    queue_symbols(h, source["symbols"], extra)
+    queue_symbols(h, sent, extra)
     h.cmd("log 1")
     h.wait(200)
-    at = h.trigger("coherent", COHERENT_NS, START_NS, parity)
+    at = h.trigger("coherent", COHERENT_NS, width, parity)
     if at is None:
         h.fail(tag + ".samples", "trigger not fired")
         h.cmd("log 0")
@@ -227,7 +230,8 @@ def branch_shot(h, name, tag, start_delay=0, parity=0, extra=(), hops=False):
     finish_shot(h, tag, path, at + shift, at - int(COHERENT_NS * NS), tag + ".state")
     whole = start_delay // 2
     steps, feedback = feedback_of(path, whole)
-    read_counters(h, tag + ".registers", counters([feedback]))
+    status, branches, pulses, missed = counters([feedback])
+    read_counters(h, tag + ".registers", (status, branches, pulses, missed + (0 if decoding else len(sent))))
     # decisions follow the visits of branch steps one to one
     visits = [i for i, k in enumerate(feedback.path) if source["program"][k].get("branch")]
     decided = [(visit, item) for visit, (_, item, _) in zip(visits, feedback.decisions) if item is not None]
@@ -409,28 +413,9 @@ def case_off(h):
     h.read(fr.REG_TRIG_CTRL, check="fb_off.trig_ctrl", expect_data=[TAPS_MAX << 8 | FEEDBACK | 1])
     h.write(fr.REG_TRIG_CTRL, 0, check="fb_off.trig_ctrl")
     h.read(fr.REG_TRIG_CTRL, check="fb_off.trig_ctrl", expect_data=[0])
-    for tag, width, parity in (("fb_off.long", START_NS, 0), ("fb_off.one_sample", ONE_SAMPLE_NS, 0),
-                               ("fb_off.one_sample_odd", ONE_SAMPLE_NS, 1)):
-        off_shot(h, tag, width, parity)
-
-
-def off_shot(h, tag, width_ns, parity):
-    path = scenario_file(h, "bit_1", symbols=[])
-    write_program(h, path, tag + ".state")
-    arm(h, tag + ".state")
-    queue_symbols(h, shot_entry("bit_1")["symbols"])
-    h.cmd("log 1")
-    h.wait(200)
-    at = h.trigger("coherent", COHERENT_NS, width_ns, parity)
-    if at is None:
-        h.fail(tag + ".samples", "trigger not fired")
-        h.cmd("log 0")
-        return
-    h.wait(model_bridge.latency_figure_ns() + (played_samples(path) + 40) * SAMPLE_NS + 2000)
-    h.cmd("log 0")
-    finish_shot(h, tag, path, at, at - int(COHERENT_NS * NS), tag + ".state")
-    status, branches, pulses, missed = counters([feedback_of(path)[1]])
-    read_counters(h, tag + ".registers", (status, branches, pulses, missed + 1), "symbol sent with feedback off")
+    branch_shot(h, "bit_1", "fb_off.long", decoding=False)
+    branch_shot(h, "bit_1", "fb_off.one_sample", width=ONE_SAMPLE_NS, decoding=False)
+    branch_shot(h, "bit_1", "fb_off.one_sample_odd", parity=1, width=ONE_SAMPLE_NS, decoding=False)
 
 
 # TWO UNITS IN A RING

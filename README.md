@@ -138,14 +138,14 @@ Release 2.0 is commit 99addd1. Every release check ran from one clean checkout o
 
 ### Known issues
 
-- The shell out of context in its rectangle misses 167 MHz on `clk_sample` on all three seeds (133.82, 135.57, 138.39 MHz at 99addd1), worse than release 1.0 (143.45, 159.16, 144.49 MHz), because the feedback logic, the ICMP path and the overrange bits added about 1,070 LUT4 and 740 FF to the shell. The link clocks now meet on every seed. Three rounds of changes were made for release 1.0 and a fourth for 2.0 (trigger edge to the delay-line read address, the branch choice fan-out, abort and cancel kept off the decision logic, the start logic's reset from a local flip-flop). The remaining worst paths are the sequencer state into the next step number (seven logic cells, 5.5 ns of routing) and `rst_sample` into the loopback engine. The full device at 125 MHz meets with the margins in the status table. Registering the successor's step number is the next change to try.
+- The shell out of context in its rectangle misses 167 MHz on `clk_sample` on all three seeds (154.99, 140.39, 157.46 MHz on seeds 1 to 3, against 133.82, 135.57, 138.39 MHz at 99addd1 and 143.45, 159.16, 144.49 MHz in release 1.0). The feedback logic, the ICMP path and the overrange bits of release 2.0 added about 1,070 LUT4 and 740 FF to the shell. The link clocks meet on every seed. Three rounds of changes were made for release 1.0 and a fourth for 2.0 (trigger edge to the delay-line read address, the branch choice fan-out, abort and cancel kept off the decision logic, the start logic's reset from a local flip-flop). The sequencer now loads the successor's step number and the target flag of its fetch ahead of the step, which took its state off the worst path. The worst paths now lie in the calibration engine (the leading-zero count of its arithmetic unit on seeds 2 and 3, eight logic cells each, and a compare of six cells on the tone settings on seed 1). The full device at 125 MHz met with the margins in the status table at 99addd1.
 - Out of context alone (`tb/unit/shell/ooc.sh`), the changed shell units meet 167 MHz on seeds 1 to 3 at 99addd1 except `awg_loop` on seed 1 (166.31 MHz, against 178.38 and 167.62 on seeds 2 and 3). Its worst path lies in the loopback receiver, which release 2.0 did not change.
 - The envelope group delay misses its bar. The eight-tap fractional delay filters meet the phase-delay bar (0.00282 sample to 0.35 fs), but their group delay spreads by 0.16 sample near 0.35 fs (0.026 sample to 0.30 fs), against 1/32 sample (group-delay skew p95 0.16 sample in the Monte Carlo, reported only). Three different attempts are recorded in `runs/fracdelay`. The group delay weighted into the eight-tap fit held it to 1/64 sample only with 1.57 dB of droop. A ten-tap table (spread 0.0205 sample, best figure) needed 124 of the 132 region multipliers in variant B, which cost its closure (`runs/pnr_AB_41c484a`). Ten taps with the amplitude folded into the pair gain as a serial product needed 116, met every filter bar in the model and bit-exact in the lane and pair testbenches, but region B stalled the placer out of context on every seed, and the late-half correction of the calibration engine would need the ten-tap table too. The eight-tap table stays.
 - In variant B the calibration corrects delay, phase and the I-to-Q phase of each pair. The pair's gain and offset stay the host's mixer terms, because the loopback taps each lane before its mixer and its own gain spreads by 15% from lane to lane.
 - `LAT_REGION` is 48 cycles in both variants because a variant B pair needs 42. The latency at the pins is 512 ns, and the margin of 6 cycles is unused.
 - Feedback behaviour a lab may not expect, documented in `doc/spec.rst` (Feedback branches): with feedback enabled (`TRIG_CTRL` bit 2) a start pulse must be at least 15 cycles (120 ns) wide, so a trigger source other than a master with shorter pulses no longer starts shots; a cancelled start with a start delay of 13 cycles or more shows `STATE` playing through the guard although no shot began; edges in the guard after the last shot of an arm are not counted; a malformed symbol still decides with its level at 8; with `START_DELAY` 1 and a late edge the delayed start edge reaches the decoder one cycle early, which changes no judgement.
 - The symbol margins are judged for a ring on one reference with each DELAYF setting keeping the arrival clear of the capture window. The DELAYF budget leaves 1.2 ns either side for a 1 m cable and does not include the assumed 1 ns LVDS pulse-width distortion. Without a common phase at every capture two repeats would miss by 0.726 ns (reported for information). The ring tests in simulation have no repeat jitter, so the sender's 2-cycle margin is not exercised, and a symbol cut by a reference loss in a slave is stated in the specification but not tested at the pins.
-- The loopback unit was meant to take its reset from a synchronizer chain of its own (`u_resets.u_sample_loop`), to take the engine's loads off `rst_sample`. The `keep` on the instance does not stop synthesis from merging the two identical chains, so both nets are one in the routed netlists, and the crossing report lists the chain under the loop's name. The full device meets with it.
+- The loopback unit takes its reset from a synchronizer chain of its own (`u_resets.u_sample_loop`), to take the engine's loads off `rst_sample`. A `keep` on the chain's flip-flops now holds the two identical chains apart (`make synth-shell` gives `rst_sample` and `rst_loop` three flip-flops each). The routed netlists of release 2.0 had one merged chain, and no full-device run has been made with two.
 - Tone settings with F2 or F3 not above F1 fail the calibration with cause 1 without a measurement. No test covers that case.
 - MAC address, IPv4 address and UDP port are synthesis parameters.
 - Lattice's ECP5 sysCLOCK guide could not be found in the material searched, so the DCSC select convention (both select lines driven together) is taken from the primitive's port list only. The DAC image at 125 MHz plus the carrier is not in the board model.
