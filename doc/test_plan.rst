@@ -218,8 +218,8 @@ Every unit testbench is built with Verilator warnings fatal, so a ``$fatal`` in 
      - ``TRIG_CTRL`` bit 2 reads 0 after power-on and back as written. With it clear, start pulses of 16 cycles and of one sample, early and late, put ``shot_start`` on the same cycle after the start pair, and a symbol 1 in the window of step 0 leaves the step to time out (bit-0 path, hop loads and markers checked), with one timeout and one ``TRIG_MISSED`` counted. The other feedback tests run with the bit set
      - new, see the status in the README
    * - ``tb/unit/shell/faults.sh``
-     - eighteen faults planted in the shell RTL, from ``hop_load`` one cycle early to ``EXECUTED`` counting refused writes, among them the calibration shot lost, abort not passed to the engine, the variant fixed and ``CLK_CMD`` answered from an old status, and eleven in the feedback logic, from a window end off by one and the symbol bit taken at 7 to the repeat carrying only the rising half, are each caught by ``tb_shell``
-     - fails: of the eleven faults added for release 2.0, ten were caught on the release 2.0 RTL and "overrange write beats the sample" is missed, because the testbench holds ``adc_or`` high across the write and a later sample sets the bit again. The eighteen older rows were not run again on the release 2.0 testbench (README, known issues)
+     - eighteen faults planted in the shell RTL, from ``hop_load`` one cycle early to ``EXECUTED`` counting refused writes, among them the calibration shot lost, abort not passed to the engine, the variant fixed and ``CLK_CMD`` answered from an old status, eleven in the feedback logic, from a window end off by one and the symbol bit taken at 7 to the repeat carrying only the rising half, and five for the feedback enable and the target fetch (start confirmed, symbols decoded or shot edges not counted with the bit clear, the bit not stored, the target's number not fetched), are each caught by ``tb_shell``
+     - fails: of the eleven faults added for release 2.0, ten were caught on the release 2.0 RTL and "overrange write beats the sample" is missed, because the testbench holds ``adc_or`` high across the write and a later sample sets the bit again. The five new rows and the row of the cancelled start, which follows its renamed line, are caught. The eighteen older rows were not run again on the release 2.0 testbench (README, known issues)
    * - ``tb/unit/shell/ooc.sh``
      - each shell unit placed out of context at 167 MHz (``clk_sample``, ``clk_tx``, ``clk_rx``) and 67 MHz (``clk_ctrl``)
      - not part of CI or the release run. For release 2.0 the changed units (``awg_trigger``, ``awg_sequencer``, ``awg_regs``, ``awg_host``, ``awg_loop``) were run on seeds 1 to 3 at 99addd1 (``clk_sample`` of the trigger 205.25, 196.43, 200.64 MHz, the sequencer 208.16, 208.64, 220.17, the registers 210.53, 203.05, 201.73; the host port's ``clk_tx`` 179.89 at least, ``clk_rx`` 172.15 at least, ``clk_ctrl`` 78.29 at least). All met except ``awg_loop`` on seed 1 (166.31 MHz; 178.38 and 167.62 on seeds 2 and 3), whose worst path lies in the receiver, not in the new logic

@@ -153,7 +153,7 @@ Release 2.0 is commit 99addd1. Every release check ran from one clean checkout o
 - The crossing report recognises a Gray pointer by its source register name and all its bits crossing, bounds held data with an assumed 1.0 ns for the distributed RAM's read (nextpnr has no delay for it), computes no MTBF and does not check that the sample domain is held in reset around a clock switch.
 - Coverage counts lines only. `awg_mdio.sv` is reached by the netlist smoke test but only to 28.6% by the top-level testbench, which sends no MDIO command. The netlist smoke test simulates a whole-top synthesis, not the assembled shell-and-region netlist of the flow.
 - The Murphi model leaves out reads, bursts and abort, the FORMAT, ADDR and FALLBACK answers, the fallback state, a `clk_sample` reset, more than one host, time, the playing state (merged with armed) and the bridge's four cycles of taking answers after a reset. `doc/host_protocol.rst` gives the reasons. ICMP echo requests, which touch no session state, are not in it.
-- `tb/unit/shell/faults.sh` misses one of its eleven new faults: the rule that an overrange sample in the cycle of an `ADC_OVERRANGE` write wins is not tested, because the testbench holds `adc_or` high across the write. Its eighteen older rows were not run again on the release 2.0 testbench. The script is outside CI.
+- `tb/unit/shell/faults.sh` misses one of the eleven faults of release 2.0: the rule that an overrange sample in the cycle of an `ADC_OVERRANGE` write wins is not tested, because the testbench holds `adc_or` high across the write. The five rows for the feedback enable and the target fetch are caught. Its eighteen older rows were not run again on the release 2.0 testbench. The script is outside CI.
 - Testbench weaknesses: the absolute `TRIG_HOLDOFF` is bounded only to -80 to +40 ns at the pins; the echo checks are recorded as a count of problems per case, and the standalone checks of the echo checker (`misc_cases.py --judge`) and of the feedback scenarios (`fb_cases.py --check`) are not in CI; the model refuses overlapping symbols instead of merging them; a `LOOP` read in the guard, overrange on ADC B alone and echo frames in `RX_FRAMES` are not tested at the pins.
 - Unmended duplication behind the shell lock: the byte select of the frame header in `awg_host_tx` spells out one case arm a byte, so the arms of each multi-byte field repeat one shape; the port lists of `awg_region_a` and `awg_region_b`, and of `awg_lane_real` and `awg_pair_iq`, repeat each other. `tb/release/TRELLIS_IO_BIDIR.v` has the shape of `tb/prims/BB.v`.
 - Repeated testbench lines: `fb_cases.py` repeats the shape of a few lines of `unit_cases.py` and `unit_scenarios.py` and of itself, and `misc_cases.py` repeats one run of eight lines.
