@@ -425,7 +425,7 @@ Reset synchronizers
      - ``clk_sample``
      - 3
 
-``u_resets.u_sample`` and ``u_resets.u_sample_loop`` take the same request, and synthesis merges them into one chain that drives both ``rst_sample`` and ``rst_loop``, so the report lists one synchronizer. ``u_resets.u_ctrl`` takes ``por_ctrl`` in its own clock and is not a crossing.
+``u_resets.u_sample`` and ``u_resets.u_sample_loop`` take the same request. In the runs above synthesis merged them into one chain that drives both ``rst_sample`` and ``rst_loop``, so the report lists one synchronizer. A ``keep`` on the flip-flops of ``awg_reset_sync`` now holds the two chains apart, and the packed netlist of variant A lists both, 38 crossings in all, every one synchronized (``make crossings-netlist``). No routed run has been made with the two chains. ``u_resets.u_ctrl`` takes ``por_ctrl`` in its own clock and is not a crossing.
 
 Running the check
 -----------------
