@@ -207,10 +207,10 @@ module awg_trigger
   // SYMBOL DECODER
   // Edges are judged from shot cycle 1, so the start pulse itself is never
   // a symbol, until W + 3 cycles after the last sample, and only with
-  // feedback set. Arm, abort, cancel
-  // and reset end the judging at once and drop the pulse being measured.
-  // The stop is registered from the cycle before each of them, so the
-  // decoder's reset comes from one local flip-flop.
+  // feedback set. Arm, abort, cancel and reset end the judging at once and
+  // drop the pulse being measured. The stop is registered from the cycle
+  // before each of them, so the decoder's reset comes from one local
+  // flip-flop.
   logic cancel_next;
 
   assign line_edge   = !line_previous && (line[0] || line[1]);
