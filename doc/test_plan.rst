@@ -216,7 +216,7 @@ Every unit testbench is built with Verilator warnings fatal, so a ``$fatal`` in 
      - passed in CI at 99addd1
    * - ``tb_shell`` feedback off (phase ``feedback``)
      - ``TRIG_CTRL`` bit 2 reads 0 after power-on and back as written. With it clear, start pulses of 16 cycles and of one sample, early and late, put ``shot_start`` on the same cycle after the start pair, and a symbol 1 in the window of step 0 leaves the step to time out (bit-0 path, hop loads and markers checked), with one timeout and one ``TRIG_MISSED`` counted. The other feedback tests run with the bit set
-     - new, see the status in the README
+     - passed in ``make unit-shell``, not yet in CI or a release run
    * - ``tb/unit/shell/faults.sh``
      - eighteen faults planted in the shell RTL, from ``hop_load`` one cycle early to ``EXECUTED`` counting refused writes, among them the calibration shot lost, abort not passed to the engine, the variant fixed and ``CLK_CMD`` answered from an old status, eleven in the feedback logic, from a window end off by one and the symbol bit taken at 7 to the repeat carrying only the rising half, and five for the feedback enable and the target fetch (start confirmed, symbols decoded or shot edges not counted with the bit clear, the bit not stored, the target's number not fetched), are each caught by ``tb_shell``
      - fails: of the eleven faults added for release 2.0, ten were caught on the release 2.0 RTL and "overrange write beats the sample" is missed, because the testbench holds ``adc_or`` high across the write and a later sample sets the bit again. The five new rows and the row of the cancelled start, which follows its renamed line, are caught. The eighteen older rows were not run again on the release 2.0 testbench (README, known issues)
@@ -339,7 +339,7 @@ Top-level
      - passed in CI at 99addd1
    * - ``fb_off``
      - feedback disabled (``TRIG_CTRL`` bit 2 clear): the bit reads 0 after power-on and back as written (``fb_off.trig_ctrl``), and a branch shot with a symbol 1 sent into its window, started by a 16-cycle pulse and by a one-sample (8 ns) pulse in both halves, is bit exact at the pins on the bit-0 path at the latency of the long pulse, with one timeout in ``FB_BRANCHES`` and ``FB_STATUS`` 2, ``FB_PULSES`` 0 and the symbol's edge in ``TRIG_MISSED``
-     - new, see the status in the README
+     - passed in ``make sim`` in both variants, not yet in CI or a release run
    * - ``misc_link``
      - ``ID`` reads image version ``0x30`` (``misc.id``). Bursts that cover ``CMD`` (one word on it, ``CMD`` to ``TRIG_HOLDOFF`` with a calibrate first, ``EXECUTED`` and ``CMD``, the whole shell page) answered ``FORMAT``, counted in ``RX_ERRORS``, with the sequence kept, ``STATE`` idle, ``EXECUTED`` unchanged and no setting written, while bursts ending just before ``CMD`` and starting just after it are answered ``ADDR`` at their first word and not counted (``misc.burst_cmd.format``, ``untouched``, ``neighbours``). A ``TRIG_CTRL`` write of 127 taps, an arm and a status read sent back to back read ``STATE`` 5 while the DELAYF steps, then armed (``misc.arming``). ICMP echoes of 64 and 41 bytes and of ``ICMP_MAX_BYTES`` answered byte for byte with valid IPv4 and ICMP checksums, one byte longer dropped into ``RX_OTHER``, a bad ICMP checksum dropped into ``RX_ERRORS``, a timestamp request into ``RX_OTHER``, and an echo between a 256-word read and a read of ``ID`` answered between their responses (``misc.echo.*``)
      - passed in CI at 99addd1
