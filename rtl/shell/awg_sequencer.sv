@@ -9,6 +9,7 @@ module awg_sequencer
   // COMMANDS AND SETTINGS
   input  logic        cmd_arm,
   input  logic        cmd_abort,
+  input  logic        abort_next,     // cmd_abort one cycle ahead
   input  logic        cmd_calibrate,
   input  logic        fallback,       // synchronized into clk_sample
   input  logic [31:0] shots,
@@ -562,15 +563,20 @@ module awg_sequencer
   logic                                  marker_abort;
   logic [$clog2(MARKER_STAGES + 2)-1:0] marker_kill;
 
-  // A cancel reaches the markers a cycle late, which the drain count
-  // covers, since the first marker of a shot needs MARKER_DELAY cycles to
-  // the pins.
-  logic cancel_copy;
+  // The markers take abort from a register of their own, set from
+  // abort_next and without the state decode, because the register block and
+  // the state lie far from the marker pins. An abort outside a shot and its
+  // guard only blanks markers that are already zero. A cancel reaches the
+  // markers a cycle late, which the drain count covers, since the first
+  // marker of a shot needs MARKER_DELAY cycles to the pins.
+  logic abort_at_markers, cancel_copy;
 
-  always_ff @(posedge clk_sample)
-    cancel_copy <= cancel && state == SQ_PLAYING;
+  always_ff @(posedge clk_sample) begin
+    abort_at_markers <= abort_next;
+    cancel_copy      <= cancel && state == SQ_PLAYING;
+  end
 
-  assign marker_abort = ((state == SQ_PLAYING || state == SQ_TAIL) && cmd_abort) || cancel_copy;
+  assign marker_abort = abort_at_markers || cancel_copy;
 
   always_ff @(posedge clk_sample) begin
     marker_pipe[0] <= play ? {late_last, current_markers} : 9'd0;

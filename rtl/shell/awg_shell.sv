@@ -227,7 +227,7 @@ module awg_shell #(
 
   awg_sequencer u_sequencer (
     .clk_sample, .rst_sample,
-    .cmd_arm, .cmd_abort, .cmd_calibrate,
+    .cmd_arm, .cmd_abort, .abort_next, .cmd_calibrate,
     .fallback(fallback_sample), .shots, .loop_setting, .correction_written,
     .step_addr, .step_read, .step_word0, .step_word1,
     .delay_settled, .ready, .may_move, .in_guard, .fire, .fire_late, .cancel,
