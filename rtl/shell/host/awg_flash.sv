@@ -24,6 +24,7 @@ module awg_flash
   output logic [31:0] reg_rdata,
   output logic        reload_accepted,    // with reg_done
   input  logic        reload_sent,        // last word of the answer pushed
+  output logic        reload_hold,        // the engine takes no request until power-on
 
   input  logic        sequencer_busy,     // arming, armed, playing or calibrating
 
@@ -233,7 +234,7 @@ module awg_flash
   logic [1:0]            field_wait;
   logic [2:0]            field_index;
   logic [$clog2(RELOAD_DELAY+1)-1:0] reload_count;
-  logic                  reload_counting;
+  logic                  reload_pending;
 
   assign timer_expired = erase || state == S_IDLE_WAIT
                          ? timer >= TIMER_BITS'(ERASE_TIMEOUT)
@@ -261,7 +262,7 @@ module awg_flash
   assign code            = reg_wdata[3:0];
   assign code_ok         = reg_wdata[31:3] == '0 ? reg_wdata[2:0] != 3'd0 && reg_wdata[2:0] <= 3'd5 : 1'b0;
   assign crc_end         = {2'b0, flash_addr} + {1'b0, flash_length};
-  assign protected_range = flash_addr[23:21] == 3'b001 || flash_addr[23:16] == 8'hFF;
+  assign protected_range = (flash_addr[23:16] >= 8'h28 && flash_addr[23:16] < 8'h50) || flash_addr[23:16] == 8'hFF;
   assign settings_range  = flash_addr[23:16] == 8'hFD || flash_addr[23:16] == 8'hFE;
   assign needs_unlock    = code == CMD_RELOAD || ((code == CMD_PROGRAM || code == CMD_ERASE) && settings_range);
 
@@ -409,7 +410,6 @@ module awg_flash
       flash_id       <= '0;
       flash_crc      <= '0;
       last_command   <= '0;
-      reload_drive   <= 1'b0;
     end
 
     if (rst_ctrl || por_ctrl) begin
@@ -421,8 +421,6 @@ module awg_flash
       command_done    <= 1'b0;
       error_cause     <= 2'd0;
       record_copy     <= 1'b0;
-      reload_counting <= 1'b0;
-      reload_count    <= '0;
     end else begin
       if (timer != '1) timer <= timer + 1'b1;
 
@@ -613,19 +611,29 @@ module awg_flash
           state         <= S_READY;
         end
 
-        // Reload waits for the answer to leave.
-        S_RELOAD:
-          if (reload_sent) begin
-            reload_counting <= 1'b1;
-          end else if (reload_counting) begin
-            reload_count <= reload_count + 1'b1;
-            if (reload_count == $bits(reload_count)'(RELOAD_DELAY - 1)) reload_drive <= 1'b1;
-          end
-
         default: ;
       endcase
 
     end
   end
+
+  // RELOAD
+  // An accepted reload is carried out whatever follows, so only power-on
+  // clears it. The delay counts from the answer's last word, or from a
+  // clk_ctrl reset that cut the answer, and the engine is held from then on.
+  always_ff @(posedge clk_ctrl)
+    if (por_ctrl) begin
+      reload_pending <= 1'b0;
+      reload_hold    <= 1'b0;
+      reload_count   <= '0;
+      reload_drive   <= 1'b0;
+    end else begin
+      if (command_accept && code == CMD_RELOAD) reload_pending <= 1'b1;
+      if (reload_pending && (reload_sent || rst_ctrl)) reload_hold <= 1'b1;
+      if (reload_hold && !reload_drive) begin
+        reload_count <= reload_count + 1'b1;
+        if (reload_count == $bits(reload_count)'(RELOAD_DELAY - 1)) reload_drive <= 1'b1;
+      end
+    end
 
 endmodule

@@ -115,13 +115,13 @@ module awg_host #(
   logic        engine_valid, engine_write, engine_last;
   logic [19:0] engine_addr;
   logic [31:0] engine_wdata;
-  logic        flash_valid, flash_write, flash_done, flash_reload, reload_sent;
+  logic        flash_valid, flash_write, flash_done, flash_reload, reload_sent, reload_hold;
   logic [8:0]  flash_addr;
   logic [31:0] flash_wdata, flash_rdata;
   logic [7:0]  flash_status;
 
   awg_host_engine u_engine (
-    .clk_ctrl, .rst_ctrl, .por_ctrl, .hold(!loaded),
+    .clk_ctrl, .rst_ctrl, .por_ctrl, .hold(!loaded || reload_hold),
     .req_data(req_rd_data), .req_empty, .req_pop(req_rd_en),
     .rsp_push(rsp_wr_en), .rsp_data(rsp_wr_data), .rsp_full(rsp_wr_full),
     .answered_gray(counts_at_ctrl[23:16]), .dropped_gray(counts_at_ctrl[15:8]),
@@ -145,7 +145,7 @@ module awg_host #(
     .clk_ctrl, .rst_ctrl, .por_ctrl,
     .reg_valid(flash_valid), .reg_write(flash_write), .reg_addr(flash_addr), .reg_wdata(flash_wdata),
     .reg_done(flash_done), .reg_status(flash_status), .reg_rdata(flash_rdata),
-    .reload_accepted(flash_reload), .reload_sent,
+    .reload_accepted(flash_reload), .reload_sent, .reload_hold,
     .sequencer_busy,
     .loaded, .host_mac, .host_ip, .host_port,
     .bm_valid(load_valid), .bm_ready, .bm_addr(load_addr), .bm_wdata(load_wdata),

@@ -138,7 +138,7 @@ module awg_host_engine
   assign word = req_data[31:0];
 
   // Requests that arrive after the answer to a reload are taken from the FIFO
-  // and dropped, so none is answered later, should a reset cancel the reload.
+  // and dropped, so the receive FIFO never fills before the reconfiguration.
   assign req_pop = !halt && !req_empty && (state == WAIT_FIRST || state == COLLECT || state == HALT);
 
   // FORMAT CHECK
