@@ -112,6 +112,31 @@ Each row is a fault that was shown on the plan with a concrete case before the d
      - low
      - The repeat register and the output DDR cell have no reset, so a slave's sample-domain reset no longer cuts a passing symbol. A reference loss can still cut one during the clock switch, and the specification states what the units downstream see (rejected, 0, malformed or 1 by where the cut falls).
      - ``fb_ring`` ``ring.slave_reset`` (a sample-domain reset of the slave in mid-symbol, the master decides the sent bit), ``tb_shell`` repeat through a reset. A cut by a reference loss is stated in the specification and not tested at the pins
+   * - R21
+     - The plan put the golden image at address 0 and the update in an upper slot. The device configures from address 0 at power-on, so an updated unit ran its golden image after every power cycle, and on a failed check the device follows a jump page in the top sector, which the plan's second settings sector overwrote.
+     - high
+     - The primary image, written over the link, is at 0 with boot address 0, the golden image in the fixed slot at ``0x280000`` reached through the jump page in the top sector. The unit refuses ``ADDR`` any erase or program of the golden slot or the top sector, and of the settings sectors below it without the unlock.
+     - ``make flash`` and ``scripts/check_flash.py`` on both variants in the release run (addresses, sizes, boot address, jump page, record), its 17 bad layouts in ``make flow-selftest``, at the pins ``flash_commands`` (``commands.protected``, ``commands.unlock``) and the full-slot update ``flash_slot`` (``run.sh --long``)
+   * - R22
+     - A reload is a power-on, so the unit restarts in session 1 with ``EXECUTED`` 0, and a host whose reload answer was lost gets ``SEQ`` for its retransmission and cannot tell whether the reload took place.
+     - medium
+     - The engine takes no request after accepting a reload, and a ``clk_ctrl`` reset does not cancel it. The host ends its session on the reload's answer or on ``SEQ`` or ``SESSION`` to it, never sends a reload at sequence 0 and waits out the copies of its reload before the new session (``doc/host_protocol.rst``).
+     - Murphi ``host_replay`` with the reload and six planted faults, at the pins ``flash_reload`` and the ``replay_reload_*`` cases (answer delivered, answer lost, through a ``clk_ctrl`` reset, refused, a late copy, at sequence 0 under ``run.sh --long``)
+   * - R23
+     - The load takes about 35 us after the ``clk_ctrl`` power-on reset while ``rst_tx`` and ``rst_rx`` ended within three cycles of it, so frames were taken and ARP answered with addresses still changing. A crystal PLL unlock cleared the settings with nothing to write them again, and a ``clk_ctrl`` reset in mid-load lost a settings write while the status reported the record loaded.
+     - medium
+     - The load runs after every power-on reset of ``clk_ctrl`` and holds ``rst_rx``, ``rst_tx`` and the command engine until it has finished. A ``clk_ctrl`` reset during the load starts it again, a settings write answered ``RESET`` is sent again, and the loader's writes are not counted in ``EXECUTED``.
+     - ``flash_load`` at the pins in both variants (frames and ARP requests during the load, a crystal PLL unlock after it, ``clk_ctrl`` resets at several points of the load, each followed by a read of every stored setting)
+   * - R24
+     - Commands are answered on acceptance but burst writes to the page buffer are not commands, so a host that filled page k+1 as soon as program k was accepted overwrote page k before it had been shifted out, and a read of the window before a page read completed returned stale bytes.
+     - medium
+     - Every access to the page buffer window is refused ``BUSY`` from the acceptance of a buffer command until the buffer has been shifted out or filled.
+     - ``flash_buffer`` at the pins in both variants (a buffer write and read in the first cycle after a program and a page read are accepted, and in the first cycle after each completes)
+   * - R25
+     - A unit whose flash holds no valid record comes up on the build's default addresses, so two new units on one switch answer as the same MAC and IPv4 address, and with its feedback bit clear it times out every branch that the others take.
+     - medium
+     - ``make flash`` writes a per-unit record from values on the make command line, and the documents state that a unit on defaults must be connected alone.
+     - ``make flash`` with two sets of values in the release run, both records decoded by ``scripts/check_flash.py``, and at the pins ``flash_records_a`` and ``flash_records_b`` (erased, corrupt and valid records, two valid copies, the newer one corrupt)
    * - S1
      - The clock select, the fallback state and the switch sequence live in ``clk_ctrl``. A ``clk_ctrl`` reset in fallback either switches the DCSC to a dead reference without the hold sequence, or leaves fallback without the host command, or, with the other reset value, changes the clock under a running shot.
      - high

@@ -50,6 +50,8 @@ if [[ " $phases " == *" 3 "* ]]; then
   step crossings-B 5 make crossings RUN=build/pnr/B-1 &
   step io-timing 5 make io-timing SEED=1 &
   step rates 5 make rates &
+  step flash 5 bash -c 'make flash VARIANT=A SEED=1 MAC=02:41:57:00:01:07 IP=192.0.2.61 TRIG_CTRL=4 SEQUENCE=1 &&
+    make flash VARIANT=B SEED=1 MAC=02:41:57:00:01:08 IP=192.0.2.62 PORT=16728 START_DELAY=3 SEQUENCE=7' &
   wait
 fi
 
