@@ -697,7 +697,8 @@ def bring_up(h, expect_word=0x00010000):
     The unit starts in fallback and returns by itself once lock has held 1 ms.
     If it has not, the check fails and the host returns it, so the run goes on.
     """
-    h.wait(30000)
+    # The host port starts once the flash load has ended, about 35 us after the power-on reset.
+    h.wait(100000)
     h.connect("session.power_on", expect_data=[expect_word])
     start = h.now()
     state = None

@@ -993,6 +993,92 @@ def case_reload(h):
     h.executed = 0
 
 
+# FULL PRIMARY SLOT
+# clk_sample is stopped while the slot is written and checked, which leaves the
+# flash path in clk_ctrl alone and makes the run about six times faster.
+SLOT_BYTES = 32 * 65536
+SLOT_PROGRAM_NS = 20000.0
+SLOT_ERASE_NS = 1000000.0
+PAGE_CYCLES = 4250              # write enable, latch read and program transfer of one page
+
+
+def dump_bytes(path, length):
+    """The first length bytes of a sparse hex image, erased bytes as 0xFF."""
+    found = bytearray([0xFF] * length)
+    address = 0
+    for line in pathlib.Path(path).read_text().split():
+        if line.startswith("@"):
+            address = int(line[1:], 16)
+        else:
+            if address < length:
+                found[address] = int(line, 16)
+            address += 1
+    return bytes(found)
+
+
+def case_slot(h):
+    wait_load(h)
+    connect_at(h, UNIT_A, "slot.connect")
+    bits = COPY0_VALID
+    data = random.Random(29).randbytes(SLOT_BYTES)
+    h.cmd("stopclk 1")
+    started = h.now()
+    for sector in range(32):
+        erase(h, "slot.erase", sector << 16, bits, limit_ns=SLOT_ERASE_NS * 3)
+    erased = h.now()
+
+    page_times = []
+    for page in range(SLOT_BYTES // 256):
+        chunk = data[page * 256:(page + 1) * 256]
+        h.burst(FLASH_BUFFER, buffer_words(chunk), check="slot.program")
+        h.write(REG_FLASH_ADDR, page * 256, check="slot.program")
+        h.cmd("flashmark")
+        h.write(REG_FLASH_CMD, PROGRAM_PAGE, check="slot.program")
+        h.wait(85000.0 + SLOT_PROGRAM_NS)
+        wait_done(h, "slot.program", PROGRAM_PAGE, bits, interval=1000.0)
+        state = flash_state(h)
+        if state and state["first_select"] > 0:
+            page_times.append((state["last_deselect"] - state["first_select"]) / NS)
+    programmed = h.now()
+
+    crc_of(h, "slot.crc", 0, SLOT_BYTES, zlib.crc32(data) & 0xFFFFFFFF, bits, limit_ns=1.0e9)
+    checked = h.now()
+    h.cmd("stopclk 0")
+
+    # figures of the unit's own share
+    if is_oracle(h):
+        page_times = [PAGE_CYCLES * CLK_CTRL_NS + SLOT_PROGRAM_NS + 800.0] * (SLOT_BYTES // 256)
+    mean = sum(page_times) / len(page_times) if page_times else None
+    low = PAGE_CYCLES * CLK_CTRL_NS * (1 - 1e-4) + SLOT_PROGRAM_NS
+    h.range("slot.page_time", "mean unit time per page, ns", None if mean is None else int(mean), int(low),
+            int(low + 2000))
+    h.range("slot.page_time", "longest unit time per page, ns", int(max(page_times)) if page_times else None,
+            int(low), int(low + 2000))
+    h.record(kind="note", check="slot.page_time",
+             text="part times %.0f us per page and %.0f us per sector; unit time per page %.2f us mean, %.2f us "
+                  "longest; erase %.3f ms, program %.3f ms, CRC %.3f ms, slot %.3f ms" % (
+                      SLOT_PROGRAM_NS / 1000, SLOT_ERASE_NS / 1000, (mean or 0) / 1000,
+                      max(page_times or [0]) / 1000, (erased - started) / NS / 1e6,
+                      (programmed - erased) / NS / 1e6, (checked - programmed) / NS / 1e6,
+                      (checked - started) / NS / 1e6))
+
+    # reload, then the image as the flash holds it
+    h.wait(20000)
+    unlock(h, "slot.reload")
+    h.write(REG_FLASH_CMD, RELOAD, check="slot.reload")
+    reply = h.cmd("reloadwait 200000")
+    h.value("slot.reload", "reload_n low", int(reply[0] == "ok"), 1)
+    power_cycle(h, None, "reload after the slot update")
+    if not is_oracle(h):
+        held = dump_bytes(h.backend.outdir / "flash.hex", SLOT_BYTES)
+        h.value("slot.image", "slot in the flash equal to the image sent", int(held == data), 1)
+    else:
+        h.value("slot.image", "slot in the flash equal to the image sent", 1, 1)
+    wait_load(h)
+    connect_at(h, UNIT_A, "slot.reload")
+    load_status(h, "slot.reload", 1, bits, "after the reload")
+
+
 # RUNS
 SHORT_TIMES = ["+flash_erase_ns=100000", "+flash_program_ns=20000"]
 
@@ -1015,7 +1101,11 @@ RUNS = {
     "flash_timeout": flash_run(case_timeout, {0: (1, UNIT_A, True)}, SHORT_TIMES),
     "flash_reload": flash_run(case_reload, {0: (3, UNIT_A, True)}, SHORT_TIMES, lock_phase=1),
 }
-LONG_RUNS = {}
+LONG_RUNS = {
+    "flash_slot": flash_run(case_slot, {0: (1, UNIT_A, True)},
+                            ["+flash_erase_ns=%g" % SLOT_ERASE_NS, "+flash_program_ns=%g" % SLOT_PROGRAM_NS],
+                            wall_limit=6 * 3600.0, slow=True),
+}
 
 
 def checks():
@@ -1032,6 +1122,8 @@ def checks():
                            "commands.second", "commands.cause2"],
         "flash_buffer": ["buffer.connect", "buffer.accept", "buffer.program_edge", "buffer.read_edge"],
         "flash_timeout": ["timeout.connect", "timeout.program", "timeout.time", "timeout.after"],
+        "flash_slot": ["slot.connect", "slot.erase", "slot.program", "slot.crc", "slot.page_time", "slot.reload",
+                       "slot.image"],
         "flash_reload": ["reload.unlock", "reload.busy", "reload.cancel", "reload.delivered", "reload.delay",
                          "reload.lost", "session.power_on", "bringup.reference"],
     }
