@@ -294,8 +294,10 @@ def wait_load(h, settle_ns=150000.0):
 def power_cycle(h, contents=None, label="power cycle"):
     protocol(h, label)
     h.power_cycles = getattr(h, "power_cycles", 0) + 1
+    h.executed = 0
     if is_oracle(h):
         h.backend.command("wait 1000")
+        h.backend.power_on()
         return
     folder = h.folder / ("power_%d" % h.power_cycles)
     folder.mkdir(exist_ok=True)
@@ -319,38 +321,64 @@ def power_cycle(h, contents=None, label="power cycle"):
 
 # ORACLE
 class FlashOracle(OracleBackend):
-    """The self-test oracle, answering the flash commands of the testbench with a clean model."""
+    """The self-test oracle, with a flash that is never busy, a load of four transfers and a reload
+    that a clk_ctrl reset cancels."""
 
     def __init__(self, outdir, plusargs):
         super().__init__(outdir, plusargs)
         self.selects = 0
+        self.cuts = 0
+        self.cut_allowed = False
+        self.reset_at = -1
+        self.reload_answered = None
         self.reload_fell = -1
-        self.last_reply = 0
 
     def command(self, line):
         words = line.split()
         op = words[0]
         if op == "flash":
-            self.selects += 3
-            return ["ok", str(self.now), "0", "0", "0", "0", "0", "0.000", str(self.selects),
+            deselect = self.reset_at + 10 * NS if self.reset_at >= 0 else self.now - 100 * NS
+            return ["ok", str(self.now), "0", str(self.cuts), "0", "0", "0", "0.000", str(self.selects),
                     "1" if self.reload_fell < 0 else "0", str(self.reload_fell), str(self.now - 90000 * NS),
-                    str(self.now - 1000 * NS), str(self.now - 100 * NS)]
-        if op in ("flashset", "flashdump", "flashmark", "xtal"):
+                    str(self.now - 1000 * NS), str(deselect)]
+        if op == "flashset":
+            if words[1] == "cut":
+                self.cut_allowed = words[2] != "0"
+            return ["ok", str(self.now)]
+        if op in ("flashdump", "flashmark", "xtal"):
             return ["ok", str(self.now)]
         if op == "flashwait":
             self.selects = max(self.selects, int(float(words[1])))
             return ["ok", str(self.now), str(self.selects)]
+        if op == "reset" and words[1] == "ctrl":
+            if words[2] != "0":
+                self.reset_at = self.now
+                self.cuts += self.cut_allowed
+                self.reload_answered = None
+            else:
+                self.selects += 1
         if op == "reloadwait":
-            if self.last_reply and self.reload_fell < 0:
-                self.reload_fell = self.last_reply + int(RELOAD_DELAY_NS * NS)
+            if self.reload_answered is not None and self.reload_fell < 0:
+                self.reload_fell = self.reload_answered + int(RELOAD_DELAY_NS * NS) - 600 * NS
                 self.now = max(self.now, self.reload_fell)
                 return ["ok", str(self.now), str(self.reload_fell)]
             self.now += int(float(words[1]) * NS)
             return ["timeout", str(self.now), "-1"]
-        reply = super().command(line)
-        if op == "recv" and reply[0] == "frame":
-            self.last_reply = int(reply[1]) + len(reply[3]) // 2 * 8 * NS
-        return reply
+        if op == "send":
+            request = bytes.fromhex(words[-1])
+            reload = (fr.request(0, 0, fr.WRITE, REG_FLASH_CMD, 1, [RELOAD])[6:] in request and
+                      self.pending[1] is not None and len(self.pending[1]) == 1)
+            reply = super().command(line)
+            if reload and self.reload_answered is None:
+                self.reload_answered = self.now + 2000 * NS + 90 * 8 * NS
+            return reply
+        return super().command(line)
+
+    def power_on(self):
+        self.reload_answered = None
+        self.reload_fell = -1
+        self.reset_at = -1
+        self.selects = 4
 
 
 # POWER-ON FROM EACH KIND OF RECORD
@@ -1020,15 +1048,17 @@ def case_slot(h):
     wait_load(h)
     connect_at(h, UNIT_A, "slot.connect")
     bits = COPY0_VALID
-    data = random.Random(29).randbytes(SLOT_BYTES)
+    # The self-test oracle writes two sectors, enough to exercise the checks.
+    size = 2 * 65536 if is_oracle(h) else SLOT_BYTES
+    data = random.Random(29).randbytes(size)
     h.cmd("stopclk 1")
     started = h.now()
-    for sector in range(32):
+    for sector in range(size // 65536):
         erase(h, "slot.erase", sector << 16, bits, limit_ns=SLOT_ERASE_NS * 3)
     erased = h.now()
 
     page_times = []
-    for page in range(SLOT_BYTES // 256):
+    for page in range(size // 256):
         chunk = data[page * 256:(page + 1) * 256]
         h.burst(FLASH_BUFFER, buffer_words(chunk), check="slot.program")
         h.write(REG_FLASH_ADDR, page * 256, check="slot.program")
@@ -1041,13 +1071,13 @@ def case_slot(h):
             page_times.append((state["last_deselect"] - state["first_select"]) / NS)
     programmed = h.now()
 
-    crc_of(h, "slot.crc", 0, SLOT_BYTES, zlib.crc32(data) & 0xFFFFFFFF, bits, limit_ns=1.0e9)
+    crc_of(h, "slot.crc", 0, size, zlib.crc32(data) & 0xFFFFFFFF, bits, limit_ns=1.0e9)
     checked = h.now()
     h.cmd("stopclk 0")
 
     # figures of the unit's own share
     if is_oracle(h):
-        page_times = [PAGE_CYCLES * CLK_CTRL_NS + SLOT_PROGRAM_NS + 800.0] * (SLOT_BYTES // 256)
+        page_times = [PAGE_CYCLES * CLK_CTRL_NS + SLOT_PROGRAM_NS + 800.0] * (size // 256)
     mean = sum(page_times) / len(page_times) if page_times else None
     low = PAGE_CYCLES * CLK_CTRL_NS * (1 - 1e-4) + SLOT_PROGRAM_NS
     h.range("slot.page_time", "mean unit time per page, ns", None if mean is None else int(mean), int(low),

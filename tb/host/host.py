@@ -314,7 +314,7 @@ class OracleBackend:
                 data[0] = (data[0] & ~0x7) | 3
         payload = fr.response(response["session"], response["sequence"], response["opcode"],
                               response["status"], response["address"], data)
-        return fr.response_frame(payload).hex()
+        return fr.response_frame(payload, unit=(parsed["src"], parsed["ip"]["src"], parsed["udp"]["src"])).hex()
 
     def expect_replies(self, replies, unit=1):
         self.pending[unit] = replies

@@ -34,6 +34,7 @@ module spi_nor_model #(
   bit          trace;
   bit          deaf;              // write enable ignored, so the latch stays clear
   bit [23:0]   jedec_id;
+  real         valid_ns;
   real         program_ns;
   real         erase_ns;
   realtime     busy_start;
@@ -63,6 +64,8 @@ module spi_nor_model #(
     trace = $test$plusargs("flash_trace");
     deaf = 1'b0;
     jedec_id = JEDEC_ID;
+    valid_ns = VALID_NS;
+    void'($value$plusargs("flash_valid_ns=%f", valid_ns));
     void'($value$plusargs("flash_jedec_id=%h", jedec_id));
     void'($value$plusargs("flash_program_ns=%f", program_ns));
     void'($value$plusargs("flash_erase_ns=%f", erase_ns));
@@ -182,7 +185,7 @@ module spi_nor_model #(
       tag = out_tag;
       drive = 1'b1;
       out_bit = next == 0;
-      #(VALID_NS);
+      #(valid_ns);
       if (tag == out_tag && selected) out_bit = next == 1;
     end
   end
