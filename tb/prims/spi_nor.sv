@@ -35,6 +35,7 @@ module spi_nor_model #(
   bit          deaf;              // write enable ignored, so the latch stays clear
   bit [23:0]   jedec_id;
   real         valid_ns;
+  real         deselect_ns;
   real         program_ns;
   real         erase_ns;
   realtime     busy_start;
@@ -66,6 +67,8 @@ module spi_nor_model #(
     jedec_id = JEDEC_ID;
     valid_ns = VALID_NS;
     void'($value$plusargs("flash_valid_ns=%f", valid_ns));
+    deselect_ns = DESELECT_NS;
+    void'($value$plusargs("flash_deselect_ns=%f", deselect_ns));
     void'($value$plusargs("flash_jedec_id=%h", jedec_id));
     void'($value$plusargs("flash_program_ns=%f", program_ns));
     void'($value$plusargs("flash_erase_ns=%f", erase_ns));
@@ -147,7 +150,7 @@ module spi_nor_model #(
 
   always @(negedge cs_n) begin
     // The tolerance covers the crystal offset of a deselect counted in clk_ctrl cycles.
-    if ($realtime - last_deselect < DESELECT_NS - 0.05 && last_deselect > 0)
+    if ($realtime - last_deselect < deselect_ns - 0.05 && last_deselect > 0)
       flag($sformatf("chip select high for %0.1f ns", $realtime - last_deselect));
     if (sck !== 1'b0) flag("clock not low at chip select, not mode 0");
     selected = 1'b1;
