@@ -600,6 +600,7 @@ def case_update(h):
     command(h, PROGRAM_PAGE, "update.cut", address=COPY_BASE[0], unlocked=True)
     h.cmd("flashset cut 1")
     reply = h.cmd("flashwait %d 400000" % (state["selects"] + 3))
+    h.value("update.cut", "program transfer began", int(reply[0] == "ok"), 1)
     h.wait(30000)
     reset_at = h.now()
     h.cmd("reset ctrl 1")
@@ -749,6 +750,7 @@ def case_timeout(h):
     h.cmd("flashset hang 1")
     command(h, PROGRAM_PAGE, "timeout.program", address=0x030000)
     reply = h.cmd("flashwait %d 400000 1" % (state["selects"] + 3))
+    h.value("timeout.program", "program transfer ended", int(reply[0] == "ok"), 1)
     program_end = flash_state(h)["last_deselect"] if not is_oracle(h) else h.now()
     h.wait(PROGRAM_TIMEOUT_NS - 200000.0)
     word = None
@@ -783,6 +785,7 @@ def lock_edge(h, tag, code, target, fill, probe):
         state = flash_state(h)
         command(h, code, check, address=target)
         reply = h.cmd("flashwait %d 400000" % (state["selects"] + (3 if code == PROGRAM_PAGE else 1)))
+        h.value(check, "buffer transfer began", int(reply[0] == "ok"), 1)
         now = flash_state(h)
         fall = now["last_select"] if now else h.now()
         if "ns" not in duration:
@@ -856,7 +859,7 @@ def case_buffer(h):
 
     # the first cycle after the program transfer: a write of the last word must not reach the flash
     erase(h, "buffer.program_edge", 0x610000, bits)
-    edges, results = lock_edge(h, "program_edge", PROGRAM_PAGE, 0x610000, old,
+    edges, _ = lock_edge(h, "program_edge", PROGRAM_PAGE, 0x610000, old,
                                lambda: (fr.WRITE, FLASH_BUFFER + 63, [0x0BADF00D], None))
     read_page(h, "buffer.program_edge", 0x610000, old, bits)
 
@@ -864,7 +867,7 @@ def case_buffer(h):
     erase(h, "buffer.read_edge", 0x620000, bits)
     write_page(h, "buffer.read_edge", 0x620000, new, bits)
     last_word = int.from_bytes(new[252:256], "big")
-    edges_read, results = lock_edge(h, "read_edge", READ_PAGE, 0x620000, old,
+    edges_read, _ = lock_edge(h, "read_edge", READ_PAGE, 0x620000, old,
                                     lambda: (fr.READ, FLASH_BUFFER + 63, [], [last_word]))
     for event in h.events:
         if event.get("check") == "buffer.read_edge" and event["kind"] == "request" and event.get("expect_any") \
