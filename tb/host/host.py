@@ -271,6 +271,9 @@ class OracleBackend:
             self.lines.append("G %d %d" % (self.now, int(on)))
         elif op == "clockmark":
             pass
+        elif op == "flash":
+            # a flash that was never used and saw no protocol error
+            return ["ok", str(self.now), "0", "0", "0", "0", "0", "0.000", "4", "1", "-1", "-1", "-1", "-1"]
         elif op == "pins":
             if self._calibrating():
                 return ["ok", str(self.now), "7", "1", "0", "1", "0", "0"]
