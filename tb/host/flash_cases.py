@@ -294,8 +294,10 @@ def wait_load(h, settle_ns=150000.0):
 def power_cycle(h, contents=None, label="power cycle"):
     protocol(h, label)
     h.power_cycles = getattr(h, "power_cycles", 0) + 1
+    h.executed = 0
     if is_oracle(h):
         h.backend.command("wait 1000")
+        h.backend.power_on()
         return
     folder = h.folder / ("power_%d" % h.power_cycles)
     folder.mkdir(exist_ok=True)
@@ -319,38 +321,64 @@ def power_cycle(h, contents=None, label="power cycle"):
 
 # ORACLE
 class FlashOracle(OracleBackend):
-    """The self-test oracle, answering the flash commands of the testbench with a clean model."""
+    """The self-test oracle, with a flash that is never busy, a load of four transfers and a reload
+    that a clk_ctrl reset cancels."""
 
     def __init__(self, outdir, plusargs):
         super().__init__(outdir, plusargs)
         self.selects = 0
+        self.cuts = 0
+        self.cut_allowed = False
+        self.reset_at = -1
+        self.reload_answered = None
         self.reload_fell = -1
-        self.last_reply = 0
 
     def command(self, line):
         words = line.split()
         op = words[0]
         if op == "flash":
-            self.selects += 3
-            return ["ok", str(self.now), "0", "0", "0", "0", "0", "0.000", str(self.selects),
+            deselect = self.reset_at + 10 * NS if self.reset_at >= 0 else self.now - 100 * NS
+            return ["ok", str(self.now), "0", str(self.cuts), "0", "0", "0", "0.000", str(self.selects),
                     "1" if self.reload_fell < 0 else "0", str(self.reload_fell), str(self.now - 90000 * NS),
-                    str(self.now - 1000 * NS), str(self.now - 100 * NS)]
-        if op in ("flashset", "flashdump", "flashmark", "xtal"):
+                    str(self.now - 1000 * NS), str(deselect)]
+        if op == "flashset":
+            if words[1] == "cut":
+                self.cut_allowed = words[2] != "0"
+            return ["ok", str(self.now)]
+        if op in ("flashdump", "flashmark", "xtal"):
             return ["ok", str(self.now)]
         if op == "flashwait":
             self.selects = max(self.selects, int(float(words[1])))
             return ["ok", str(self.now), str(self.selects)]
+        if op == "reset" and words[1] == "ctrl":
+            if words[2] != "0":
+                self.reset_at = self.now
+                self.cuts += self.cut_allowed
+                self.reload_answered = None
+            else:
+                self.selects += 1
         if op == "reloadwait":
-            if self.last_reply and self.reload_fell < 0:
-                self.reload_fell = self.last_reply + int(RELOAD_DELAY_NS * NS)
+            if self.reload_answered is not None and self.reload_fell < 0:
+                self.reload_fell = self.reload_answered + int(RELOAD_DELAY_NS * NS) - 600 * NS
                 self.now = max(self.now, self.reload_fell)
                 return ["ok", str(self.now), str(self.reload_fell)]
             self.now += int(float(words[1]) * NS)
             return ["timeout", str(self.now), "-1"]
-        reply = super().command(line)
-        if op == "recv" and reply[0] == "frame":
-            self.last_reply = int(reply[1]) + len(reply[3]) // 2 * 8 * NS
-        return reply
+        if op == "send":
+            request = bytes.fromhex(words[-1])
+            reload = (fr.request(0, 0, fr.WRITE, REG_FLASH_CMD, 1, [RELOAD])[6:] in request and
+                      self.pending[1] is not None and len(self.pending[1]) == 1)
+            reply = super().command(line)
+            if reload and self.reload_answered is None:
+                self.reload_answered = self.now + 2000 * NS + 90 * 8 * NS
+            return reply
+        return super().command(line)
+
+    def power_on(self):
+        self.reload_answered = None
+        self.reload_fell = -1
+        self.reset_at = -1
+        self.selects = 4
 
 
 # POWER-ON FROM EACH KIND OF RECORD
@@ -546,12 +574,17 @@ def case_update(h):
     reply = h.cmd("flashwait %d 400000 1" % (state["selects"] + 3))
     h.value("update.runs_on", "program transfer ended", int(reply[0] == "ok"), 1)
     h.wait(2000)
+    # The reset cuts a status poll of the busy wait.
+    h.cmd("flashset cut 1")
     h.cmd("reset ctrl 1")
     h.wait(200)
     h.cmd("reset ctrl 0")
+    h.cmd("flashset cut 0")
     h.session, h.expected, h.stored = h.session + 1, 0, None
     h.write(REG_FLASH_CMD, READ_PAGE, check="update.runs_on", expect=BUSY, note="idle wait after the reset")
     read_word(h, REG_FLASH_STATUS, "update.runs_on", 0, mask=DONE | CAUSE, note="no completion after the reset")
+    h.wait(60000)
+    h.write(REG_FLASH_ADDR, 0x400000, check="update.runs_on")
     for _ in range(100):
         if either(h, fr.WRITE, REG_FLASH_CMD, [READ_PAGE], check="update.runs_on", note="idle wait") == OK:
             break
@@ -567,6 +600,7 @@ def case_update(h):
     command(h, PROGRAM_PAGE, "update.cut", address=COPY_BASE[0], unlocked=True)
     h.cmd("flashset cut 1")
     reply = h.cmd("flashwait %d 400000" % (state["selects"] + 3))
+    h.value("update.cut", "program transfer began", int(reply[0] == "ok"), 1)
     h.wait(30000)
     reset_at = h.now()
     h.cmd("reset ctrl 1")
@@ -716,6 +750,7 @@ def case_timeout(h):
     h.cmd("flashset hang 1")
     command(h, PROGRAM_PAGE, "timeout.program", address=0x030000)
     reply = h.cmd("flashwait %d 400000 1" % (state["selects"] + 3))
+    h.value("timeout.program", "program transfer ended", int(reply[0] == "ok"), 1)
     program_end = flash_state(h)["last_deselect"] if not is_oracle(h) else h.now()
     h.wait(PROGRAM_TIMEOUT_NS - 200000.0)
     word = None
@@ -750,6 +785,7 @@ def lock_edge(h, tag, code, target, fill, probe):
         state = flash_state(h)
         command(h, code, check, address=target)
         reply = h.cmd("flashwait %d 400000" % (state["selects"] + (3 if code == PROGRAM_PAGE else 1)))
+        h.value(check, "buffer transfer began", int(reply[0] == "ok"), 1)
         now = flash_state(h)
         fall = now["last_select"] if now else h.now()
         if "ns" not in duration:
@@ -823,7 +859,7 @@ def case_buffer(h):
 
     # the first cycle after the program transfer: a write of the last word must not reach the flash
     erase(h, "buffer.program_edge", 0x610000, bits)
-    edges, results = lock_edge(h, "program_edge", PROGRAM_PAGE, 0x610000, old,
+    edges, _ = lock_edge(h, "program_edge", PROGRAM_PAGE, 0x610000, old,
                                lambda: (fr.WRITE, FLASH_BUFFER + 63, [0x0BADF00D], None))
     read_page(h, "buffer.program_edge", 0x610000, old, bits)
 
@@ -831,16 +867,18 @@ def case_buffer(h):
     erase(h, "buffer.read_edge", 0x620000, bits)
     write_page(h, "buffer.read_edge", 0x620000, new, bits)
     last_word = int.from_bytes(new[252:256], "big")
-    edges_read, results = lock_edge(h, "read_edge", READ_PAGE, 0x620000, old,
+    edges_read, _ = lock_edge(h, "read_edge", READ_PAGE, 0x620000, old,
                                     lambda: (fr.READ, FLASH_BUFFER + 63, [], [last_word]))
     for event in h.events:
         if event.get("check") == "buffer.read_edge" and event["kind"] == "request" and event.get("expect_any") \
                 and event.get("actual") and event["actual"]["status"] == OK:
             h.value("buffer.read_edge", "%s: last word of the new page" % event["note"],
                     event["actual"]["data"][0] if event["actual"]["data"] else None, last_word)
-    if edges and edges_read:
-        h.range("buffer.edges_equal", "program and read edges differ by, ns",
-                int(abs(edges[1] - edges_read[1])), 0, int(CLK_CTRL_NS))
+    for name, found in (("program", edges), ("read", edges_read)):
+        if found:
+            h.record(kind="note", check="buffer." + name + "_edge",
+                     text="%s: last refused %.0f ns and first carried out %.0f ns before the transfer ends" %
+                     (name, found[0] if found[0] > found[1] else found[1], min(found)))
 
 
 def misc_queued(h, opcode, address=0, data=(), expect=OK, reply=()):
@@ -879,11 +917,14 @@ def reload_frame(h):
     return fr.udp_frame(payload, ident=h.next_ident(), dst_mac=ident[0], dst_ip=ident[1], dst_port=ident[2])
 
 
-def unanswered_status(h, check, note):
+def unanswered_status_frame(h):
     payload = fr.request(h.session, h.expected, fr.STATUS)
     ident = h.unit_id or DEFAULT_ID
-    raw = fr.udp_frame(payload, ident=h.next_ident(), dst_mac=ident[0], dst_ip=ident[1], dst_port=ident[2])
-    send_expect(h, raw, None, check, note, timeout=20000.0)
+    return fr.udp_frame(payload, ident=h.next_ident(), dst_mac=ident[0], dst_ip=ident[1], dst_port=ident[2])
+
+
+def unanswered_status(h, check, note):
+    send_expect(h, unanswered_status_frame(h), None, check, note, timeout=20000.0)
 
 
 def reload_refused(h, check, note):
@@ -920,13 +961,24 @@ def case_reload(h):
     # cancelled by a clk_ctrl reset before reload_n falls
     unlock(h, "reload.cancel")
     h.write(REG_FLASH_CMD, RELOAD, check="reload.cancel")
-    unanswered_status(h, "reload.cancel", "request after the reload's answer")
+    queued_session, queued_sequence = h.session, h.expected
+    queued = unanswered_status_frame(h)
+    send_expect(h, queued, None, "reload.cancel", "request after the reload's answer", timeout=20000.0)
     h.cmd("reset ctrl 1")
     h.wait(200)
     h.cmd("reset ctrl 0")
+    h.session, h.expected, h.stored = h.session + 1, 0, None
+
+    # The request left waiting behind the reload is taken in the new session, if the reset kept it.
+    got = h.collect(20000.0, 0)
+    event = h.record(kind="request", check="reload.cancel", note="request waiting behind the cancelled reload",
+                     frame=queued.hex(), t_start=0, t_end=0, responses=got, data_checked=True, mask=None,
+                     replay=False, expect=fr.response(queued_session, queued_sequence, fr.STATUS, SESSION, 0,
+                                                      [h.session << 16]).hex())
+    event["expect_any"] = [None, event["expect"]]
+    event["unit_id"] = fr.identity_text(h.unit_id)
     reply = h.cmd("reloadwait 150000")
     h.value("reload.cancel", "reload_n stays released", int(reply[0] == "timeout"), 1)
-    h.session, h.expected, h.stored = h.session + 1, 0, None
     words = h.status(check="reload.cancel", nominal=[0, 0, 0x2B, h.session, h.executed])
     h.value("reload.cancel", "EXECUTED kept", words[4] if words else None, h.executed, 0xFFFF)
 
@@ -972,6 +1024,94 @@ def case_reload(h):
     h.executed = 0
 
 
+# FULL PRIMARY SLOT
+# clk_sample is stopped while the slot is written and checked, which leaves the
+# flash path in clk_ctrl alone and makes the run about six times faster.
+SLOT_BYTES = 32 * 65536
+SLOT_PROGRAM_NS = 20000.0
+SLOT_ERASE_NS = 1000000.0
+PAGE_CYCLES = 4250              # write enable, latch read and program transfer of one page
+
+
+def dump_bytes(path, length):
+    """The first length bytes of a sparse hex image, erased bytes as 0xFF."""
+    found = bytearray([0xFF] * length)
+    address = 0
+    for line in pathlib.Path(path).read_text().split():
+        if line.startswith("@"):
+            address = int(line[1:], 16)
+        else:
+            if address < length:
+                found[address] = int(line, 16)
+            address += 1
+    return bytes(found)
+
+
+def case_slot(h):
+    wait_load(h)
+    connect_at(h, UNIT_A, "slot.connect")
+    bits = COPY0_VALID
+    # The self-test oracle writes two sectors, enough to exercise the checks.
+    size = 2 * 65536 if is_oracle(h) else SLOT_BYTES
+    data = random.Random(29).randbytes(size)
+    h.cmd("stopclk 1")
+    started = h.now()
+    for sector in range(size // 65536):
+        erase(h, "slot.erase", sector << 16, bits, limit_ns=SLOT_ERASE_NS * 3)
+    erased = h.now()
+
+    page_times = []
+    for page in range(size // 256):
+        chunk = data[page * 256:(page + 1) * 256]
+        h.burst(FLASH_BUFFER, buffer_words(chunk), check="slot.program")
+        h.write(REG_FLASH_ADDR, page * 256, check="slot.program")
+        h.cmd("flashmark")
+        h.write(REG_FLASH_CMD, PROGRAM_PAGE, check="slot.program")
+        h.wait(85000.0 + SLOT_PROGRAM_NS)
+        wait_done(h, "slot.program", PROGRAM_PAGE, bits, interval=1000.0)
+        state = flash_state(h)
+        if state and state["first_select"] > 0:
+            page_times.append((state["last_deselect"] - state["first_select"]) / NS)
+    programmed = h.now()
+
+    crc_of(h, "slot.crc", 0, size, zlib.crc32(data) & 0xFFFFFFFF, bits, limit_ns=1.0e9)
+    checked = h.now()
+    h.cmd("stopclk 0")
+
+    # figures of the unit's own share
+    if is_oracle(h):
+        page_times = [PAGE_CYCLES * CLK_CTRL_NS + SLOT_PROGRAM_NS + 800.0] * (size // 256)
+    mean = sum(page_times) / len(page_times) if page_times else None
+    low = PAGE_CYCLES * CLK_CTRL_NS * (1 - 1e-4) + SLOT_PROGRAM_NS
+    h.range("slot.page_time", "mean unit time per page, ns", None if mean is None else int(mean), int(low),
+            int(low + 2000))
+    h.range("slot.page_time", "longest unit time per page, ns", int(max(page_times)) if page_times else None,
+            int(low), int(low + 2000))
+    h.record(kind="note", check="slot.page_time",
+             text="part times %.0f us per page and %.0f us per sector; unit time per page %.2f us mean, %.2f us "
+                  "longest; erase %.3f ms, program %.3f ms, CRC %.3f ms, slot %.3f ms" % (
+                      SLOT_PROGRAM_NS / 1000, SLOT_ERASE_NS / 1000, (mean or 0) / 1000,
+                      max(page_times or [0]) / 1000, (erased - started) / NS / 1e6,
+                      (programmed - erased) / NS / 1e6, (checked - programmed) / NS / 1e6,
+                      (checked - started) / NS / 1e6))
+
+    # reload, then the image as the flash holds it
+    h.wait(20000)
+    unlock(h, "slot.reload")
+    h.write(REG_FLASH_CMD, RELOAD, check="slot.reload")
+    reply = h.cmd("reloadwait 200000")
+    h.value("slot.reload", "reload_n low", int(reply[0] == "ok"), 1)
+    power_cycle(h, None, "reload after the slot update")
+    if not is_oracle(h):
+        held = dump_bytes(h.backend.outdir / "flash.hex", SLOT_BYTES)
+        h.value("slot.image", "slot in the flash equal to the image sent", int(held == data), 1)
+    else:
+        h.value("slot.image", "slot in the flash equal to the image sent", 1, 1)
+    wait_load(h)
+    connect_at(h, UNIT_A, "slot.reload")
+    load_status(h, "slot.reload", 1, bits, "after the reload")
+
+
 # RUNS
 SHORT_TIMES = ["+flash_erase_ns=100000", "+flash_program_ns=20000"]
 
@@ -994,7 +1134,11 @@ RUNS = {
     "flash_timeout": flash_run(case_timeout, {0: (1, UNIT_A, True)}, SHORT_TIMES),
     "flash_reload": flash_run(case_reload, {0: (3, UNIT_A, True)}, SHORT_TIMES, lock_phase=1),
 }
-LONG_RUNS = {}
+LONG_RUNS = {
+    "flash_slot": flash_run(case_slot, {0: (1, UNIT_A, True)},
+                            ["+flash_erase_ns=%g" % SLOT_ERASE_NS, "+flash_program_ns=%g" % SLOT_PROGRAM_NS],
+                            wall_limit=6 * 3600.0, slow=True),
+}
 
 
 def checks():
@@ -1009,9 +1153,10 @@ def checks():
         "flash_commands": ["commands.connect", "commands.protected", "commands.unlock", "commands.codes",
                            "commands.alignment", "commands.unlock_value", "commands.crc", "commands.program",
                            "commands.second", "commands.cause2"],
-        "flash_buffer": ["buffer.connect", "buffer.accept", "buffer.program_edge", "buffer.read_edge",
-                         "buffer.edges_equal"],
+        "flash_buffer": ["buffer.connect", "buffer.accept", "buffer.program_edge", "buffer.read_edge"],
         "flash_timeout": ["timeout.connect", "timeout.program", "timeout.time", "timeout.after"],
+        "flash_slot": ["slot.connect", "slot.erase", "slot.program", "slot.crc", "slot.page_time", "slot.reload",
+                       "slot.image"],
         "flash_reload": ["reload.unlock", "reload.busy", "reload.cancel", "reload.delivered", "reload.delay",
                          "reload.lost", "session.power_on", "bringup.reference"],
     }

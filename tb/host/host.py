@@ -271,6 +271,9 @@ class OracleBackend:
             self.lines.append("G %d %d" % (self.now, int(on)))
         elif op == "clockmark":
             pass
+        elif op == "flash":
+            # a flash that was never used and saw no protocol error
+            return ["ok", str(self.now), "0", "0", "0", "0", "0", "0.000", "4", "1", "-1", "-1", "-1", "-1"]
         elif op == "pins":
             if self._calibrating():
                 return ["ok", str(self.now), "7", "1", "0", "1", "0", "0"]
@@ -314,7 +317,7 @@ class OracleBackend:
                 data[0] = (data[0] & ~0x7) | 3
         payload = fr.response(response["session"], response["sequence"], response["opcode"],
                               response["status"], response["address"], data)
-        return fr.response_frame(payload).hex()
+        return fr.response_frame(payload, unit=(parsed["src"], parsed["ip"]["src"], parsed["udp"]["src"])).hex()
 
     def expect_replies(self, replies, unit=1):
         self.pending[unit] = replies
