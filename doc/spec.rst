@@ -209,7 +209,7 @@ The crystal PLL runs without a reset and drives ``clk_ctrl``, ``clk_tx`` and the
 
 #. The crystal PLL locks, and ``por_ctrl`` ends 1,024 ``clk_ctrl`` cycles later (20.5 us).
 #. ``rst_ctrl``, ``por_sample`` and ``rst_sample`` end within three cycles of their own clocks, in no fixed order. ``clk_sample`` runs from the crystal PLL, because power-on selects fallback.
-#. The flash controller loads the identity and settings from the configuration flash (``doc/interface.rst``, Configuration flash, Load). The load reads 3 and 2 x 44 bytes and writes four settings through the bridge, about 35 us with an idle flash. The command engine is held in reset until it has finished.
+#. The flash controller loads the identity and settings from the configuration flash (``doc/interface.rst``, Configuration flash, Load). The load reads 3 and 2 x 44 bytes and writes four settings through the bridge, 33 to 35 us with an idle flash. The command engine is held in reset until it has finished.
 #. ``rst_tx`` ends three ``clk_tx`` cycles after the load. ``phy_rst_n`` rises 10.5 ms after ``rst_ctrl`` ends, and ``rst_rx`` ends on the third edge of RXC from the PHY, or three cycles after the load if that is later.
 #. Once the reference PLL has held lock for 1 ms, the clock controller holds ``rst_sample`` for 16 ``clk_ctrl`` cycles, switches the DCSC to the reference, and releases it 16 cycles later (see Reference loss and fallback).
 
@@ -564,8 +564,8 @@ Configuration flash
 
 The flash port, map, record, commands and reload are in ``doc/interface.rst`` (Configuration flash). The controller (``awg_flash``) sits in ``clk_ctrl`` beside the command engine and owns one EBR as its page buffer. These figures follow from the interface and the assumed part figures.
 
-- A flash clock period is two ``clk_ctrl`` cycles (40 ns), and a transfer costs two cycles of ``flash_cs_n`` set-up and hold and four high between transfers, so a transfer of ``n`` bytes takes ``16n + 6`` cycles.
-- The load reads the status once with an idle flash (38 cycles), the JEDEC ID (70 cycles) and two records of 4 + 44 bytes (774 cycles each), and writes four settings through the bridge, about 0.5 us each. It takes about 35 us after ``rst_ctrl`` ends.
+- A flash clock period is two ``clk_ctrl`` cycles (40 ns), and a transfer costs two cycles of ``flash_cs_n`` set-up and hold and four high between transfers, so a transfer of ``n`` bytes takes ``16n + 5`` cycles.
+- The load reads the status once with an idle flash (37 cycles), the JEDEC ID (69 cycles) and two records of 4 + 44 bytes (773 cycles each). With an erased flash it takes 1,652 cycles (33.0 us) after ``rst_ctrl`` ends, and a valid record adds four settings writes through the bridge, about 0.5 us each.
 - A page program is a write enable, a status read for the latch and the program of 4 + 256 bytes, 4,250 cycles (85 us), and then the part's program time, 0.4 ms typical and 3 ms at most. The page buffer is free again after the 85 us, so a host can fill the next page while the flash programs.
 - A CRC command reads at 25 Mbit/s, so a 2.5 MiB slot takes 0.839 s.
 - ``PROGRAM_TIMEOUT`` (2^18 cycles, 5.24 ms) and ``ERASE_TIMEOUT`` (2^27 cycles, 2.68 s) exceed the part's maximum program and erase times (3 ms and 2 s) by at least 34%.
