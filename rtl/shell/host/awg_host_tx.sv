@@ -97,12 +97,7 @@ module awg_host_tx
     ip_lane = f[1:0] ^ 2'b10;
     case (f)
       6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: b = peer_mac[47 - 8*f[2:0] -: 8];
-      6'd6:  b = mac_tx[47:40];
-      6'd7:  b = mac_tx[39:32];
-      6'd8:  b = mac_tx[31:24];
-      6'd9:  b = mac_tx[23:16];
-      6'd10: b = mac_tx[15:8];
-      6'd11: b = mac_tx[7:0];
+      6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11: b = mac_tx[47 - 8*(f - 6'd6) -: 8];
       6'd12: b = 8'h08;
       6'd13: b = arp ? 8'h06 : 8'h00;
       default: ;
@@ -114,16 +109,8 @@ module awg_host_tx
         6'd18: b = 8'h06;
         6'd19: b = 8'h04;
         6'd21: b = 8'h02;
-        6'd22: b = mac_tx[47:40];
-        6'd23: b = mac_tx[39:32];
-        6'd24: b = mac_tx[31:24];
-        6'd25: b = mac_tx[23:16];
-        6'd26: b = mac_tx[15:8];
-        6'd27: b = mac_tx[7:0];
-        6'd28: b = ip_tx[31:24];
-        6'd29: b = ip_tx[23:16];
-        6'd30: b = ip_tx[15:8];
-        6'd31: b = ip_tx[7:0];
+        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: b = mac_tx[47 - 8*(f - 6'd22) -: 8];
+        6'd28, 6'd29, 6'd30, 6'd31: b = ip_tx[31 - 8*f[1:0] -: 8];
         6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: b = peer_mac[47 - 8*(f - 6'd32) -: 8];
         6'd38, 6'd39, 6'd40, 6'd41: b = peer_ip[31 - 8*ip_lane -: 8];
         default: ;
@@ -131,26 +118,17 @@ module awg_host_tx
     end else begin
       case (f)
         6'd14: b = 8'h45;
-        6'd16: b = ip_total[15:8];
-        6'd17: b = ip_total[7:0];
+        6'd16, 6'd17: b = ip_total[15 - 8*f[0] -: 8];
         6'd20: b = 8'h40;
         6'd22: b = 8'd64;
         6'd23: b = is_echo ? 8'd1 : 8'd17;
-        6'd24: b = ip_checksum[15:8];
-        6'd25: b = ip_checksum[7:0];
-        6'd26: b = ip_tx[31:24];
-        6'd27: b = ip_tx[23:16];
-        6'd28: b = ip_tx[15:8];
-        6'd29: b = ip_tx[7:0];
+        6'd24, 6'd25: b = ip_checksum[15 - 8*f[0] -: 8];
+        6'd26, 6'd27, 6'd28, 6'd29: b = ip_tx[31 - 8*ip_lane -: 8];
         6'd30, 6'd31, 6'd32, 6'd33: b = peer_ip[31 - 8*ip_lane -: 8];
-        6'd34: b = is_echo ? 8'h00 : port_tx[15:8];
-        6'd35: b = is_echo ? 8'h00 : port_tx[7:0];
-        6'd36: b = field36[15:8];
-        6'd37: b = field36[7:0];
-        6'd38: b = field38[15:8];
-        6'd39: b = field38[7:0];
-        6'd40: b = field40[15:8];
-        6'd41: b = field40[7:0];
+        6'd34, 6'd35: b = is_echo ? 8'h00 : port_tx[15 - 8*f[0] -: 8];
+        6'd36, 6'd37: b = field36[15 - 8*f[0] -: 8];
+        6'd38, 6'd39: b = field38[15 - 8*f[0] -: 8];
+        6'd40, 6'd41: b = field40[15 - 8*f[0] -: 8];
         default: ;
       endcase
     end
