@@ -8,7 +8,7 @@ include flow/flow.mk
 
 JOBS ?= 14
 
-.PHONY: ci lint model-test unit unit-lane unit-host unit-shell unit-loop unit-cal unit-pair sim spurs mc model faults fourstate coverage netlist-smoke \
+.PHONY: ci lint model-test unit unit-lane unit-host unit-shell unit-loop unit-cal unit-pair sim host-selfcheck spurs mc model faults fourstate coverage netlist-smoke \
         crossings crossings-netlist crossings-selftest io-timing rates release-run
 
 # CI
@@ -63,6 +63,14 @@ unit-pair:
 # TOP-LEVEL TESTBENCH
 sim:
 	bash tb/top/both.sh
+
+# Scenario files against their generators, and the echo judge on planted replies
+host-selfcheck:
+	$(PYTHON) tb/host/fb_cases.py --check
+	$(PYTHON) tb/host/misc_cases.py --check
+	$(PYTHON) tb/host/scenarios.py --check
+	$(PYTHON) tb/host/unit_scenarios.py --check
+	$(PYTHON) tb/host/misc_cases.py --judge
 
 # RELEASE CHECKS
 fourstate:

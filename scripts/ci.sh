@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-targets=(ci-pack sim faults unit-pair unit-host unit-shell fourstate unit-cal unit-lane unit-loop model-test lint check-constraints flow-selftest)
+targets=(ci-pack sim faults unit-pair unit-host unit-shell fourstate unit-cal unit-lane unit-loop model-test lint check-constraints flow-selftest host-selfcheck)
 jobs=${JOBS:-${#targets[@]}}
 logs=build/ci
 rm -rf "$logs"

@@ -82,6 +82,7 @@ The test command is `make ci`, which `.ci/run` calls after installing the Debian
 | `lint` | Verilator `-Wall` on the whole design, waivers in `scripts/lint.vlt` |
 | `check-constraints` | the LPF against the pin and clock tables and the PLL settings |
 | `flow-selftest` | the flow's own checks on planted faults, and the crossing report's on planted netlists |
+| `host-selfcheck` | the testbench's scenario files against their generators (`fb_cases.py`, `misc_cases.py`, `scenarios.py`, `unit_scenarios.py` with `--check`) and the echo judge on planted replies (`misc_cases.py --judge`) |
 
 Outside CI:
 
