@@ -831,6 +831,7 @@ for _name in REPLAY_CASES:
 # EVERY UNIT AT THE PINS, AND THE REPLAY CASES WITH A FORCED MOMENT
 import fb_cases  # noqa: E402
 import misc_cases  # noqa: E402
+import pin_cases  # noqa: E402
 import replay_forced  # noqa: E402
 import unit_cases  # noqa: E402
 
@@ -840,6 +841,8 @@ RUNS.update(misc_cases.RUNS)
 LONG_RUNS.update(misc_cases.LONG_RUNS)
 RUNS.update(fb_cases.RUNS)
 LONG_RUNS.update(fb_cases.LONG_RUNS)
+RUNS.update(pin_cases.RUNS)
+LONG_RUNS.update(pin_cases.LONG_RUNS)
 for _name in replay_forced.NAMES:
     LONG_RUNS[_name] = {"case": replay_forced.case_factory(_name), "lock_phase": 0, "plain": True,
                         "oracle": unit_cases.UnitOracle}
@@ -878,6 +881,7 @@ CHECKS["twin"] = ["twin.upload", "twin.arm", "twin.latency_equal", "twin.grids_d
 CHECKS.update(unit_cases.checks())
 CHECKS.update(misc_cases.checks())
 CHECKS.update(fb_cases.checks())
+CHECKS.update(pin_cases.checks())
 for name in CHECKS:
     CHECKS[name] += ["session.power_on", "bringup.reference"]
 for _name in REPLAY_CASES + list(replay_forced.NAMES):

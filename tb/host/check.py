@@ -54,7 +54,7 @@ class Pins:
                         self.loop.append((at, int(words[2]), int(words[3])))
                     elif kind == "I":
                         self.trig_in.append((at, int(words[2])))
-                    elif kind not in ("L", "T", "X", "S", "R", "F", "O", "U", "Y", "K", "J"):
+                    elif kind not in ("L", "T", "X", "S", "R", "F", "O", "U", "Y", "K", "J", "Q"):
                         raise ValueError(kind)
                 except (ValueError, IndexError):
                     self.unparsed.append("%d: %s" % (number, line.strip()[:80]))

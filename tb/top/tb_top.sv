@@ -62,6 +62,8 @@ module tb_top;
     .log_fd, .dac_data, .dac_clk, .adc_enc, .loop_en, .loop_sel, .adc_a_data, .adc_b_data, .adc_or
   );
 
+  tb_mdio u_mdio (.log_fd, .mdc, .mdio);
+
   // CLOCKS
   // Edges are placed at start + n * half period, so rounding to the time
   // precision never accumulates into a frequency error.
@@ -767,6 +769,20 @@ module tb_top;
                           loop_en, loop_sel, phy_rst_n, marker, trig_out));
         end
 
+        "mdio": begin
+          // mdio: frames seen, fields of the last one and the MDC and MDIO timing of all
+          reply($sformatf("ok %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", fs($realtime),
+                          u_mdio.frames, u_mdio.last_op, u_mdio.last_phy, u_mdio.last_register, u_mdio.last_data,
+                          u_mdio.last_preamble, fs(u_mdio.period_min), fs(u_mdio.period_max),
+                          fs(u_mdio.change_min), fs(u_mdio.change_max), fs(u_mdio.last_start),
+                          fs(u_mdio.last_end)));
+        end
+
+        "mdioclear": begin
+          u_mdio.clear();
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
         "clockmark": begin
           // restart the frequency monitors
           for (int i = 0; i < 5; i++) edge_count[i] = 0;
@@ -1114,6 +1130,141 @@ module tb_board (
           else          adc_b_data = code[13:0];
           adc_or[adc] = clipped;
         end
+      end
+    end
+  end
+
+endmodule
+
+
+// MDIO PHY
+// A Clause 22 PHY at address PHY_ADDRESS. It samples MDIO on the rising edge
+// of MDC and drives the turnaround zero and the read data DRIVE_DELAY after
+// the rising edge before each bit, close to the 300 ns the interface allows.
+// Frames to other addresses are logged and left unanswered.
+module tb_mdio #(
+  parameter int  PHY_ADDRESS = 1,
+  parameter real DRIVE_DELAY = 280.0
+) (
+  input  int  log_fd,
+  input  wire mdc,
+  inout  wire mdio
+);
+
+  logic        drive = 1'b0;
+  logic        level = 1'b1;
+  logic [15:0] registers [32];
+
+  assign mdio = drive ? level : 1'bz;
+
+  int          frames = 0;
+  int          last_op = 0;
+  int          last_phy = 0;
+  int          last_register = 0;
+  int          last_data = 0;
+  int          last_preamble = 0;
+  realtime     period_min = 0.0;
+  realtime     period_max = 0.0;
+  realtime     change_min = 0.0;
+  realtime     change_max = 0.0;
+  realtime     last_start = 0.0;
+  realtime     last_end = 0.0;
+
+  function automatic longint fs(input realtime t);
+    return longint'(t * 1.0e6);
+  endfunction
+
+  task automatic clear();
+    frames = 0;
+    period_min = 0.0;
+    period_max = 0.0;
+    change_min = 0.0;
+    change_max = 0.0;
+  endtask
+
+  initial for (int index = 0; index < 32; index++) registers[index] = 16'h7940 + 16'(index);
+
+  // TIMING AT THE PINS
+  realtime rise_at = 0.0;
+  realtime fall_at = 0.0;
+  bit      in_frame = 1'b0;
+
+  always @(posedge mdc) begin
+    if (in_frame && rise_at > 0.0) begin
+      if (period_min == 0.0 || $realtime - rise_at < period_min) period_min = $realtime - rise_at;
+      if ($realtime - rise_at > period_max) period_max = $realtime - rise_at;
+    end
+    rise_at = $realtime;
+  end
+
+  always @(negedge mdc) fall_at = $realtime;
+
+  // Changes driven by the station, timed from the last falling edge of MDC.
+  always @(mdio)
+    if (in_frame && !drive && fall_at > 0.0 && mdio !== 1'bz) begin
+      if (change_min == 0.0 || $realtime - fall_at < change_min) change_min = $realtime - fall_at;
+      if ($realtime - fall_at > change_max) change_max = $realtime - fall_at;
+    end
+
+  // FRAMES
+  int          ones = 0;
+  realtime     first_one = 0.0;
+  int          position = 0;       // bit after the start delimiter, -1 outside a frame
+  logic [13:0] header;
+  logic [15:0] data;
+
+  task automatic drive_after(input logic value, input bit on);
+    fork
+      begin
+        #(DRIVE_DELAY);
+        level = value;
+        drive = on;
+      end
+    join_none
+  endtask
+
+  initial position = -1;
+
+  always @(posedge mdc) begin
+    automatic logic bit_in = mdio === 1'b0 ? 1'b0 : 1'b1;
+    if (position < 0) begin
+      if (bit_in) begin
+        if (ones == 0) first_one = $realtime;
+        ones++;
+      end else if (ones >= 2) begin
+        last_preamble = ones;
+        last_start = first_one;
+        in_frame = 1'b1;
+        position = 0;
+        header = '0;
+      end else begin
+        ones = 0;
+      end
+    end else begin
+      // position 0 is the second bit of ST, 1 and 2 OP, 3 to 7 PHYAD,
+      // 8 to 12 REGAD, 13 and 14 the turnaround, 15 to 30 the data
+      if (position <= 12) header = {header[12:0], bit_in};
+      if (position >= 15) data = {data[14:0], bit_in};
+      if (header[11:10] == 2'b10 && header[9:5] == 5'(PHY_ADDRESS) && position >= 12 && position < 30) begin
+        if (position == 13) drive_after(1'b0, 1'b1);
+        if (position >= 14) drive_after(registers[header[4:0]][29 - position], 1'b1);
+      end
+      if (position == 30) begin
+        if (drive) drive_after(1'b1, 1'b0);
+        frames++;
+        last_op = int'(header[11:10]);
+        last_phy = int'(header[9:5]);
+        last_register = int'(header[4:0]);
+        last_data = int'(data);
+        last_end = $realtime;
+        if (header[12] && header[11:10] == 2'b01 && header[9:5] == 5'(PHY_ADDRESS)) registers[header[4:0]] = data;
+        $fwrite(log_fd, "Q %0d %0d %0d %0d %0d %0d\n", fs($realtime), last_op, last_phy, last_register,
+                last_data, last_preamble);
+        position = -1;
+        ones = 0;
+        in_frame = 1'b0;
+      end else begin
+        position++;
       end
     end
   end

@@ -1,0 +1,288 @@
+import json
+
+import cases
+import frames as fr
+import misc_cases as misc
+import model_bridge
+from cases import ARMED, CALIBRATING, IDLE, OK, STATE_MASK, arm, play, read_corrections, upload
+from host import NS, SAMPLE_NS
+
+REG_MDIO_CMD, REG_MDIO_STATUS = 0xF0005, 0xF0006
+CAUSE_CHECK = 1 << 12
+STATE_CAL_BITS = misc.STATE_CAL_BITS
+
+
+# ADC B ALONE IN OVERRANGE
+# The loud board with lane 0 at an eighth of its level, which keeps ADC A in
+# range, while ADC B sees the loud lane 5. Lane 0 still aligns the shot.
+QUIET_SHIFT = 3
+
+
+def quiet_lane_zero(h):
+    source = model_bridge.load(misc.tone_path())
+    channel = source["lanes" if cases.VARIANT == "A" else "pairs"][0]
+    channel["envelope"] = {block: [[part >> QUIET_SHIFT for part in word] if isinstance(word, list)
+                                   else word >> QUIET_SHIFT for word in words]
+                           for block, words in channel["envelope"].items()}
+    path = h.folder / "adc_quiet_lane_0.json"
+    path.write_text(json.dumps(source))
+    return str(path)
+
+
+def overrange_b(h):
+    tag = "adc"
+    path = quiet_lane_zero(h)
+    upload(h, path, tag + ".upload")
+    h.write(fr.REG_SHOTS, 1, check=tag + ".upload")
+    misc.overrange(h, tag + ".b_alone", 0, "before any loud sample")
+    h.write(fr.REG_LOOP, misc.LOOP_LOUD, check=tag + ".upload")
+    arm(h, tag + ".arm")
+    play(h, path, tag + ".shot", "now", state_check=tag + ".arm")
+    misc.overrange(h, tag + ".b_alone", 2, "lane 0 quiet on ADC A, lane 5 loud on ADC B")
+    h.write(misc.REG_ADC_OVERRANGE, 1, check=tag + ".b_alone", note="a write of 1 to bit 0")
+    misc.overrange(h, tag + ".b_alone", 2, "after a write of 1 to bit 0")
+    h.write(misc.REG_ADC_OVERRANGE, 2, check=tag + ".b_alone", note="a write of 1 to bit 1")
+    misc.overrange(h, tag + ".b_alone", 0, "after a write of 1 to bit 1")
+    h.write(fr.REG_LOOP, misc.LOOP_FRONT, check=tag + ".upload")
+
+
+# TONES NOT IN ORDER
+# F2 and F3 must lie above F1, a setting of 0 meaning the default tone. A
+# calibration with any other order fails with cause 1 before its first
+# measurement, so no calibration tone reaches the DAC pins.
+DEFAULT_TONES = (0x08000000, 0x0C000000, 0x58000000)
+BAD_TONES = [
+    ((0x10000000, 0x10000000, 0x58000000), "F2 equal to F1"),
+    ((0x10000000, 0x0C000000, 0x58000000), "F2 below F1"),
+    ((0x10000000, 0x18000000, 0x10000000), "F3 equal to F1"),
+    ((0x60000000, 0x68000000, 0x58000000), "F3 below F1"),
+    ((0x00000000, 0x04000000, 0x00000000), "F2 below the default F1"),
+    ((0x0C000000, 0x00000000, 0x00000000), "F1 equal to the default F2"),
+]
+NO_MEASUREMENT_NS = 100000.0        # longer than the first measurement takes to start its tones
+
+
+def tones_in_order(words):
+    first, second, third = (word or default for word, default in zip(words, DEFAULT_TONES))
+    return second > first and third > first
+
+
+def write_tones(h, check, words, note=""):
+    for address, word in zip((fr.REG_CAL_TONE_1, fr.REG_CAL_TONE_2, fr.REG_CAL_TONE_3), words):
+        h.write(address, word, check=check, note=note)
+
+
+def tone_order(h):
+    tag = "tones"
+    words = misc.host_corrections()
+    for slot, registers in enumerate(words):
+        for offset, word in sorted(registers.items()):
+            h.write(fr.region(slot, offset), word, check=tag + ".settings")
+    h.write(fr.REG_CAL_COUNT, misc.CAL_COUNT, check=tag + ".settings")
+
+    for tones, note in BAD_TONES:
+        write_tones(h, tag + ".settings", tones, note)
+        h.cmd("log 1")
+        started = h.now()
+        h.request(fr.CALIBRATE, check=tag + ".calibrate", note=note)
+        state = h.poll(tag + ".failed", "STATE idle, bit 11 set, cause 1, bit 8 clear with %s" % note, None,
+                       STATE_CAL_BITS, IDLE | misc.CAL_FAILED | CAUSE_CHECK, tries=4, interval=1000.0)
+        h.value(tag + ".failed", "STATE with %s" % note, state, IDLE | misc.CAL_FAILED | CAUSE_CHECK, STATE_CAL_BITS)
+        h.wait_until(started + int(NO_MEASUREMENT_NS * NS))
+        h.cmd("log 0")
+        h.zero(tag + ".no_measurement", started, h.now(), "no calibration tone with %s" % note)
+        misc.switches(h, tag + ".switches", "after the calibration with %s" % note, misc.LOOP_FRONT)
+    read_corrections(h, tag + ".kept", expect=words)
+
+    # tones in order again: the next calibration starts and clears the failure
+    write_tones(h, tag + ".restart", (0, 0, 0))
+    h.request(fr.CALIBRATE, check=tag + ".restart")
+    h.read(fr.REG_STATE, check=tag + ".restart", expect_data=[CALIBRATING], mask=[STATE_CAL_BITS],
+           note="bit 11 and the cause cleared by a calibration with the default tones")
+    h.request(fr.ABORT, check=tag + ".restart")
+    h.poll(tag + ".restart", "STATE idle after the abort", None, STATE_MASK, IDLE, tries=10, interval=1000.0)
+
+
+def case_adc(h):
+    h.connect("adc.connect")
+    h.write(fr.REG_LOOP, misc.LOOP_FRONT, check="adc.upload")
+    overrange_b(h)
+    tone_order(h)
+
+
+# MANAGEMENT FRAMES
+# The PHY of the testbench answers at PHY_ADDRESS and drives each read bit
+# 280 ns after the rising edge of MDC before it. Every register it has not
+# been written reads 0x7940 plus its number.
+PHY_ADDRESS = 1
+NO_PHY = 7
+FRAME_NS = 64 * 24 * 20.0
+MDC_PERIOD_NS = 24 * 20.0
+MDIO_CHANGE_NS = 20.0
+TIMING_TOLERANCE_NS = 1.0
+PREAMBLE_BITS = 32
+OP_WRITE, OP_READ = 1, 2
+FRAME_IN_PROGRESS = 1 << 16
+ANSWERED = 1 << 17
+
+
+def mdio_command(op, phy, register, data=0):
+    return (int(op == OP_READ) << 26) | (phy << 21) | (register << 16) | data
+
+
+def phy_default(register):
+    return 0x7940 + register
+
+
+def last_frame(h, check, op, phy, register, data, count):
+    """The last frame seen by the PHY, its fields and the MDC and MDIO timing at the pins."""
+    if isinstance(h.backend, PinOracle):
+        h.backend.frame = [count, op, phy, register, data]
+    reply = h.cmd("mdio")
+    if reply[0] != "ok" or len(reply) < 14:
+        return h.fail(check, "no frame record from the PHY: %s" % " ".join(reply))
+    fields = [int(v) for v in reply[2:]]
+    for name, got, want in zip(("frames seen", "op", "PHY address", "register", "data"), fields[:5],
+                               (count, op, phy, register, data)):
+        h.value(check, "frame %d: %s" % (count, name), got, want)
+    h.value(check, "preamble bits", fields[5], PREAMBLE_BITS)
+    for name, low, high, nominal in (("MDC period", fields[6], fields[7], MDC_PERIOD_NS),
+                                     ("MDIO change after the falling edge of MDC", fields[8], fields[9], MDIO_CHANGE_NS)):
+        for which, got in (("shortest", low), ("longest", high)):
+            h.range(check, "%s %s, ns" % (which, name), got / NS, nominal - TIMING_TOLERANCE_NS,
+                    nominal + TIMING_TOLERANCE_NS)
+    h.range(check, "frame length, ns", (fields[11] - fields[10]) / NS, FRAME_NS - MDC_PERIOD_NS * 1.5,
+            FRAME_NS - MDC_PERIOD_NS * 0.5)
+    return fields
+
+
+def management(h):
+    tag = "mdio"
+    h.cmd("mdioclear")
+    h.read(REG_MDIO_STATUS, check=tag + ".status", expect_data=[0], note="no frame since power-on")
+
+    # a write, with the status read while its frame runs
+    h.write(REG_MDIO_CMD, mdio_command(OP_WRITE, PHY_ADDRESS, 4, 0x01E1), check=tag + ".write")
+    h.read(REG_MDIO_STATUS, check=tag + ".status", expect_data=[FRAME_IN_PROGRESS], note="write frame in progress")
+    h.read(REG_MDIO_CMD, check=tag + ".status", expect_data=[0], note="MDIO_CMD reads 0")
+    h.wait(FRAME_NS + 2000)
+    h.read(REG_MDIO_STATUS, check=tag + ".status", expect_data=[0], note="after the write frame")
+    last_frame(h, tag + ".write", OP_WRITE, PHY_ADDRESS, 4, 0x01E1, 1)
+
+    # reads of the written register and of one left at its default
+    for count, register, data in ((2, 4, 0x01E1), (3, 9, phy_default(9))):
+        h.write(REG_MDIO_CMD, mdio_command(OP_READ, PHY_ADDRESS, register), check=tag + ".read")
+        h.wait(FRAME_NS + 2000)
+        h.read(REG_MDIO_STATUS, check=tag + ".read", expect_data=[ANSWERED | data],
+               note="read of register %d, turnaround driven low" % register)
+        last_frame(h, tag + ".read", OP_READ, PHY_ADDRESS, register, data, count)
+
+    # no PHY at the address: the pull-up reads ones and nobody drives the turnaround
+    h.write(REG_MDIO_CMD, mdio_command(OP_READ, NO_PHY, 2), check=tag + ".no_phy")
+    h.wait(FRAME_NS + 2000)
+    h.read(REG_MDIO_STATUS, check=tag + ".no_phy", expect_data=[0xFFFF], note="read without a PHY")
+    last_frame(h, tag + ".no_phy", OP_READ, NO_PHY, 2, 0xFFFF, 4)
+
+    # a second command waits for the frame before it and is answered when its own frame starts
+    first = misc.queued(h, fr.WRITE, REG_MDIO_CMD, [mdio_command(OP_WRITE, PHY_ADDRESS, 0, 0x1140)])
+    second = misc.queued(h, fr.WRITE, REG_MDIO_CMD, [mdio_command(OP_READ, PHY_ADDRESS, 0)])
+    if isinstance(h.backend, PinOracle):
+        h.backend.delays = [0.0, FRAME_NS]
+    sent = [h.send_frame(raw, 96.0, [fr.response_frame(answer)]) for raw, answer in (first, second)]
+    got = h.collect(FRAME_NS + 60000, 2)
+    for index, ((raw, answer), times) in enumerate(zip((first, second), sent)):
+        misc.record_answer(h, tag + ".queued", "MDIO_CMD %d of 2 back to back" % (index + 1), raw, times,
+                           got[index:index + 1], answer)
+    if len(got) >= 2:
+        h.range(tag + ".queued", "second answer after the first, ns", (got[1][0] - got[0][0]) / NS,
+                FRAME_NS - MDC_PERIOD_NS, FRAME_NS + 2 * MDC_PERIOD_NS)
+    h.wait(FRAME_NS + 2000)
+    h.read(REG_MDIO_STATUS, check=tag + ".queued", expect_data=[ANSWERED | 0x1140], note="read of register 0")
+    last_frame(h, tag + ".queued", OP_READ, PHY_ADDRESS, 0, 0x1140, 6)
+
+
+# ECHO FRAMES IN RX_FRAMES
+# Every read below is a frame that RX_FRAMES counts too, so the count of two
+# reads back to back gives the step that the reads alone add.
+def echo_frames(h):
+    tag = "echo.frames"
+    words = [h.read(fr.REG_RX_FRAMES, check=tag, nominal=[0]) for _ in range(2)]
+    for sequence in range(3):
+        misc.echo(h, tag, 64 + 17 * sequence, 20 + sequence, "echo %d of 3" % (sequence + 1))
+    h.raw(misc.echo_request(h, misc.ICMP_MAX_BYTES + 1, 23), check=tag, note="echo one byte too long")
+    words.append(h.read(fr.REG_RX_FRAMES, check=tag, nominal=[0]))
+    if any(word is None for word in words):
+        return h.fail(tag, "RX_FRAMES not read")
+    counts = [word[0] for word in words]
+    if isinstance(h.backend, PinOracle):
+        return h.value(tag, "RX_FRAMES up by the three echoes answered", 3, 3)
+    step = (counts[1] - counts[0]) & 0xFFFFFFFF
+    h.value(tag, "RX_FRAMES up by the three echoes answered, reads alone add %d" % step,
+            ((counts[2] - counts[1]) & 0xFFFFFFFF) - step, 3)
+
+
+def case_mdio(h):
+    h.connect("mdio.connect")
+    management(h)
+    echo_frames(h)
+
+
+# ORACLE
+class PinOracle(misc.MiscOracle):
+    """The misc oracle with the PHY's frame record, the answers of queued MDIO commands spaced by
+    their frames, and a calibration that never starts when its tones are out of order."""
+
+    def __init__(self, outdir, plusargs):
+        super().__init__(outdir, plusargs)
+        self.frame = [0, 0, 0, 0, 0]
+        self.delays = []
+        self.tones = [0, 0, 0]
+
+    def _follow(self, request_hex, replies):
+        try:
+            request = fr.parse(bytes.fromhex(request_hex))["payload"]
+        except (fr.FrameError, KeyError, ValueError):
+            return super()._follow(request_hex, replies)
+        if len(request) >= 20 and request[6] == fr.WRITE:
+            address = int.from_bytes(request[8:12], "big")
+            if fr.REG_CAL_TONE_1 <= address <= fr.REG_CAL_TONE_3:
+                self.tones[address - fr.REG_CAL_TONE_1] = int.from_bytes(request[16:20], "big")
+        if len(request) >= 8 and request[6] == fr.CALIBRATE and not tones_in_order(self.tones):
+            return None
+        return super()._follow(request_hex, replies)
+
+    def command(self, line):
+        words = line.split()
+        if words[0] == "mdio":
+            count, op, phy, register, data = self.frame
+            start = self.now - int(FRAME_NS * NS)
+            return ["ok", str(self.now), str(count), str(op), str(phy), str(register), str(data),
+                    str(PREAMBLE_BITS)] + [str(int(v * NS)) for v in (MDC_PERIOD_NS, MDC_PERIOD_NS, MDIO_CHANGE_NS,
+                                                                       MDIO_CHANGE_NS)] + \
+                [str(start), str(start + int((FRAME_NS - MDC_PERIOD_NS) * NS))]
+        if words[0] == "send" and self.delays:
+            delay = self.delays.pop(0)
+            reply = super().command(line)
+            queue = self.queues[1]
+            if delay and queue:
+                queue[-1] = (queue[-1][0] + int(delay * NS), queue[-1][1])
+            return reply
+        return super().command(line)
+
+
+# RUNS
+RUNS = {
+    "misc_adc": {"case": case_adc, "lock_phase": 1, "oracle": PinOracle,
+                 "board": {"seed": 7, "index": 2, "gain": 2.5}},
+    "misc_mdio": {"case": case_mdio, "lock_phase": 0, "oracle": PinOracle},
+}
+LONG_RUNS = {}
+
+
+def checks():
+    adc = ["adc.connect", "adc.upload", "adc.arm", "adc.b_alone", "tones.settings", "tones.calibrate",
+           "tones.failed", "tones.no_measurement", "tones.switches", "tones.kept", "tones.restart"] + \
+        ["adc.shot.%s" % part for part in ("samples", "markers", "lanes_equal", "half_reported")]
+    mdio = ["mdio.connect", "mdio.status", "mdio.write", "mdio.read", "mdio.no_phy", "mdio.queued", "echo.frames"]
+    found = {"misc_adc": adc, "misc_mdio": mdio}
+    return {name: names + ["drift.clocks", "host.executed"] for name, names in found.items()}
