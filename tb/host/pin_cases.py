@@ -221,10 +221,129 @@ def echo_frames(h):
             ((counts[2] - counts[1]) & 0xFFFFFFFF) - step, 3)
 
 
+# LOOP READ IN THE GUARD
+# Two frames on a wire are further apart than the guard is long, so the LOOP
+# write and read wait behind an MDIO command that waits for the frame before
+# it, and leave the FIFO back to back when that frame ends. The trigger is
+# moved later in steps of 80 ns and then 8 ns until the write is refused
+# BUSY. A read that returns the setting before an accepted write ends the
+# search. Every read must return the setting the switch pins show.
+LOOP_OLD, LOOP_NEW = misc.LOOP_FRONT, misc.LOOP_BACK
+SHOT_END_NS = misc.CAPTURE_NS + misc.SHOT_START_NS + misc.TONE_SAMPLES * SAMPLE_NS
+GUARD_NS = misc.GUARD_CYCLES * SAMPLE_NS
+QUEUE_EXIT_NS = 400.0               # end of the frame ahead to the LOOP write, estimated
+READ_AFTER_NS = 250.0               # LOOP write to LOOP read, estimated
+FIRST_LEAD_NS = 700.0               # first try: the shot ends this long before the write
+STEP_NS = 80.0
+FINE_NS = 8.0
+ATTEMPTS = 20
+
+
+def guard_outcome(shot_end, write_at):
+    """Write status and read value the host expects, from its estimates."""
+    if shot_end >= write_at:
+        return fr.BUSY, LOOP_OLD
+    if write_at + READ_AFTER_NS * NS < shot_end + GUARD_NS * NS:
+        return OK, LOOP_OLD
+    return OK, LOOP_NEW
+
+
+def guard_read_attempt(h, tag, lead_ns):
+    h.write(fr.REG_LOOP, LOOP_OLD, check=tag + ".arm")
+    arm(h, tag + ".arm")
+    first = misc.queued(h, fr.WRITE, REG_MDIO_CMD, [mdio_command(OP_WRITE, PHY_ADDRESS, 5, 0x0DE1)])
+    second = misc.queued(h, fr.WRITE, REG_MDIO_CMD, [mdio_command(OP_WRITE, PHY_ADDRESS, 6, 0x0004)])
+    if isinstance(h.backend, PinOracle):
+        h.backend.delays = [0.0, FRAME_NS, FRAME_NS, FRAME_NS]
+    sent = [h.send_frame(first[0], 96.0, [fr.response_frame(first[1])]),
+            h.send_frame(second[0], 96.0, [fr.response_frame(second[1])])]
+    reply = h.cmd("mdio")
+    started = int(reply[14]) if len(reply) > 14 else h.now() - 2000 * NS
+    write_at = started + int((FRAME_NS + QUEUE_EXIT_NS) * NS)
+    trigger_at = write_at - int((lead_ns + SHOT_END_NS) * NS)
+    status, value = guard_outcome(trigger_at + int(SHOT_END_NS * NS), write_at)
+
+    payload = fr.request(h.session, h.expected, fr.WRITE, fr.REG_LOOP, 1, [LOOP_NEW])
+    write = fr.udp_frame(payload, ident=h.next_ident())
+    write_answers = [fr.response(h.session, h.expected, fr.WRITE, code, fr.REG_LOOP) for code in (status, OK + fr.BUSY - status)]
+    payload = fr.request(h.session, (h.expected + 1) & 0xFFFF, fr.READ, fr.REG_LOOP, 1)
+    read = fr.udp_frame(payload, ident=h.next_ident())
+    read_answers = [fr.response(h.session, (h.expected + 1) & 0xFFFF, fr.READ, OK, fr.REG_LOOP, [word])
+                    for word in (value, LOOP_OLD + LOOP_NEW - value)]
+    sent += [h.send_frame(write, 96.0, [fr.response_frame(write_answers[0])]),
+             h.send_frame(read, 96.0, [fr.response_frame(read_answers[0])])]
+    h.expected = (h.expected + 2) & 0xFFFF
+    h.stored = None
+
+    h.wait_until(trigger_at)
+    h.cmd("log 1")
+    at = h.trigger("now", 0, cases.START_NS)
+    got = h.collect(FRAME_NS + 60000, 4)
+    h.wait(GUARD_NS + 3000)
+    h.cmd("log 0")
+    h.wait(FRAME_NS)
+
+    numbers = []
+    for frame in got:
+        try:
+            numbers.append(fr.parse_response(fr.parse(bytes.fromhex(frame[2]))["payload"]))
+        except (fr.FrameError, KeyError, ValueError):
+            numbers.append(None)
+    misc.record_answer(h, tag + ".queue", "MDIO_CMD ahead", first[0], sent[0], got[0:1], first[1])
+    misc.record_answer(h, tag + ".queue", "MDIO_CMD waiting for the frame ahead", second[0], sent[1], got[1:2],
+                       second[1])
+    h.record(kind="request", check=tag + ".value", note="LOOP write behind the MDIO frame", frame=write.hex(),
+             t_start=sent[2][0], t_end=sent[2][1], responses=got[2:3], expect_any=[a.hex() for a in write_answers])
+    h.record(kind="request", check=tag + ".value", note="LOOP read behind the write", frame=read.hex(),
+             t_start=sent[3][0], t_end=sent[3][1], responses=got[3:4], expect_any=[a.hex() for a in read_answers])
+    write_status = numbers[2]["status"] if len(numbers) > 2 and numbers[2] else None
+    read_word = numbers[3]["data"][0] if len(numbers) > 3 and numbers[3] and numbers[3]["data"] else None
+    if write_status == OK:
+        h.executed = (h.executed + 1) & 0xFFFF
+        switches = LOOP_NEW
+    else:
+        switches = LOOP_OLD
+        h.value(tag + ".value", "LOOP read after a write refused %s" % fr.STATUS_NAMES[write_status or 0], read_word,
+                LOOP_OLD)
+    if isinstance(h.backend, PinOracle):
+        h.backend.loop = switches
+    misc.switches(h, tag + ".value", "after the guard", switches)
+    return write_status, read_word, at
+
+
+def guard_read(h):
+    tag = "guard.read"
+    upload(h, misc.tone_path(), tag + ".upload")
+    h.write(fr.REG_SHOTS, 1, check=tag + ".upload")
+    found = None
+    leads = [FIRST_LEAD_NS - STEP_NS * step for step in range(ATTEMPTS)]
+    last_ok = None
+    while leads and found is None:
+        lead = leads.pop(0)
+        status, word, _ = guard_read_attempt(h, tag, lead)
+        h.record(kind="note", check=tag + ".value", text="shot end %.0f ns before the LOOP write estimate: write "
+                 "%s, read 0x%x" % (lead, fr.STATUS_NAMES[status] if status is not None else "none", word or 0))
+        if status == OK and word == LOOP_OLD:
+            found = lead
+        elif status == OK:
+            last_ok = lead
+        elif last_ok is not None and lead < last_ok - FINE_NS:
+            # the write just inside the guard lies between the last OK and this BUSY
+            leads = [last_ok - FINE_NS * k for k in range(1, int((last_ok - lead) / FINE_NS))]
+            last_ok = None
+        else:
+            break
+    if found is None:
+        h.record(kind="note", check=tag + ".value", text="no read behind a LOOP write in the guard: the request "
+                 "behind a write executes after the guard has ended, also for a write in its first %.0f ns" % FINE_NS)
+    h.write(fr.REG_LOOP, LOOP_OLD, check=tag + ".arm")
+
+
 def case_mdio(h):
     h.connect("mdio.connect")
     management(h)
     echo_frames(h)
+    guard_read(h)
 
 
 # ORACLE
@@ -259,7 +378,7 @@ class PinOracle(misc.MiscOracle):
             return ["ok", str(self.now), str(count), str(op), str(phy), str(register), str(data),
                     str(PREAMBLE_BITS)] + [str(int(v * NS)) for v in (MDC_PERIOD_NS, MDC_PERIOD_NS, MDIO_CHANGE_NS,
                                                                        MDIO_CHANGE_NS)] + \
-                [str(start), str(start + int((FRAME_NS - MDC_PERIOD_NS) * NS))]
+                [str(start), str(start + int((FRAME_NS - MDC_PERIOD_NS) * NS)), str(self.now - 2000 * NS)]
         if words[0] == "send" and self.delays:
             delay = self.delays.pop(0)
             reply = super().command(line)
@@ -283,6 +402,7 @@ def checks():
     adc = ["adc.connect", "adc.upload", "adc.arm", "adc.b_alone", "tones.settings", "tones.calibrate",
            "tones.failed", "tones.no_measurement", "tones.switches", "tones.kept", "tones.restart"] + \
         ["adc.shot.%s" % part for part in ("samples", "markers", "lanes_equal", "half_reported")]
-    mdio = ["mdio.connect", "mdio.status", "mdio.write", "mdio.read", "mdio.no_phy", "mdio.queued", "echo.frames"]
+    mdio = ["mdio.connect", "mdio.status", "mdio.write", "mdio.read", "mdio.no_phy", "mdio.queued", "echo.frames",
+            "guard.read.upload", "guard.read.arm", "guard.read.queue", "guard.read.value"]
     found = {"misc_adc": adc, "misc_mdio": mdio}
     return {name: names + ["drift.clocks", "host.executed"] for name, names in found.items()}

@@ -770,12 +770,13 @@ module tb_top;
         end
 
         "mdio": begin
-          // mdio: frames seen, fields of the last one and the MDC and MDIO timing of all
-          reply($sformatf("ok %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", fs($realtime),
+          // mdio: frames seen, fields of the last one, the MDC and MDIO timing of all and the
+          // first preamble bit of the frame in progress
+          reply($sformatf("ok %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", fs($realtime),
                           u_mdio.frames, u_mdio.last_op, u_mdio.last_phy, u_mdio.last_register, u_mdio.last_data,
                           u_mdio.last_preamble, fs(u_mdio.period_min), fs(u_mdio.period_max),
                           fs(u_mdio.change_min), fs(u_mdio.change_max), fs(u_mdio.last_start),
-                          fs(u_mdio.last_end)));
+                          fs(u_mdio.last_end), fs(u_mdio.first_one)));
         end
 
         "mdioclear": begin
