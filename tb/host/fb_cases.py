@@ -149,10 +149,10 @@ def shot_entry(name):
     return json.loads((CASES / "fb_shots.json").read_text())[name]
 
 
-def scenario_file(h, name, symbols=None):
+def scenario_file(h, name, symbols=None, entry=None):
     """The lanes with the program and symbols of one shot, written into the run folder for the checker."""
     source = model_bridge.load(lanes_path())
-    entry = shot_entry(name)
+    entry = shot_entry(name) if entry is None else entry
     source["program"] = entry["program"]
     source["symbols"] = entry["symbols"] if symbols is None else symbols
     steps = scen.load(source).steps
@@ -468,11 +468,12 @@ def ring_shot(units, name, tag, halves=0):
     return edges
 
 
-def judge_ring(units, paths, tag, edges, halves, shots_done=(1, 1), states=(IDLE, IDLE), arms=None):
-    """Both shots against the model on one instant, and the counters of both units."""
+def judge_ring(units, paths, tag, edges, halves, shots_done=(1, 1), states=(IDLE, IDLE), arms=None, extra_fs=0):
+    """Both shots against the model on one instant, and the counters of both units. extra_fs is a
+    delay that both cables add to the start pulse."""
     master, slave = units
-    slave_in = edges[0] + int(CABLE_NS * NS)
-    master_in = edges[3] + int(CABLE_NS * NS)
+    slave_in = edges[0] + int(CABLE_NS * NS) + extra_fs
+    master_in = edges[3] + int(CABLE_NS * NS) + extra_fs
     triggers = [master_in, slave_in + int(halves * HALF_NS * NS)]
     names = [tag + ".a", tag + ".b"]
     for unit, path, name, trigger, done, state in zip(units, paths, names, triggers, shots_done, states):

@@ -1,11 +1,14 @@
 import json
 
 import cases
+import fb_cases as fb
 import frames as fr
 import misc_cases as misc
 import model_bridge
-from cases import ARMED, CALIBRATING, IDLE, OK, STATE_MASK, arm, play, read_corrections, upload
+from cases import (CALIBRATING, IDLE, OK, STATE_MASK, arm, bring_up, final_status, play, read_corrections, upload,
+                   write_program)
 from host import NS, SAMPLE_NS
+from unit_cases import settings, shot_checks
 
 REG_MDIO_CMD, REG_MDIO_STATUS = 0xF0005, 0xF0006
 CAUSE_CHECK = 1 << 12
@@ -346,6 +349,88 @@ def case_mdio(h):
     guard_read(h)
 
 
+# SENDER'S MARGIN IN A RING WITH REPEAT JITTER
+# Each cable of the ring delays the start pulse by BASE_NS and every symbol
+# by BASE_NS less or more JITTER_NS, just under the half sample a repeat can
+# move an edge by. The slave sees one such move and the master two, the
+# budget of two repeats. A symbol 2 cycles inside either end of a window
+# must still decide in both units.
+BASE_NS = 4.0
+JITTER_NS = 3.9
+FEEDBACK_ENABLE = 4                 # TRIG_CTRL bit 2
+MARGIN = 2
+SHORT = [fb.step(0, 64), fb.step(1, 32, branch=True, target=3), fb.step(2, 64, last=True), fb.step(3, 64, last=True)]
+SHORT_WINDOW = (64, 69)
+
+
+def margin_shots():
+    """Name, program, symbol cycle and the direction the jitter moves the symbols."""
+    found = []
+    for label, program, window in (("window", fb.BRANCH, fb.WINDOW), ("short", SHORT, SHORT_WINDOW)):
+        found.append(("%s_first" % label, program, window[0] + MARGIN, -1))
+        found.append(("%s_last" % label, program, window[1] - MARGIN, 1))
+    return found
+
+
+def jitter(h, move):
+    symbol = BASE_NS + move * JITTER_NS
+    h.cmd("jitter %g %g %g %g" % (BASE_NS, symbol, BASE_NS, symbol))
+
+
+def margin_shot(units, name, program, at, move, halves):
+    master, slave = units
+    tag = "margin." + name
+    entry = {"program": program, "symbols": [fb.symbol(at, 1)]}
+    paths = [fb.scenario_file(unit, "margin_" + name, entry=entry) for unit in units]
+    for unit, path in zip(units, paths):
+        write_program(unit, path, tag + ".state")
+    jitter(master, move)
+    fb.queue_symbols(master, entry["symbols"])
+    fb.arm_ring(units, tag + ".state")
+    edges = fb.ring_edges(master, fb.HOLDOFF * SAMPLE_NS + 60000)
+    if edges is None:
+        master.fail(tag + ".state", "no pulse round the ring")
+        master.cmd("log 0")
+        return
+    master.wait(model_bridge.latency_figure_ns() + (fb.played_samples(paths[0]) + 40) * SAMPLE_NS +
+                halves * fb.HALF_NS + 2000)
+    master.cmd("log 0")
+    fb.judge_ring(units, paths, tag, edges, halves, extra_fs=int(BASE_NS * NS))
+    jitter(master, 0)
+
+
+def case_margin(h):
+    from host import Host
+    second = Host(h.backend, h.case, unit=2)
+    second.events = h.events
+    second.ident = 0x4000
+    second.folder = h.folder
+    bring_up(second)
+    units = (h, second)
+    for unit in units:
+        upload(unit, fb.scenario_file(unit, "bit_1"), "margin.upload")
+    h.cmd("ring 1 %g" % fb.CABLE_NS)
+    jitter(h, 0)
+    settings(h, "margin.settings", shots=1, holdoff=fb.HOLDOFF, start_delay=0)
+    settings(second, "margin.settings", shots=1, start_delay=0)
+    h.write(fr.REG_TRIG_CTRL, 1 | FEEDBACK_ENABLE, check="margin.settings")
+    second.write(fr.REG_TRIG_CTRL, FEEDBACK_ENABLE, check="margin.settings")
+
+    edges = fb.ring_shot(units, "timeout", None)
+    if edges is None:
+        return h.fail("margin.delay", "no pulse round the ring")
+    delay = edges[3] - edges[0]
+    halves = round(delay / (fb.HALF_NS * NS))
+    h.range("margin.delay", "ring delay off the half-sample grid, ps", abs(delay - halves * fb.HALF_NS * NS) // 1000,
+            0, 500)
+    settings(second, "margin.settings", start_delay=halves)
+    for name, program, at, move in margin_shots():
+        margin_shot(units, name, program, at, move, halves)
+    h.cmd("jitter 0 0 0 0")
+    h.cmd("ring 0 0")
+    final_status(second)
+
+
 # ORACLE
 class PinOracle(misc.MiscOracle):
     """The misc oracle with the PHY's frame record, the answers of queued MDIO commands spaced by
@@ -394,6 +479,8 @@ RUNS = {
     "misc_adc": {"case": case_adc, "lock_phase": 1, "oracle": PinOracle,
                  "board": {"seed": 7, "index": 2, "gain": 2.5}},
     "misc_mdio": {"case": case_mdio, "lock_phase": 0, "oracle": PinOracle},
+    "fb_margin": {"case": case_margin, "lock_phase": 1, "lock_phase2": 0, "binary": "twin",
+                  "oracle": fb.FeedbackOracle},
 }
 LONG_RUNS = {}
 
@@ -404,5 +491,10 @@ def checks():
         ["adc.shot.%s" % part for part in ("samples", "markers", "lanes_equal", "half_reported")]
     mdio = ["mdio.connect", "mdio.status", "mdio.write", "mdio.read", "mdio.no_phy", "mdio.queued", "echo.frames",
             "guard.read.upload", "guard.read.arm", "guard.read.queue", "guard.read.value"]
-    found = {"misc_adc": adc, "misc_mdio": mdio}
+    margin = ["margin.upload", "margin.settings", "ring.probe.state", "margin.delay"]
+    for name, _, _, _ in margin_shots():
+        tag = "margin." + name
+        margin += [tag + ".state", tag + ".same_start", tag + ".registers"]
+        margin += shot_checks(tag + ".a", continuity=True) + shot_checks(tag + ".b", continuity=True)
+    found = {"misc_adc": adc, "misc_mdio": mdio, "fb_margin": margin}
     return {name: names + ["drift.clocks", "host.executed"] for name, names in found.items()}

@@ -244,7 +244,24 @@ module tb_top;
   int      pulses_high = 0;
   logic    pulse_line = 1'b0;
   logic    source_in;
-  wire     source_out = source_in | pulse_line;
+  wire     source_out;
+
+  // RING JITTER
+  // Extra cable delays, one for the start pulse and one for the symbols,
+  // move them against each other as a repeat through a unit can. Forward is
+  // the source's output to the second unit, return the second unit's
+  // trig_out back to the first.
+  bit   jitter_on = 1'b0;
+  real  forward_start = 0.0;
+  real  forward_symbol = 0.0;
+  real  return_start = 0.0;
+  real  return_symbol = 0.0;
+  logic forward_line = 1'b0;
+  logic symbol_line = 1'b0;
+
+  always @(source_in) forward_line <= #(forward_start) source_in;
+  always @(pulse_line) symbol_line <= #(forward_symbol) pulse_line;
+  assign source_out = jitter_on ? forward_line | symbol_line : source_in | pulse_line;
 
   // RING
   // In ring mode the first unit's trig_out reaches the source through a
@@ -409,8 +426,26 @@ module tb_top;
 
   wire feed_b = ring_on ? source_out : trig_in;
   always @(feed_b) trig_in_b <= #(trig_skew) feed_b;
+  // Every change within 200 ns of the first rising edge after fbarm belongs
+  // to the start pulse. The repeat can change twice in one time step, so
+  // each change is delayed in a process of its own with the delay chosen
+  // for it.
+  realtime return_first = -1.0;
+  real     return_extra = 0.0;
+
   always @(trig_out_b)
-    if (ring_on) ring_return <= #(ring_cable) trig_out_b;
+    if (ring_on) begin
+      automatic logic level = trig_out_b;
+      if (level === 1'b1 && return_first < 0.0) return_first = $realtime;
+      return_extra = !jitter_on ? 0.0 : $realtime - return_first < 200.0 ? return_start : return_symbol;
+      fork
+        automatic real delay = ring_cable + return_extra;
+        begin
+          #(delay);
+          ring_return = level;
+        end
+      join_none
+    end
   always @(trig_in_b) $fwrite(log_fd, "J %0d %0d\n", fs($realtime), trig_in_b);
   always @(trig_out_b) note_out(1, trig_out_b);
   always @(posedge status_led_b[2]) armed_led_at[1] = $realtime;
@@ -675,6 +710,18 @@ module tb_top;
           reply($sformatf("ok %0d", fs($realtime)));
         end
 
+        "jitter": begin
+          // jitter <forward start ns> <forward symbol ns> <return start ns> <return symbol ns>, all 0 for off
+          fields = $sscanf(line, "%s %f %f %f %f", op, number, number2, gap, number3);
+          if (fields != 5) $fatal(1, "tb_top: jitter needs four numbers: '%s'", line);
+          forward_start = number;
+          forward_symbol = number2;
+          return_start = gap;
+          return_symbol = number3;
+          jitter_on = number != 0.0 || number2 != 0.0 || gap != 0.0 || number3 != 0.0;
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
         "fbclear": begin
           pulse_at.delete();
           pulse_width.delete();
@@ -693,6 +740,9 @@ module tb_top;
 
         "fbarm": begin
           source_armed = 1'b1;
+`ifdef TWIN
+          return_first = -1.0;
+`endif
           reply($sformatf("ok %0d", fs($realtime)));
         end
 
