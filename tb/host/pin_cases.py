@@ -6,9 +6,9 @@ import frames as fr
 import misc_cases as misc
 import model_bridge
 from cases import (CALIBRATING, IDLE, OK, STATE_MASK, arm, bring_up, final_status, play, read_corrections, upload,
-                   write_program)
+                   write_corrections, write_program)
 from host import NS, SAMPLE_NS
-from unit_cases import settings, shot_checks
+from unit_cases import finish_shot, settings, shot_checks
 
 REG_MDIO_CMD, REG_MDIO_STATUS = 0xF0005, 0xF0006
 CAUSE_CHECK = 1 << 12
@@ -399,6 +399,136 @@ def margin_shot(units, name, program, at, move, halves):
     jitter(master, 0)
 
 
+# A SYMBOL CUT BY A REFERENCE LOSS IN THE SLAVE
+# The slave's clock pauses while its DCSC moves to the crystal, and the slave
+# forwards only what it captures after the pause. Its reference pin is
+# stopped just after a reference edge so that the pause ends a chosen time
+# after the edge of a symbol 1 at its trig_in, which the source sends once
+# the start pulse has passed and the symbol cycle is chosen to meet the
+# reference grid. The master downstream must decide by the pulse that reaches
+# its trig_in, judged by the symbol table, while the slave's own shot is cut
+# and the slave goes to fallback. The pause is seen at the slave's dac_clk
+# pins, and its end after the last reference edge is measured once first.
+CUT_PROGRAM = [fb.step(0, 200), fb.step(1, 96, branch=True, target=3), fb.step(2, 64, last=True),
+               fb.step(3, 64, last=True)]
+CUT_CYCLES = range(205, 262)        # symbol cycles inside the window of step 1
+CUT_ENDS_NS = (12.0, 32.0, 48.0, 70.0, 92.0)   # pause end after the symbol's edge: 1, malformed 1 and 0, 0, rejected
+REF_PERIOD_NS = 100.0 / (1.0 + cases.DRIFT["ref_ppm"] * 1e-6)
+LOCK_HELD_NS = 1.05e6
+
+
+def symbol_bit(width_cycles):
+    """The level at 8 of a pulse that opens a symbol, or None for a pulse the decoder rejects."""
+    width_cycles = round(width_cycles)
+    return None if width_cycles <= 2 else int(width_cycles > 8)
+
+
+def return_slave(units, tag, path):
+    master, slave = units
+    slave.cmd("@2 ref 1")
+    restarted = slave.now()
+    while slave.now() < restarted + int(1.7e6 * NS):
+        held = slave.now() - restarted >= int(LOCK_HELD_NS * NS)
+        words = slave.read(fr.REG_CLK_STATUS, check=tag + ".return", nominal=[0x2F if held else 0x27])
+        if words and words[0] & 0x8:
+            break
+        slave.wait(50000)
+    slave.write(fr.REG_CLK_CMD, 1, check=tag + ".return")
+    slave.poll(tag + ".return", "slave STATE idle after the return", None, STATE_MASK, IDLE)
+    write_corrections(slave, path, tag + ".return")
+
+
+def stop_after_edge(slave, edge):
+    slave.wait_until(edge + 1 * NS)
+    return int(slave.cmd("@2 ref 0")[1])
+
+
+def pause_after_edge(units, tag, path):
+    """The end of the slave's clock pause after the last reference edge before its stop."""
+    master, slave = units
+    edge = int(master.cmd("refedge")[2]) + 2 * int(REF_PERIOD_NS * NS)
+    stop_after_edge(slave, edge)
+    slave.wait(3000)
+    reply = master.cmd("cut %d" % edge)
+    return_slave(units, tag, path)
+    return int(reply[7]) - edge if int(reply[7]) else None
+
+
+def cut_try(units, tag, halves, pause, end_ns):
+    master, slave = units
+    entry = {"program": CUT_PROGRAM, "symbols": []}
+    paths = [fb.scenario_file(unit, "cut_%.0f" % end_ns, entry=entry) for unit in units]
+    for unit, path in zip(units, paths):
+        write_program(unit, path, tag + ".state")
+    fb.queue_symbols(master, [])
+    fb.arm_ring(units, tag + ".state")
+    edges = fb.ring_edges(master, fb.HOLDOFF * SAMPLE_NS + 60000)
+    if edges is None:
+        master.fail(tag + ".state", "no pulse round the ring")
+        master.cmd("log 0")
+        return
+    extra = int(BASE_NS * NS)
+    source_in = edges[0] + int(fb.CABLE_NS * NS)
+    slave_in = source_in + extra
+    master_in = edges[3] + int(fb.CABLE_NS * NS) + extra
+
+    # the symbol cycle and reference edge that end the pause nearest end_ns into the symbol
+    period = REF_PERIOD_NS * NS
+    last = int(master.cmd("refedge")[2])
+    best = None
+    for cycle in CUT_CYCLES:
+        symbol_in = slave_in + int(cycle * fb.PERIOD_NS * NS)
+        count = round((symbol_in + end_ns * NS - pause - last) / period)
+        miss = abs(last + count * period + pause - symbol_in - end_ns * NS)
+        if best is None or miss < best[0]:
+            best = (miss, cycle, symbol_in, int(last + count * period))
+    _, cycle, symbol_in, edge = best
+    master.cmd("fbat %d %g" % (source_in + int(cycle * fb.PERIOD_NS * NS), fb.ONE_WIDTH * fb.PERIOD_NS))
+    sent = dict(entry, symbols=[fb.symbol(cycle, 1)])
+    paths[1] = fb.scenario_file(slave, "cut_%.0f" % end_ns, entry=sent)
+    stopped = stop_after_edge(slave, edge)
+    master.wait(model_bridge.latency_figure_ns() + (fb.played_samples(paths[0]) + 40) * SAMPLE_NS + 2000)
+    ended = int(master.cmd("log 0")[1])
+    if isinstance(master.backend, CutOracle):
+        master.backend.cut_at = symbol_in + int(end_ns * NS)
+    reply = master.cmd("cut %d" % (symbol_in - 50 * NS))
+    in_rise, in_fall, out_rise, out_fall, step_from, step_to = [int(v) for v in reply[2:8]]
+
+    # the master against the pulse it received
+    width = (in_fall - in_rise) / NS / fb.PERIOD_NS
+    received = []
+    if in_rise and in_fall > in_rise:
+        received = [{"at": round((in_rise - master_in) / NS / fb.PERIOD_NS), "width": max(1, round(width))}]
+    master.record(kind="note", check=tag + ".a.samples", text="symbol 1 at cycle %d, slave clock paused from %.1f to "
+                  "%.1f ns after its edge at the slave's trig_in (%.0f ns aimed), %.1f ns forwarded on the slave's "
+                  "trig_out, master received %.1f ns, bit %s by the table" % (
+                      cycle, (step_from - symbol_in) / NS, (step_to - symbol_in) / NS, end_ns,
+                      (out_fall - out_rise) / NS, (in_fall - in_rise) / NS, symbol_bit(width)))
+    master.range(tag + ".aimed", "clock of the slave starting again within the symbol at its trig_in, ns after "
+                 "its edge", (step_to - symbol_in) / NS, 0.0, fb.ONE_WIDTH * fb.PERIOD_NS)
+    path = fb.scenario_file(master, "cut_%.0f" % end_ns, entry=dict(entry, symbols=received))
+    finish_shot(master, tag + ".a", path, master_in, master_in - int(cases.COHERENT_NS * NS), tag + ".state")
+    fb.read_counters(master, tag + ".registers", fb.counters([fb.feedback_of(path)[1]]), "master")
+
+    # the slave, cut and in fallback
+    slave.expect_shot(paths[1], slave_in + int(halves * fb.HALF_NS * NS), None, tag + ".b", stop_fs=stopped)
+    slave.zero(tag + ".b_mute", step_to + 1000 * NS, ended, "slave at zero code after its clock switch")
+    slave.poll(tag + ".state", "slave STATE fallback", None, STATE_MASK, cases.FALLBACK_STATE, tries=5)
+    fb.read_counters(slave, tag + ".registers", (0, 0, 0, 0), "slave, cleared by the reset of the loss")
+    return_slave(units, tag, paths[1])
+
+
+def slave_cut(units, halves):
+    tag = "cut"
+    pause = pause_after_edge(units, tag, fb.scenario_file(units[1], "bit_1"))
+    if pause is None:
+        return units[0].fail(tag + ".aimed", "no clock pause of the slave at its dac_clk pins")
+    units[0].record(kind="note", check=tag + ".aimed", text="slave clock starts again %.1f ns after the last "
+                    "reference edge before the stop" % (pause / NS))
+    for end_ns in CUT_ENDS_NS:
+        cut_try(units, tag, halves, pause, end_ns)
+
+
 def case_margin(h):
     from host import Host
     second = Host(h.backend, h.case, unit=2)
@@ -426,12 +556,35 @@ def case_margin(h):
     settings(second, "margin.settings", start_delay=halves)
     for name, program, at, move in margin_shots():
         margin_shot(units, name, program, at, move, halves)
+    slave_cut(units, halves)
     h.cmd("jitter 0 0 0 0")
     h.cmd("ring 0 0")
     final_status(second)
 
 
-# ORACLE
+# ORACLES
+class CutOracle(fb.FeedbackOracle):
+    """The feedback oracle with a symbol 1 through the slave and its clock step in the middle of it."""
+
+    def __init__(self, outdir, plusargs):
+        super().__init__(outdir, plusargs)
+        self.cut_at = None
+
+    def command(self, line):
+        words = line.split()
+        if words[0] == "refedge":
+            return ["ok", str(self.now), str(self.now - 30 * NS)]
+        if words[0] == "cut":
+            pause = self.cut_at if self.cut_at is not None else int(words[1]) + 600 * NS
+            symbol_in = pause - 48 * NS
+            rise = pause + 42 * NS
+            fall = symbol_in + int((fb.ONE_WIDTH * SAMPLE_NS + 42) * NS)
+            arrive = int((fb.CABLE_NS + BASE_NS) * NS)
+            return ["ok", str(self.now), str(rise + arrive), str(fall + arrive), str(rise), str(fall),
+                    str(pause - 190 * NS), str(pause)]
+        return super().command(line)
+
+
 class PinOracle(misc.MiscOracle):
     """The misc oracle with the PHY's frame record, the answers of queued MDIO commands spaced by
     their frames, and a calibration that never starts when its tones are out of order."""
@@ -480,7 +633,7 @@ RUNS = {
                  "board": {"seed": 7, "index": 2, "gain": 2.5}},
     "misc_mdio": {"case": case_mdio, "lock_phase": 0, "oracle": PinOracle},
     "fb_margin": {"case": case_margin, "lock_phase": 1, "lock_phase2": 0, "binary": "twin",
-                  "oracle": fb.FeedbackOracle},
+                  "oracle": CutOracle},
 }
 LONG_RUNS = {}
 
@@ -496,5 +649,7 @@ def checks():
         tag = "margin." + name
         margin += [tag + ".state", tag + ".same_start", tag + ".registers"]
         margin += shot_checks(tag + ".a", continuity=True) + shot_checks(tag + ".b", continuity=True)
+    margin += ["cut.state", "cut.registers", "cut.b.samples", "cut.b_mute", "cut.return", "cut.aimed"] + \
+        shot_checks("cut.a", continuity=True)
     found = {"misc_adc": adc, "misc_mdio": mdio, "fb_margin": margin}
     return {name: names + ["drift.clocks", "host.executed"] for name, names in found.items()}

@@ -68,6 +68,7 @@ module tb_top;
   // Edges are placed at start + n * half period, so rounding to the time
   // precision never accumulates into a frequency error.
   logic ref_running = 1'b1;
+  logic ref2_running = 1'b1;
 
   initial begin : gen_xtal
     realtime half, start;
@@ -118,7 +119,11 @@ module tb_top;
   endtask
 
   longint ref_edges = 0;      // never restarted, so its parity names a reference edge
-  always @(posedge ref_10m) ref_edges++;
+  realtime ref_rise = 0.0;
+  always @(posedge ref_10m) begin
+    ref_edges++;
+    ref_rise = $realtime;
+  end
 
   always @(posedge clk_25m)    note_edge(0);
   always @(posedge ref_10m)    note_edge(1);
@@ -369,8 +374,11 @@ module tb_top;
   wire  [2:0]   loop_sel_b;
   wire  [2:0]   status_led_b;
 
+  // The second unit's reference pin can be stopped on its own.
+  wire ref_10m_b = ref_10m & ref2_running;
+
   awg_top #(.VARIANT(VARIANT_NAME)) dut2 (
-    .clk_25m(clk_25m_b), .ref_10m, .dac_data(dac_data_b), .dac_clk(dac_clk_b),
+    .clk_25m(clk_25m_b), .ref_10m(ref_10m_b), .dac_data(dac_data_b), .dac_clk(dac_clk_b),
     .adc_a_data, .adc_b_data, .adc_or, .adc_enc(adc_enc_b),
     .rgmii_rxc(rgmii_rxc_b), .rgmii_rx_ctl(rgmii_rx_ctl_b), .rgmii_rxd(rgmii_rxd_b),
     .rgmii_txc(rgmii_txc_b), .rgmii_tx_ctl(rgmii_tx_ctl_b), .rgmii_txd(rgmii_txd_b),
@@ -449,10 +457,52 @@ module tb_top;
   always @(trig_in_b) $fwrite(log_fd, "J %0d %0d\n", fs($realtime), trig_in_b);
   always @(trig_out_b) note_out(1, trig_out_b);
   always @(posedge status_led_b[2]) armed_led_at[1] = $realtime;
+
+  // PULSES AND CLOCK STEP OF A CUT
+  // Pulses at the first unit's trig_in and the second unit's trig_out, and
+  // the first period of the second unit's dac_clk that is off 8 ns by more
+  // than 0.1 ns after its reference stopped, which holds its clock switch.
+  realtime in_edges [$];
+  realtime out2_edges [$];
+  realtime dac2_last = 0.0;
+  realtime step_from = 0.0;
+  realtime step_to = 0.0;
+
+  // A change back within the same time step cancels the one before it.
+  function automatic void note_pulse_edge(ref realtime edges [$], input logic level);
+    if (level === 1'bx) return;
+    if (edges.size() > 0 && (edges[$] == $realtime || edges[$] == -$realtime)) void'(edges.pop_back());
+    else edges.push_back(level ? $realtime : -$realtime);
+  endfunction
+
+  always @(trig_in) note_pulse_edge(in_edges, trig_in);
+  always @(trig_out_b) note_pulse_edge(out2_edges, trig_out_b);
+
+  always @(posedge dac_clk_b[0]) begin
+    if (!ref2_running && step_to == 0.0 && dac2_last > 0.0 &&
+        ($realtime - dac2_last > 8.1 || ($realtime - dac2_last > 1.0 && $realtime - dac2_last < 7.9))) begin
+      step_from = dac2_last;
+      step_to = $realtime;
+    end
+    dac2_last = $realtime;
+  end
   localparam int UNITS = 2;
 `else
   localparam int UNITS = 1;
 `endif
+
+  // First rise at or after a time and the fall after it, from a list of
+  // edges that holds falls as negative times.
+  function automatic string pulse_after(ref realtime edges [$], input realtime after);
+    realtime rise;
+    rise = 0.0;
+    foreach (edges[index]) begin
+      if (rise == 0.0 && edges[index] >= after) rise = edges[index];
+      else if (rise != 0.0 && edges[index] < 0.0 && -edges[index] > rise)
+        return $sformatf("%0d %0d", fs(rise), fs(-edges[index]));
+    end
+    return "0 0";
+  endfunction
 
   // LINK OF EITHER UNIT
   task automatic link_send(input bit second, input real gap, input byte unsigned bytes [$],
@@ -738,6 +788,23 @@ module tb_top;
           reply($sformatf("ok %0d", fs($realtime)));
         end
 
+        "fbat": begin
+          // fbat <fs> <width ns>: one more pulse of the source at an absolute time
+          fields = $sscanf(line, "%s %f %f", op, number, number2);
+          if (fields != 3 || number * 1.0e-6 < $realtime) $fatal(1, "tb_top: fbat needs a later time: '%s'", line);
+          fork
+            automatic real at = number * 1.0e-6 - $realtime;
+            automatic real width = number2;
+            source_pulse(at, width);
+          join_none
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
+        "refedge": begin
+          // refedge: the last rising edge of the reference
+          reply($sformatf("ok %0d %0d", fs($realtime), fs(ref_rise)));
+        end
+
         "fbarm": begin
           source_armed = 1'b1;
 `ifdef TWIN
@@ -799,12 +866,30 @@ module tb_top;
         end
 
         "ref": begin
-          // ref <1 run, 0 stop>
+          // ref <1 run, 0 stop>, with @2 the second unit's pin alone
           fields = $sscanf(line, "%s %f", op, number);
-          ref_running = (number != 0.0);
-          $fwrite(log_fd, "F %0d %0d\n", fs($realtime), ref_running);
+          if (second) begin
+            ref2_running = (number != 0.0);
+            $fwrite(log_fd, "F %0d %0d 2\n", fs($realtime), ref2_running);
+`ifdef TWIN
+            if (!ref2_running) step_to = 0.0;
+`endif
+          end else begin
+            ref_running = (number != 0.0);
+            $fwrite(log_fd, "F %0d %0d\n", fs($realtime), ref_running);
+          end
           reply($sformatf("ok %0d", fs($realtime)));
         end
+
+`ifdef TWIN
+        "cut": begin
+          // cut <after fs>: pulse at the first unit's trig_in and at the second unit's
+          // trig_out from that time on, and the second unit's clock step
+          fields = $sscanf(line, "%s %f", op, number);
+          reply($sformatf("ok %0d %s %s %0d %0d", fs($realtime), pulse_after(in_edges, number * 1.0e-6),
+                          pulse_after(out2_edges, number * 1.0e-6), fs(step_from), fs(step_to)));
+        end
+`endif
 
         "log": begin
           // log <1 every sample, 0 nonzero samples only>
