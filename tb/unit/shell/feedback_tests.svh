@@ -865,6 +865,10 @@
     write_expect(ADC_OVERRANGE_ADDR, 1, HS_OK, "ADC_OVERRANGE write");
     read_expect(ADC_OVERRANGE_ADDR, 0, "cleared once the pin is low");
 
+    for (int adc = 0; adc < 2; adc++)
+      for (int offset = -2; offset <= 2; offset++)
+        overrange_at_write(adc, offset);
+
     // Writes accepted while armed and while calibrating, cleared by a reset.
     go_idle();
     write_step(0, 10, 8'h01, 1'b1, 64);
@@ -890,6 +894,58 @@
     write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4");
     read_word(ADC_OVERRANGE_ADDR, word);
     check(word == 0, $sformatf("a sample-domain reset clears ADC_OVERRANGE, %h", word));
+  endtask
+
+  // One overrange sample of one ADC, placed at an offset in cycles from the
+  // cycle of the clearing write at the register. The write is timed from its
+  // decode cycle, and the ADC samples every second cycle, so a write whose
+  // parity does not allow the offset is sent again a cycle later.
+  task automatic overrange_at_write(input int adc, input int offset);
+    string      name;
+    logic [1:0] bit_mask;
+    logic [7:0] sample_at, write_at;
+    bit         placed;
+    int         tries;
+    name     = $sformatf("ADC %s overrange sample %0d cycles from the clearing write", adc ? "B" : "A", offset);
+    bit_mask = adc ? 2'b10 : 2'b01;
+    placed   = 1'b0;
+    tries    = 0;
+    while (!placed && tries < 8) begin
+      sample_cycles(tries);
+      tries++;
+      sample_at = '0;
+      write_at  = '0;
+      fork
+        write_expect(ADC_OVERRANGE_ADDR, 32'(bit_mask), HS_OK, {name, ": write"});
+        begin
+          @(negedge clk_sample iff dut.u_regs.state == 4'd2);    // RG_DECODE
+          // The write takes effect in decode + 3. The pin is driven one cycle
+          // before the register cycle, and only when adc_valid is high there.
+          placed = dut.adc_phase ^ 1'((offset + 2) & 1);
+          fork
+            if (placed) begin
+              repeat (offset + 2) @(negedge clk_sample);
+              adc_or_drive = bit_mask;
+              @(negedge clk_sample);
+              adc_or_drive = 2'b00;
+            end
+            for (int cycle = 0; cycle < 8; cycle++) begin
+              if (dut.u_regs.adc_valid && (dut.u_regs.adc_or & bit_mask) != 0) sample_at[cycle] = 1'b1;
+              if (dut.u_regs.setting_write && dut.u_regs.sel_overrange) write_at[cycle] = 1'b1;
+              @(negedge clk_sample);
+            end
+          join
+        end
+      join
+    end
+    check(placed, {name, ": placed within 8 writes"});
+    if (placed) begin
+      check(write_at == 8'b1000, $sformatf("%s: clearing write in decode + 3, cycles %b", name, write_at));
+      check(sample_at == 8'(1 << (offset + 3)), $sformatf("%s: one sample at the register, cycles %b", name, sample_at));
+      // A sample before the write is cleared by it, one in the write cycle or later sets the bit.
+      read_expect(ADC_OVERRANGE_ADDR, offset >= 0 ? 32'(bit_mask) : 0, name);
+    end
+    write_expect(ADC_OVERRANGE_ADDR, 3, HS_OK, {name, ": clear"});
   endtask
 
   // TRIGGER REPEAT
