@@ -214,9 +214,12 @@ Every unit testbench is built with Verilator warnings fatal, so a ``$fatal`` in 
    * - ``tb_shell`` ``CLK_CMD``
      - one ``CLK_CMD`` a cycle across the moment lock has held 1 ms, exactly one answered ``OK`` and one return started, and a new reference loss during the hold, one and three cycles after a loss, and after the switch back, each ending in fallback
      - passed in CI at 99addd1
+   * - ``tb_shell`` overrange against its clearing write
+     - one overrange sample of each ADC placed from 2 cycles before to 2 cycles after the cycle in which an ``ADC_OVERRANGE`` write clears its bit, timed from the write's decode cycle, with the write cycle and the single sample checked at the register. A sample before the write is cleared by it, and a sample in the write cycle or after it leaves the bit set
+     - passed in the feedback phase (1,526 checks)
    * - ``tb/unit/shell/faults.sh``
      - eighteen faults planted in the shell RTL, from ``hop_load`` one cycle early to ``EXECUTED`` counting refused writes, among them the calibration shot lost, abort not passed to the engine, the variant fixed and ``CLK_CMD`` answered from an old status, and eleven in the feedback logic, from a window end off by one and the symbol bit taken at 7 to the repeat carrying only the rising half, are each caught by ``tb_shell``
-     - fails: of the eleven faults added for release 2.0, ten were caught on the release 2.0 RTL and "overrange write beats the sample" is missed, because the testbench holds ``adc_or`` high across the write and a later sample sets the bit again. The eighteen older rows were not run again on the release 2.0 testbench (README, known issues)
+     - passed for the rows run on the release 2.0 testbench: the eighteen older rows are caught (row 4, the region write answered early, by the RTL's own ``host_claim`` assertion, which stops the main and feedback phases), and "overrange write beats the sample" is caught by the two write-cycle checks of the overrange placement. The other ten feedback rows were caught on the release 2.0 RTL before the placement was added. Outside CI, because the eighteen rows took 32.9 min one after the other
    * - ``tb/unit/shell/ooc.sh``
      - each shell unit placed out of context at 167 MHz (``clk_sample``, ``clk_tx``, ``clk_rx``) and 67 MHz (``clk_ctrl``)
      - not part of CI or the release run. For release 2.0 the changed units (``awg_trigger``, ``awg_sequencer``, ``awg_regs``, ``awg_host``, ``awg_loop``) were run on seeds 1 to 3 at 99addd1 (``clk_sample`` of the trigger 205.25, 196.43, 200.64 MHz, the sequencer 208.16, 208.64, 220.17, the registers 210.53, 203.05, 201.73; the host port's ``clk_tx`` 179.89 at least, ``clk_rx`` 172.15 at least, ``clk_ctrl`` 78.29 at least). All met except ``awg_loop`` on seed 1 (166.31 MHz; 178.38 and 167.62 on seeds 2 and 3), whose worst path lies in the receiver, not in the new logic
@@ -343,6 +346,15 @@ Top-level
    * - ``misc_overrange``
      - a board with every loopback gain times 2.5. A shot through the loopback sets both ``ADC_OVERRANGE`` bits, which stay set with the switches open, are cleared bit by bit by a write of 1 (also while armed) and not by a write of 0, and are cleared by ``CMD`` 4 (``over.sticky``, ``over.any_state``, ``over.clear``, ``over.sample_reset``). A calibration with the host's corrections in place fails with ``STATE`` bit 11, cause 2 in 13:12 and bit 8 clear, keeps every correction, returns the switches to ``LOOP`` and leaves both bits set (``over.cal_failed``, ``over.cal_kept``, ``over.cal_switches``). The next calibration clears bit 11 and the cause, and its abort leaves them clear (``over.cal_restart``)
      - passed in CI at 99addd1
+   * - ``misc_adc``
+     - the board of ``misc_overrange`` with lane 0 at an eighth of its level, so only ADC B clips. A shot through the loopback on lane 5 sets ``ADC_OVERRANGE`` bit 1 alone, which a write of 1 to bit 0 leaves and a write of 1 to bit 1 clears (``adc.b_alone``). Tone settings with ``F2`` equal to and below ``F1``, ``F3`` equal to and below ``F1``, ``F2`` below the default ``F1`` and ``F1`` equal to the default ``F2``: each calibration fails with ``STATE`` idle, bit 11 and cause 1 within 4 us (``tones.failed``), no calibration tone reaches the DAC pins for 100 us (``tones.no_measurement``), the switches stay on ``LOOP`` (``tones.switches``) and the host's corrections stay (``tones.kept``). A calibration with the default tones then starts and clears bit 11 and the cause (``tones.restart``)
+     - passed in variant A (32 checks with ``misc_mdio``)
+   * - ``misc_mdio``
+     - a Clause 22 PHY on ``mdc`` and ``mdio`` at address 1, driving each read bit 280 ns after the rising edge of MDC. ``MDIO_STATUS`` 0 after power-on, bit 16 during a write frame, the frame at the pins (op, address, register, data, 32 preamble bits, MDC period 480 ns and MDIO changing 20 ns after the falling edge of MDC, each within 1 ns) for a write, reads of a written and an unwritten register answered with bit 17, a read at address 7 returning ``0xFFFF`` with bit 17 clear, ``MDIO_CMD`` reading 0, and a second command sent back to back answered a frame (30.7 us) after the first (``mdio.*``). ``RX_FRAMES`` up by exactly three over three answered echoes and one dropped as too long, net of the reads (``echo.frames``). A ``LOOP`` write and read queued behind an MDIO frame, the trigger stepped in 80 ns and then 8 ns until the write is refused ``BUSY``: every read returns the setting the switch pins show (``guard.read.value``)
+     - passed in variant A. The read behind a ``LOOP`` write that lands in the first 8 ns of the guard already returns the new setting, so a read in the guard after a write is not reached (README, known issues)
+   * - ``fb_margin`` (two units)
+     - the ring of ``fb_ring`` with each cable delaying the start pulse by 4 ns and every symbol by 0.1 ns or 7.9 ns, so the symbols move 3.9 ns against the start pulse per cable, the slave seeing one move and the master two. Symbols 2 cycles inside the first and the last cycle of a 70-cycle window and of a 6-cycle window (32-sample branch step): both units take the target with first samples within 10 ps (``margin.*``). Then the slave's reference pin alone is stopped just after a reference edge so that its clock pause, seen at its ``dac_clk`` pins, ends 12, 32, 48, 70 and 92 ns after the edge of a symbol 1 at its ``trig_in``: the master decides by the pulse it receives as the symbol table says, the slave's shot is cut, the slave goes to fallback and returns (``cut.*``)
+     - passed in variant A (81 checks). The cuts reached the master as 96, 64, 72, 36 and 20 ns pulses (symbol 1, malformed 0, malformed 1, symbol 0, symbol 0)
    * - ``misc_valid``
      - ``CAL_COUNT`` 4 on a drawn board. ``STATE`` bit 8 set by a calibration and kept through writes of every other setting, ``CAL_FTW``, ``CAL_AMP``, ``CAL_MODE``, the memories, ``CLK_CMD`` 0, bursts beside the corrections (in variant B also ``GAIN``, ``OFFSET`` and ``SKEW``) and a ``DELAY`` write refused ``BUSY`` (``valid.kept``, ``valid.refused``), then cleared by a host write of ``DELAY``, ``NCO_OFFSET`` and a burst covering both (variant B: ``DELAY_I``, ``NCO_OFFSET``, ``CAL_SKEW`` and a burst of ``DELAY_Q`` and ``GAIN``), with a new calibration before each (``valid.cleared``)
      - passed in CI at 99addd1
@@ -366,6 +378,9 @@ Flow
    * - ``make pack``, ``make ci-pack``
      - the design places, routes and packs for the device. In CI both variants are placed side by side after one synthesis
      - passed in CI at 99addd1
+   * - ``make host-selfcheck``
+     - the feedback, misc, tone and unit scenario files equal what their generators write, and the echo judge accepts a good reply and catches seven planted faults (``misc_cases.py --judge``)
+     - passed, in CI
    * - ``make check-constraints``
      - the LPF, ``doc/pins.csv``, ``doc/clocks.csv``, the ports of ``awg_top`` and the PLL parameters agree with each other and with the device database
      - passed in CI at 99addd1

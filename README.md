@@ -145,16 +145,17 @@ Release 2.0 is commit 99addd1. Every release check ran from one clean checkout o
 - In variant B the calibration corrects delay, phase and the I-to-Q phase of each pair. The pair's gain and offset stay the host's mixer terms, because the loopback taps each lane before its mixer and its own gain spreads by 15% from lane to lane.
 - `LAT_REGION` is 48 cycles in both variants because a variant B pair needs 42. The latency at the pins is 512 ns, and the margin of 6 cycles is unused.
 - Feedback behaviour a lab may not expect, documented in `doc/spec.rst` (Feedback branches): a start pulse must be at least 15 cycles (120 ns) wide, so a trigger source other than a master with shorter pulses no longer starts shots; a cancelled start with a start delay of 13 cycles or more shows `STATE` playing through the guard although no shot began; edges in the guard after the last shot of an arm are not counted; a malformed symbol still decides with its level at 8; with `START_DELAY` 1 and a late edge the delayed start edge reaches the decoder one cycle early, which changes no judgement.
-- The symbol margins are judged for a ring on one reference with each DELAYF setting keeping the arrival clear of the capture window. The DELAYF budget leaves 1.2 ns either side for a 1 m cable and does not include the assumed 1 ns LVDS pulse-width distortion. Without a common phase at every capture two repeats would miss by 0.726 ns (reported for information). The ring tests in simulation have no repeat jitter, so the sender's 2-cycle margin is not exercised, and a symbol cut by a reference loss in a slave is stated in the specification but not tested at the pins.
+- The symbol margins are judged for a ring on one reference with each DELAYF setting keeping the arrival clear of the capture window. The DELAYF budget leaves 1.2 ns either side for a 1 m cable and does not include the assumed 1 ns LVDS pulse-width distortion. Without a common phase at every capture two repeats would miss by 0.726 ns (reported for information). In simulation the ring's cables move the symbols against the start pulse by up to 3.9 ns each (`fb_margin`), which exercises the sender's 2-cycle margin for a ring of two units, and a cut by a reference loss in the slave is tested at the pins for pause ends 12 to 92 ns into a symbol.
 - The loopback unit was meant to take its reset from a synchronizer chain of its own (`u_resets.u_sample_loop`), to take the engine's loads off `rst_sample`. The `keep` on the instance does not stop synthesis from merging the two identical chains, so both nets are one in the routed netlists, and the crossing report lists the chain under the loop's name. The full device meets with it.
-- Tone settings with F2 or F3 not above F1 fail the calibration with cause 1 without a measurement. No test covers that case.
 - MAC address, IPv4 address and UDP port are synthesis parameters.
 - Lattice's ECP5 sysCLOCK guide could not be found in the material searched, so the DCSC select convention (both select lines driven together) is taken from the primitive's port list only. The DAC image at 125 MHz plus the carrier is not in the board model.
 - The I/O budgets take the pad and DDR-cell figures from the Trellis speed-grade database and assume the clock tree's delay and skew (0.1 ns between pins of one clock), which neither nextpnr nor Trellis gives. The RGMII receive hold margin of 0.652 ns is also the largest clock-tree delay it can absorb. The part and board figures are assumed and marked, and three settings need a value per installation (PHY receive delay on, PHY transmit delay off, DELAYF taps for the trigger cable).
 - The crossing report recognises a Gray pointer by its source register name and all its bits crossing, bounds held data with an assumed 1.0 ns for the distributed RAM's read (nextpnr has no delay for it), computes no MTBF and does not check that the sample domain is held in reset around a clock switch.
-- Coverage counts lines only. `awg_mdio.sv` is reached by the netlist smoke test but only to 28.6% by the top-level testbench, which sends no MDIO command. The netlist smoke test simulates a whole-top synthesis, not the assembled shell-and-region netlist of the flow.
+- Coverage counts lines only. The top-level testbench now sends MDIO commands to a PHY model (`misc_mdio`), but the coverage of `awg_mdio.sv` (28.6% at 99addd1) has not been measured again. The netlist smoke test simulates a whole-top synthesis, not the assembled shell-and-region netlist of the flow.
 - The Murphi model leaves out reads, bursts and abort, the FORMAT, ADDR and FALLBACK answers, the fallback state, a `clk_sample` reset, more than one host, time, the playing state (merged with armed) and the bridge's four cycles of taking answers after a reset. `doc/host_protocol.rst` gives the reasons. ICMP echo requests, which touch no session state, are not in it.
-- `tb/unit/shell/faults.sh` misses one of its eleven new faults: the rule that an overrange sample in the cycle of an `ADC_OVERRANGE` write wins is not tested, because the testbench holds `adc_or` high across the write. Its eighteen older rows were not run again on the release 2.0 testbench. The script is outside CI.
-- Testbench weaknesses: the absolute `TRIG_HOLDOFF` is bounded only to -80 to +40 ns at the pins; the echo checks are recorded as a count of problems per case, and the standalone checks of the echo checker (`misc_cases.py --judge`) and of the feedback scenarios (`fb_cases.py --check`) are not in CI; the model refuses overlapping symbols instead of merging them; a `LOOP` read in the guard, overrange on ADC B alone and echo frames in `RX_FRAMES` are not tested at the pins.
+- `tb/unit/shell/faults.sh` stays outside CI, because its rows run one after the other at 1.5 to 2 min each (the eighteen older rows took 32.9 min). On the release 2.0 testbench all eighteen are caught, one of them only by the RTL's own `host_claim` assertion, and the overrange placement now catches the row that the write-cycle rule missed.
+- The absolute `TRIG_HOLDOFF` is still bounded only to -80 to +40 ns from the armed LED at the pins. The specification counts the holdoff in cycles from the armed state, and at the pins that state shows only through the unit's own trigger input and output, whose latencies it does not give. Measured in `units_trigger`, the master's second pulse of an arm leaves `L + W + 82 + TRIG_HOLDOFF + 7` cycles after its first (2,848 cycles for `L` 759 and 2,000). Of the 7 cycles, 3 lie in `awg_trigger` itself, which raises `trig_out` `TRIG_HOLDOFF` + 3 cycles after ready, against "cycles from ready to trigger-out pulse" in `doc/interface.rst`.
+- A `LOOP` read in the guard after a `LOOP` write cannot be made from the host. Queued behind an MDIO frame so that both leave the receive FIFO back to back, the write landed in the first 8 ns of the guard and the read behind it still returned the new setting (`misc_mdio`), so the command engine executes the request behind a write more than 620 ns after it, and the guard lasts 632 ns.
+- Testbench weaknesses: the echo checks are recorded as a count of problems per case, and the model refuses overlapping symbols instead of merging them.
 - Unmended duplication behind the shell lock: `write_accepted` in `awg_regs` repeats the judgement of `write_status` (kept for timing, with a simulation assertion that they agree); `abort_copy` in the sequencer is a deliberate register copy of `cmd_abort` (asserted equal); `awg_resets` writes the sample reset request twice for the loop chain; the byte select of the frame header in `awg_host_tx` spells out one case arm a byte, so the arms of each multi-byte field repeat one shape; the port lists of `awg_region_a` and `awg_region_b`, and of `awg_lane_real` and `awg_pair_iq`, repeat each other. `tb/release/TRELLIS_IO_BIDIR.v` has the shape of `tb/prims/BB.v`.
 - Repeated testbench lines: `fb_cases.py` repeats the shape of a few lines of `unit_cases.py` and `unit_scenarios.py` and of itself, and `misc_cases.py` repeats one run of eight lines.
