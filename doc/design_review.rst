@@ -111,7 +111,7 @@ Each row is a fault that was shown on the plan with a concrete case before the d
      - A slave reset or fallback in a shot drove its ``trig_out`` low at once, so a symbol 1 cut after 5 cycles reached the units downstream as a 0 while the units upstream read 1.
      - low
      - The repeat register and the output DDR cell have no reset, so a slave's sample-domain reset no longer cuts a passing symbol. A reference loss can still cut one during the clock switch, and the specification states what the units downstream see (rejected, 0, malformed or 1 by where the cut falls).
-     - ``fb_ring`` ``ring.slave_reset`` (a sample-domain reset of the slave in mid-symbol, the master decides the sent bit), ``tb_shell`` repeat through a reset, ``fb_margin`` ``cut.*`` (a reference loss of the slave whose clock pause ends 12 to 92 ns into a symbol 1, the master deciding by the pulse it receives)
+     - ``fb_ring`` ``ring.slave_reset`` (a sample-domain reset of the slave in mid-symbol, the master decides the sent bit), ``tb_shell`` repeat through a reset, ``fb_margin`` ``cut.*`` (a reference loss of the slave whose clock pause ends 12 to 80 ns into a symbol 1, the master deciding by the pulse it receives)
    * - S1
      - The clock select, the fallback state and the switch sequence live in ``clk_ctrl``. A ``clk_ctrl`` reset in fallback either switches the DCSC to a dead reference without the hold sequence, or leaves fallback without the host command, or, with the other reset value, changes the clock under a running shot.
      - high

@@ -353,8 +353,8 @@ Top-level
      - a Clause 22 PHY on ``mdc`` and ``mdio`` at address 1, driving each read bit 280 ns after the rising edge of MDC. ``MDIO_STATUS`` 0 after power-on, bit 16 during a write frame, the frame at the pins (op, address, register, data, 32 preamble bits, MDC period 480 ns and MDIO changing 20 ns after the falling edge of MDC, each within 1 ns) for a write, reads of a written and an unwritten register answered with bit 17, a read at address 7 returning ``0xFFFF`` with bit 17 clear, ``MDIO_CMD`` reading 0, and a second command sent back to back answered a frame (30.7 us) after the first (``mdio.*``). ``RX_FRAMES`` up by exactly three over three answered echoes and one dropped as too long, net of the reads (``echo.frames``). A ``LOOP`` write and read queued behind an MDIO frame, the trigger stepped in 80 ns and then 8 ns until the write is refused ``BUSY``: every read returns the setting the switch pins show (``guard.read.value``)
      - passed in variant A. The read behind a ``LOOP`` write that lands in the first 8 ns of the guard already returns the new setting, so a read in the guard after a write is not reached (README, known issues)
    * - ``fb_margin`` (two units)
-     - the ring of ``fb_ring`` with each cable delaying the start pulse by 4 ns and every symbol by 0.1 ns or 7.9 ns, so the symbols move 3.9 ns against the start pulse per cable, the slave seeing one move and the master two. Symbols 2 cycles inside the first and the last cycle of a 70-cycle window and of a 6-cycle window (32-sample branch step): both units take the target with first samples within 10 ps (``margin.*``). Then the slave's reference pin alone is stopped just after a reference edge so that its clock pause, seen at its ``dac_clk`` pins, ends 12, 32, 48, 70 and 92 ns after the edge of a symbol 1 at its ``trig_in``: the master decides by the pulse it receives as the symbol table says, the slave's shot is cut, the slave goes to fallback and returns (``cut.*``)
-     - passed in variant A (81 checks). The cuts reached the master as 96, 64, 72, 36 and 20 ns pulses (symbol 1, malformed 0, malformed 1, symbol 0, symbol 0)
+     - the ring of ``fb_ring`` with each cable delaying the start pulse by 4 ns and every symbol by 0.1 ns or 7.9 ns, so the symbols move 3.9 ns against the start pulse per cable, the slave seeing one move and the master two. Symbols 2 cycles inside the first and the last cycle of a 70-cycle window and of a 6-cycle window (32-sample branch step): both units take the target with first samples within 10 ps (``margin.*``). Then the slave's reference pin alone is stopped just after a reference edge so that its clock pause, seen at its ``dac_clk`` pins, is aimed to end 20, 36, 52, 68 and 78 ns after the edge of a symbol 1 at its ``trig_in`` (within 16 ns): the master decides by the pulse it receives as the symbol table says, the slave's shot is cut, the slave goes to fallback and returns (``cut.*``)
+     - passed in both variants (81 checks each). The cuts reached the master as 92, 56, 72, 36 and 36 ns pulses in variant A and 88, 52, 64, 52 and 20 ns in variant B (symbol 1, malformed with bit 1 and 0, symbol 0). An earlier aim at 92 ns ended the pause 0.45 ns after the symbol and was moved inside
    * - ``misc_valid``
      - ``CAL_COUNT`` 4 on a drawn board. ``STATE`` bit 8 set by a calibration and kept through writes of every other setting, ``CAL_FTW``, ``CAL_AMP``, ``CAL_MODE``, the memories, ``CLK_CMD`` 0, bursts beside the corrections (in variant B also ``GAIN``, ``OFFSET`` and ``SKEW``) and a ``DELAY`` write refused ``BUSY`` (``valid.kept``, ``valid.refused``), then cleared by a host write of ``DELAY``, ``NCO_OFFSET`` and a burst covering both (variant B: ``DELAY_I``, ``NCO_OFFSET``, ``CAL_SKEW`` and a burst of ``DELAY_Q`` and ``GAIN``), with a new calibration before each (``valid.cleared``)
      - passed in CI at 99addd1

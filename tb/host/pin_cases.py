@@ -412,7 +412,7 @@ def margin_shot(units, name, program, at, move, halves):
 CUT_PROGRAM = [fb.step(0, 200), fb.step(1, 96, branch=True, target=3), fb.step(2, 64, last=True),
                fb.step(3, 64, last=True)]
 CUT_CYCLES = range(205, 262)        # symbol cycles inside the window of step 1
-CUT_ENDS_NS = (12.0, 32.0, 48.0, 70.0, 92.0)   # pause end after the symbol's edge: 1, malformed 1 and 0, 0, rejected
+CUT_ENDS_NS = (20.0, 36.0, 52.0, 68.0, 78.0)   # pause end after the symbol's edge, 16 ns inside either end
 REF_PERIOD_NS = 100.0 / (1.0 + cases.DRIFT["ref_ppm"] * 1e-6)
 LOCK_HELD_NS = 1.05e6
 

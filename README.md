@@ -145,7 +145,7 @@ Release 2.0 is commit 99addd1. Every release check ran from one clean checkout o
 - In variant B the calibration corrects delay, phase and the I-to-Q phase of each pair. The pair's gain and offset stay the host's mixer terms, because the loopback taps each lane before its mixer and its own gain spreads by 15% from lane to lane.
 - `LAT_REGION` is 48 cycles in both variants because a variant B pair needs 42. The latency at the pins is 512 ns, and the margin of 6 cycles is unused.
 - Feedback behaviour a lab may not expect, documented in `doc/spec.rst` (Feedback branches): a start pulse must be at least 15 cycles (120 ns) wide, so a trigger source other than a master with shorter pulses no longer starts shots; a cancelled start with a start delay of 13 cycles or more shows `STATE` playing through the guard although no shot began; edges in the guard after the last shot of an arm are not counted; a malformed symbol still decides with its level at 8; with `START_DELAY` 1 and a late edge the delayed start edge reaches the decoder one cycle early, which changes no judgement.
-- The symbol margins are judged for a ring on one reference with each DELAYF setting keeping the arrival clear of the capture window. The DELAYF budget leaves 1.2 ns either side for a 1 m cable and does not include the assumed 1 ns LVDS pulse-width distortion. Without a common phase at every capture two repeats would miss by 0.726 ns (reported for information). In simulation the ring's cables move the symbols against the start pulse by up to 3.9 ns each (`fb_margin`), which exercises the sender's 2-cycle margin for a ring of two units, and a cut by a reference loss in the slave is tested at the pins for pause ends 12 to 92 ns into a symbol.
+- The symbol margins are judged for a ring on one reference with each DELAYF setting keeping the arrival clear of the capture window. The DELAYF budget leaves 1.2 ns either side for a 1 m cable and does not include the assumed 1 ns LVDS pulse-width distortion. Without a common phase at every capture two repeats would miss by 0.726 ns (reported for information). In simulation the ring's cables move the symbols against the start pulse by up to 3.9 ns each (`fb_margin`), which exercises the sender's 2-cycle margin for a ring of two units, and a cut by a reference loss in the slave is tested at the pins for clock pauses ending 12 to 80 ns into a symbol.
 - The loopback unit was meant to take its reset from a synchronizer chain of its own (`u_resets.u_sample_loop`), to take the engine's loads off `rst_sample`. The `keep` on the instance does not stop synthesis from merging the two identical chains, so both nets are one in the routed netlists, and the crossing report lists the chain under the loop's name. The full device meets with it.
 - MAC address, IPv4 address and UDP port are synthesis parameters.
 - Lattice's ECP5 sysCLOCK guide could not be found in the material searched, so the DCSC select convention (both select lines driven together) is taken from the primitive's port list only. The DAC image at 125 MHz plus the carrier is not in the board model.
