@@ -93,14 +93,17 @@ module tb_top;
 
   always @(reload_n) begin
     if (reload_n === 1'b0 && reload_fell < 0.0) reload_fell = $realtime;
-    $fwrite(log_fd, "Q %0d %0d\n", fs($realtime), reload_n === 1'b0 ? 0 : 1);
+    $fwrite(log_fd, "W %0d %0d\n", fs($realtime), reload_n === 1'b0 ? 0 : 1);
   end
+
+  tb_mdio u_mdio (.log_fd, .mdc, .mdio);
 
   // CLOCKS
   // Edges are placed at start + n * half period, so rounding to the time
   // precision never accumulates into a frequency error.
   logic ref_running = 1'b1;
   logic xtal_running = 1'b1;
+  logic ref2_running = 1'b1;
 
   initial begin : gen_xtal
     realtime half, start;
@@ -158,7 +161,11 @@ module tb_top;
   endtask
 
   longint ref_edges = 0;      // never restarted, so its parity names a reference edge
-  always @(posedge ref_10m) ref_edges++;
+  realtime ref_rise = 0.0;
+  always @(posedge ref_10m) begin
+    ref_edges++;
+    ref_rise = $realtime;
+  end
 
   always @(posedge clk_25m)    note_edge(0);
   always @(posedge ref_10m)    note_edge(1);
@@ -284,7 +291,24 @@ module tb_top;
   int      pulses_high = 0;
   logic    pulse_line = 1'b0;
   logic    source_in;
-  wire     source_out = source_in | pulse_line;
+  wire     source_out;
+
+  // RING JITTER
+  // Extra cable delays, one for the start pulse and one for the symbols,
+  // move them against each other as a repeat through a unit can. Forward is
+  // the source's output to the second unit, return the second unit's
+  // trig_out back to the first.
+  bit   jitter_on = 1'b0;
+  real  forward_start = 0.0;
+  real  forward_symbol = 0.0;
+  real  return_start = 0.0;
+  real  return_symbol = 0.0;
+  logic forward_line = 1'b0;
+  logic symbol_line = 1'b0;
+
+  always @(source_in) forward_line <= #(forward_start) source_in;
+  always @(pulse_line) symbol_line <= #(forward_symbol) pulse_line;
+  assign source_out = jitter_on ? forward_line | symbol_line : source_in | pulse_line;
 
   // RING
   // In ring mode the first unit's trig_out reaches the source through a
@@ -398,8 +422,11 @@ module tb_top;
   wire          flash_hold_n_b;
   tri1          reload_n_b;
 
+  // The second unit's reference pin can be stopped on its own.
+  wire ref_10m_b = ref_10m & ref2_running;
+
   awg_top #(.VARIANT(VARIANT_NAME)) dut2 (
-    .clk_25m(clk_25m_b), .ref_10m, .dac_data(dac_data_b), .dac_clk(dac_clk_b),
+    .clk_25m(clk_25m_b), .ref_10m(ref_10m_b), .dac_data(dac_data_b), .dac_clk(dac_clk_b),
     .adc_a_data, .adc_b_data, .adc_or, .adc_enc(adc_enc_b),
     .rgmii_rxc(rgmii_rxc_b), .rgmii_rx_ctl(rgmii_rx_ctl_b), .rgmii_rxd(rgmii_rxd_b),
     .rgmii_txc(rgmii_txc_b), .rgmii_tx_ctl(rgmii_tx_ctl_b), .rgmii_txd(rgmii_txd_b),
@@ -464,15 +491,75 @@ module tb_top;
 
   wire feed_b = ring_on ? source_out : trig_in;
   always @(feed_b) trig_in_b <= #(trig_skew) feed_b;
+  // Every change within 200 ns of the first rising edge after fbarm belongs
+  // to the start pulse. The repeat can change twice in one time step, so
+  // each change is delayed in a process of its own with the delay chosen
+  // for it.
+  realtime return_first = -1.0;
+  real     return_extra = 0.0;
+
   always @(trig_out_b)
-    if (ring_on) ring_return <= #(ring_cable) trig_out_b;
+    if (ring_on) begin
+      automatic logic level = trig_out_b;
+      if (level === 1'b1 && return_first < 0.0) return_first = $realtime;
+      return_extra = !jitter_on ? 0.0 : $realtime - return_first < 200.0 ? return_start : return_symbol;
+      fork
+        automatic real delay = ring_cable + return_extra;
+        begin
+          #(delay);
+          ring_return = level;
+        end
+      join_none
+    end
   always @(trig_in_b) $fwrite(log_fd, "J %0d %0d\n", fs($realtime), trig_in_b);
   always @(trig_out_b) note_out(1, trig_out_b);
   always @(posedge status_led_b[2]) armed_led_at[1] = $realtime;
+
+  // PULSES AND CLOCK STEP OF A CUT
+  // Pulses at the first unit's trig_in and the second unit's trig_out, and
+  // the first period of the second unit's dac_clk that is off 8 ns by more
+  // than 0.1 ns after its reference stopped, which holds its clock switch.
+  realtime in_edges [$];
+  realtime out2_edges [$];
+  realtime dac2_last = 0.0;
+  realtime step_from = 0.0;
+  realtime step_to = 0.0;
+
+  // A change back within the same time step cancels the one before it.
+  function automatic void note_pulse_edge(ref realtime edges [$], input logic level);
+    if (level === 1'bx) return;
+    if (edges.size() > 0 && (edges[$] == $realtime || edges[$] == -$realtime)) void'(edges.pop_back());
+    else edges.push_back(level ? $realtime : -$realtime);
+  endfunction
+
+  always @(trig_in) note_pulse_edge(in_edges, trig_in);
+  always @(trig_out_b) note_pulse_edge(out2_edges, trig_out_b);
+
+  always @(posedge dac_clk_b[0]) begin
+    if (!ref2_running && step_to == 0.0 && dac2_last > 0.0 &&
+        ($realtime - dac2_last > 8.1 || ($realtime - dac2_last > 1.0 && $realtime - dac2_last < 7.9))) begin
+      step_from = dac2_last;
+      step_to = $realtime;
+    end
+    dac2_last = $realtime;
+  end
   localparam int UNITS = 2;
 `else
   localparam int UNITS = 1;
 `endif
+
+  // First rise at or after a time and the fall after it, from a list of
+  // edges that holds falls as negative times.
+  function automatic string pulse_after(ref realtime edges [$], input realtime after);
+    realtime rise;
+    rise = 0.0;
+    foreach (edges[index]) begin
+      if (rise == 0.0 && edges[index] >= after) rise = edges[index];
+      else if (rise != 0.0 && edges[index] < 0.0 && -edges[index] > rise)
+        return $sformatf("%0d %0d", fs(rise), fs(-edges[index]));
+    end
+    return "0 0";
+  endfunction
 
   // LINK OF EITHER UNIT
   task automatic link_send(input bit second, input real gap, input byte unsigned bytes [$],
@@ -730,6 +817,18 @@ module tb_top;
           reply($sformatf("ok %0d", fs($realtime)));
         end
 
+        "jitter": begin
+          // jitter <forward start ns> <forward symbol ns> <return start ns> <return symbol ns>, all 0 for off
+          fields = $sscanf(line, "%s %f %f %f %f", op, number, number2, gap, number3);
+          if (fields != 5) $fatal(1, "tb_top: jitter needs four numbers: '%s'", line);
+          forward_start = number;
+          forward_symbol = number2;
+          return_start = gap;
+          return_symbol = number3;
+          jitter_on = number != 0.0 || number2 != 0.0 || gap != 0.0 || number3 != 0.0;
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
         "fbclear": begin
           pulse_at.delete();
           pulse_width.delete();
@@ -746,8 +845,28 @@ module tb_top;
           reply($sformatf("ok %0d", fs($realtime)));
         end
 
+        "fbat": begin
+          // fbat <fs> <width ns>: one more pulse of the source at an absolute time
+          fields = $sscanf(line, "%s %f %f", op, number, number2);
+          if (fields != 3 || number * 1.0e-6 < $realtime) $fatal(1, "tb_top: fbat needs a later time: '%s'", line);
+          fork
+            automatic real at = number * 1.0e-6 - $realtime;
+            automatic real width = number2;
+            source_pulse(at, width);
+          join_none
+          reply($sformatf("ok %0d", fs($realtime)));
+        end
+
+        "refedge": begin
+          // refedge: the last rising edge of the reference
+          reply($sformatf("ok %0d %0d", fs($realtime), fs(ref_rise)));
+        end
+
         "fbarm": begin
           source_armed = 1'b1;
+`ifdef TWIN
+          return_first = -1.0;
+`endif
           reply($sformatf("ok %0d", fs($realtime)));
         end
 
@@ -804,10 +923,18 @@ module tb_top;
         end
 
         "ref": begin
-          // ref <1 run, 0 stop>
+          // ref <1 run, 0 stop>, with @2 the second unit's pin alone
           fields = $sscanf(line, "%s %f", op, number);
-          ref_running = (number != 0.0);
-          $fwrite(log_fd, "F %0d %0d\n", fs($realtime), ref_running);
+          if (second) begin
+            ref2_running = (number != 0.0);
+            $fwrite(log_fd, "F %0d %0d 2\n", fs($realtime), ref2_running);
+`ifdef TWIN
+            if (!ref2_running) step_to = 0.0;
+`endif
+          end else begin
+            ref_running = (number != 0.0);
+            $fwrite(log_fd, "F %0d %0d\n", fs($realtime), ref_running);
+          end
           reply($sformatf("ok %0d", fs($realtime)));
         end
 
@@ -876,6 +1003,15 @@ module tb_top;
           reply($sformatf("%s %0d %0d", reload_n === 1'b0 ? "ok" : "timeout", fs($realtime),
                           reload_fell < 0.0 ? -1 : fs(reload_fell)));
         end
+`ifdef TWIN
+        "cut": begin
+          // cut <after fs>: pulse at the first unit's trig_in and at the second unit's
+          // trig_out from that time on, and the second unit's clock step
+          fields = $sscanf(line, "%s %f", op, number);
+          reply($sformatf("ok %0d %s %s %0d %0d", fs($realtime), pulse_after(in_edges, number * 1.0e-6),
+                          pulse_after(out2_edges, number * 1.0e-6), fs(step_from), fs(step_to)));
+        end
+`endif
 
         "log": begin
           // log <1 every sample, 0 nonzero samples only>
@@ -888,6 +1024,21 @@ module tb_top;
         "pins": begin
           reply($sformatf("ok %0d %0d %0d %0d %0d %0d %0d", fs($realtime), status_led,
                           loop_en, loop_sel, phy_rst_n, marker, trig_out));
+        end
+
+        "mdio": begin
+          // mdio: frames seen, fields of the last one, the MDC and MDIO timing of all and the
+          // first preamble bit of the frame in progress
+          reply($sformatf("ok %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", fs($realtime),
+                          u_mdio.frames, u_mdio.last_op, u_mdio.last_phy, u_mdio.last_register, u_mdio.last_data,
+                          u_mdio.last_preamble, fs(u_mdio.period_min), fs(u_mdio.period_max),
+                          fs(u_mdio.change_min), fs(u_mdio.change_max), fs(u_mdio.last_start),
+                          fs(u_mdio.last_end), fs(u_mdio.first_one)));
+        end
+
+        "mdioclear": begin
+          u_mdio.clear();
+          reply($sformatf("ok %0d", fs($realtime)));
         end
 
         "clockmark": begin
@@ -1237,6 +1388,141 @@ module tb_board (
           else          adc_b_data = code[13:0];
           adc_or[adc] = clipped;
         end
+      end
+    end
+  end
+
+endmodule
+
+
+// MDIO PHY
+// A Clause 22 PHY at address PHY_ADDRESS. It samples MDIO on the rising edge
+// of MDC and drives the turnaround zero and the read data DRIVE_DELAY after
+// the rising edge before each bit, close to the 300 ns the interface allows.
+// Frames to other addresses are logged and left unanswered.
+module tb_mdio #(
+  parameter int  PHY_ADDRESS = 1,
+  parameter real DRIVE_DELAY = 280.0
+) (
+  input  int  log_fd,
+  input  wire mdc,
+  inout  wire mdio
+);
+
+  logic        drive = 1'b0;
+  logic        level = 1'b1;
+  logic [15:0] registers [32];
+
+  assign mdio = drive ? level : 1'bz;
+
+  int          frames = 0;
+  int          last_op = 0;
+  int          last_phy = 0;
+  int          last_register = 0;
+  int          last_data = 0;
+  int          last_preamble = 0;
+  realtime     period_min = 0.0;
+  realtime     period_max = 0.0;
+  realtime     change_min = 0.0;
+  realtime     change_max = 0.0;
+  realtime     last_start = 0.0;
+  realtime     last_end = 0.0;
+
+  function automatic longint fs(input realtime t);
+    return longint'(t * 1.0e6);
+  endfunction
+
+  task automatic clear();
+    frames = 0;
+    period_min = 0.0;
+    period_max = 0.0;
+    change_min = 0.0;
+    change_max = 0.0;
+  endtask
+
+  initial for (int index = 0; index < 32; index++) registers[index] = 16'h7940 + 16'(index);
+
+  // TIMING AT THE PINS
+  realtime rise_at = 0.0;
+  realtime fall_at = 0.0;
+  bit      in_frame = 1'b0;
+
+  always @(posedge mdc) begin
+    if (in_frame && rise_at > 0.0) begin
+      if (period_min == 0.0 || $realtime - rise_at < period_min) period_min = $realtime - rise_at;
+      if ($realtime - rise_at > period_max) period_max = $realtime - rise_at;
+    end
+    rise_at = $realtime;
+  end
+
+  always @(negedge mdc) fall_at = $realtime;
+
+  // Changes driven by the station, timed from the last falling edge of MDC.
+  always @(mdio)
+    if (in_frame && !drive && fall_at > 0.0 && mdio !== 1'bz) begin
+      if (change_min == 0.0 || $realtime - fall_at < change_min) change_min = $realtime - fall_at;
+      if ($realtime - fall_at > change_max) change_max = $realtime - fall_at;
+    end
+
+  // FRAMES
+  int          ones = 0;
+  realtime     first_one = 0.0;
+  int          position = 0;       // bit after the start delimiter, -1 outside a frame
+  logic [13:0] header;
+  logic [15:0] data;
+
+  task automatic drive_after(input logic value, input bit on);
+    fork
+      begin
+        #(DRIVE_DELAY);
+        level = value;
+        drive = on;
+      end
+    join_none
+  endtask
+
+  initial position = -1;
+
+  always @(posedge mdc) begin
+    automatic logic bit_in = mdio === 1'b0 ? 1'b0 : 1'b1;
+    if (position < 0) begin
+      if (bit_in) begin
+        if (ones == 0) first_one = $realtime;
+        ones++;
+      end else if (ones >= 2) begin
+        last_preamble = ones;
+        last_start = first_one;
+        in_frame = 1'b1;
+        position = 0;
+        header = '0;
+      end else begin
+        ones = 0;
+      end
+    end else begin
+      // position 0 is the second bit of ST, 1 and 2 OP, 3 to 7 PHYAD,
+      // 8 to 12 REGAD, 13 and 14 the turnaround, 15 to 30 the data
+      if (position <= 12) header = {header[12:0], bit_in};
+      if (position >= 15) data = {data[14:0], bit_in};
+      if (header[11:10] == 2'b10 && header[9:5] == 5'(PHY_ADDRESS) && position >= 12 && position < 30) begin
+        if (position == 13) drive_after(1'b0, 1'b1);
+        if (position >= 14) drive_after(registers[header[4:0]][29 - position], 1'b1);
+      end
+      if (position == 30) begin
+        if (drive) drive_after(1'b1, 1'b0);
+        frames++;
+        last_op = int'(header[11:10]);
+        last_phy = int'(header[9:5]);
+        last_register = int'(header[4:0]);
+        last_data = int'(data);
+        last_end = $realtime;
+        if (header[12] && header[11:10] == 2'b01 && header[9:5] == 5'(PHY_ADDRESS)) registers[header[4:0]] = data;
+        $fwrite(log_fd, "Q %0d %0d %0d %0d %0d %0d\n", fs($realtime), last_op, last_phy, last_register,
+                last_data, last_preamble);
+        position = -1;
+        ones = 0;
+        in_frame = 1'b0;
+      end else begin
+        position++;
       end
     end
   end
