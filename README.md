@@ -55,6 +55,54 @@ A lab ring of two or three units runs from one 10 MHz reference. One unit is the
 
 Arm clears all four. After a shot, equal `FB_BRANCHES` on every unit of the ring show that they took the same path, and growing `FB_PULSES` counts point at the cabling or the source.
 
+## Commissioning a unit
+
+Each unit reads its MAC address, IPv4 address, UDP port and installation settings (`TRIG_CTRL`, `START_DELAY`, `TRIG_HOLDOFF`, `LOOP`) from a settings record in its configuration flash at power-on. The flash map, the record and the flash registers are in `doc/interface.rst` (Configuration flash).
+
+### Building a unit's flash file
+
+- Give the unit's values on the make command line, with a sequence number of 1 for a new unit:
+
+  ```
+  make flash VARIANT=A SEED=1 MAC=02:41:57:00:01:07 IP=192.0.2.61 PORT=16727 TRIG_CTRL=4 START_DELAY=3 SEQUENCE=1
+  ```
+
+  The file `build/flash/awg_A_024157000107.bin` holds the primary image at address 0, the same image as the golden image at `0x280000`, the jump page in the top sector and the record in copy 0. The target checks the file against the map and prints the decoded record.
+- Program the whole 16 MiB file into the flash with a programmer before the unit is first powered.
+- `TRIG_CTRL` bit 2 enables the feedback symbols. Set it on every unit of a feedback ring, and leave it clear where a lab trigger source drives short start pulses.
+
+### First power-on
+
+- A unit whose flash holds no valid record comes up on the defaults of the build (`02:41:57:00:00:01`, `192.0.2.50`, port 16727) with `FLASH_STATUS` bit 5 set. Every unit on defaults answers at the same addresses, so connect such a unit to the host alone until it has its own record.
+- Read `HOST_MAC_HIGH`, `HOST_MAC_LOW`, `HOST_IP`, `HOST_PORT` and `FLASH_SEQUENCE` (`0xF0018` to `0xF001B`, `0xF0016`) to see the identity in use, and `FLASH_STATUS` bits 8 to 10 to see which copies were valid and which one was taken.
+
+### Writing a new record
+
+1. Read `FLASH_STATUS`. Bit 10 names the copy in use. Write the other copy, copy 0 at `0xFD0000` or copy 1 at `0xFE0000`.
+2. Make the 44 bytes with `python3 scripts/flash_record.py encode ... --sequence N -o record.bin`, with `N` one more than `FLASH_SEQUENCE`.
+3. Write `FLASH_UNLOCK` (`0x554E4C4B`) and erase the sector (`FLASH_ADDR`, then `FLASH_CMD` 3). Wait for `FLASH_STATUS` bit 1 with error cause 0.
+4. Burst-write the record, padded with `0xFF` to 256 bytes, into `FLASH_BUFFER` (`0xF0100`), write the unlock again and program the page (`FLASH_CMD` 2). Wait for bit 1 again.
+5. Check it with a CRC command over the 44 bytes (`FLASH_LENGTH` 44, `FLASH_CMD` 4) against `zlib.crc32` of the file, or read the page back (`FLASH_CMD` 1).
+
+The record takes effect at the next power-on or reload. A power loss during the write leaves the old copy in use, because the unit takes the valid copy with the higher sequence number.
+
+### Updating the image
+
+1. Build the new image's flash file as above and take its first 40 sectors (`0x000000` to `0x27FFFF`), the primary slot.
+2. Erase every sector of the slot that the image uses (`FLASH_CMD` 3, no unlock needed) and program it page by page from the page buffer. The buffer is free again once a program has shifted its page out, so the next page can be written while the flash programs.
+3. Check the slot with one CRC command over the image's length against the host's CRC-32.
+4. Reload (below). About 10 s pass from the first erase to the reload with the part's typical times.
+
+### Reloading and telling which image runs
+
+- With the unit idle or in fallback, write `FLASH_UNLOCK` and then `FLASH_CMD` 5. The answer comes first, the unit then takes no request, and about 82 us later it drives `reload_n` low and configures again.
+- Never send the reload at sequence 0: read status at 0 and send the reload at 1. End the session on the reload's answer, or on `SEQ` or `SESSION` to it, wait until no copy of the reload can still arrive, and start a new session (`doc/host_protocol.rst`).
+- `ID` bits 15:8 give the image version of the running image, `0x30` for release 3.0.
+
+### Bringing back a unit that runs its golden image
+
+A primary image that fails the device's check makes the device follow the jump page to the golden image, the release that the unit shipped with. The unit then answers with the golden image's `ID` version, at the identity in its record. Write the primary slot again as in Updating the image, check it by CRC and reload. The golden slot and the top sector are refused `ADDR`, so an update over the link can never remove the way back.
+
 ## Layout
 
 | Folder | Contents |
