@@ -697,7 +697,8 @@ def bring_up(h, expect_word=0x00010000):
     The unit starts in fallback and returns by itself once lock has held 1 ms.
     If it has not, the check fails and the host returns it, so the run goes on.
     """
-    h.wait(30000)
+    # The host port starts once the flash load has ended, about 35 us after the power-on reset.
+    h.wait(100000)
     h.connect("session.power_on", expect_data=[expect_word])
     start = h.now()
     state = None
@@ -883,4 +884,15 @@ for name in CHECKS:
 for _name in REPLAY_CASES + list(replay_forced.NAMES):
     CHECKS[_name] = ["replay." + _name[len("replay_"):], "drift.clocks"]
 CHECKS["play_p1"] = list(CHECKS["play_p0"])
+
+# CONFIGURATION FLASH AT THE PINS
+import flash_cases  # noqa: E402
+
+RUNS.update(flash_cases.RUNS)
+LONG_RUNS.update(flash_cases.LONG_RUNS)
+RUNS_DEFAULT = dict(RUNS)
+ALL_RUNS = dict(RUNS, **LONG_RUNS)
+CHECKS.update(flash_cases.checks())
+for _name in CHECKS:
+    CHECKS[_name].append("flash.protocol")
 CROSS_CHECKS = ["lockphase.first_sample_time", "lockphase.grids_differ"]
