@@ -439,13 +439,13 @@ Each counterexample and each collision above is kept as a host-level case in ``t
    * - ``shots_done``
      - the testbench fires triggers until the armed shot has played and ``STATE`` is idle
    * - ``expect``
-     - the next answer from the unit answers this datagram. Its header carries the datagram's session and sequence and its ``result``. ``unit_session`` and ``expected`` are the data word of a SESSION or SEQ answer, and ``words`` gives status words by register name
+     - the next answer from the unit answers this datagram. Its header carries the datagram's session and sequence and its ``result``. ``unit_session`` and ``expected`` are the data word of a SESSION or SEQ answer, and ``words`` gives status words by register name. ``result`` ``none`` means that no answer comes within 20 us
    * - ``same_as``
      - with ``expect``, the answer is a byte-for-byte copy of the answer to the named datagram
    * - ``lost``
      - with ``expect``, the network drops the answer after it is checked
    * - ``check``
-     - register values by name, read after the step
+     - register values by name, read after the step. ``FLASH_STATUS`` is given as ``locked`` or ``unlocked`` and compares the unlock bit alone
    * - ``effects``
      - the number of times each datagram took effect in ``clk_sample``, counted by a monitor on the sample side of the bridge
 
@@ -478,7 +478,19 @@ Writes go to ``SHOTS`` (``0x00008``). Power-on starts the unit at session 1 with
 Reload cases
 ~~~~~~~~~~~~
 
-The reload cases below are written with the flash controller's RTL, because the testbench replays every ``replay_*.json`` it finds. They add the ops ``unlock`` and ``reload`` to ``send`` and a step ``reconfigure``, in which the testbench waits for the reload line to fall and then starts the unit again as at power-on, with a valid settings record in the flash. In each case the unlock is written at (1, 1) and the reload sent at (1, 2), after the status read at (1, 0), unless the case says otherwise.
+The reload cases add the ops ``unlock`` (``0x554E4C4B`` to ``FLASH_UNLOCK``) and ``reload`` (5 to ``FLASH_CMD``) to ``send``, and the steps below. Each case starts with a valid settings record in the flash that holds the default identity, so frames need no other address after a reconfiguration. In each case the unlock is written at (1, 1) and the reload sent at (1, 2), after the status read at (1, 0), unless the case says otherwise.
+
+.. list-table:: Steps of the reload cases
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+   * - ``reconfigure``
+     - the testbench waits up to 200 us for ``reload_n`` to fall and then starts the unit again as at power-on, with the flash carried over, and waits 1.5 ms for the reference lock to hold. ``reload_n`` must fall within 2 us before ``RELOAD_DELAY`` after the last bit of the reload's ``OK`` at the pins, or after the reset that cut it. If it never falls, the case fails and ends there
+   * - ``reload_line``
+     - ``released``: ``reload_n`` still high ``RELOAD_DELAY`` plus 20 us later
+   * - ``status_reads``
+     - with ``session`` and ``first_seq``, that many status reads at consecutive sequence numbers, each answered ``OK`` with its own header. Only their count and the first miss are recorded
 
 .. list-table:: Reload cases
    :header-rows: 1
@@ -487,16 +499,16 @@ The reload cases below are written with the flash controller's RTL, because the 
      - Steps and expected answers
      - Source
    * - ``replay_reload_answered``
-     - reload answered ``OK``, a probe sent before the reconfiguration gets no answer, then ``reconfigure``, the probe answered ``SESSION`` (1, 0) and status at (1, 0) with ``EXECUTED`` 0
+     - a write of 2 to ``SHOTS`` at (1, 1), the unlock at (1, 2) and the reload at (1, 3) answered ``OK``, a probe sent before the reconfiguration gets no answer, then ``reconfigure``, a copy of the probe answered ``SESSION`` (1, 0), status at (1, 0) with ``EXECUTED`` 0 and ``SHOTS`` back at 1
      - faults ``engine_answers_after_reload`` and ``reload_keeps_count``
    * - ``replay_reload_answer_lost``
-     - the ``OK`` lost, ``reconfigure``, a copy of the reload answered ``SEQ`` with header (1, 2) and data word (1, 0), then the probe and status as above
+     - the ``OK`` lost, a copy of the reload before the reconfiguration not answered, ``reconfigure``, another copy answered ``SEQ`` with header (1, 2) and data word (1, 0), then a probe and status as above
      - cover "reload retransmitted after the reconfiguration answered SEQ", fault ``seq_keeps_session``
    * - ``replay_reload_session_after_reset``
      - as ``replay_reload_answer_lost``, with a ``clk_ctrl`` reset after the reconfiguration, so the copy is answered ``SESSION`` with data word (2, 0)
      - cover "reload retransmitted after the reconfiguration answered SESSION"
    * - ``replay_reload_through_reset``
-     - a ``clk_ctrl`` reset after ``accepted`` of the reload, the ``OK`` delivered, the reload line still falls, then the probe and status as above
+     - the reload's ``OK`` delivered, a ``clk_ctrl`` reset while the reload waits, a probe after the reset not answered, the reload line still falls ``RELOAD_DELAY`` after the ``OK``, then a copy of the probe and status as above
      - fault ``reset_cancels_reload``, cover "clk_ctrl reset while a reload is pending"
    * - ``replay_reload_late_copy``
      - the ``OK`` lost, two copies of the reload, ``reconfigure``, the first copy answered ``SEQ``, probe, status at (1, 0) and a write at (1, 1), then the second copy delivered and answered ``ADDR`` with header (1, 2), and a write at (1, 2) answered with a copy of that answer and no effect
@@ -505,7 +517,7 @@ The reload cases below are written with the flash controller's RTL, because the 
      - 65,534 status reads after the first, the unlock at (1, 65535), the reload at (1, 0) with its ``OK`` lost, ``reconfigure``, and a copy answered ``ADDR`` with header (1, 0), run under ``run.sh --long``
      - fault ``reload_at_sequence_zero`` as found
    * - ``replay_reload_refused``
-     - a reload without the unlock answered ``ADDR``, the unlock, an arm and a reload while armed answered ``BUSY``, and a reload after the shot answered ``ADDR`` because the refusal cleared the unlock
+     - a reload at (1, 1) without the unlock answered ``ADDR``, the unlock, a write of 1 to ``SHOTS``, an arm and a reload while armed answered ``BUSY``, the shot played, a reload answered ``ADDR`` because the refusal cleared the unlock, and ``reload_n`` still released
      - cover "reload refused busy"
 
 Echo requests

@@ -822,12 +822,15 @@ import replay  # noqa: E402
 
 REPLAY_CASES = sorted(path.stem for path in (model_bridge.ROOT / "tests" / "cases").glob("replay_*.json")
                       if replay.playable(replay.load(path.stem)))
+REPLAY_LONG = ("replay_session_wraps", "replay_reload_at_sequence_zero")
 for _name in REPLAY_CASES:
     spec = {"case": replay.case_factory(_name), "lock_phase": 0, "plain": True}
-    # 65,534 clk_ctrl resets take about 150 ms of simulated time, longer than the default limit.
-    if _name == "replay_session_wraps":
+    if replay.reloads(replay.load(_name)):
+        spec.update(oracle=replay.ReloadOracle, setup=replay.flash_setup())
+    # 65,534 clk_ctrl resets or requests take about 150 ms of simulated time, longer than the default limit.
+    if _name in REPLAY_LONG:
         spec["wall_limit"] = 3600.0
-    (LONG_RUNS if _name == "replay_session_wraps" else RUNS)[_name] = spec
+    (LONG_RUNS if _name in REPLAY_LONG else RUNS)[_name] = spec
 
 # EVERY UNIT AT THE PINS, AND THE REPLAY CASES WITH A FORCED MOMENT
 import fb_cases  # noqa: E402

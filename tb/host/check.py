@@ -239,6 +239,9 @@ def check_raw(event, res, run):
 def check_replay(event, res, run):
     check = event["check"]
     label = "step %d, answer to %s" % (event["step"], event["datagram"])
+    if event.get("silent"):
+        res.add(run, check, not event["responses"], "%s: answered, where the unit must take no request" % label)
+        return
     if not event["responses"]:
         res.add(run, check, False, "%s: no answer" % label)
         return
@@ -800,6 +803,10 @@ def plant(kind, folder):
         pins.append("D %d 0 0 0 0 1 0 0 0 0" % (at - at % (8 * NS)))
         pins.sort(key=lambda l: int(l.split()[1]))
         target = "refloss.mute"
+    elif kind == "answer after an accepted reload":
+        event = events[first(lambda e: e["kind"] == "replay" and e.get("silent"))]
+        event["responses"] = [[0, 0, fr.response_frame(fr.response(2, 0, fr.STATUS, fr.SESSION, 0, [2 << 16])).hex()]]
+        target = event["check"]
     elif kind == "short hold":
         event = events[first(lambda e: e["kind"] == "hold")]
         event["first_set_fs"] = event["restart_fs"] + int(0.4e6 * NS)
@@ -919,7 +926,10 @@ def plant_generic(folder, run, check):
         if event is None:
             return False
         kind = event["kind"]
-        if kind in ("request", "replay"):
+        if kind == "replay" and event.get("silent"):
+            event["responses"] = [[event.get("t_end", 0) + 2000 * NS, 0, fr.response_frame(
+                fr.response(1, 0, fr.STATUS, fr.SESSION, 0, [1 << 16])).hex()]]
+        elif kind in ("request", "replay"):
             if event["responses"]:
                 rewrite_response(event["responses"][0], lambda raw: raw.__setitem__(8 + 42 + 7, (raw[8 + 42 + 7] + 1) % 8))
             else:
@@ -969,7 +979,7 @@ PLANTS = {
     "wrong marker": "play_p0", "wrong half reported": "play_p1", "corrupted response": "play_p0", "rebuilt FCS response": "play_p0",
     "missing response": "play_p0", "wrong status": "play_p0", "stray output": "play_p0",
     "answer to a dropped frame": "link", "stale duplicate": "link", "output during mute": "refloss",
-    "short hold": "refloss", "clock offset missing": "refloss", "flipped poll": "refloss",
+    "answer after an accepted reload": "replay_reload_answered", "short hold": "refloss", "clock offset missing": "refloss", "flipped poll": "refloss",
     "board with a wrong delay": "cal_p0", "board with a wrong phase": "cal_p1",
     "ADC path with a wrong delay": "cal_p0", "slow calibration": "cal_p0",
 }

@@ -38,10 +38,7 @@ def run_case(h, name):
     for index, step in enumerate(steps):
         if "send" in step:
             datagrams[step["send"]] = step
-            address = int(str(step.get("address", "0")), 16) if step["op"] == "write" else 0
-            payload = fr.request(step["session"], step["seq"], replay.OPCODES[step["op"]], address,
-                                 len(step.get("data", [])), step.get("data", []))
-            frames[step["send"]] = fr.udp_frame(payload, ident=h.next_ident())
+            frames[step["send"]] = fr.udp_frame(replay.payload(step), ident=h.next_ident())
         elif "copy" in step:
             datagrams[step["as"]] = datagrams[step["copy"]]
             frames[step["as"]] = fr.udp_frame(fr.parse(frames[step["copy"]])["payload"], ident=h.next_ident())
