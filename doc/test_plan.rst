@@ -177,6 +177,9 @@ Formal
    * - ``tests/cases/replay_*.json`` at the top level
      - the nine counterexample and collision cases replayed against the RTL, in both variants: four from the pins alone (``tb/host/replay.py``), four with the engine's accept or execute moment made by stopping ``clk_sample`` (``tb/host/replay_forced.py``), and ``replay_session_wraps`` under ``run.sh --long``
      - passed in CI at 99addd1 (``replay_session_wraps`` in the release run's long runs)
+   * - ``tests/cases/replay_reload_*.json`` at the top level
+     - the seven reload cases of ``doc/host_protocol.rst`` from the pins in both variants, each reconfiguration a simulator restart with the flash carried over, and ``replay_reload_at_sequence_zero`` under ``run.sh --long``
+     - six pass in both variants. ``replay_reload_through_reset`` fails in both, because the flash controller still cancels an accepted reload on a ``clk_ctrl`` reset and the engine answers a probe after that reset. Not yet in a release run
 
 Unit
 ----
