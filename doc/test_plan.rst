@@ -177,6 +177,9 @@ Formal
    * - ``tests/cases/replay_*.json`` at the top level
      - the nine counterexample and collision cases replayed against the RTL, in both variants: four from the pins alone (``tb/host/replay.py``), four with the engine's accept or execute moment made by stopping ``clk_sample`` (``tb/host/replay_forced.py``), and ``replay_session_wraps`` under ``run.sh --long``
      - passed in CI at 99addd1 (``replay_session_wraps`` in the release run's long runs)
+   * - ``tests/cases/replay_reload_*.json`` at the top level
+     - the seven reload cases of ``doc/host_protocol.rst`` from the pins in both variants, each reconfiguration a simulator restart with the flash carried over, and ``replay_reload_at_sequence_zero`` under ``run.sh --long``
+     - six pass in both variants. ``replay_reload_through_reset`` fails in both, because the flash controller still cancels an accepted reload on a ``clk_ctrl`` reset and the engine answers a probe after that reset. Not yet in a release run
 
 Unit
 ----
@@ -560,6 +563,21 @@ Design review coverage
    * - R20
      - ``fb_ring`` ``ring.slave_reset``, ``tb_shell`` repeat through a reset
      - passed in CI at 99addd1
+   * - R21
+     - ``flash_commands`` (``commands.protected``, ``commands.unlock``), ``flash_update`` (``update.locked``), ``flash_slot`` (``run.sh --long``: the primary slot erased, written, checked by CRC and reloaded)
+     - refusals pass in both variants; ``slot.crc`` and ``commands.crc`` fail, the CRC command covering one byte less than ``FLASH_LENGTH``
+   * - R22
+     - ``flash_reload`` (``reload.delivered``, ``reload.lost``, ``reload.cancel``, ``reload.delay``)
+     - passed in both variants
+   * - R23
+     - ``flash_load`` (``load.traffic``, ``load.unlock``, ``load.reset.*``)
+     - traffic passes; every settings read fails on ``TRIG_CTRL`` bit 2, which the register does not hold
+   * - R24
+     - ``flash_buffer`` (``buffer.accept``, ``buffer.program_edge``, ``buffer.read_edge``)
+     - passed in both variants
+   * - R25
+     - ``flash_records_a`` and ``flash_records_b`` (erased, corrupt and valid records, both copies valid, a tie, a newer copy corrupt)
+     - defaults and copy choice pass; the valid records fail on ``TRIG_CTRL`` bit 2
    * - S1
      - ``tb_shell`` ``clk_ctrl`` reset during fallback
      - passed in CI at 99addd1 and in the release run of 99addd1
