@@ -179,7 +179,7 @@ Formal
      - passed in CI at 99addd1 (``replay_session_wraps`` in the release run's long runs)
    * - ``tests/cases/replay_reload_*.json`` at the top level
      - the seven reload cases of ``doc/host_protocol.rst`` from the pins in both variants, each reconfiguration a simulator restart with the flash carried over, and ``replay_reload_at_sequence_zero`` under ``run.sh --long``
-     - six pass in both variants. ``replay_reload_through_reset`` fails in both, because the flash controller still cancels an accepted reload on a ``clk_ctrl`` reset and the engine answers a probe after that reset. Not yet in a release run
+     - passed in both variants, ``replay_reload_through_reset`` once the flash controller kept an accepted reload through a ``clk_ctrl`` reset. Not yet in a release run
 
 Unit
 ----
@@ -567,7 +567,7 @@ Design review coverage
      - ``flash_commands`` (``commands.protected``, ``commands.unlock``), ``flash_update`` (``update.locked``), ``flash_slot`` (``run.sh --long``: the primary slot erased, written, checked by CRC and reloaded)
      - refusals pass in both variants; ``slot.crc`` and ``commands.crc`` fail, the CRC command covering one byte less than ``FLASH_LENGTH``
    * - R22
-     - ``flash_reload`` (``reload.delivered``, ``reload.lost``, ``reload.cancel``, ``reload.delay``)
+     - ``flash_reload`` (``reload.delivered``, ``reload.lost``, ``reload.reset``, ``reload.delay``)
      - passed in both variants
    * - R23
      - ``flash_load`` (``load.traffic``, ``load.unlock``, ``load.reset.*``)

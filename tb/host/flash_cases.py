@@ -22,7 +22,7 @@ STATUS_MASK = 0xF77F
 
 # FLASH MAP
 COPY_BASE = (0xFD0000, 0xFE0000)
-GOLDEN, TOP = 0x200000, 0xFF0000
+GOLDEN, TOP = 0x280000, 0xFF0000
 JEDEC_ID = 0xEF4018             # the flash model's default
 PROGRAM_TIMEOUT_NS = 2 ** 18 * 20.0
 RELOAD_DELAY_NS = 4096 * 20.0
@@ -322,7 +322,7 @@ def power_cycle(h, contents=None, label="power cycle"):
 # ORACLE
 class FlashOracle(OracleBackend):
     """The self-test oracle, with a flash that is never busy, a load of four transfers and a reload
-    that a clk_ctrl reset cancels."""
+    that a clk_ctrl reset does not stop."""
 
     def __init__(self, outdir, plusargs):
         super().__init__(outdir, plusargs)
@@ -354,7 +354,6 @@ class FlashOracle(OracleBackend):
             if words[2] != "0":
                 self.reset_at = self.now
                 self.cuts += self.cut_allowed
-                self.reload_answered = None
             else:
                 self.selects += 1
         if op == "reloadwait":
@@ -567,10 +566,10 @@ def case_update(h):
 
     # a program inside the part runs on through a reset, and commands wait for it
     data = bytes(random.Random(3).randrange(256) for _ in range(256))
-    erase(h, "update.runs_on", 0x400000, bits | COPY1_VALID | COPY1_USED)
+    erase(h, "update.runs_on", 0x500000, bits | COPY1_VALID | COPY1_USED)
     h.burst(FLASH_BUFFER, buffer_words(data), check="update.runs_on")
     state = flash_state(h)
-    command(h, PROGRAM_PAGE, "update.runs_on", address=0x400000)
+    command(h, PROGRAM_PAGE, "update.runs_on", address=0x500000)
     reply = h.cmd("flashwait %d 400000 1" % (state["selects"] + 3))
     h.value("update.runs_on", "program transfer ended", int(reply[0] == "ok"), 1)
     h.wait(2000)
@@ -584,7 +583,7 @@ def case_update(h):
     h.write(REG_FLASH_CMD, READ_PAGE, check="update.runs_on", expect=BUSY, note="idle wait after the reset")
     read_word(h, REG_FLASH_STATUS, "update.runs_on", 0, mask=DONE | CAUSE, note="no completion after the reset")
     h.wait(60000)
-    h.write(REG_FLASH_ADDR, 0x400000, check="update.runs_on")
+    h.write(REG_FLASH_ADDR, 0x500000, check="update.runs_on")
     for _ in range(100):
         if either(h, fr.WRITE, REG_FLASH_CMD, [READ_PAGE], check="update.runs_on", note="idle wait") == OK:
             break
@@ -658,11 +657,11 @@ def case_commands(h):
     bits = COPY0_VALID
 
     # erase and program refused in the golden slot, the top sector and the settings sectors
-    for address in (GOLDEN, 0x3F0000, TOP):
+    for address in (GOLDEN, 0x4F0000, TOP):
         for unlocked in (False, True):
             refused(h, "commands.protected", ERASE_SECTOR, address, unlocked=unlocked,
                     note="erase 0x%06x%s" % (address, " with the unlock" if unlocked else ""))
-    for address in (GOLDEN, 0x3FFF00, TOP, 0xFFFF00):
+    for address in (GOLDEN, 0x4FFF00, TOP, 0xFFFF00):
         for unlocked in (False, True):
             refused(h, "commands.protected", PROGRAM_PAGE, address, unlocked=unlocked,
                     note="program 0x%06x%s" % (address, " with the unlock" if unlocked else ""))
@@ -701,7 +700,7 @@ def case_commands(h):
     # program and read back across the primary slot and the unused range
     rng = random.Random(11)
     pages = {}
-    for address in (0x010000, 0x1FFF00, 0x400000, 0xFCFF00):
+    for address in (0x010000, 0x27FF00, 0x500000, 0xFCFF00):
         erase(h, "commands.program", address & 0xFF0000, bits)
         data = bytes(rng.randrange(256) for _ in range(256))
         write_page(h, "commands.program", address, data, bits)
@@ -712,7 +711,7 @@ def case_commands(h):
     crc_of(h, "commands.crc", 0x010010, len(span), zlib.crc32(span) & 0xFFFFFFFF, bits)
 
     # a second command while one runs
-    erase_target = 0x400000
+    erase_target = 0x500000
     h.write(REG_FLASH_ADDR, erase_target, check="commands.second")
     h.write(REG_FLASH_CMD, ERASE_SECTOR, check="commands.second")
     h.write(REG_FLASH_CMD, READ_PAGE, check="commands.second", expect=BUSY, note="read page while erasing")
@@ -731,12 +730,12 @@ def case_commands(h):
     h.burst(FLASH_BUFFER, buffer_words(pages[0x010000]), check="commands.cause2")
     before = flash_state(h)
     h.cmd("flashset deaf 1")
-    command(h, PROGRAM_PAGE, "commands.cause2", address=0x420000)
+    command(h, PROGRAM_PAGE, "commands.cause2", address=0x520000)
     wait_done(h, "commands.cause2", PROGRAM_PAGE, bits, cause=2)
     h.cmd("flashset deaf 0")
     after = flash_state(h)
     h.value("commands.cause2", "no program sent", after["programs"] - before["programs"] if after and before else None, 0)
-    read_page(h, "commands.cause2", 0x420000, bytes([0xFF] * 256), bits)
+    read_page(h, "commands.cause2", 0x520000, bytes([0xFF] * 256), bits)
 
 
 # PROGRAM TIMEOUT
@@ -958,29 +957,22 @@ def case_reload(h):
     h.request(fr.ABORT, check="reload.busy")
     h.poll("reload.busy", "STATE idle", fr.REG_STATE, cases.STATE_MASK, cases.IDLE, tries=40, interval=5000.0)
 
-    # cancelled by a clk_ctrl reset before reload_n falls
-    unlock(h, "reload.cancel")
-    h.write(REG_FLASH_CMD, RELOAD, check="reload.cancel")
-    queued_session, queued_sequence = h.session, h.expected
+    # carried out through a clk_ctrl reset: no request taken after it, reload_n low, then session 1
+    unlock(h, "reload.reset")
+    h.write(REG_FLASH_CMD, RELOAD, check="reload.reset")
     queued = unanswered_status_frame(h)
-    send_expect(h, queued, None, "reload.cancel", "request after the reload's answer", timeout=20000.0)
+    send_expect(h, queued, None, "reload.reset", "request after the reload's answer", timeout=20000.0)
     h.cmd("reset ctrl 1")
     h.wait(200)
     h.cmd("reset ctrl 0")
-    h.session, h.expected, h.stored = h.session + 1, 0, None
-
-    # The request left waiting behind the reload is taken in the new session, if the reset kept it.
-    got = h.collect(20000.0, 0)
-    event = h.record(kind="request", check="reload.cancel", note="request waiting behind the cancelled reload",
-                     frame=queued.hex(), t_start=0, t_end=0, responses=got, data_checked=True, mask=None,
-                     replay=False, expect=fr.response(queued_session, queued_sequence, fr.STATUS, SESSION, 0,
-                                                      [h.session << 16]).hex())
-    event["expect_any"] = [None, event["expect"]]
-    event["unit_id"] = fr.identity_text(h.unit_id)
+    unanswered_status(h, "reload.reset", "request after the clk_ctrl reset")
     reply = h.cmd("reloadwait 150000")
-    h.value("reload.cancel", "reload_n stays released", int(reply[0] == "timeout"), 1)
-    words = h.status(check="reload.cancel", nominal=[0, 0, 0x2B, h.session, h.executed])
-    h.value("reload.cancel", "EXECUTED kept", words[4] if words else None, h.executed, 0xFFFF)
+    h.value("reload.reset", "reload_n low after the clk_ctrl reset", int(reply[0] == "ok"), 1)
+    power_cycle(h, None, "reload through a clk_ctrl reset")
+    wait_load(h)
+    words = connect_at(h, UNIT_A, "reload.reset")
+    h.value("reload.reset", "EXECUTED 0 after the reload", words[4] if words else None, 0, 0xFFFF)
+    h.executed = 0
 
     # answer delivered: nothing answered after it, reload_n low RELOAD_DELAY after it, then session 1
     unlock(h, "reload.delivered")
@@ -1027,7 +1019,7 @@ def case_reload(h):
 # FULL PRIMARY SLOT
 # clk_sample is stopped while the slot is written and checked, which leaves the
 # flash path in clk_ctrl alone and makes the run about six times faster.
-SLOT_BYTES = 32 * 65536
+SLOT_BYTES = 40 * 65536
 SLOT_PROGRAM_NS = 20000.0
 SLOT_ERASE_NS = 1000000.0
 PAGE_CYCLES = 4250              # write enable, latch read and program transfer of one page
@@ -1157,7 +1149,7 @@ def checks():
         "flash_timeout": ["timeout.connect", "timeout.program", "timeout.time", "timeout.after"],
         "flash_slot": ["slot.connect", "slot.erase", "slot.program", "slot.crc", "slot.page_time", "slot.reload",
                        "slot.image"],
-        "flash_reload": ["reload.unlock", "reload.busy", "reload.cancel", "reload.delivered", "reload.delay",
+        "flash_reload": ["reload.unlock", "reload.busy", "reload.reset", "reload.delivered", "reload.delay",
                          "reload.lost", "session.power_on", "bringup.reference"],
     }
     return {name: names + ["drift.clocks"] for name, names in found.items()}
