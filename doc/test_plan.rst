@@ -541,19 +541,19 @@ Design review coverage
      - passed in CI at 99addd1
    * - R21
      - ``flash_commands`` (``commands.protected``, ``commands.unlock``), ``flash_update`` (``update.locked``), ``flash_slot`` (``run.sh --long``: the primary slot erased, written, checked by CRC and reloaded)
-     - refusals pass in both variants; ``slot.crc`` and ``commands.crc`` fail, the CRC command covering one byte less than ``FLASH_LENGTH``
+     - refusals and ``commands.crc`` pass in both variants at 0eba4c8, and ``flash_slot`` passes in variant A (1,731 ms simulated, 105.1 us of unit time per page with a 20 us part)
    * - R22
      - ``flash_reload`` (``reload.delivered``, ``reload.lost``, ``reload.cancel``, ``reload.delay``)
-     - passed in both variants
+     - passed in both variants at 0eba4c8
    * - R23
      - ``flash_load`` (``load.traffic``, ``load.unlock``, ``load.reset.*``)
-     - traffic passes; every settings read fails on ``TRIG_CTRL`` bit 2, which the register does not hold
+     - at 0eba4c8 the traffic checks pass and every settings read fails on ``TRIG_CTRL`` bit 2, which the register does not hold yet
    * - R24
      - ``flash_buffer`` (``buffer.accept``, ``buffer.program_edge``, ``buffer.read_edge``)
-     - passed in both variants
+     - passed in both variants at 0eba4c8
    * - R25
      - ``flash_records_a`` and ``flash_records_b`` (erased, corrupt and valid records, both copies valid, a tie, a newer copy corrupt)
-     - defaults and copy choice pass; the valid records fail on ``TRIG_CTRL`` bit 2
+     - at 0eba4c8 the defaults and the copy choice pass, and the valid records of unit A fail on ``TRIG_CTRL`` bit 2
    * - S1
      - ``tb_shell`` ``clk_ctrl`` reset during fallback
      - passed in CI at 99addd1 and in the release run of 99addd1
