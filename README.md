@@ -1,8 +1,8 @@
 # Coherent AWG on the LFE5U-85F-7
 
-A coherent arbitrary waveform generator for qubit control lines, in SystemVerilog, for one Lattice LFE5U-85F-7 in CABGA554 with the open flow (yosys, nextpnr-ecp5, ecppack). Variant A drives eight real outputs at 125 MSPS, variant B four IQ pairs. A host on gigabit Ethernet uploads envelope segments and per-channel tables and arms shots, which an LVDS trigger pair fires. A shot can branch on a feedback bit that a source in the trigger ring sends while it plays. Both variants share one shell, which is synthesized once, placed once and locked.
+A coherent arbitrary waveform generator for qubit control lines, in SystemVerilog, for one Lattice LFE5U-85F-7 in CABGA554 with the open flow (yosys, nextpnr-ecp5, ecppack). Variant A drives eight real outputs at 125 MSPS, variant B four IQ pairs. A host on gigabit Ethernet uploads envelope segments and per-channel tables and arms shots, which an LVDS trigger pair fires. A shot can branch on a feedback bit that a source in the trigger ring sends while it plays. Each unit reads its network identity and installation settings from its configuration flash, and the host can rewrite the flash over the link, the image included. Both variants share one shell, which is synthesized once, placed once and locked.
 
-This is release 2.0, the first with feedback branches. Its image reads `0x4157_20_0A` (variant A) or `0x4157_20_0B` (variant B) from `ID`, with the image version `0x20` in bits 15:8.
+This is release 3.0, the first with per-unit identity and image update. Its image reads `0x4157_30_0A` (variant A) or `0x4157_30_0B` (variant B) from `ID`, with the image version `0x30` in bits 15:8.
 
 The design is described in `doc/`:
 
@@ -122,9 +122,10 @@ The test command is `make ci`, which `.ci/run` calls after installing the Debian
 | Target | What it runs |
 | --- | --- |
 | `ci-pack` | synthesis of the shell, both regions and both tops (three stages at a time), assembly, place and route of variants A and B at full size side by side, timing reports, the crossing report, `ecppack` |
-| `sim` | top-level testbench at the pins for variants A and B side by side, each variant's runs on four simulator processes (calibration at the pins, the two-unit start-delay case and the four forced replay cases included), the checker's self-test beside them, and the comparison of both variants' latency figures |
+| `sim` | top-level testbench at the pins for variants A and B side by side, each variant's runs on four simulator processes (calibration at the pins, the two-unit start-delay and ring cases, the flash runs on the SPI NOR model, the reload replay cases and the four forced replay cases included), the checker's self-test beside them, and the comparison of both variants' latency figures |
 | `faults` | every row of `scripts/faults/faults.csv` planted in its own copy; each must make its check fail |
 | `unit-lane`, `unit-pair`, `unit-loop`, `unit-cal`, `unit-host`, `unit-shell` | unit testbenches of the variant A region, the variant B region, the loopback receiver, the calibration engine, the host port and the shell's sample side |
+| `unit-flash` | self-test of the behavioural SPI NOR flash model in Verilator and Icarus |
 | `fourstate` | four-state run (Icarus) of both variants |
 | `model-test` | pytest of the model, with a 20-board Monte Carlo |
 | `lint` | Verilator `-Wall` on the whole design, waivers in `scripts/lint.vlt` |
@@ -144,9 +145,9 @@ Outside CI:
 | `make rates` | the rates of the specification at full length in Verilator, and the spur grid through the lane RTL |
 | `make coverage`, `make netlist-smoke` | line coverage of the top-level testbench over both variants, the synthesized netlist of each variant at the pins |
 | `bash tb/top/run.sh --boards 20 --variant A` | calibration at the pins on 20 drawn boards (also `--variant B`) |
-| `bash tb/top/run.sh --long` | soak, two units on one trigger line and session wrap |
+| `bash tb/top/run.sh --long` | soak, two units on one trigger line, session wrap, a reload at sequence 0 after a wrap, and the full primary slot written, checked and reloaded (`flash_slot`) |
 | `bash flow/ooc_shell.sh`, `bash flow/ooc_region.sh` | the shell in its rectangle and the lanes, pairs and regions out of context at 167 MHz |
-| `make flash VARIANT=A FLASH_RUN=build/pnr/A-1 MAC=... IP=...` | one unit's 16 MiB flash file (primary and golden images, jump page, settings record from the command line) and its layout check (`flow/README.rst`, Flash file) |
+| `make flash VARIANT=A SEED=1 MAC=... IP=...` | one unit's 16 MiB flash file (primary and golden images, jump page, settings record from the command line) and its layout check (`flow/README.rst`, Flash file) |
 
 Every flow stage reruns when the content of its inputs, its command or the tool binaries it calls change, not their dates (`scripts/stage.py`). `build/` holds every result and can be rebuilt from the committed files by these targets.
 
