@@ -421,7 +421,12 @@ At the trigger input this gives a minimum spacing. Let ``L`` be the length of th
 
 Both edges are counted in the cycle whose input pair first sees them, so for two edges of the same half (both early or both late) the spacing of their capture instants is exactly that number of cycles. The guard adds 79 cycles (632 ns) to the time between shots and nothing to the latency of a shot.
 
-In master mode (``TRIG_CTRL`` bit 0) the unit drives a 16-cycle pulse on ``trig_out`` ``TRIG_HOLDOFF`` cycles after it becomes armed, and fires from that pulse taken back through ``trig_in`` like every other unit on the chain. A master repeats nothing, so no symbol can circulate in a ring. Otherwise ``trig_out`` repeats both samples of the synchronized input pair through its output DDR cell, the rising-edge sample in the first half of the cycle and the falling-edge sample in the second, so a slave forwards exactly what its decoder sees. The repeat is not reset by a sample-domain reset (see Feedback branches, Repeat). Within a unit the shot start is one registered signal, so every lane sees the same latency. Cable and chain differences between units are taken out with ``START_DELAY``.
+In master mode (``TRIG_CTRL`` bit 0) the unit drives a 16-cycle pulse on ``trig_out`` once per armed period, and fires from that pulse taken back through ``trig_in`` like every other unit on the chain. The holdoff counter is loaded in the first armed cycle and the pulse starts on its borrow, so the ``trig_out`` register rises ``TRIG_HOLDOFF`` + 3 cycles after the unit becomes armed. The output DDR cell adds one cycle, and the rising edge leaves the pin on the clock edge ``TRIG_HOLDOFF`` + 4 cycles after the one that arms the unit, for every ``TRIG_HOLDOFF`` from 0 up. The armed state itself is not seen at a pin, so between the shots of one arm we give the pulse against pin events:
+
+- The rising edge at ``trig_out`` follows the last sample of the previous shot at the DAC pins by ``TRIG_HOLDOFF`` + 26 cycles, or ``TRIG_HOLDOFF`` + 25.5 cycles when that shot played in the late half. The unit becomes armed 80 cycles after the sequencer's last sample (the 79-cycle guard and the change of state), while that sample takes 58 cycles to the DAC pins (``HOP_STAGES``, ``LAT_REGION`` and the nominal lane delay).
+- When the pulse reaches ``trig_in`` within half a cycle of leaving ``trig_out``, the falling-edge sample takes it, so its edge is late, and the next pulse follows it at ``trig_out`` by ``L + W + TRIG_HOLDOFF + 89`` cycles, with ``L`` and ``W`` as above. That is 3 cycles from the pin to the edge detector (the input pair and the two synchronizer stages), ``L + W + 82`` cycles to the first armed cycle of the next shot and ``TRIG_HOLDOFF`` + 4 cycles to the pin. A longer return moves the capture instant and can change the half, and with it ``W``.
+
+A master repeats nothing, so no symbol can circulate in a ring. Otherwise ``trig_out`` repeats both samples of the synchronized input pair through its output DDR cell, the rising-edge sample in the first half of the cycle and the falling-edge sample in the second, so a slave forwards exactly what its decoder sees. The repeat is not reset by a sample-domain reset (see Feedback branches, Repeat). Within a unit the shot start is one registered signal, so every lane sees the same latency. Cable and chain differences between units are taken out with ``START_DELAY``.
 
 Feedback branches
 -----------------

@@ -287,7 +287,7 @@ Top-level
      - two units fire on the same coherent trigger with equal first-sample time (``twin``, ``run.sh --long``)
      - passed in the release run of 99addd1
    * - ``units_trigger``
-     - ``START_DELAY`` of 1 to 4095 half samples in both halves at ``512 ns + START_DELAY x 4 ns``, DELAYF taps moving the capture instant across a clock edge and restored after ``CMD`` 4, falling-edge mode, ``SHOTS`` 3 with each shot needing a fresh edge, master mode firing itself through ``trig_out`` with its 16-cycle pulse after ``TRIG_HOLDOFF`` cycles, every shot bit exact
+     - ``START_DELAY`` of 1 to 4095 half samples in both halves at ``512 ns + START_DELAY x 4 ns``, DELAYF taps moving the capture instant across a clock edge and restored after ``CMD`` 4, falling-edge mode, ``SHOTS`` 3 with each shot needing a fresh edge, master mode firing itself through ``trig_out`` with its 16-cycle pulse, ``SHOTS`` 2 at ``TRIG_HOLDOFF`` 2000 and ``SHOTS`` 3 at 2500, each pulse after the first rising ``L + W + TRIG_HOLDOFF + 89`` cycles after the one before at the ``trig_out`` pin and the spacing following the change of ``TRIG_HOLDOFF`` exactly, both within 10 ps (``trigger.holdoff``), every shot bit exact
      - passed in CI at 99addd1
    * - ``units_pair`` (two units, ``-DTWIN``)
      - a master and a slave on the master's pulse through ``trig_out`` (``pair.master.same_start``), and two units whose triggers arrive three half samples apart in opposite lock phases, evened out by ``START_DELAY`` (``pair.delay_same_start``), each with first samples within 10 ps (design review S4)

@@ -14,6 +14,8 @@ TAP_NS = 0.025                  # DELAYF step of the cell model
 CABLE_NS = 2.0                  # trig_out back to trig_in
 SKEW_NS = 12.0                  # extra cable to the second unit, three half samples
 HOLDOFFS = (2000, 2500)
+MASTER_LOOP_CYCLES = 7          # armed to the trig_out pin 4, back to the edge detector 3
+PIN_TOLERANCE_PS = 10
 PULSE_NS = 16 * SAMPLE_NS
 START_DELAYS = ((1, 0), (1, 1), (6, 1), (4095, 0))
 TAPS = ((72, 0), (88, 1))
@@ -154,21 +156,22 @@ def shots(h, play):
 
 def master_shots(units, tag, holdoff, play, shots=2):
     """Arm every unit, the master last, and follow the master's pulses through the chain. Returns
-    the time from each unit's armed LED to the master's first pulse, in ns."""
+    the rising edge of each of the master's pulses at its trig_out pin, in fs."""
     master = units[0]
     master.cmd("trigout clear")
     for unit in reversed(units):
         unit.request(fr.ARM, check=tag + ".arm")
     master.cmd("log 1")
-    delays = []
+    rises = []
     for shot in range(1, shots + 1):
         reply = master.cmd("trigout %g" % (holdoff * SAMPLE_NS + 60000))
         if reply[0] != "ok":
             master.fail(tag + ".pulse", "no trig_out pulse for shot %d" % shot)
             master.cmd("log 0")
-            return None
+            return rises
         edges = [int(v) for v in reply[2:]]
         rise, fall = edges[0], edges[1]
+        rises.append(rise)
         master.range(tag + ".pulse", "master trig_out pulse width, ps", (fall - rise) // 1000,
                      int(PULSE_NS * 1000) - 100, int(PULSE_NS * 1000) + 100)
         for index, unit in enumerate(units[1:], 1):
@@ -179,8 +182,6 @@ def master_shots(units, tag, holdoff, play, shots=2):
                          CABLE_NS + 5 * SAMPLE_NS, CABLE_NS + 6 * SAMPLE_NS)
             master.range(tag + ".slave_out", "slave trig_out pulse width, ns", (own_fall - own_rise) / NS,
                          PULSE_NS - SAMPLE_NS, PULSE_NS + SAMPLE_NS)
-        if shot == 1:
-            delays = [(edges[0] - edges[3 * index + 2]) / NS for index in range(len(units))]
         master.wait(shot_length_ns(play) + 1000)
         master.cmd("log 0")
         for index, unit in enumerate(units):
@@ -193,27 +194,41 @@ def master_shots(units, tag, holdoff, play, shots=2):
                           triggers=[rise + int(CABLE_NS * NS)] * len(units))
         if shot < shots:
             master.cmd("log 1")
-    return delays
+    return rises
+
+
+def master_interval(length, start_delay, holdoff):
+    """Cycles from the rising edge of a master's pulse at trig_out to that of the next pulse of the
+    same arm, with the pulse back at trig_in within half a cycle, so its edge is late."""
+    return spacing_limit(length, start_delay, False) + holdoff + MASTER_LOOP_CYCLES
 
 
 def master(h, play):
     """Master mode: the pulse on trig_out fires the unit itself through the cable, once per
-    armed period, TRIG_HOLDOFF cycles after the unit is armed."""
+    armed period, TRIG_HOLDOFF + 4 cycles after the unit is armed. Both holdoffs play more than
+    one shot, so every pulse after the first is timed at the pins from the one before."""
     h.cmd("chain 1 %g 0" % CABLE_NS)
-    found = []
+    period_ns = SAMPLE_NS / (1.0 + cases.DRIFT["ref_ppm"] * 1e-6)
+    length = shot_samples(play)
+    spans = []
     for index, holdoff in enumerate(HOLDOFFS):
-        settings(h, "trigger.settings", shots=2 - index, trig_ctrl=1, holdoff=holdoff)
-        delays = master_shots([h], "trigger.master_%d" % index, holdoff, play, 2 - index)
-        if delays:
-            # The pulse leaves two or three cycles after the holdoff ends, and the
-            # armed LED lags the armed state by its synchronizer into clk_ctrl and
-            # its register, 20 ns to 60 ns.
-            h.range("trigger.holdoff", "trig_out after the armed LED less TRIG_HOLDOFF cycles, ns",
-                    delays[0] - holdoff * SAMPLE_NS, -80.0, 40.0)
-            found.append(delays[0])
-    if len(found) == 2:
-        h.range("trigger.holdoff", "change of the pulse delay against the change of TRIG_HOLDOFF, ns",
-                found[1] - found[0] - (HOLDOFFS[1] - HOLDOFFS[0]) * SAMPLE_NS, -20.0, 20.0)
+        count = 2 + index
+        tag = "trigger.master_%d" % index
+        settings(h, "trigger.settings", shots=count, start_delay=0, trig_ctrl=1, holdoff=holdoff)
+        rises = master_shots([h], tag, holdoff, play, count)
+        want = master_interval(length, 0, holdoff)
+        for shot in range(1, len(rises)):
+            span = (rises[shot] - rises[shot - 1]) / NS
+            h.range("trigger.holdoff", "master pulse %d after pulse %d less %d cycles, ps" % (shot + 1, shot, want),
+                    (span - want * period_ns) * 1000, -PIN_TOLERANCE_PS, PIN_TOLERANCE_PS)
+            if shot == 1:
+                spans.append(span)
+    if len(spans) == 2:
+        h.range("trigger.holdoff", "change of the pulse spacing against the change of TRIG_HOLDOFF, ps",
+                (spans[1] - spans[0] - (HOLDOFFS[1] - HOLDOFFS[0]) * period_ns) * 1000,
+                -PIN_TOLERANCE_PS, PIN_TOLERANCE_PS)
+    else:
+        h.fail("trigger.holdoff", "a master pulse is missing, so the spacing was not measured for both holdoffs")
     h.cmd("chain 0 0 0")
     settings(h, "trigger.settings", shots=1, trig_ctrl=0)
 
@@ -1042,7 +1057,7 @@ def checks():
     for index in range(2):
         tag = "trigger.master_%d" % index
         trigger += [tag + ".arm", tag + ".pulse", tag + ".state"]
-        for shot in range(1, 3 - index):
+        for shot in range(1, 3 + index):
             trigger += shot_checks("%s.shot_%d" % (tag, shot), continuity=True)
     pair = ["pair.upload", "pair.settings", "pair.arm", "pair.master.arm", "pair.master.pulse",
             "pair.master.slave_out", "pair.master.state", "pair.master.same_start", "pair.grids_differ",

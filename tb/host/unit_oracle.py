@@ -24,6 +24,7 @@ class UnitOracle(OracleBackend):
         self.led = 7
         self.returned_at = None
         self.last_gap = "96"
+        self.master_rise = None
 
     @staticmethod
     def _refused(reply_hex):
@@ -72,6 +73,13 @@ class UnitOracle(OracleBackend):
         late = (capture - rising) % (2 * HALF) == HALF
         return int(late) ^ (self.setting(unit, fr.REG_START_DELAY) & 1)
 
+    def _master_interval_fs(self, holdoff):
+        """The master's next pulse of the same arm, timed from the one before."""
+        import cases
+        from unit_cases import master_interval, shot_samples
+        cycles = master_interval(shot_samples(cases.PLAY), self.setting(1, fr.REG_START_DELAY), holdoff)
+        return round(cycles * SAMPLE_NS * NS / (1.0 + self.settings["ref_ppm"] * 1e-6))
+
     def command(self, line):
         words = line.split()
         unit = 1
@@ -105,11 +113,16 @@ class UnitOracle(OracleBackend):
             return ["ok", str(self.now)]
         if op == "trigout":
             if len(words) > 1 and words[1] == "clear":
+                self.master_rise = None
                 return ["ok", str(self.now)]
             holdoff = self.setting(1, fr.REG_TRIG_HOLDOFF)
             led = self.now + 100 * NS
-            rise = led + holdoff * int(SAMPLE_NS * NS) - 15 * NS
-            rise -= rise % (2 * HALF)
+            if self.master_rise is None:
+                rise = led + holdoff * int(SAMPLE_NS * NS) - 15 * NS
+                rise -= rise % (2 * HALF)
+            else:
+                rise = self.master_rise + self._master_interval_fs(holdoff)
+            self.master_rise = rise
             fields = [rise, rise + 16 * 2 * HALF, led]
             for target in range(2, self.units + 1):
                 fields += [rise + SLAVE_OUT_FS, rise + SLAVE_OUT_FS + 16 * 2 * HALF, led - 1000 * NS]
@@ -117,7 +130,7 @@ class UnitOracle(OracleBackend):
                 key = "pll_lock_phase" if target == 1 else "pll2_lock_phase"
                 same = int(self.settings[key]) == int(self.settings["pll_lock_phase"])
                 self.late[target] = int(same)
-            self.now = max(fields[1::3]) + 8 * NS
+            self.now = max(self.now, max(fields[1::3]) + 8 * NS)
             return ["ok", str(self.now)] + [str(value) for value in fields]
         if op == "pins":
             reply = super().command(line)
