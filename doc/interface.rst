@@ -432,7 +432,7 @@ Shell registers
    * - ``0x0000B``
      - ``TRIG_HOLDOFF``
      - RW
-     - master only, cycles from ready to trigger-out pulse
+     - master only, the ``trig_out`` register rises ``TRIG_HOLDOFF`` + 3 cycles after the unit becomes armed, and the pin one cycle later (specification, Trigger spacing)
    * - ``0x0000C``
      - ``FB_PULSES``
      - RO
