@@ -45,7 +45,7 @@ if ! "$PYTHON" tb/release/icarus_src.py --out "$OUT/src" --list "$OUT/files.txt"
   exit 1
 fi
 cat "$OUT/rewrites.txt"
-PRIMS=$(ls tb/prims/*.v | grep -v EHXPLLL)
+PRIMS="$(ls tb/prims/*.v | grep -v EHXPLLL) tb/prims/spi_nor.sv"
 
 # BUILD
 if ! iverilog -g2012 "${DEFINES[@]}" -o "$OUT/tb.vvp" -s tb_fourstate -I rtl/common $PRIMS $(cat "$OUT/files.txt") \

@@ -39,6 +39,12 @@ module tb_fourstate;
   wire         loop_en;
   wire [2:0]   loop_sel;
   wire [2:0]   status_led;
+  wire         flash_cs_n;
+  wire         flash_mosi;
+  wire         flash_miso;
+  wire         flash_wp_n;
+  wire         flash_hold_n;
+  tri1         reload_n;
 
 `ifdef VARIANT_B
   awg_top #(.VARIANT("B")) dut (
@@ -47,7 +53,15 @@ module tb_fourstate;
 `endif
     .clk_25m, .ref_10m, .dac_data, .dac_clk, .adc_a_data, .adc_b_data, .adc_or, .adc_enc,
     .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
-    .mdc, .mdio, .phy_rst_n, .trig_in, .trig_out, .marker, .loop_en, .loop_sel, .status_led
+    .mdc, .mdio, .phy_rst_n, .trig_in, .trig_out, .marker, .loop_en, .loop_sel, .status_led,
+    .flash_cs_n, .flash_mosi, .flash_miso, .flash_wp_n, .flash_hold_n, .reload_n
+  );
+
+  // CONFIGURATION FLASH
+  // An erased flash, so the load ends on the defaults.
+  spi_nor_model u_flash (
+    .cs_n(flash_cs_n), .sck(dut.u_usrmclk.mclk_pin), .mosi(flash_mosi), .miso(flash_miso),
+    .wp_n(flash_wp_n), .hold_n(flash_hold_n)
   );
 
   // CLOCKS
@@ -103,7 +117,7 @@ module tb_fourstate;
   // CONTROL OUTPUTS
   // mdio is judged on its enable side: the driver enable must be known, and
   // the pin must carry a known level while driven and Z while released.
-  localparam integer OUTPUTS = 14;
+  localparam integer OUTPUTS = 19;
   localparam integer PHASES  = 5;     // power-on, then one reset of each domain
   integer unknown_count [0:PHASES*OUTPUTS-1];
   real    unknown_first [0:PHASES*OUTPUTS-1];
@@ -127,7 +141,12 @@ module tb_fourstate;
       10: output_name = "marker";
       11: output_name = "loop_en";
       12: output_name = "loop_sel";
-      default: output_name = "status_led";
+      13: output_name = "status_led";
+      14: output_name = "flash_cs_n";
+      15: output_name = "flash_mosi";
+      16: output_name = "flash_wp_n";
+      17: output_name = "flash_hold_n";
+      default: output_name = "reload_n";
     endcase
   endfunction
 
@@ -181,6 +200,11 @@ module tb_fourstate;
         note_output(phase, 11, known(loop_en));
         note_output(phase, 12, known(loop_sel));
         note_output(phase, 13, known(status_led));
+        note_output(phase, 14, known(flash_cs_n));
+        note_output(phase, 15, known(flash_mosi));
+        note_output(phase, 16, known(flash_wp_n));
+        note_output(phase, 17, known(flash_hold_n));
+        note_output(phase, 18, known(reload_n));
         samples_taken[phase] = samples_taken[phase] + 1;
         if (released !== 4'b1111 && !reentered) begin
           reentered = 1'b1;
