@@ -143,17 +143,23 @@ release-%: synth lock
 	exit $$status
 
 # CI PLACE, ROUTE AND PACK
-# Both variants are placed, routed and packed in every CI run, side by side after one synthesis
-# whose stages run in parallel. A setup miss of a clock in KNOWN_TIMING_MISS is reported as
-# such, every other fault fails.
+# Both variants are placed, routed and packed in every CI run after one synthesis whose stages
+# run in parallel. Variant A is the release's reference run, and variant B is placed under the
+# shell lock taken from it, as in the release, because an unlocked B places the shell anew and
+# its clk_sample margin then depends on that placement alone. A setup miss of a clock in
+# KNOWN_TIMING_MISS is reported as such, every other fault fails.
+CI_LOCK = $(FLOW_DIR)/ci_shell_lock.json
+
 ci-pack:
 	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory -j3 synth
-	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory -j2 $(addprefix ci-pnr-,$(VARIANTS))
+	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory ci-pnr-A
+	$(PYTHON) scripts/lock_shell.py $(FLOW_DIR)/ci_A/routed.json -o $(CI_LOCK)
+	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory ci-pnr-B CI_RUN_LOCK=$(CI_LOCK)
 
 # The run folder is emptied first, so the report never reads the log of an earlier run.
 ci-pnr-%:
 	rm -rf $(FLOW_DIR)/ci_$*
-	-$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory pnr VARIANT=$* SEED=1 LOCK= PNR_DEPS= PNR_RUN=$(FLOW_DIR)/ci_$*
+	-$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory pnr VARIANT=$* SEED=1 LOCK=$(CI_RUN_LOCK) PNR_DEPS= PNR_RUN=$(FLOW_DIR)/ci_$*
 	$(PYTHON) scripts/pnr_report.py $(FLOW_DIR)/ci_$* --known-miss=$(KNOWN_TIMING_MISS)
 	$(PYTHON) scripts/crossings.py $(FLOW_DIR)/ci_$* --out $(FLOW_DIR)/ci_$*/crossings
 	$(ECPPACK) --compress $(FLOW_DIR)/ci_$*/awg.config $(FLOW_DIR)/ci_$*/awg.bit

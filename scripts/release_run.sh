@@ -20,6 +20,25 @@ step() {
   echo "$? $(( $(date +%s) - start ))" > "$out/$name.status"
 }
 
+# LONG RUNS
+# The full-slot update makes them the longest step, and they need no full-size run, so they
+# start first and run beside all three phases.
+long_runs=()
+if [[ " $phases " == *" 2 "* ]]; then
+  step long-A 10 bash tb/top/run.sh --variant A --long --no-compare --out "$out/long_A" &
+  long_runs+=($!)
+  step long-B 10 bash tb/top/run.sh --variant B --long --no-compare --out "$out/long_B" &
+  long_runs+=($!)
+fi
+
+# Each phase waits for its own steps only.
+wait_phase() {
+  local pid
+  for pid in $(jobs -p); do
+    [[ " ${long_runs[*]} " == *" $pid "* ]] || wait "$pid"
+  done
+}
+
 # LOCK, BESIDE THE CHECKS THAT NEED NO FULL-SIZE RUN
 if [[ " $phases " == *" 1 "* ]]; then
   step lock 0 make lock &
@@ -30,16 +49,14 @@ if [[ " $phases " == *" 1 "* ]]; then
   step model 10 make model &
   step fourstate 10 make fourstate &
   step ooc-shell 10 env OUT="$out/ooc_shell" SEEDS="1 2 3" bash flow/ooc_shell.sh &
-  wait
+  wait_phase
 fi
 
-# LOCKED RUNS, BESIDE THE LONG RUNS AND THE REGIONS OUT OF CONTEXT
+# LOCKED RUNS, BESIDE THE REGIONS OUT OF CONTEXT
 if [[ " $phases " == *" 2 "* ]]; then
   step release 0 make -j8 release SEEDS="1 2 3 4" &
-  step long-A 10 bash tb/top/run.sh --variant A --long --no-compare --out "$out/long_A" &
-  step long-B 10 bash tb/top/run.sh --variant B --long --no-compare --out "$out/long_B" &
   step ooc-regions 10 env OUT="$out/ooc_regions" SEEDS="1 2 3" bash flow/ooc_region.sh &
-  wait
+  wait_phase
 fi
 
 # CHECKS OF THE LOCKED RUNS AND OF THE NETLISTS
@@ -52,8 +69,9 @@ if [[ " $phases " == *" 3 "* ]]; then
   step rates 5 make rates &
   step flash 5 bash -c 'make flash VARIANT=A SEED=1 MAC=02:41:57:00:01:07 IP=192.0.2.61 TRIG_CTRL=4 SEQUENCE=1 &&
     make flash VARIANT=B SEED=1 MAC=02:41:57:00:01:08 IP=192.0.2.62 PORT=16728 START_DELAY=3 SEQUENCE=7' &
-  wait
+  wait_phase
 fi
+wait
 
 # SUMMARY
 for status in "$out"/*.status; do
