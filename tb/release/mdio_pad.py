@@ -8,7 +8,7 @@ CONSTANT = re.compile(r"^\d*'[bh][01xz]+$|^1'b[01]$")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check that the MDIO pad of a netlist keeps a live output enable.")
+    parser = argparse.ArgumentParser(description="Check that the MDIO and reload_n pads of a netlist keep a live output enable.")
     parser.add_argument("netlist")
     args = parser.parse_args()
 
@@ -20,34 +20,38 @@ def main():
         print("FAIL a generic tristate buffer is left on %s with enable %s, the BB model was synthesized"
               % (pins.get("Y", "?"), pins.get("E", "?")))
         return 1
-    if len(pads) != 1:
-        print("FAIL %d TRELLIS_IO cells in %s, expected the MDIO pad alone" % (len(pads), args.netlist))
+    names = {"mdio": "MDIO", "reload_n": "reload_n"}
+    found = {}
+    for parameters, name, body in pads:
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        found[pins.get("B", "")] = (parameters, name, pins)
+    if len(pads) != len(names) or set(found) != set(names):
+        print("FAIL %d TRELLIS_IO cells in %s on %s, expected the MDIO and reload_n pads alone"
+              % (len(pads), args.netlist, ", ".join(sorted(found)) or "no pin"))
         return 1
-    parameters, name, body = pads[0]
-    pins = {pin: net.strip() for pin, net in PIN.findall(body)}
-    print("MDIO pad %s: %s" % (name, ", ".join("%s=%s" % item for item in sorted(pins.items()))))
 
     problems = []
-    if '.DIR("BIDIR")' not in parameters:
-        problems.append("DIR is not BIDIR")
-    if pins.get("B") != "mdio":
-        problems.append("B is not on the mdio pin")
+    for pin, label in names.items():
+        parameters, name, pins = found[pin]
+        print("%s pad %s: %s" % (label, name, ", ".join("%s=%s" % item for item in sorted(pins.items()))))
+        if '.DIR("BIDIR")' not in parameters:
+            problems.append("%s pad: DIR is not BIDIR" % label)
 
-    # The enable must come from logic. A constant, directly or through one
-    # assignment, is the folded enable of the cells_sim.v model of BB.
-    enable = pins.get("T", "")
-    driver = re.search(r"^\s*assign\s+%s\s*=\s*([^;]+);" % re.escape(enable), text, re.M) if enable else None
-    if not enable:
-        problems.append("T is not connected")
-    elif CONSTANT.match(enable):
-        problems.append("T is tied to the constant %s" % enable)
-    elif driver and CONSTANT.match(driver.group(1).strip()):
-        problems.append("T is driven by the constant %s" % driver.group(1).strip())
+        # The enable must come from logic. A constant, directly or through one
+        # assignment, is the folded enable of the cells_sim.v model of BB.
+        enable = pins.get("T", "")
+        driver = re.search(r"^\s*assign\s+%s\s*=\s*([^;]+);" % re.escape(enable), text, re.M) if enable else None
+        if not enable:
+            problems.append("%s pad: T is not connected" % label)
+        elif CONSTANT.match(enable):
+            problems.append("%s pad: T is tied to the constant %s" % (label, enable))
+        elif driver and CONSTANT.match(driver.group(1).strip()):
+            problems.append("%s pad: T is driven by the constant %s" % (label, driver.group(1).strip()))
+        elif not problems:
+            print("PASS %s pad keeps its output enable (T from %s)" % (label, enable))
 
     for problem in problems:
-        print("FAIL MDIO pad: %s" % problem)
-    if not problems:
-        print("PASS MDIO pad keeps its output enable (T from %s)" % enable)
+        print("FAIL %s" % problem)
     return 1 if problems else 0
 
 

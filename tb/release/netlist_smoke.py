@@ -18,7 +18,7 @@ CHECKS = ["session.power_on", "bringup.reference", "smoke.connect", "smoke.mdio"
           "smoke.shot.latency_figure", "drift.clocks", "host.executed"]
 
 REG_MDIO_CMD, REG_MDIO_STATUS = 0xF0005, 0xF0006
-MDIO_READ = (1 << 26) | (1 << 21) | (2 << 16)     # PHY 1, register 2, write data field 0
+MDIO_READ = (1 << 26) | (2 << 21) | (2 << 16)     # PHY 2, where the testbench has none, register 2
 
 
 def smoke_path():
@@ -40,7 +40,7 @@ def planted_copy(folder):
 
 
 def mdio_read(h):
-    """One read frame with no PHY on the line. The pull-up must give 0xFFFF with the
+    """One read frame to an address with no PHY on the line. The pull-up must give 0xFFFF with the
     turnaround bit unanswered. A pad whose enable is stuck on drives the write data
     field (zero) and the low turnaround bit instead, which reads as 0x20000."""
     h.write(REG_MDIO_CMD, MDIO_READ, check="smoke.mdio")

@@ -84,7 +84,7 @@ fi
 [[ -s $NETLIST ]] || fail "no netlist at $NETLIST"
 
 # MDIO PAD
-"$PYTHON" tb/release/mdio_pad.py "$NETLIST" || fail "MDIO pad"
+"$PYTHON" tb/release/mdio_pad.py "$NETLIST" || fail "MDIO and reload_n pads"
 
 # CELL MODELS
 # yosys models the logic cells. DP16KD is only a black box in its ECP5 library
@@ -92,7 +92,7 @@ fi
 # come from tb/prims.
 "$PYTHON" tb/release/netlist_bram.py tb/prims/DP16KD.v "$OUT/DP16KD.v" "$NETLIST" || fail "block RAM model"
 PRIMS=(tb/prims/EHXPLLL.v tb/prims/DCSC.v tb/prims/DELAYF.v tb/prims/IDDRX1F.v tb/prims/ODDRX1F.v
-       tb/prims/MULT18X18D.v "$OUT/DP16KD.v" tb/release/TRELLIS_IO_BIDIR.v)
+       tb/prims/MULT18X18D.v tb/prims/USRMCLK.v "$OUT/DP16KD.v" tb/release/TRELLIS_IO_BIDIR.v)
 
 # The models leave out some parameters of the multiplier and block RAM, which
 # are removed from a copy of the netlist after each is found at its default.
@@ -102,8 +102,8 @@ SIM_NETLIST=$OUT/awg_top_${VARIANT}_sim.v
   || { cat "$OUT/dropped.txt"; fail "a parameter the models leave out is not at its default"; }
 
 # Verilator refuses the yosys TRELLIS_IO model, which compares T with Z, as a
-# tristate at the top level. The MDIO pad of the copy gets a plain model instead.
-[[ $(grep -c '^  TRELLIS_IO #($' "$SIM_NETLIST") == 1 ]] || fail "expected one TRELLIS_IO in $SIM_NETLIST"
+# tristate at the top level. The MDIO and reload_n pads of the copy get a plain model instead.
+[[ $(grep -c '^  TRELLIS_IO #($' "$SIM_NETLIST") == 2 ]] || fail "expected two TRELLIS_IO in $SIM_NETLIST"
 sed -i 's/^  TRELLIS_IO #($/  TRELLIS_IO_BIDIR #(/' "$SIM_NETLIST"
 
 "$PYTHON" tb/release/cell_models.py "$SIM_NETLIST" --yosys "$LIB/common_sim.vh" "$LIB/ccu2c_sim.vh" \
@@ -124,7 +124,7 @@ else
   started=$(date +%s)
   timeout "${BUILD_LIMIT_S:-5400}" verilator --binary --timing -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
     -Wno-ZERODLY -Wno-SPECIFYIGN --top-module tb_top -I"$LIB" -Mdir "$OUT/obj" -j "${BUILD_JOBS:-2}" \
-    "$LIB/common_sim.vh" "$LIB/ccu2c_sim.vh" "$SIMCELLS" "${PRIMS[@]}" "$SIM_NETLIST" "$OUT/tb_top_netlist.sv" \
+    "$LIB/common_sim.vh" "$LIB/ccu2c_sim.vh" "$SIMCELLS" "${PRIMS[@]}" tb/prims/spi_nor.sv "$SIM_NETLIST" "$OUT/tb_top_netlist.sv" \
     > "$OUT/build.log" 2>&1 || { grep -E '%Error' "$OUT/build.log" | head -20; fail "netlist simulator build, see $OUT/build.log"; }
   echo "simulator build $(( $(date +%s) - started )) s"
 fi

@@ -34,7 +34,9 @@ def main():
         if count != 1:
             print("FAIL %s: %d matches of %r, expected one" % (args.source, count, pattern.pattern[:60]))
             return 1
-    if not args.rtl and re.search(r"\bdut\.", text):
+    # The flash clock has no pin, so the reference to the USRMCLK model stays. The
+    # netlist keeps that instance under its own name.
+    if not args.rtl and re.search(r"\bdut\.(?!u_usrmclk\.mclk_pin\b)", text):
         print("FAIL %s: a hierarchical reference into the design is left" % args.source)
         return 1
     pathlib.Path(args.target).write_text(text)
