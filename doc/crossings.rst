@@ -404,7 +404,7 @@ A negative figure means that the stored word reaches its capture register before
 Held registers
 ~~~~~~~~~~~~~~
 
-The flash load adds six held registers and one two-flop synchronizer, ``u_busy_sync``, which brings the sequencer's busy flag (``busy_q``, arming, armed, playing or calibrating) from ``clk_sample`` into ``clk_ctrl`` for the reload refusal. The figures below come from the CI runs ``ci_A`` and ``ci_B`` (seed 1, no shell lock) of the RTL of commit f176ab4, the first with the flash controller, which have 44 crossings, all synchronized. ``u_busy_sync`` leaves 18.419 ns (A) and 18.635 ns (B) for resolution.
+The flash load adds six held registers and one two-flop synchronizer, ``u_busy_sync``, which brings the sequencer's busy flag (``busy_q``, arming, armed, playing or calibrating) from ``clk_sample`` into ``clk_ctrl`` for the reload refusal. The figures below come from the CI runs ``ci_A`` and ``ci_B`` (seed 1, no shell lock) of the RTL of commit f176ab4, the first with the flash controller, which have 44 crossings, all synchronized. The locked release runs of e93c6b6 have 45 in all eight runs, all synchronized, because the loopback unit's reset synchronizer is now kept apart from ``rst_sample``. Their worst held-register difference is 2.253 ns (A-1) against 8 ns, the worst held-data difference 2.972 ns and the worst Gray-pointer skew 0.696 ns. ``u_busy_sync`` leaves 18.419 ns (A) and 18.635 ns (B) for resolution.
 
 .. list-table::
    :header-rows: 1

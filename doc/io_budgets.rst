@@ -3,7 +3,7 @@ I/O timing budgets
 
 Every fast pin of the AWG has its register in the I/O cell (``doc/pins.rst``, I/O cells), so the FPGA's share of each external budget is set by the pad buffers, the I/O cell and the clock tree, and not by placement. This note gives one budget per external interface. The FPGA figures come from the routed results of a run, and the part and board figures are assumptions, each with its basis in the table at the end.
 
-The tables below are from the release runs of commit 99addd1, ``A-1`` (variant A, seed 1) and ``B-1`` (variant B, seed 1), both locked. The I/O cells, PLLs and clock routing belong to the locked shell, so the seed changes only the fabric-driven pins. The tables between the ``begin`` and ``end`` comments are generated and are rewritten in place by::
+The tables below are from the release runs of commit 99addd1, ``A-1`` (variant A, seed 1) and ``B-1`` (variant B, seed 1), both locked. The release runs of e93c6b6 give the same figures for every interface but the flash port, whose table comes from them. The I/O cells, PLLs and clock routing belong to the locked shell, so the seed changes only the fabric-driven pins. The tables between the ``begin`` and ``end`` comments are generated and are rewritten in place by::
 
     python3 scripts/io_timing.py build/pnr/A-1 build/pnr/B-1 --update doc/io_budgets.rst
 
@@ -953,9 +953,9 @@ The flash port runs in ``clk_ctrl`` from fabric flip-flops of ``awg_flash_spi``,
 
 MCLK has no pad cell. The flip-flop drives the ``PADDO`` input of ``USRMCLK`` (nextpnr's name for ``USRMCLKI``), and the SDF ends there. Neither nextpnr nor Trellis gives the delay from ``USRMCLK`` to the MCLK pin, so it is assumed at 1 to 8 ns. The tightest margins say how much it may be instead. The MOSI hold margin of 8.805 ns (B) allows up to 16.8 ns, and the MISO setup margin of 14.370 ns allows up to 22.4 ns. A slower part moves the same margins, and the self-test shows that an output valid time of 30 ns makes the MISO setup negative.
 
-These figures come from the CI runs ``ci_A`` and ``ci_B`` (seed 1, no shell lock) of the RTL of commit f176ab4, the first with the flash controller, because the release runs above predate it. The flash budget is rewritten on its own with::
+These figures come from the locked release runs ``A-1`` and ``B-1`` of commit e93c6b6, the first release with the flash controller. The flash budget is rewritten on its own with::
 
-    python3 scripts/io_timing.py build/flow/ci_A build/flow/ci_B --update doc/io_budgets.rst --blocks flash,assumed
+    python3 scripts/io_timing.py build/pnr/A-1 build/pnr/B-1 --update doc/io_budgets.rst --blocks flash,assumed
 
 .. begin flash
 
@@ -963,40 +963,40 @@ These figures come from the CI runs ``ci_A`` and ``ci_B`` (seed 1, no shell lock
    :header-rows: 1
 
    * - Figure (ns)
-     - ci_A
-     - ci_B
+     - A-1
+     - B-1
      - Source
    * - clk_ctrl flip-flop to USRMCLK input, min
-     - 2.437
-     - 4.184
+     - 4.498
+     - 4.815
      - SDF and Trellis
    * - clk_ctrl flip-flop to USRMCLK input, max
-     - 3.006
-     - 5.146
+     - 5.476
+     - 5.893
      - SDF and Trellis
    * - clk_ctrl flip-flop to flash_mosi pad, min
-     - 4.584
-     - 5.351
+     - 6.143
+     - 5.606
      - SDF and Trellis
    * - clk_ctrl flip-flop to flash_mosi pad, max
-     - 5.743
-     - 6.654
+     - 7.642
+     - 6.935
      - SDF and Trellis
    * - clk_ctrl flip-flop to flash_cs_n pad, min
-     - 4.338
-     - 5.195
+     - 5.928
+     - 5.888
      - SDF and Trellis
    * - clk_ctrl flip-flop to flash_cs_n pad, max
-     - 5.439
-     - 6.491
+     - 7.375
+     - 7.326
      - SDF and Trellis
    * - flash_miso pad to capture flip-flop, min
-     - 3.666
-     - 3.869
+     - 3.922
+     - 3.922
      - SDF and Trellis
    * - flash_miso pad to capture flip-flop, max
-     - 4.368
-     - 4.584
+     - 4.650
+     - 4.650
      - SDF and Trellis
    * - capture flip-flop setup
      - 0.000
@@ -1011,36 +1011,36 @@ These figures come from the CI runs ``ci_A`` and ``ci_B`` (seed 1, no shell lock
      - 20.000
      - RTL and clocks
    * - MOSI setup at the flash, 1 cycle
-     - 20.000 + 3.537 - 5.743 - 0.400 - 0.100 - 2.000 = 15.294
-     - 20.000 + 5.284 - 6.654 - 0.400 - 0.100 - 2.000 = 16.130
+     - 20.000 + 5.598 - 7.642 - 0.400 - 0.100 - 2.000 = 15.456
+     - 20.000 + 5.915 - 6.935 - 0.400 - 0.100 - 2.000 = 16.480
      - margin
    * - MOSI hold at the flash, 1 cycle
-     - 20.000 + 4.584 + 0.100 - 11.406 - 0.100 - 3.000 = 10.178
-     - 20.000 + 5.351 + 0.100 - 13.546 - 0.100 - 3.000 = 8.805
+     - 20.000 + 6.143 + 0.100 - 13.876 - 0.100 - 3.000 = 9.267
+     - 20.000 + 5.606 + 0.100 - 14.293 - 0.100 - 3.000 = 8.313
      - margin
    * - chip select setup to the first MCLK rise, 1 cycle
-     - 20.000 + 3.537 - 5.439 - 0.400 - 0.100 - 5.000 = 12.598
-     - 20.000 + 5.284 - 6.491 - 0.400 - 0.100 - 5.000 = 13.293
+     - 20.000 + 5.598 - 7.375 - 0.400 - 0.100 - 5.000 = 12.723
+     - 20.000 + 5.915 - 7.326 - 0.400 - 0.100 - 5.000 = 13.089
      - margin
    * - chip select hold after the last MCLK rise, 2 cycles
-     - 40.000 + 4.338 + 0.100 - 11.406 - 0.100 - 5.000 = 27.932
-     - 40.000 + 5.195 + 0.100 - 13.546 - 0.100 - 5.000 = 26.649
+     - 40.000 + 5.928 + 0.100 - 13.876 - 0.100 - 5.000 = 27.052
+     - 40.000 + 5.888 + 0.100 - 14.293 - 0.100 - 5.000 = 26.595
      - margin
    * - chip select high between transfers, 4 cycles
-     - 80.000 - 1.101 - 50.000 = 28.899
-     - 80.000 - 1.296 - 50.000 = 28.704
+     - 80.000 - 1.447 - 50.000 = 28.553
+     - 80.000 - 1.438 - 50.000 = 28.562
      - margin
    * - MCLK below the read clock limit (MHz)
      - 50.000 - 25.000 = 25.000
      - 50.000 - 25.000 = 25.000
      - margin
    * - MISO setup, taken 2 cycles after MCLK fell
-     - 40.000 - 11.406 - 7.000 - 0.400 - 4.368 - 0.000 - 0.100 = 16.726
-     - 40.000 - 13.546 - 7.000 - 0.400 - 4.584 - 0.000 - 0.100 = 14.370
+     - 40.000 - 13.876 - 7.000 - 0.400 - 4.650 - 0.000 - 0.100 = 13.974
+     - 40.000 - 14.293 - 7.000 - 0.400 - 4.650 - 0.000 - 0.100 = 13.557
      - margin
    * - MISO hold, next MCLK fall on the capture edge
-     - 3.537 + 0.000 + 0.100 + 3.666 - 0.268 - 0.100 = 6.935
-     - 5.284 + 0.000 + 0.100 + 3.869 - 0.268 - 0.100 = 8.885
+     - 5.598 + 0.000 + 0.100 + 3.922 - 0.268 - 0.100 = 9.252
+     - 5.915 + 0.000 + 0.100 + 3.922 - 0.268 - 0.100 = 9.569
      - margin
 
 .. end flash

@@ -607,7 +607,7 @@ Derived sizes and margins
 Resources
 ~~~~~~~~~
 
-The unit estimates (LUTs, EBR and MULT18 each) are 3,400, 11 and 11 per variant A channel, 6,800, 22 and 22 per variant B pair, and 17,300, 34 and 16 for the shell, of which 7,000, 20 and 16 are the loopback correlator and calibration. A variant A lane needs 11 MULT18 and 11 EBR, and a variant B pair 27 MULT18 and 19 EBR (see Channel datapaths). The placed figures below are nextpnr's counts per side from the locked runs of release 2.0 recorded in ``runs/release_99addd1`` (``scripts/pnr_report.py``).
+The unit estimates (LUTs, EBR and MULT18 each) are 3,400, 11 and 11 per variant A channel, 6,800, 22 and 22 per variant B pair, and 17,300, 34 and 16 for the shell, of which 7,000, 20 and 16 are the loopback correlator and calibration. A variant A lane needs 11 MULT18 and 11 EBR, and a variant B pair 27 MULT18 and 19 EBR (see Channel datapaths). The placed figures below are nextpnr's counts per side from the locked runs of release 3.0 recorded in ``runs/release_e93c6b6`` (``scripts/pnr_report.py``).
 
 .. list-table::
    :header-rows: 1
@@ -615,11 +615,11 @@ The unit estimates (LUTs, EBR and MULT18 each) are 3,400, 11 and 11 per variant 
    * - Side
      - Available (LUT4, EBR, MULT18)
      - Estimate
-     - Placed at 99addd1
+     - Placed at e93c6b6
    * - shell rectangle
      - 23,328, 72, 24
      - 17,300, 34, 16
-     - 12,843 LUT4, 11,007 FF, 14 EBR, 7 MULT18
+     - 14,431 LUT4, 11,935 FF, 15 EBR, 7 MULT18
    * - region A
      - 60,312, 136, 132
      - 27,200, 88, 88
@@ -632,10 +632,10 @@ The unit estimates (LUTs, EBR and MULT18 each) are 3,400, 11 and 11 per variant 
 
 The margins follow.
 
-- Shell. 12,843 LUT4 of 23,328 (55%) at 99addd1, 14 EBR of 72 and 7 MULT18 of 24. The feedback line and the wider program memory take the two EBR added in release 2.0. The loopback unit takes about 6,500 LUT4, 7 EBR and 7 MULT18 against its estimate of 7,000, 20 and 16, because the receiver shares one multiplier between the taps of each filter and the correlator's products, and the engine's arithmetic is sequential.
-- Region A. 88 MULT18 of 132 (67%) and 88 EBR of 136 (65%). At 99addd1 the region took 20,654 LUT4 of 60,312 (34%), about 2,580 LUT4 a lane against the estimate of 3,400, and 2,736 of its flip-flops padded the lanes to ``LAT_REGION``.
-- Region B. 108 MULT18 of 132 (82%) and 76 EBR of 136. At 99addd1 the region took 19,975 LUT4 (33%), about 5,000 LUT4 a pair against the estimate of 6,800. The multiplier count is the tightest margin of the design, 24 spare in the region and 17 in the shell rectangle.
-- Whole image. Variant A uses 95 of 156 MULT18 and variant B 115, each the region's count and the shell's 7. At 99addd1 variant A placed 102 of 208 EBR and variant B 90.
+- Shell. 14,431 LUT4 of 23,328 (62%) at e93c6b6, 15 EBR of 72 and 7 MULT18 of 24. The feedback line and the wider program memory take the two EBR added in release 2.0, and the flash controller's page buffer the one added in release 3.0, with about 960 LUT4 for the controller and 300 more for the identity registers and their compares in the host port. The loopback unit takes about 6,500 LUT4, 7 EBR and 7 MULT18 against its estimate of 7,000, 20 and 16, because the receiver shares one multiplier between the taps of each filter and the correlator's products, and the engine's arithmetic is sequential.
+- Region A. 88 MULT18 of 132 (67%) and 88 EBR of 136 (65%). At e93c6b6, as at 99addd1, the region took 20,654 LUT4 of 60,312 (34%), about 2,580 LUT4 a lane against the estimate of 3,400, and 2,736 of its flip-flops padded the lanes to ``LAT_REGION``.
+- Region B. 108 MULT18 of 132 (82%) and 76 EBR of 136. At e93c6b6, as at 99addd1, the region took 19,975 LUT4 (33%), about 5,000 LUT4 a pair against the estimate of 6,800. The multiplier count is the tightest margin of the design, 24 spare in the region and 17 in the shell rectangle.
+- Whole image. Variant A uses 95 of 156 MULT18 and variant B 115, each the region's count and the shell's 7. At e93c6b6 variant A placed 103 of 208 EBR and variant B 91.
 
 Memory depths
 ~~~~~~~~~~~~~

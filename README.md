@@ -153,59 +153,64 @@ Every flow stage reruns when the content of its inputs, its command or the tool 
 
 ## Status
 
-Release 2.0 is commit 99addd1. Every release check ran from one clean checkout of that commit with an empty `build/` (`make release-run`), and CI from a clean clone of the same commit. Everything is recorded in `runs/release_99addd1/`, and the lock of 5cb4cc4, which has the same RTL but not the lock fix of `flow/apply_lock.py` and stops in routing variant B, in `runs/pnr_B_5cb4cc4/`. The later commits add records and documents.
+Release 3.0 is commit e93c6b6. Every release check ran from one clean checkout of that commit with an empty `build/` (`make release-run`), and is recorded in `runs/release_e93c6b6/`, with the two trial locks before it in `runs/pnr_AB_453e918/`. The netlist smoke test of that run stopped on its own pad count, which expected the MDIO pad alone, so it was fixed in 5abf9d4 and run again there. The later commits add that fix, records and documents, and CI ran from a clean clone of the last of them.
 
 ### Met
 
 | Item | Figure | Source |
 | --- | --- | --- |
-| Every clock met on the full device, both variants, all four seeds under one shell lock, hold included | `clk_sample` 144.15 MHz in the reference run; locked A 144.13, 143.76, 144.22, 144.49 MHz and locked B 147.15, 143.53, 144.22, 139.82 MHz on seeds 1 to 4 against 125; `clk_tx` 177.87 to 180.93, `rgmii_rxc` 185.36 to 197.04 against 125; `clk_ctrl` 83.28 to 87.14 against 50; worst hold slack +0.228 ns; worst path of every clock in each run's report | `make lock`, `make release`, `runs/release_99addd1/` |
-| One shell lock for both variants | all 23,992 shell cells on their locked BELs in the eight locked runs | `scripts/compare_bels.py` |
-| Bitstreams | both variants pack on every seed (`ecppack --compress`) | `make release` |
-| Utilization, full device | A 33,501 LUT4, 32,415 FF, 102 EBR, 95 MULT18; B 32,822 LUT4, 28,933 FF, 90 EBR, 115 MULT18; shell 12,843 LUT4, 11,007 FF, 14 EBR, 7 MULT18 | `runs/release_99addd1/` |
-| Clock crossings listed, synchronized and bounded in routed delays | 37 crossings in every locked run (two-flop, Gray pointer, held data, reset synchronizer, clock select), all synchronized; worst Gray-pointer skew 0.709 ns (B-3) and worst held-data difference 2.424 ns (A-1) against bounds of 8 ns or more; planted bypass (F8) caught | `make crossings`, `doc/crossings.rst` |
-| I/O timing budget of every external interface | every chosen setup has a positive margin on A-1 and B-1 (RGMII receive setup 0.914 ns, hold 0.652 ns; transmit 0.843 ns; DAC setup 0.466 ns; ADC setup 4.044 ns; trigger between two units 1.200 ns with 94 DELAYF taps); feedback symbols keep 9.578 ns after two repeats on the reference and 4.810 ns with the source off it; MDIO released by the pad; assumed part figures marked | `make io-timing`, `doc/io_budgets.rst` |
-| Feedback branches at the pins, both variants | 272 checks per variant in `fb_branches`, `fb_cuts` and `fb_ring`: both bits landing on the next step at the latency of release 1.0, symbols on the first and last cycle of a window and one cycle outside, timeouts, two symbols, loops, back-to-back 32-sample branch steps with phase continuity at every hop, a branch at step 0 at the earliest close and a cycle earlier, abort, `CMD` 4 and reference loss with a window open, glitches of 1 to 9 ns at every phase, a two-unit ring deciding alike at both window ends, a late arm, a slave reset in mid-symbol; feedback latency 91 + W cycles plus the slack as derived | `make sim` |
-| Other shell changes at the pins, both variants | ICMP echo up to 1,048 bytes (longer and bad checksums dropped and counted), burst over `CMD` refused `FORMAT`, `STATE` 5 while arming, calibrate and the switches held through the guard, calibration-valid cleared by a correction write, overrange failing a calibration with cause 2, `ID` version `0x20` (72 checks per variant) | `make sim` |
-| Model bit-exact to the RTL, variant A | every sample of every lane at the region ports (7,619 checks) and at the DAC pins, branch shots included | `make unit-lane`, `make sim` |
-| Model bit-exact to the RTL, variant B | every sample of every lane at the region ports (11 cases, every clamp point reached) and at the DAC pins, branch shots included | `make unit-pair`, `make sim` |
-| Loopback receiver and calibration engine bit-exact to the model | 15 receiver cases, 22 engine cases in both variants (overrange in and outside a measurement window among them) | `make unit-loop`, `make unit-cal` |
-| Shell unit testbench | 1,974 checks, 1,457 of them on the feedback logic (every symbol width from 1 to 20 cycles in both halves, start confirmation, delay line up to W 2,048, window ends, counters and saturation) | `make unit-shell` |
-| Top-level testbench at the pins, both variants | 3,993 checks passed, 0 failed (1,996 per variant and the latency comparison) | `make sim` in CI at 99addd1 |
-| Equal trigger-to-first-sample latency on every lane, in both lock phases and in both variants | 512 ns (64 cycles, 16 + `LAT_REGION`) from the capture instant, every one of 1,168 figures at 511.978 ns | `variants.latency_equal` in `make sim` |
-| Calibration at the pins on 20 drawn boards per variant | 20 of 20 boards pass every check in each variant (600 checks each); worst residual skew 0.0126 sample in both, worst phase 0.0057 degree (A) and 0.0071 degree (B) | `bash tb/top/run.sh --boards 20` |
-| Residual skew and phase after calibration, 1,000 boards per variant | 100% of boards within 1/32 sample and 0.2 degree on every lane; worst lane skew p95 0.0111 sample in both, phase p95 0.0049 (A) and 0.0059 (B) degree | `make mc` |
-| Carrier spurs over the grid | 364 points (13 carriers, 0 to -20 dBFS, both halves, both variants), worst 84.64 dBc against 80 | `make spurs` |
-| Rates at full length in Verilator | 256-word burst in 60.91 us (16.8 MB/s against about 15), full upload 12.19 ms (A) and 10.24 ms (B) against 13.7 and 11.5, bridge 199.8 ns a written word against about 230, a 1,024-step shot with a hop every 32 samples and a 1,010-step shot with loops and branches exact on every lane, the spur grid through the lane RTL identical to the model (85.03 and 84.64 dBc), calibration 3.36 ms against 3.29 ms of measurements plus engine work; 184 checks, 18 planted faults caught | `make rates`, `runs/rates/` |
-| Replay and session rules model-checked, configuration reload included | 3,419,904 states in 60 to 71 s on 3 threads, no error, 25 planted faults caught (six on the reload) | `make model` |
-| No unknown control output after reset, both variants (Icarus) | every control output known after power-on and after each domain's own reset | `make fourstate` |
-| Line coverage of the top-level testbench | 94.8% of the lines of `rtl/` with both variants merged (3,143 of 3,315), A 94.9%, B 94.5%, over the default runs of each variant including calibration at the pins; the new trigger logic 100%, the sequencer 96.9%, the host engine 97.5% and receiver 97.8%; uncovered lines listed by file with reasons | `make coverage`, `tb/release/README.rst` |
-| Netlist smoke test | 15 of 15 checks in each variant on its synthesized netlist, with the MDIO pad check | `make netlist-smoke` |
-| Long runs | soak, two units on one trigger line and the session-wrap replay, with every default run beside them (the two-unit feedback ring among them): 2,071 checks passed, 0 failed in each variant (75 in the three long runs) | `bash tb/top/run.sh --long` |
+| Every clock met on the full device, both variants, all four seeds under one shell lock, hold included | `clk_sample` 148.85 MHz in the reference run; locked A 140.13, 147.60, 149.08, 146.50 MHz and locked B 149.10, 141.62, 148.26, 148.17 MHz on seeds 1 to 4 against 125; `clk_tx` 171.00 to 181.55, `rgmii_rxc` 158.98 to 167.14 against 125; `clk_ctrl` 82.46 to 84.07 against 50; worst hold slack +0.228 ns; worst path of every clock in each run's report | `make lock`, `make release`, `runs/release_e93c6b6/` |
+| One shell lock for both variants | all 26,509 shell cells on their locked BELs in the eight locked runs | `scripts/compare_bels.py` |
+| Bitstreams and flash files | both variants pack on every seed (`ecppack --compress`); one unit's flash file per variant from seed 1 with two identities, primary and golden images with boot address 0, jump page to `0x280000`, record in copy 0, every frame CRC good, layout check passed and both records decoded | `make release`, `make flash`, `scripts/check_flash.py` |
+| Utilization, full device | A 35,090 LUT4, 33,343 FF, 103 EBR, 95 MULT18; B 34,411 LUT4, 29,861 FF, 91 EBR, 115 MULT18; shell 14,431 LUT4, 11,935 FF, 15 EBR, 7 MULT18 | `runs/release_e93c6b6/` |
+| Clock crossings listed, synchronized and bounded in routed delays | 45 crossings in every locked run (two-flop, Gray pointer, held data, the six held identity registers in `clk_rx` and `clk_tx`, reset synchronizers with the loopback unit's own, clock select), all synchronized; worst Gray-pointer skew 0.696 ns and worst held-data difference 2.972 ns against bounds of 8 ns or more; planted bypass (F8) caught | `make crossings`, `doc/crossings.rst` |
+| I/O timing budget of every external interface | every chosen setup has a positive margin on A-1 and B-1, the earlier interfaces as in release 2.0; the flash port MOSI setup 15.456 ns and hold 8.313 ns, MISO setup 13.557 ns and hold 9.252 ns at the worse run, with MISO taken a full flash clock after the launching edge; assumed part figures marked | `make io-timing`, `doc/io_budgets.rst` |
+| Configuration flash at the pins, both variants | eight flash runs on a behavioural SPI NOR model (every protocol error counted, zero in every run): power-on from valid, erased, corrupt, tied and newer-corrupt records with every stored setting read back, frames and ARP during the load, a crystal PLL unlock and `clk_ctrl` resets at eight points of the load, a new record taken at the next power-on, a record write cut in mid-program, refusals of the golden slot, the top sector and the settings sectors without the unlock, the page buffer at the first cycle of and after each lock, the program timeout at 5.25 ms with its cause, reload refused while armed, playing and calibrating and without the unlock, reload with its answer delivered, lost and through a `clk_ctrl` reset, then a new session | `make sim` |
+| Full primary slot update at full length | FLASHSLOT | `bash tb/top/run.sh --long` |
+| Reload against the replay rules at the pins | seven cases from the model's counterexamples, in both variants (answered, answer lost, session after a reset, late copy, refused, through a `clk_ctrl` reset, at sequence 0 after 65,535 requests) | `make sim`, `run.sh --long` |
+| Trigger compatibility | with `TRIG_CTRL` bit 2 clear, an 8 ns start pulse in either half fires at the latency of a 128 ns one and a branch window times out with a symbol 1 sent (`fb_off`, both variants, and `tb_shell`); with it set the release 2.0 feedback cases pass | `make sim`, `make unit-shell` |
+| Feedback branches at the pins, both variants | `fb_branches`, `fb_cuts`, `fb_ring` and `fb_margin`: both bits landing on the next step at the latency of release 1.0, window ends, timeouts, loops, back-to-back branch steps with phase continuity, glitches, a two-unit ring deciding alike at both window ends with its cables moving the symbols by up to 3.9 ns, a symbol cut by a reference loss in the slave | `make sim` |
+| Master pulse timing | the master's pulses of one arm lie exactly `L + W + TRIG_HOLDOFF + 89` cycles apart at `trig_out`, within 10 ps, for two holdoffs | `units_trigger` in `make sim` |
+| Model bit-exact to the RTL, both variants | every sample of every lane at the region ports and at the DAC pins, branch shots included | `make unit-lane`, `make unit-pair`, `make sim` |
+| Loopback receiver and calibration engine bit-exact to the model | 15 receiver cases, 22 engine cases in both variants | `make unit-loop`, `make unit-cal` |
+| Shell unit testbench | 2,080 checks, among them the feedback logic with the enable bit clear and set and an overrange sample of each ADC from 2 cycles before to 2 cycles after its clearing write | `make unit-shell` |
+| Top-level testbench at the pins, both variants | LONGCOUNTS | `bash tb/top/run.sh --long` in the release run |
+| Equal trigger-to-first-sample latency on every lane, in both lock phases and in both variants | 512 ns (64 cycles, 16 + `LAT_REGION`) from the capture instant | `variants.latency_equal` in `make sim` |
+| Calibration at the pins on 20 drawn boards per variant | 20 of 20 boards pass every check in each variant (620 checks each); worst residual skew 0.0126 sample in both, worst phase 0.0053 degree (A) and 0.0068 degree (B) | `bash tb/top/run.sh --boards 20` |
+| Residual skew and phase after calibration, 1,000 boards per variant | 100% of boards within 1/32 sample and 0.2 degree on every lane | `make mc` |
+| Carrier spurs over the grid | 364 points, worst 84.64 dBc against 80 | `make spurs` |
+| Rates at full length in Verilator | 256-word burst in 60.91 us (16.8 MB/s against about 15), full upload 12.19 ms (A) and 10.24 ms (B) against 13.7 and 11.5, bridge 199.8 ns a written word against about 230, calibration 3.36 ms, the spur grid through the lane RTL identical to the model; 192 checks, 18 planted faults caught | `make rates` |
+| Replay and session rules model-checked, reload included | 3,419,904 states, no error, 25 planted faults caught (six on the reload) | `make model` |
+| No unknown control output after reset, both variants (Icarus) | every control output, the flash pins and `reload_n` included, known after power-on and after each domain's own reset | `make fourstate` |
+| Line coverage of the top-level testbench | 95.6% of the lines of `rtl/` with both variants merged (3,516 of 3,677), A 95.7%, B 95.4%, over the default runs of each variant including calibration and the flash runs at the pins; the flash controller 93.2%, its SPI shifter 100%, `awg_mdio` 100%, the host engine 97.7%; uncovered lines listed by file with reasons | `make coverage`, `tb/release/README.rst` |
+| Netlist smoke test | 16 of 16 checks in each variant on its synthesized netlist, with the MDIO and `reload_n` pad checks (at 5abf9d4, see above) | `make netlist-smoke` |
 | Regions out of context | every unit meets 167 MHz on seeds 1 to 3: lane 215.19, 216.97, 212.49 MHz; pair 183.69, 188.11, 185.56; region A 185.19, 174.49, 183.76; region B 172.21, 169.03, 172.68 | `flow/ooc_region.sh` |
-| Planted faults | 8 active rows caught (seven RTL, among them the receiver, the engine, region B, the start confirmation and a synchronizer bypass caught by the crossing report, and one constraint); F2 and F9 are equivalent and listed | `make faults` |
-| Constraint check against pin and clock tables | 186 port bits on 188 pins, 9 clocks | `make check-constraints` |
-| CI from a clean clone with an empty HOME | 14 of 14 targets passed in 11 min at 99addd1 while the release run of the same commit used the other cores (`ci-pack` 11.1 min, unlocked seed 1: A 144.15 MHz and B 131.56 MHz on `clk_sample`; `faults` 9.1 min; `sim` 8.9 min) | `.ci/run` |
+| Planted faults | 8 active rows caught (seven RTL and one constraint); F2 and F9 are equivalent and listed | `make faults` |
+| Shell fault script | all 34 rows caught at e93c6b6 (the eighteen older rows, the eleven of release 2.0 and five for the feedback enable and the target fetch), one of them only by the RTL's own `host_claim` assertion | `tb/unit/shell/faults.sh` |
+| Constraint check against pin and clock tables | 192 port bits on 194 pins, the flash pins on the master SPI pins of bank 8, 9 clocks | `make check-constraints` |
+| CI from a clean clone with an empty HOME | CIFIG | `.ci/run` |
 
 ### Known issues
 
-- The shell out of context in its rectangle misses 167 MHz on `clk_sample` on all three seeds (154.99, 140.39, 157.46 MHz on seeds 1 to 3, against 133.82, 135.57, 138.39 MHz at 99addd1 and 143.45, 159.16, 144.49 MHz in release 1.0). The feedback logic, the ICMP path and the overrange bits of release 2.0 added about 1,070 LUT4 and 740 FF to the shell. The link clocks meet on every seed. Three rounds of changes were made for release 1.0 and a fourth for 2.0 (trigger edge to the delay-line read address, the branch choice fan-out, abort and cancel kept off the decision logic, the start logic's reset from a local flip-flop). The sequencer now loads the successor's step number and the target flag of its fetch ahead of the step, which took its state off the worst path. The worst paths now lie in the calibration engine (the leading-zero count of its arithmetic unit on seeds 2 and 3, eight logic cells each, and a compare of six cells on the tone settings on seed 1). The full device at 125 MHz met with the margins in the status table at 99addd1.
-- Out of context alone (`tb/unit/shell/ooc.sh`), the changed shell units meet 167 MHz on seeds 1 to 3 at 99addd1 except `awg_loop` on seed 1 (166.31 MHz, against 178.38 and 167.62 on seeds 2 and 3). Its worst path lies in the loopback receiver, which release 2.0 did not change.
-- The envelope group delay misses its bar. The eight-tap fractional delay filters meet the phase-delay bar (0.00282 sample to 0.35 fs), but their group delay spreads by 0.16 sample near 0.35 fs (0.026 sample to 0.30 fs), against 1/32 sample (group-delay skew p95 0.16 sample in the Monte Carlo, reported only). Three different attempts are recorded in `runs/fracdelay`. The group delay weighted into the eight-tap fit held it to 1/64 sample only with 1.57 dB of droop. A ten-tap table (spread 0.0205 sample, best figure) needed 124 of the 132 region multipliers in variant B, which cost its closure (`runs/pnr_AB_41c484a`). Ten taps with the amplitude folded into the pair gain as a serial product needed 116, met every filter bar in the model and bit-exact in the lane and pair testbenches, but region B stalled the placer out of context on every seed, and the late-half correction of the calibration engine would need the ten-tap table too. The eight-tap table stays.
+- The shell out of context in its rectangle misses 167 MHz on `clk_sample` on all three seeds (132.05, 127.63, 150.01 MHz on seeds 1 to 3 at e93c6b6, against 133.82, 135.57, 138.39 MHz at 99addd1), and `clk_tx` misses on seed 1 (161.19 MHz). The flash controller and the identity registers added about 1,260 LUT4 and 920 FF to the shell. Four rounds of changes were made before this release and a fifth for it (the successor's step number and the target flag of the fetch loaded ahead of the step, which took the sequencer's state off the worst path, and the markers' abort from a register of their own). The worst paths now lie in the calibration engine (the leading-zero count of its arithmetic unit, eight logic cells, and its burst state). The full device at 125 MHz meets with the margins in the status table.
+- Out of context alone (`tb/unit/shell/ooc.sh`), the shell units were last measured at 99addd1, where `awg_loop` missed 167 MHz on seed 1 (166.31 MHz). They were not run again at this release. The host port with the flash controller met 167 MHz on `clk_tx` and `clk_rx` and 67 MHz on `clk_ctrl` on seed 1 during its development.
+- The envelope group delay misses its bar. The eight-tap fractional delay filters meet the phase-delay bar (0.00282 sample to 0.35 fs), but their group delay spreads by 0.16 sample near 0.35 fs (0.026 sample to 0.30 fs), against 1/32 sample (group-delay skew p95 0.16 sample in the Monte Carlo, reported only). Three different attempts are recorded in `runs/fracdelay`. The group delay weighted into the eight-tap fit held it to 1/64 sample only with 1.57 dB of droop. A ten-tap table (spread 0.0205 sample, best figure) needed 124 of the 132 region multipliers in variant B, which cost its closure (`runs/pnr_AB_41c484a`). Ten taps with the amplitude folded into the pair gain as a serial product needed 116, met every filter bar in the model and bit-exact in the lane and pair testbenches, but region B stalled the placer out of context on every seed. The eight-tap table stays.
 - In variant B the calibration corrects delay, phase and the I-to-Q phase of each pair. The pair's gain and offset stay the host's mixer terms, because the loopback taps each lane before its mixer and its own gain spreads by 15% from lane to lane.
 - `LAT_REGION` is 48 cycles in both variants because a variant B pair needs 42. The latency at the pins is 512 ns, and the margin of 6 cycles is unused.
-- Feedback behaviour a lab may not expect, documented in `doc/spec.rst` (Feedback branches): a start pulse must be at least 15 cycles (120 ns) wide, so a trigger source other than a master with shorter pulses no longer starts shots; a cancelled start with a start delay of 13 cycles or more shows `STATE` playing through the guard although no shot began; edges in the guard after the last shot of an arm are not counted; a malformed symbol still decides with its level at 8; with `START_DELAY` 1 and a late edge the delayed start edge reaches the decoder one cycle early, which changes no judgement.
-- The symbol margins are judged for a ring on one reference with each DELAYF setting keeping the arrival clear of the capture window. The DELAYF budget leaves 1.2 ns either side for a 1 m cable and does not include the assumed 1 ns LVDS pulse-width distortion. Without a common phase at every capture two repeats would miss by 0.726 ns (reported for information). In simulation the ring's cables move the symbols against the start pulse by up to 3.9 ns each (`fb_margin`), which exercises the sender's 2-cycle margin for a ring of two units, and a cut by a reference loss in the slave is tested at the pins for clock pauses ending 12 to 80 ns into a symbol.
-- The loopback unit was meant to take its reset from a synchronizer chain of its own (`u_resets.u_sample_loop`), to take the engine's loads off `rst_sample`. The `keep` on the instance does not stop synthesis from merging the two identical chains, so both nets are one in the routed netlists, and the crossing report lists the chain under the loop's name. The full device meets with it.
-- MAC address, IPv4 address and UDP port are synthesis parameters.
+- Feedback behaviour a lab may not expect, documented in `doc/spec.rst` (Feedback branches): with `TRIG_CTRL` bit 2 set a start pulse must be at least 15 cycles (120 ns) wide; a cancelled start with a start delay of 13 cycles or more shows `STATE` playing through the guard although no shot began; edges in the guard after the last shot of an arm are not counted; a malformed symbol still decides with its level at 8. With the bit clear, edges during the start delay are counted in `TRIG_MISSED` but not tested at the pins.
+- The symbol margins are judged for a ring on one reference with each DELAYF setting keeping the arrival clear of the capture window. The DELAYF budget leaves 1.2 ns either side for a 1 m cable and does not include the assumed 1 ns LVDS pulse-width distortion. Without a common phase at every capture two repeats would miss by 0.726 ns (reported for information). The simulated ring has two units, whose cables move the symbols against the start pulse by up to 3.9 ns each (`fb_margin`), so the margin after two repeats is exercised only for one repeat.
+- A master's pulse leaves `trig_out` `TRIG_HOLDOFF` + 3 cycles after the unit becomes armed, which the specification now states, and `units_trigger` checks the spacing of a master's pulses exactly with `SHOTS` of 2 and 3. A master with `SHOTS` 1 is no longer in that case.
+- A `LOOP` read in the guard after a `LOOP` write cannot be made from the host. Queued behind an MDIO frame so that both leave the receive FIFO back to back, the read behind the write still returned the new setting (`misc_mdio`), because the command engine executes the request behind a write more than 620 ns after it and the guard lasts 632 ns.
+- `make rates` does not measure the update rate. The full primary slot is written, checked and reloaded at full length (40 sectors, 10,240 pages, CRC of 2.5 MiB) by the long run `flash_slot` in both variants, with the part times of the flash model shortened to 20 us a page and 1 ms a sector and `clk_sample` stopped, which cuts its wall time to about an hour. A second copy of that run in `make rates` would double the longest step of the release run.
+- Flash cases not simulated: the erase timeout and the idle-wait timeout of the load (2.68 s each, only the 5.24 ms program timeout runs), a power loss inside a program (a partly written page), a `clk_ctrl` reset that cuts the reload's own answer, and the device's own dual boot (configuration from the flash, the check of the primary image and the jump to the golden image), which belongs to the device and is cited from the Lattice ECP5 sysCONFIG usage guide. The testbench models a reconfiguration as a restart of the simulator with the flash contents kept.
+- The flash port's I/O budget assumes the path from the clock register through `USRMCLK` to the `MCLK` pin (1 to 8 ns), which neither nextpnr nor the Trellis database gives, and the part's figures (output valid 7 ns, hold 0 ns, setup and hold of the inputs), all marked.
+- CI places variant A without the lock and variant B under a lock taken from that run, as the release does. An unlocked variant B of this shell missed `clk_sample` on seed 1 (119.69 MHz, a calibration-engine path with 6.65 ns of routing), see the release record.
 - Lattice's ECP5 sysCLOCK guide could not be found in the material searched, so the DCSC select convention (both select lines driven together) is taken from the primitive's port list only. The DAC image at 125 MHz plus the carrier is not in the board model.
-- The I/O budgets take the pad and DDR-cell figures from the Trellis speed-grade database and assume the clock tree's delay and skew (0.1 ns between pins of one clock), which neither nextpnr nor Trellis gives. The RGMII receive hold margin of 0.652 ns is also the largest clock-tree delay it can absorb. The part and board figures are assumed and marked, and three settings need a value per installation (PHY receive delay on, PHY transmit delay off, DELAYF taps for the trigger cable).
-- The crossing report recognises a Gray pointer by its source register name and all its bits crossing, bounds held data with an assumed 1.0 ns for the distributed RAM's read (nextpnr has no delay for it), computes no MTBF and does not check that the sample domain is held in reset around a clock switch.
-- Coverage counts lines only. The top-level testbench now sends MDIO commands to a PHY model (`misc_mdio`), but the coverage of `awg_mdio.sv` (28.6% at 99addd1) has not been measured again. The netlist smoke test simulates a whole-top synthesis, not the assembled shell-and-region netlist of the flow.
-- The Murphi model leaves out reads, bursts and abort, the FORMAT, ADDR and FALLBACK answers, the fallback state, a `clk_sample` reset, more than one host, time, the playing state (merged with armed) and the bridge's four cycles of taking answers after a reset. `doc/host_protocol.rst` gives the reasons. ICMP echo requests, which touch no session state, are not in it.
-- `tb/unit/shell/faults.sh` stays outside CI, because its rows run one after the other at 1.5 to 2 min each (the eighteen older rows took 32.9 min). On the release 2.0 testbench all eighteen are caught, one of them only by the RTL's own `host_claim` assertion, and the overrange placement now catches the row that the write-cycle rule missed.
-- The absolute `TRIG_HOLDOFF` is still bounded only to -80 to +40 ns from the armed LED at the pins. The specification counts the holdoff in cycles from the armed state, and at the pins that state shows only through the unit's own trigger input and output, whose latencies it does not give. Measured in `units_trigger`, the master's second pulse of an arm leaves `L + W + 82 + TRIG_HOLDOFF + 7` cycles after its first (2,848 cycles for `L` 759 and 2,000). Of the 7 cycles, 3 lie in `awg_trigger` itself, which raises `trig_out` `TRIG_HOLDOFF` + 3 cycles after ready, against "cycles from ready to trigger-out pulse" in `doc/interface.rst`.
-- A `LOOP` read in the guard after a `LOOP` write cannot be made from the host. Queued behind an MDIO frame so that both leave the receive FIFO back to back, the write landed in the first 8 ns of the guard and the read behind it still returned the new setting (`misc_mdio`), so the command engine executes the request behind a write more than 620 ns after it, and the guard lasts 632 ns.
+- The I/O budgets take the pad and DDR-cell figures from the Trellis speed-grade database and assume the clock tree's delay and skew (0.1 ns between pins of one clock), which neither nextpnr nor Trellis gives. The RGMII receive hold margin is also the largest clock-tree delay it can absorb. The part and board figures are assumed and marked, and three settings need a value per installation (PHY receive delay on, PHY transmit delay off, DELAYF taps for the trigger cable).
+- The crossing report recognises a Gray pointer by its source register name and all its bits crossing, bounds held data with an assumed 1.0 ns for the distributed RAM's read (nextpnr has no delay for it), computes no MTBF and does not check that the sample domain is held in reset around a clock switch. It checks that the held identity registers are loaded only while their domain is in reset, but not that the load ends before that reset does, which rests on the flash runs at the pins.
+- Coverage counts lines only. The netlist smoke test simulates a whole-top synthesis, not the assembled shell-and-region netlist of the flow.
+- The Murphi model leaves out reads, bursts and abort, the FORMAT, ADDR and FALLBACK answers, the fallback state, a `clk_sample` reset, more than one host, time, the playing state (merged with armed), the bridge's four cycles of taking answers after a reset, the flash commands, the settings load and a second reload. `doc/host_protocol.rst` gives the reasons. ICMP echo requests, which touch no session state, are not in it. `make model` takes 4 to 5 min on three threads and 9.0 min in the release run beside the other steps, most of it in compiling and checking the 25 planted faults. The model itself runs in about 65 s.
+- `tb/unit/shell/faults.sh` stays outside CI, because its rows run one after the other at 1.5 to 2 min each. It was run by hand beside the release run of e93c6b6, where all 34 rows were caught, one of them only by the RTL's own `host_claim` assertion.
 - Testbench weaknesses: the echo checks are recorded as a count of problems per case, and the model refuses overlapping symbols instead of merging them.
-- Unmended duplication behind the shell lock: `write_accepted` in `awg_regs` repeats the judgement of `write_status` (kept for timing, with a simulation assertion that they agree); `abort_copy` in the sequencer is a deliberate register copy of `cmd_abort` (asserted equal); `awg_resets` writes the sample reset request twice for the loop chain; the byte select of the frame header in `awg_host_tx` spells out one case arm a byte, so the arms of each multi-byte field repeat one shape; the port lists of `awg_region_a` and `awg_region_b`, and of `awg_lane_real` and `awg_pair_iq`, repeat each other. `tb/release/TRELLIS_IO_BIDIR.v` has the shape of `tb/prims/BB.v`.
-- Repeated testbench lines: `fb_cases.py` repeats the shape of a few lines of `unit_cases.py` and `unit_scenarios.py` and of itself, and `misc_cases.py` repeats one run of eight lines.
+- Unmended duplication behind the shell lock: the port lists of `awg_region_a` and `awg_region_b`, and of `awg_lane_real` and `awg_pair_iq`, repeat each other, and the new flash controller's bus and register ports have the shape of the other units' port lists. `tb/release/TRELLIS_IO_BIDIR.v` has the shape of `tb/prims/BB.v`.
+- Repeated testbench lines: `fb_cases.py` repeats the shape of a few lines of `unit_cases.py` and `unit_scenarios.py` and of itself, `misc_cases.py` repeats one run of eight lines, and the flash model repeats the shape of its own status and data shifters.
