@@ -197,4 +197,40 @@ Flash files
 Checks
 ------
 
-CHECKS_TABLE
+Every step of ``scripts/release_run.sh`` passed except the shell out of context, which is a listed miss, and the netlist smoke test, which stopped on its own pad count. The release run took 65 min, with the long runs started first and running beside all three phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - calibration at the pins, 20 drawn boards per variant
+     - 20 of 20 pass every check in each variant (620 checks each), worst residual skew 0.0126 sample, worst phase 0.0053 degree (A) and 0.0068 degree (B)
+   * - Monte Carlo, 1,000 boards per variant (``make mc``)
+     - 100% of boards on every lane in both variants; group-delay skew p95 0.16 sample, reported only
+   * - spur grid (``make spurs``)
+     - 364 points, worst 84.64 dBc, none under 80 dBc
+   * - Murphi (``make model``)
+     - 3,419,904 states, no error, all 25 planted faults caught (six on the reload); 541 s for the whole script beside the other steps
+   * - four-state run (``make fourstate``)
+     - every control output known after power-on and after each domain's own reset in both variants, the flash pins and ``reload_n`` included
+   * - long runs (``run.sh --long``)
+     - 2,704 checks passed, 0 failed in each variant over 54 runs (the default runs, soak, the two-unit runs, session wrap, the reload at sequence 0 and the full primary slot), the checker self-test's 1,365 included; 3,772 s (A) and 3,830 s (B)
+   * - full primary slot (``flash_slot``)
+     - 40 sectors erased, 10,240 pages written, CRC of 2.5 MiB equal to the host's, reload, flash equal to the image, in both variants, with the model's part at 20 us a page and 1 ms a sector: 105.10 us of unit time per page, erase 40.853 ms, program 1,284.193 ms, CRC 838.989 ms, 3,438 s of wall time in variant A
+   * - coverage (``make coverage``)
+     - 95.6% of the lines of ``rtl/`` merged (3,516 of 3,677), A 95.7%, B 95.4%; ``awg_flash`` 93.2%, ``awg_flash_spi`` 100%, ``awg_mdio`` 100%
+   * - netlist smoke (``make netlist-smoke``)
+     - failed on its own check of the pads: it expected the MDIO pad alone, and the netlist now also has the open-drain ``reload_n`` pad. The check, the netlist models and the smoke case's MDIO read (the testbench now has a PHY at address 1) were fixed in 5abf9d4 and the test run again there on netlists of the same RTL: 16 of 16 checks in each variant
+   * - rates at full length (``make rates``)
+     - 192 checks passed, 18 of 18 planted faults caught, the figures of release 2.0 unchanged (256-word burst 60.91 us, full upload 12.19 ms and 10.24 ms, calibration 3.36 ms)
+   * - regions out of context
+     - every unit above 167 MHz on seeds 1 to 3, lowest region B seed 2 at 169.03 MHz
+   * - shell out of context
+     - ``clk_sample`` 132.05, 127.63, 150.01 MHz and ``clk_tx`` 161.19, 172.18, 179.24 MHz on seeds 1 to 3 against 167; ``clk_rx`` and ``clk_ctrl`` met. The worst ``clk_sample`` path on every seed is the leading-zero count of the calibration engine (7 or 8 logic cells, 4.8 to 5.7 ns of routing), and ``clk_tx`` on seed 1 misses on the transmit reset into the peer's address register (3 logic cells, 5.1 ns of routing)
+   * - flash files (``make flash``)
+     - both passed the layout check, see above
+   * - ``tb/unit/shell/faults.sh``, by hand beside the run
+     - all 34 rows caught at e93c6b6
+
+Not run at this release: the shell units out of context one by one (``tb/unit/shell/ooc.sh``), which last ran at 99addd1, and a second copy of the full-slot update inside ``make rates``.

@@ -166,7 +166,7 @@ Release 3.0 is commit e93c6b6. Every release check ran from one clean checkout o
 | Clock crossings listed, synchronized and bounded in routed delays | 45 crossings in every locked run (two-flop, Gray pointer, held data, the six held identity registers in `clk_rx` and `clk_tx`, reset synchronizers with the loopback unit's own, clock select), all synchronized; worst Gray-pointer skew 0.696 ns and worst held-data difference 2.972 ns against bounds of 8 ns or more; planted bypass (F8) caught | `make crossings`, `doc/crossings.rst` |
 | I/O timing budget of every external interface | every chosen setup has a positive margin on A-1 and B-1, the earlier interfaces as in release 2.0; the flash port MOSI setup 15.456 ns and hold 8.313 ns, MISO setup 13.557 ns and hold 9.252 ns at the worse run, with MISO taken a full flash clock after the launching edge; assumed part figures marked | `make io-timing`, `doc/io_budgets.rst` |
 | Configuration flash at the pins, both variants | eight flash runs on a behavioural SPI NOR model (every protocol error counted, zero in every run): power-on from valid, erased, corrupt, tied and newer-corrupt records with every stored setting read back, frames and ARP during the load, a crystal PLL unlock and `clk_ctrl` resets at eight points of the load, a new record taken at the next power-on, a record write cut in mid-program, refusals of the golden slot, the top sector and the settings sectors without the unlock, the page buffer at the first cycle of and after each lock, the program timeout at 5.25 ms with its cause, reload refused while armed, playing and calibrating and without the unlock, reload with its answer delivered, lost and through a `clk_ctrl` reset, then a new session | `make sim` |
-| Full primary slot update at full length | FLASHSLOT | `bash tb/top/run.sh --long` |
+| Full primary slot update at full length | 40 sectors erased, 10,240 pages of data written from the page buffer, a CRC-32 of 2.5 MiB against the host's, a reload and the flash compared with the image, in variant A (3,438 s of wall time) with the model's part at 20 us a page and 1 ms a sector: 105.10 us of the unit's own time per page (85 us of transfers), erase 40.9 ms, program 1,284 ms, CRC 839 ms. With the part's typical times that is 11.8 s for the slot, as the specification derives | `bash tb/top/run.sh --long` |
 | Reload against the replay rules at the pins | seven cases from the model's counterexamples, in both variants (answered, answer lost, session after a reset, late copy, refused, through a `clk_ctrl` reset, at sequence 0 after 65,535 requests) | `make sim`, `run.sh --long` |
 | Trigger compatibility | with `TRIG_CTRL` bit 2 clear, an 8 ns start pulse in either half fires at the latency of a 128 ns one and a branch window times out with a symbol 1 sent (`fb_off`, both variants, and `tb_shell`); with it set the release 2.0 feedback cases pass | `make sim`, `make unit-shell` |
 | Feedback branches at the pins, both variants | `fb_branches`, `fb_cuts`, `fb_ring` and `fb_margin`: both bits landing on the next step at the latency of release 1.0, window ends, timeouts, loops, back-to-back branch steps with phase continuity, glitches, a two-unit ring deciding alike at both window ends with its cables moving the symbols by up to 3.9 ns, a symbol cut by a reference loss in the slave | `make sim` |
@@ -174,7 +174,7 @@ Release 3.0 is commit e93c6b6. Every release check ran from one clean checkout o
 | Model bit-exact to the RTL, both variants | every sample of every lane at the region ports and at the DAC pins, branch shots included | `make unit-lane`, `make unit-pair`, `make sim` |
 | Loopback receiver and calibration engine bit-exact to the model | 15 receiver cases, 22 engine cases in both variants | `make unit-loop`, `make unit-cal` |
 | Shell unit testbench | 2,080 checks, among them the feedback logic with the enable bit clear and set and an overrange sample of each ADC from 2 cycles before to 2 cycles after its clearing write | `make unit-shell` |
-| Top-level testbench at the pins, both variants | LONGCOUNTS | `bash tb/top/run.sh --long` in the release run |
+| Top-level testbench at the pins, both variants | 2,704 checks passed, 0 failed in each variant over 54 runs, the default runs and the long ones (soak, the two-unit runs, session wrap, the reload at sequence 0, the full primary slot), the checker self-test included | `bash tb/top/run.sh --long` in the release run |
 | Equal trigger-to-first-sample latency on every lane, in both lock phases and in both variants | 512 ns (64 cycles, 16 + `LAT_REGION`) from the capture instant | `variants.latency_equal` in `make sim` |
 | Calibration at the pins on 20 drawn boards per variant | 20 of 20 boards pass every check in each variant (620 checks each); worst residual skew 0.0126 sample in both, worst phase 0.0053 degree (A) and 0.0068 degree (B) | `bash tb/top/run.sh --boards 20` |
 | Residual skew and phase after calibration, 1,000 boards per variant | 100% of boards within 1/32 sample and 0.2 degree on every lane | `make mc` |
