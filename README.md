@@ -20,7 +20,7 @@ The design is described in `doc/`:
 
 ## Using feedback branches
 
-A lab ring of two or three units runs from one 10 MHz reference. One unit is the master (`TRIG_CTRL` bit 0 set) and the others are slaves. Every unit of the ring needs feedback enabled (`TRIG_CTRL` bit 2 set). Power-on clears the bit, and a unit without it starts on any pulse and lets every branch window time out, as a unit of release 1.0 would.
+A lab ring of two or three units runs from one 10 MHz reference. One unit is the master (`TRIG_CTRL` bit 0 set) and the others are slaves. Every unit of the ring needs feedback enabled (`TRIG_CTRL` bit 2 set). Power-on clears the bit until the unit's stored settings are loaded (Commissioning a unit), and a unit without it starts on any pulse and lets every branch window time out, as a unit of release 1.0 would.
 
 ### Wiring
 
