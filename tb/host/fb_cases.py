@@ -423,13 +423,8 @@ def case_off(h):
 # and the slave's repeat returns to the master. The slave sees every edge
 # first, so its start delay is the ring's delay in half samples.
 def case_ring(h):
-    from host import Host
-    second = Host(h.backend, h.case, unit=2)
-    second.events = h.events
-    second.ident = 0x4000
-    second.folder = h.folder
-    bring_up(second)
-    units = (h, second)
+    units = ring_units(h)
+    second = units[1]
     for unit in units:
         upload(unit, scenario_file(unit, "bit_1"), "ring.upload")
     h.cmd("ring 1 %g" % CABLE_NS)
@@ -472,18 +467,38 @@ def arm_ring(units, check, slave=True):
     master.request(fr.ARM, check=check)
 
 
+def fire_ring(units, check, symbols, slave=True):
+    """Queue the source's symbols, arm the ring and follow the master's pulse round it. None, with
+    the failure recorded and the pin log closed, when no pulse came back."""
+    master = units[0]
+    queue_symbols(master, symbols)
+    arm_ring(units, check, slave=slave)
+    edges = ring_edges(master, HOLDOFF * SAMPLE_NS + 60000)
+    if edges is None:
+        master.fail(check, "no pulse round the ring")
+        master.cmd("log 0")
+    return edges
+
+
+def ring_units(h):
+    """The unit h and a second one on the same ring, brought up and sharing h's events and folder."""
+    from host import Host
+    second = Host(h.backend, h.case, unit=2)
+    second.events = h.events
+    second.ident = 0x4000
+    second.folder = h.folder
+    bring_up(second)
+    return (h, second)
+
+
 def ring_shot(units, name, tag, halves=0):
     """Arm the slave and then the master, follow the master's pulse round the ring and judge both shots."""
     master, slave = units
     paths = [scenario_file(unit, name) for unit in units]
     for unit, path in zip(units, paths):
         write_program(unit, path, (tag or "ring.probe") + ".state")
-    queue_symbols(master, model_bridge.load(paths[0])["symbols"])
-    arm_ring(units, (tag or "ring.probe") + ".state")
-    edges = ring_edges(master, HOLDOFF * SAMPLE_NS + 60000)
+    edges = fire_ring(units, (tag or "ring.probe") + ".state", model_bridge.load(paths[0])["symbols"])
     if edges is None:
-        master.fail((tag or "ring.probe") + ".state", "no pulse round the ring")
-        master.cmd("log 0")
         return None
     master.wait(model_bridge.latency_figure_ns() + (played_samples(paths[0]) + 40) * SAMPLE_NS + halves * HALF_NS + 2000)
     master.cmd("log 0")
@@ -519,12 +534,8 @@ def late_arm(units, halves):
     following = [scenario_file(unit, "late_next") for unit in units]
     for unit in units:
         write_program(unit, first[0], tag + ".state")
-    queue_symbols(master, model_bridge.load(first[0])["symbols"])
-    arm_ring(units, tag + ".state", slave=False)
-    edges = ring_edges(master, HOLDOFF * SAMPLE_NS + 60000)
+    edges = fire_ring(units, tag + ".state", model_bridge.load(first[0])["symbols"], slave=False)
     if edges is None:
-        master.fail(tag + ".state", "no pulse round the ring")
-        master.cmd("log 0")
         return
     slave_in = edges[0] + int(CABLE_NS * NS)
     symbol_at = slave_in + int(LATE_SYMBOL * PERIOD_NS * NS)
@@ -567,12 +578,8 @@ def slave_reset(units, halves):
     paths = [scenario_file(unit, "late_window") for unit in units]
     for unit, path in zip(units, paths):
         write_program(unit, path, tag + ".state")
-    queue_symbols(master, model_bridge.load(paths[0])["symbols"])
-    arm_ring(units, tag + ".state")
-    edges = ring_edges(master, HOLDOFF * SAMPLE_NS + 60000)
+    edges = fire_ring(units, tag + ".state", model_bridge.load(paths[0])["symbols"])
     if edges is None:
-        master.fail(tag + ".state", "no pulse round the ring")
-        master.cmd("log 0")
         return
     slave_in = edges[0] + int(CABLE_NS * NS)
     symbol_at = slave_in + int(model_bridge.load(paths[0])["symbols"][0]["at"] * PERIOD_NS * NS)

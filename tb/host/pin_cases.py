@@ -5,7 +5,7 @@ import fb_cases as fb
 import frames as fr
 import misc_cases as misc
 import model_bridge
-from cases import (CALIBRATING, IDLE, OK, STATE_MASK, arm, bring_up, final_status, play, read_corrections, upload,
+from cases import (CALIBRATING, IDLE, OK, STATE_MASK, arm, final_status, play, read_corrections, upload,
                    write_corrections, write_program)
 from host import NS, SAMPLE_NS
 from unit_cases import finish_shot, settings, shot_checks
@@ -385,12 +385,8 @@ def margin_shot(units, name, program, at, move, halves):
     for unit, path in zip(units, paths):
         write_program(unit, path, tag + ".state")
     jitter(master, move)
-    fb.queue_symbols(master, entry["symbols"])
-    fb.arm_ring(units, tag + ".state")
-    edges = fb.ring_edges(master, fb.HOLDOFF * SAMPLE_NS + 60000)
+    edges = fb.fire_ring(units, tag + ".state", entry["symbols"])
     if edges is None:
-        master.fail(tag + ".state", "no pulse round the ring")
-        master.cmd("log 0")
         return
     master.wait(model_bridge.latency_figure_ns() + (fb.played_samples(paths[0]) + 40) * SAMPLE_NS +
                 halves * fb.HALF_NS + 2000)
@@ -460,12 +456,8 @@ def cut_try(units, tag, halves, pause, end_ns):
     paths = [fb.scenario_file(unit, "cut_%.0f" % end_ns, entry=entry) for unit in units]
     for unit, path in zip(units, paths):
         write_program(unit, path, tag + ".state")
-    fb.queue_symbols(master, [])
-    fb.arm_ring(units, tag + ".state")
-    edges = fb.ring_edges(master, fb.HOLDOFF * SAMPLE_NS + 60000)
+    edges = fb.fire_ring(units, tag + ".state", [])
     if edges is None:
-        master.fail(tag + ".state", "no pulse round the ring")
-        master.cmd("log 0")
         return
     extra = int(BASE_NS * NS)
     source_in = edges[0] + int(fb.CABLE_NS * NS)
@@ -530,13 +522,8 @@ def slave_cut(units, halves):
 
 
 def case_margin(h):
-    from host import Host
-    second = Host(h.backend, h.case, unit=2)
-    second.events = h.events
-    second.ident = 0x4000
-    second.folder = h.folder
-    bring_up(second)
-    units = (h, second)
+    units = fb.ring_units(h)
+    second = units[1]
     for unit in units:
         upload(unit, fb.scenario_file(unit, "bit_1"), "margin.upload")
     h.cmd("ring 1 %g" % fb.CABLE_NS)

@@ -137,8 +137,9 @@ module awg_host_engine
   assign tag  = req_data[33:32];
   assign word = req_data[31:0];
 
-  // Requests that arrive after the answer to a reload are taken from the FIFO
-  // and dropped, so the receive FIFO never fills before the reconfiguration.
+  // In HALT, after the answer to a reload, a word is taken and dropped until
+  // the flash controller holds the engine a cycle later. From then on requests
+  // stay in the receive FIFO until the reconfiguration.
   assign req_pop = !halt && !req_empty && (state == WAIT_FIRST || state == COLLECT || state == HALT);
 
   // FORMAT CHECK
