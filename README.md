@@ -153,7 +153,7 @@ Every flow stage reruns when the content of its inputs, its command or the tool 
 
 ## Status
 
-Release 3.0 is commit e93c6b6. Every release check ran from one clean checkout of that commit with an empty `build/` (`make release-run`), and is recorded in `runs/release_e93c6b6/`, with the two trial locks before it in `runs/pnr_AB_453e918/`. The netlist smoke test of that run stopped on its own pad count, which expected the MDIO pad alone, so it was fixed in 5abf9d4 and run again there. The later commits add that fix, records and documents. CI ran from a clean clone of 5abf9d4, the last commit that changes code or tests.
+Release 3.0 is commit e93c6b6. Every release check ran from one clean checkout of that commit with an empty `build/` (`make release-run`), and is recorded in `runs/release_e93c6b6/`, with the two trial locks before it in `runs/pnr_AB_453e918/`. The netlist smoke test of that run stopped on its own pad count, which expected the MDIO pad alone, so it was fixed in 5abf9d4 and run again there. The later commits add that fix, records and documents, and one that makes the ring cases share their set-up (483c6ed, with `fb_ring` and `fb_margin` passed again in both variants) and corrects a comment in the command engine. CI ran from a clean clone of 5abf9d4 and again of the README commit that follows 483c6ed.
 
 ### Met
 
@@ -213,4 +213,4 @@ Release 3.0 is commit e93c6b6. Every release check ran from one clean checkout o
 - `tb/unit/shell/faults.sh` stays outside CI, because its rows run one after the other at 1.5 to 2 min each. It was run by hand beside the release run of e93c6b6, where all 34 rows were caught, one of them only by the RTL's own `host_claim` assertion.
 - Testbench weaknesses: the echo checks are recorded as a count of problems per case, and the model refuses overlapping symbols instead of merging them.
 - Unmended duplication behind the shell lock: the port lists of `awg_region_a` and `awg_region_b`, and of `awg_lane_real` and `awg_pair_iq`, repeat each other, and the new flash controller's bus and register ports have the shape of the other units' port lists. `tb/release/TRELLIS_IO_BIDIR.v` has the shape of `tb/prims/BB.v`.
-- Repeated testbench and model lines: `fb_cases.py` repeats the shape of a few lines of `unit_cases.py` and `unit_scenarios.py` and of itself, `misc_cases.py` repeats one run of eight lines, `pin_cases.py` repeats the ring set-up of `fb_cases.py` and one of its own runs of six lines, the flash model and its self-test repeat the shape of their own shifters and checks, the shell bench's `awg_host_stub.sv` repeats the new ports of `awg_host`, and the Murphi model spells out one rule body twice for the host's two paths after a reload.
+- Repeated testbench and model lines: `fb_cases.py` repeats the shape of a few lines of `unit_cases.py` and `unit_scenarios.py` and of itself, `misc_cases.py` repeats one run of eight lines, the MDIO PHY model in `tb_top.sv` repeats the shape of its own shift lines, the flash model and its self-test repeat the shape of their own shifters and checks, the shell bench's `awg_host_stub.sv` repeats the new ports of `awg_host`, and the Murphi model spells out one rule body twice for the host's two paths after a reload.
