@@ -188,7 +188,7 @@ Release 3.0 is commit e93c6b6. Every release check ran from one clean checkout o
 | Planted faults | 8 active rows caught (seven RTL and one constraint); F2 and F9 are equivalent and listed | `make faults` |
 | Shell fault script | all 34 rows caught at e93c6b6 (the eighteen older rows, the eleven of release 2.0 and five for the feedback enable and the target fetch), one of them only by the RTL's own `host_claim` assertion | `tb/unit/shell/faults.sh` |
 | Constraint check against pin and clock tables | 192 port bits on 194 pins, the flash pins on the master SPI pins of bank 8, 9 clocks | `make check-constraints` |
-| CI from a clean clone with an empty HOME | 16 of 16 targets passed in 18 min at 5abf9d4 while the release run's last steps used other cores (`ci-pack` 17.6 min with variant B under the lock from variant A, `clk_sample` 148.85 and 149.10 MHz; `sim` 5,225 checks passed, 0 failed, in 6.9 min; `faults` 5.3 min) | `.ci/run` |
+| CI from a clean clone with an empty HOME | 16 of 16 targets passed in 18 min at 5abf9d4 while the release run's last steps used other cores (`ci-pack` 17.6 min with variant B under the lock from variant A, `clk_sample` 148.85 and 149.10 MHz; `sim` 5,225 checks passed, 0 failed, in 6.9 min; `faults` 5.3 min), and again 16 of 16 in 17 min at c49b5f1 after the ring cases' shared set-up | `.ci/run` |
 
 ### Known issues
 
