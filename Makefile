@@ -105,7 +105,20 @@ CROSSING_CASE = $(PYTHON) scripts/crossings.py tests/cases/crossings/$(1) --cloc
 HELD_CASE = $(PYTHON) scripts/crossings.py tests/cases/crossings/$(1) --clocks tests/cases/crossings/clocks.csv \
   --pins tests/cases/crossings/pins.csv --held tests/cases/crossings/$(2) --out build/cdc/cases/$(1)_$(basename $(2))
 
+# The reset rules read no delays, so their cases are netlists alone.
+RESET_CASE = $(PYTHON) scripts/crossings.py --netlist tests/cases/crossings/$(1).json --clocks tests/cases/crossings/clocks.csv \
+  --pins tests/cases/crossings/pins.csv --held tests/cases/crossings/held_none.csv --out build/cdc/cases/$(1)
+
 crossings-selftest:
+	rm -f build/cdc/cases/reset_*/crossings.txt build/cdc/cases/reset_*/crossings.json
+	$(call RESET_CASE,reset_good)
+	grep -E '"(kind|last|stages)":' build/cdc/cases/reset_good/crossings.json | sed 's/^ *//' \
+	  | diff - tests/cases/crossings/reset_good.expected
+	for case in reset_chain reset_short reset_enable reset_cascade reset_catch; do \
+	  if $(call RESET_CASE,$$case); then echo "crossings-selftest: $$case passed"; exit 1; fi; \
+	  grep '^FAIL' build/cdc/cases/$$case/crossings.txt | diff - tests/cases/crossings/$$case.expected \
+	    || { echo "crossings-selftest: $$case does not fail as expected"; exit 1; }; \
+	done
 	$(call CROSSING_CASE,gray_good)
 	for case in single_flop gray_skew sdf_unparsed; do \
 	  if $(call CROSSING_CASE,$$case); then echo "crossings-selftest: $$case passed"; exit 1; fi; \

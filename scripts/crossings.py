@@ -29,12 +29,12 @@ SYNCHRONOUS_PINS = {
 # and rst_tx. Each capture register loads while the named reset is asserted and holds after.
 HELD_REGISTERS = (
     # source (clk_ctrl), capture, destination clock, release
-    ("u_shell.u_host.u_flash.host_mac", "u_shell.u_host.u_rx.mac_rx", "clk_rx", "u_shell.rst_rx"),
-    ("u_shell.u_host.u_flash.host_ip", "u_shell.u_host.u_rx.ip_rx", "clk_rx", "u_shell.rst_rx"),
-    ("u_shell.u_host.u_flash.host_port", "u_shell.u_host.u_rx.port_rx", "clk_rx", "u_shell.rst_rx"),
-    ("u_shell.u_host.u_flash.host_mac", "u_shell.u_host.u_tx.mac_tx", "clk_tx", "u_shell.rst_tx"),
-    ("u_shell.u_host.u_flash.host_ip", "u_shell.u_host.u_tx.ip_tx", "clk_tx", "u_shell.rst_tx"),
-    ("u_shell.u_host.u_flash.host_port", "u_shell.u_host.u_tx.port_tx", "clk_tx", "u_shell.rst_tx"),
+    ("u_shell.u_host.u_flash.host_mac", "u_shell.u_host.u_rx.mac_rx", "clk_rx", "u_shell.u_resets.u_rx.g_copy[0].last"),
+    ("u_shell.u_host.u_flash.host_ip", "u_shell.u_host.u_rx.ip_rx", "clk_rx", "u_shell.u_resets.u_rx.g_copy[0].last"),
+    ("u_shell.u_host.u_flash.host_port", "u_shell.u_host.u_rx.port_rx", "clk_rx", "u_shell.u_resets.u_rx.g_copy[0].last"),
+    ("u_shell.u_host.u_flash.host_mac", "u_shell.u_host.u_tx.mac_tx", "clk_tx", "u_shell.u_resets.u_tx.g_copy[0].last"),
+    ("u_shell.u_host.u_flash.host_ip", "u_shell.u_host.u_tx.ip_tx", "clk_tx", "u_shell.u_resets.u_tx.g_copy[0].last"),
+    ("u_shell.u_host.u_flash.host_port", "u_shell.u_host.u_tx.port_tx", "clk_tx", "u_shell.u_resets.u_tx.g_copy[0].last"),
 )
 
 # Distributed RAM has no write-clock-to-output arc in the nextpnr timing model, so the
@@ -637,6 +637,7 @@ class Analysis:
                 two_flop.append((cell_name, port, clock, others))
         for bit, clock in sorted(resets):
             self.reset_synchronizers(bit, clock)
+        self.asserted_at_once()
         self.group_two_flop([self.first_stage(*entry) for entry in two_flop])
         self.block_ram()
         self.held_data(held)
@@ -695,17 +696,121 @@ class Analysis:
             while order[-1] in follower:
                 order.append(follower[order[-1]])
             placed.update(order)
-            crossing = {"kind": "reset", "name": instance_of(head) or head, "from": sources, "to": clock,
-                        "source": netlist.name_of(bit), "first": head, "last": order[-1], "stages": len(order)}
-            if len(order) < 2:
-                crossing["failure"] = "release passes fewer than two stages"
-            self.record(crossing)
+            plain = self.plain_stages(order[-1], clock)
+            stages = len(order) + len(plain)
+            for last in plain[-1] if plain else [order[-1]]:
+                crossing = {"kind": "reset", "name": instance_of(head) or head, "from": sources, "to": clock,
+                            "source": netlist.name_of(bit), "first": head, "last": last, "stages": stages}
+                if stages < 2:
+                    crossing["failure"] = "release passes fewer than two stages"
+                self.record(crossing)
         for cell_name in chain_cells:
             if cell_name not in placed and not any(cell_name in problem for problem in problems):
                 problems.append(f"{cell_name} is reset asynchronously from another domain outside a chain")
         for problem in problems:
             self.record({"kind": "reset", "name": netlist.name_of(bit), "from": sources, "to": clock,
                          "source": netlist.name_of(bit), "first": "", "failure": problem})
+
+    def plain_follower(self, cell_name, port, clock):
+        """A flip-flop of clock that samples this input alone: no set, reset or enable is driven."""
+        netlist = self.netlist
+        cell = netlist.cells[cell_name]
+        if cell["type"] != "TRELLIS_FF" or port not in FF_DATA:
+            return False
+        if self.clocking.of_pin(cell_name, "CLK") != clock:
+            return False
+        driven = [other for other, other_bit, _ in sync_inputs(netlist, cell_name)
+                  if other == port or not is_constant(netlist, other_bit)]
+        return driven == [port]
+
+    def plain_stages(self, cell_name, clock):
+        """The flip-flops without a set that follow a stage of a reset synchronizer, stage by stage.
+        A stage of one flip-flop whose every load is such a flip-flop is followed by those loads, so
+        the last stage may hold several copies."""
+        netlist = self.netlist
+        stages = []
+        current = [cell_name]
+        while len(current) == 1:
+            loads = loads_through_buffers(netlist, netlist.net(current[0], "Q"))
+            if not loads or not all(self.plain_follower(name, port, clock) for name, port in loads):
+                break
+            current = sorted({name for name, _ in loads})
+            stages.append(current)
+        return stages
+
+    def sampled_loads(self, bit):
+        """Every sampled input that a net reaches, directly or through logic."""
+        netlist = self.netlist
+        found = []
+        seen = {bit}
+        stack = [bit]
+        while stack:
+            for cell_name, port in netlist.users.get(stack.pop(), []):
+                cell = netlist.cells[cell_name]
+                role = input_role(cell, port)
+                if role[0] in ("sync", "async_reset"):
+                    found.append((cell_name, port, role))
+                    continue
+                if role[0] != "comb":
+                    continue
+                for out_port, direction in cell["port_directions"].items():
+                    if direction != "output" or output_role(cell, out_port)[0] not in ("comb", "storage"):
+                        continue
+                    out_bit = netlist.net(cell_name, out_port)
+                    if out_bit is not None and out_bit not in seen:
+                        seen.add(out_bit)
+                        stack.append(out_bit)
+        return found
+
+    # Reset assertion
+    def asserted_at_once(self):
+        """A flip-flop set or cleared asynchronously changes between the edges of its clock. In that
+        clock its output may reach only the first stage of a two-flop synchronizer, flip-flops set
+        or cleared by the same net and the asynchronous set or clear of further flip-flops, which
+        are then held to the same rule. Anything else takes the change on different edges at
+        different endpoints."""
+        netlist = self.netlist
+        queue = deque(sorted(name for name, cell in netlist.cells.items() if cell["type"] == "TRELLIS_FF"
+                             and input_role(cell, "LSR")[0] == "async_reset"
+                             and not is_constant(netlist, netlist.net(name, "LSR"))))
+        seen = set(queue)
+        while queue:
+            source = queue.popleft()
+            clock = self.clocking.of_pin(source, "CLK")
+            group = netlist.net(source, "LSR")
+            unsynchronized = []
+            for cell_name, port, role in self.sampled_loads(netlist.net(source, "Q")):
+                if self.clocking.of_pin(cell_name, role[1]) != clock:
+                    continue
+                cell = netlist.cells[cell_name]
+                if role[0] == "async_reset":
+                    if cell_name not in seen:
+                        seen.add(cell_name)
+                        queue.append(cell_name)
+                    continue
+                if (cell["type"] == "TRELLIS_FF" and input_role(cell, "LSR")[0] == "async_reset"
+                        and netlist.net(cell_name, "LSR") == group):
+                    continue
+                if self.assertion_synchronizer(cell_name, port, source, clock):
+                    continue
+                unsynchronized.append(f"{cell_name}.{port}")
+            if unsynchronized:
+                self.record({"kind": "reset assertion", "name": register_base(source), "from": ASYNC, "to": clock,
+                             "source": netlist.name_of(group), "first": source,
+                             "failure": f"set or cleared between edges, reaches {len(unsynchronized)} synchronous "
+                                        f"inputs in {clock} without a synchronizer, among them "
+                                        f"{', '.join(sorted(unsynchronized)[:3])}"})
+
+    def assertion_synchronizer(self, cell_name, port, source, clock):
+        """cell_name is the first stage of a two-flop synchronizer of source's output."""
+        netlist = self.netlist
+        if not self.plain_follower(cell_name, port, clock):
+            return False
+        driver, _, _ = direct_driver(netlist, netlist.net(cell_name, port))
+        if driver != source:
+            return False
+        loads = loads_through_buffers(netlist, netlist.net(cell_name, "Q"))
+        return bool(loads) and all(self.plain_follower(name, load_port, clock) for name, load_port in loads)
 
     # Two-flop synchronizer, first stage
     def first_stage(self, cell_name, port, clock, others):
@@ -1165,7 +1270,7 @@ def check_clock_report(analysis, clocking, same, pairs, fmax):
 
 # OUTPUT
 
-COLUMNS = [("kind", 14), ("name", 44), ("bus", 16), ("from", 14), ("to", 11), ("width", 5), ("route_in", 8),
+COLUMNS = [("kind", 16), ("name", 44), ("bus", 16), ("from", 14), ("to", 11), ("width", 5), ("route_in", 8),
            ("resolution", 10), ("skew", 6), ("difference", 10), ("bound", 6), ("cycles", 6), ("result", 6)]
 
 
@@ -1177,6 +1282,7 @@ def table(crossings):
         source = str(crossing.get("source", ""))
         row["bus"] = source if source.endswith(".LOCK") else source.rsplit(".", 1)[-1]
         row["bound"] = crossing.get("skew_bound", crossing.get("bound", ""))
+        row["cycles"] = crossing.get("cycles", crossing.get("stages", ""))
         cells = []
         for title, width in COLUMNS:
             value = row.get(title, "")

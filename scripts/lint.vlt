@@ -14,6 +14,6 @@ lint_off -rule UNUSEDSIGNAL -file "rtl/shell/awg_bridge.sv" -match "*'rsp_full'*
 lint_off -rule UNUSEDSIGNAL -file "rtl/shell/awg_sequencer.sv" -match "*'step_word0'*"
 lint_off -rule UNUSEDSIGNAL -file "rtl/shell/awg_trigger.sv" -match "*'trig_ctrl'*"
 
-// Resets taken asynchronously at a reset synchronizer and synchronously elsewhere
-lint_off -rule SYNCASYNCNET -file "rtl/top/awg_top.sv" -match "*rst_sample*"
-lint_off -rule SYNCASYNCNET -file "rtl/shell/awg_shell.sv" -match "*por_ctrl*"
+// por_ctrl is a clk_ctrl register that clk_ctrl logic takes synchronously. It is also the request
+// of the other domains' reset synchronizers, whose catch flip-flop it sets asynchronously.
+lint_off -rule SYNCASYNCNET -file "rtl/shell/awg_resets.sv" -match "*por_q*"

@@ -67,8 +67,9 @@ module awg_bridge
             state       <= BR_DRAIN;
             clear_timer <= '0;
           end
-        // An answer pushed in the last cycle before the reset crosses its
-        // pointer one clk_ctrl cycle after s_req_c, so this wait takes it.
+        // An answer is pushed at the latest on the clk_sample edge on which
+        // s_req rises, so its pointer crosses one clk_ctrl cycle after
+        // s_req_c, and this wait takes it.
         BR_DRAIN: begin
           clear_timer <= clear_timer + 1'b1;
           if (clear_timer == $bits(clear_timer)'(BRIDGE_DRAIN_CYCLES - 1))
@@ -132,11 +133,18 @@ module awg_bridge
   logic s_req, s_ack;
   logic blocked;
 
-  always_ff @(posedge clk_sample or posedge rst_sample)
+  // s_req powers up set, like the reset that sets it.
+  /* verilator lint_off PROCASSINIT */
+  logic s_req_q = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_sample)
     if (rst_sample)
-      s_req <= 1'b1;
+      s_req_q <= 1'b1;
     else if (c_hold_s)
-      s_req <= 1'b0;
+      s_req_q <= 1'b0;
+
+  assign s_req = s_req_q;
 
   always_ff @(posedge clk_sample)
     s_ack <= c_hold_s && !rst_sample;

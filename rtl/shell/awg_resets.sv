@@ -36,26 +36,33 @@ module awg_resets
   assign ext_rst_sample = 1'b0;
 
   // POWER-ON
+  // por_ctrl is a plain register that powers up set, so it asserts and releases on clk_ctrl edges
+  // like every other reset here.
   logic lock_rst;
-  logic [$clog2(POR_CYCLES+1)-1:0] por_count;
+  /* verilator lint_off PROCASSINIT */
+  logic por_q = 1'b1;
+  logic [$clog2(POR_CYCLES+1)-1:0] por_count = '0;
+  /* verilator lint_on PROCASSINIT */
 
   awg_reset_sync #(.STAGES(RESET_STAGES)) u_lock (
     .clk(clk_ctrl), .request(!xtal_pll_lock), .rst(lock_rst)
   );
 
-  always_ff @(posedge clk_ctrl or posedge lock_rst)
+  always_ff @(posedge clk_ctrl)
     if (lock_rst) begin
       por_count <= '0;
-      por_ctrl  <= 1'b1;
+      por_q     <= 1'b1;
     end else if (por_count != POR_CYCLES[$bits(por_count)-1:0]) begin
       por_count <= por_count + 1'b1;
     end else begin
-      por_ctrl <= 1'b0;
+      por_q <= 1'b0;
     end
 
+  assign por_ctrl = por_q;
+
   // DOMAIN RESETS
-  // The reference PLL losing lock resets the sample domain at once while
-  // that domain runs from it, before the monitor in clk_ctrl has reacted.
+  // The reference PLL losing lock requests the sample-domain reset while that domain runs from
+  // it, before the monitor in clk_ctrl has reacted.
   logic ref_lost;
   assign ref_lost = !ref_pll_lock && !clk_fallback;
 
@@ -75,15 +82,10 @@ module awg_resets
   logic sample_request;
   assign sample_request = por_ctrl || sample_hold || ref_lost || sample_command || ext_rst_sample;
 
-  awg_reset_sync #(.STAGES(RESET_STAGES)) u_sample (
-    .clk(clk_sample), .request(sample_request), .rst(rst_sample)
-  );
-
-  // The loopback unit lies apart from the rest of the sample domain, so it takes its reset
-  // from a chain of its own with the same request. The keep on the chain's flip-flops holds
-  // the two chains apart, because synthesis would merge them otherwise.
-  awg_reset_sync #(.STAGES(RESET_STAGES)) u_sample_loop (
-    .clk(clk_sample), .request(sample_request), .rst(rst_loop)
+  // The loopback unit lies apart from the rest of the sample domain, so it takes its reset from
+  // a last stage of its own, which changes on the same edge as rst_sample.
+  awg_reset_sync #(.STAGES(RESET_STAGES), .COPIES(2)) u_sample (
+    .clk(clk_sample), .request(sample_request), .rst({rst_loop, rst_sample})
   );
 
   awg_reset_sync #(.STAGES(RESET_STAGES)) u_sample_por (

@@ -239,7 +239,7 @@
   task automatic feedback_registers();
     logic [31:0] word;
     $display("INFO %0t ps: feedback registers", $time);
-    read_expect(A_ID, 32'h4157_300A, "ID of image version 0x30");
+    read_expect(A_ID, 32'h4157_310A, "ID of image version 0x31");
     read_expect(A_TRIG_CTRL, 0, "TRIG_CTRL feedback off after power-on");
     write_expect(A_TRIG_CTRL, FEEDBACK_ON, HS_OK, "TRIG_CTRL feedback on");
     read_expect(A_TRIG_CTRL, FEEDBACK_ON, "TRIG_CTRL feedback on");
@@ -809,7 +809,7 @@
         region_memory[int'(A_REGION_ID)] = 32'hB;
         write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4 to read variant B");
         read_word(A_ID, word);
-        check(word == 32'h4157_300B, $sformatf("ID %h of variant B", word));
+        check(word == 32'h4157_310B, $sformatf("ID %h of variant B", word));
       end
       calibrate_valid(names[i]);
       write_expect(corrections[i] + 20'h2, 32'h1234, HS_OK, {names[i], ": neighbour"});
@@ -836,7 +836,7 @@
     region_memory[int'(A_REGION_ID)] = 32'hA;
     write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4 to read variant A");
     read_word(A_ID, word);
-    check(word == 32'h4157_300A, $sformatf("ID %h of variant A", word));
+    check(word == 32'h4157_310A, $sformatf("ID %h of variant A", word));
   endtask
 
   // ADC OVERRANGE

@@ -48,13 +48,11 @@ def netlist(extra_capture=False, stray_enable=False):
     lut("u_src.loaded_TRELLIS_FF_Q_DI_LUT4_Z", "0101010101010101", "loaded_next", A="u_src.loaded_TRELLIS_FF_Q.q")
     ff("u_src.loaded_TRELLIS_FF_Q", "clk_a", DI="loaded_next")
 
-    # RELEASE CHAIN IN clk_b
-    lut("u_resets.one_LUT4_Z", "1111111111111111", "one")
-    ff("u_resets.u_b.chain_TRELLIS_FF_Q", "clk_b", RESET_FF, M="one", LSR="u_src.loaded_TRELLIS_FF_Q.q")
-    ff("u_resets.u_b.chain_TRELLIS_FF_Q_1", "clk_b", RESET_FF, M="u_resets.u_b.chain_TRELLIS_FF_Q.q",
-       LSR="u_src.loaded_TRELLIS_FF_Q.q")
-    ff("rst_b_TRELLIS_FF_Q", "clk_b", RESET_FF, M="u_resets.u_b.chain_TRELLIS_FF_Q_1.q",
-       LSR="u_src.loaded_TRELLIS_FF_Q.q")
+    # RESET SYNCHRONIZER IN clk_b
+    lut("u_resets.zero_LUT4_Z", "0000000000000000", "zero")
+    ff("u_resets.u_b.catch_q_TRELLIS_FF_Q", "clk_b", RESET_FF, M="zero", LSR="u_src.loaded_TRELLIS_FF_Q.q")
+    ff("u_resets.u_b.line_TRELLIS_FF_Q", "clk_b", dict(FF, REGSET="SET"), M="u_resets.u_b.catch_q_TRELLIS_FF_Q.q")
+    ff("rst_b_TRELLIS_FF_Q", "clk_b", dict(FF, REGSET="SET"), M="u_resets.u_b.line_TRELLIS_FF_Q.q")
 
     # CAPTURES IN clk_b
     enable = "rst_b_TRELLIS_FF_Q.q"

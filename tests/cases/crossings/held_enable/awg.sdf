@@ -16,12 +16,10 @@
         (INTERCONNECT u_src.addr_TRELLIS_FF_Q_1_DI_LUT4_Z/F u_src.addr_TRELLIS_FF_Q_1/DI (700:700:700) (700:700:700))
         (INTERCONNECT u_src.loaded_TRELLIS_FF_Q/Q u_src.loaded_TRELLIS_FF_Q_DI_LUT4_Z/A (700:700:700) (700:700:700))
         (INTERCONNECT u_src.loaded_TRELLIS_FF_Q_DI_LUT4_Z/F u_src.loaded_TRELLIS_FF_Q/DI (700:700:700) (700:700:700))
-        (INTERCONNECT u_resets.one_LUT4_Z/F u_resets.u_b.chain_TRELLIS_FF_Q/M (700:700:700) (700:700:700))
-        (INTERCONNECT u_src.loaded_TRELLIS_FF_Q/Q u_resets.u_b.chain_TRELLIS_FF_Q/LSR (700:700:700) (700:700:700))
-        (INTERCONNECT u_resets.u_b.chain_TRELLIS_FF_Q/Q u_resets.u_b.chain_TRELLIS_FF_Q_1/M (700:700:700) (700:700:700))
-        (INTERCONNECT u_src.loaded_TRELLIS_FF_Q/Q u_resets.u_b.chain_TRELLIS_FF_Q_1/LSR (700:700:700) (700:700:700))
-        (INTERCONNECT u_resets.u_b.chain_TRELLIS_FF_Q_1/Q rst_b_TRELLIS_FF_Q/M (700:700:700) (700:700:700))
-        (INTERCONNECT u_src.loaded_TRELLIS_FF_Q/Q rst_b_TRELLIS_FF_Q/LSR (700:700:700) (700:700:700))
+        (INTERCONNECT u_resets.zero_LUT4_Z/F u_resets.u_b.catch_q_TRELLIS_FF_Q/M (700:700:700) (700:700:700))
+        (INTERCONNECT u_src.loaded_TRELLIS_FF_Q/Q u_resets.u_b.catch_q_TRELLIS_FF_Q/LSR (700:700:700) (700:700:700))
+        (INTERCONNECT u_resets.u_b.catch_q_TRELLIS_FF_Q/Q u_resets.u_b.line_TRELLIS_FF_Q/M (700:700:700) (700:700:700))
+        (INTERCONNECT u_resets.u_b.line_TRELLIS_FF_Q/Q rst_b_TRELLIS_FF_Q/M (700:700:700) (700:700:700))
         (INTERCONNECT u_dst.enable_TRELLIS_FF_Q/Q u_dst.enable_TRELLIS_FF_Q_DI_LUT4_Z/A (700:700:700) (700:700:700))
         (INTERCONNECT u_dst.enable_TRELLIS_FF_Q_DI_LUT4_Z/F u_dst.enable_TRELLIS_FF_Q/DI (700:700:700) (700:700:700))
         (INTERCONNECT u_src.addr_TRELLIS_FF_Q/Q u_dst.addr_b_TRELLIS_FF_Q/M (700:700:700) (700:700:700))
@@ -104,11 +102,11 @@
     )
   (CELL
     (CELLTYPE "TRELLIS_COMB")
-    (INSTANCE u_resets.one_LUT4_Z)
+    (INSTANCE u_resets.zero_LUT4_Z)
     )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_resets.u_b.chain_TRELLIS_FF_Q)
+    (INSTANCE u_resets.u_b.catch_q_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (379:419:460) (379:419:460))
@@ -120,7 +118,7 @@
     )
   (CELL
     (CELLTYPE "TRELLIS_FF")
-    (INSTANCE u_resets.u_b.chain_TRELLIS_FF_Q_1)
+    (INSTANCE u_resets.u_b.line_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (379:419:460) (379:419:460))
