@@ -66,9 +66,16 @@ module awg_resets
   logic ref_lost;
   assign ref_lost = !ref_pll_lock && !clk_fallback;
 
+  // por_ctrl is a clk_ctrl register, so rst_ctrl takes it directly and rises on the same edge.
+  // Blocks reset by por_ctrl and blocks reset by rst_ctrl then stop together, as the flash
+  // controller and its SPI shifter must.
+  logic rst_ctrl_held;
+
   awg_reset_sync #(.STAGES(RESET_STAGES)) u_ctrl (
-    .clk(clk_ctrl), .request(por_ctrl || ext_rst_ctrl), .rst(rst_ctrl)
+    .clk(clk_ctrl), .request(por_ctrl || ext_rst_ctrl), .rst(rst_ctrl_held)
   );
+
+  assign rst_ctrl = por_ctrl || rst_ctrl_held;
 
   // The host port sides wait for the load, which sets their addresses.
   awg_reset_sync #(.STAGES(RESET_STAGES)) u_tx (

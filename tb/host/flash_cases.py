@@ -337,7 +337,7 @@ class FlashOracle(OracleBackend):
         words = line.split()
         op = words[0]
         if op == "flash":
-            deselect = self.reset_at + 10 * NS if self.reset_at >= 0 else self.now - 100 * NS
+            deselect = self.reset_at + 50 * NS if self.reset_at >= 0 else self.now - 100 * NS
             return ["ok", str(self.now), "0", str(self.cuts), "0", "0", "0", "0.000", str(self.selects),
                     "1" if self.reload_fell < 0 else "0", str(self.reload_fell), str(self.now - 90000 * NS),
                     str(self.now - 1000 * NS), str(deselect)]
@@ -345,6 +345,8 @@ class FlashOracle(OracleBackend):
             if words[1] == "cut":
                 self.cut_allowed = words[2] != "0"
             return ["ok", str(self.now)]
+        if op == "xtal" and words[1] != "0":
+            self.selects += 4
         if op in ("flashdump", "flashmark", "xtal"):
             return ["ok", str(self.now)]
         if op == "flashwait":
@@ -453,6 +455,17 @@ def load_frames(h, check, unit):
     return sent
 
 
+def select_rise_window():
+    """Least and most whole ns from a clk_ctrl reset request to the rise of flash_cs_n."""
+    # The first plain stage takes the catch on the next clk_ctrl edge, so rst_ctrl rises on the second
+    # edge and the SPI register raises flash_cs_n on the third, or on the second for a request that
+    # meets an edge. The later rst_ctrl of the silicon needs a metastable first stage, which the
+    # simulation does not model.
+    import cases
+    period = CLK_CTRL_NS / (1.0 + cases.DRIFT["xtal_ppm"] * 1e-6)
+    return int(2 * period), int(3 * period)
+
+
 def reset_during_load(h, tag, selects, delay_ns, rise, domain="ctrl", width_ns=200.0, session=2):
     """A crystal PLL unlock starts a load, and a reset meets it after the given select."""
     check = "load.reset." + tag
@@ -471,8 +484,8 @@ def reset_during_load(h, tag, selects, delay_ns, rise, domain="ctrl", width_ns=2
     h.wait(width_ns)
     after = flash_state(h)
     if domain == "ctrl" and not rise and after:
-        h.range(check, "flash_cs_n rise after the reset asserts, ns",
-                (after["last_deselect"] - at) // NS if after["last_deselect"] > 0 else None, 0, 21)
+        h.range(check, "flash_cs_n rise after the reset request, ns",
+                (after["last_deselect"] - at) // NS if after["last_deselect"] > 0 else None, *select_rise_window())
     h.cmd("reset %s 0" % domain)
     h.wait(1000)
     h.cmd("flashset cut 0")
@@ -520,11 +533,15 @@ def case_load(h):
             after["selects"] - before["selects"] if after and before else None, 1)
 
     # a crystal PLL unlock runs the load again and clears what the host wrote
+    before = flash_state(h)
     h.cmd("xtal 0")
     h.wait(1000)
     h.cmd("xtal 1")
     h.cmd("clockmark")
     wait_load(h)
+    after = flash_state(h)
+    h.value("load.unlock", "four transfers in the load after the unlock",
+            after["selects"] - before["selects"] if after and before else None, 4)
     connect_at(h, unit, "load.unlock")
     settings_read(h, "load.unlock", unit, "after a crystal PLL unlock")
     load_status(h, "load.unlock", 5, COPY0_VALID, "after a crystal PLL unlock")
@@ -611,8 +628,9 @@ def case_update(h):
     if after and state:
         h.value("update.cut", "program transfer cut, page not programmed", after["cuts"] - state["cuts"], 1)
         h.value("update.cut", "programs sent", after["programs"] - state["programs"], 0)
-        h.range("update.cut", "flash_cs_n rise after the reset asserts, ns",
-                (after["last_deselect"] - reset_at) // NS if after["last_deselect"] > 0 else None, 0, 21)
+        h.range("update.cut", "flash_cs_n rise after the reset request, ns",
+                (after["last_deselect"] - reset_at) // NS if after["last_deselect"] > 0 else None,
+                *select_rise_window())
     read_word(h, REG_FLASH_STATUS, "update.cut", 0, mask=DONE | CAUSE, note="no completion after the reset")
     power_cycle(h, None, "power-on after the cut record write")
     power_on_check(h, "update.older", {0: (9, UNIT_C, False), 1: (8, UNIT_B, True)}, "cut record")

@@ -90,6 +90,15 @@ module tb_fourstate;
   real       released_at [0:3];
   reg  [3:0] released = 4'b0000;
 
+  // The synchronizers power up set, as the device loads them at configuration, so a reset
+  // can be high from time 0 without an edge to see.
+  initial begin : powered_up
+    integer index;
+    #0.1;
+    for (index = 0; index < 4; index = index + 1)
+      if (domain_rst[index] === 1'b1 && !released[index]) asserted[index] = 1'b1;
+  end
+
   genvar domain;
   generate
     for (domain = 0; domain < 4; domain = domain + 1) begin : g_domain

@@ -11,8 +11,8 @@ mkdir -p "$out"
 
 files=$(sed "s#^rtl/#$rtl/#" tb/unit/shell/files.f)
 
-# The bridge and the reset synchronizers use rst_sample and por_ctrl both as
-# asynchronous set and as synchronous reset, which is intended. The host port,
+# por_ctrl is both the request of the other reset synchronizers, which it sets
+# asynchronously, and a synchronous reset, which is intended. The host port,
 # the loopback receiver and the engine are stand-ins here, so the receiver's
 # inputs are unused.
 verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module awg_shell \

@@ -146,16 +146,24 @@ module tb_shell;
     return region_memory.exists(int'(a)) ? region_memory[int'(a)] : {12'hA5A, a};
   endfunction
 
-  // Like the region's boundary register, a strobe is taken only when
-  // rst_sample is low at the edge. A write taken there is carried out.
+  // Like the region's boundary, the model registers rst_sample with the
+  // write strobe, and the registered reset blocks the registered strobe.
+  logic        boundary_rst = 1'b1, boundary_write = 1'b0;
+  logic [19:0] boundary_addr;
+  logic [31:0] boundary_wdata;
+
   initial region_memory[int'(A_REGION_ID)] = 32'hA;
 
   always @(posedge clk_sample) begin
     cycle++;
-    if (bus_write && !rst_sample) begin
-      region_memory[int'(bus_addr)] = bus_wdata;
+    if (boundary_write && !boundary_rst) begin
+      region_memory[int'(boundary_addr)] = boundary_wdata;
       region_writes++;
     end
+    boundary_rst   <= rst_sample;
+    boundary_write <= bus_write;
+    boundary_addr  <= bus_addr;
+    boundary_wdata <= bus_wdata;
     if (rst_sample)
       read_pipe <= '0;
     else
@@ -361,7 +369,7 @@ module tb_shell;
     wait (clk_fallback === 1'b0 && rst_sample === 1'b0);
     check(clk_fallback === 1'b0, "power-on returns to the reference by itself");
     sample_cycles(50);
-    read_expect(A_ID, 32'h4157_300A, "ID");
+    read_expect(A_ID, 32'h4157_310A, "ID");
     read_expect(A_STATE, 0, "STATE idle with every flag clear after power-on");
     check(mute === 1'b0, "mute low after power-on on the reference");
 
@@ -776,7 +784,7 @@ module tb_shell;
       region_memory[int'(A_REGION_ID)] = 32'hB;
       write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4");
       read_word(A_ID, word);
-      check(word == 32'h4157_300B, $sformatf("ID %h takes the variant from REGION_ID", word));
+      check(word == 32'h4157_310B, $sformatf("ID %h takes the variant from REGION_ID", word));
       dut.u_loop.u_engine.run_cycles = 100;
       write_expect(A_CMD, CMD_CALIBRATE, HS_OK, "calibrate");
       wait_state(ST_IDLE, 5, "idle");
@@ -784,7 +792,7 @@ module tb_shell;
       region_memory[int'(A_REGION_ID)] = 32'hA;
       write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4");
       read_word(A_ID, word);
-      check(word == 32'h4157_300A, $sformatf("ID %h back to variant A", word));
+      check(word == 32'h4157_310A, $sformatf("ID %h back to variant A", word));
     end
 
     // REFERENCE LOSS IN MID-SHOT
@@ -873,7 +881,8 @@ module tb_shell;
     trigger_at(3000);
     wait_state(ST_PLAYING, 5, "playing");
     force dut.u_resets.ext_rst_sample = 1'b1;
-    sample_cycles(2);
+    // rst_sample rises on the second or third edge after the request, and the outputs one later
+    sample_cycles(4);
     check(mute === 1'b1 && play === 1'b0 && hop_apply === 1'b0, "sample reset aborts and mutes");
     release dut.u_resets.ext_rst_sample;
     wait_state(ST_IDLE, 5, "idle after sample reset");
@@ -916,52 +925,12 @@ module tb_shell;
     sample_cycles(100);
     check(delay_taps == 2, "DELAYF reloaded and stepped back after a sample reset");
 
-    // REGION WRITE AGAINST A SAMPLE RESET
-    // The reset starts k cycles after the execute cycle of a region write.
-    // OK must mean that the write reached the region, RESET that it did not.
-    $display("INFO %0t ps: region write against a sample reset", $time);
-    begin
-      int lost, ok_count, reset_count;
-      lost        = 0;
-      ok_count    = 0;
-      reset_count = 0;
-      // k = -1 starts the reset while the command waits in the bridge's
-      // command register for the register block to take it.
-      for (int k = -1; k < 4; k++) begin
-        int tag;
-        logic [19:0] a;
-        a = 20'h8A000 + 20'(k + 1);
-        region_memory.delete(int'(a));
-        tag = dut.u_host.send(1'b1, a, 32'h4444_0000 + k);
-        if (k < 0) begin
-          @(negedge clk_sample iff dut.u_bridge.cmd_held);
-        end else begin
-          @(posedge clk_sample iff (dut.u_regs.host_bus && dut.u_regs.write));
-          repeat (k) @(posedge clk_sample);
-          #1000;
-        end
-        force dut.u_resets.ext_rst_sample = 1'b1;
-        sample_cycles(3);
-        release dut.u_resets.ext_rst_sample;
-        repeat (400) @(posedge clk_ctrl);
-        if (!dut.u_host.done(tag)) begin
-          lost++;
-        end else if (dut.u_host.result_status[tag] == HS_OK) begin
-          ok_count++;
-          if (!region_memory.exists(int'(a))) lost++;
-        end else if (dut.u_host.result_status[tag] == HS_RESET) begin
-          reset_count++;
-          if (region_memory.exists(int'(a))) lost++;
-        end else begin
-          lost++;
-        end
-        $display("INFO reset %0d cycles after a region write: answer %0d, %0s", k,
-                 dut.u_host.done(tag) ? int'(dut.u_host.result_status[tag]) : -1,
-                 region_memory.exists(int'(a)) ? "written" : "not written");
-      end
-      check(lost == 0, $sformatf("region write answers agree with the region, %0d disagree", lost));
-      check(ok_count > 0 && reset_count > 0, "both outcomes seen around the reset");
-    end
+    // WRITES AGAINST A SAMPLE RESET
+    $display("INFO %0t ps: writes against a sample reset", $time);
+    write_against_reset(0, "region write");
+    write_against_reset(1, "START_DELAY write");
+    write_against_reset(2, "program write");
+    write_expect(A_START_DELAY, 0, HS_OK, "START_DELAY");
 
     // SHORT RESET WITH COMMANDS WAITING
     // Three writes back to back. A short reset starts while one waits in the
@@ -1324,6 +1293,141 @@ module tb_shell;
       executed_data.push_back(dut.u_regs.wdata);
       executed_time.push_back($realtime);
     end
+
+  // WRITE AGAINST A SAMPLE RESET
+  // Cycles are counted from the write's execute cycle. The bridge takes the
+  // command from its FIFO at the end of cycle -4 and the register block at
+  // the end of cycle -3. Target 0 is a region word, 1 START_DELAY and 2 a
+  // program word. The last two take the complement of what they hold, so a
+  // partial write reads back as neither value.
+  localparam int SWEEP_FIRST = -5;
+  localparam int SWEEP_LAST  = 4;
+  localparam int SWEEP_STEP  = 500;     // ps
+
+  realtime command_taken = 0;
+
+  always @(posedge clk_sample)
+    if (dut.u_bridge.cmd_take) command_taken = $realtime;
+
+  task automatic write_against_reset(input int target, input string name);
+    int ok_by_cycle [SWEEP_FIRST:SWEEP_LAST];
+    int reset_by_cycle [SWEEP_FIRST:SWEEP_LAST];
+    int trial, disagree, unanswered, misplaced, oks, resets;
+    logic [19:0] addr;
+    logic [31:0] held, mask;
+    realtime period, edge_time;
+    string counts;
+
+    mask = target == 1 ? 32'hFFF : 32'hFFFF_FFFF;
+    held = target == 1 ? 32'h0 : 32'h0F0F_3C3C;
+    addr = target == 1 ? A_START_DELAY : 20'h00A01;
+    if (target != 0) write_expect(addr, held, HS_OK, {name, " before the sweep"});
+
+    @(posedge clk_sample);
+    edge_time = $realtime;
+    @(posedge clk_sample);
+    period = $realtime - edge_time;
+
+    trial      = 0;
+    disagree   = 0;
+    unanswered = 0;
+    misplaced  = 0;
+    oks        = 0;
+    resets     = 0;
+    for (int c = SWEEP_FIRST; c <= SWEEP_LAST; c++) begin
+      ok_by_cycle[c]    = 0;
+      reset_by_cycle[c] = 0;
+      for (int offset = 0; offset < 8000; offset += SWEEP_STEP) begin
+        int tag, tries, waited, placed_cycle;
+        logic [31:0] value, readback;
+        logic [7:0] answer, status;
+        realtime forced, since_execute, placed_offset;
+        logic now_new, now_old;
+
+        if (target == 0) begin
+          addr  = 20'h90400 + 20'(trial);
+          held  = {12'hA5A, addr};
+          value = 32'h6000_0000 + trial;
+          region_memory.delete(int'(addr));
+        end else begin
+          value = ~held & mask;
+        end
+
+        // REQUEST
+        // The write pointer reaches the second stage of its synchronizer at
+        // the start of cycle -5, which is where the count of cycles begins.
+        command_taken = 0;
+        tag = dut.u_host.send(1'b1, addr, value);
+        @(posedge clk_sample iff (dut.u_bridge.u_commands.u_wr_to_rd.chain[0] !=
+                                  dut.u_bridge.u_commands.u_wr_to_rd.chain[1]));
+        repeat (c + 5) @(posedge clk_sample);
+        #(offset * 1ps);
+        force dut.u_resets.ext_rst_sample = 1'b1;
+        forced = $realtime;
+        sample_cycles(3);
+        release dut.u_resets.ext_rst_sample;
+
+        // ANSWER
+        waited = 0;
+        while (!dut.u_host.done(tag) && waited < 2000) begin
+          @(posedge clk_ctrl);
+          waited++;
+        end
+        answer = dut.u_host.done(tag) ? dut.u_host.result_status[tag] : 8'hFF;
+
+        // The execute cycle starts three cycles after the bridge's take.
+        since_execute = forced - command_taken - 3 * period;
+        placed_cycle  = int'($floor((since_execute + 1ps) / period));
+        placed_offset = since_execute - placed_cycle * period;
+        if (placed_cycle != c || placed_offset < offset * 1ps - 1ps || placed_offset > offset * 1ps + 1ps) begin
+          misplaced++;
+          if (misplaced <= 4)
+            $display("INFO %s: reset meant for %0d ps into cycle %0d requested %0d ps into cycle %0d",
+                     name, offset, c, longint'(placed_offset), placed_cycle);
+        end
+
+        // READ BACK
+        // Reads answered RESET are repeated until the bridge has reopened.
+        tries = 0;
+        do begin
+          access(1'b0, addr, 32'd0, status, readback);
+          tries++;
+        end while (status != HS_OK && tries < 100);
+        now_new = status == HS_OK && readback == value &&
+                  (target != 0 || (region_memory.exists(int'(addr)) && region_memory[int'(addr)] == value));
+        now_old = status == HS_OK && readback == held && (target != 0 || !region_memory.exists(int'(addr)));
+
+        // OUTCOME
+        if (answer == HS_OK) begin
+          oks++;
+          ok_by_cycle[c]++;
+        end else if (answer == HS_RESET) begin
+          resets++;
+          reset_by_cycle[c]++;
+        end else begin
+          unanswered++;
+        end
+        if ((answer == HS_OK && !now_new) || (answer == HS_RESET && !now_old)) disagree++;
+        if (!(answer == HS_OK && now_new) && !(answer == HS_RESET && now_old) && disagree + unanswered <= 8)
+          $display("INFO %s: reset requested %0d ps into cycle %0d, answer %s, %s", name, offset, c,
+                   answer == HS_OK ? "OK" : answer == HS_RESET ? "RESET" : answer == 8'hFF ? "none" : $sformatf("%0d", answer),
+                   now_new ? "written" : now_old ? "not written" :
+                   $sformatf("read back %08h with status %0d, held %08h, written %08h", readback, status, held, value));
+        if (target != 0 && status == HS_OK) held = readback;
+        trial++;
+      end
+    end
+
+    counts = "";
+    for (int c = SWEEP_FIRST; c <= SWEEP_LAST; c++)
+      counts = {counts, $sformatf(" %0d/%0d", ok_by_cycle[c], reset_by_cycle[c])};
+    $display("INFO %s against a sample reset, OK/RESET by cycle %0d to %0d from the execute cycle:%s, %0d OK, %0d RESET in %0d",
+             name, SWEEP_FIRST, SWEEP_LAST, counts, oks, resets, trial);
+    check(misplaced == 0, $sformatf("%s against a sample reset: every request at its planned cycle and offset, %0d not", name, misplaced));
+    check(unanswered == 0, $sformatf("%s against a sample reset: every write answered OK or RESET, %0d not", name, unanswered));
+    check(disagree == 0, $sformatf("%s against a sample reset: every answer agrees with the effect, %0d disagree", name, disagree));
+    check(oks > 0 && resets > 0, $sformatf("%s against a sample reset: both outcomes seen, %0d OK and %0d RESET", name, oks, resets));
+  endtask
 
 `include "feedback_tests.svh"
 
