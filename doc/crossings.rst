@@ -6,7 +6,7 @@ Every crossing of the design passes one of four synchronizer kinds, and the DCSC
 - Two-flop synchronizer (``awg_sync``). The first flop takes the signal straight from the other domain with no logic in front, and the second flop takes only the first. The trigger is the one case where the first stage is an I/O register (the input DDR cell of ``trig_in``).
 - Gray pointer. A bus of two-flop synchronizers whose source bits come from one Gray-coded register. These are the pointer crossings ``u_wr_to_rd`` and ``u_rd_to_wr`` of every ``awg_async_fifo`` and the three frame counters of ``awg_host`` (``answered_gray``, ``dropped_gray``, ``other_gray``).
 - Held data. The memory of an ``awg_async_fifo`` is read in the destination domain only after the write pointer has crossed, so each word is held stable in the source domain while its qualifier passes the pointer synchronizer. The memory is distributed RAM in four FIFOs and block RAM in the request FIFO.
-- Reset synchronizer (``awg_reset_sync``). The request sets a chain of three flops at once and the release shifts a zero through it on the clock of the domain.
+- Reset synchronizer (``awg_reset_sync``). The request sets a catch flop at once, and two plain flops follow it in the clock of the domain, the last one in one or more copies. Only the first plain flop takes the catch, so the reset reaches its users on clock edges, both when it asserts and when it releases.
 - Held register. The unit's MAC address, IPv4 address and UDP port are ``clk_ctrl`` registers of the flash controller (``host_mac``, ``host_ip``, ``host_port`` in ``u_host.u_flash``). The receive and transmit sides copy them into registers of their own (``mac_rx``, ``ip_rx``, ``port_rx`` and ``mac_tx``, ``ip_tx``, ``port_tx``) on every cycle of ``rst_rx`` or ``rst_tx`` and keep the copy once the reset ends. The addresses change only during the load, and ``loaded``, which releases ``rst_rx`` and ``rst_tx``, rises in the cycle of their last change at the earliest, so the copies are stable before either side runs.
 
 The DCSC select lines are driven straight from ``clk_fallback``, a ``clk_ctrl`` register in ``awg_clocks``. The DCSC runs in multiplexer mode and can glitch, so the clock controller raises ``sample_hold`` 16 ``clk_ctrl`` cycles before it changes ``clk_fallback`` and drops it 16 cycles after. ``sample_hold`` sets the ``clk_sample`` reset synchronizer, so every ``clk_sample`` register is held in reset across the switch. The script checks that the select is driven from one register with no logic. It does not check the hold sequence.
@@ -20,6 +20,7 @@ Method
 - Each clock net is traced back through ``DCCA`` buffers to a source of ``doc/clocks.csv`` (PLL output, DCSC output or clock pin). A register whose clock reaches no such source, or a table clock that is not in the netlist, stops the script.
 - Every net gets the set of domains that launch onto it, through combinational cells only. Register outputs launch in their clock. Input pins are asynchronous except the ADC pins (``clk_sample``), the RGMII receive pins (``clk_rx``) and ``flash_miso`` (``clk_ctrl``, because the flash answers on MCLK, a ``clk_ctrl`` register, and the I/O budget times it). PLL lock outputs are asynchronous. Distributed RAM launches its stored data in its write clock.
 - A crossing is a register input that sees any domain other than its own clock. Each one is classified by the rules of the kinds above. Anything else is reported as ``unsynchronized`` and fails.
+- Every flop that is set or cleared asynchronously (``SRMODE`` ``ASYNC`` with a driven ``LSR``) changes between edges. In its own clock its output may reach, directly or through logic, only the first flop of a two-flop synchronizer (driven straight from it, with no enable or reset of its own, and feeding only plain flops), flops set or cleared by the same net, and the asynchronous set or clear of further flops, which are held to the same rule. Any other input in its clock is a ``reset assertion`` failure. This rule finds a reset synchronizer whose users take an assertion that falls between edges, which the timing report cannot see, because nextpnr times such a net only from the clock edge of its flop.
 - Held registers are taken only from the list ``HELD_REGISTERS`` in the script, one row per source register, capture register, destination clock and releasing reset. A capture must take the source flip-flop's output on its data input with nothing between, load only on the enable from the last stage of the named reset chain, and cover every bit of both registers. A listed source that reaches a capture not in the list fails, a register crossing of a source not in the list is unsynchronized and fails, and a listed row that the netlist lacks fails.
 
 The routed delays give the bounds below. All delays are the maximum of the SDF triples. :math:`T_D` and :math:`T_S` are the destination and source periods, :math:`t_{CQ}` a clock-to-output delay, :math:`t_r` a route delay and :math:`t_{su}` a setup time.
@@ -41,7 +42,7 @@ The routed delays give the bounds below. All delays are the maximum of the SDF t
      - :math:`d_{data} + t_{su} - d_q < T_D`
      - data path, qualifier path, :math:`K`, exact slack
    * - reset
-     - chain of at least two stages
+     - at least two stages from the request, the catch's output only into the first plain stage
      - stages
    * - held register
      - :math:`t_{CQ} + t_r + t_{su} < T_D`
@@ -57,7 +58,7 @@ For held data, :math:`d_q` is the earliest arrival of a pointer bit at its first
 
 :math:`K` is at least 2 (the two synchronizer stages) and is 3 or 4 in this design, because the registered empty flag and the read register follow. We require the stricter :math:`d_{data} + t_{su} - d_q < T_D` and report the exact slack as well. Distributed RAM has no write-clock-to-output arc in the nextpnr timing model, so :math:`d_{data}` starts from an assumed 1.0 ns from the write clock edge to the RAM output. The block RAM crossing lies inside the RAM and has no routed delay to bound. It is checked for :math:`K \ge 2` from the pointer synchronizer to the read port.
 
-For a held register the copy loads on every destination edge while the reset is asserted, and the reset falls :math:`K` destination edges after its request, where :math:`K` is the number of stages of the chain (3). The request is launched no earlier than the last change of the source, so the copy is safe when :math:`t_{CQ} + t_r + t_{su} < K \cdot T_D`. We require :math:`t_{CQ} + t_r + t_{su} < T_D`, as for the FIFO memories, and report the exact slack.
+For a held register the copy loads on every destination edge while the reset is asserted, and the reset falls :math:`K` destination edges after its request, where :math:`K` is the number of stages of the synchronizer (3). The request is launched no earlier than the last change of the source, so the copy is safe when :math:`t_{CQ} + t_r + t_{su} < K \cdot T_D`. We require :math:`t_{CQ} + t_r + t_{su} < T_D`, as for the FIFO memories, and report the exact slack.
 
 Crossings and clock reports
 ---------------------------
@@ -478,28 +479,34 @@ Reset synchronizers
      - Request from
      - Domain
      - Stages
+     - Last stage
    * - ``u_resets.u_lock``
      - crystal PLL lock
      - ``clk_ctrl``
      - 3
+     - ``lock_rst``, which resets ``por_ctrl``
    * - ``u_resets.u_rx``
-     - ``por_ctrl``
+     - ``por_ctrl``, ``loaded``
      - ``clk_rx``
      - 3
+     - ``rst_rx``
    * - ``u_resets.u_tx``
-     - ``por_ctrl``
+     - ``por_ctrl``, ``loaded``
      - ``clk_tx``
      - 3
-   * - ``u_resets.u_sample_loop``
+     - ``rst_tx``
+   * - ``u_resets.u_sample``
      - ``por_ctrl``, ``sample_hold``, ``clk_fallback``, reference PLL lock
      - ``clk_sample``
      - 3
+     - ``rst_sample`` and ``rst_loop``, one row each
    * - ``u_resets.u_sample_por``
      - ``por_ctrl``
      - ``clk_sample``
      - 3
+     - ``por_sample``
 
-``u_resets.u_sample`` and ``u_resets.u_sample_loop`` take the same request. In the runs above synthesis merged them into one chain that drives both ``rst_sample`` and ``rst_loop``, so the report lists one synchronizer. A ``keep`` on the flip-flops of ``awg_reset_sync`` now holds the two chains apart, and the packed netlist of variant A lists both, 38 crossings in all, every one synchronized (``make crossings-netlist``). No routed run has been made with the two chains. ``u_resets.u_ctrl`` takes ``por_ctrl`` in its own clock and is not a crossing.
+Each synchronizer is a catch flop set by the request and two plain flops, and its catch reaches only the first plain flop, so the reset-assertion rule passes with no flop set or cleared between edges anywhere else. ``u_resets.u_ctrl`` takes ``por_ctrl`` in its own clock and is not a crossing, but its catch is held to the same rule. The last stage of ``u_resets.u_sample`` has two flops, ``rst_sample`` for the shell and the region and ``rst_loop`` for the loopback unit, which lies apart. Both take the same first plain flop, so they change on the same edge.
 
 Running the check
 -----------------
@@ -537,8 +544,20 @@ The cases in ``tests/cases/crossings`` are small runs with their own clock and p
      - listed row missing from the netlist, exit 1
    * - ``held_good`` with ``held_none.csv``
      - the same crossing unlisted, 2 unsynchronized, exit 1
+   * - ``reset_good`` (``--netlist``)
+     - a request from ``clk_b`` through a catch and two plain stages with two copies into data, enable and synchronous reset inputs of ``clk_a``, two reset rows of 3 stages, exit 0
+   * - ``reset_chain``
+     - three flops set by the request with the last one's output into data inputs through a LUT, ``reset assertion``, exit 1
+   * - ``reset_short``
+     - a catch and one plain stage before the users, ``reset assertion`` at the plain stage, exit 1
+   * - ``reset_enable``
+     - a first plain stage with its enable driven, ``reset assertion`` and a release of one stage, exit 1
+   * - ``reset_cascade``
+     - a chain's output clearing another flop asynchronously, whose output reaches data inputs, ``reset assertion`` at that flop, exit 1
+   * - ``reset_catch``
+     - a catch alone used only as an asynchronous clear, a release of one stage, exit 1
 
-The older cases run with ``held_none.csv``, because they hold none of the design's held registers. ``tests/cases/crossings/make_held.py`` writes the held cases and lists.
+The older cases run with ``held_none.csv``, because they hold none of the design's held registers. ``tests/cases/crossings/make_held.py`` writes the held cases and lists, and ``make_resets.py`` the reset cases, which are netlists alone with the report lines they must give.
 
 What is not checked
 -------------------

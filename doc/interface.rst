@@ -115,7 +115,7 @@ Pin locations and banks are in ``constraints/awg.lpf``, which ``scripts/check_co
      - 3
      - 6
      - LVCMOS25
-     - link, reference, armed
+     - 0 link, 1 reference, 2 armed (also while playing)
    * - ``flash_cs_n``, ``flash_mosi``, ``flash_miso``
      - out, out, in
      - 1, 1, 1
@@ -167,7 +167,7 @@ Reference PLL: CLKI_DIV 2, CLKFB_DIV 25, CLKOP_DIV 5 (VCO 625 MHz, PFD 5 MHz). C
 Host link
 ---------
 
-The unit answers ARP requests for its IPv4 address, ICMP echo requests to it and UDP datagrams to its port. Every other frame is dropped and counted, in ``RX_ERRORS`` when it is damaged or malformed and in ``RX_OTHER`` when it is meant for another host or service (see Control registers). A request answered ``FORMAT`` is also counted in ``RX_ERRORS``. MAC address, IPv4 address and UDP port come from the settings record in the configuration flash (Configuration flash). The parameters of ``awg_top`` below are the defaults, used when the flash holds no valid record.
+The unit answers ARP requests for its IPv4 address, ICMP echo requests to it and UDP datagrams to its port. Every other frame is dropped and counted, in ``RX_ERRORS`` when it is damaged or malformed and in ``RX_OTHER`` when it is meant for another host or service (see Control registers). A request answered ``FORMAT`` is also counted in ``RX_ERRORS``. MAC address, IPv4 address and UDP port come from the settings record in the configuration flash (Configuration flash). The parameters of ``awg_top`` below are the defaults, used when the flash holds no valid record. A frame is taken from its SFD whatever the length of its preamble.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ Request
      - 0
      - read ``STATE``, ``SHOTS_DONE``, ``CLK_STATUS``, ``SESSION`` and ``EXECUTED`` as five data words
 
-A datagram whose length is not 16 + 4 x count for a write or burst write, or 16 for any other opcode, or whose count, opcode, flags or reserved field is out of range, or whose words would run past address ``0xFFFFF``, or a burst write whose words cover ``CMD`` (``0x00004``), is answered with status ``FORMAT``. It is not executed and the sequence does not advance.
+A datagram whose length is not 16 + 4 x count for a write or burst write, or 16 for any other opcode, or whose count, opcode, flags or reserved field is out of range, or whose words would run past address ``0xFFFFF``, or a burst write whose words cover ``CMD`` (``0x00004``), is answered with status ``FORMAT``. It is not executed and the sequence does not advance. A datagram whose magic is not ``0x4157`` is dropped without an answer and counted in ``RX_ERRORS``.
 
 Response
 ~~~~~~~~
@@ -392,7 +392,7 @@ Shell registers
    * - ``0x00001``
      - ``STATE``
      - RO
-     - 2:0 state (0 idle, 1 armed, 2 playing, 3 calibrating, 4 fallback, 5 arming), 8 calibration valid, 9 late half of the last shot, 10 a short step was stretched, 11 calibration failed, 13:12 cause of the last failure (0 none, 1 a measurement failed its check or needed the clamp, 2 ADC overrange during a measurement) (see Sequencer states)
+     - 2:0 state (0 idle, 1 armed, 2 playing, 3 calibrating, 4 fallback, 5 arming), 8 calibration valid, 9 late half of the last shot, 10 a short step was stretched since the last arm, 11 calibration failed, 13:12 cause of the last failure (0 none, 1 a measurement failed its check or needed the clamp, 2 ADC overrange during a measurement) (see Sequencer states)
    * - ``0x00002``
      - ``SHOTS_DONE``
      - RO
@@ -420,7 +420,7 @@ Shell registers
    * - ``0x00008``
      - ``SHOTS``
      - RW
-     - shots per arm, 0 plays until abort
+     - 31:0 shots per arm, 0 plays until abort
    * - ``0x00009``
      - ``START_DELAY``
      - RW
@@ -432,7 +432,7 @@ Shell registers
    * - ``0x0000B``
      - ``TRIG_HOLDOFF``
      - RW
-     - master only, the ``trig_out`` register rises ``TRIG_HOLDOFF`` + 3 cycles after the unit becomes armed, and the pin one cycle later (specification, Trigger spacing)
+     - 31:0, master only, the ``trig_out`` register rises ``TRIG_HOLDOFF`` + 3 cycles after the unit becomes armed, and the pin one cycle later (specification, Trigger spacing)
    * - ``0x0000C``
      - ``FB_PULSES``
      - RO
@@ -512,11 +512,11 @@ Control registers (``clk_ctrl``)
    * - ``0xF0003``
      - ``RX_FRAMES``
      - RO
-     - frames accepted, answered echo requests included
+     - frames accepted: requests answered with any status but ``FORMAT``, answered echo requests and answered ARP requests
    * - ``0xF0004``
      - ``RX_ERRORS``
      - RO
-     - frames dropped for a bad FCS, a GMII error or a bad length, datagrams to the unit's address and port and echo requests to it that fail a header, checksum, length or format check, and frames that met a full FIFO
+     - frames dropped for a bad FCS, a GMII error or a bad length, datagrams to the unit's address and port and echo requests to it that fail a header, checksum, length or format check (an IPv4 version other than 4, an IHL under 5, an IPv4 total length or UDP length too short for its headers among them), and frames that met a full FIFO
    * - ``0xF0005``
      - ``MDIO_CMD``
      - WO
@@ -528,7 +528,7 @@ Control registers (``clk_ctrl``)
    * - ``0xF0007``
      - ``RX_OTHER``
      - RO
-     - intact frames for other hosts or services (another MAC or IPv4 address, UDP port or protocol, a broadcast other than an ARP request for the unit, another EtherType, an ICMP message other than an echo request, an echo request longer than ``ICMP_MAX_BYTES``)
+     - intact frames for other hosts or services (another MAC or IPv4 address, UDP port or protocol, a broadcast other than an ARP request for the unit, another EtherType, an ICMP message other than an echo request, an echo request longer than ``ICMP_MAX_BYTES``), ARP with another hardware type, address length or operation, and frames with an 802.3 length field
 
    * - ``0xF0010``
      - ``FLASH_ADDR``
@@ -606,7 +606,7 @@ Offsets inside a slot. The table and envelope layouts are the same in both varia
      - 31:16 phase (2^16 is one turn), 15:0 amplitude (Q1.15)
    * - ``0x0002 + 4i``
      - table entry ``i`` word 2
-     - 7:0 segment block
+     - 7:0 segment block, 31:8 read 0
    * - ``0x0003 + 4i``
      - table entry ``i`` word 3
      - reads 0
@@ -627,13 +627,13 @@ Offsets inside a slot. The table and envelope layouts are the same in both varia
      - 10:0 as ``DELAY_I`` for the Q lane
    * - ``0x1009``
      - ``GAIN`` (B)
-     - 15:0 I gain, 31:16 Q gain (Q2.14)
+     - 15:0 I gain, 31:16 Q gain (Q2.14), 1.0 and 1.0 (``0x40004000``) at configuration, kept through every domain reset
    * - ``0x100A``
      - ``OFFSET`` (B)
-     - 15:0 I offset, 31:16 Q offset (DAC LSB)
+     - 15:0 I offset, 31:16 Q offset (DAC LSB), 0 and 0 at configuration, kept through every domain reset
    * - ``0x100B``
      - ``SKEW`` (B)
-     - 15:0 host quadrature term (Q1.15)
+     - 15:0 host quadrature term (Q1.15), 0 at configuration, kept through every domain reset
    * - ``0x100C``
      - ``CAL_SKEW`` (B)
      - 15:0 calibration quadrature term for an early-half shot, 31:16 for a late-half shot (Q1.15)
@@ -659,7 +659,7 @@ Slot 13:
      - ``CAL_MODE``
      - 0 calibration mode: every lane plays ``CAL_FTW`` and ``CAL_AMP`` with a constant full-scale envelope in place of its table and envelope memory
 
-Reads of an offset not listed return 0 with status ``OK``. Unused table words and envelope words of a write are stored as written.
+Writes to a slot or offset not listed are answered ``OK`` and ignored, and reads return 0 with ``OK``. Unused table words and envelope words of a write are stored as written.
 
 Configuration flash
 -------------------
@@ -923,7 +923,7 @@ Sequencer states
    * - armed (1)
      - ``BUSY``
      - ``BUSY``
-     - to idle, ``OK``
+     - to idle, ``OK``, nothing muted, so the variant B offset stays
      - ``BUSY``
    * - playing (2)
      - ``BUSY``
@@ -965,7 +965,7 @@ Every boundary signal is a register on each side, in ``clk_sample``.
    * - ``rst_sample``
      - shell to region
      - 1
-     - synchronous reset of the region, registered in the shell
+     - synchronous reset of the region, the last stage of the shell's reset synchronizer, so the register block and every lane take it on the same edge
    * - ``bus_addr``, ``bus_wdata``, ``bus_write``, ``bus_read``
      - shell to region
      - 20, 32, 1, 1
@@ -1005,7 +1005,7 @@ Every boundary signal is a register on each side, in ``clk_sample``.
    * - ``lo_phase_a``, ``lo_phase_b``
      - region to shell
      - 32, 32
-     - output phase of lane 0 and of the selected lane
+     - output phase of lane 0 and of the selected lane. In variant B both lanes of a pair export the pair's phase, without the Q lane's design phase of -1/4 turn.
    * - ``dac_lane``
      - region to top
      - 8 x 14
@@ -1217,10 +1217,10 @@ The host port executes one request at a time, strictly in order, so two host req
      - The host access takes the bus in its execute cycle and the engine's request waits one cycle. Reads come back in the fixed region latency, and each answer goes to its own reader in request order, so a host read is answered within a few cycles at any point of a calibration. Host region writes are refused ``BUSY`` while calibrating and never meet the engine's writes. A host read of a register the engine writes returns either value.
    * - host write of a correction against the engine's write of it
      - ``DELAY``, ``DELAY_Q``, ``NCO_OFFSET``, ``CAL_SKEW``, ``CAL_FTW``, ``CAL_AMP``, ``CAL_MODE``
-     - They never meet, because the host's write is refused ``BUSY`` while calibrating and the engine writes only then. The engine starts from the values the host wrote last and writes them back after an abort or a failed check. After a calibration that wrote its corrections, a host write of ``DELAY``, ``DELAY_Q``, ``NCO_OFFSET`` or ``CAL_SKEW`` replaces the engine's value and clears ``STATE`` bit 8.
+     - They never meet, because the host's write is refused ``BUSY`` while calibrating and the engine writes only then. The engine writes back ``DELAY``, ``DELAY_Q``, ``NCO_OFFSET`` and ``CAL_SKEW`` after an abort or a failed check. ``CAL_FTW`` and ``CAL_AMP`` keep the engine's last values, and ``CAL_MODE`` ends 0. After a calibration that wrote its corrections, a host write of ``DELAY``, ``DELAY_Q``, ``NCO_OFFSET`` or ``CAL_SKEW`` replaces the engine's value and clears ``STATE`` bit 8.
    * - memory or setting write against a sample-domain reset
      - bridge and register block
-     - A request that reaches the bridge while the sample domain is in reset, or before the bridge has reopened after it, is answered ``RESET`` and has no effect. A write takes effect and is answered in the cycle after its execute cycle, which is the cycle in which the region's boundary register takes a region write, so a reset before that edge stops the write and its answer together and the bridge answers ``RESET``. An answer sent before the reset reaches the host unchanged, because the bridge takes answers for ``BRIDGE_DRAIN_CYCLES`` (4) ``clk_ctrl`` cycles after it sees the reset before it answers the rest ``RESET``. A write answered ``OK`` keeps its effect, except that the reset clears ``DELAY`` (``DELAY_I``), ``DELAY_Q``, ``NCO_OFFSET``, ``CAL_SKEW``, ``CAL_FTW``, ``CAL_AMP`` and ``CAL_MODE``.
+     - A request that reaches the bridge while the sample domain is in reset, or before the bridge has reopened after it, is answered ``RESET`` and has no effect. A write takes effect and is answered in the cycle after its execute cycle, which is the cycle in which the region's boundary register takes a region write. ``rst_sample`` changes only on a ``clk_sample`` edge and the register block, the region and the settings take it on the same edge, so a reset before that edge stops the write and its answer together and the bridge answers ``RESET``. A request of the reset reaches ``rst_sample`` on the second or third edge after it, and a write answered before then takes effect. An answer sent before the reset reaches the host unchanged, because the bridge takes answers for ``BRIDGE_DRAIN_CYCLES`` (4) ``clk_ctrl`` cycles after it sees the reset before it answers the rest ``RESET``. A write answered ``OK`` keeps its effect, except that the reset clears ``DELAY`` (``DELAY_I``), ``DELAY_Q``, ``NCO_OFFSET``, ``CAL_SKEW``, ``CAL_FTW``, ``CAL_AMP`` and ``CAL_MODE``.
    * - request against the ``REGION_ID`` read after a sample-domain reset
      - register block
      - The register block reads ``REGION_ID`` first and takes no request from the bridge until it has the answer, so ``ID`` and the engine's ``variant`` always show the region in place.
@@ -1244,7 +1244,7 @@ The host port executes one request at a time, strictly in order, so two host req
      - As ``CMD`` 4 against a calibration, except that the unit ends in fallback.
    * - reference loss against a shot
      - outputs
-     - The shot is aborted by the sample-domain reset, the outputs go to zero code, ``SHOTS_DONE`` is cleared and the unit ends in fallback with calibration stale. A loss of lock of the reference PLL resets at once. A loss of reference edges alone takes effect after the 400 ns timeout, and until then the shot plays on the PLL's own output.
+     - The shot is aborted by the sample-domain reset, the outputs go to zero code, ``SHOTS_DONE`` is cleared and the unit ends in fallback with calibration stale. A loss of lock of the reference PLL requests the reset at once. A loss of reference edges alone takes effect after the 400 ns timeout, and until then the shot plays on the PLL's own output.
    * - ``CLK_CMD`` against a new reference loss
      - clock controller
      - The clock controller answers ``CLK_CMD`` in the cycle after it sees the command, from the condition that starts the return (fallback with lock held 1 ms), so ``OK`` always means that the return has begun. A loss during the hold before the switch lifts the hold and leaves the unit in fallback on the crystal. A loss after the switch turns the DCSC back at once, holds the sample domain for 16 more cycles and releases it in fallback. Requests that need the bridge during the hold of a return are answered ``RESET``. The host confirms a return by ``CLK_STATUS`` bit 2.

@@ -158,7 +158,7 @@ Bank 6 and bank 7
      -
    * - ``status_led[2:0]``
      - R3 U3 T3
-     - link, reference, armed
+     - 0 link, 1 reference, 2 armed (also while playing)
 
 An LVDS port is one bit in ``awg_top``. Its LPF entry names only the P pin with ``IO_TYPE=LVDS``, and nextpnr takes the B pin of the same pair for the N side. The check script reserves that B pin.
 

@@ -154,7 +154,7 @@ Every path within a clock meets a full cycle, and no multicycle or false path is
    * - ``clk_ctrl``, PLL lock
      - every domain
      - reset requests
-     - ``awg_reset_sync``, asserted at once, released after three edges
+     - ``awg_reset_sync``, a catch flip-flop set at once and two plain stages, so the reset rises on the second or third edge after the request and falls on the third edge after it ends
    * - ``clk_ctrl``
      - DCSC select
      - ``clk_fallback``
@@ -165,7 +165,7 @@ Every path within a clock meets a full cycle, and no multicycle or false path is
 Reset generation
 ~~~~~~~~~~~~~~~~
 
-Every reset below comes from an ``awg_reset_sync`` of its own (``RESET_STAGES`` = 3), which asserts the reset at once and releases it on the third edge of its clock after the last request ends. The domain resets also take a testbench hook each (``ext_rst_ctrl``, ``ext_rst_tx``, ``ext_rst_rx``, ``ext_rst_sample`` in ``awg_resets``), tied low in the design. What each reset does on its own is given under Domain resets.
+Every reset below comes from an ``awg_reset_sync`` of its own (``RESET_STAGES`` = 3). The request sets a catch flip-flop at once, so a request of any length is seen even while the clock stops, and two flip-flops without a set follow it. The reset therefore rises on the second or third edge of its clock after the request begins and falls on the third edge after the last request ends, and every user takes it on the same edge. ``rst_ctrl`` also takes ``por_ctrl``, a ``clk_ctrl`` register, directly, so it rises on the same edge as ``por_ctrl``. Every user takes its reset synchronously. No flip-flop outside the catches is set or cleared asynchronously, and the crossing report fails a catch whose output reaches anything but the synchronizer's first plain stage (``doc/crossings.rst``). The domain resets also take a testbench hook each (``ext_rst_ctrl``, ``ext_rst_tx``, ``ext_rst_rx``, ``ext_rst_sample`` in ``awg_resets``), tied low in the design. What each reset does on its own is given under Domain resets.
 
 .. list-table::
    :header-rows: 1
@@ -201,9 +201,9 @@ Every reset below comes from an ``awg_reset_sync`` of its own (``RESET_STAGES`` 
    * - ``rst_loop``
      - ``clk_sample``
      - the requests of ``rst_sample``
-     - with ``rst_sample``, from a synchronizer of its own that serves only the loopback unit
+     - with ``rst_sample``, from a copy of the last stage of the same synchronizer that serves only the loopback unit
 
-``por_sample`` clears the shell settings and ``EXECUTED``, and ``rst_sample`` and ``rst_loop`` everything else of the sample domain. The loopback unit lies apart from the rest of the domain, so its reset has its own chain, which is released in the same cycle as ``rst_sample``. The reference PLL has its own reset, ``ref_pll_rst``, held by the clock controller while no reference edges are seen.
+``por_sample`` clears the shell settings and ``EXECUTED``, and ``rst_sample`` and ``rst_loop`` everything else of the sample domain. The loopback unit lies apart from the rest of the domain, so its reset comes from a flip-flop of its own in the last stage of the ``rst_sample`` synchronizer, which rises and falls in the same cycle as ``rst_sample``. The reference PLL has its own reset, ``ref_pll_rst``, held by the clock controller while no reference edges are seen.
 
 The crystal PLL runs without a reset and drives ``clk_ctrl``, ``clk_tx`` and the fallback sample clock. At power-on the releases therefore come in this order.
 
@@ -542,11 +542,11 @@ Reference loss and fallback
 
 The reference monitor runs in ``clk_ctrl`` from the crystal. It declares the reference lost when no rising edge of ``ref_10m`` has been seen for 20 cycles (400 ns) or the reference PLL reports no lock. The clock controller then runs this sequence.
 
-#. Hold the sample domain in reset (the outputs go to zero code at once and the shot is aborted).
+#. Hold the sample domain in reset (the shot is aborted and the outputs go to zero code).
 #. After 16 cycles (320 ns), switch the DCSC to the crystal PLL and enter fallback.
 #. After 16 more cycles, release the reset.
 
-A loss of lock of the reference PLL resets the sample domain at once, ahead of step 1. The reference PLL is held in reset while no reference edges are seen, so it relocks cleanly when the reference returns.
+A loss of lock of the reference PLL requests the sample-domain reset at once, ahead of step 1, and ``rst_sample`` rises on the second or third ``clk_sample`` edge after it. The reference PLL is held in reset while no reference edges are seen, so it relocks cleanly when the reference returns.
 
 In the fallback state the outputs stay muted, arm and calibrate are answered ``FALLBACK``, and memory and setting writes are accepted. Calibration is marked stale. The host link runs on the crystal throughout and is not touched. ``CLK_STATUS`` shows the reference edges, the lock, fallback and whether lock has held for 1 ms (50,000 cycles).
 
@@ -559,7 +559,7 @@ Host protocol
 
 The packets, status codes, replay and session rules, register map and sequencer states are in ``doc/interface.rst``. The model of the replay rules, what it found and what it leaves out are in ``doc/host_protocol.rst``. The implementation adds these facts.
 
-- The command engine in ``clk_ctrl`` takes one request at a time. Later requests wait in the receive FIFO, which drops whole frames when it is full.
+- The command engine in ``clk_ctrl`` takes one request at a time. Later requests wait in the receive FIFO, which drops whole frames when it is full. A frame that meets a full FIFO is dropped. The words it wrote stay in the FIFO until the engine discards them, so a frame right behind it can be dropped as well.
 - The engine keeps the data of the request being executed and the stored response in one 512-word buffer, 256 words each.
 - Every word of a request crosses the bridge on its own and the engine waits for its answer before the next, so the bridge never holds more than one command.
 - Addresses ``0xF0000`` to ``0xFFFFF`` are served in ``clk_ctrl`` and never wait for the bridge. A ``CLK_CMD`` write of 1 waits two cycles for the clock controller's answer, and an ``MDIO_CMD`` write waits for the management frame before it (30.7 us at most).
@@ -722,12 +722,15 @@ Latency
    * - mute after abort
      - 74 cycles
      - ``DRAIN_CYCLES`` in ``awg_sequencer.sv``
-   * - zero code after a sample-domain reset
-     - at least 32 cycles after the reset ends
+   * - zero code at a sample-domain reset
+     - from the start of the reset until between 32 and 42 cycles after it ends
      - ``QUIET_CYCLES`` in ``awg_lane_real.sv``
    * - edge of the input pair to the delayed edge at the symbol decoder
      - ``W + 3`` cycles, which puts the start pulse in shot cycle 0
      - feedback line in ``awg_trigger.sv``
+   * - ``trig_in`` pins to ``trig_out`` pins, the repeat of a slave
+     - 5 cycles, also through a sample-domain reset
+     - ``awg_trigger.sv``
    * - symbol edge at the decoder to the sequencer
      - 9 cycles
      - ``SYMBOL_LATENCY`` in ``awg_shell_pkg.sv``
@@ -753,7 +756,7 @@ Domain resets
    * - power-on
      - every domain reset, session 1 with ``E`` = 0, ``EXECUTED`` and the shell settings cleared (the calibration settings are cleared only at configuration), clock controller on the crystal in fallback with the automatic first return armed, PHY held in reset for 10.5 ms after ``rst_ctrl`` first ends, identity and settings loaded from the flash before the host port starts
    * - ``clk_sample``
-     - shot aborted and sequencer idle (then fallback if the controller is in fallback), hop path and shadow registers cleared, accumulators cleared, ``mute`` asserted and every lane at zero code until at least 32 cycles after the reset ends, ``DELAY``, ``NCO_OFFSET``, ``CAL_FTW``, ``CAL_AMP``, ``CAL_MODE`` and in variant B ``DELAY_Q`` and ``CAL_SKEW`` cleared and calibration marked stale, ``STATE`` flags, ``SHOTS_DONE``, ``TRIG_MISSED``, the feedback counters and ``ADC_OVERRANGE`` cleared, an open branch window closed without a decision, calibration engine stopped, DELAYF reloaded and stepped back to its setting, loopback switches back on the ``LOOP`` setting, ADC encode phase and ``adc_valid`` restarted, the repeat on ``trig_out`` left running, ``REGION_ID`` read again into ``ID`` before the first request is taken. Table, envelope and program memories, the shell settings and ``EXECUTED`` keep their values. The bridge holds and every request that needs it is answered ``RESET``.
+     - shot aborted and sequencer idle (then fallback if the controller is in fallback), hop path and shadow registers cleared, accumulators cleared, ``mute`` asserted and every lane at zero code for the time given in the Latency table, ``DELAY``, ``NCO_OFFSET``, ``CAL_FTW``, ``CAL_AMP``, ``CAL_MODE`` and in variant B ``DELAY_Q`` and ``CAL_SKEW`` cleared and calibration marked stale, ``STATE`` flags, ``SHOTS_DONE``, ``TRIG_MISSED``, the feedback counters and ``ADC_OVERRANGE`` cleared, an open branch window closed without a decision, calibration engine stopped, DELAYF reloaded and stepped back to its setting, loopback switches back on the ``LOOP`` setting, ADC encode phase and ``adc_valid`` restarted, the repeat on ``trig_out`` left running, ``REGION_ID`` read again into ``ID`` before the first request is taken. Table, envelope and program memories, the shell settings, ``EXECUTED`` and in variant B ``GAIN``, ``OFFSET`` and ``SKEW`` keep their values. The bridge holds and every request that needs it is answered ``RESET``.
    * - ``clk_ctrl``
      - command engine idle, the request in progress lost without an answer, session incremented (skipping 0), ``E`` = 0 with no stored response, ``RX_FRAMES``, ``RX_ERRORS`` and ``RX_OTHER`` cleared, an MDIO frame in progress cut off (MDC low, MDIO released), a flash transfer cut off and the flash awaited until idle, ``FLASH_STATUS`` bits 1 to 4 cleared, the unlock cleared, an accepted reload still carried out with no request taken before it, a load in progress started again, bridge held until it is empty. The identity, the loaded settings, the page buffer, ``FLASH_ADDR``, ``FLASH_LENGTH``, ``FLASH_CRC`` and the load's fields of ``FLASH_STATUS`` keep their values. A command the sample side has started is carried out and its answer is discarded. The sample domain, the clock controller, the clock select and the fallback state run on.
    * - ``clk_rx``
@@ -795,7 +798,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - trigger input
      - ``awg_trigger`` discards edges while in reset or not armed
    * - DAC pins
-     - zero code during ``rst_sample`` and for 32 cycles after it
+     - zero code for the time given in the Latency table
    * - clock controller
      - power-on only
 

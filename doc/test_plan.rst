@@ -400,7 +400,7 @@ Flow
      - timing of every clock with hold from the SDF, cells on the correct side of the rectangle, utilization of each side
      - passed in CI at 5abf9d4
    * - crossing report (``scripts/crossings.py``, ``make crossings``, ``make crossings-netlist``)
-     - every clock crossing listed, its synchronizer found and its routed delay bounded (``doc/crossings.rst``), run on every release run and on CI's runs, and failing on a crossing without a synchronizer (fault F8, ``make crossings-selftest``)
+     - every clock crossing listed, its synchronizer found and its routed delay bounded (``doc/crossings.rst``), run on every release run and on CI's runs, and failing on a crossing without a synchronizer (fault F8, ``make crossings-selftest``) and on a flip-flop set or cleared between edges whose output reaches a synchronous input of its clock other than a synchronizer's first stage (fault F11 and the six ``reset_*`` cases of ``make crossings-selftest``). The RTL of cb0207c fails this rule at eight flip-flops, ``rst_sample`` among them with 1,047 synchronous inputs
      - passed in CI at 5abf9d4
 
 Planted faults
@@ -414,7 +414,7 @@ Planted faults
      - Shows
      - Status
    * - ``make faults`` (``scripts/faults/plant.py``)
-     - every active row of the fault table is planted in its own copy and its named check fails, with at least one row in the constraints or flow settings. Rows F1, F7 and F10 (start confirmation) are caught by ``unit-shell``, F3 by ``check-constraints``, F4 (receiver FIR) by ``unit-loop``, F5 (engine late filter error) by ``unit-cal``, F6 by ``unit-pair`` and F8 by ``crossings-netlist``. F2 and F9 are equivalent (``scripts/faults/README.rst``)
+     - every active row of the fault table is planted in its own copy and its named check fails, with at least one row in the constraints or flow settings. Rows F1, F7 and F10 (start confirmation) are caught by ``unit-shell``, F3 by ``check-constraints``, F4 (receiver FIR) by ``unit-loop``, F5 (engine late filter error) by ``unit-cal``, F6 by ``unit-pair`` and F8 and F11 (reset synchronizer's catch handed to its users) by ``crossings-netlist``. F2 and F9 are equivalent (``scripts/faults/README.rst``)
      - passed in CI at 5abf9d4
    * - ``check.py`` record faults, model ``fault`` parameters
      - the local fault lists above
