@@ -153,7 +153,7 @@ Every flow stage reruns when the content of its inputs, its command or the tool 
 
 ## Status
 
-Release 3.1 is commit 48e50f5 (RTL of 81f91c6). Its lock, the eight locked runs, the BEL comparison, the crossing and I/O reports, coverage, the netlist smoke test and the four-state run were made in a checkout of that commit and are recorded in `runs/release_48e50f5/`. The function is that of release 3.0 (e93c6b6), so the checks that measure it and were not run again at 3.1 keep their figures from the release run of e93c6b6 (`runs/release_e93c6b6/`): the long runs, the calibration on drawn boards, the Monte Carlo, the spur grid, the Murphi models, the rates, the flash files, the shell fault script and the units out of context. Rows whose source is a CI target passed in the CI run named in the last row, and the others name their run. CI_PLACEHOLDER
+Release 3.1 is commit 48e50f5 (RTL of 81f91c6). Its lock, the eight locked runs, the BEL comparison, the crossing and I/O reports, coverage, the netlist smoke test and the four-state run were made in a checkout of that commit and are recorded in `runs/release_48e50f5/`. The function is that of release 3.0 (e93c6b6), so the checks that measure it and were not run again at 3.1 keep their figures from the release run of e93c6b6 (`runs/release_e93c6b6/`): the long runs, the calibration on drawn boards, the Monte Carlo, the spur grid, the Murphi models, the rates, the flash files, the shell fault script and the units out of context. Rows whose source is a CI target passed in the CI run named in the last row, and the others name their run. CI ran from a clean clone of 058de9e, whose code and tests are those of 48e50f5. The commits after it change documents only.
 
 ### Met
 
@@ -188,11 +188,12 @@ Release 3.1 is commit 48e50f5 (RTL of 81f91c6). Its lock, the eight locked runs,
 | Planted faults | 9 active rows caught (eight RTL and one constraint), F11 the reset synchronizer's catch handed to its users; F2 and F9 are equivalent and listed | `make faults` |
 | Shell fault script | all 34 rows caught at e93c6b6 (the eighteen older rows, the eleven of release 2.0 and five for the feedback enable and the target fetch), one of them only by the RTL's own `host_claim` assertion | `tb/unit/shell/faults.sh` |
 | Constraint check against pin and clock tables | 192 port bits on 194 pins, the flash pins on the master SPI pins of bank 8, 9 clocks | `make check-constraints` |
-| CI from a clean clone with an empty HOME | 16 of 16 targets passed in 18 min at 5abf9d4 while the release run's last steps used other cores (`ci-pack` 17.6 min with variant B under the lock from variant A, `clk_sample` 148.85 and 149.10 MHz; `sim` 5,225 checks passed, 0 failed, in 6.9 min; `faults` 5.3 min), and again 16 of 16 in 17 min at c49b5f1 after the ring cases' shared set-up | `.ci/run` |
+| CI from a clean clone with an empty HOME | 16 of 16 targets passed in 21 min at 058de9e (`ci-pack` 21.0 min with variant B under the lock from variant A, `clk_sample` 127.02 and 131.91 MHz with hold, 45 crossings each, all synchronized; `sim` 5,225 checks passed, 0 failed, in 6.8 min; `unit-shell` 2,094 passed; `faults` 9 of 9 caught in 5.6 min) | `.ci/run` |
 
 ### Known issues
 
 - The `clk_sample` margin of release 3.1 is 3 to 6% (127.02 MHz in the reference run, 129.00 to 132.80 MHz in the eight locked runs at 48e50f5), against 12 to 19% at release 3.0. The worst path is in the shell, from the sequencer's state into the register block's command decode (8 logic cells, 5.4 to 5.8 ns of routing), and it comes from where the seed-1 reference placed the two blocks, which the lock keeps. A reference run on seed 2 of the same netlist reached 139.43 MHz on the same logic path. The lock stays on the committed seed 1, where every run meets.
+- CI took 21 min at 058de9e against the aim of about 20, set by `ci-pack` (synthesis, then variant A placed and routed, then variant B under its lock). Every other target ended within 7 min.
 - No simulation with routed delays was made of a reset request between two edges. The fault that release 3.1 removes is found by the crossing report's reset-assertion rule on the netlist, and the shell testbench shows that every endpoint decides a write by the same cycle. In zero-delay simulation the request never meets an edge, so the synchronizer's later case (a reset on the third edge after a first stage that resolved late) is never simulated.
 - A reset request now reaches its domain's users on the second or third edge after it, so a write answered before then takes effect and keeps it, as the interface states. The flash cases at the pins check the chip-select rise two to three `clk_ctrl` cycles after a `clk_ctrl` reset request.
 - The upper bound of the zero code after a sample-domain reset (42 cycles after it ends, `doc/spec.rst`, Latency) is the largest figure of the region ports. The pair testbench checks zero code for 32 cycles after the reset and the top-level cases check it from 200 ns after the request, but no test checks the upper bound.
