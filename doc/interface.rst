@@ -1229,7 +1229,7 @@ The host port executes one request at a time, strictly in order, so two host req
      - ``CMD`` 4 is answered ``RESET``, resets the sample domain and is not counted in ``EXECUTED``. Requests that follow meet the sample-domain reset as above.
    * - ``CMD`` 4 against a calibration
      - corrections, region bus
-     - ``CMD`` 4 is carried out while calibrating. The engine stops at once without writing back the values it kept, and the reset clears the corrections and ``CAL_MODE``. The unit ends idle with both calibration bits of ``STATE`` clear and the switches on the ``LOOP`` setting.
+     - ``CMD`` 4 is carried out while calibrating. The engine stops with the reset, without writing back the values it kept, and the reset clears the corrections and ``CAL_MODE``. The unit ends idle with both calibration bits of ``STATE`` clear and the switches on the ``LOOP`` setting.
    * - bridge request against a ``clk_ctrl`` reset
      - bridge
      - The request in progress gets no answer. A command the sample side has taken is carried out and its answer is discarded, and one it has not taken is discarded. Until the bridge is empty and released, requests of the new session are answered ``RESET``. The host learns from ``EXECUTED`` whether its old request took effect.
