@@ -195,7 +195,7 @@ Release 3.1 is commit 48e50f5 (RTL of 81f91c6). Its lock, the eight locked runs,
 - The `clk_sample` margin of release 3.1 is 3 to 6% (127.02 MHz in the reference run, 129.00 to 132.80 MHz in the eight locked runs at 48e50f5), against 12 to 19% at release 3.0. The worst path is in the shell, from the sequencer's state into the register block's command decode (8 logic cells, 5.4 to 5.8 ns of routing), and it comes from where the seed-1 reference placed the two blocks, which the lock keeps. A reference run on seed 2 of the same netlist reached 139.43 MHz on the same logic path. The lock stays on the committed seed 1, where every run meets.
 - CI took 21 min at 058de9e against the aim of about 20, set by `ci-pack` (synthesis, then variant A placed and routed, then variant B under its lock). Every other target ended within 7 min.
 - No simulation with routed delays was made of a reset request between two edges. The fault that release 3.1 removes is found by the crossing report's reset-assertion rule on the netlist, and the shell testbench shows that every endpoint decides a write by the same cycle. In zero-delay simulation the request never meets an edge, so the synchronizer's later case (a reset on the third edge after a first stage that resolved late) is never simulated.
-- A reset request now reaches its domain's users on the second or third edge after it, so a write answered before then takes effect and keeps it, as the interface states. The flash cases at the pins check the chip-select rise two to three `clk_ctrl` cycles after a `clk_ctrl` reset request.
+- A reset request reaches its domain's users on the second or third edge after it, so a write answered before then takes effect and keeps it, as the interface states. The flash cases at the pins check the chip-select rise two to three `clk_ctrl` cycles after a `clk_ctrl` reset request.
 - The upper bound of the zero code after a sample-domain reset (42 cycles after it ends, `doc/spec.rst`, Latency) is the largest figure of the region ports. The pair testbench checks zero code for 32 cycles after the reset and the top-level cases check it from 200 ns after the request, but no test checks the upper bound.
 - The shell out of context in its rectangle misses 167 MHz on `clk_sample` on all three seeds (132.05, 127.63, 150.01 MHz on seeds 1 to 3 at e93c6b6, not run again at 3.1, against 133.82, 135.57, 138.39 MHz at 99addd1), and `clk_tx` misses on seed 1 (161.19 MHz). The flash controller and the identity registers added about 1,260 LUT4 and 920 FF to the shell. Four rounds of changes were made before this release and a fifth for it (the successor's step number and the target flag of the fetch loaded ahead of the step, which took the sequencer's state off the worst path, and the markers' abort from a register of their own). The worst paths now lie in the calibration engine (the leading-zero count of its arithmetic unit, eight logic cells, and its burst state). The full device at 125 MHz meets with the margins in the status table.
 - Out of context alone (`tb/unit/shell/ooc.sh`), the shell units were last measured at 99addd1, where `awg_loop` missed 167 MHz on seed 1 (166.31 MHz). They were not run again at this release. The host port with the flash controller met 167 MHz on `clk_tx` and `clk_rx` and 67 MHz on `clk_ctrl` on seed 1 during its development.
