@@ -13,7 +13,7 @@ The fix is in ``rtl/shell/awg_reset_sync.sv`` and ``awg_resets.sv``. The request
    crossings: 53 found, 45 synchronized, 8 failing (structure only, no routed delays)        cb0207c
    crossings: 45 found, 45 synchronized, 0 failing (structure only, no routed delays)        48e50f5
 
-A first version of the fix left ``rst_ctrl`` two or three edges behind ``por_ctrl``. The top-level flash case ``load.reset.status`` then failed. At a crystal PLL unlock the flash controller, reset by ``por_ctrl``, asked its SPI shifter, still running until ``rst_ctrl``, for a transfer, and the flash port showed a 20 ns chip select without a clock. ``rst_ctrl`` now ORs ``por_ctrl`` in (81f91c6), and ``flash_load`` checks that the load after an unlock has exactly four transfers.
+A first lock was made from that first version and thrown away once the defect below was found, before any locked run. A first version of the fix left ``rst_ctrl`` two or three edges behind ``por_ctrl``. The top-level flash case ``load.reset.status`` then failed. At a crystal PLL unlock the flash controller, reset by ``por_ctrl``, asked its SPI shifter, still running until ``rst_ctrl``, for a transfer, and the flash port showed a 20 ns chip select without a clock. ``rst_ctrl`` now ORs ``por_ctrl`` in (81f91c6), and ``flash_load`` checks that the load after an unlock has exactly four transfers.
 
 The runs below used a checkout of 48e50f5 with no tracked change (``make lock``, ``make -j8 release SEEDS="1 2 3 4"``, then the checks). The lock came from the reference run of variant A on seed 1, and the locked runs used ``--placer static``.
 
@@ -129,7 +129,7 @@ Against release 3.0 (e93c6b6):
      - 14,431, 11,935, 15, 7
      - 14,368, 11,933, 15, 7
 
-The ``clk_sample`` margin fell from about 15% to 3 to 6%. The worst path is the same in eight of the nine runs and lies in the shell, whose placement the lock fixes, so it comes from where the seed-1 reference put the sequencer and the register block, not from the reset logic. A second reference run on seed 2, made only to see that spread, reached 139.43 MHz with the same logic path and 5.05 ns of routing. The lock was kept on the committed seed 1, where every run meets.
+The ``clk_sample`` margin fell from about 15% to 3 to 6%. The worst path is the same in eight of the nine runs and lies in the shell, whose placement the lock fixes, so it comes from where the seed-1 reference put the sequencer and the register block, not from the reset logic. A second reference run on seed 2, made only to see that spread, reached 139.43 MHz with the same logic path and 5.05 ns of routing (``clk_tx`` 176.87, ``rgmii_rxc`` 161.03, ``clk_ctrl`` 77.71 MHz, hold +0.394 ns, ``placement_reference_A_s2.png``). The lock was kept on the committed seed 1, where every run meets.
 
 ::
 
