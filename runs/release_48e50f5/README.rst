@@ -13,7 +13,7 @@ The fix is in ``rtl/shell/awg_reset_sync.sv`` and ``awg_resets.sv``. The request
    crossings: 53 found, 45 synchronized, 8 failing (structure only, no routed delays)        cb0207c
    crossings: 45 found, 45 synchronized, 0 failing (structure only, no routed delays)        48e50f5
 
-A first lock was made from that first version and thrown away once the defect below was found, before any locked run. A first version of the fix left ``rst_ctrl`` two or three edges behind ``por_ctrl``. The top-level flash case ``load.reset.status`` then failed. At a crystal PLL unlock the flash controller, reset by ``por_ctrl``, asked its SPI shifter, still running until ``rst_ctrl``, for a transfer, and the flash port showed a 20 ns chip select without a clock. ``rst_ctrl`` now ORs ``por_ctrl`` in (81f91c6), and ``flash_load`` checks that the load after an unlock has exactly four transfers.
+A first version of the fix left ``rst_ctrl`` two or three edges behind ``por_ctrl``. The top-level flash case ``load.reset.status`` then failed. At a crystal PLL unlock the flash controller, reset by ``por_ctrl``, asked its SPI shifter, still running until ``rst_ctrl``, for a transfer, and the flash port showed a 20 ns chip select without a clock. ``rst_ctrl`` now ORs ``por_ctrl`` in (81f91c6), and ``flash_load`` checks that the load after an unlock has exactly four transfers. A lock made from that first version was thrown away before any locked run.
 
 The runs below used a checkout of 48e50f5 with no tracked change (``make lock``, ``make -j8 release SEEDS="1 2 3 4"``, then the checks). The lock came from the reference run of variant A on seed 1, and the locked runs used ``--placer static``.
 
