@@ -156,6 +156,9 @@ module awg_clocks
   // OUTPUTS
   // CLK_CMD is answered from the same condition that starts the return, in
   // the cycle the command is seen, so the answer and the action agree.
+  // The reference PLL is reset only once the DCSC has left it. Through the
+  // hold it keeps running without input edges, so rst_sample rises on its
+  // edges before the switch.
   always_ff @(posedge clk_ctrl)
     if (por_ctrl) begin
       ref_pll_rst     <= 1'b1;
@@ -164,7 +167,7 @@ module awg_clocks
       ref_return_done <= 1'b0;
       ref_return_ok   <= 1'b0;
     end else begin
-      ref_pll_rst     <= !edges_seen;
+      ref_pll_rst     <= !edges_seen && clk_fallback;
       ref_ok          <= select_state == SEL_REF && edges_seen && lock_s;
       clk_status      <= {2'b00, xtal_lock_s, sample_rst_s, lock_held, fallback, lock_s, edges_seen};
       ref_return_done <= ref_return;

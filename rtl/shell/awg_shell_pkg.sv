@@ -17,7 +17,7 @@ package awg_shell_pkg;
   localparam int BRIDGE_DRAIN_CYCLES = 4;         // clk_ctrl cycles answers are still taken after a reset
 
   // IMAGE
-  localparam logic [7:0] IMAGE_VERSION = 8'h31;   // major in 7:4, minor in 3:0
+  localparam logic [7:0] IMAGE_VERSION = 8'h32;   // major in 7:4, minor in 3:0
 
   // REGISTER MAP
   localparam logic [19:0] A_ID            = 20'h00000;

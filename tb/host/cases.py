@@ -14,7 +14,7 @@ COHERENT_NS = 2.0
 
 STATE_MASK = 0x7
 IDLE, ARMED, PLAYING, CALIBRATING, FALLBACK_STATE, ARMING = range(6)
-IMAGE_VERSION = 0x31            # ID 15:8
+IMAGE_VERSION = 0x32            # ID 15:8
 ID_MASK = 0xFFFFFF0F
 
 # With feedback enabled a start must still be high 14 cycles after its edge,

@@ -178,8 +178,11 @@ module awg_host #(
   );
 
   // PHY MANAGEMENT
-  // The PHY leaves reset a fixed time after the first clk_ctrl reset ends
-  // and stays out of it through later ones.
+  // The PHY is held in reset from configuration and leaves it a fixed time
+  // after the first clk_ctrl reset ends. No later reset, power-on by a
+  // crystal PLL unlock included, puts it back, because a PHY in reset stops
+  // RXC and clk_rx could then lose its clock before rst_rx and por_rx have
+  // asserted on its edges.
   awg_mdio u_mdio (
     .clk_ctrl, .rst_ctrl,
     .start(mdio_start), .command(mdio_command), .busy(mdio_busy),
@@ -187,22 +190,21 @@ module awg_host #(
     .mdc, .mdio_o, .mdio_oe, .mdio_i
   );
 
-  logic [$clog2(PHY_RESET_CYCLES+1)-1:0] phy_count;
-  logic                                  phy_counting;
+  /* verilator lint_off PROCASSINIT */
+  logic [$clog2(PHY_RESET_CYCLES+1)-1:0] phy_count    = '0;
+  logic                                  phy_counting = 1'b0;
+  logic                                  phy_rst_n_q  = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_ctrl) begin
-    if (por_ctrl) begin
-      phy_rst_n    <= 1'b0;
-      phy_counting <= 1'b0;
-      phy_count    <= '0;
-    end else begin
-      if (!rst_ctrl) phy_counting <= 1'b1;
-      if (phy_counting && !phy_rst_n) begin
-        phy_count <= phy_count + 1'b1;
-        if (phy_count == ($bits(phy_count))'(PHY_RESET_CYCLES - 1)) phy_rst_n <= 1'b1;
-      end
+    if (!rst_ctrl) phy_counting <= 1'b1;
+    if (phy_counting && !phy_rst_n_q) begin
+      phy_count <= phy_count + 1'b1;
+      if (phy_count == ($bits(phy_count))'(PHY_RESET_CYCLES - 1)) phy_rst_n_q <= 1'b1;
     end
   end
+
+  assign phy_rst_n = phy_rst_n_q;
 
   // ACTIVITY
   // Each frame holds the LED on for 2^21 cycles (42 ms).

@@ -239,7 +239,7 @@
   task automatic feedback_registers();
     logic [31:0] word;
     $display("INFO %0t ps: feedback registers", $time);
-    read_expect(A_ID, 32'h4157_310A, "ID of image version 0x31");
+    read_expect(A_ID, 32'h4157_320A, "ID of image version 0x32");
     read_expect(A_TRIG_CTRL, 0, "TRIG_CTRL feedback off after power-on");
     write_expect(A_TRIG_CTRL, FEEDBACK_ON, HS_OK, "TRIG_CTRL feedback on");
     read_expect(A_TRIG_CTRL, FEEDBACK_ON, "TRIG_CTRL feedback on");
