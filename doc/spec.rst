@@ -88,6 +88,14 @@ The ADC runs at 62.5 MSPS from an encode clock that an output DDR cell makes fro
 
 The DCSC runs in multiplexer mode, with both select lines driven by ``clk_fallback``. It switches at once and can glitch, so the shell holds the sample domain in reset around every switch. The glitchless mode is not used because it waits for an edge of the clock being left, which never comes after a reference loss.
 
+A domain's reset rises only on edges of its own clock, so the design never stops or switches a clock before that reset has risen.
+
+- The DCSC switches only after ``rst_sample`` and ``rst_loop`` have been held for 16 ``clk_ctrl`` cycles.
+- The reference PLL is reset only while the DCSC selects the crystal PLL. While it drives ``clk_sample`` it is never reset, and after a loss of its input it runs on at its last frequency through the hold.
+- ``phy_rst_n`` is low from configuration until 10.5 ms after the first ``rst_ctrl`` ends and is never driven low again, because a PHY in reset stops RXC. A crystal PLL unlock resets ``clk_rx`` on the edges of an RXC that keeps running.
+
+The crystal PLL runs without a reset, and RXC stops only when the PHY or the link stops it. We assume that the ECP5 PLL keeps its output running for at least the 16 cycles of a hold after its input stops, as the project's PLL model does. If it stopped at once, the sample domain would be switched out of reset and its reset would rise on the second or third crystal edge after the switch.
+
 Lock phase
 ~~~~~~~~~~
 
@@ -203,14 +211,14 @@ Every reset below comes from an ``awg_reset_sync`` of its own (``RESET_STAGES`` 
      - the requests of ``rst_sample``
      - with ``rst_sample``, from a copy of the last stage of the same synchronizer that serves only the loopback unit
 
-``por_sample`` clears the shell settings and ``EXECUTED``, and ``rst_sample`` and ``rst_loop`` everything else of the sample domain. The loopback unit lies apart from the rest of the domain, so its reset comes from a flip-flop of its own in the last stage of the ``rst_sample`` synchronizer, which rises and falls in the same cycle as ``rst_sample``. The reference PLL has its own reset, ``ref_pll_rst``, held by the clock controller while no reference edges are seen.
+``por_sample`` clears the shell settings and ``EXECUTED``, and ``rst_sample`` and ``rst_loop`` everything else of the sample domain. The loopback unit lies apart from the rest of the domain, so its reset comes from a flip-flop of its own in the last stage of the ``rst_sample`` synchronizer, which rises and falls in the same cycle as ``rst_sample``. The reference PLL has its own reset, ``ref_pll_rst``, held by the clock controller while no reference edges are seen and the DCSC selects the crystal PLL.
 
 The crystal PLL runs without a reset and drives ``clk_ctrl``, ``clk_tx`` and the fallback sample clock. At power-on the releases therefore come in this order.
 
 #. The crystal PLL locks, and ``por_ctrl`` ends 1,024 ``clk_ctrl`` cycles later (20.5 us).
 #. ``rst_ctrl``, ``por_sample`` and ``rst_sample`` end within three cycles of their own clocks, in no fixed order. ``clk_sample`` runs from the crystal PLL, because power-on selects fallback.
 #. The flash controller loads the identity and settings from the configuration flash (``doc/interface.rst``, Configuration flash, Load). The load reads 3 and 2 x 44 bytes and writes four settings through the bridge, 33 to 35 us with an idle flash. The command engine is held in reset until it has finished.
-#. ``rst_tx`` ends three ``clk_tx`` cycles after the load. ``phy_rst_n`` rises 10.5 ms after ``rst_ctrl`` ends, and ``rst_rx`` ends on the third edge of RXC from the PHY, or three cycles after the load if that is later.
+#. ``rst_tx`` ends three ``clk_tx`` cycles after the load. ``phy_rst_n``, low since configuration, rises 10.5 ms after ``rst_ctrl`` first ends, and ``rst_rx`` ends on the third edge of RXC from the PHY, or three cycles after the load if that is later.
 #. Once the reference PLL has held lock for 1 ms, the clock controller holds ``rst_sample`` for 16 ``clk_ctrl`` cycles, switches the DCSC to the reference, and releases it 16 cycles later (see Reference loss and fallback).
 
 No logic depends on the order of steps 2 to 4, except that the receive and transmit sides and the command engine start after the load, so the host port never runs on an address that is still changing. The bridge stays held until both of its sides are out of reset, and ``awg_regs`` takes no request until it has read ``REGION_ID``.
@@ -546,7 +554,9 @@ The reference monitor runs in ``clk_ctrl`` from the crystal. It declares the ref
 #. After 16 cycles (320 ns), switch the DCSC to the crystal PLL and enter fallback.
 #. After 16 more cycles, release the reset.
 
-A loss of lock of the reference PLL requests the sample-domain reset at once, ahead of step 1, and ``rst_sample`` rises on the second or third ``clk_sample`` edge after it. The reference PLL is held in reset while no reference edges are seen, so it relocks cleanly when the reference returns.
+A loss of lock of the reference PLL requests the sample-domain reset at once, ahead of step 1, and ``rst_sample`` rises on the second or third ``clk_sample`` edge after it.
+
+A loss of reference edges alone, with the PLL still reporting lock, is seen 460 to 480 ns after the last rising edge of ``ref_10m`` (two synchronizer stages, the edge detector and the 20-cycle timeout). The hold starts one ``clk_ctrl`` cycle later. The PLL runs on without input through it, so ``rst_sample`` rises on its second or third edge and the DAC pins and markers are at zero code within 700 ns of the last reference edge. The PLL is reset once the DCSC has left it, one ``clk_ctrl`` cycle after the switch, and stays in reset while no reference edges are seen, so it relocks cleanly when the reference returns.
 
 In the fallback state the outputs stay muted, arm and calibrate are answered ``FALLBACK``, and memory and setting writes are accepted. Calibration is marked stale. The host link runs on the crystal throughout and is not touched. ``CLK_STATUS`` shows the reference edges, the lock, fallback and whether lock has held for 1 ms (50,000 cycles).
 
