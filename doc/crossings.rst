@@ -9,7 +9,7 @@ Every crossing of the design passes one of four synchronizer kinds, and the DCSC
 - Reset synchronizer (``awg_reset_sync``). The request sets a catch flop at once, and two plain flops follow it in the clock of the domain, the last one in one or more copies. Only the first plain flop takes the catch, so the reset reaches its users on clock edges, both when it asserts and when it releases.
 - Held register. The unit's MAC address, IPv4 address and UDP port are ``clk_ctrl`` registers of the flash controller (``host_mac``, ``host_ip``, ``host_port`` in ``u_host.u_flash``). The receive and transmit sides copy them into registers of their own (``mac_rx``, ``ip_rx``, ``port_rx`` and ``mac_tx``, ``ip_tx``, ``port_tx``) on every cycle of ``rst_rx`` or ``rst_tx`` and keep the copy once the reset ends. The addresses change only during the load, and ``loaded``, which releases ``rst_rx`` and ``rst_tx``, rises in the cycle of their last change at the earliest, so the copies are stable before either side runs.
 
-The DCSC select lines are driven straight from ``clk_fallback``, a ``clk_ctrl`` register in ``awg_clocks``. The DCSC runs in multiplexer mode and can glitch, so the clock controller raises ``sample_hold`` 16 ``clk_ctrl`` cycles before it changes ``clk_fallback`` and drops it 16 cycles after. ``sample_hold`` sets the ``clk_sample`` reset synchronizer, so every ``clk_sample`` register is held in reset across the switch. The script checks that the select is driven from one register with no logic. It does not check the hold sequence.
+The DCSC select lines are driven straight from ``clk_fallback``, a ``clk_ctrl`` register in ``awg_clocks``. The DCSC runs in multiplexer mode and can glitch, so the clock controller raises ``sample_hold`` 16 ``clk_ctrl`` cycles before it changes ``clk_fallback`` and drops it 16 cycles after. ``sample_hold`` requests the ``clk_sample`` reset, which rises on the second or third edge of the clock being left, so every ``clk_sample`` register is held in reset across the switch. The reference PLL is reset only while the DCSC selects the crystal PLL, so the clock being left keeps its edges until then. The script checks that the select is driven from one register with no logic. The hold sequence is checked by the top-level testbench in every run.
 
 Method
 ------
@@ -567,5 +567,5 @@ What is not checked
 - No MTBF is computed, because we have no metastability constants for the ECP5 flip-flop. The resolution time is reported instead.
 - nextpnr writes zero clock-network delays into the SDF, so clock skew between domains is not part of any bound.
 - The write-to-output time of distributed RAM is the assumed 1.0 ns given above.
-- The hold of the sample domain around a DCSC switch is not checked. The shell testbench runs the reference-loss sequence but does not assert that ``rst_sample`` is high at every change of ``clk_fallback``.
+- The hold of the sample domain around a DCSC switch is not checked in the netlist. The top-level testbench checks in every run at the pins that ``rst_sample`` and ``rst_loop`` are high at every change of ``clk_fallback``, that ``ref_pll_rst`` is never high while the reference PLL is selected, and that ``phy_rst_n`` never falls after its release (``doc/test_plan.rst``).
 - A Gray bus is recognized by its source register name (``*_gray``). That the register really holds a Gray code is covered by the FIFO and host testbenches.

@@ -388,7 +388,7 @@ Shell registers
    * - ``0x00000``
      - ``ID``
      - RO
-     - ``0x4157`` in 31:16, image version in 15:8 (major in 15:12, minor in 11:8, ``0x30`` for release 3.0), variant in 3:0 (``0xA`` or ``0xB``) as read from ``REGION_ID`` after the last sample-domain reset
+     - ``0x4157`` in 31:16, image version in 15:8 (major in 15:12, minor in 11:8, ``0x32`` for release 3.2), variant in 3:0 (``0xA`` or ``0xB``) as read from ``REGION_ID`` after the last sample-domain reset
    * - ``0x00001``
      - ``STATE``
      - RO
@@ -1244,10 +1244,10 @@ The host port executes one request at a time, strictly in order, so two host req
      - As ``CMD`` 4 against a calibration, except that the unit ends in fallback.
    * - reference loss against a shot
      - outputs
-     - The shot is aborted by the sample-domain reset, the outputs go to zero code, ``SHOTS_DONE`` is cleared and the unit ends in fallback with calibration stale. A loss of lock of the reference PLL requests the reset at once. A loss of reference edges alone takes effect after the 400 ns timeout, and until then the shot plays on the PLL's own output.
+     - The shot is aborted by the sample-domain reset, the outputs go to zero code, ``SHOTS_DONE`` is cleared and the unit ends in fallback with calibration stale. A loss of lock of the reference PLL requests the reset at once. A loss of reference edges alone takes effect after the 400 ns timeout, and until then the shot plays on the PLL's own output. The PLL runs on without input through the hold, so the reset rises on its edges and the DAC pins and markers are at zero code within 700 ns of the last reference edge, before the DCSC switches.
    * - ``CLK_CMD`` against a new reference loss
      - clock controller
-     - The clock controller answers ``CLK_CMD`` in the cycle after it sees the command, from the condition that starts the return (fallback with lock held 1 ms), so ``OK`` always means that the return has begun. A loss during the hold before the switch lifts the hold and leaves the unit in fallback on the crystal. A loss after the switch turns the DCSC back at once, holds the sample domain for 16 more cycles and releases it in fallback. Requests that need the bridge during the hold of a return are answered ``RESET``. The host confirms a return by ``CLK_STATUS`` bit 2.
+     - The clock controller answers ``CLK_CMD`` in the cycle after it sees the command, from the condition that starts the return (fallback with lock held 1 ms), so ``OK`` always means that the return has begun. A loss during the hold before the switch lifts the hold and leaves the unit in fallback on the crystal. A loss after the switch turns the DCSC back at once, which is safe because the sample domain has been held since the hold began, holds it for 16 more cycles and releases it in fallback. The reference PLL is reset one cycle after the DCSC has left it. Requests that need the bridge during the hold of a return are answered ``RESET``. The host confirms a return by ``CLK_STATUS`` bit 2.
    * - ``MDIO_CMD`` write against a frame in progress
      - MDIO
      - The write waits until the frame has ended and then starts its own, so no frame is cut and none is lost. It is answered ``OK`` in the cycle its frame starts, and every request behind it waits as well (30.7 us at most). ``MDIO_STATUS`` read during a frame shows bit 16 set and the data of the frame before.

@@ -395,12 +395,12 @@ Both PLLs take feedback from CLKOP. The VCO is the input divided by CLKI_DIV, ti
 
 ``ecppll -i 10 -o 125`` gives the reference settings exactly. For the crystal PLL ``ecppll`` prefers a 625 MHz VCO, which cannot make 50 MHz, so these settings were worked out by hand and the check script recomputes them. The limits it applies are a PFD of 3.125 to 400 MHz, a VCO of 400 to 800 MHz and outputs of 3.125 to 400 MHz.
 
-The reference PLL has its reset enabled and driven by ``ref_pll_rst`` from the shell. The crystal PLL runs without a reset.
+The reference PLL has its reset enabled and driven by ``ref_pll_rst`` from the shell, which is asserted only while the DCSC selects the crystal PLL. The crystal PLL runs without a reset.
 
 Sample clock selection
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``u_clk_select`` runs in multiplexer mode (MODESEL = 1). Both SEL0 and SEL1 are driven by ``clk_fallback`` from the shell, 0 selecting CLK0 (reference) and 1 selecting CLK1 (crystal). The multiplexer switches at once and may glitch, so the shell holds the sample domain in reset around every switch. The glitchless mode would wait for an edge of the clock being left, which never comes once the reference is lost.
+``u_clk_select`` runs in multiplexer mode (MODESEL = 1). Both SEL0 and SEL1 are driven by ``clk_fallback`` from the shell, 0 selecting CLK0 (reference) and 1 selecting CLK1 (crystal). The multiplexer switches at once and may glitch, so the shell switches it only after ``rst_sample`` has been held for 16 ``clk_ctrl`` cycles on edges of the clock being left, and releases the reset 16 cycles after the switch. The glitchless mode would wait for an edge of the clock being left, which never comes once the reference is lost.
 
 Floorplan
 ---------
