@@ -202,6 +202,9 @@ Every unit testbench is built with Verilator warnings fatal, so a ``$fatal`` in 
    * - ``tb_awg_host``, tests ``arp reply`` to ``phy reset held until rst_ctrl falls`` (27 tests, ``make unit-host``)
      - ARP, probe, round trip, 256-word bursts, status, commands, replay, SEQ, SESSION, FORMAT, BUSY and RESET answers, partial bursts, control registers, ``MDIO write and read`` (two frames to a PHY model, busy flag, setup and hold, no contention), dropped frames with ``RX_ERRORS`` counting damaged frames only and ``RX_OTHER`` the frames for other hosts, back-to-back requests, ``rst_ctrl`` in a burst and with a queued request, ``rst_rx`` in mid-frame, ``rst_tx`` in mid-response and held, full receive FIFO, framing, PHY reset
      - passed in CI at 058de9e
+   * - ``tb_awg_host`` test ``PHY stays out of reset through a crystal PLL unlock`` (``make unit-host``)
+     - ``phy_rst_n`` stays high after every ``clk_ctrl`` edge through a ``por_ctrl`` pulse of 20 cycles with ``rst_ctrl``, and for longer than the testbench's 200-cycle PHY reset time after it. The RTL of 1be44c5 fails it (low in 223 cycles)
+     - passed in ``make unit-host`` at 451d505 with this testbench (28 of 28)
    * - reference frames in ``tb/unit/host/run.sh``
      - ``tests/cases/host_*.hex`` equal what ``frames.py`` builds
      - passed in CI at 058de9e
@@ -274,18 +277,24 @@ Top-level
    * - ``refloss``
      - reference stopped in a shot, zero code, fallback answers, link up, 1 ms lock hold, return by ``CLK_CMD``, shot bit-exact afterwards
      - passed in CI at 058de9e
+   * - ``refhold``
+     - the reference stopped in a shot of one 16,384-sample step (markers ``0x5A``, a constant envelope on every lane over the first 2,048 samples, 4 us into the shot) while the PLL model keeps its lock for 2 us (``+pll_lock_hold_ns=2000``), so the monitor's timeout sees the loss first. Every lane and the markers at zero code from 700 ns after the last reference edge (``refhold.zero_edge``) and from the fourth ``clk_sample`` edge after the DCSC switch (``refhold.zero_switch``), both until the restart, fallback reported, return by ``CLK_CMD`` and a shot bit exact afterwards. A note gives the time from the last reference edge to zero code (544 ns in variant A, 540 ns in B). The RTL of 1be44c5 fails both zero-code checks and ``clocks.stop_rule`` here
+     - passed in ``make sim`` at 451d505 with this testbench, both variants
    * - ``soak`` (``run.sh --long``)
      - 40 bursts of 256 words read back and six asynchronous shots
      - passed in the release run of e93c6b6
    * - ``drift.clocks``, ``host.executed`` (every run)
      - the five clock offsets were really present at the pins, and ``EXECUTED`` equals the host's own count
      - passed in CI at 058de9e
+   * - ``clocks.stop_rule`` (every run)
+     - from the ``H`` lines of the pin log and of every restarted simulator: ``rst_sample`` and ``rst_loop`` set at every change of ``clk_fallback``, ``ref_pll_rst`` never set while ``clk_fallback`` is 0, ``phy_rst_n`` never falling after it has risen. A log without an ``H`` line fails. The RTL of 1be44c5 fails it in ``refloss`` and ``refhold``
+     - passed in ``make sim`` at 451d505 with this testbench, both variants
    * - ``check.py --selftest``
-     - the checker passes a clean oracle record and catches every planted record fault, including a board with a lane late or turned, a short kernel, a wrong ADC path, a calibration of the wrong length and a variant comparison with a lane 100 ps late or a missing file
-     - passed in CI at 058de9e
+     - the checker passes a clean oracle record and catches every planted record fault, including a board with a lane late or turned, a short kernel, a wrong ADC path, a calibration of the wrong length and a variant comparison with a lane 100 ps late or a missing file, and three monitor records against ``clocks.stop_rule`` (a DCSC switch with ``rst_sample`` clear, ``ref_pll_rst`` set on the reference, ``phy_rst_n`` falling after its release) and a marker held after a reference stop
+     - passed in ``make sim`` at 451d505 with this testbench, both variants (1,445 of 1,445 each)
    * - ``make sim`` (``tb/top/both.sh``, which calls ``tb/top/run.sh`` once per variant)
      - builds both variants with the two-unit build beside each, runs the default runs and the checker self-test of each, then ``variants.latency_equal``, and gives one closing line
-     - passed in CI at 058de9e
+     - passed at 451d505 with this testbench (5,527 passed, 0 failed)
    * - two units on one reference and trigger line
      - two units fire on the same coherent trigger with equal first-sample time (``twin``, ``run.sh --long``)
      - passed in the release run of e93c6b6
@@ -443,8 +452,8 @@ Release runs
      - the host, bridge and upload rates, a 1,024-step shot with a hop every 32 samples on every lane, a shot of 1,010 played steps that branches and loops on feedback symbols (``rates_branch``), and the calibration time at full length, recorded in ``runs/rates``
      - passed in the release run of e93c6b6
    * - netlist smoke test
-     - a short top-level case on the synthesized netlist (``make netlist-smoke``, ``tb/release/netlist_smoke.sh``), with the MDIO and ``reload_n`` pads checked for a live output enable
-     - passed at 81f91c6 in both variants (16 of 16 each)
+     - a short top-level case on the synthesized netlist (``make netlist-smoke``, ``tb/release/netlist_smoke.sh``), with the MDIO and ``reload_n`` pads checked for a live output enable. The clock stop monitor reads design registers and is left out of the netlist copy of ``tb_top``, so the report notes ``clocks.stop_rule`` as not evaluated
+     - passed at 81f91c6 in both variants (16 of 16 each), not run since the monitor was added
    * - four-state run (Icarus)
      - no unknown control output after reset (``make fourstate``, in CI)
      - passed at 81f91c6 in both variants
@@ -490,7 +499,7 @@ Each domain reset is tested alone, in mid-traffic, and with an access in the fir
      - top-level ``session.power_on``, ``power.after_reset``
    * - reference loss
      - ``tb_shell`` reference loss in mid-shot, ``CLK_CMD`` against a new reference loss
-     - top-level ``refloss``, ``cal.refloss`` (in mid-calibration)
+     - top-level ``refloss``, ``refhold`` (lock still reported), ``cal.refloss`` (in mid-calibration)
      - ``units_return_arm`` (``return.first_arm``, ``return.order``, ``return.arm_shot``)
 
 Design review coverage

@@ -1,3 +1,4 @@
+import json
 import random
 
 import frames as fr
@@ -661,33 +662,99 @@ def case_refloss(h, hold_ms=1.0):
     h.cmd("clockmark")
     h.expect_shot(HOLD, at, None, "refloss.mute", stop_fs=stopped)
     h.zero("refloss.mute", stopped + 2000 * NS, restarted, "zero code after the reference stopped")
-
-    # lock held 1 ms, then the return by command
-    last_clear = None
-    first_set = None
-    deadline = restarted + int((hold_ms + 0.6) * 1e6 * NS)
-    while h.now() < deadline:
-        held = h.now() - restarted >= hold_ms * 1e6 * NS + 50000 * NS
-        words = h.read(fr.REG_CLK_STATUS, check="refloss.lock_held", nominal=[0x2F if held else 0x27])
-        if words and words[0] & 0x8:
-            first_set = h.now()
-            break
-        last_clear = h.now()
-        h.wait(20000)
-    h.record(kind="hold", check="refloss.lock_held", restart_fs=restarted, last_clear_fs=last_clear,
-             first_set_fs=first_set, hold_ms=hold_ms)
-    h.write(fr.REG_CLK_CMD, 1, check="refloss.return")
-    h.poll("refloss.return", "STATE idle after the return", None, STATE_MASK, IDLE)
-    words = h.status(check="refloss.return", nominal=[IDLE, 0, 0x2B, h.session, h.executed])
-    if words:
-        h.value("refloss.return", "calibration marked stale", words[0], 0, 0x100)
-        h.value("refloss.return", "CLK_STATUS no fallback, locked", words[2], 0x0A, 0x0E)
+    return_after_hold(h, "refloss", restarted, hold_ms)
 
     readback(h, HOLD, "refloss.return", slots=[slot_of(0), slot_of(3), slot_of(6)], corrections=False)
     write_corrections(h, LONG, "refloss.play")
     write_program(h, LONG, "refloss.play")
     arm(h, "refloss.play")
     play(h, LONG, "refloss.play", "coherent", COHERENT_NS, state_check="refloss.play")
+
+
+def return_after_hold(h, tag, restarted, hold_ms=1.0):
+    """Lock held 1 ms after the restart, then the return by command."""
+    last_clear = None
+    first_set = None
+    deadline = restarted + int((hold_ms + 0.6) * 1e6 * NS)
+    while h.now() < deadline:
+        held = h.now() - restarted >= hold_ms * 1e6 * NS + 50000 * NS
+        words = h.read(fr.REG_CLK_STATUS, check=tag + ".lock_held", nominal=[0x2F if held else 0x27])
+        if words and words[0] & 0x8:
+            first_set = h.now()
+            break
+        last_clear = h.now()
+        h.wait(20000)
+    h.record(kind="hold", check=tag + ".lock_held", restart_fs=restarted, last_clear_fs=last_clear,
+             first_set_fs=first_set, hold_ms=hold_ms)
+    h.write(fr.REG_CLK_CMD, 1, check=tag + ".return")
+    h.poll(tag + ".return", "STATE idle after the return", None, STATE_MASK, IDLE)
+    words = h.status(check=tag + ".return", nominal=[IDLE, 0, 0x2B, h.session, h.executed])
+    if words:
+        h.value(tag + ".return", "calibration marked stale", words[0], 0, 0x100)
+        h.value(tag + ".return", "CLK_STATUS no fallback, locked", words[2], 0x0A, 0x0E)
+
+
+# CASE 5B: REFERENCE LOSS WITH THE PLL STILL LOCKED
+# The PLL model holds its lock for 2 us after the last reference edge, so the
+# monitor's timeout sees the loss first. The PLL must then run on through the
+# hold, which the clock stop rule and the zero code at the pins show.
+LOCK_HOLD_NS = 2000
+ZERO_AFTER_EDGE_NS = 700.0
+ZERO_AFTER_SWITCH_EDGES = 4
+HELD_MARKERS = 0x5A
+HELD_STEP = 16384               # samples, well past the restart
+HELD_BLOCKS = 64                # envelope blocks at a constant level, 2,048 samples from the shot start
+
+
+def held_scenarios(h):
+    """The lanes of LONG with a constant envelope, as one long step and as a short shot for after the return."""
+    source = model_bridge.load(LONG)
+    source.pop("continuity_lane", None)
+    for channel in model_bridge.channels(source):
+        pair = "gain" in channel
+        channel["table"] = {"0": channel["table"]["0"][:3] + [0]}
+        channel["envelope"] = {str(block): [[12000, -9000] if pair else 12000] * 32 for block in range(HELD_BLOCKS)}
+    paths = []
+    for name, duration in (("held_long", HELD_STEP), ("held_short", 1024)):
+        source["program"] = [{"index": 0, "duration": duration, "markers": HELD_MARKERS, "last": True}]
+        path = h.folder / ("%s_%s.json" % (name, VARIANT.lower()))
+        path.write_text(json.dumps(source))
+        paths.append(str(path))
+    return paths
+
+
+def case_refhold(h):
+    long_path, short_path = held_scenarios(h)
+    h.connect("refhold.connect")
+    upload(h, long_path, "refhold.upload")
+    h.write(fr.REG_SHOTS, 1, check="refhold.upload")
+    arm(h, "refhold.arm")
+
+    h.cmd("log 1")
+    at = h.trigger("now", 0, START_NS)
+    h.wait(4000)
+    stopped = int(h.cmd("ref 0")[1])
+    edge = int(h.cmd("refedge")[2])
+    h.wait(4000)
+    words = h.status(check="refhold.fallback", nominal=[FALLBACK_STATE, 0, 0x24, h.session, h.executed])
+    if words:
+        h.value("refhold.fallback", "STATE fallback", words[0], FALLBACK_STATE, STATE_MASK)
+        h.value("refhold.fallback", "CLK_STATUS fallback set, reference lock clear", words[2], 0x24, 0x26)
+    h.wait(2000)
+    h.cmd("log 0")
+    restarted = int(h.cmd("ref 1")[1])
+    h.cmd("clockmark")
+    h.expect_shot(long_path, at, None, "refhold.shot", stop_fs=stopped)
+    h.record(kind="stopzero", check="refhold.zero_edge", start="edge", edge_fs=edge, restart_fs=restarted,
+             after_ns=ZERO_AFTER_EDGE_NS)
+    h.record(kind="stopzero", check="refhold.zero_switch", start="switch", edge_fs=edge, restart_fs=restarted,
+             edges=ZERO_AFTER_SWITCH_EDGES)
+    return_after_hold(h, "refhold", restarted)
+
+    write_corrections(h, short_path, "refhold.play")
+    write_program(h, short_path, "refhold.play")
+    arm(h, "refhold.play")
+    play(h, short_path, "refhold.play", "coherent", COHERENT_NS, state_check="refhold.play")
 
 
 # START OF EVERY RUN
@@ -744,6 +811,8 @@ RUNS = {
     "seq": {"case": case_seq, "lock_phase": 1},
     "reset": {"case": case_reset, "lock_phase": 0},
     "refloss": {"case": case_refloss, "lock_phase": 0, "relock_phase": 1},
+    "refhold": {"case": case_refhold, "lock_phase": 1, "relock_phase": 0, "ref_stopped": True,
+                "plusargs": ["+pll_lock_hold_ns=%d" % LOCK_HOLD_NS]},
 }
 
 # SOAK, BEHIND --long
@@ -813,7 +882,7 @@ def board_runs(count, seed=1):
         found[name] = {"case": cal_cases.case_board, "lock_phase": index % 2,
                        "board": {"seed": seed, "index": index, "cal_freq": True}}
         ALL_RUNS[name] = found[name]
-        CHECKS[name] = list(cal_cases.BOARD_CHECKS)
+        CHECKS[name] = list(cal_cases.BOARD_CHECKS) + ["clocks.stop_rule"]
     return found
 
 
@@ -875,6 +944,10 @@ CHECKS = {
     "refloss": ["refloss.connect", "refloss.upload", "refloss.arm", "refloss.fallback", "refloss.refused",
                 "refloss.link_up", "refloss.mute", "refloss.mute.samples", "refloss.lock_held", "refloss.return",
                 "refloss.play", "refloss.play.samples", "refloss.play.half_reported", "drift.clocks", "host.executed"],
+    "refhold": ["refhold.connect", "refhold.upload", "refhold.arm", "refhold.fallback", "refhold.shot.samples",
+                "refhold.zero_edge", "refhold.zero_switch", "refhold.lock_held", "refhold.return", "refhold.play",
+                "refhold.play.samples", "refhold.play.half_reported", "refhold.play.markers",
+                "refhold.play.lanes_equal", "refhold.play.latency_figure", "drift.clocks", "host.executed"],
 }
 CHECKS["soak"] = ["soak.connect", "soak.upload", "soak.bursts", "soak.arm", "drift.clocks", "host.executed"] + \
     ["soak.shot%d.%s" % (shot, part) for shot in range(6) for part in ("samples", "markers", "lanes_equal", "half_reported")]
@@ -901,5 +974,5 @@ RUNS_DEFAULT = dict(RUNS)
 ALL_RUNS = dict(RUNS, **LONG_RUNS)
 CHECKS.update(flash_cases.checks())
 for _name in CHECKS:
-    CHECKS[_name].append("flash.protocol")
+    CHECKS[_name] += ["flash.protocol", "clocks.stop_rule"]
 CROSS_CHECKS = ["lockphase.first_sample_time", "lockphase.grids_differ"]

@@ -14,10 +14,12 @@ import frames as fr
 import model_bridge
 
 NS = 1_000_000
+SAMPLE_FS = 8 * NS
 COHERENT_TOLERANCE_FS = 10_000          # 10 ps between lock phases
 PHASE_TOLERANCE_RAD = 0.02
 ASYNC_SPREAD_FS = 2_100_000             # half of a half sample, with 100 ps of margin
 LATENCY_FIGURE_FS = int(model_bridge.latency_figure_ns() * NS)   # START_DELAY 0
+STOP_RULE = "clocks.stop_rule"
 
 
 # PIN LOG
@@ -31,6 +33,7 @@ class Pins:
         self.adc = {0: [], 1: []}
         self.loop = []
         self.trig_in = []
+        self.stops = []
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 words = line.split()
@@ -54,6 +57,8 @@ class Pins:
                         self.loop.append((at, int(words[2]), int(words[3])))
                     elif kind == "I":
                         self.trig_in.append((at, int(words[2])))
+                    elif kind == "H":
+                        self.stops.append(stop_line(words))
                     elif kind not in ("L", "T", "X", "S", "R", "F", "O", "U", "Y", "K", "J", "Q", "C", "W"):
                         raise ValueError(kind)
                 except (ValueError, IndexError):
@@ -93,6 +98,26 @@ class Pins:
         marker_t, marker_v = self.streams[unit][3:]
         index = np.searchsorted(marker_t, times, "right") - 1
         return marker_v[np.maximum(index, 0)]
+
+
+def stop_line(words):
+    """An H line: time, clk_fallback, ref_pll_rst, phy_rst_n, rst_sample, rst_loop, -1 for unknown."""
+    if len(words) != 7:
+        raise ValueError("H line with %d fields" % len(words))
+    values = tuple(int(word) for word in words[1:])
+    if any(value not in (-1, 0, 1) for value in values[1:]):
+        raise ValueError("H line value out of range")
+    return values
+
+
+def stop_lines(path):
+    """The H lines of a pin log, for the logs of a restarted simulator."""
+    found = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("H "):
+                found.append(stop_line(line.split()))
+    return found
 
 
 # RESULTS
@@ -307,6 +332,121 @@ def check_zero(event, pins, res, run):
                     (event.get("note", ""), len(times), expected))
             return
     res.add(run, event["check"], True)
+
+
+def level(value):
+    return "X" if value < 0 else str(value)
+
+
+def check_stop_rule(folder, pins, res, run):
+    """No clock stops or switches before the reset of its domain has risen, in every pin log of the run.
+
+    The DCSC is switched only with rst_sample and rst_loop set, the reference
+    PLL is reset only while the DCSC selects the crystal PLL, and phy_rst_n
+    never falls once it has risen.
+    """
+    logs = [("pins.log", pins.stops)]
+    restarts = sorted(pathlib.Path(folder).glob("power_*/pins.log"), key=lambda p: int(p.parent.name.split("_")[1]))
+    logs += [("%s/pins.log" % path.parent.name, stop_lines(path)) for path in restarts]
+    problems = []
+    switches = 0
+    for name, lines in logs:
+        if not lines:
+            problems.append("%s: no clock stop monitor line" % name)
+            continue
+        fallback = -1
+        phy_released = False
+        for at, new_fallback, pll_reset, phy_rst_n, rst_sample, rst_loop in lines:
+            if new_fallback != fallback:
+                switches += 1
+                if (rst_sample, rst_loop) != (1, 1):
+                    problems.append("%s: clk_fallback to %s at %.1f ns with rst_sample %s and rst_loop %s" % (
+                        name, level(new_fallback), at / NS, level(rst_sample), level(rst_loop)))
+            fallback = new_fallback
+            if fallback == 0 and pll_reset == 1:
+                problems.append("%s: ref_pll_rst set at %.1f ns while the DCSC selects the reference PLL" %
+                                (name, at / NS))
+            if phy_rst_n == 1:
+                phy_released = True
+            elif phy_released:
+                problems.append("%s: phy_rst_n %s at %.1f ns after its release" % (name, level(phy_rst_n), at / NS))
+    res.add(run, STOP_RULE, not problems, "; ".join(problems[:3]) + (" and %d more" % (len(problems) - 3)
+                                                                       if len(problems) > 3 else ""))
+    res.note("%s: %d clk_fallback changes in %d pin logs" % (run, switches, len(logs)))
+
+
+def dcsc_switch(pins, after, before):
+    """First change of clk_fallback from 0 to 1 between two instants."""
+    fallback = -1
+    for at, new_fallback, *_ in pins.stops:
+        if after < at < before and fallback == 0 and new_fallback == 1:
+            return at
+        fallback = new_fallback
+    return None
+
+
+def check_stop_zero(event, pins, res, run):
+    """Every lane and the markers at zero code from a point after a reference stop until the restart.
+
+    The point is a time after the last reference edge, or the latch of the
+    sample launched on the given clk_sample edge after the DCSC switch.
+    """
+    check, edge, restart = event["check"], event["edge_fs"], event["restart_fs"]
+    times, values, _ = pins.window(edge, restart)
+    if event["start"] == "edge":
+        start = edge + int(event["after_ns"] * NS)
+        label = "%.0f ns after the last reference edge" % event["after_ns"]
+    else:
+        switch = dcsc_switch(pins, edge, restart)
+        if switch is None:
+            res.add(run, check, False, "no switch to the crystal PLL between the stop and the restart")
+            return
+        # dac_clk rises half a sample after the clk_sample edge that launched its data
+        launched = np.nonzero(times - int(SAMPLE_FS // 2) > switch)[0]
+        if len(launched) < event["edges"]:
+            res.add(run, check, False, "%d DAC samples after the switch at %.1f ns" % (len(launched), switch / NS))
+            return
+        start = times[launched[event["edges"] - 1]]
+        label = "clk_sample edge %d after the switch at %.1f ns" % (event["edges"], switch / NS)
+    if not pins.logging_on(start) or pins.logging_end(start) < restart:
+        res.add(run, check, False, "samples not logged throughout, from %s to the restart" % label)
+        return
+
+    window = times >= start
+    problems = []
+    nonzero = np.nonzero(values[window].any(axis=1))[0]
+    if len(nonzero):
+        first = nonzero[0]
+        problems.append("code %s at %.1f ns" % (values[window][first].tolist(), times[window][first] / NS))
+    due = (restart - start) / SAMPLE_FS
+    if np.count_nonzero(window) < due * 0.9 - 2:
+        problems.append("%d samples logged where %d were due (DAC clock stopped?)" % (np.count_nonzero(window), due))
+    marker_t, marker_v = pins.streams[1][3:]
+    held = pins.marker_at(np.array([start]))[0]
+    later = np.nonzero((marker_t > start) & (marker_t <= restart) & (marker_v != 0))[0]
+    if held:
+        problems.append("markers 0x%02x at %.1f ns" % (held, start / NS))
+    elif len(later):
+        problems.append("markers 0x%02x at %.1f ns" % (marker_v[later[0]], marker_t[later[0]] / NS))
+    res.add(run, check, not problems, "from %s: %s" % (label, "; ".join(problems)))
+
+    if event["start"] == "edge":
+        # first instant from which every lane and the markers stay at zero
+        codes = np.nonzero(values.any(axis=1))[0]
+        if not len(codes):
+            zero_at = times[0] if len(times) else restart
+        elif codes[-1] + 1 < len(times):
+            zero_at = times[codes[-1] + 1]
+        else:
+            zero_at = restart
+        marks = np.nonzero((marker_t > edge) & (marker_t <= restart))[0]
+        final = marker_v[marks[-1]] if len(marks) else pins.marker_at(np.array([edge]))[0]
+        if final:
+            zero_at = restart
+        elif len(marks):
+            zero_at = max(zero_at, marker_t[marks[-1]])
+        res.note("%s %s: every lane and the markers at zero code %.1f ns after the last reference edge" %
+                 (run, check, (zero_at - edge) / NS))
 
 
 def check_clocks(event, res, run):
@@ -642,6 +782,8 @@ def evaluate(root, run_names, expected_checks, cross_names):
                     check_shot(event, pins, res, run, shots)
                 elif kind == "zero":
                     check_zero(event, pins, res, run)
+                elif kind == "stopzero":
+                    check_stop_zero(event, pins, res, run)
                 elif kind == "hold":
                     check_hold(event, res, run)
                 elif kind == "clocks":
@@ -668,6 +810,11 @@ def evaluate(root, run_names, expected_checks, cross_names):
                 res.add(run, event.get("check", "run"), False, "checker error: %r" % exc)
         if not any(e["kind"] == "end" for e in events):
             res.add(run, "run", False, "case did not reach its end")
+        if STOP_RULE in expected_checks.get(run, []):
+            try:
+                check_stop_rule(folder, pins, res, run)
+            except Exception as exc:  # a check that crashes fails
+                res.add(run, STOP_RULE, False, "checker error: %r" % exc)
         check_cal.finish(res, run, calibrations, shots)
     cross_checks(res, shots, run_names)
 
@@ -820,6 +967,29 @@ def plant(kind, folder):
         event = events[first(lambda e: e["kind"] == "value" and e["check"] == "refloss.fallback")]
         event["got"] = 0
         target = "refloss.fallback"
+    elif kind in ("DCSC switch out of reset", "reference PLL reset on the reference"):
+        stop = next(int(l.split()[1]) for l in pins if l.startswith("F ") and l.split()[2] == "0")
+        monitor = [i for i, l in enumerate(pins) if l.startswith("H ")]
+        switch = next(i for before, i in zip(monitor, monitor[1:]) if int(pins[i].split()[1]) > stop and
+                      pins[before].split()[2] == "0" and pins[i].split()[2] == "1")
+        words = pins[switch].split()
+        if kind == "DCSC switch out of reset":
+            words[5] = "0"
+            pins[switch] = " ".join(words)
+        else:
+            pins.insert(switch, "H %d 0 1 %s" % (int(words[1]) - 20 * NS, " ".join(words[4:])))
+        target = STOP_RULE
+    elif kind == "PHY reset after its release":
+        words = [l for l in pins if l.startswith("H ")][-1].split()
+        end = int(pins[-1].split()[1])
+        pins.append("H %d %s %s 1 %s" % (end + 20 * NS, words[2], words[3], " ".join(words[5:])))
+        pins.append("H %d %s %s 0 %s" % (end + 40 * NS, words[2], words[3], " ".join(words[5:])))
+        target = STOP_RULE
+    elif kind == "marker held after a reference stop":
+        event = events[first(lambda e: e["kind"] == "stopzero" and e["start"] == "edge")]
+        pins.append("M %d %d" % (event["edge_fs"] + 800 * NS, 0x5A))
+        pins.sort(key=lambda l: int(l.split()[1]))
+        target = event["check"]
     elif kind == "board with a wrong delay":
         plant_board(folder, lambda board: board["lane_delay"].__setitem__(3, board["lane_delay"][3] + 0.05))
         target = "cal.skew_early"
@@ -880,6 +1050,8 @@ def plant_generic(folder, run, check):
                 e["trigger_fs"] += 2 * NS
     elif check == "run":
         events = [e for e in events if e["kind"] != "end"]
+    elif check == STOP_RULE:
+        pins = [l for l in pins if not l.startswith("H ")]
     elif check == "play.halves":
         events = [e for e in events if not (e["kind"] == "shot" and e["check"] == "play.coherent_odd")]
     elif part in shot_parts and any(e["kind"] == "shot" and e["check"] == base for e in events):
@@ -891,9 +1063,11 @@ def plant_generic(folder, run, check):
             shot["late_half"] = 1 - shot["late_half"]
         elif part == "markers":
             marks = [i for i, l in enumerate(pins) if l.startswith(marker_kind) and int(l.split()[1]) > shot["trigger_fs"]]
-            words = pins[marks[2]].split()
+            # a shot of one step changes its markers only twice
+            mark = marks[min(2, len(marks) - 1)]
+            words = pins[mark].split()
             words[2] = str(int(words[2]) ^ 0x04)
-            pins[marks[2]] = " ".join(words)
+            pins[mark] = " ".join(words)
         else:
             lines = [i for i, l in enumerate(pins) if l.startswith(sample_kind) and int(l.split()[1]) > shot["trigger_fs"]
                      and (shot.get("stop_fs") is None or int(l.split()[1]) < shot["stop_fs"])]
@@ -945,9 +1119,12 @@ def plant_generic(folder, run, check):
             event["got"] = (event["got"] or 0) ^ low
         elif kind == "range":
             event["got"] = event["high"] + 1
-        elif kind == "zero":
+        elif kind in ("zero", "stopzero"):
             tag = "E " if event.get("unit", 1) == 2 else "D "
-            at = event["from_fs"] + (event["to_fs"] - event["from_fs"]) // 2
+            if kind == "zero":
+                at = event["from_fs"] + (event["to_fs"] - event["from_fs"]) // 2
+            else:
+                at = event["edge_fs"] + (event["restart_fs"] - event["edge_fs"]) // 2
             near = [l for l in pins if l.startswith(tag) and int(l.split()[1]) >= at]
             at = int(near[0].split()[1]) if near else at
             pins = [l for l in pins if not (l.startswith(tag) and int(l.split()[1]) == at)]
@@ -980,6 +1157,8 @@ PLANTS = {
     "missing response": "play_p0", "wrong status": "play_p0", "stray output": "play_p0",
     "answer to a dropped frame": "link", "stale duplicate": "link", "output during mute": "refloss",
     "answer after an accepted reload": "replay_reload_answered", "short hold": "refloss", "clock offset missing": "refloss", "flipped poll": "refloss",
+    "DCSC switch out of reset": "refloss", "reference PLL reset on the reference": "refloss",
+    "PHY reset after its release": "play_p0", "marker held after a reference stop": "refhold",
     "board with a wrong delay": "cal_p0", "board with a wrong phase": "cal_p1",
     "ADC path with a wrong delay": "cal_p0", "slow calibration": "cal_p0",
 }

@@ -107,6 +107,8 @@ class OracleBackend:
     # adds between the trigger time and the capture instant.
     LATENCY_NS = model_bridge.latency_figure_ns() - 58.0
 
+    REF_PERIOD_FS = 100 * NS
+
     # A calibration lasts its 39 measurements and a little arithmetic. The
     # oracle plays a short stretch of calibration-mode tones through the
     # board at its start, enough for the board check.
@@ -130,6 +132,11 @@ class OracleBackend:
         self.calibration_valid = False
         self.calibration_count = 64
         self.adc_windows = []
+        self.ref_running = True
+        self.ref_edge = 0
+        self.select = (1, 1)
+        self.first_return = True
+        self._monitor(20 * NS, 1, 1)
         for arg in plusargs:
             key, value = arg.lstrip("+").split("=", 1)
             if key in self.settings:
@@ -137,6 +144,11 @@ class OracleBackend:
             if key == "board":
                 import board as boards
                 self.board = boards.load(pathlib.Path(value).with_name("board.json"))
+
+    def _monitor(self, at, fallback, pll_reset):
+        """An H line of a unit that switches only in reset and keeps the PHY in reset."""
+        self.select = (fallback, pll_reset)
+        self.lines.append("H %d %d %d 0 1 1" % (at, fallback, pll_reset))
 
     def _calibrating(self):
         if self.calibrating_until is not None and self.now >= self.calibrating_until:
@@ -164,6 +176,9 @@ class OracleBackend:
             self.calibrating_until = None
         elif opcode == fr.WRITE and address == fr.REG_LOOP:
             self.loop = int.from_bytes(request[16:20], "big") & 0xF
+        elif opcode == fr.WRITE and address == fr.REG_CLK_CMD and request[19] & 1 and self.select[0]:
+            self.first_return = False
+            self._monitor(self.now + 700 * NS, 0, 0)
         elif opcode == fr.WRITE and address == fr.REG_CAL_COUNT:
             self.calibration_count = (int.from_bytes(request[16:20], "big") & 0xFFFF) or 64
         if opcode in (fr.WRITE, fr.BURST) and address & 0x80000:
@@ -261,6 +276,19 @@ class OracleBackend:
             if words[1] == "0":
                 self.calibrating_until = None
                 self.calibration_valid = False
+            if unit == 1 and words[1] == "0":
+                self.ref_running = False
+                self.ref_edge = self.now - self.now % self.REF_PERIOD_FS
+                if not self.select[0]:
+                    self._monitor(self.now + 1000 * NS, 1, 0)
+                self._monitor(self.now + 1020 * NS, 1, 1)
+            elif unit == 1:
+                self.ref_running = True
+                if self.select == (1, 1):
+                    self._monitor(self.now + 600 * NS, 1, 0)
+        elif op == "refedge":
+            last = self.ref_edge if not self.ref_running else self.now - self.now % self.REF_PERIOD_FS
+            return ["ok", str(self.now), str(last)]
         elif op == "log":
             on = words[1] != "0"
             if on and self.log_from is None:
@@ -270,7 +298,11 @@ class OracleBackend:
                 self.log_from = None
             self.lines.append("G %d %d" % (self.now, int(on)))
         elif op == "clockmark":
-            pass
+            # the return after power-on, once the bring-up has seen it
+            if self.first_return and self.ref_running:
+                self.first_return = False
+                self._monitor(self.now - 40 * NS, 1, 0)
+                self._monitor(self.now - 20 * NS, 0, 0)
         elif op == "flash":
             # a flash that was never used and saw no protocol error
             return ["ok", str(self.now), "0", "0", "0", "0", "0", "0.000", "4", "1", "-1", "-1", "-1", "-1"]

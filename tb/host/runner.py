@@ -21,7 +21,7 @@ def plusargs_for(name):
     if "lock_phase2" in spec:
         args += ["+pll2_lock_phase=%d" % spec["lock_phase2"]]
     args += ["+%s=%g" % (key, value) for key, value in cases.DRIFT.items()]
-    return args
+    return args + spec.get("plusargs", [])
 
 
 def board_for(folder, spec):

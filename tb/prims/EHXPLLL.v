@@ -99,6 +99,7 @@ module EHXPLLL #(
   integer later_phase;
   integer locks_done;
   integer active_phase;
+  real    lock_hold_ns;             // 0 keeps the default of 2.5 input periods
 
   // The +pll2_ plusargs apply instead to a PLL under dut2, the second unit of
   // the two-unit testbench.
@@ -114,9 +115,11 @@ module EHXPLLL #(
     if (in_second_unit()) begin
       if (!$value$plusargs("pll2_lock_phase=%d", first_phase)) first_phase = 0;
       if (!$value$plusargs("pll2_relock_phase=%d", later_phase)) later_phase = first_phase;
+      lock_hold_ns = 0.0;
     end else begin
       if (!$value$plusargs("pll_lock_phase=%d", first_phase)) first_phase = 0;
       if (!$value$plusargs("pll_relock_phase=%d", later_phase)) later_phase = first_phase;
+      if (!$value$plusargs("pll_lock_hold_ns=%f", lock_hold_ns)) lock_hold_ns = 0.0;
     end
     locks_done = 0;
     active_phase = first_phase % CLKI_DIV;
@@ -182,11 +185,13 @@ module EHXPLLL #(
     end
   end
 
-  // Lock drops when no input edge came for two and a half input periods.
+  // Lock drops when no input edge came for two and a half input periods, or
+  // for +pll_lock_hold_ns in the first unit. The longer hold stands for a
+  // PLL whose lock detector reacts after the reference monitor does.
   always begin
     #20.0;
     if (!input_lost && tracking &&
-        $realtime - last_input_edge > 2.5 * pfd_period / CLKI_DIV) begin
+        $realtime - last_input_edge > (lock_hold_ns > 0.0 ? lock_hold_ns : 2.5 * pfd_period / CLKI_DIV)) begin
       input_lost = 1'b1;
       LOCK = 1'b0;
       INTLOCK = 1'b0;

@@ -88,6 +88,8 @@ def main():
     print("ran %s in %.1f s" % (name, seconds))
 
     res, _ = check.evaluate(str(root), [name], {name: CHECKS}, [])
+    res.note("%s: %s not evaluated, because the clock stop monitor reads design registers and is left out of the "
+             "netlist copy of tb_top" % (name, check.STOP_RULE))
     with open(root / ("report_%s.txt" % name), "w") as handle:
         check.report(res, handle)
     passed, failed = check.report(res)

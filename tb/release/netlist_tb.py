@@ -13,6 +13,9 @@ RESETS = (re.compile(r"    case \(domain\)\n      \"sample\".*?\n    endcase\n",
 CLOCK_STOP = (re.compile(r"  wire sample_source = dut\.clk_fallback.*?\n  endtask\n", re.S),
               "  task automatic stop_sample_clock(input bit stop);\n"
               "    $fatal(1, \"tb_top: the netlist has no clk_sample to stop\");\n  endtask\n")
+# The clock stop monitor reads design registers, so the copy leaves it out and
+# its log has no H lines.
+MONITOR = (re.compile(r"  // CLOCK STOP MONITOR\n.*?\n  end : stop_monitor\n\n", re.S), "")
 
 # A stuck MDIO enable, planted in the RTL build for the MDIO check to find.
 PLANT = (re.compile(r"\n  // PHY AND BOARD\n"),
@@ -28,7 +31,7 @@ def main():
     args = parser.parse_args()
 
     text = pathlib.Path(args.source).read_text()
-    edits = [PLANT] if args.rtl else [(INSTANCE[0], INSTANCE[1] % args.variant), RESETS, CLOCK_STOP]
+    edits = [PLANT] if args.rtl else [(INSTANCE[0], INSTANCE[1] % args.variant), RESETS, CLOCK_STOP, MONITOR]
     for pattern, replacement in edits:
         text, count = pattern.subn(lambda _: replacement, text)
         if count != 1:

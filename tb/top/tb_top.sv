@@ -390,6 +390,29 @@ module tb_top;
     $fwrite(log_fd, "R %0d clk_sample %0d\n", fs($realtime), stop);
   endtask
 
+  // CLOCK STOP MONITOR
+  // H lines follow clk_fallback, ref_pll_rst and phy_rst_n of the first unit,
+  // with rst_sample and rst_loop at the same instant and -1 for an unknown
+  // value. All three are clk_ctrl registers, so they are sampled just after
+  // each clk_ctrl edge and written when one of them has changed, X included.
+  logic [2:0] stop_watch = 3'bxxx;
+
+  function automatic int level_of(input logic value);
+    return $isunknown(value) ? -1 : int'(value);
+  endfunction
+
+  always @(posedge dut.clk_ctrl) begin : stop_monitor
+    realtime edge_at;
+    edge_at = $realtime;
+    #0.01;
+    if ({dut.clk_fallback, dut.ref_pll_rst, phy_rst_n} !== stop_watch) begin
+      stop_watch = {dut.clk_fallback, dut.ref_pll_rst, phy_rst_n};
+      $fwrite(log_fd, "H %0d %0d %0d %0d %0d %0d\n", fs(edge_at), level_of(dut.clk_fallback),
+              level_of(dut.ref_pll_rst), level_of(phy_rst_n), level_of(dut.u_shell.u_resets.rst_sample),
+              level_of(dut.u_shell.u_resets.rst_loop));
+    end
+  end : stop_monitor
+
 `ifdef TWIN
   // SECOND UNIT
   // It shares the reference and the trigger line with the first and has a

@@ -1127,6 +1127,25 @@ module tb_awg_host;
     end_test();
   endtask
 
+  // A crystal PLL unlock raises por_ctrl and rst_ctrl again. RXC must keep
+  // running through it, so phy_rst_n is taken after every clk_ctrl edge.
+  task automatic test_phy_through_unlock();
+    int low_cycles = 0;
+    begin_test("PHY stays out of reset through a crystal PLL unlock");
+    check(phy_rst_n === 1'b1, "PHY out of reset before the unlock");
+    por_ctrl <= 1;
+    rst_ctrl <= 1;
+    for (int i = 0; i < PHY_RESET_CYCLES + 60; i++) begin
+      if (i == 20) por_ctrl <= 0;
+      if (i == 23) rst_ctrl <= 0;
+      @(posedge clk_ctrl);
+      #1;
+      if (phy_rst_n !== 1'b1) low_cycles++;
+    end
+    check(low_cycles == 0, $sformatf("phy_rst_n low or unknown in %0d clk_ctrl cycles", low_cycles));
+    end_test();
+  endtask
+
   initial begin
     string cases;
     if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
@@ -1177,6 +1196,7 @@ module tb_awg_host;
     test_overflow();
     test_tx_framing();
     test_led_and_phy();
+    test_phy_through_unlock();
 
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     if (tests_failed != 0) $fatal(1, "host testbench failed");
