@@ -13,8 +13,10 @@ module awg_clocks
   output logic       ref_return_done, // answer to ref_return, one cycle later
   output logic       ref_return_ok,   // ref_return started the return
 
-  output logic       clk_fallback,
-  output logic       ref_pll_rst,
+  /* verilator lint_off PROCASSINIT */
+  output logic       clk_fallback = 1'b1,
+  output logic       ref_pll_rst = 1'b1,
+  /* verilator lint_on PROCASSINIT */
   output logic       sample_hold,
   output logic       fallback,
   output logic       ref_ok,
@@ -82,6 +84,7 @@ module awg_clocks
 
   select_state_t select_state;
   logic boot;
+  logic por_switch;
   logic [$clog2(SWITCH_WAIT_CYCLES+1)-1:0] switch_timer;
   logic switch_done, ref_lost, return_start;
 
@@ -89,11 +92,28 @@ module awg_clocks
   assign ref_lost     = !edges_seen || !lock_s;
   assign return_start = select_state == SEL_FALLBACK && lock_held;
 
+  // POWER-ON SWITCH
+  // A crystal PLL unlock can come while clk_sample runs from the reference.
+  // por_ctrl requests rst_sample at once, and the DCSC leaves the reference
+  // only SWITCH_WAIT_CYCLES later, as after a reference loss. The select and
+  // the PLL reset power up on the crystal, so configuration needs no wait.
+  /* verilator lint_off PROCASSINIT */
+  logic [$clog2(SWITCH_WAIT_CYCLES+1)-1:0] por_timer = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign por_switch = por_timer == SWITCH_WAIT_CYCLES[$bits(por_timer)-1:0];
+
+  always_ff @(posedge clk_ctrl)
+    if (!por_ctrl)
+      por_timer <= '0;
+    else if (!por_switch)
+      por_timer <= por_timer + 1'b1;
+
   always_ff @(posedge clk_ctrl)
     if (por_ctrl) begin
       select_state <= SEL_FALLBACK;
       boot         <= 1'b1;
-      clk_fallback <= 1'b1;
+      if (por_switch) clk_fallback <= 1'b1;
       fallback     <= 1'b1;
       sample_hold  <= 1'b0;
       switch_timer <= '0;
@@ -161,7 +181,7 @@ module awg_clocks
   // edges before the switch.
   always_ff @(posedge clk_ctrl)
     if (por_ctrl) begin
-      ref_pll_rst     <= 1'b1;
+      ref_pll_rst     <= clk_fallback;
       ref_ok          <= 1'b0;
       clk_status      <= '0;
       ref_return_done <= 1'b0;
