@@ -90,8 +90,8 @@ The DCSC runs in multiplexer mode, with both select lines driven by ``clk_fallba
 
 A domain's reset rises only on edges of its own clock, so the design never stops or switches a clock before that reset has risen.
 
-- The DCSC switches only after ``rst_sample`` and ``rst_loop`` have been held for 16 ``clk_ctrl`` cycles.
-- The reference PLL is reset only while the DCSC selects the crystal PLL. While it drives ``clk_sample`` it is never reset, and after a loss of its input it runs on at its last frequency through the hold.
+- The DCSC switches only 16 ``clk_ctrl`` cycles after ``rst_sample`` and ``rst_loop`` have been requested, after a reference loss, at a return and at a power-on by a crystal PLL unlock alike. ``clk_fallback`` powers up set, so configuration starts on the crystal PLL.
+- The reference PLL is reset only while the DCSC selects the crystal PLL. While it drives ``clk_sample`` it is never reset, and after a loss of its input it runs on at its last frequency through the hold. ``ref_pll_rst`` powers up set.
 - ``phy_rst_n`` is low from configuration until 10.5 ms after the first ``rst_ctrl`` ends and is never driven low again, because a PHY in reset stops RXC. A crystal PLL unlock resets ``clk_rx`` on the edges of an RXC that keeps running.
 
 The crystal PLL runs without a reset, and RXC stops only when the PHY or the link stops it. We assume that the ECP5 PLL keeps its output running for at least the 16 cycles of a hold after its input stops, as the project's PLL model does. If it stopped at once, the sample domain would be switched out of reset and its reset would rise on the second or third crystal edge after the switch.
@@ -562,7 +562,7 @@ In the fallback state the outputs stay muted, arm and calibrate are answered ``F
 
 The return to the reference is made only on a host write of 1 to ``CLK_CMD`` once lock has held for 1 ms, through the same hold, switch and release sequence. The controller answers the command itself, from the condition on which it acts. A loss during the return ends in fallback again (``doc/interface.rst``, Where requests meet). The one exception is the first return after power-on. Power-on starts on the crystal in fallback, and the controller returns by itself whenever lock has held for 1 ms until one return has completed, so a unit with its reference attached comes up on it. A loss during that first return leaves the automatic return armed.
 
-The clock controller (``awg_clocks``) is cleared only by power-on. A ``clk_ctrl`` reset touches neither the clock select nor the fallback state nor a switch in progress. Otherwise a ``clk_ctrl`` reset in fallback would switch the DCSC to a dead reference without the hold, or leave fallback without the host command.
+The clock controller (``awg_clocks``) is cleared only by power-on. A ``clk_ctrl`` reset touches neither the clock select nor the fallback state nor a switch in progress. Otherwise a ``clk_ctrl`` reset in fallback would switch the DCSC to a dead reference without the hold, or leave fallback without the host command. A power-on by a crystal PLL unlock while the unit runs from the reference requests the sample-domain reset at once, switches the DCSC to the crystal PLL 16 cycles later and resets the reference PLL one cycle after that. The unit then returns by itself once lock has held for 1 ms, as after configuration.
 
 Host protocol
 -------------
