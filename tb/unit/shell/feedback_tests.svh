@@ -809,7 +809,7 @@
         region_memory[int'(A_REGION_ID)] = 32'hB;
         write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4 to read variant B");
         read_word(A_ID, word);
-        check(word == 32'h4157_310B, $sformatf("ID %h of variant B", word));
+        check(word == 32'h4157_320B, $sformatf("ID %h of variant B", word));
       end
       calibrate_valid(names[i]);
       write_expect(corrections[i] + 20'h2, 32'h1234, HS_OK, {names[i], ": neighbour"});
@@ -836,7 +836,7 @@
     region_memory[int'(A_REGION_ID)] = 32'hA;
     write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4 to read variant A");
     read_word(A_ID, word);
-    check(word == 32'h4157_310A, $sformatf("ID %h of variant A", word));
+    check(word == 32'h4157_320A, $sformatf("ID %h of variant A", word));
   endtask
 
   // ADC OVERRANGE

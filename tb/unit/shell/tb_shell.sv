@@ -369,7 +369,7 @@ module tb_shell;
     wait (clk_fallback === 1'b0 && rst_sample === 1'b0);
     check(clk_fallback === 1'b0, "power-on returns to the reference by itself");
     sample_cycles(50);
-    read_expect(A_ID, 32'h4157_310A, "ID");
+    read_expect(A_ID, 32'h4157_320A, "ID");
     read_expect(A_STATE, 0, "STATE idle with every flag clear after power-on");
     check(mute === 1'b0, "mute low after power-on on the reference");
 
@@ -784,7 +784,7 @@ module tb_shell;
       region_memory[int'(A_REGION_ID)] = 32'hB;
       write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4");
       read_word(A_ID, word);
-      check(word == 32'h4157_310B, $sformatf("ID %h takes the variant from REGION_ID", word));
+      check(word == 32'h4157_320B, $sformatf("ID %h takes the variant from REGION_ID", word));
       dut.u_loop.u_engine.run_cycles = 100;
       write_expect(A_CMD, CMD_CALIBRATE, HS_OK, "calibrate");
       wait_state(ST_IDLE, 5, "idle");
@@ -792,7 +792,7 @@ module tb_shell;
       region_memory[int'(A_REGION_ID)] = 32'hA;
       write_expect(A_CMD, CMD_RESET, HS_RESET, "CMD 4");
       read_word(A_ID, word);
-      check(word == 32'h4157_310A, $sformatf("ID %h back to variant A", word));
+      check(word == 32'h4157_320A, $sformatf("ID %h back to variant A", word));
     end
 
     // REFERENCE LOSS IN MID-SHOT
