@@ -1,7 +1,9 @@
-Release 3.2, RTL of commit 8eba17b
-===================================
+Lock of the RTL of commit 8eba17b, replaced
+===========================================
 
-Release 3.2 (``ID`` image version ``0x32``) mends two places where the design stopped a clock before the reset of its domain had risen on that clock's edges. Since release 3.1 every domain reset rises on the second or third edge of its own clock after the request, so a clock that stops at the request leaves its domain running out of reset when it comes back.
+This lock and its eight locked runs all met, but they are not the release. After them the testbench showed that a crystal PLL unlock with the unit on the reference switched the DCSC 20 ns after the request of ``rst_sample``, which may rise up to 24 ns after it. That was mended in 173193f, and the lock and every full-size run were made again (``runs/release_173193f``). The figures below are kept because they decided the change of lock.
+
+The RTL of 8eba17b mends two places where the design stopped a clock before the reset of its domain had risen on that clock's edges. Since release 3.1 every domain reset rises on the second or third edge of its own clock after the request, so a clock that stops at the request leaves its domain running out of reset when it comes back.
 
 - A loss of reference edges raised ``sample_hold`` and ``ref_pll_rst`` on the same ``clk_ctrl`` edge. The PLL reset stopped ``CLKOP`` while the DCSC still selected it, so ``rst_sample`` stayed low through the hold, the DAC pins kept the shot's last code, and the DCSC switched to the crystal with the sample domain out of reset. The first crystal edges carried shot samples. ``ref_pll_rst`` now also needs ``clk_fallback`` (``rtl/shell/awg_clocks.sv``), so the PLL runs on without input through the hold, ``rst_sample`` rises on its edges and the switch is made in reset. The PLL is reset one ``clk_ctrl`` cycle after the DCSC has left it.
 - ``phy_rst_n`` fell again one ``clk_ctrl`` cycle after every ``por_ctrl``, also at a crystal PLL unlock. A PHY in reset stops RXC, and ``clk_rx`` holds ``rst_rx`` and ``por_rx``, which clears the write pointers of the receive FIFOs. With RXC stopped first, the read sides were cleared and the write sides kept their pointers until RXC came back 10.5 ms later. ``phy_rst_n`` now powers up low, is released once and is never driven low again (``rtl/shell/host/awg_host.sv``).
