@@ -41,3 +41,4 @@ The worst paths are routing, not logic depth:
 The ``clk_tx`` and ``clk_rx`` misses are the fan-out of ``rst_tx`` and ``rst_rx`` from the one flip-flop of their synchronizers' last stage across the rectangle. On the other seeds the worst ``clk_tx`` path is the IP checksum adder (19 to 20 logic cells, about 3 ns of routing), as in the full-size runs. A second copy of each last stage (``COPIES`` of ``awg_reset_sync``) would halve those fan-outs, but it was not tried, because the design is laid out once per release and the full device meets.
 
 The shell units alone (``tb/unit/shell/ooc.sh``, seeds 1 to 3) at 8eba17b, whose units differ from 173193f only in ``awg_clocks``: ``awg_sequencer``, ``awg_regs``, ``awg_trigger``, ``awg_bridge``, ``awg_clocks``, ``awg_resets`` and ``awg_host`` meet every clock on every seed (lowest ``awg_regs`` 194.78 MHz, ``awg_host`` ``clk_tx`` 186.60, ``clk_rx`` 179.60 and ``clk_ctrl`` 78.93 MHz). ``awg_loop`` misses on seed 1 at 166.31 MHz, as at 99addd1, and meets on seeds 2 and 3 (178.38 and 167.62 MHz).
+``awg_clocks`` of 173193f, run again alone, meets at 270.20, 253.81 and 247.77 MHz.
