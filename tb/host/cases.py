@@ -757,6 +757,106 @@ def case_refhold(h):
     play(h, short_path, "refhold.play", "coherent", COHERENT_NS, state_check="refhold.play")
 
 
+# CASE 5C: CRYSTAL PLL UNLOCK ON THE REFERENCE
+# A crystal PLL unlock is a power-on while clk_sample runs from the reference.
+# The DCSC may leave the reference only 16 clk_ctrl cycles into the power-on
+# reset, with the sample domain held by then, which clocks.stop_rule judges.
+# The stored record keeps TRIG_CTRL and START_DELAY at 0 in their fields, so
+# the shots need no settings of their own, and sets TRIG_HOLDOFF and LOOP_SEL,
+# which a shot of one step with LOOP_EN clear does not use.
+XTAL_UNIT = {"mac": bytes.fromhex("02415700c0de"), "ip": bytes([192, 0, 2, 61]), "port": 0x5A3C,
+             "trig_ctrl": 0x80000000, "start_delay": 0x0000F000, "holdoff": 0x00012345, "loop": 0x000000F6}
+XTAL_SEQUENCE = 9
+XTAL_STOP_NS = 1000.0
+
+# Zero code is due at the pins 260 ns after the crystal stops. LOCK of the PLL
+# model falls within 2.5 crystal periods and its 20 ns poll (120 ns), por_ctrl
+# rises on the fourth clk_ctrl edge at the latest, the third of its
+# synchronizer and then its own register (80 ns), and rst_sample on the third
+# clk_sample edge after that (24 ns). The region's two boundary stages of
+# rst_sample, the lane's output register and the output DDR cell take four
+# clk_sample cycles, and the dac_clk edge that latches the zero code comes
+# half a sample later (36 ns).
+ZERO_AFTER_STOP_NS = 260.0
+
+# The automatic return comes once lock has held 1 ms, which cannot start
+# before the crystal runs again. The crystal PLL's relock (1.6 us in the
+# model), the power-on reset (20.5 us), the reference PLL's relock (8 us in
+# the model), the switch (0.7 us) and the 20 us between status reads add up
+# to 51 us, so the first read out of fallback is due within 100 us after it.
+RETURN_WINDOW_US = (1000, 1100)
+
+
+def case_xtalloss(h):
+    long_path, short_path = held_scenarios(h)
+    h.connect("xtalloss.connect")
+    upload(h, long_path, "xtalloss.upload")
+    h.write(fr.REG_SHOTS, 1, check="xtalloss.upload")
+    h.write(fr.REG_TRIG_HOLDOFF, 0x777, check="xtalloss.upload")
+    h.write(fr.REG_LOOP, 0xA, check="xtalloss.upload")
+    arm(h, "xtalloss.arm")
+
+    # crystal stopped 4 us into the shot, every sample logged until the next shot
+    h.cmd("log 1")
+    at = h.trigger("now", 0, START_NS)
+    h.wait(4000)
+    before = flash_cases.flash_state(h)
+    stopped = int(h.cmd("xtal 0")[1])
+    # A new logging period from the stop keeps the oracle's idle samples on the grid of the next shot.
+    h.cmd("log 0")
+    h.cmd("log 1")
+    h.wait(XTAL_STOP_NS)
+    restarted = int(h.cmd("xtal 1")[1])
+    h.expect_shot(long_path, at, None, "xtalloss.shot", stop_fs=stopped)
+
+    # the load after the power-on reset
+    flash_cases.wait_load(h)
+    after = flash_cases.flash_state(h)
+    h.value("xtalloss.load", "four transfers in the load after the unlock",
+            after["selects"] - before["selects"] if after and before else None, 4)
+    flash_cases.connect_at(h, XTAL_UNIT, "xtalloss.load")
+    flash_cases.settings_read(h, "xtalloss.load", XTAL_UNIT, "after a crystal PLL unlock")
+    flash_cases.load_status(h, "xtalloss.load", XTAL_SEQUENCE, flash_cases.COPY0_VALID, "after a crystal PLL unlock")
+
+    # fallback, with the link up
+    words = h.status(check="xtalloss.fallback", nominal=[FALLBACK_STATE, 0, 0x27, h.session, h.executed])
+    if words:
+        h.value("xtalloss.fallback", "STATE fallback", words[0], FALLBACK_STATE, STATE_MASK)
+        h.value("xtalloss.fallback", "CLK_STATUS fallback, both PLLs locked, lock not held 1 ms", words[2],
+                0x27, 0x3F)
+    h.request(fr.ARM, check="xtalloss.fallback", expect=FALLBACK)
+    h.request(fr.CALIBRATE, check="xtalloss.fallback", expect=FALLBACK)
+    h.read(fr.REG_ID, check="xtalloss.link_up", expect_data=[ID_WORD], mask=[0xFFFF000F])
+    h.write(fr.REG_SHOTS, 1, check="xtalloss.link_up")
+
+    # the return without CLK_CMD
+    returned = None
+    deadline = restarted + int((RETURN_WINDOW_US[1] + 40) * 1000 * NS)
+    while h.now() < deadline:
+        due = h.now() - restarted >= (RETURN_WINDOW_US[0] + 40) * 1000 * NS
+        words = h.read(fr.REG_CLK_STATUS, check="xtalloss.return", nominal=[0x2B if due else 0x27])
+        if words and not words[0] & 0x4:
+            returned = h.now()
+            break
+        h.wait(20000)
+    h.range("xtalloss.auto_return", "crystal restart to the first CLK_STATUS read out of fallback, us",
+            None if returned is None else (returned - restarted) // (1000 * NS), *RETURN_WINDOW_US)
+    h.poll("xtalloss.return", "STATE idle after the return", None, STATE_MASK, IDLE)
+    words = h.status(check="xtalloss.return", nominal=[IDLE, 0, 0x2B, h.session, h.executed])
+    if words:
+        h.value("xtalloss.return", "CLK_STATUS on the reference, lock held", words[2], 0x2B, 0x3F)
+    h.cmd("clockmark")
+
+    write_corrections(h, short_path, "xtalloss.play")
+    write_program(h, short_path, "xtalloss.play")
+    arm(h, "xtalloss.play")
+    next_at = play(h, short_path, "xtalloss.play", "coherent", COHERENT_NS, state_check="xtalloss.play")
+    h.record(kind="zero", check="xtalloss.zero", from_fs=stopped + int(ZERO_AFTER_STOP_NS * NS),
+             to_fs=next_at if next_at is not None else h.now(), since_fs=stopped, markers=True, logged=True,
+             note="every lane and the markers from %.0f ns after the crystal stopped to the next shot" %
+             ZERO_AFTER_STOP_NS, unit=h.unit)
+
+
 # START OF EVERY RUN
 def bring_up(h, expect_word=0x00010000):
     """Power-on: learn the session, then wait for the unit to run from the reference.
@@ -948,6 +1048,11 @@ CHECKS = {
                 "refhold.zero_edge", "refhold.zero_switch", "refhold.lock_held", "refhold.return", "refhold.play",
                 "refhold.play.samples", "refhold.play.half_reported", "refhold.play.markers",
                 "refhold.play.lanes_equal", "refhold.play.latency_figure", "drift.clocks", "host.executed"],
+    "xtalloss": ["xtalloss.connect", "xtalloss.upload", "xtalloss.arm", "xtalloss.shot.samples", "xtalloss.load",
+                 "xtalloss.fallback", "xtalloss.link_up", "xtalloss.return", "xtalloss.auto_return",
+                 "xtalloss.play", "xtalloss.play.samples", "xtalloss.play.half_reported", "xtalloss.play.markers",
+                 "xtalloss.play.lanes_equal", "xtalloss.play.latency_figure", "xtalloss.zero", "drift.clocks",
+                 "host.executed"],
 }
 CHECKS["soak"] = ["soak.connect", "soak.upload", "soak.bursts", "soak.arm", "drift.clocks", "host.executed"] + \
     ["soak.shot%d.%s" % (shot, part) for shot in range(6) for part in ("samples", "markers", "lanes_equal", "half_reported")]
@@ -970,6 +1075,10 @@ import flash_cases  # noqa: E402
 
 RUNS.update(flash_cases.RUNS)
 LONG_RUNS.update(flash_cases.LONG_RUNS)
+# the crystal PLL unlock starts from a stored record, so that the load after it shows
+RUNS["xtalloss"] = {"case": case_xtalloss, "lock_phase": 0, "relock_phase": 1, "oracle": flash_cases.FlashOracle,
+                    "unit_id": flash_cases.identity(XTAL_UNIT),
+                    "setup": flash_cases.setup(flash_cases.record_contents({0: (XTAL_SEQUENCE, XTAL_UNIT, True)}))}
 RUNS_DEFAULT = dict(RUNS)
 ALL_RUNS = dict(RUNS, **LONG_RUNS)
 CHECKS.update(flash_cases.checks())

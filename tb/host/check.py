@@ -20,6 +20,9 @@ PHASE_TOLERANCE_RAD = 0.02
 ASYNC_SPREAD_FS = 2_100_000             # half of a half sample, with 100 ps of margin
 LATENCY_FIGURE_FS = int(model_bridge.latency_figure_ns() * NS)   # START_DELAY 0
 STOP_RULE = "clocks.stop_rule"
+# 16 clk_ctrl cycles of hold before a DCSC switch, less the third clk_sample
+# edge of the reset synchronizer and 16 ns for where the request falls
+SWITCH_HELD_FS = 280 * NS
 
 
 # PIN LOG
@@ -70,6 +73,7 @@ class Pins:
                                   np.array([m[0] for m in markers], dtype=np.int64),
                                   np.array([m[1] for m in markers], dtype=np.int64))
         self.samples_t = self.streams[1][0]
+        self.stops.sort(key=lambda line: line[0])
 
     def window(self, start, stop, unit=1):
         times, skews, values = self.streams[unit][:3]
@@ -117,7 +121,7 @@ def stop_lines(path):
         for line in handle:
             if line.startswith("H "):
                 found.append(stop_line(line.split()))
-    return found
+    return sorted(found, key=lambda line: line[0])
 
 
 # RESULTS
@@ -325,6 +329,19 @@ def check_zero(event, pins, res, run):
         res.add(run, event["check"], False, "%s: code %s at %.1f ns" %
                 (event.get("note", ""), values[first].tolist(), times[first] / NS))
         return
+    if event.get("markers"):
+        marker_t, marker_v = pins.streams[event.get("unit", 1)][3:]
+        held = pins.marker_at(np.array([event["from_fs"]]), event.get("unit", 1))[0]
+        later = np.nonzero((marker_t > event["from_fs"]) & (marker_t <= event["to_fs"]) & (marker_v != 0))[0]
+        if held or len(later):
+            at = event["from_fs"] if held else marker_t[later[0]]
+            res.add(run, event["check"], False, "%s: markers 0x%02x at %.1f ns" %
+                    (event.get("note", ""), held or marker_v[later[0]], at / NS))
+            return
+    if event.get("logged") and not (pins.logging_on(event["from_fs"]) and
+                                    pins.logging_end(event["from_fs"]) >= event["to_fs"]):
+        res.add(run, event["check"], False, "%s: samples not logged throughout" % event.get("note", ""))
+        return
     if pins.logging_on(event["from_fs"]):
         expected = (event["to_fs"] - event["from_fs"]) / (8.0 * NS)
         if len(times) < expected * 0.9 - 2:
@@ -332,6 +349,19 @@ def check_zero(event, pins, res, run):
                     (event.get("note", ""), len(times), expected))
             return
     res.add(run, event["check"], True)
+
+    if event.get("since_fs") is not None:
+        # first instant from which every lane and the markers stay at zero
+        since = event["since_fs"]
+        times, values, _ = pins.window(since, event["to_fs"], event.get("unit", 1))
+        codes = np.nonzero(values.any(axis=1))[0]
+        zero_at = since if not len(codes) else times[min(codes[-1] + 1, len(times) - 1)]
+        marker_t, marker_v = pins.streams[event.get("unit", 1)][3:]
+        marks = np.nonzero((marker_t > since) & (marker_t <= event["to_fs"]))[0]
+        if len(marks):
+            zero_at = max(zero_at, marker_t[marks[-1]])
+        res.note("%s %s: every lane and the markers at zero code %.1f ns after the stop" %
+                 (run, event["check"], (zero_at - since) / NS))
 
 
 def level(value):
@@ -341,29 +371,44 @@ def level(value):
 def check_stop_rule(folder, pins, res, run):
     """No clock stops or switches before the reset of its domain has risen, in every pin log of the run.
 
-    The DCSC is switched only with rst_sample and rst_loop set, the reference
-    PLL is reset only while the DCSC selects the crystal PLL, and phy_rst_n
-    never falls once it has risen.
+    rst_sample and rst_loop must have been set without a break for
+    SWITCH_HELD_FS at every change of clk_fallback, the reference PLL is reset
+    only while the DCSC selects the crystal PLL, and phy_rst_n never falls
+    once it has risen. The first known clk_fallback of a log is not a change.
     """
     logs = [("pins.log", pins.stops)]
     restarts = sorted(pathlib.Path(folder).glob("power_*/pins.log"), key=lambda p: int(p.parent.name.split("_")[1]))
     logs += [("%s/pins.log" % path.parent.name, stop_lines(path)) for path in restarts]
     problems = []
     switches = 0
+    shortest = None
     for name, lines in logs:
         if not lines:
             problems.append("%s: no clock stop monitor line" % name)
             continue
-        fallback = -1
+        fallback = None
+        set_since = [None, None]
         phy_released = False
         for at, new_fallback, pll_reset, phy_rst_n, rst_sample, rst_loop in lines:
-            if new_fallback != fallback:
+            for index, value in enumerate((rst_sample, rst_loop)):
+                if value != 1:
+                    set_since[index] = None
+                elif set_since[index] is None:
+                    set_since[index] = at
+            if fallback is None:
+                if new_fallback >= 0:
+                    fallback = new_fallback
+            elif new_fallback != fallback:
                 switches += 1
-                if (rst_sample, rst_loop) != (1, 1):
+                held = [None if since is None else at - since for since in set_since]
+                if None in held or min(held) < SWITCH_HELD_FS:
+                    shown = ["clear" if h is None else "set for %.1f ns" % (h / NS) for h in held]
                     problems.append("%s: clk_fallback to %s at %.1f ns with rst_sample %s and rst_loop %s" % (
-                        name, level(new_fallback), at / NS, level(rst_sample), level(rst_loop)))
-            fallback = new_fallback
-            if fallback == 0 and pll_reset == 1:
+                        name, level(new_fallback), at / NS, shown[0], shown[1]))
+                if None not in held and (shortest is None or min(held) < shortest):
+                    shortest = min(held)
+                fallback = new_fallback
+            if new_fallback == 0 and pll_reset == 1:
                 problems.append("%s: ref_pll_rst set at %.1f ns while the DCSC selects the reference PLL" %
                                 (name, at / NS))
             if phy_rst_n == 1:
@@ -372,7 +417,9 @@ def check_stop_rule(folder, pins, res, run):
                 problems.append("%s: phy_rst_n %s at %.1f ns after its release" % (name, level(phy_rst_n), at / NS))
     res.add(run, STOP_RULE, not problems, "; ".join(problems[:3]) + (" and %d more" % (len(problems) - 3)
                                                                        if len(problems) > 3 else ""))
-    res.note("%s: %d clk_fallback changes in %d pin logs" % (run, switches, len(logs)))
+    res.note("%s: %d clk_fallback changes in %d pin logs%s" % (
+        run, switches, len(logs), "" if shortest is None else
+        ", the shortest with both resets set %.1f ns after they rose" % (shortest / NS)))
 
 
 def dcsc_switch(pins, after, before):
@@ -979,6 +1026,22 @@ def plant(kind, folder):
         else:
             pins.insert(switch, "H %d 0 1 %s" % (int(words[1]) - 20 * NS, " ".join(words[4:])))
         target = STOP_RULE
+    elif kind == "DCSC switch 20 ns after rst_sample rose":
+        stop = next(int(l.split()[1]) for l in pins if l.startswith("C ") and l.split()[2] == "0")
+        monitor = [i for i, l in enumerate(pins) if l.startswith("H ")]
+        before, switch = next((before, i) for before, i in zip(monitor, monitor[1:])
+                              if int(pins[i].split()[1]) > stop and pins[before].split()[2] == "0" and
+                              pins[i].split()[2] == "1")
+        at = int(pins[switch].split()[1])
+        kept = " ".join(pins[before].split()[2:5])
+        pins.insert(switch, "H %d %s 1 1" % (at - 20 * NS, kept))
+        pins.insert(switch, "H %d %s 0 1" % (at - 100 * NS, kept))
+        target = STOP_RULE
+    elif kind == "marker held after a crystal PLL unlock":
+        event = events[first(lambda e: e["kind"] == "zero" and e.get("markers"))]
+        pins.append("M %d %d" % (event["from_fs"] + 2000 * NS, 0x5A))
+        pins.sort(key=lambda l: int(l.split()[1]))
+        target = event["check"]
     elif kind == "PHY reset after its release":
         words = [l for l in pins if l.startswith("H ")][-1].split()
         end = int(pins[-1].split()[1])
@@ -1159,6 +1222,7 @@ PLANTS = {
     "answer after an accepted reload": "replay_reload_answered", "short hold": "refloss", "clock offset missing": "refloss", "flipped poll": "refloss",
     "DCSC switch out of reset": "refloss", "reference PLL reset on the reference": "refloss",
     "PHY reset after its release": "play_p0", "marker held after a reference stop": "refhold",
+    "DCSC switch 20 ns after rst_sample rose": "xtalloss", "marker held after a crystal PLL unlock": "xtalloss",
     "board with a wrong delay": "cal_p0", "board with a wrong phase": "cal_p1",
     "ADC path with a wrong delay": "cal_p0", "slow calibration": "cal_p0",
 }

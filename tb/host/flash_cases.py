@@ -347,7 +347,7 @@ class FlashOracle(OracleBackend):
             return ["ok", str(self.now)]
         if op == "xtal" and words[1] != "0":
             self.selects += 4
-        if op in ("flashdump", "flashmark", "xtal"):
+        if op in ("flashdump", "flashmark"):
             return ["ok", str(self.now)]
         if op == "flashwait":
             self.selects = max(self.selects, int(float(words[1])))

@@ -135,8 +135,11 @@ class OracleBackend:
         self.ref_running = True
         self.ref_edge = 0
         self.select = (1, 1)
+        self.held = 1
         self.first_return = True
+        self.return_from = 0
         self._monitor(20 * NS, 1, 1)
+        self._monitor(25000 * NS, 1, 1, held=0)
         for arg in plusargs:
             key, value = arg.lstrip("+").split("=", 1)
             if key in self.settings:
@@ -145,10 +148,20 @@ class OracleBackend:
                 import board as boards
                 self.board = boards.load(pathlib.Path(value).with_name("board.json"))
 
-    def _monitor(self, at, fallback, pll_reset):
-        """An H line of a unit that switches only in reset and keeps the PHY in reset."""
+    def _monitor(self, at, fallback, pll_reset, held=None):
+        """An H line of a unit that keeps the PHY in reset, with rst_sample and rst_loop alike."""
         self.select = (fallback, pll_reset)
-        self.lines.append("H %d %d %d 0 1 1" % (at, fallback, pll_reset))
+        if held is not None:
+            self.held = held
+        self.lines.append("H %d %d %d 0 %d %d" % (at, fallback, pll_reset, self.held, self.held))
+
+    def _switch(self, at, fallback, pll_reset, then=None):
+        """A DCSC switch 340 ns into a sample-domain hold of 680 ns, and the PLL reset after it."""
+        self._monitor(at - 340 * NS, *self.select, held=1)
+        self._monitor(at, fallback, pll_reset)
+        if then is not None:
+            self._monitor(at + 20 * NS, fallback, then)
+        self._monitor(at + 340 * NS, *self.select, held=0)
 
     def _calibrating(self):
         if self.calibrating_until is not None and self.now >= self.calibrating_until:
@@ -178,7 +191,7 @@ class OracleBackend:
             self.loop = int.from_bytes(request[16:20], "big") & 0xF
         elif opcode == fr.WRITE and address == fr.REG_CLK_CMD and request[19] & 1 and self.select[0]:
             self.first_return = False
-            self._monitor(self.now + 700 * NS, 0, 0)
+            self._switch(self.now + 700 * NS, 0, 0)
         elif opcode == fr.WRITE and address == fr.REG_CAL_COUNT:
             self.calibration_count = (int.from_bytes(request[16:20], "big") & 0xFFFF) or 64
         if opcode in (fr.WRITE, fr.BURST) and address & 0x80000:
@@ -280,12 +293,27 @@ class OracleBackend:
                 self.ref_running = False
                 self.ref_edge = self.now - self.now % self.REF_PERIOD_FS
                 if not self.select[0]:
-                    self._monitor(self.now + 1000 * NS, 1, 0)
-                self._monitor(self.now + 1020 * NS, 1, 1)
+                    self._switch(self.now + 1000 * NS, 1, 0, then=1)
+                else:
+                    self._monitor(self.now + 1020 * NS, 1, 1)
             elif unit == 1:
                 self.ref_running = True
                 if self.select == (1, 1):
                     self._monitor(self.now + 600 * NS, 1, 0)
+        elif op == "xtal":
+            # a power-on: the sample domain held at once, the DCSC on the crystal 340 ns later and the
+            # reference PLL reset until the power-on reset ends, about 22 us after the crystal runs again
+            self.lines.append("C %d %s" % (self.now, words[1]))
+            if words[1] == "0":
+                self.first_return = True
+                self._monitor(self.now + 200 * NS, *self.select, held=1)
+                self._monitor(self.now + 540 * NS, 1, self.select[1])
+                self._monitor(self.now + 560 * NS, 1, 1)
+            else:
+                self._monitor(self.now + 22000 * NS, 1, 1, held=0)
+                if self.ref_running:
+                    self._monitor(self.now + 22200 * NS, 1, 0)
+                self.return_from = self.now + 1050000 * NS
         elif op == "refedge":
             last = self.ref_edge if not self.ref_running else self.now - self.now % self.REF_PERIOD_FS
             return ["ok", str(self.now), str(last)]
@@ -298,11 +326,13 @@ class OracleBackend:
                 self.log_from = None
             self.lines.append("G %d %d" % (self.now, int(on)))
         elif op == "clockmark":
-            # the return after power-on, once the bring-up has seen it
-            if self.first_return and self.ref_running:
+            # the return after power-on, once the case has seen it, and never before lock can have held 1 ms
+            if self.first_return and self.ref_running and self.now >= self.return_from:
                 self.first_return = False
+                self._monitor(self.now - 360 * NS, *self.select, held=1)
                 self._monitor(self.now - 40 * NS, 1, 0)
                 self._monitor(self.now - 20 * NS, 0, 0)
+                self._monitor(self.now + 320 * NS, 0, 0, held=0)
         elif op == "flash":
             # a flash that was never used and saw no protocol error
             return ["ok", str(self.now), "0", "0", "0", "0", "0", "0.000", "4", "1", "-1", "-1", "-1", "-1"]

@@ -393,13 +393,34 @@ module tb_top;
   // CLOCK STOP MONITOR
   // H lines follow clk_fallback, ref_pll_rst and phy_rst_n of the first unit,
   // with rst_sample and rst_loop at the same instant and -1 for an unknown
-  // value. All three are clk_ctrl registers, so they are sampled just after
-  // each clk_ctrl edge and written when one of them has changed, X included.
+  // value. The first three are clk_ctrl registers, so they are sampled just
+  // after each clk_ctrl edge and written when one of them has changed, X
+  // included. A change of rst_sample or rst_loop is written at its own
+  // instant, so the checker knows how long each has been set.
   logic [2:0] stop_watch = 3'bxxx;
+  logic [1:0] reset_watch = 2'bxx;
 
   function automatic int level_of(input logic value);
     return $isunknown(value) ? -1 : int'(value);
   endfunction
+
+  task automatic write_stop_line(input realtime at);
+    $fwrite(log_fd, "H %0d %0d %0d %0d %0d %0d\n", fs(at), level_of(dut.clk_fallback),
+            level_of(dut.ref_pll_rst), level_of(phy_rst_n), level_of(dut.u_shell.u_resets.rst_sample),
+            level_of(dut.u_shell.u_resets.rst_loop));
+  endtask
+
+  // Both resets change on the same clk_sample edge, so one line is written
+  // for the pair once the edge has settled.
+  always @(dut.u_shell.u_resets.rst_sample or dut.u_shell.u_resets.rst_loop) begin : reset_monitor
+    realtime change_at;
+    change_at = $realtime;
+    #0.01;
+    if ({dut.u_shell.u_resets.rst_sample, dut.u_shell.u_resets.rst_loop} !== reset_watch) begin
+      reset_watch = {dut.u_shell.u_resets.rst_sample, dut.u_shell.u_resets.rst_loop};
+      write_stop_line(change_at);
+    end
+  end : reset_monitor
 
   always @(posedge dut.clk_ctrl) begin : stop_monitor
     realtime edge_at;
@@ -407,9 +428,7 @@ module tb_top;
     #0.01;
     if ({dut.clk_fallback, dut.ref_pll_rst, phy_rst_n} !== stop_watch) begin
       stop_watch = {dut.clk_fallback, dut.ref_pll_rst, phy_rst_n};
-      $fwrite(log_fd, "H %0d %0d %0d %0d %0d %0d\n", fs(edge_at), level_of(dut.clk_fallback),
-              level_of(dut.ref_pll_rst), level_of(phy_rst_n), level_of(dut.u_shell.u_resets.rst_sample),
-              level_of(dut.u_shell.u_resets.rst_loop));
+      write_stop_line(edge_at);
     end
   end : stop_monitor
 
