@@ -9,7 +9,7 @@ Every crossing of the design passes one of four synchronizer kinds, and the DCSC
 - Reset synchronizer (``awg_reset_sync``). The request sets a catch flop at once, and two plain flops follow it in the clock of the domain, the last one in one or more copies. Only the first plain flop takes the catch, so the reset reaches its users on clock edges, both when it asserts and when it releases.
 - Held register. The unit's MAC address, IPv4 address and UDP port are ``clk_ctrl`` registers of the flash controller (``host_mac``, ``host_ip``, ``host_port`` in ``u_host.u_flash``). The receive and transmit sides copy them into registers of their own (``mac_rx``, ``ip_rx``, ``port_rx`` and ``mac_tx``, ``ip_tx``, ``port_tx``) on every cycle of ``rst_rx`` or ``rst_tx`` and keep the copy once the reset ends. The addresses change only during the load, and ``loaded``, which releases ``rst_rx`` and ``rst_tx``, rises in the cycle of their last change at the earliest, so the copies are stable before either side runs.
 
-The DCSC select lines are driven straight from ``clk_fallback``, a ``clk_ctrl`` register in ``awg_clocks``. The DCSC runs in multiplexer mode and can glitch, so the clock controller raises ``sample_hold`` 16 ``clk_ctrl`` cycles before it changes ``clk_fallback`` and drops it 16 cycles after. ``sample_hold`` requests the ``clk_sample`` reset, which rises on the second or third edge of the clock being left, so every ``clk_sample`` register is held in reset across the switch. The reference PLL is reset only while the DCSC selects the crystal PLL, so the clock being left keeps its edges until then. The script checks that the select is driven from one register with no logic. The hold sequence is checked by the top-level testbench in every run.
+The DCSC select lines are driven straight from ``clk_fallback``, a ``clk_ctrl`` register in ``awg_clocks``. The DCSC runs in multiplexer mode and can glitch, so the clock controller raises ``sample_hold`` 17 ``clk_ctrl`` cycles before it changes ``clk_fallback`` and drops it 17 cycles after, and ``por_ctrl`` likewise changes ``clk_fallback`` 17 cycles after it rises. ``sample_hold`` requests the ``clk_sample`` reset, which rises on the second or third edge of the clock being left, so every ``clk_sample`` register is held in reset across the switch. The reference PLL is reset only while the DCSC selects the crystal PLL, so the clock being left keeps its edges until then. The script checks that the select is driven from one register with no logic. The hold sequence is checked by the top-level testbench in every run.
 
 Method
 ------

@@ -1247,7 +1247,7 @@ The host port executes one request at a time, strictly in order, so two host req
      - The shot is aborted by the sample-domain reset, the outputs go to zero code, ``SHOTS_DONE`` is cleared and the unit ends in fallback with calibration stale. A loss of lock of the reference PLL requests the reset at once. A loss of reference edges alone takes effect after the 400 ns timeout, and until then the shot plays on the PLL's own output. The PLL runs on without input through the hold, so the reset rises on its edges and the DAC pins and markers are at zero code within 700 ns of the last reference edge, before the DCSC switches.
    * - ``CLK_CMD`` against a new reference loss
      - clock controller
-     - The clock controller answers ``CLK_CMD`` in the cycle after it sees the command, from the condition that starts the return (fallback with lock held 1 ms), so ``OK`` always means that the return has begun. A loss during the hold before the switch lifts the hold and leaves the unit in fallback on the crystal. A loss after the switch turns the DCSC back at once, which is safe because the sample domain has been held since the hold began, holds it for 16 more cycles and releases it in fallback. The reference PLL is reset one cycle after the DCSC has left it. Requests that need the bridge during the hold of a return are answered ``RESET``. The host confirms a return by ``CLK_STATUS`` bit 2.
+     - The clock controller answers ``CLK_CMD`` in the cycle after it sees the command, from the condition that starts the return (fallback with lock held 1 ms), so ``OK`` always means that the return has begun. A loss during the hold before the switch lifts the hold and leaves the unit in fallback on the crystal. A loss after the switch turns the DCSC back at once, which is safe because the sample domain has been held since the hold began, holds it for 17 more cycles and releases it in fallback. The reference PLL is reset one cycle after the DCSC has left it. Requests that need the bridge during the hold of a return are answered ``RESET``. The host confirms a return by ``CLK_STATUS`` bit 2.
    * - ``MDIO_CMD`` write against a frame in progress
      - MDIO
      - The write waits until the frame has ended and then starts its own, so no frame is cut and none is lost. It is answered ``OK`` in the cycle its frame starts, and every request behind it waits as well (30.7 us at most). ``MDIO_STATUS`` read during a frame shows bit 16 set and the data of the frame before.

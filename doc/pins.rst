@@ -400,7 +400,7 @@ The reference PLL has its reset enabled and driven by ``ref_pll_rst`` from the s
 Sample clock selection
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``u_clk_select`` runs in multiplexer mode (MODESEL = 1). Both SEL0 and SEL1 are driven by ``clk_fallback`` from the shell, 0 selecting CLK0 (reference) and 1 selecting CLK1 (crystal). The multiplexer switches at once and may glitch, so the shell switches it only after ``rst_sample`` has been held for 16 ``clk_ctrl`` cycles on edges of the clock being left, and releases the reset 16 cycles after the switch. The glitchless mode would wait for an edge of the clock being left, which never comes once the reference is lost.
+``u_clk_select`` runs in multiplexer mode (MODESEL = 1). Both SEL0 and SEL1 are driven by ``clk_fallback`` from the shell, 0 selecting CLK0 (reference) and 1 selecting CLK1 (crystal). The multiplexer switches at once and may glitch, so the shell switches it only 17 ``clk_ctrl`` cycles after it has requested ``rst_sample``, which rises on edges of the clock being left, and releases the reset 17 cycles after the switch. The glitchless mode would wait for an edge of the clock being left, which never comes once the reference is lost.
 
 Floorplan
 ---------

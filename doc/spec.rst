@@ -90,11 +90,11 @@ The DCSC runs in multiplexer mode, with both select lines driven by ``clk_fallba
 
 A domain's reset rises only on edges of its own clock, so the design never stops or switches a clock before that reset has risen.
 
-- The DCSC switches only 16 ``clk_ctrl`` cycles after ``rst_sample`` and ``rst_loop`` have been requested, after a reference loss, at a return and at a power-on by a crystal PLL unlock alike. ``clk_fallback`` powers up set, so configuration starts on the crystal PLL.
+- The DCSC switches only 17 ``clk_ctrl`` cycles (340 ns) after ``rst_sample`` and ``rst_loop`` have been requested, after a reference loss, at a return and at a power-on by a crystal PLL unlock alike. ``clk_fallback`` powers up set, so configuration starts on the crystal PLL.
 - The reference PLL is reset only while the DCSC selects the crystal PLL. While it drives ``clk_sample`` it is never reset, and after a loss of its input it runs on at its last frequency through the hold. ``ref_pll_rst`` powers up set.
 - ``phy_rst_n`` is low from configuration until 10.5 ms after the first ``rst_ctrl`` ends and is never driven low again, because a PHY in reset stops RXC. A crystal PLL unlock resets ``clk_rx`` on the edges of an RXC that keeps running.
 
-The crystal PLL runs without a reset, and RXC stops only when the PHY or the link stops it. We assume that the ECP5 PLL keeps its output running for at least the 16 cycles of a hold after its input stops, as the project's PLL model does. If it stopped at once, the sample domain would be switched out of reset and its reset would rise on the second or third crystal edge after the switch.
+The crystal PLL runs without a reset, and RXC stops only when the PHY or the link stops it. We assume that the ECP5 PLL keeps its output running for at least the 17 cycles of a hold after its input stops, as the project's PLL model does. The switch after a crystal PLL unlock likewise needs the crystal PLL's outputs, ``clk_ctrl`` among them, to run on for those cycles. If it stopped at once, the sample domain would be switched out of reset and its reset would rise on the second or third crystal edge after the switch.
 
 Lock phase
 ~~~~~~~~~~
@@ -173,7 +173,7 @@ Every path within a clock meets a full cycle, and no multicycle or false path is
 Reset generation
 ~~~~~~~~~~~~~~~~
 
-Every reset below comes from an ``awg_reset_sync`` of its own (``RESET_STAGES`` = 3). The request sets a catch flip-flop at once, so a request of any length is seen even while the clock stops, and two flip-flops without a set follow it. The reset therefore rises on the second or third edge of its clock after the request begins and falls on the third edge after the last request ends, and every user takes it on the same edge. ``rst_ctrl`` also takes ``por_ctrl``, a ``clk_ctrl`` register, directly, so it rises on the same edge as ``por_ctrl``. Every user takes its reset synchronously. No flip-flop outside the catches is set or cleared asynchronously, and the crossing report fails a catch whose output reaches anything but the synchronizer's first plain stage (``doc/crossings.rst``). The domain resets also take a testbench hook each (``ext_rst_ctrl``, ``ext_rst_tx``, ``ext_rst_rx``, ``ext_rst_sample`` in ``awg_resets``), tied low in the design. What each reset does on its own is given under Domain resets.
+Every reset below comes from an ``awg_reset_sync`` of its own (``RESET_STAGES`` = 3). The request sets a catch flip-flop at once, so a request of any length is seen even while the clock stops, and two flip-flops without a set follow it. The reset therefore rises on the second or third edge of its clock after the request begins and falls on the third edge after the last request ends, and every user takes it on the same edge. ``rst_ctrl`` also takes ``por_ctrl``, a ``clk_ctrl`` register, directly, so it rises on the same edge as ``por_ctrl``. ``por_ctrl`` follows the synchronizer of the crystal PLL's lock by one register, so it rises on the third or fourth ``clk_ctrl`` edge after an unlock. Every user takes its reset synchronously. No flip-flop outside the catches is set or cleared asynchronously, and the crossing report fails a catch whose output reaches anything but the synchronizer's first plain stage (``doc/crossings.rst``). The domain resets also take a testbench hook each (``ext_rst_ctrl``, ``ext_rst_tx``, ``ext_rst_rx``, ``ext_rst_sample`` in ``awg_resets``), tied low in the design. What each reset does on its own is given under Domain resets.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ The crystal PLL runs without a reset and drives ``clk_ctrl``, ``clk_tx`` and the
 #. ``rst_ctrl``, ``por_sample`` and ``rst_sample`` end within three cycles of their own clocks, in no fixed order. ``clk_sample`` runs from the crystal PLL, because power-on selects fallback.
 #. The flash controller loads the identity and settings from the configuration flash (``doc/interface.rst``, Configuration flash, Load). The load reads 3 and 2 x 44 bytes and writes four settings through the bridge, 33 to 35 us with an idle flash. The command engine is held in reset until it has finished.
 #. ``rst_tx`` ends three ``clk_tx`` cycles after the load. ``phy_rst_n``, low since configuration, rises 10.5 ms after ``rst_ctrl`` first ends, and ``rst_rx`` ends on the third edge of RXC from the PHY, or three cycles after the load if that is later.
-#. Once the reference PLL has held lock for 1 ms, the clock controller holds ``rst_sample`` for 16 ``clk_ctrl`` cycles, switches the DCSC to the reference, and releases it 16 cycles later (see Reference loss and fallback).
+#. Once the reference PLL has held lock for 1 ms, the clock controller holds ``rst_sample`` for 17 ``clk_ctrl`` cycles, switches the DCSC to the reference, and releases it 17 cycles later (see Reference loss and fallback).
 
 No logic depends on the order of steps 2 to 4, except that the receive and transmit sides and the command engine start after the load, so the host port never runs on an address that is still changing. The bridge stays held until both of its sides are out of reset, and ``awg_regs`` takes no request until it has read ``REGION_ID``.
 
@@ -551,8 +551,8 @@ Reference loss and fallback
 The reference monitor runs in ``clk_ctrl`` from the crystal. It declares the reference lost when no rising edge of ``ref_10m`` has been seen for 20 cycles (400 ns) or the reference PLL reports no lock. The clock controller then runs this sequence.
 
 #. Hold the sample domain in reset (the shot is aborted and the outputs go to zero code).
-#. After 16 cycles (320 ns), switch the DCSC to the crystal PLL and enter fallback.
-#. After 16 more cycles, release the reset.
+#. After 17 cycles (340 ns), switch the DCSC to the crystal PLL and enter fallback.
+#. After 17 more cycles, release the reset.
 
 A loss of lock of the reference PLL requests the sample-domain reset at once, ahead of step 1, and ``rst_sample`` rises on the second or third ``clk_sample`` edge after it.
 
@@ -562,7 +562,7 @@ In the fallback state the outputs stay muted, arm and calibrate are answered ``F
 
 The return to the reference is made only on a host write of 1 to ``CLK_CMD`` once lock has held for 1 ms, through the same hold, switch and release sequence. The controller answers the command itself, from the condition on which it acts. A loss during the return ends in fallback again (``doc/interface.rst``, Where requests meet). The one exception is the first return after power-on. Power-on starts on the crystal in fallback, and the controller returns by itself whenever lock has held for 1 ms until one return has completed, so a unit with its reference attached comes up on it. A loss during that first return leaves the automatic return armed.
 
-The clock controller (``awg_clocks``) is cleared only by power-on. A ``clk_ctrl`` reset touches neither the clock select nor the fallback state nor a switch in progress. Otherwise a ``clk_ctrl`` reset in fallback would switch the DCSC to a dead reference without the hold, or leave fallback without the host command. A power-on by a crystal PLL unlock while the unit runs from the reference requests the sample-domain reset at once, switches the DCSC to the crystal PLL 16 cycles later and resets the reference PLL one cycle after that. The unit then returns by itself once lock has held for 1 ms, as after configuration.
+The clock controller (``awg_clocks``) is cleared only by power-on. A ``clk_ctrl`` reset touches neither the clock select nor the fallback state nor a switch in progress. Otherwise a ``clk_ctrl`` reset in fallback would switch the DCSC to a dead reference without the hold, or leave fallback without the host command. A power-on by a crystal PLL unlock while the unit runs from the reference requests the sample-domain reset at once, switches the DCSC to the crystal PLL 17 cycles after ``por_ctrl`` rises and resets the reference PLL one cycle after that. The unit then returns by itself once lock has held for 1 ms, as after configuration.
 
 Host protocol
 -------------
@@ -733,7 +733,7 @@ Latency
      - 74 cycles
      - ``DRAIN_CYCLES`` in ``awg_sequencer.sv``
    * - zero code at a sample-domain reset
-     - from the start of the reset until between 32 and 42 cycles after it ends
+     - at the region ports from the start of the reset until between 32 and 42 cycles after it ends, and at the DAC pins four cycles later (two boundary stages, the lane output register and the output DDR cell)
      - ``QUIET_CYCLES`` in ``awg_lane_real.sv``
    * - edge of the input pair to the delayed edge at the symbol decoder
      - ``W + 3`` cycles, which puts the start pulse in shot cycle 0

@@ -281,8 +281,8 @@ Top-level
      - the reference stopped in a shot of one 16,384-sample step (markers ``0x5A``, a constant envelope on every lane over the first 2,048 samples, 4 us into the shot) while the PLL model keeps its lock for 2 us (``+pll_lock_hold_ns=2000``), so the monitor's timeout sees the loss first. Every lane and the markers at zero code from 700 ns after the last reference edge (``refhold.zero_edge``) and from the fourth ``clk_sample`` edge after the DCSC switch (``refhold.zero_switch``), both until the restart, fallback reported, return by ``CLK_CMD`` and a shot bit exact afterwards. A note gives the time from the last reference edge to zero code (544 ns in variant A, 540 ns in B). The RTL of 1be44c5 fails both zero-code checks and ``clocks.stop_rule`` here
      - passed in ``make sim`` at 451d505 with this testbench, both variants
    * - ``xtalloss``
-     - a crystal PLL unlock while the unit runs from the reference: the crystal stopped for 1 us, 4 us into the shot of ``refhold``, from a flash with a stored record. The DCSC leaves the reference 16 ``clk_ctrl`` cycles into the power-on reset with the sample domain held (``clocks.stop_rule``), every lane and the markers at zero code from 260 ns after the stop to the next shot with a sample logged every cycle (``xtalloss.zero``), the load after the unlock with four transfers, session 1 and the record's identity and settings in place of the host's (``xtalloss.load``), fallback with arm and calibrate answered ``FALLBACK``, the link up, the return without ``CLK_CMD`` read 1,000 us to 1,100 us after the crystal restarted (``xtalloss.auto_return``) and a shot bit exact afterwards. Notes give zero code 158 ns after the stop in variant A and 196 ns in B. The RTL of 8eba17b fails ``clocks.stop_rule`` here (both resets set for 5.6 ns at the switch) and passes every other check
-     - passed in ``make sim`` at 9529e90 with this testbench, both variants
+     - a crystal PLL unlock while the unit runs from the reference: the crystal stopped for 1 us, 4 us into the shot of ``refhold``, from a flash with a stored record. The DCSC leaves the reference 17 ``clk_ctrl`` cycles into the power-on reset with the sample domain held (``clocks.stop_rule``), every lane and the markers at zero code from 260 ns after the stop to the next shot with a sample logged every cycle (``xtalloss.zero``), the load after the unlock with four transfers, session 1 and the record's identity and settings in place of the host's (``xtalloss.load``), fallback with arm and calibrate answered ``FALLBACK``, the link up, the return without ``CLK_CMD`` read 1,000 us to 1,100 us after the crystal restarted (``xtalloss.auto_return``) and a shot bit exact afterwards. Notes give zero code 158 ns after the stop in variant A and 196 ns in B. The RTL of 8eba17b fails ``clocks.stop_rule`` here (both resets set for 5.6 ns at the switch) and passes every other check
+     - passed in ``make sim`` at f351007 with this testbench, both variants
    * - ``soak`` (``run.sh --long``)
      - 40 bursts of 256 words read back and six asynchronous shots
      - passed in the release run of e93c6b6
@@ -291,13 +291,13 @@ Top-level
      - passed in CI at 058de9e
    * - ``clocks.stop_rule`` (every run)
      - from the ``H`` lines of the pin log and of every restarted simulator, with a line at every change of ``rst_sample`` and ``rst_loop``: both resets set without a break for at least 280 ns at every change of ``clk_fallback`` (the first known value of a log is not a change), ``ref_pll_rst`` never set while ``clk_fallback`` is 0, ``phy_rst_n`` never falling after it has risen. A log without an ``H`` line fails. The shortest hold at a switch in the default runs is 324 ns. The RTL of 1be44c5 fails it in ``refloss`` and ``refhold``, and that of 8eba17b in ``xtalloss``
-     - passed in ``make sim`` at 9529e90 with this testbench, both variants
+     - passed in ``make sim`` at f351007 with this testbench, both variants
    * - ``check.py --selftest``
      - the checker passes a clean oracle record and catches every planted record fault, including a board with a lane late or turned, a short kernel, a wrong ADC path, a calibration of the wrong length and a variant comparison with a lane 100 ps late or a missing file, and four monitor records against ``clocks.stop_rule`` (a DCSC switch with ``rst_sample`` clear, ``ref_pll_rst`` set on the reference, ``phy_rst_n`` falling after its release, a switch 20 ns after ``rst_sample`` rose) and a marker held after a reference stop and after a crystal PLL unlock
-     - passed in ``make sim`` at 9529e90 with this testbench, both variants (1,470 of 1,470 each)
+     - passed in ``make sim`` at f351007 with this testbench, both variants (1,470 of 1,470 each)
    * - ``make sim`` (``tb/top/both.sh``, which calls ``tb/top/run.sh`` once per variant)
      - builds both variants with the two-unit build beside each, runs the default runs and the checker self-test of each, then ``variants.latency_equal``, and gives one closing line
-     - passed at 9529e90 with this testbench (5,623 passed, 0 failed)
+     - passed at f351007 with this testbench (5,623 passed, 0 failed)
    * - two units on one reference and trigger line
      - two units fire on the same coherent trigger with equal first-sample time (``twin``, ``run.sh --long``)
      - passed in the release run of e93c6b6
