@@ -647,10 +647,7 @@ def case_refloss(h, hold_ms=1.0):
     h.wait(5000)
     stopped = int(h.cmd("ref 0")[1])
     h.wait(4000)
-    words = h.status(check="refloss.fallback", nominal=[FALLBACK_STATE, 0, 0x24, h.session, h.executed])
-    if words:
-        h.value("refloss.fallback", "STATE fallback", words[0], FALLBACK_STATE, STATE_MASK)
-        h.value("refloss.fallback", "CLK_STATUS fallback set, reference lock clear", words[2], 0x24, 0x26)
+    fallback_status(h, "refloss.fallback")
     h.request(fr.ARM, check="refloss.refused", expect=FALLBACK)
     h.request(fr.CALIBRATE, check="refloss.refused", expect=FALLBACK)
     h.write(fr.REG_CLK_CMD, 1, check="refloss.refused", expect=FALLBACK)
@@ -669,6 +666,13 @@ def case_refloss(h, hold_ms=1.0):
     write_program(h, LONG, "refloss.play")
     arm(h, "refloss.play")
     play(h, LONG, "refloss.play", "coherent", COHERENT_NS, state_check="refloss.play")
+
+
+def fallback_status(h, check):
+    words = h.status(check=check, nominal=[FALLBACK_STATE, 0, 0x24, h.session, h.executed])
+    if words:
+        h.value(check, "STATE fallback", words[0], FALLBACK_STATE, STATE_MASK)
+        h.value(check, "CLK_STATUS fallback set, reference lock clear", words[2], 0x24, 0x26)
 
 
 def return_after_hold(h, tag, restarted, hold_ms=1.0):
@@ -736,10 +740,7 @@ def case_refhold(h):
     stopped = int(h.cmd("ref 0")[1])
     edge = int(h.cmd("refedge")[2])
     h.wait(4000)
-    words = h.status(check="refhold.fallback", nominal=[FALLBACK_STATE, 0, 0x24, h.session, h.executed])
-    if words:
-        h.value("refhold.fallback", "STATE fallback", words[0], FALLBACK_STATE, STATE_MASK)
-        h.value("refhold.fallback", "CLK_STATUS fallback set, reference lock clear", words[2], 0x24, 0x26)
+    fallback_status(h, "refhold.fallback")
     h.wait(2000)
     h.cmd("log 0")
     restarted = int(h.cmd("ref 1")[1])
