@@ -2,7 +2,7 @@
 
 A coherent arbitrary waveform generator for qubit control lines, in SystemVerilog, for one Lattice LFE5U-85F-7 in CABGA554 with the open flow (yosys, nextpnr-ecp5, ecppack). Variant A drives eight real outputs at 125 MSPS, variant B four IQ pairs. A host on gigabit Ethernet uploads envelope segments and per-channel tables and arms shots, which an LVDS trigger pair fires. A shot can branch on a feedback bit that a source in the trigger ring sends while it plays. Each unit reads its network identity and installation settings from its configuration flash, and the host can rewrite the flash over the link, the image included. Both variants share one shell, which is synthesized once, placed once and locked.
 
-This is release 3.1. Its domain resets assert on clock edges, so every block that decides a write or its answer takes a reset on the same edge, and otherwise it has the function of release 3.0, the first with per-unit identity and image update. Its image reads `0x4157_31_0A` (variant A) or `0x4157_31_0B` (variant B) from `ID`, with the image version `0x31` in bits 15:8.
+This is release 3.2. It never stops or switches a clock before the reset of that clock's domain has risen on its edges: after a loss of reference edges the outputs go to zero code during the hold and the sample clock is switched to the crystal in reset, a crystal PLL unlock on the reference switches it the same way, and the PHY is reset only from configuration. Otherwise it has the function of release 3.1, whose domain resets assert on clock edges, and of release 3.0, the first with per-unit identity and image update. Its image reads `0x4157_32_0A` (variant A) or `0x4157_32_0B` (variant B) from `ID`, with the image version `0x32` in bits 15:8.
 
 The design is described in `doc/`:
 
@@ -97,7 +97,7 @@ The record takes effect at the next power-on or reload. A power loss during the 
 
 - With the unit idle or in fallback, write `FLASH_UNLOCK` and then `FLASH_CMD` 5. The answer comes first, the unit then takes no request, and about 82 us later it drives `reload_n` low and configures again.
 - Never send the reload at sequence 0: read status at 0 and send the reload at 1. End the session on the reload's answer, or on `SEQ` or `SESSION` to it, wait until no copy of the reload can still arrive, and start a new session (`doc/host_protocol.rst`).
-- `ID` bits 15:8 give the image version of the running image, `0x31` for release 3.1 and `0x30` for release 3.0.
+- `ID` bits 15:8 give the image version of the running image, `0x32` for release 3.2, `0x31` for release 3.1 and `0x30` for release 3.0.
 
 ### Bringing back a unit that runs its golden image
 
@@ -153,18 +153,18 @@ Every flow stage reruns when the content of its inputs, its command or the tool 
 
 ## Status
 
-Release 3.1 is commit 48e50f5 (RTL of 81f91c6). Its lock, the eight locked runs, the BEL comparison, the crossing and I/O reports, coverage, the netlist smoke test and the four-state run were made in a checkout of that commit and are recorded in `runs/release_48e50f5/`. The function is that of release 3.0 (e93c6b6), so the checks that measure it and were not run again at 3.1 keep their figures from the release run of e93c6b6 (`runs/release_e93c6b6/`): the long runs, the calibration on drawn boards, the Monte Carlo, the spur grid, the Murphi models, the rates, the flash files, the shell fault script and the units out of context. Rows whose source is a CI target passed in the CI run named in the last row, and the others name their run. CI ran from a clean clone of 058de9e, whose code and tests are those of 48e50f5. The commits after it change documents only.
+Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL comparison, the crossing and I/O reports were made in the work tree at 173193f and are recorded in `runs/release_173193f/`, and the shell and its units out of context in `runs/ooc_shell_173193f/`. Coverage, the netlist smoke test and the four-state run were made at 7939917, whose RTL is that of 173193f. A first lock of this release, from 8eba17b, was replaced after the crystal PLL unlock case was found, and its record is kept in `runs/release_8eba17b/`. Apart from when clocks are switched and stopped, the function is that of release 3.0 (e93c6b6), so the checks that measure it and were not run again keep their figures from the release run of e93c6b6 (`runs/release_e93c6b6/`): the long runs, the calibration on drawn boards, the Monte Carlo, the spur grid, the Murphi models, the rates, the flash files, the shell fault script and the regions out of context. Rows whose source is a CI target passed in the CI run named in the last row, and the others name their run.
 
 ### Met
 
 | Item | Figure | Source |
 | --- | --- | --- |
-| Every clock met on the full device, both variants, all four seeds under one shell lock, hold included | at 48e50f5: `clk_sample` 127.02 MHz in the reference run; locked A 132.80, 129.00, 130.94, 132.61 MHz and locked B 131.91, 132.42, 132.64, 129.18 MHz on seeds 1 to 4 against 125; `clk_tx` 167.81 to 172.18, `rgmii_rxc` 167.79 to 179.60 against 125; `clk_ctrl` 78.55 to 82.44 against 50; worst hold slack +0.228 ns; worst path of every clock in each run's report | `make lock`, `make release`, `runs/release_48e50f5/` |
-| One shell lock for both variants | all 26,444 shell cells on their locked BELs in the eight locked runs at 48e50f5 | `scripts/compare_bels.py` |
-| Bitstreams and flash files | both variants pack on every seed at 48e50f5 (`ecppack --compress`); at e93c6b6, one unit's flash file per variant from seed 1 with two identities, primary and golden images with boot address 0, jump page to `0x280000`, record in copy 0, every frame CRC good, layout check passed and both records decoded | `make release`, `make flash`, `scripts/check_flash.py` |
-| Utilization, full device | A 35,027 LUT4, 33,341 FF, 103 EBR, 95 MULT18; B 34,348 LUT4, 29,859 FF, 91 EBR, 115 MULT18; shell 14,368 LUT4, 11,933 FF, 15 EBR, 7 MULT18 | `runs/release_48e50f5/` |
-| Clock crossings listed, synchronized and bounded in routed delays | 45 crossings in every locked run at 48e50f5 (two-flop, Gray pointer, held data, the six held identity registers in `clk_rx` and `clk_tx`, reset synchronizers with two rows for the copies of `rst_sample` and `rst_loop`, clock select), all synchronized; no flip-flop set or cleared between edges reaches a synchronous input of its clock except through a synchronizer (the RTL of 3.0 fails this at eight flip-flops); worst Gray-pointer skew 0.622 ns, worst held-data difference 2.689 ns and worst held-register difference 2.462 ns against 8 ns; planted bypass (F8) and reset assertion (F11) caught | `make crossings`, `doc/crossings.rst` |
-| I/O timing budget of every external interface | all 162 margins positive on A-1 and B-1 at 48e50f5, the smallest the DAC setup (0.466 ns) and the RGMII receive hold (0.652 ns); the flash port MOSI setup 15.730 ns and hold 9.168 ns, MISO setup 15.066 ns and hold 8.207 ns at the worse run, with MISO taken a full flash clock after the launching edge; assumed part figures marked | `make io-timing`, `doc/io_budgets.rst` |
+| Every clock met on the full device, both variants, all four seeds under one shell lock, hold included | at 173193f: `clk_sample` 153.00 MHz in the reference run; locked A 152.86, 153.00, 152.86, 152.86 MHz and locked B 148.50, 148.85, 142.19, 153.00 MHz on seeds 1 to 4 against 125; `clk_tx` 163.99 to 171.94, `rgmii_rxc` 165.81 to 168.75 against 125; `clk_ctrl` 75.09 to 76.44 against 50; worst hold slack +0.228 ns; worst path of every clock in each run's report | `make lock`, `make release`, `runs/release_173193f/` |
+| One shell lock for both variants | all 26,427 shell cells on their locked BELs in the eight locked runs at 173193f | `scripts/compare_bels.py` |
+| Bitstreams and flash files | both variants pack on every seed at 173193f (`ecppack --compress`); at e93c6b6, one unit's flash file per variant from seed 1 with two identities, primary and golden images with boot address 0, jump page to `0x280000`, record in copy 0, every frame CRC good, layout check passed and both records decoded | `make release`, `make flash`, `scripts/check_flash.py` |
+| Utilization, full device | A 35,004 LUT4, 33,347 FF, 103 EBR, 95 MULT18; B 34,325 LUT4, 29,865 FF, 91 EBR, 115 MULT18; shell 14,345 LUT4, 11,939 FF, 15 EBR, 7 MULT18 | `runs/release_173193f/` |
+| Clock crossings listed, synchronized and bounded in routed delays | 45 crossings in every locked run at 173193f (two-flop, Gray pointer, held data, the six held identity registers in `clk_rx` and `clk_tx`, reset synchronizers with two rows for the copies of `rst_sample` and `rst_loop`, clock select), all synchronized; no flip-flop set or cleared between edges reaches a synchronous input of its clock except through a synchronizer (the RTL of 3.0 fails this at eight flip-flops); worst Gray-pointer skew 0.704 ns, worst held-data difference 2.645 ns and worst held-register difference 2.684 ns against 8 ns; planted bypass (F8) and reset assertion (F11) caught | `make crossings`, `doc/crossings.rst` |
+| I/O timing budget of every external interface | all 162 margins positive on A-1 and B-1 at 173193f, the smallest the DAC setup (0.466 ns) and the RGMII receive hold (0.652 ns); the flash port MOSI setup 15.396 ns and hold 9.320 ns, MISO setup 14.502 ns and hold 8.712 ns at the worse run, with MISO taken a full flash clock after the launching edge; assumed part figures marked | `make io-timing`, `doc/io_budgets.rst` |
 | Configuration flash at the pins, both variants | eight flash runs on a behavioural SPI NOR model (every protocol error counted, zero in every run): power-on from valid, erased, corrupt, tied and newer-corrupt records with every stored setting read back, frames and ARP during the load, a crystal PLL unlock and `clk_ctrl` resets at eight points of the load, a new record taken at the next power-on, a record write cut in mid-program, refusals of the golden slot, the top sector and the settings sectors without the unlock, the page buffer at the first cycle of and after each lock, the program timeout at 5.25 ms with its cause, reload refused while armed, playing and calibrating and without the unlock, reload with its answer delivered, lost and through a `clk_ctrl` reset, then a new session | `make sim` |
 | Full primary slot update at full length | 40 sectors erased, 10,240 pages of data written from the page buffer, a CRC-32 of 2.5 MiB against the host's, a reload and the flash compared with the image, in variant A (3,438 s of wall time) with the model's part at 20 us a page and 1 ms a sector: 105.10 us of the unit's own time per page (85 us of transfers), erase 40.9 ms, program 1,284 ms, CRC 839 ms. With the part's typical times that is 11.8 s for the slot, as the specification derives | `bash tb/top/run.sh --long`, e93c6b6 |
 | Reload against the replay rules at the pins | seven cases from the model's counterexamples, in both variants (answered, answer lost, session after a reset, late copy, refused, through a `clk_ctrl` reset, at sequence 0 after 65,535 requests) | `make sim`, `run.sh --long` at e93c6b6 |
@@ -173,17 +173,18 @@ Release 3.1 is commit 48e50f5 (RTL of 81f91c6). Its lock, the eight locked runs,
 | Master pulse timing | the master's pulses of one arm lie exactly `L + W + TRIG_HOLDOFF + 89` cycles apart at `trig_out`, within 10 ps, for two holdoffs | `units_trigger` in `make sim` |
 | Model bit-exact to the RTL, both variants | every sample of every lane at the region ports and at the DAC pins, branch shots included | `make unit-lane`, `make unit-pair`, `make sim` |
 | Loopback receiver and calibration engine bit-exact to the model | 15 receiver cases, 22 engine cases in both variants | `make unit-loop`, `make unit-cal` |
-| Shell unit testbench | 2,094 checks at 81f91c6, among them writes against a sample-domain reset requested at 16 points of every cycle from five cycles before to four after the execute cycle (a region write, `START_DELAY` and a program word, each answered `OK` and written or `RESET` and not written), and the feedback logic with the enable bit clear and set and an overrange sample of each ADC from 2 cycles before to 2 cycles after its clearing write | `make unit-shell` |
-| Top-level testbench at the pins, both variants | the default runs at 81f91c6: 5,225 checks passed, 0 failed over both variants, the checker self-tests included; with the long ones (soak, the two-unit runs, session wrap, the reload at sequence 0, the full primary slot) at e93c6b6: 2,704 passed, 0 failed in each variant over 54 runs | `make sim`; `bash tb/top/run.sh --long` in the release run of e93c6b6 |
+| Shell unit testbench | 2,094 checks at 7e8cfdb, among them writes against a sample-domain reset requested at 16 points of every cycle from five cycles before to four after the execute cycle (a region write, `START_DELAY` and a program word, each answered `OK` and written or `RESET` and not written), and the feedback logic with the enable bit clear and set and an overrange sample of each ADC from 2 cycles before to 2 cycles after its clearing write | `make unit-shell` |
+| No clock stopped or switched before its domain's reset | in every top-level run of both variants, the DCSC switched only with `rst_sample` and `rst_loop` held without a break for 280 ns or more (shortest 324 ns), the reference PLL never reset while selected and `phy_rst_n` never falling after its release (`clocks.stop_rule`); after a loss of reference edges with the PLL still reporting lock (`refhold`), every lane and the markers at zero code 544 ns (A) and 540 ns (B) after the last reference edge against 700, and from the fourth `clk_sample` edge after the switch; after a crystal PLL unlock on the reference (`xtalloss`), zero code 158.5 ns (A) and 195.6 ns (B) after the crystal stopped, the switch with the sample domain held 325.6 ns, the flash load, fallback and the automatic return after 1 ms of lock. The RTL of 1be44c5 fails the rule in `refloss` and `refhold` and the zero code in `refhold`, and that of 8eba17b fails the rule in `xtalloss` | `make sim` at f351007 |
+| Top-level testbench at the pins, both variants | the default runs at f351007: 5,623 checks passed, 0 failed over both variants, the checker self-tests included; with the long ones (soak, the two-unit runs, session wrap, the reload at sequence 0, the full primary slot) at e93c6b6: 2,704 passed, 0 failed in each variant over 54 runs | `make sim`; `bash tb/top/run.sh --long` in the release run of e93c6b6 |
 | Equal trigger-to-first-sample latency on every lane, in both lock phases and in both variants | 512 ns (64 cycles, 16 + `LAT_REGION`) from the capture instant | `variants.latency_equal` in `make sim` |
 | Calibration at the pins on 20 drawn boards per variant | 20 of 20 boards pass every check in each variant (620 checks each); worst residual skew 0.0126 sample in both, worst phase 0.0053 degree (A) and 0.0068 degree (B) | `bash tb/top/run.sh --boards 20`, e93c6b6 |
 | Residual skew and phase after calibration, 1,000 boards per variant | 100% of boards within 1/32 sample and 0.2 degree on every lane | `make mc`, e93c6b6 |
 | Carrier spurs over the grid | 364 points, worst 84.64 dBc against 80 | `make spurs`, e93c6b6 |
 | Rates at full length in Verilator | 256-word burst in 60.91 us (16.8 MB/s against about 15), full upload 12.19 ms (A) and 10.24 ms (B) against 13.7 and 11.5, bridge 199.8 ns a written word against about 230, calibration 3.36 ms, the spur grid through the lane RTL identical to the model; 192 checks, 18 planted faults caught | `make rates`, e93c6b6 |
 | Replay and session rules model-checked, reload included | 3,419,904 states, no error, 25 planted faults caught (six on the reload) | `make model`, e93c6b6 |
-| No unknown control output after reset, both variants (Icarus) | every control output, the flash pins and `reload_n` included, known after power-on and after each domain's own reset, at 81f91c6 | `make fourstate` |
-| Line coverage of the top-level testbench | at 48e50f5, 95.6% of the lines of `rtl/` with both variants merged (3,527 of 3,689), A 95.7%, B 95.3%, the reset synchronizers 22 of 23 lines, over the default runs of each variant including calibration and the flash runs at the pins; the flash controller 93.2%, its SPI shifter 100%, `awg_mdio` 100%, the host engine 97.7%; uncovered lines listed by file with reasons | `make coverage`, `tb/release/README.rst` |
-| Netlist smoke test | 16 of 16 checks in each variant on its synthesized netlist at 81f91c6, with the MDIO and `reload_n` pad checks | `make netlist-smoke` |
+| No unknown control output after reset, both variants (Icarus) | every control output, the flash pins and `reload_n` included, known after power-on and after each domain's own reset, at 7939917 | `make fourstate` |
+| Line coverage of the top-level testbench | at 7939917, 95.6% of the lines of `rtl/` with both variants merged (3,533 of 3,695), A 95.7%, B 95.3%, the reset synchronizers 22 of 23 lines, the clock controller 85 of 95 (a loss during a return and a case default unreached), over the default runs of each variant including calibration and the flash runs at the pins; the flash controller 93.2%, its SPI shifter 100%, `awg_mdio` 100%, the host engine 97.7%; uncovered lines listed by file with reasons | `make coverage`, `tb/release/README.rst` |
+| Netlist smoke test | 16 of 16 checks in each variant on its synthesized netlist at 7939917, with the MDIO and `reload_n` pad checks; the clock stop monitor is not in the netlist copy of the testbench | `make netlist-smoke` |
 | Regions out of context | every unit meets 167 MHz on seeds 1 to 3: lane 215.19, 216.97, 212.49 MHz; pair 183.69, 188.11, 185.56; region A 185.19, 174.49, 183.76; region B 172.21, 169.03, 172.68 | `flow/ooc_region.sh`, e93c6b6 |
 | Planted faults | 9 active rows caught (eight RTL and one constraint), F11 the reset synchronizer's catch handed to its users; F2 and F9 are equivalent and listed | `make faults` |
 | Shell fault script | all 34 rows caught at e93c6b6 (the eighteen older rows, the eleven of release 2.0 and five for the feedback enable and the target fetch), one of them only by the RTL's own `host_claim` assertion | `tb/unit/shell/faults.sh` |
@@ -192,13 +193,12 @@ Release 3.1 is commit 48e50f5 (RTL of 81f91c6). Its lock, the eight locked runs,
 
 ### Known issues
 
-- The `clk_sample` margin of release 3.1 is 3 to 6% (127.02 MHz in the reference run, 129.00 to 132.80 MHz in the eight locked runs at 48e50f5), against 12 to 19% at release 3.0. The worst path is in the shell, from the sequencer's state into the register block's command decode (8 logic cells, 5.4 to 5.8 ns of routing), and it comes from where the seed-1 reference placed the two blocks, which the lock keeps. A reference run on seed 2 of the same netlist reached 139.43 MHz on the same logic path. The lock stays on the committed seed 1, where every run meets.
 - CI took 21 min at 058de9e against the aim of about 20, set by `ci-pack` (synthesis, then variant A placed and routed, then variant B under its lock). Every other target ended within 7 min.
 - No simulation with routed delays was made of a reset request between two edges. The fault that release 3.1 removes is found by the crossing report's reset-assertion rule on the netlist, and the shell testbench shows that every endpoint decides a write by the same cycle. In zero-delay simulation the request never meets an edge, so the synchronizer's later case (a reset on the third edge after a first stage that resolved late) is never simulated.
 - A reset request reaches its domain's users on the second or third edge after it, so a write answered before then takes effect and keeps it, as the interface states. The flash cases at the pins check the chip-select rise two to three `clk_ctrl` cycles after a `clk_ctrl` reset request.
 - The upper bound of the zero code after a sample-domain reset (42 cycles after it ends, `doc/spec.rst`, Latency) is the largest figure of the region ports. The pair testbench checks zero code for 32 cycles after the reset and the top-level cases check it from 200 ns after the request, but no test checks the upper bound.
-- The shell out of context in its rectangle misses 167 MHz on `clk_sample` on all three seeds (132.05, 127.63, 150.01 MHz on seeds 1 to 3 at e93c6b6, not run again at 3.1, against 133.82, 135.57, 138.39 MHz at 99addd1), and `clk_tx` misses on seed 1 (161.19 MHz). The flash controller and the identity registers added about 1,260 LUT4 and 920 FF to the shell. Four rounds of changes were made before this release and a fifth for it (the successor's step number and the target flag of the fetch loaded ahead of the step, which took the sequencer's state off the worst path, and the markers' abort from a register of their own). The worst paths now lie in the calibration engine (the leading-zero count of its arithmetic unit, eight logic cells, and its burst state). The full device at 125 MHz meets with the margins in the status table.
-- Out of context alone (`tb/unit/shell/ooc.sh`), the shell units were last measured at 99addd1, where `awg_loop` missed 167 MHz on seed 1 (166.31 MHz). They were not run again at this release. The host port with the flash controller met 167 MHz on `clk_tx` and `clk_rx` and 67 MHz on `clk_ctrl` on seed 1 during its development.
+- The shell out of context in its rectangle (`flow/ooc_shell.sh`, a third above its clocks) misses 167 MHz on `clk_sample` on all three seeds (128.30, 148.59, 150.49 MHz on seeds 1 to 3 at 173193f), on `clk_tx` on seed 1 (164.45 MHz) and on `clk_rx` on seed 3 (163.08 MHz). `clk_tx` meets on seeds 2 and 3 (170.94, 180.83), `clk_rx` on seeds 1 and 2 (178.92, 170.39) and `clk_ctrl` on all three (79.44, 76.80, 77.19 against 67). The `clk_tx` and `clk_rx` misses are the fan-out of `rst_tx` and `rst_rx` from the single last-stage flip-flop of their synchronizers (4.6 to 4.9 ns of routing), and the `clk_sample` misses are routing into the calibration engine (up to 6.56 ns). At release 3.1 (1be44c5) the same script gave `clk_sample` 134.88, 132.78, 135.89, `clk_tx` 181.23, 166.94, 166.03 and `clk_rx` 179.99, 149.70, 173.52 MHz, so 3.1 missed `clk_tx` and `clk_rx` too. The full device at 125 MHz meets every clock in all nine runs of the release. Each release is laid out once, and no change was made for these figures (`runs/ooc_shell_173193f/`).
+- Out of context alone (`tb/unit/shell/ooc.sh`, seeds 1 to 3), `awg_loop` misses 167 MHz on seed 1 (166.31 MHz, as at 99addd1) and meets on seeds 2 and 3. Every other shell unit meets on every seed: `awg_sequencer`, `awg_regs`, `awg_trigger`, `awg_bridge`, `awg_resets` and `awg_host` at 8eba17b, whose units differ from 173193f only in `awg_clocks`, and `awg_clocks` at 173193f (`runs/ooc_shell_173193f/`).
 - The envelope group delay misses its bar. The eight-tap fractional delay filters meet the phase-delay bar (0.00282 sample to 0.35 fs), but their group delay spreads by 0.16 sample near 0.35 fs (0.026 sample to 0.30 fs), against 1/32 sample (group-delay skew p95 0.16 sample in the Monte Carlo, reported only). Three different attempts are recorded in `runs/fracdelay`. The group delay weighted into the eight-tap fit held it to 1/64 sample only with 1.57 dB of droop. A ten-tap table (spread 0.0205 sample, best figure) needed 124 of the 132 region multipliers in variant B, which cost its closure (`runs/pnr_AB_41c484a`). Ten taps with the amplitude folded into the pair gain as a serial product needed 116, met every filter bar in the model and bit-exact in the lane and pair testbenches, but region B stalled the placer out of context on every seed. The eight-tap table stays.
 - In variant B the calibration corrects delay, phase and the I-to-Q phase of each pair. The pair's gain and offset stay the host's mixer terms, because the loopback taps each lane before its mixer and its own gain spreads by 15% from lane to lane.
 - `LAT_REGION` is 48 cycles in both variants because a variant B pair needs 42. The latency at the pins is 512 ns, and the margin of 6 cycles is unused.
@@ -212,6 +212,10 @@ Release 3.1 is commit 48e50f5 (RTL of 81f91c6). Its lock, the eight locked runs,
 - CI places variant A without the lock and variant B under a lock taken from that run, as the release does. An unlocked variant B of this shell missed `clk_sample` on seed 1 (119.69 MHz, a calibration-engine path with 6.65 ns of routing), see the release record.
 - Lattice's ECP5 sysCLOCK guide could not be found in the material searched, so the DCSC select convention (both select lines driven together) is taken from the primitive's port list only. The DAC image at 125 MHz plus the carrier is not in the board model.
 - The I/O budgets take the pad and DDR-cell figures from the Trellis speed-grade database and assume the clock tree's delay and skew (0.1 ns between pins of one clock), which neither nextpnr nor Trellis gives. The RGMII receive hold margin is also the largest clock-tree delay it can absorb. The part and board figures are assumed and marked, and three settings need a value per installation (PHY receive delay on, PHY transmit delay off, DELAYF taps for the trigger cable).
+- The sample clock's switch after a loss of reference edges rests on the reference PLL running on without input for the 17 `clk_ctrl` cycles of the hold, as the project's PLL model does. No Lattice statement on it was found in the material searched, and other vendors differ: Intel's Agilex PLL guide says the output drifts in frequency once the reference stops, and Microchip's PolarFire guide says the output goes low. Were the output to stop at once, the switch would come with the sample domain out of reset and `rst_sample` would rise on the second or third crystal edge after it.
+- RXC stopped by the PHY or the link on its own, not by `phy_rst_n`, leaves `clk_rx` without edges, and a reset requested meanwhile reaches it only on the second or third edge after RXC returns. The design does not stop RXC, and no test covers a PHY that stops it.
+- The clock stop rule (the DCSC switched only with the sample domain held, the reference PLL reset only on the crystal, `phy_rst_n` never falling again) is checked by the monitor of the top-level testbench in zero-delay simulation of the RTL. It is not checked on the netlist, whose copy of the testbench leaves the monitor out, nor by the crossing report.
+- No scripts or patches for ECO or metal changes exist in the tree, so none is kept for an earlier layout.
 - The crossing report recognises a Gray pointer by its source register name and all its bits crossing, bounds held data with an assumed 1.0 ns for the distributed RAM's read (nextpnr has no delay for it), computes no MTBF and does not check that the sample domain is held in reset around a clock switch. It checks that the held identity registers are loaded only while their domain is in reset, but not that the load ends before that reset does, which rests on the flash runs at the pins.
 - Coverage counts lines only. The netlist smoke test simulates a whole-top synthesis, not the assembled shell-and-region netlist of the flow.
 - The Murphi model leaves out reads, bursts and abort, the FORMAT, ADDR and FALLBACK answers, the fallback state, a `clk_sample` reset, more than one host, time, the playing state (merged with armed), the bridge's four cycles of taking answers after a reset, the flash commands, the settings load and a second reload. `doc/host_protocol.rst` gives the reasons. ICMP echo requests, which touch no session state, are not in it. `make model` takes 4 to 5 min on three threads and 9.0 min in the release run beside the other steps, most of it in compiling and checking the 25 planted faults. The model itself runs in about 65 s.
