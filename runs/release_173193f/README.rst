@@ -138,3 +138,28 @@ Crossings and I/O budgets
 -------------------------
 
 ``scripts/crossings.py`` found 45 crossings, 45 synchronized and 0 failing, in each of the eight locked runs, with no flip-flop failing the reset-assertion rule. The worst Gray-pointer skew is 0.704 ns (A-1), the worst held-data difference 2.645 ns (A-2) and the worst held-register difference 2.684 ns (A-4), against bounds of 8 ns. ``scripts/io_timing.py`` on A-1 and B-1 passed its self-test and all 162 margins. The smallest are the DAC setup (0.466 ns) and the RGMII receive hold (0.652 ns), from cell figures as before. At the worse run the flash port's MOSI setup is 15.396 ns, MOSI hold 9.320 ns, MISO setup 14.502 ns and MISO hold 8.712 ns.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - top-level testbench (``make sim``, f351007)
+     - 5,623 checks passed, 0 failed over both variants, the checker self-tests included. ``clocks.stop_rule`` passed in every run, the shortest hold at a DCSC switch 324 ns against 280. ``refhold`` reached zero code 544 ns (A) and 540 ns (B) after the last reference edge against 700, and ``xtalloss`` 158.5 ns (A) and 195.6 ns (B) after the crystal stopped, with the switch 325.6 ns into the held reset
+   * - the same cases on earlier RTL
+     - 1be44c5 fails ``clocks.stop_rule`` in ``refloss`` and ``refhold`` (``ref_pll_rst set ... while the DCSC selects the reference PLL``, the switch with ``rst_sample`` clear) and both zero-code checks of ``refhold`` (zero code only 881.6 ns after the last edge). 8eba17b fails ``clocks.stop_rule`` in ``xtalloss`` (``clk_fallback to 1 ... with rst_sample set for 5.6 ns``)
+   * - shell unit testbench (``make unit-shell``, 7e8cfdb)
+     - 2,094 passed, 0 failed
+   * - host unit testbench (``make unit-host``)
+     - 28 of 28, among them ``phy_rst_n`` held high through a ``por_ctrl`` pulse, which 1be44c5 fails
+   * - four-state run (``make fourstate``, 7939917)
+     - both variants pass, every control output known after power-on and after each domain's own reset
+   * - netlist smoke (``make netlist-smoke``, 7939917)
+     - 16 of 16 checks in each variant on its synthesized netlist. The clock stop monitor is not in the netlist copy of the testbench, and the report says so
+   * - coverage (``make coverage``, 7939917)
+     - 95.6% of the lines of ``rtl/`` merged (3,533 of 3,695), A 95.7%, B 95.3%, against the 90% bar. ``awg_clocks.sv`` 85 of 95: a loss during a return and a case default are not reached
+
+Not run at this release: the long runs, the calibration at the pins on drawn boards, the Monte Carlo, the spur grid, the Murphi models, ``make rates``, the flash files, ``tb/unit/shell/faults.sh`` and the regions out of context, none of which measures the clock switching. No simulation with routed delays was made, so the synchronizer's third-edge case and the race between ``por_ctrl`` and the switch that 173193f removes were shown only by the counted edges in zero-delay simulation.
