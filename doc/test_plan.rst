@@ -447,22 +447,22 @@ Release runs
      - Status
    * - ``make release``
      - locked place and route of each variant on seeds 1 to 4, every clock met with hold on the committed seed and on at least one other, all four reported, no allow-fail or allow-unconstrained option. The full-size runs of release 1.0 are recorded in ``runs/release_e0db3c9``
-     - passed at 48e50f5: every clock met with hold on seeds 1 to 4 of both variants under the lock of seed 1
+     - passed at 173193f: every clock met with hold on seeds 1 to 4 of both variants under the lock of seed 1
    * - lock comparison (``scripts/compare_bels.py``)
      - every shell cell on the same BEL in every routed result as in the lock
-     - passed at 48e50f5, 26,444 shell cells in all eight runs
+     - passed at 173193f, 26,427 shell cells in all eight runs
    * - full-length Verilator runs (``tb/rates``, ``make rates``)
      - the host, bridge and upload rates, a 1,024-step shot with a hop every 32 samples on every lane, a shot of 1,010 played steps that branches and loops on feedback symbols (``rates_branch``), and the calibration time at full length, recorded in ``runs/rates``
      - passed in the release run of e93c6b6
    * - netlist smoke test
      - a short top-level case on the synthesized netlist (``make netlist-smoke``, ``tb/release/netlist_smoke.sh``), with the MDIO and ``reload_n`` pads checked for a live output enable. The clock stop monitor reads design registers and is left out of the netlist copy of ``tb_top``, so the report notes ``clocks.stop_rule`` as not evaluated
-     - passed at 81f91c6 in both variants (16 of 16 each), not run since the monitor was added
+     - passed at 7939917 in both variants (16 of 16 each)
    * - four-state run (Icarus)
      - no unknown control output after reset (``make fourstate``, in CI)
-     - passed at 81f91c6 in both variants
+     - passed at 7939917 in both variants
    * - coverage
      - the testbenches cover at least 90% of the RTL lines (``make coverage``, top-level testbench alone)
-     - passed at 48e50f5, 95.6% merged (A 95.7%, B 95.3%), the reset synchronizers 22 of 23 lines, the flash controller 93.2% and its SPI shifter 100%
+     - passed at 7939917, 95.6% merged (A 95.7%, B 95.3%), the reset synchronizers 22 of 23 lines, the clock controller 85 of 95, the flash controller 93.2% and its SPI shifter 100%
    * - ``make mc`` and ``make spurs`` from a clean checkout
      - the model bars at release
      - passed in the release run of e93c6b6
