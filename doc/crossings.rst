@@ -135,7 +135,7 @@ The figures are from runs A-1 and B-1 of commit e0db3c9 (shell locked, seed 1). 
      - none
      - none allowed
 
-The locked runs of release 3.1 (48e50f5) have 45 crossings in all eight runs, all synchronized: 14 two-flop, 13 Gray pointer, 5 held data, 6 held register, 6 reset rows (the five synchronizers that cross, with one row for each copy of the last stage of ``u_resets.u_sample``) and the clock select. No flop fails the reset-assertion rule. The worst Gray-pointer skew is 0.622 ns (B-2), the worst held-data difference 2.689 ns (A-4) and the worst held-register difference 2.462 ns (B-2). The RTL of release 3.0 fails the reset-assertion rule at eight flops on the packed netlist of variant A, among them ``rst_sample`` with 1,047 synchronous inputs and ``rst_ctrl`` with 2,041.
+The locked runs of release 3.2 (173193f) have 45 crossings in all eight runs, all synchronized: 14 two-flop, 13 Gray pointer, 5 held data, 6 held register, 6 reset rows (the five synchronizers that cross, with one row for each copy of the last stage of ``u_resets.u_sample``) and the clock select. No flop fails the reset-assertion rule. The worst Gray-pointer skew is 0.704 ns (A-1), the worst held-data difference 2.645 ns (A-2) and the worst held-register difference 2.684 ns (A-4). The RTL of release 3.0 fails the reset-assertion rule at eight flops on the packed netlist of variant A, among them ``rst_sample`` with 1,047 synchronous inputs and ``rst_ctrl`` with 2,041.
 
 The longest route into a first flop runs from the reference PLL lock output to ``u_clocks.u_sync`` in both runs, 4.101 ns in A-1 and 4.018 ns in B-1. The first stages of the Gray pointers leave at least 6.196 ns (A-1) and 6.462 ns (B-1) for resolution.
 
