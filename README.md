@@ -153,7 +153,7 @@ Every flow stage reruns when the content of its inputs, its command or the tool 
 
 ## Status
 
-Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL comparison, the crossing and I/O reports were made in the work tree at 173193f and are recorded in `runs/release_173193f/`, and the shell and its units out of context in `runs/ooc_shell_173193f/`. Coverage, the netlist smoke test and the four-state run were made at 7939917, whose RTL is that of 173193f. A first lock of this release, from 8eba17b, was replaced after the crystal PLL unlock case was found, and its record is kept in `runs/release_8eba17b/`. Apart from when clocks are switched and stopped, the function is that of release 3.0 (e93c6b6), so the checks that measure it and were not run again keep their figures from the release run of e93c6b6 (`runs/release_e93c6b6/`): the long runs, the calibration on drawn boards, the Monte Carlo, the spur grid, the Murphi models, the rates, the flash files, the shell fault script and the regions out of context. Rows whose source is a CI target passed in the CI run named in the last row, and the others name their run.
+Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL comparison, the crossing and I/O reports were made in the work tree at 173193f and are recorded in `runs/release_173193f/`, and the shell and its units out of context in `runs/ooc_shell_173193f/`. Coverage, the netlist smoke test and the four-state run were made at 7939917, whose RTL is that of 173193f. A first lock of this release, from 8eba17b, was replaced after the crystal PLL unlock case was found, and its record is kept in `runs/release_8eba17b/`. Apart from when clocks are switched and stopped, the function is that of release 3.0 (e93c6b6), so the checks that measure it and were not run again keep their figures from the release run of e93c6b6 (`runs/release_e93c6b6/`): the long runs, the calibration on drawn boards, the Monte Carlo, the spur grid, the Murphi models, the rates, the flash files, the shell fault script and the regions out of context. Rows whose source is a CI target passed in the CI run named in the last row, from a clean clone of ceb67a4, and the others name their run. The commits after ceb67a4 change documents and run records only.
 
 ### Met
 
@@ -189,12 +189,11 @@ Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL com
 | Planted faults | 9 active rows caught (eight RTL and one constraint), F11 the reset synchronizer's catch handed to its users; F2 and F9 are equivalent and listed | `make faults` |
 | Shell fault script | all 34 rows caught at e93c6b6 (the eighteen older rows, the eleven of release 2.0 and five for the feedback enable and the target fetch), one of them only by the RTL's own `host_claim` assertion | `tb/unit/shell/faults.sh` |
 | Constraint check against pin and clock tables | 192 port bits on 194 pins, the flash pins on the master SPI pins of bank 8, 9 clocks | `make check-constraints` |
-| CI from a clean clone with an empty HOME | 16 of 16 targets passed in 21 min at 058de9e (`ci-pack` 21.0 min with variant B under the lock from variant A, `clk_sample` 127.02 and 131.91 MHz with hold, 45 crossings each, all synchronized; `sim` 5,225 checks passed, 0 failed, in 6.8 min; `unit-shell` 2,094 passed; `faults` 9 of 9 caught in 5.6 min) | `.ci/run` |
+| CI from a clean clone with an empty HOME | 16 of 16 targets passed in 18 min at ceb67a4 (`ci-pack` 18.3 min with variant B under the lock from variant A, `clk_sample` 153.00 and 148.50 MHz with hold, 45 crossings each, all synchronized; `sim` 5,623 checks passed, 0 failed, in 7.8 min; `unit-shell` 2,094 passed; `faults` 9 of 9 caught in 6.1 min) | `.ci/run` |
 
 ### Known issues
 
-- CI took 21 min at 058de9e against the aim of about 20, set by `ci-pack` (synthesis, then variant A placed and routed, then variant B under its lock). Every other target ended within 7 min.
-- No simulation with routed delays was made of a reset request between two edges. The fault that release 3.1 removes is found by the crossing report's reset-assertion rule on the netlist, and the shell testbench shows that every endpoint decides a write by the same cycle. In zero-delay simulation the request never meets an edge, so the synchronizer's later case (a reset on the third edge after a first stage that resolved late) is never simulated.
+- No simulation with routed delays was made of a reset request between two edges. The fault that release 3.1 removes is found by the crossing report's reset-assertion rule on the netlist, and the shell testbench shows that every endpoint decides a write by the same cycle. In zero-delay simulation the request never meets an edge, so the synchronizer's later case (a reset on the third edge after a first stage that resolved late) is never simulated. The races that release 3.2 removes, a clock switched or stopped before its domain's reset rose, are shown by the edge counts of the clock stop rule in zero-delay simulation, not with routed delays.
 - A reset request reaches its domain's users on the second or third edge after it, so a write answered before then takes effect and keeps it, as the interface states. The flash cases at the pins check the chip-select rise two to three `clk_ctrl` cycles after a `clk_ctrl` reset request.
 - The upper bound of the zero code after a sample-domain reset (42 cycles after it ends, `doc/spec.rst`, Latency) is the largest figure of the region ports. The pair testbench checks zero code for 32 cycles after the reset and the top-level cases check it from 200 ns after the request, but no test checks the upper bound.
 - The shell out of context in its rectangle (`flow/ooc_shell.sh`, a third above its clocks) misses 167 MHz on `clk_sample` on all three seeds (128.30, 148.59, 150.49 MHz on seeds 1 to 3 at 173193f), on `clk_tx` on seed 1 (164.45 MHz) and on `clk_rx` on seed 3 (163.08 MHz). `clk_tx` meets on seeds 2 and 3 (170.94, 180.83), `clk_rx` on seeds 1 and 2 (178.92, 170.39) and `clk_ctrl` on all three (79.44, 76.80, 77.19 against 67). The `clk_tx` and `clk_rx` misses are the fan-out of `rst_tx` and `rst_rx` from the single last-stage flip-flop of their synchronizers (4.6 to 4.9 ns of routing), and the `clk_sample` misses are routing into the calibration engine (up to 6.56 ns). At release 3.1 (1be44c5) the same script gave `clk_sample` 134.88, 132.78, 135.89, `clk_tx` 181.23, 166.94, 166.03 and `clk_rx` 179.99, 149.70, 173.52 MHz, so 3.1 missed `clk_tx` and `clk_rx` too. The full device at 125 MHz meets every clock in all nine runs of the release. Each release is laid out once, and no change was made for these figures (`runs/ooc_shell_173193f/`).
