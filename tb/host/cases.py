@@ -760,7 +760,7 @@ def case_refhold(h):
 
 # CASE 5C: CRYSTAL PLL UNLOCK ON THE REFERENCE
 # A crystal PLL unlock is a power-on while clk_sample runs from the reference.
-# The DCSC may leave the reference only 16 clk_ctrl cycles into the power-on
+# The DCSC may leave the reference only 17 clk_ctrl cycles into the power-on
 # reset, with the sample domain held by then, which clocks.stop_rule judges.
 # The stored record keeps TRIG_CTRL and START_DELAY at 0 in their fields, so
 # the shots need no settings of their own, and sets TRIG_HOLDOFF and LOOP_SEL,
