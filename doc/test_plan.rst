@@ -228,7 +228,7 @@ Every unit testbench is built with Verilator warnings fatal, so a ``$fatal`` in 
      - passed in CI at ceb67a4
    * - ``tb/unit/shell/faults.sh``
      - eighteen faults planted in the shell RTL, from ``hop_load`` one cycle early to ``EXECUTED`` counting refused writes, among them the calibration shot lost, abort not passed to the engine, the variant fixed and ``CLK_CMD`` answered from an old status, and eleven in the feedback logic, from a window end off by one and the symbol bit taken at 7 to the repeat carrying only the rising half, are each caught by ``tb_shell``
-     - passed at e93c6b6, run by hand beside its release run: all 34 rows caught, row 4 (the region write answered early) by the RTL's own ``host_claim`` assertion, which stops the main and feedback phases. Outside CI, because its rows run one after the other at 1.5 to 3 min each
+     - passed at ceb67a4, run by hand: all 34 rows caught, row 4 (the region write answered early) by the RTL's own ``host_claim`` assertion, which stops the main and feedback phases. Outside CI, because its rows run one after the other at 1.5 to 3 min each
    * - ``tb/unit/shell/ooc.sh``
      - each shell unit placed out of context at 167 MHz (``clk_sample``, ``clk_tx``, ``clk_rx``) and 67 MHz (``clk_ctrl``)
      - not part of CI or the release run. For release 2.0 the changed units (``awg_trigger``, ``awg_sequencer``, ``awg_regs``, ``awg_host``, ``awg_loop``) were run on seeds 1 to 3 at 99addd1 (``clk_sample`` of the trigger 205.25, 196.43, 200.64 MHz, the sequencer 208.16, 208.64, 220.17, the registers 210.53, 203.05, 201.73; the host port's ``clk_tx`` 179.89 at least, ``clk_rx`` 172.15 at least, ``clk_ctrl`` 78.29 at least). All met except ``awg_loop`` on seed 1 (166.31 MHz; 178.38 and 167.62 on seeds 2 and 3), whose worst path lies in the receiver, not in the new logic

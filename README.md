@@ -187,7 +187,7 @@ Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL com
 | Netlist smoke test | 16 of 16 checks in each variant on its synthesized netlist at 7939917, with the MDIO and `reload_n` pad checks; the clock stop monitor is not in the netlist copy of the testbench | `make netlist-smoke` |
 | Regions out of context | every unit meets 167 MHz on seeds 1 to 3: lane 215.19, 216.97, 212.49 MHz; pair 183.69, 188.11, 185.56; region A 185.19, 174.49, 183.76; region B 172.21, 169.03, 172.68 | `flow/ooc_region.sh`, e93c6b6 |
 | Planted faults | 9 active rows caught (eight RTL and one constraint), F11 the reset synchronizer's catch handed to its users; F2 and F9 are equivalent and listed | `make faults` |
-| Shell fault script | all 34 rows caught at e93c6b6 (the eighteen older rows, the eleven of release 2.0 and five for the feedback enable and the target fetch), one of them only by the RTL's own `host_claim` assertion | `tb/unit/shell/faults.sh` |
+| Shell fault script | all 34 rows caught at ceb67a4 (the eighteen older rows, the eleven of release 2.0 and five for the feedback enable and the target fetch), one of them only by the RTL's own `host_claim` assertion | `tb/unit/shell/faults.sh` |
 | Constraint check against pin and clock tables | 192 port bits on 194 pins, the flash pins on the master SPI pins of bank 8, 9 clocks | `make check-constraints` |
 | CI from a clean clone with an empty HOME | 16 of 16 targets passed in 18 min at ceb67a4 (`ci-pack` 18.3 min with variant B under the lock from variant A, `clk_sample` 153.00 and 148.50 MHz with hold, 45 crossings each, all synchronized; `sim` 5,623 checks passed, 0 failed, in 7.8 min; `unit-shell` 2,094 passed; `faults` 9 of 9 caught in 6.1 min) | `.ci/run` |
 
@@ -218,7 +218,7 @@ Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL com
 - The crossing report recognises a Gray pointer by its source register name and all its bits crossing, bounds held data with an assumed 1.0 ns for the distributed RAM's read (nextpnr has no delay for it), computes no MTBF and does not check that the sample domain is held in reset around a clock switch. It checks that the held identity registers are loaded only while their domain is in reset, but not that the load ends before that reset does, which rests on the flash runs at the pins.
 - Coverage counts lines only. The netlist smoke test simulates a whole-top synthesis, not the assembled shell-and-region netlist of the flow.
 - The Murphi model leaves out reads, bursts and abort, the FORMAT, ADDR and FALLBACK answers, the fallback state, a `clk_sample` reset, more than one host, time, the playing state (merged with armed), the bridge's four cycles of taking answers after a reset, the flash commands, the settings load and a second reload. `doc/host_protocol.rst` gives the reasons. ICMP echo requests, which touch no session state, are not in it. `make model` takes 4 to 5 min on three threads and 9.0 min in the release run beside the other steps, most of it in compiling and checking the 25 planted faults. The model itself runs in about 65 s.
-- `tb/unit/shell/faults.sh` stays outside CI, because its rows run one after the other at 1.5 to 2 min each. It was run by hand beside the release run of e93c6b6, where all 34 rows were caught, one of them only by the RTL's own `host_claim` assertion.
+- `tb/unit/shell/faults.sh` stays outside CI, because its rows run one after the other at 1.5 to 2 min each. It was run by hand at ceb67a4, where all 34 rows were caught, one of them only by the RTL's own `host_claim` assertion.
 - Testbench weaknesses: the echo checks are recorded as a count of problems per case, and the model refuses overlapping symbols instead of merging them.
 - Unmended duplication behind the shell lock: the port lists of `awg_region_a` and `awg_region_b`, and of `awg_lane_real` and `awg_pair_iq`, repeat each other, and the new flash controller's bus and register ports have the shape of the other units' port lists. `tb/release/TRELLIS_IO_BIDIR.v` has the shape of `tb/prims/BB.v`.
 - Repeated testbench and model lines: `fb_cases.py` repeats the shape of a few lines of `unit_cases.py` and `unit_scenarios.py` and of itself, `misc_cases.py` repeats one run of eight lines, the MDIO PHY model in `tb_top.sv` repeats the shape of its own shift lines, the flash model and its self-test repeat the shape of their own shifters and checks, the shell bench's `awg_host_stub.sv` repeats the new ports of `awg_host`, and the Murphi model spells out one rule body twice for the host's two paths after a reload.
