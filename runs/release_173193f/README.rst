@@ -162,4 +162,7 @@ Checks
    * - coverage (``make coverage``, 7939917)
      - 95.6% of the lines of ``rtl/`` merged (3,533 of 3,695), A 95.7%, B 95.3%, against the 90% bar. ``awg_clocks.sv`` 85 of 95: a loss during a return and a case default are not reached
 
-Not run at this release: the long runs, the calibration at the pins on drawn boards, the Monte Carlo, the spur grid, the Murphi models, ``make rates``, the flash files, ``tb/unit/shell/faults.sh`` and the regions out of context, none of which measures the clock switching. No simulation with routed delays was made, so the synchronizer's third-edge case and the race between ``por_ctrl`` and the switch that 173193f removes were shown only by the counted edges in zero-delay simulation.
+   * - shell fault script (``tb/unit/shell/faults.sh``, ceb67a4)
+     - all 34 rows caught, row 4 by the RTL's own ``host_claim`` assertion
+
+Not run at this release: the calibration at the pins on drawn boards, the Monte Carlo, the spur grid, the Murphi models, ``make rates``, the flash files and the regions out of context, none of which measures the clock switching. No simulation with routed delays was made, so the synchronizer's third-edge case and the race between ``por_ctrl`` and the switch that 173193f removes were shown only by the counted edges in zero-delay simulation.

@@ -153,7 +153,7 @@ Every flow stage reruns when the content of its inputs, its command or the tool 
 
 ## Status
 
-Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL comparison, the crossing and I/O reports were made in the work tree at 173193f and are recorded in `runs/release_173193f/`, and the shell and its units out of context in `runs/ooc_shell_173193f/`. Coverage, the netlist smoke test and the four-state run were made at 7939917, whose RTL is that of 173193f. A first lock of this release, from 8eba17b, was replaced after the crystal PLL unlock case was found, and its record is kept in `runs/release_8eba17b/`. Apart from when clocks are switched and stopped, the function is that of release 3.0 (e93c6b6), so the checks that measure it and were not run again keep their figures from the release run of e93c6b6 (`runs/release_e93c6b6/`): the long runs, the calibration on drawn boards, the Monte Carlo, the spur grid, the Murphi models, the rates, the flash files, the shell fault script and the regions out of context. Rows whose source is a CI target passed in the CI run named in the last row, from a clean clone of ceb67a4, and the others name their run. The commits after ceb67a4 change documents and run records only.
+Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL comparison, the crossing and I/O reports were made in the work tree at 173193f and are recorded in `runs/release_173193f/`, and the shell and its units out of context in `runs/ooc_shell_173193f/`. Coverage, the netlist smoke test and the four-state run were made at 7939917, whose RTL is that of 173193f. A first lock of this release, from 8eba17b, was replaced after the crystal PLL unlock case was found, and its record is kept in `runs/release_8eba17b/`. Apart from when clocks are switched and stopped, the function is that of release 3.0 (e93c6b6), so the checks that measure it and were not run again keep their figures from the release run of e93c6b6 (`runs/release_e93c6b6/`): the long runs, the calibration on drawn boards, the Monte Carlo, the spur grid, the Murphi models, the rates, the flash files and the regions out of context. Rows whose source is a CI target passed in the CI run named in the last row, from a clean clone of ceb67a4, and the others name their run. The commits after ceb67a4 change documents and run records only.
 
 ### Met
 
