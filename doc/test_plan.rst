@@ -285,7 +285,7 @@ Top-level
      - passed in CI at ceb67a4, both variants
    * - ``soak`` (``run.sh --long``)
      - 40 bursts of 256 words read back and six asynchronous shots
-     - passed in the release run of e93c6b6
+     - passed in the long runs at ceb67a4, both variants
    * - ``drift.clocks``, ``host.executed`` (every run)
      - the five clock offsets were really present at the pins, and ``EXECUTED`` equals the host's own count
      - passed in CI at ceb67a4
@@ -300,7 +300,7 @@ Top-level
      - passed in CI at ceb67a4 (5,623 passed, 0 failed)
    * - two units on one reference and trigger line
      - two units fire on the same coherent trigger with equal first-sample time (``twin``, ``run.sh --long``)
-     - passed in the release run of e93c6b6
+     - passed in the long runs at ceb67a4, both variants
    * - ``units_trigger``
      - ``START_DELAY`` of 1 to 4095 half samples in both halves at ``512 ns + START_DELAY x 4 ns``, DELAYF taps moving the capture instant across a clock edge and restored after ``CMD`` 4, falling-edge mode, ``SHOTS`` 3 with each shot needing a fresh edge, master mode firing itself through ``trig_out`` with its 16-cycle pulse, ``SHOTS`` 2 at ``TRIG_HOLDOFF`` 2000 and ``SHOTS`` 3 at 2500, each pulse after the first rising ``L + W + TRIG_HOLDOFF + 89`` cycles after the one before at the ``trig_out`` pin and the spacing following the change of ``TRIG_HOLDOFF`` exactly, both within 10 ps (``trigger.holdoff``), every shot bit exact
      - passed in CI at ceb67a4
@@ -577,7 +577,7 @@ Design review coverage
      - passed in CI at ceb67a4
    * - R21
      - ``flash_commands`` (``commands.protected``, ``commands.unlock``), ``flash_update`` (``update.locked``), ``flash_slot`` (``run.sh --long``: the primary slot erased, written, checked by CRC and reloaded)
-     - passed in CI at ceb67a4 and in the release run of e93c6b6, ``flash_slot`` in the release run's long runs of both variants
+     - passed in CI at ceb67a4 and in the release run of e93c6b6, ``flash_slot`` in both variants at 89af60c, after it was changed to stop ``clk_sample`` only once the unit is on the reference (at ceb67a4 it failed ``clocks.stop_rule`` for that reason)
    * - R22
      - ``flash_reload`` (``reload.delivered``, ``reload.lost``, ``reload.reset``, ``reload.delay``), the ``replay_reload_*`` cases and Murphi ``host_replay``
      - passed in CI at ceb67a4 and in the release run of e93c6b6

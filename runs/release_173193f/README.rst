@@ -164,5 +164,7 @@ Checks
 
    * - shell fault script (``tb/unit/shell/faults.sh``, ceb67a4)
      - all 34 rows caught, row 4 by the RTL's own ``host_claim`` assertion
+   * - long runs (``bash tb/top/run.sh --long``, ceb67a4)
+     - 1,437 of 1,438 run checks passed in each variant. ``flash_slot`` failed ``clocks.stop_rule``, because the case stopped ``clk_sample`` to save wall time before the unit's automatic return, so the DCSC switched into a clock the testbench held stopped. The case now waits for the return (89af60c), and ``flash_slot`` then passed 11 of 11 in each variant (3,700 and 3,860 s), with 105.10 us of unit time per page as before
 
 Not run at this release: the calibration at the pins on drawn boards, the Monte Carlo, the spur grid, the Murphi models, ``make rates``, the flash files and the regions out of context, none of which measures the clock switching. No simulation with routed delays was made, so the synchronizer's third-edge case and the race between ``por_ctrl`` and the switch that 173193f removes were shown only by the counted edges in zero-delay simulation.
