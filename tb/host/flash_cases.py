@@ -1068,15 +1068,8 @@ def case_slot(h):
     # The unit returns to the reference by itself once lock has held 1 ms. clk_sample is stopped only
     # after that, because a DCSC switch into a clock the testbench holds stopped would meet a sample
     # domain that cannot take its reset.
-    on_reference = None
-    deadline = h.now() + 1600000 * NS
-    while h.now() < deadline:
-        words = h.read(fr.REG_CLK_STATUS, check="slot.connect", nominal=[0x2B])
-        if words and not words[0] & 0x4:
-            on_reference = h.now()
-            break
-        h.wait(20000)
-    h.value("slot.connect", "on the reference before clk_sample is stopped", int(on_reference is not None), 1)
+    h.poll("slot.connect", "CLK_STATUS fallback clear before clk_sample is stopped", fr.REG_CLK_STATUS, 0x4, 0,
+           tries=64, interval=20000.0, nominal=0x2B)
     h.cmd("stopclk 1")
     started = h.now()
     for sector in range(size // 65536):
