@@ -20,8 +20,8 @@ PHASE_TOLERANCE_RAD = 0.02
 ASYNC_SPREAD_FS = 2_100_000             # half of a half sample, with 100 ps of margin
 LATENCY_FIGURE_FS = int(model_bridge.latency_figure_ns() * NS)   # START_DELAY 0
 STOP_RULE = "clocks.stop_rule"
-# 16 clk_ctrl cycles of hold before a DCSC switch, less the third clk_sample
-# edge of the reset synchronizer and 16 ns for where the request falls
+# 17 clk_ctrl cycles (340 ns) of hold before a DCSC switch, less the third
+# clk_sample edge of the reset synchronizer, leave 316 ns
 SWITCH_HELD_FS = 280 * NS
 
 
