@@ -153,7 +153,7 @@ Every flow stage reruns when the content of its inputs, its command or the tool 
 
 ## Status
 
-Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL comparison, the crossing and I/O reports were made in the work tree at 173193f and are recorded in `runs/release_173193f/`, and the shell and its units out of context in `runs/ooc_shell_173193f/`. Coverage, the netlist smoke test and the four-state run were made at 7939917, whose RTL is that of 173193f. A first lock of this release, from 8eba17b, was replaced after the crystal PLL unlock case was found, and its record is kept in `runs/release_8eba17b/`. The long runs and the shell fault script were run again at ceb67a4. Apart from when clocks are switched and stopped, the function is that of release 3.0 (e93c6b6), so the checks that measure it and were not run again keep their figures from the release run of e93c6b6 (`runs/release_e93c6b6/`): the calibration on drawn boards, the Monte Carlo, the spur grid, the Murphi models, the rates, the flash files and the regions out of context. Rows whose source is a CI target passed in the CI run named in the last row, from a clean clone of b4748d4, and the others name their run. The commits after b4748d4 change documents and run records only.
+Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL comparison, the crossing and I/O reports were made in the work tree at 173193f and are recorded in `runs/release_173193f/`, and the shell and its units out of context in `runs/ooc_shell_173193f/`. Coverage, the netlist smoke test and the four-state run were made at 7939917, whose RTL is that of 173193f. A first lock of this release, from 8eba17b, was replaced after the crystal PLL unlock case was found, and its record is kept in `runs/release_8eba17b/`. The long runs and the shell fault script were run again at ceb67a4. Apart from when clocks are switched and stopped, the function is that of release 3.0 (e93c6b6), so the checks that measure it and were not run again keep their figures from the release run of e93c6b6 (`runs/release_e93c6b6/`): the calibration on drawn boards, the Monte Carlo, the spur grid, the Murphi models, the rates, the flash files and the regions out of context. Rows whose source is a CI target passed in the CI run named in the last row, from a clean clone of b4748d4, and the others name their run. After b4748d4 only documents, run records, a checker comment and the wait of the long run `flash_slot` (6bff9a1, outside CI) changed.
 
 ### Met
 
@@ -175,7 +175,7 @@ Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL com
 | Loopback receiver and calibration engine bit-exact to the model | 15 receiver cases, 22 engine cases in both variants | `make unit-loop`, `make unit-cal` |
 | Shell unit testbench | 2,094 checks at 7e8cfdb, among them writes against a sample-domain reset requested at 16 points of every cycle from five cycles before to four after the execute cycle (a region write, `START_DELAY` and a program word, each answered `OK` and written or `RESET` and not written), and the feedback logic with the enable bit clear and set and an overrange sample of each ADC from 2 cycles before to 2 cycles after its clearing write | `make unit-shell` |
 | No clock stopped or switched before its domain's reset | in every top-level run of both variants, the DCSC switched only with `rst_sample` and `rst_loop` held without a break for 280 ns or more (shortest 324 ns), the reference PLL never reset while selected and `phy_rst_n` never falling after its release (`clocks.stop_rule`); after a loss of reference edges with the PLL still reporting lock (`refhold`), every lane and the markers at zero code 544 ns (A) and 540 ns (B) after the last reference edge against 700, and from the fourth `clk_sample` edge after the switch; after a crystal PLL unlock on the reference (`xtalloss`), zero code 158.5 ns (A) and 195.6 ns (B) after the crystal stopped, the switch with the sample domain held 325.6 ns, the flash load, fallback and the automatic return after 1 ms of lock. The RTL of 1be44c5 fails the rule in `refloss` and `refhold` and the zero code in `refhold`, and that of 8eba17b fails the rule in `xtalloss` | `make sim` at f351007 |
-| Top-level testbench at the pins, both variants | the default runs at f351007: 5,623 checks passed, 0 failed over both variants, the checker self-tests included; with the long ones (soak, the two-unit runs, session wrap, the reload at sequence 0, the full primary slot) at ceb67a4: 1,437 of 1,438 run checks passed in each variant, the one failure `flash_slot`'s `clocks.stop_rule`, because the case stopped `clk_sample` before the unit's return to the reference; with the case stopping it after the return (89af60c) `flash_slot` passed 11 of 11 in each variant, with the page and slot times of e93c6b6 | `make sim`; `bash tb/top/run.sh --long` |
+| Top-level testbench at the pins, both variants | the default runs at f351007: 5,623 checks passed, 0 failed over both variants, the checker self-tests included; with the long ones (soak, the two-unit runs, session wrap, the reload at sequence 0, the full primary slot) at ceb67a4: 1,437 of 1,438 run checks passed in each variant, the one failure `flash_slot`'s `clocks.stop_rule`, because the case stopped `clk_sample` before the unit's return to the reference; with the case stopping it after the return (89af60c) `flash_slot` passed 11 of 11 in each variant, with the page and slot times of e93c6b6; its wait was then rewritten with the host's poll helper (6bff9a1), which only the checker self-test has run | `make sim`; `bash tb/top/run.sh --long` |
 | Equal trigger-to-first-sample latency on every lane, in both lock phases and in both variants | 512 ns (64 cycles, 16 + `LAT_REGION`) from the capture instant | `variants.latency_equal` in `make sim` |
 | Calibration at the pins on 20 drawn boards per variant | 20 of 20 boards pass every check in each variant (620 checks each); worst residual skew 0.0126 sample in both, worst phase 0.0053 degree (A) and 0.0068 degree (B) | `bash tb/top/run.sh --boards 20`, e93c6b6 |
 | Residual skew and phase after calibration, 1,000 boards per variant | 100% of boards within 1/32 sample and 0.2 degree on every lane | `make mc`, e93c6b6 |
