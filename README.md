@@ -153,7 +153,7 @@ Every flow stage reruns when the content of its inputs, its command or the tool 
 
 ## Status
 
-Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL comparison, the crossing and I/O reports were made in the work tree at 173193f and are recorded in `runs/release_173193f/`, and the shell and its units out of context in `runs/ooc_shell_173193f/`. Coverage, the netlist smoke test and the four-state run were made at 7939917, whose RTL is that of 173193f. A first lock of this release, from 8eba17b, was replaced after the crystal PLL unlock case was found, and its record is kept in `runs/release_8eba17b/`. The long runs and the shell fault script were run again at ceb67a4. Apart from when clocks are switched and stopped, the function is that of release 3.0 (e93c6b6), so the checks that measure it and were not run again keep their figures from the release run of e93c6b6 (`runs/release_e93c6b6/`): the calibration on drawn boards, the Monte Carlo, the spur grid, the Murphi models, the rates, the flash files and the regions out of context. Rows whose source is a CI target passed in the CI run named in the last row, from a clean clone of b4748d4, and the others name their run. After b4748d4 only documents, run records, a checker comment and the wait of the long run `flash_slot` (6bff9a1, outside CI) changed.
+Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL comparison, the crossing and I/O reports were made in the work tree at 173193f and are recorded in `runs/release_173193f/`, and the shell and its units out of context in `runs/ooc_shell_173193f/`. Coverage, the netlist smoke test and the four-state run were made at 7939917, whose RTL is that of 173193f. A first lock of this release, from 8eba17b, was replaced after the crystal PLL unlock case was found, and its record is kept in `runs/release_8eba17b/`. The long runs and the shell fault script were run again at ceb67a4. Apart from when clocks are switched and stopped, the function is that of release 3.0 (e93c6b6), so the checks that measure it and were not run again keep their figures from the release run of e93c6b6 (`runs/release_e93c6b6/`): the calibration on drawn boards, the Monte Carlo, the spur grid, the Murphi models, the rates, the flash files and the regions out of context. Rows whose source is a CI target passed in the CI run named in the last row, from a clean clone of b4748d4, and the others name their run. After b4748d4 only documents, run records, a checker comment and the wait of the long run `flash_slot` (6bff9a1, outside CI) changed, and CI passed again at 243a0de.
 
 ### Met
 
@@ -189,7 +189,7 @@ Release 3.2 has the RTL of 173193f. Its lock, the eight locked runs, the BEL com
 | Planted faults | 9 active rows caught (eight RTL and one constraint), F11 the reset synchronizer's catch handed to its users; F2 and F9 are equivalent and listed | `make faults` |
 | Shell fault script | all 34 rows caught at ceb67a4 (the eighteen older rows, the eleven of release 2.0 and five for the feedback enable and the target fetch), one of them only by the RTL's own `host_claim` assertion | `tb/unit/shell/faults.sh` |
 | Constraint check against pin and clock tables | 192 port bits on 194 pins, the flash pins on the master SPI pins of bank 8, 9 clocks | `make check-constraints` |
-| CI from a clean clone with an empty HOME | 16 of 16 targets passed in 16 min at b4748d4 (`ci-pack` 16.0 min with variant B under the lock from variant A, `clk_sample` 153.00 and 148.50 MHz with hold, 45 crossings each, all synchronized; `sim` 5,623 checks passed, 0 failed, in 7.2 min; `unit-shell` 2,094 passed; `faults` 9 of 9 caught in 5.3 min), and in 18 min at ceb67a4 | `.ci/run` |
+| CI from a clean clone with an empty HOME | 16 of 16 targets passed in 16 min at b4748d4 (`ci-pack` 16.0 min with variant B under the lock from variant A, `clk_sample` 153.00 and 148.50 MHz with hold, 45 crossings each, all synchronized; `sim` 5,623 checks passed, 0 failed, in 7.2 min; `unit-shell` 2,094 passed; `faults` 9 of 9 caught in 5.3 min), in 18 min at ceb67a4, and in 17 min at 243a0de, the last commit that changes a test (the same figures) | `.ci/run` |
 
 ### Known issues
 
